@@ -1,0 +1,130 @@
+======================
+Oryx-DGM design review
+======================
+
+The plan was read against the requirements alone, by readers who had no part
+in it, and attacked with concrete cases: ordinary traffic, limits, errors and
+mode changes, and the budgets. Every fault below comes with the case that
+shows it. R1 to R11 are the findings of the design review of the architecture.
+Cases (a) and (b) were found after that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - The cache held bare keys. A pipe sending each of four keys once per
+       5,000 epochs, with a 100-epoch window, had every later record of those
+       keys dropped for good, although the filter would report each again once
+       the window had passed.
+     - serious
+     - Cache entries carry a 12-bit stamp and the filter's staleness counter,
+       and drop a record only inside the window. The specification states the
+       combined rule and the epoch delay between cache and filter.
+     - ``cache_window``
+   * - R2
+     - With a single head register, the allocator had to skip an input for a
+       half cycle after each grant. With only pipes 3 and 4 active the crossbar
+       moved half a digest per core cycle, and one pipe at one unique record
+       per 3 core cycles built a queue and broke the 18-cycle latency.
+     - serious
+     - Each partition has a head and next buffer, and the allocator tracks
+       both, so one input can be granted on consecutive half edges.
+     - ``one_pipe_rate``
+   * - R3
+     - A key stamped at epoch 100 in an idle set read as 10 epochs old at epoch
+       4,206, after the 2-bit counter had wrapped, and hit. A lookup of a stale
+       set that inserted another key also left the old key valid for the next
+       cycle.
+     - serious
+     - The counter saturates at 2. A lookup of a stale set writes every way
+       invalid apart from its own insert, and the bypass forwards that row.
+     - ``filter_stale_set``
+   * - R4
+     - The divider gates are open during a core reset, and ring_clk came from
+       a quarter gate, so the DMA received 1.0625 GHz edges and sampled a beat
+       941 ps after launch.
+     - serious
+     - ring_clk has its own gate, of the same cell and tap depth, which is
+       closed during reset and restarts on a quarter edge.
+     - ``phase_reset``
+   * - R5
+     - A core reset alone set the credit counters back to full while the DMA's
+       buffer for ring 2 was still full, so the block overran it.
+     - serious
+     - The credit counters reset only on a link reset. A core reset alone
+       freezes the port, and a batch cut short ends with a closing beat.
+     - ``core_reset_credits``
+   * - R6
+     - The SRAMs keep their contents through a core reset. A key seen just
+       before the reset hit afterwards although its digest had been dropped,
+       inserts landed on valid ways while empty ones remained, and at power-up
+       the lookups read X.
+     - serious
+     - The staleness counters reset to 2, so every set reads as empty until
+       its first lookup rewrites it.
+     - ``core_reset_filter``
+   * - R7
+     - A 33.6 um SRAM in a 38 um partition left 4.4 um for every east-west
+       wire past it, with only M5 above it, running north-south, for about 180
+       nets. A rotated SRAM would have put its M4 supply stripes parallel to the
+       M5 straps.
+     - serious
+     - SRAMs stand unrotated at the east end, flush with the east and south
+       edges, pins facing west, with an escape gap and a blocked sliver. Every
+       pin to the top is on the north edge west of the SRAMs.
+     - partition first global route, congestion map kept
+   * - R8
+     - Reading the batch payload at quarter rate gave one digest per read per
+       SRAM group. Timestamps 10, 30, 20, 40, 50, 70, 60, 80 written
+       alternately to the two groups put each sorted pair in one group, so four
+       beats took eight quarter cycles.
+     - serious
+     - Both payload ports run on half_clk, one digest per half cycle in sorted
+       order, and the ring port packs two into each quarter-rate beat.
+     - ``ring_interleaved``
+   * - R9
+     - With 595 ps of insertion delay, ``pipe_pause`` would arrive after the
+       491 ps that the 420 ps budget allows, and the pipe inputs would fail
+       hold.
+     - rejected
+     - The budgets count from the mean clock arrival at the port registers, so
+       insertion delay cancels. Those registers must stay within the port-skew
+       window of that mean.
+     - partition first clock tree, pipe port slack at SS and FF
+   * - R10
+     - 941.176 ps doubles and quadruples to 1882.352 and 3764.704 ps, below the
+       quoted 1.88236 and 3.76471 ns.
+     - rejected
+     - The limits are ceilings, which the derived periods meet.
+     - sign-off clock check
+   * - R11
+     - The outline was to follow the first synthesis with ``RKC_ENTRIES`` set
+       afterwards, which moves the count by about 1,200 cells and the
+       utilization with it.
+     - minor
+     - Count at the first synthesis, set ``RKC_ENTRIES``, then derive the
+       outline.
+     - first synthesis count
+   * - \(a)
+     - The ring port could not be reset. Its registers ran on ring_clk, which
+       stops whenever the core reset is asserted, so they never saw an edge
+       with the reset active and kept their old state.
+     - serious
+     - The port's registers run on an internal quarter gate that is open during
+       reset. Only the forwarded ring_clk stops.
+     - ``ring_port_reset``
+   * - \(b)
+     - The order of a batch was undefined when its 32-bit timestamps wrapped.
+       A plain unsigned sort put 0x00000010 ahead of 0xFFFFFFF0 although it was
+       later.
+     - serious
+     - Order by the signed difference from the timestamp of the batch's
+       first-arrived digest. The order is the true one while a batch's
+       timestamps lie within 2^31 - 1 of each other.
+     - ``sort_wrap``, a batch spanning the wrap

@@ -1,0 +1,795 @@
+============================
+Oryx-DGM ports and registers
+============================
+
+The merger has eight pipe ports on its west edge, the host link on its east
+edge, and APB4, clocks, resets and scan on its south edge. Every synchronous
+port is sampled and launched on rising edges. Clocking, resets inside the
+block and their minimum lengths are in *Oryx-DGM digest merger
+specification*.
+
+
+Ports
+=====
+
+Budgets are the external share of the period. Pipe budgets count from the mean
+clock arrival at the port registers, and host link budgets from ring_clk at its
+pin. Every minimum (hold) delay is 0.
+
+West edge, for each pipe k from 0 (south) to 7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 16 32
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - budget
+     - meaning
+   * - ``pipe<k>_data``
+     - in
+     - 256
+     - core_clk
+     - 420 ps in
+     - record
+   * - ``pipe<k>_valid``
+     - in
+     - 1
+     - core_clk
+     - 420 ps in
+     - record present
+   * - ``pipe<k>_pause``
+     - out
+     - 1
+     - core_clk
+     - 420 ps out
+     - registered, 1 asks the pipe to stop
+
+East edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 16 32
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - budget
+     - meaning
+   * - ``ring_clk``
+     - out
+     - 1
+     -
+     -
+     - forwarded quarter clock, 3764.706 ps, high 470.588 ps
+   * - ``ring_data``
+     - out
+     - 256
+     - ring_clk
+     - 1.70 ns out
+     - beat, two digests
+   * - ``ring_valid``
+     - out
+     - 1
+     - ring_clk
+     - 1.70 ns out
+     - beat present
+   * - ``ring_id``
+     - out
+     - 2
+     - ring_clk
+     - 1.70 ns out
+     - ring of the beat, equal to the digest type
+   * - ``ring_credit``
+     - in
+     - 4
+     - ring_clk
+     - 1.50 ns in
+     - bit r returns one credit of ring r
+
+South edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 14 16 24
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - budget
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     -
+     - 941.176 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - none
+     -
+     - core reset, low active
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     -
+     - 10 ns
+   * - ``apb_presetn``
+     - in
+     - 1
+     - none
+     -
+     - APB reset, low active
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb_clk
+     - 5.0 ns in
+     - APB4
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb_clk
+     - 5.0 ns in
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb_clk
+     - 5.0 ns in
+     -
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - apb_clk
+     - 5.0 ns in
+     - byte lanes of a write
+   * - ``apb_pprot``
+     - in
+     - 3
+     - apb_clk
+     - 5.0 ns in
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb_clk
+     - 5.0 ns out
+     -
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - apb_clk
+     - 5.0 ns out
+     -
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     -
+     - 10 ns, shift only
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     -
+     - 0 in func, 1 in shift
+   * - ``scan_in``
+     - in
+     - 8
+     - scan_clk
+     - 5.0 ns in
+     - chain k input
+   * - ``scan_out``
+     - out
+     - 8
+     - scan_clk
+     - 5.0 ns out
+     - chain k output
+
+Partition ports
+---------------
+
+``dgm_pipe`` is hardened on its own, with ``RKC_ENTRIES`` fixed inside it
+(range 16 to 24, no override at instantiation). Its budgets leave the top the
+long wires down the column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 18 32
+
+   * - port
+     - dir
+     - clock
+     - budget
+     - meaning
+   * - ``core_clk``, ``half_clk``
+     - in
+     -
+     -
+     - from the partition's tap (core driver and half gate)
+   * - ``core_rst``, ``half_rst``
+     - in
+     - core_clk
+     - 300 ps in
+     - high active, from stage flops at the tap
+   * - ``pipe_data[255:0]``, ``pipe_valid``
+     - in
+     - core_clk
+     - 420 ps in
+     - as the die pins
+   * - ``pipe_pause``
+     - out
+     - core_clk
+     - 420 ps out
+     - as the die pin
+   * - ``head_valid``, ``next_valid``, ``head_digest[127:0]``
+     - out
+     - half_clk
+     - 1300 ps out
+     - registered output buffer state
+   * - ``head_pop``
+     - in
+     - half_clk
+     - 1300 ps in
+     - from the allocator's grant register
+   * - ``cfg_key_offset[19:0]``, ``cfg_ts_offset[19:0]``, ``cfg_window[9:0]``
+     - in
+     - core_clk
+     - 600 ps in
+     - type t at bits [5t+4:5t], from the configuration registers
+   * - ``cfg_epoch[11:0]``
+     - in
+     - core_clk
+     - 300 ps in
+     - epoch, registered per partition at its tap
+   * - ``scan_en``
+     - in
+     - static
+     -
+     -
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - scan_clk
+     - 6.0 ns in and out
+     - four chains
+
+At a half edge with ``head_pop`` at 1 the head is consumed and the next entry,
+or a new one, becomes the head at that edge. The allocator may grant one input
+on consecutive half edges when ``next_valid`` was 1 at the grant decision. The
+partition should register ``cfg_*`` on entry, because 600 ps of the core period
+is spent in the top.
+
+
+Pipe port
+=========
+
+A record is accepted at every core edge at which ``pipe<k>_valid`` is 1 and the
+partition is not in reset, and ``pipe<k>_data`` is taken at the same edge.
+
+``pipe<k>_pause`` comes from a register. The pipe must drive ``pipe<k>_valid``
+to 0 in every cycle that begins with an edge at which it sampled
+``pipe<k>_pause`` at 1. A record launched before the pipe saw the pause can
+still arrive, so at most one record is accepted after ``pipe<k>_pause`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 28 34
+
+   * - core edge
+     - ``pipe_pause`` after it
+     - pipe sampled at this edge
+     - record accepted at this edge
+   * - n
+     - 1 (rises)
+     - 0
+     - allowed
+   * - n+1
+     - 1
+     - 1
+     - allowed, the last one
+   * - n+2
+     - 1
+     - 1
+     - none
+
+The partition keeps room for that record. No accepted record is ever dropped
+for lack of room, only by the repeat rule or by a core reset.
+
+``pipe<k>_pause`` rises at the first core edge at which the partition is in
+reset. It stays 1 until the first core edge at which the partition is out of
+reset, and falls at that edge if the queue has room. The pipe samples it at 0
+on the next edge and may present a record in the cycle that follows, so the
+first record can be accepted at the second core edge after the partition leaves
+reset. With the planned reset
+depth the partition enters and leaves reset at the fourth core edge after the
+first edge that samples ``core_rst_n`` at the new level (depth to be confirmed
+by the reset staging RTL).
+
+
+Input record
+============
+
+Byte j of the record is ``pipe_data[8j+7:8j]``, for j from 0 to 31. The type is
+``pipe_data[1:0]``. Each type t has a key offset and a timestamp offset (5 bits
+each, registers ``TYPE_OFFSETS[t]``).
+
+* Key byte i, for i from 0 to 7, is record byte (key offset + i) mod 32, and
+  goes to ``key[8i+7:8i]``.
+* Timestamp byte i, for i from 0 to 3, is record byte (timestamp offset + i)
+  mod 32, and goes to ``timestamp[8i+7:8i]``.
+
+Examples:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 32 32
+
+   * - key offset
+     - ts offset
+     - key
+     - timestamp
+   * - 8 (reset)
+     - 4 (reset)
+     - ``pipe_data[127:64]``
+     - ``pipe_data[63:32]``
+   * - 30
+     - 28
+     - ``{pipe_data[47:0], pipe_data[255:240]}``
+     - ``pipe_data[255:224]``
+   * - 0
+     - 0
+     - ``pipe_data[63:0]``, including the type bits
+     - ``pipe_data[31:0]``
+
+
+Hash
+====
+
+The key is a polynomial over GF(2), with ``key[i]`` the coefficient of x^i for
+i from 0 to 63. Its remainder R modulo P(x) = x^32 + 0x1EDC6F41 (the CRC-32C
+polynomial) is taken with no initial value, no reflection and no final
+inversion. The filter index is ``R[6:0]`` and the signature is ``R[25:7]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - key
+     - R
+     - index
+     - signature
+   * - 0x0123456789ABCDEF
+     - 0x9394C888
+     - 8
+     - 0x72991
+   * - 0x0000000100000000
+     - 0x1EDC6F41
+     - 65
+     - 0x5B8DE
+   * - 0xFFFFFFFFFFFFFFFF
+     - 0xE3D2E612
+     - 18
+     - 0x7A5CC
+   * - 0x00000000DEADBEEF
+     - 0xDEADBEEF
+     - 111
+     - 0x55B7D
+
+A key with no bit above x^31 is its own remainder, as the last example shows.
+
+
+Digest
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - bits
+     - field
+     - filled by
+   * - [127:64]
+     - key
+     - partition
+   * - [63:32]
+     - timestamp
+     - partition
+   * - [31:13]
+     - signature
+     - partition
+   * - [12:6]
+     - index
+     - partition
+   * - [5:3]
+     - pipe
+     - crossbar, from its input number
+   * - [2:1]
+     - type
+     - partition
+   * - [0]
+     - last
+     - batch builder, 1 on the final digest of a batch
+
+The partition leaves pipe and last at 0.
+
+
+Repeat rule
+===========
+
+Epochs
+------
+
+The epoch E is a 12-bit counter in the core domain. It counts core cycles and
+advances by one (mod 4096) at the core edge at which its cycle count has
+reached ``EPOCH_CYCLES``, and the count then restarts at 0. With a constant
+register this is one epoch every ``EPOCH_CYCLES`` + 1 core cycles. A staleness
+step happens in every core cycle in which E advances to a value whose low 10
+bits are 0, which is once every 1,024 epochs.
+
+The window W is ``WINDOW`` (0 to 1,023 epochs). The age of a stamp s at epoch
+now is (now - s) mod 4096, and the stamp is inside the window when that age is
+less than W. With W at 0 nothing is inside the window and every record is
+reported.
+
+Cache
+-----
+
+Each pipe has its own cache of ``RKC_ENTRIES`` entries, each with a key, a
+12-bit stamp and a 2-bit staleness counter. Every counter steps, saturating at
+2, on each staleness step, and an entry whose counter is 2 counts as empty. The
+cache decides with its own view of the epoch, now_c.
+
+* A record is a cache repeat when an entry holds its key with a counter below 2
+  and a stamp inside the window at now_c. A repeat is dropped and changes
+  nothing.
+* Every other record passes. Its key is written with stamp now_c and counter 0
+  into the entry named by a FIFO pointer, which then advances, so the oldest
+  entry is replaced first.
+* If another entry already holds that key (outside the window), it is made
+  empty in the same cycle, so one key has one live entry. If the pointer names
+  that same entry, the write wins.
+* A record one core cycle behind another of the same pipe sees the earlier
+  record's entry.
+
+Filter
+------
+
+The filter has 128 sets of 8 ways. A way holds a key, a valid bit, the pipe
+and a 12-bit stamp. Each set has a 3-bit FIFO pointer and a 2-bit staleness
+counter in flops, and the counter is 2 after reset. Counters step like the
+cache's. A lookup of digest d uses set d.index at the filter's view of the
+epoch, now_f.
+
+* If the set's counter is 2, every way counts as invalid.
+* A way is live when it is valid and its stamp is inside the window at now_f.
+* The lookup hits when a live way holds d.key. A hit drops the digest.
+* On a miss the digest is unique and goes on to the batch builder.
+* Every lookup writes its set back. Ways that are not live are written invalid.
+  On a miss, d.key, d.pipe and now_f go into the way named by the pointer, which
+  is set valid, and the pointer advances. The set's counter is cleared.
+* A hit does not renew the stamp of the way that hit.
+
+There is one lookup per core cycle, and each lookup sees every earlier lookup's
+write-back, including the one in the cycle before.
+
+Reported records
+----------------
+
+A record is reported on the host link exactly when it passes its pipe's cache
+and then misses in the filter. Because neither a repeat nor a hit renews a
+stamp, a key that keeps arriving is reported once per window.
+
+With W constant, the 12-bit stamps and the staleness counters together make
+the window exact. An entry or way is live exactly when fewer than W epochs have
+passed since its stamp on the unwrapped time line. A set's counter reaches 2
+between 1,024 and 2,048 epochs after the set's last lookup. By then every stamp
+in the set is outside any window, and no age has wrapped yet. A cache entry
+behaves the same way from its last write.
+
+Capacity limits what the rule can remember, and the model must keep the same
+structures:
+
+* A cache holds the keys of the last ``RKC_ENTRIES`` records of its pipe that
+  passed. A key pushed out is no longer a cache repeat.
+* A set holds 8 ways. A miss in a set whose 8 ways are all live replaces the
+  oldest, whose key is then reported again on its next arrival.
+* Ways found outside the window are cleared by the lookup, so a later increase
+  of W does not bring them back, while ways not yet looked at do come back.
+
+Epoch views
+-----------
+
+Each decision uses the epoch of the top's counter from a fixed number of core
+cycles earlier, and sees the staleness steps with the same delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - view
+     - delay behind the top's epoch counter
+   * - now_c, at a record's cache decision
+     - TBD from the RTL, in core cycles
+   * - now_f, at a digest's filter decision
+     - TBD from the RTL, in core cycles
+
+A record reaches its filter decision at least 10 core cycles after its cache
+decision. If the epoch advances in between, the two decisions see different
+epochs. A record can then pass its cache at the end of a window and still hit
+the filter's way, which was stamped a little later, so that key goes
+unreported until its next window.
+
+
+Host link
+=========
+
+Batches
+-------
+
+Unique digests are sorted by type, and type r goes to ring r. Each type has two
+batch buffers of eight digests. A batch opens with its first digest and closes
+when it holds eight, or partial at the first half edge at which ``BATCH_TIMEOUT``
+or more half cycles have passed since its first digest was taken. A digest of
+that type taken at the closing edge joins the batch first. With
+``BATCH_TIMEOUT`` at 0 a batch closes only when full.
+
+Within a batch the digests are sent in order of the signed 32-bit difference
+(ts - ts_first), where ts_first is the timestamp of the digest that arrived
+first in the batch. Equal differences keep their arrival order. The order is
+the true time order, also across the wrap of the 32-bit timestamp, whenever
+the timestamps of one batch lie within 2^31 - 1 of each other on the unwrapped
+time line. Beyond that spread the rule still fixes the order.
+
+Example, in arrival order: 0xFFFFFFF0 (first), 0x00000010, 0xFFFFFFE0,
+0x00000010. The differences are 0, +0x20, -0x10 and +0x20, so the batch is
+sent as 0xFFFFFFE0, 0xFFFFFFF0, then the two 0x00000010 in arrival order.
+
+Beats
+-----
+
+A beat is taken by the DMA at every ring_clk rising edge at which
+``ring_valid`` is 1. For a batch of n digests d0 to d(n-1) in sorted order,
+beat b carries d(2b) in ``ring_data[127:0]`` and d(2b+1) in
+``ring_data[255:128]``, and ``ring_id`` is the type. When n is odd the upper
+half of the last beat is all zeros. The last bit is 1 on d(n-1) only, so the
+host finds the end of every batch, full or partial. ``ring_data`` and
+``ring_id`` carry no meaning while ``ring_valid`` is 0.
+
+Ordering
+--------
+
+* Closed batches are sent in the order in which they closed. Batches that close
+  at the same half edge may go in either order.
+* Between the first and the last beat of a batch no beat of another batch is
+  sent. There can be idle edges inside a batch, for example while its ring
+  waits for a credit, and every ring then waits.
+
+Credits
+-------
+
+Each ring has a credit counter in the block, set to 16 by a link reset and by
+nothing else. A beat on ring r needs a credit and takes one. ``ring_credit[r]``
+at 1 at a ring_clk edge returns one credit of ring r. A beat and a credit
+return on the same ring at the same edge both count.
+
+Let B_r(e) be the number of beats on ring r that the DMA has taken up to and
+including edge e, and C_r(e) the number of credits returned on ring r up to and
+including edge e, both since the last link reset. The block keeps
+B_r(e) <= 16 + C_r(e - 2) at every edge, so a credit returned at edge e can pay
+for a beat taken at edge e + 2 at the earliest. When a beat is ready the block
+sends it at the first edge that rule allows. A ring therefore carries one beat
+per ring_clk cycle as long as the DMA returns each credit within 14 edges of
+taking the beat. The DMA must never return more credits than it has taken
+beats.
+
+Closing beat
+------------
+
+A core reset alone keeps the credit counters, and at most one batch can be cut
+short on the link, because batches never interleave. If the DMA had taken some
+beats of a batch on ring r but not its last, the block sends one closing beat
+on ring r after the reset, before any other beat on ring r. Beats of other
+rings may precede it. The closing beat has ``ring_id`` = r, and its
+``ring_data`` is zero except bit 0 (last of the first digest) at 1 and bits
+[2:1] (type of the first digest) at the inverse of r. A real digest on ring r
+always has type r, so the host can tell the two apart. The closing beat takes a
+credit and is not counted in ``DIGESTS_SENT``. A link reset clears the record
+of a cut batch, so no closing beat follows it.
+
+
+Registers
+=========
+
+The registers are 32 bits wide on APB4, at word-aligned byte addresses in
+``apb_paddr[11:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 16 42
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44474D01
+     -
+   * - 0x010 + 4t
+     - ``TYPE_OFFSETS[t]``, t = 0 to 3
+     - RW
+     - 0x00000408
+     - key offset [4:0], timestamp offset [12:8]
+   * - 0x020
+     - ``WINDOW``
+     - RW
+     - 0x00000064
+     - window in epochs [9:0]
+   * - 0x024
+     - ``EPOCH_CYCLES``
+     - RW
+     - 0x000003FF
+     - core cycles per epoch less one [15:0]
+   * - 0x028
+     - ``BATCH_TIMEOUT``
+     - RW
+     - 0x00000100
+     - half cycles from a batch's first digest to its partial close [15:0], 0 for never
+   * - 0x030
+     - ``FILTER_LOOKUPS``
+     - RO
+     - 0
+     - filter lookups [31:0]
+   * - 0x034
+     - ``FILTER_HITS``
+     - RO
+     - 0
+     - filter hits [31:0]
+   * - 0x038
+     - ``DIGESTS_SENT``
+     - RO
+     - 0
+     - digests, not padding or closing beats, in beats taken by the DMA [31:0]
+
+Access rules:
+
+* Bits outside the fields read as 0 and ignore writes.
+* ``apb_pstrb[i]`` enables byte lane i of a write. A field that spans two lanes
+  changes only in the enabled lanes.
+* A write to a RO register ends with ``apb_pslverr`` at 1 and no effect.
+* An address not in the table, including one with ``apb_paddr[1:0]`` not 0,
+  ends with ``apb_pslverr`` at 1, no effect and read data 0.
+* ``apb_pprot`` is ignored.
+* The counters wrap at 2^32 and are cleared by the core reset.
+* Every access, reads and errors included, is carried into the core domain and
+  back by a four-phase handshake, and ``apb_pready`` stays 0 until it returns.
+  An access has between 4 and 8 wait states (to be confirmed by the APB
+  handshake RTL).
+
+When a write takes effect
+-------------------------
+
+The core side performs an access at the core edge at which it first sees the
+request. A written register holds the new value from that edge on, and a read
+returns the value held at that edge. A counter read does not include an event
+of that same core cycle.
+
+* ``TYPE_OFFSETS[t]``: each record is extracted with one value of its type's
+  register, both offsets from the same value. A record accepted after the
+  write's ``apb_pready`` uses the new value, and a record accepted before the
+  write's setup phase uses the old one. A record in between may use either.
+* ``WINDOW``: the cache and the filter each read the window at their decision.
+  A record in flight may meet the old window at its cache and the new one at
+  the filter. Records accepted after ``apb_pready`` meet the new window at
+  both.
+* ``EPOCH_CYCLES``: the counter compares its cycle count with the new value from
+  the next core edge. A value below the current count advances the epoch at
+  that edge.
+* ``BATCH_TIMEOUT``: every open batch compares its elapsed half cycles with the
+  new value from the next half edge, and closes there if it has already reached
+  it.
+
+
+Ports across resets
+===================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - port
+     - while its reset is asserted
+     - first transfer after the reset
+   * - pipe
+     - ``pipe_pause`` at 1, no record accepted, records inside dropped
+     - at the second core edge after the partition leaves reset
+   * - APB, APB reset
+     - ``apb_pready`` and ``apb_pslverr`` at 0, the access waits
+     - an access held over the release is performed and completes normally
+   * - APB, core reset
+     - ``apb_pready`` stays 0 for an access the core side has not performed
+     - the access is performed once the core side leaves reset
+   * - host link, core reset
+     - ring_clk stopped low, nothing sent, no credit counted
+     - ring_clk restarts at the fourth core edge after release, ``ring_valid`` is 0 at that edge and credits returned there count
+   * - host link, APB reset alone
+     - unaffected
+     -
+
+A transfer cut by the APB reset may or may not have taken effect.
+
+
+Simultaneous requests
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - requests
+     - outcome
+   * - two lookups of one filter set in consecutive core cycles
+     - The second sees the first's write-back in full. After a miss that
+       inserted key K, the second hits if its key is K, and on a miss of
+       another key it inserts into the next way. After a hit, the second sees
+       the ways that the first cleared and nothing inserted. After a lookup of
+       a stale set, the second sees only the first's insert and a cleared
+       counter.
+   * - the same key from two pipes in one half cycle
+     - Both pass their own caches. The allocator orders the two, and the first
+       looked up misses and is reported with its pipe number. The second hits
+       the way just inserted and is dropped. Which pipe comes first is free.
+   * - two records of one pipe with the same key in consecutive core cycles
+     - The second is a cache repeat.
+   * - APB write of an offset or of the window while records are in flight
+     - Each record sees one whole old or new value at each decision, and
+       records accepted after ``apb_pready`` see the new value (When a write
+       takes effect).
+   * - credit return at the edge at which a beat is taken
+     - Both count, and the counter ends unchanged. The returned credit can pay
+       for a beat two edges later.
+   * - eighth digest of a batch taken at the edge of its timeout
+     - It joins the batch, which closes full with eight digests, the last bit on
+       the final one in sorted order.
+   * - a batch full on a type whose two buffers are both in use
+     - The batch closes and waits its turn. The next digest of that type is not
+       taken until the older buffer has been read out to the ring port, and the
+       batch builder takes no digest of any type meanwhile. The wait goes back
+       through the filter to ``pipe_pause``, and nothing is lost or reordered.
+   * - batches of two types closing at the same half edge
+     - Either may be sent first, each whole.
+   * - staleness step in the cycle a set is looked up
+     - Either order. The ports cannot tell the difference because W is at
+       most 1,023.
+   * - APB write during a core reset
+     - Performed before the reset and then overwritten by the default, or
+       performed after the reset, or both. The register ends at its default or
+       at the written value, so software repeats writes after a core reset.
+   * - record at a pipe port in the cycle a core reset reaches the partition
+     - Not accepted, and every record accepted before it and not yet reported
+       is dropped.
+   * - record at a pipe port at the first core edge after the partition's reset
+     - The pipe sampled ``pipe_pause`` at 1 and must not present one. The first
+       record is accepted at the second edge.
+   * - APB access under way when the APB reset starts
+     - It may or may not have taken effect. The master starts it again after
+       the reset.
+   * - APB access in the first cycle after the APB reset ends
+     - Performed and completes normally.
+   * - host link at the last ring_clk edge before a core reset
+     - Beats and credits at that edge count. The beat launched at that edge is
+       never taken, and its credit stays with the block.
+   * - host link at the first ring_clk edge after a core reset
+     - No beat. Credits returned at that edge count, and the first beat can be
+       taken at the next edge.
