@@ -15,8 +15,9 @@ module dgm_gearbox_in #(
 );
 
   // The head register counts as one entry. Room for the grants still in the crossbar
-  // and for the pair granted next needs 2*GRANT_DELAY+4 entries at full rate.
-  localparam int BUFFER  = 2 * GRANT_DELAY + 3;
+  // and for the pair granted next needs 2*GRANT_DELAY+4 entries at full rate. Two more
+  // keep a backlog after a filter stall, so that the stall costs no later bubble.
+  localparam int BUFFER  = 2 * GRANT_DELAY + 5;
   localparam int INDEX_W = $clog2(BUFFER);
   localparam int COUNT_W = $clog2(BUFFER + 1);
   localparam int ENTRIES = BUFFER + 1;

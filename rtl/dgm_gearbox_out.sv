@@ -13,7 +13,7 @@ module dgm_gearbox_out (
   input  logic         bb_take
 );
 
-  localparam int DEPTH     = 4;
+  localparam int DEPTH     = 16;
   localparam int INDEX_W   = $clog2(DEPTH);
   localparam int POINTER_W = INDEX_W + 1;
 
@@ -25,7 +25,7 @@ module dgm_gearbox_out (
   logic [POINTER_W-1:0] write_pointer_next;
   logic [2:0]           reserved_next;
   logic [POINTER_W-1:0] stored_next;
-  logic [3:0]           used_next;
+  logic [4:0]           used_next;
 
   // CORE SIDE
   assign write_pointer_next = write_pointer + POINTER_W'(uniq_valid);
@@ -34,7 +34,7 @@ module dgm_gearbox_out (
   // The read pointer is a half-clock register. At an edge that is also a half edge the
   // core side still sees the value before that edge, which can only understate the room.
   assign stored_next = write_pointer_next - read_pointer;
-  assign used_next   = 4'(stored_next) + {1'b0, reserved_next};
+  assign used_next   = 5'(stored_next) + {2'b00, reserved_next};
 
   always_ff @(posedge core_clk) begin
     if (uniq_valid) begin
@@ -50,7 +50,7 @@ module dgm_gearbox_out (
     end else begin
       write_pointer <= write_pointer_next;
       reserved      <= reserved_next;
-      uniq_room     <= (used_next < 4'(DEPTH));
+      uniq_room     <= (used_next < 5'(DEPTH));
     end
   end
 
