@@ -1,0 +1,154 @@
+include tools/tools.mk
+
+# PLATFORM
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+# LVT first, so that it gives the units, ties and flops; SLVT beside it.
+VTS = LVT SLVT
+corner_libs = $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
+export SLOW_LIB_FILES = $(call corner_libs,SS)
+export TYPICAL_LIB_FILES = $(call corner_libs,TT)
+export FAST_LIB_FILES = $(call corner_libs,FF)
+export TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TIEHI_CELL = TIEHIx1_ASAP7_75t_L
+export TIEHI_PIN = H
+
+# Thin cells as the platform bars them, flops without a scan twin, latches, and SLVT flops and gates.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* \
+                        *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+# Synthesis maps to plain flops, and the scan stage swaps them.
+SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
+
+macro_lef = $(foreach name,$(1),$(LEF_DIR)/$(name).lef)
+macro_lib = $(foreach name,$(1),$(LIB_DIR)/$(name).lib)
+
+# LEVELS
+PIPE = build/dgm_pipe
+TOP = build/dgm_top
+
+PIPE_RTL = rtl/dgm_pkg.sv $(sort $(wildcard rtl/dgm_pipe*.sv)) rtl/dgm_sram_128x64.sv
+TOP_RTL = rtl/dgm_pkg.sv $(filter-out rtl/dgm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PIPE_MACROS = fakeregfile_128x64
+TOP_MACROS = fakeregfile_128x64 fakeregfile_32x46
+
+# The top sees each partition as a macro, through the views of its placed database.
+PIPE_VIEWS = $(PIPE)/views
+PIPE_VIEW_LEF = $(PIPE_VIEWS)/dgm_pipe.lef
+PIPE_VIEW_LIB = $(PIPE_VIEWS)/dgm_pipe_slow.lib
+
+$(PIPE)/%: export LEVEL = dgm_pipe
+$(PIPE)/%: export RTL_FILES = $(PIPE_RTL)
+$(PIPE)/%: export BLOCKS =
+$(PIPE)/%: export ADDITIONAL_LEFS = $(call macro_lef,$(PIPE_MACROS))
+$(PIPE)/%: export ADDITIONAL_LIBS = $(call macro_lib,$(PIPE_MACROS))
+
+$(TOP)/%: export LEVEL = dgm_top
+$(TOP)/%: export RTL_FILES = $(TOP_RTL)
+$(TOP)/%: export BLOCKS = dgm_pipe
+$(TOP)/%: export ADDITIONAL_LEFS = $(call macro_lef,$(TOP_MACROS)) $(wildcard $(PIPE_VIEW_LEF))
+$(TOP)/%: export ADDITIONAL_LIBS = $(call macro_lib,$(TOP_MACROS)) $(wildcard $(PIPE_VIEW_LIB))
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs, or the settings named, change.
+# A stage depends on its stamp, so it is redone on new content and never on dates alone.
+FORCE:
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(1)' | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+LAYOUT_SCRIPTS = flow/setup.tcl
+
+# STAGES OF ONE LEVEL
+# $(1) level folder, $(2) level name, $(3) RTL, $(4) views of blocks
+define level_rules
+$(1)/synth/inputs.md5: $(3) $(4) tools/synth.tcl constraints/$(2).func.sdc FORCE
+	$$(call stamp,$$(SLOW_LIB_FILES) $$(SYNTH_DONT_USE) $$(ADDITIONAL_LIBS) $$(BLOCKS))
+
+$(1)/synth/netlist.v: $(1)/synth/inputs.md5
+	DONT_USE="$$(SYNTH_DONT_USE)" $$(call synthesize,$(2),$$(@D),constraints/$(2).func.sdc)
+
+$(1)/floorplan/inputs.md5: $(1)/synth/netlist.v $(4) flow/floorplan.tcl flow/$(2).floorplan.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
+	$$(call stamp,$$(SLOW_LIB_FILES) $$(DONT_USE_CELLS) $$(ADDITIONAL_LEFS) $$(ADDITIONAL_LIBS))
+
+$(1)/floorplan/floorplan.odb: $(1)/floorplan/inputs.md5
+	$$(call layout,flow/floorplan.tcl,$$(@D))
+
+$(1)/scan/inputs.md5: $(1)/floorplan/floorplan.odb flow/scan.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) FORCE
+	$$(call stamp,$$(SLOW_LIB_FILES) $$(ADDITIONAL_LIBS))
+
+$(1)/scan/scan.odb: $(1)/scan/inputs.md5
+	$$(call layout,flow/scan.tcl,$$(@D))
+
+$(1)/pdn/inputs.md5: $(1)/scan/scan.odb flow/pdn.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) FORCE
+	$$(call stamp,$$(SLOW_LIB_FILES) $$(ADDITIONAL_LIBS))
+
+$(1)/pdn/pdn.odb: $(1)/pdn/inputs.md5
+	$$(call layout,flow/pdn.tcl,$$(@D))
+
+$(1)/place/inputs.md5: $(1)/pdn/pdn.odb flow/place.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
+	$$(call stamp,$$(SLOW_LIB_FILES) $$(DONT_USE_CELLS) $$(ADDITIONAL_LIBS))
+
+$(1)/place/place.odb: $(1)/place/inputs.md5
+	$$(call layout,flow/place.tcl,$$(@D))
+endef
+
+$(eval $(call level_rules,$(PIPE),dgm_pipe,$(PIPE_RTL),))
+$(eval $(call level_rules,$(TOP),dgm_top,$(TOP_RTL),$(PIPE_VIEW_LEF) $(PIPE_VIEW_LIB)))
+
+# PARTITION VIEWS
+# LEF and Liberty of the placed partition, one corner a session. The constraints leave out the
+# port drivers, which would count into every arc of the view.
+VIEW_CORNERS = slow typical fast
+
+$(PIPE_VIEWS)/inputs.md5: $(PIPE)/place/place.odb flow/views.tcl $(LAYOUT_SCRIPTS) constraints/dgm_pipe.func.sdc FORCE
+	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS))
+
+$(PIPE_VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/dgm_pipe_$(corner).lib) &: $(PIPE_VIEWS)/inputs.md5
+	grep -v '^set_driving_cell' constraints/dgm_pipe.func.sdc > $(@D)/dgm_pipe.views.sdc
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) $(call layout,flow/views.tcl,$(@D)) && mv $(@D)/views.log $(@D)/views_$(corner).log &&) true
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed layout, or on the netlist of a level that is not placed yet.
+EARLY_OUT ?= build/signoff
+early_input = $(if $(wildcard $(1)/place/place.def),$(1)/place/place.def,$(1)/synth/netlist.v)
+
+# PICTURES
+# The picture is drawn from the DEF, which both place and route tools read.
+%/place/place.png: %/place/place.odb flow/picture.tcl
+	DEF=$*/place/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl > $*/place/picture.log 2>&1
+
+# TARGETS
+.PHONY: synth-pipe floorplan-pipe scan-pipe pdn-pipe place-pipe views-pipe picture-pipe early-pipe
+.PHONY: synth-top floorplan-top scan-top pdn-top place-top picture-top early-top
+
+synth-pipe: $(PIPE)/synth/netlist.v
+floorplan-pipe: $(PIPE)/floorplan/floorplan.odb
+scan-pipe: $(PIPE)/scan/scan.odb
+pdn-pipe: $(PIPE)/pdn/pdn.odb
+place-pipe: $(PIPE)/place/place.odb
+views-pipe: $(PIPE_VIEW_LEF) $(PIPE_VIEW_LIB)
+picture-pipe: $(PIPE)/place/place.png
+
+synth-top: $(TOP)/synth/netlist.v
+floorplan-top: $(TOP)/floorplan/floorplan.odb
+scan-top: $(TOP)/scan/scan.odb
+pdn-top: $(TOP)/pdn/pdn.odb
+place-top: $(TOP)/place/place.odb
+picture-top: $(TOP)/place/place.png
+
+early-pipe:
+	signoff run signoff/dgm_pipe.toml --early $(call early_input,$(PIPE)) --out $(EARLY_OUT)/dgm_pipe.early
+
+early-top:
+	signoff run signoff/dgm_top.toml --early $(call early_input,$(TOP)) --out $(EARLY_OUT)/dgm_top.early
+
+include tests/phase/phase.mk
+include tests/latency/latency.mk
+include tests/filter/filter.mk

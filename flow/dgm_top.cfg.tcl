@@ -1,0 +1,35 @@
+# FLOORPLAN
+# Eight partitions of 120.528 um by 38.61 um stand at the west edge, one every 43.2 um, which
+# leaves a 4.59 um channel north of each. The step is a multiple of both the row height and the
+# M4 pitch, so every copy's pins fall on the top's tracks. The width follows from the aspect
+# ratio of 1.8, on the M5 pitch.
+set die_width 192.24
+set die_height 345.6
+set core_space {0 0 0 0}
+set partition_step 43.2
+set macro_halo 1.0
+set filter_channel 20.0
+set filter_sram_gap 3.0
+set batch_sram_gap 1.0
+set batch_sram_margin 2.0
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set routing_layers M2-M7
+
+# SCAN
+# Each chain runs from a partition's last chain to a scan output.
+set scan_chains 8
+set scan_column 6.0
+set scan_not_last {*_sync.meta*}
+
+# POWER GRID
+# M5 straps over the top's own rows and SRAMs, M6 and M7 over everything, the partitions joined
+# from their M5 pins. The M6 to M7 vias are spread out, as the deck's via spacing asks.
+set grid_pins M7
+set grid_straps {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.192 10.8 1.0}}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078}}
+set macro_connects {fakeregfile_* {M4 M5} dgm_pipe {M5 M6}}
+
+# PLACEMENT
+set place_density 0.55
