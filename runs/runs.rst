@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that reached a stage. Setup and hold are the worst slacks at SS
+with 5% derate and the limits' uncertainty; before the clock tree, clocks are
+ideal and hold is not yet repaired. Overflow is the global router's count of
+overflowing edges. Area is standard-cell area from the stage's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - *First synthesis of both levels*
+     - dgm_pipe
+     - synthesis
+     - +22 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 12,924 cells
+   * - *First synthesis of both levels*
+     - dgm_top
+     - synthesis
+     - met (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 27,605 cells
+   * - *Partition trial global route beside the queue SRAMs*
+     - dgm_pipe
+     - trial global route
+     - n/a
+     - n/a
+     - n/a
+     - 47 edges (first floorplan: 153% at the SRAMs)
+     - n/a
+     - n/a
+   * - *Placement trial of both levels*
+     - dgm_pipe
+     - placement
+     - +99
+     - 0
+     - -11.7
+     - not run
+     - not run
+     - 2,759 (60% placed)
+   * - *Placement trial of both levels*
+     - dgm_top
+     - placement
+     - +15
+     - 0
+     - -8.1
+     - not run
+     - not run
+     - 46,333 with partitions (70%)
+
+The bench runs that decided something are recorded in
+*Filter throughput in the sustained workload*.
