@@ -2,15 +2,17 @@
 Oryx-DGM design review
 ======================
 
-The plan was read against the requirements alone, by readers who had no part
-in it, and attacked with concrete cases: ordinary traffic, limits, errors and
-mode changes, and the budgets. Every fault below comes with the case that
-shows it. R1 to R11 are the findings of the design review of the architecture.
-Cases (a) and (b) were found after that review.
+The architecture was read against the requirements alone, by readers who had
+no part in it, and attacked with concrete cases: ordinary traffic, limits,
+errors and mode changes, and the budgets. Every fault below comes with the case
+that shows it. R1 to R11 are the findings of that review. Cases (a) and (b)
+were found after it, and case (c) came from the throughput runs of the built
+design. The last column names the bench run, own check or flow run that covers
+each case, and says where that run has not happened yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 29 22
+   :widths: 6 32 9 29 24
 
    * - case
      - failing case
@@ -23,9 +25,9 @@ Cases (a) and (b) were found after that review.
        keys dropped for good, although the filter would report each again once
        the window had passed.
      - serious
-     - Cache entries carry a 12-bit stamp and the filter's staleness counter,
-       and drop a record only inside the window. The specification states the
-       combined rule and the epoch delay between cache and filter.
+     - Cache entries carry a 12-bit stamp and a staleness counter, and drop a
+       record only inside the window. The specification states the combined
+       rule and the epoch views of cache and filter.
      - ``cache_window``
    * - R2
      - With a single head register, the allocator had to skip an input for a
@@ -35,7 +37,8 @@ Cases (a) and (b) were found after that review.
      - serious
      - Each partition has a head and next buffer, and the allocator tracks
        both, so one input can be granted on consecutive half edges.
-     - ``one_pipe_rate``
+     - ``one_pipe_rate`` (1,000 per 1,000 half cycles on one and two pipes),
+       tests/latency (worst 13 core cycles)
    * - R3
      - A key stamped at epoch 100 in an idle set read as 10 epochs old at epoch
        4,206, after the 2-bit counter had wrapped, and hit. A lookup of a stale
@@ -44,7 +47,7 @@ Cases (a) and (b) were found after that review.
      - serious
      - The counter saturates at 2. A lookup of a stale set writes every way
        invalid apart from its own insert, and the bypass forwards that row.
-     - ``filter_stale_set``
+     - ``filter_stale_set``, tests/filter
    * - R4
      - The divider gates are open during a core reset, and ring_clk came from
        a quarter gate, so the DMA received 1.0625 GHz edges and sampled a beat
@@ -52,14 +55,15 @@ Cases (a) and (b) were found after that review.
      - serious
      - ring_clk has its own gate, of the same cell and tap depth, which is
        closed during reset and restarts on a quarter edge.
-     - ``phase_reset``
+     - tests/phase (smallest ring_clk period 4 core cycles across core resets
+       in mid-traffic)
    * - R5
      - A core reset alone set the credit counters back to full while the DMA's
        buffer for ring 2 was still full, so the block overran it.
      - serious
      - The credit counters reset only on a link reset. A core reset alone
        freezes the port, and a batch cut short ends with a closing beat.
-     - ``core_reset_credits``
+     - ``reset_core``
    * - R6
      - The SRAMs keep their contents through a core reset. A key seen just
        before the reset hit afterwards although its digest had been dropped,
@@ -68,7 +72,8 @@ Cases (a) and (b) were found after that review.
      - serious
      - The staleness counters reset to 2, so every set reads as empty until
        its first lookup rewrites it.
-     - ``core_reset_filter``
+     - ``reset_core``, tests/phase (four-state, no unknown control output
+       after power-up)
    * - R7
      - A 33.6 um SRAM in a 38 um partition left 4.4 um for every east-west
        wire past it, with only M5 above it, running north-south, for about 180
@@ -76,9 +81,12 @@ Cases (a) and (b) were found after that review.
        M5 straps.
      - serious
      - SRAMs stand unrotated at the east end, flush with the east and south
-       edges, pins facing west, with an escape gap and a blocked sliver. Every
-       pin to the top is on the north edge west of the SRAMs.
-     - partition first global route, congestion map kept
+       edges, pins facing west, with a 6 um channel between them, a blocked
+       5 um sliver above them and one tie net for each write mask. Every pin
+       to the top is on the north edge west of the SRAMs.
+     - Partition trial global route: 47 overflowing edges, tightest region
+       93%. The flow's own global route of the partition, which must show no
+       overflow, is not yet run.
    * - R8
      - Reading the batch payload at quarter rate gave one digest per read per
        SRAM group. Timestamps 10, 30, 20, 40, 50, 70, 60, 80 written
@@ -87,7 +95,7 @@ Cases (a) and (b) were found after that review.
      - serious
      - Both payload ports run on half_clk, one digest per half cycle in sorted
        order, and the ring port packs two into each quarter-rate beat.
-     - ``ring_interleaved``
+     - ``workload`` (``ring_per_khalf`` 1,000 with that order), ``ring``
    * - R9
      - With 595 ps of insertion delay, ``pipe_pause`` would arrive after the
        491 ps that the 420 ps budget allows, and the pipe inputs would fail
@@ -96,13 +104,13 @@ Cases (a) and (b) were found after that review.
      - The budgets count from the mean clock arrival at the port registers, so
        insertion delay cancels. Those registers must stay within the port-skew
        window of that mean.
-     - partition first clock tree, pipe port slack at SS and FF
+     - Partition clock tree trial, pipe port slack at SS and FF: not yet run.
    * - R10
      - 941.176 ps doubles and quadruples to 1882.352 and 3764.704 ps, below the
        quoted 1.88236 and 3.76471 ns.
      - rejected
      - The limits are ceilings, which the derived periods meet.
-     - sign-off clock check
+     - Early sign-off of both levels, SDC check passed
    * - R11
      - The outline was to follow the first synthesis with ``RKC_ENTRIES`` set
        afterwards, which moves the count by about 1,200 cells and the
@@ -110,7 +118,8 @@ Cases (a) and (b) were found after that review.
      - minor
      - Count at the first synthesis, set ``RKC_ENTRIES``, then derive the
        outline.
-     - first synthesis count
+     - First synthesis (commit 7288aff): ``RKC_ENTRIES`` set to 24, outline
+       derived from its 12,924 cells
    * - \(a)
      - The ring port could not be reset. Its registers ran on ring_clk, which
        stops whenever the core reset is asserted, so they never saw an edge
@@ -118,7 +127,7 @@ Cases (a) and (b) were found after that review.
      - serious
      - The port's registers run on an internal quarter gate that is open during
        reset. Only the forwarded ring_clk stops.
-     - ``ring_port_reset``
+     - ``reset_core``, ``reset_minimum``, tests/phase
    * - \(b)
      - The order of a batch was undefined when its 32-bit timestamps wrapped.
        A plain unsigned sort put 0x00000010 ahead of 0xFFFFFFF0 although it was
@@ -127,4 +136,14 @@ Cases (a) and (b) were found after that review.
      - Order by the signed difference from the timestamp of the batch's
        first-arrived digest. The order is the true one while a batch's
        timestamps lie within 2^31 - 1 of each other.
-     - ``sort_wrap``, a batch spanning the wrap
+     - ``ring`` (batches spanning the wrap)
+   * - \(c)
+     - With a uniformly random type per digest, the link carried 974 to 987
+       digests per 1,000 half cycles (about 98%). Each type has two batch
+       buffers, and when both are closed and waiting for the ring port the
+       type's next digest stops the builder's single input for every type.
+     - minor
+     - No fix in this release: the figure holds for the specified workload.
+       A third buffer per type would remove it.
+     - ``workload`` (1,000 with types in batch-sized runs). The random-type
+       figure comes from a variant of that run, not one of the ten.

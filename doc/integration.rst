@@ -2,9 +2,9 @@
 Oryx-DGM integration notes
 ===========================
 
-The merger is one hard block of about 370 by 206 um (final outline TBD by first
-synthesis) with the pipe ports on its west edge, the host link on its east
-edge, and APB, clocks, resets and scan on its south edge. It routes on M1 to M7
+The merger is one hard block of 192.24 um east-west by 345.6 um north-south,
+with the pipe ports on its west edge, the host link on its east edge, and APB,
+clocks, resets and scan on its south edge. It routes on M1 to M7
 and leaves M8 and M9 to the chip grid. Port timing and protocols are in
 *Oryx-DGM ports and registers*.
 
@@ -30,10 +30,10 @@ Clocks
      - in shift only, held low otherwise
 
 Every reset in the block is synchronous, so a reset does nothing while its
-clock is stopped. The core clock must also run during an APB reset, because the link
-reset is formed in the core domain. The three clock pins connect to plain 2:1
-root muxes selected by ``scan_mode``. Change ``scan_mode`` only while core_clk,
-apb_pclk and scan_clk are all low.
+clock is stopped. The core clock must also run during an APB reset, because the
+link reset is formed in the core domain. The clock pins connect to root muxes
+selected by ``scan_mode``, built from an AND-OR cell, which are not glitch
+free. Change ``scan_mode`` only while core_clk and scan_clk are both low.
 
 ring_clk
 --------
@@ -50,8 +50,9 @@ host link's data, valid, ring ID and credits timed against it at the pin.
   block's pin within 1.50 ns.
 * Route ring_clk beside the bus to the DMA with matched delay, since both
   budgets count at the block's pins.
-* ring_clk stops low during a core reset and restarts at the fourth core edge
-  after release. It never runs faster than the quarter rate in func.
+* ring_clk stops low during a core reset and restarts at the eighth core edge
+  after the first one that samples ``core_rst_n`` high. It never runs faster
+  than the quarter rate in func.
 * In shift it carries scan_clk, and after scan exit it can pulse irregularly
   until the core reset takes hold. Keep the DMA's ring port in reset across
   scan.
@@ -88,10 +89,11 @@ minimum lengths are derived in *Oryx-DGM digest merger specification* (Resets).
      - Follow the exit sequence of the specification (Modes and scan), which
        ends in a link reset.
 
-After the core reset is released, ``pipe_pause`` falls once each partition is
-ready, and the pipes may start sending on the next edge. APB accesses made
-while the core side is in reset wait, with ``apb_pready`` low, until it leaves
-reset.
+After the core reset is released, ``pipe_pause`` falls at the fifth core edge
+after the first one that samples ``core_rst_n`` high, and the pipes may start
+sending on the next edge. APB accesses made while the core side is in reset
+wait, with ``apb_pready`` low, until it leaves reset. An access normally has 3
+wait states, or 4 when it follows the previous one directly.
 
 
 Host DMA
@@ -122,27 +124,29 @@ Scan
 ====
 
 Scan has one timed mode, shift (``scan_mode`` and ``scan_en`` both 1), at
-100 MHz. There are eight chains, ``scan_in[k]`` to ``scan_out[k]``.
+100 MHz. There are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Hold
+``scan_mode`` and ``scan_en`` at 0 and ``scan_in`` steady in func.
 
 * Each partition has four chains. Chain k of the top enters partition k at
   ``u_pipe<k>.scan_in[0]``, runs through that partition's four chains in series
   and then through one eighth of the top's own flops to ``scan_out[k]``.
 * Every chain is clocked by scan_clk through the root mux and through each
   clock gate's test-enable pin, so all chains shift together.
-* ``scan_in`` and ``scan_out`` have 5.0 ns budgets against scan_clk.
+* ``scan_in`` and ``scan_out`` have 2.0 ns budgets against scan_clk, as
+  every other port has in shift.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - chain figure
+   * - chains, placement trial
      - value
-   * - flops per partition (four chains)
-     - TBD by first synthesis
-   * - top flops (eight shares)
-     - TBD by first synthesis
+   * - flops per partition
+     - 3,168 in four chains of 792
+   * - top's own flops
+     - 6,965 in eight shares of 871 (868 on chain 7)
    * - longest chain, scan_clk cycles per load
-     - TBD by first synthesis
+     - 4,039 (40.4 us)
 
 Contents of flops and SRAMs are arbitrary after shifting, so a link reset must
 follow every scan session.
@@ -151,8 +155,9 @@ follow every scan session.
 Hand-off views
 ==============
 
-Make builds these for each level (``dgm_top`` and ``dgm_pipe``) from a clean
-checkout.
+Make is to build these for each level (``dgm_top`` and ``dgm_pipe``) from a
+clean checkout. So far the flow reaches placement, and it builds the
+partition's LEF and Liberty from the placed database for the top's use.
 
 .. list-table::
    :header-rows: 1
@@ -186,16 +191,9 @@ straps at fixed feed points. The static IR limit of 3% per rail is split, with
 2.0% inside the top from the feed points down and 1.0% inside each partition.
 The chip grid's own drop to the feed points is outside both.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - feed points
-     - value
-   * - positions and count on M8
-     - TBD with the chip grid
-   * - pitch of the chip's M8 and M9 straps
-     - TBD with the chip grid
+The positions of the feed points on M8 and the pitch of the chip's M8 and M9
+straps are set with the chip grid and are not known yet.
 
 For IR analysis every SRAM macro counts 2 mW, 64 mW for the 32 macros. The
-standard-cell power comes from the activity of the testbench's sustained run.
+standard-cell power will come from the activity of the testbench's workload
+run. The IR analysis has not been run yet.

@@ -12,9 +12,10 @@ specification*.
 Ports
 =====
 
-Budgets are the external share of the period. Pipe budgets count from the mean
-clock arrival at the port registers, and host link budgets from ring_clk at its
-pin. Every minimum (hold) delay is 0.
+Budgets are the external share of the period. Pipe, APB and scan budgets count
+from the mean clock arrival at the port registers, and host link budgets from
+ring_clk at its pin. Every minimum (hold) delay is 0. In shift mode every
+functional port is held to 2.0 ns against scan_clk.
 
 West edge, for each pipe k from 0 (south) to 7:
 
@@ -184,21 +185,23 @@ South edge:
      - in
      - 8
      - scan_clk
-     - 5.0 ns in
-     - chain k input
+     - 2.0 ns in
+     - chain k input, held in func
    * - ``scan_out``
      - out
      - 8
      - scan_clk
-     - 5.0 ns out
+     - 2.0 ns out
      - chain k output
 
 Partition ports
 ---------------
 
-``dgm_pipe`` is hardened on its own, with ``RKC_ENTRIES`` fixed inside it
-(range 16 to 24, no override at instantiation). Its budgets leave the top the
-long wires down the column.
+``dgm_pipe`` is hardened on its own, with ``RKC_ENTRIES`` fixed inside it at
+24 (range 16 to 24, no override at instantiation). Its budgets leave the top
+the long wires down the column. The clock pins are driven by an ICGx4 at the
+tap, the pipe inputs by a BUFx4 and the other inputs by a BUFx2, and every
+output carries 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -222,32 +225,32 @@ long wires down the column.
    * - ``pipe_data[255:0]``, ``pipe_valid``
      - in
      - core_clk
-     - 420 ps in
-     - as the die pins
+     - 440 ps in
+     - as the die pins, plus the top's port buffer
    * - ``pipe_pause``
      - out
      - core_clk
-     - 420 ps out
-     - as the die pin
+     - 440 ps out
+     - as the die pin, plus the top's port buffer
    * - ``head_valid``, ``next_valid``, ``head_digest[127:0]``
      - out
      - half_clk
-     - 1300 ps out
+     - 1500 ps out
      - registered output buffer state
    * - ``head_pop``
      - in
      - half_clk
-     - 1300 ps in
+     - 900 ps in
      - from the allocator's grant register
    * - ``cfg_key_offset[19:0]``, ``cfg_ts_offset[19:0]``, ``cfg_window[9:0]``
      - in
      - core_clk
-     - 600 ps in
+     - 470 ps in
      - type t at bits [5t+4:5t], from the configuration registers
    * - ``cfg_epoch[11:0]``
      - in
      - core_clk
-     - 300 ps in
+     - 470 ps in
      - epoch, registered per partition at its tap
    * - ``scan_en``
      - in
@@ -256,15 +259,15 @@ long wires down the column.
      -
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
-     - scan_clk
-     - 6.0 ns in and out
-     - four chains
+     - core_clk
+     - 470 ps in and out
+     - four chains, 2.0 ns against scan_clk in shift
 
 At a half edge with ``head_pop`` at 1 the head is consumed and the next entry,
 or a new one, becomes the head at that edge. The allocator may grant one input
-on consecutive half edges when ``next_valid`` was 1 at the grant decision. The
-partition should register ``cfg_*`` on entry, because 600 ps of the core period
-is spent in the top.
+on consecutive half edges when ``next_valid`` was 1 at the grant decision.
+The partition registers every ``cfg_*`` input, the offsets after a select by
+the record's type.
 
 
 Pipe port
@@ -302,15 +305,16 @@ still arrive, so at most one record is accepted after ``pipe<k>_pause`` rises.
 The partition keeps room for that record. No accepted record is ever dropped
 for lack of room, only by the repeat rule or by a core reset.
 
-``pipe<k>_pause`` rises at the first core edge at which the partition is in
-reset. It stays 1 until the first core edge at which the partition is out of
-reset, and falls at that edge if the queue has room. The pipe samples it at 0
-on the next edge and may present a record in the cycle that follows, so the
-first record can be accepted at the second core edge after the partition leaves
-reset. With the planned reset
-depth the partition enters and leaves reset at the fourth core edge after the
-first edge that samples ``core_rst_n`` at the new level (depth to be confirmed
-by the reset staging RTL).
+``pipe<k>_pause`` is raised when the partition's queue level (digests written
+less digests moved to its output buffer) reaches 123, which leaves room for
+the six records that can still reach the queue after the level is sampled. The queue holds 128 digests and three
+more in its output buffer.
+
+Let edge 1 be the first core edge that samples ``core_rst_n`` at a new level.
+The partition is in reset from edge 5 after the pin falls through edge 4 after
+it rises, one edge later if the first sample is metastable. ``pipe<k>_pause``
+rises at edge 5 after the pin falls and falls at edge 5 after it rises. The
+pipe samples it at 0 at edge 6, so the first record can be accepted at edge 7.
 
 
 Input record
@@ -441,31 +445,37 @@ reported.
 Cache
 -----
 
-Each pipe has its own cache of ``RKC_ENTRIES`` entries, each with a key, a
-12-bit stamp and a 2-bit staleness counter. Every counter steps, saturating at
-2, on each staleness step, and an entry whose counter is 2 counts as empty. The
-cache decides with its own view of the epoch, now_c.
+Each pipe has its own cache of ``RKC_ENTRIES`` (24) entries, each holding a
+key, a 12-bit stamp and a 2-bit staleness counter, replaced oldest first. The
+cache decides with its own view of the epoch, now_c, and of the window (Epoch
+views). Seen at the ports, the rule is:
 
-* A record is a cache repeat when an entry holds its key with a counter below 2
-  and a stamp inside the window at now_c. A repeat is dropped and changes
-  nothing.
-* Every other record passes. Its key is written with stamp now_c and counter 0
-  into the entry named by a FIFO pointer, which then advances, so the oldest
-  entry is replaced first.
-* If another entry already holds that key (outside the window), it is made
-  empty in the same cycle, so one key has one live entry. If the pointer names
-  that same entry, the write wins.
-* A record one core cycle behind another of the same pipe sees the earlier
-  record's entry.
+* A record is a cache repeat when one of the last ``RKC_ENTRIES`` records of
+  its pipe that passed the cache has the same key and now_c(record) -
+  now_c(earlier) < W, counted on the unwrapped epoch line and with the W that
+  the record sees. The record directly ahead counts too.
+* A repeat is dropped and changes nothing. Every other record passes, and its
+  key takes the oldest entry with stamp now_c.
+* The cache is empty after a core reset.
+
+The 12-bit stamps do not spoil the rule. An entry's counter steps, saturating
+at 2, one edge after the cache's view takes a value whose low ten bits are 0,
+and a write sets it to 0 and wins over a step at the same edge. An entry
+therefore reads as empty from between 1,025 and 2,049 epochs after its write,
+before its age can wrap, and W is at most 1,023. When a record passes, an older
+entry with the same expired key is emptied, which cannot be seen at the ports.
 
 Filter
 ------
 
 The filter has 128 sets of 8 ways. A way holds a key, a valid bit, the pipe
 and a 12-bit stamp. Each set has a 3-bit FIFO pointer and a 2-bit staleness
-counter in flops, and the counter is 2 after reset. Counters step like the
-cache's. A lookup of digest d uses set d.index at the filter's view of the
-epoch, now_f.
+counter in flops, and the counter is 2 after reset. A counter steps, saturating
+at 2, in every core cycle in which the epoch advances to a value whose low ten
+bits are 0, and a lookup sets it to the number of such steps after its own
+now_f, so a set is stale when two or more multiples of 1,024 have been reached
+since the now_f of its last lookup. A lookup of digest d uses set d.index at
+the filter's view of the epoch, now_f.
 
 * If the set's counter is 2, every way counts as invalid.
 * A way is live when it is valid and its stamp is inside the window at now_f.
@@ -486,12 +496,11 @@ A record is reported on the host link exactly when it passes its pipe's cache
 and then misses in the filter. Because neither a repeat nor a hit renews a
 stamp, a key that keeps arriving is reported once per window.
 
-With W constant, the 12-bit stamps and the staleness counters together make
-the window exact. An entry or way is live exactly when fewer than W epochs have
-passed since its stamp on the unwrapped time line. A set's counter reaches 2
-between 1,024 and 2,048 epochs after the set's last lookup. By then every stamp
-in the set is outside any window, and no age has wrapped yet. A cache entry
-behaves the same way from its last write.
+The 12-bit stamps and the staleness counters together make the filter's
+window exact. A way is live exactly when fewer than W epochs have passed since
+its stamp on the unwrapped time line. A set's counter reaches 2 between 1,024
+and 2,048 epochs after the set's last lookup. By then every stamp in the set is
+outside any window, and no age has wrapped yet.
 
 Capacity limits what the rule can remember, and the model must keep the same
 structures:
@@ -506,25 +515,31 @@ structures:
 Epoch views
 -----------
 
-Each decision uses the epoch of the top's counter from a fixed number of core
-cycles earlier, and sees the staleness steps with the same delay.
+Both decisions read the top's epoch counter E, and the staleness steps follow
+the same view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 22 78
 
    * - view
-     - delay behind the top's epoch counter
-   * - now_c, at a record's cache decision
-     - TBD from the RTL, in core cycles
-   * - now_f, at a digest's filter decision
-     - TBD from the RTL, in core cycles
+     - value
+   * - now_c
+     - E during the core cycle in which the record is on ``pipe<k>_data``,
+       that is the cycle that ends with the edge that takes it. The record
+       uses the ``TYPE_OFFSETS`` held in that same cycle and the ``WINDOW``
+       held in the next one.
+   * - now_f
+     - E during the core cycle that ends with the edge at which the filter
+       takes the digest from its input gearbox (the lookup edge), two core
+       edges before the decision register. The filter uses the ``WINDOW``
+       held in that same cycle.
 
-A record reaches its filter decision at least 10 core cycles after its cache
-decision. If the epoch advances in between, the two decisions see different
-epochs. A record can then pass its cache at the end of a window and still hit
-the filter's way, which was stamped a little later, so that key goes
-unreported until its next window.
+Without contention the lookup edge comes 10 or 11 core edges after the edge
+that takes the record, and any wait in a queue adds to that. If the epoch
+advances in between, the two decisions see different epochs. A record can then
+pass its cache at the end of a window and still hit the filter's way, which
+was stamped a little later, so that key goes unreported until its next window.
 
 
 Host link
@@ -535,10 +550,14 @@ Batches
 
 Unique digests are sorted by type, and type r goes to ring r. Each type has two
 batch buffers of eight digests. A batch opens with its first digest and closes
-when it holds eight, or partial at the first half edge at which ``BATCH_TIMEOUT``
-or more half cycles have passed since its first digest was taken. A digest of
-that type taken at the closing edge joins the batch first. With
-``BATCH_TIMEOUT`` at 0 a batch closes only when full.
+when it holds eight, or partial at the Nth half edge after the edge that took
+its first digest, N being ``BATCH_TIMEOUT``. A digest of that type taken at the
+closing edge joins the batch. With ``BATCH_TIMEOUT`` at 0 a batch closes only
+when full. The builder takes at most one digest per half edge, from a single
+input in filter order.
+
+A digest whose type has no open batch and both buffers closed and not yet read
+out of the payload memory waits at that input, and every type waits behind it.
 
 Within a batch the digests are sent in order of the signed 32-bit difference
 (ts - ts_first), where ts_first is the timestamp of the digest that arrived
@@ -566,7 +585,7 @@ Ordering
 --------
 
 * Closed batches are sent in the order in which they closed. Batches that close
-  at the same half edge may go in either order.
+  at the same half edge are sent in type order, lowest first.
 * Between the first and the last beat of a batch no beat of another batch is
   sent. There can be idle edges inside a batch, for example while its ring
   waits for a credit, and every ring then waits.
@@ -592,11 +611,12 @@ beats.
 Closing beat
 ------------
 
-A core reset alone keeps the credit counters, and at most one batch can be cut
-short on the link, because batches never interleave. If the DMA had taken some
-beats of a batch on ring r but not its last, the block sends one closing beat
-on ring r after the reset, before any other beat on ring r. Beats of other
-rings may precede it. The closing beat has ``ring_id`` = r, and its
+A core reset alone keeps the credit counters. A beat counts as taken at the
+first ring_clk edge after its launch. If the DMA had taken some beats of a
+batch on ring r but not its last when a core reset came, ring r owes one
+closing beat. An owed closing beat is sent at the first ring_clk edge at which
+its ring has a credit, ahead of any data beat, lowest ring first when several
+are ready, and a ring that owes one sends nothing else. The closing beat has ``ring_id`` = r, and its
 ``ring_data`` is zero except bit 0 (last of the first digest) at 1 and bits
 [2:1] (type of the first digest) at the inverse of r. A real digest on ring r
 always has type r, so the host can tell the two apart. The closing beat takes a
@@ -672,16 +692,18 @@ Access rules:
 * The counters wrap at 2^32 and are cleared by the core reset.
 * Every access, reads and errors included, is carried into the core domain and
   back by a four-phase handshake, and ``apb_pready`` stays 0 until it returns.
-  An access has between 4 and 8 wait states (to be confirmed by the APB
-  handshake RTL).
+  ``apb_pready`` comes from a register. An access has 3 wait states, or 4 when
+  its setup phase directly follows the previous access, because a new access
+  starts only after the previous acknowledge has fallen. An access set up in
+  the APB cycle in which ``apb_presetn`` rises has 6.
 
 When a write takes effect
 -------------------------
 
 The core side performs an access at the core edge at which it first sees the
 request. A written register holds the new value from that edge on, and a read
-returns the value held at that edge. A counter read does not include an event
-of that same core cycle.
+returns the value held before that edge, so a counter read does not include an
+event counted at that same edge.
 
 * ``TYPE_OFFSETS[t]``: each record is extracted with one value of its type's
   register, both offsets from the same value. A record accepted after the
@@ -694,9 +716,10 @@ of that same core cycle.
 * ``EPOCH_CYCLES``: the counter compares its cycle count with the new value from
   the next core edge. A value below the current count advances the epoch at
   that edge.
-* ``BATCH_TIMEOUT``: every open batch compares its elapsed half cycles with the
-  new value from the next half edge, and closes there if it has already reached
-  it.
+* ``BATCH_TIMEOUT``: the batch builder samples the register at every half
+  edge and compares at the next. An open batch meets the new value from the
+  second half edge after the write takes effect, and closes there if it has
+  already reached it.
 
 
 Ports across resets
@@ -713,16 +736,16 @@ No port accepts a transfer while the logic behind it is in reset.
      - first transfer after the reset
    * - pipe
      - ``pipe_pause`` at 1, no record accepted, records inside dropped
-     - at the second core edge after the partition leaves reset
+     - at edge 7 after the first edge that samples ``core_rst_n`` high (Pipe port)
    * - APB, APB reset
      - ``apb_pready`` and ``apb_pslverr`` at 0, the access waits
      - an access held over the release is performed and completes normally
    * - APB, core reset
-     - ``apb_pready`` stays 0 for an access the core side has not performed
-     - the access is performed once the core side leaves reset
+     - ``apb_pready`` stays 0 for an access whose acknowledge has not reached the APB side
+     - the access is performed once the core side leaves reset, a second time if it was performed just before the reset
    * - host link, core reset
-     - ring_clk stopped low, nothing sent, no credit counted
-     - ring_clk restarts at the fourth core edge after release, ``ring_valid`` is 0 at that edge and credits returned there count
+     - ring_clk stopped low from edge 5 after the first edge that samples ``core_rst_n`` low, nothing sent, no credit counted
+     - ring_clk restarts at edge 8 after the first edge that samples ``core_rst_n`` high, ``ring_valid`` is 0 at that edge and credits returned there count
    * - host link, APB reset alone
      - unaffected
      -
@@ -749,7 +772,13 @@ Simultaneous requests
    * - the same key from two pipes in one half cycle
      - Both pass their own caches. The allocator orders the two, and the first
        looked up misses and is reported with its pipe number. The second hits
-       the way just inserted and is dropped. Which pipe comes first is free.
+       the way just inserted and is dropped. The allocator grants up to two
+       heads per half edge, the longest waiting first, by a count of half
+       edges waited that saturates at 15. Ties go to the input nearest at or
+       after a round-robin pointer, which is 0 after a core reset and moves to
+       one past the later-ranked grant. The first-ranked grant takes crossbar
+       output 0 and is looked up first, and a single grant always takes output
+       0.
    * - two records of one pipe with the same key in consecutive core cycles
      - The second is a cache repeat.
    * - APB write of an offset or of the window while records are in flight
@@ -762,13 +791,13 @@ Simultaneous requests
    * - eighth digest of a batch taken at the edge of its timeout
      - It joins the batch, which closes full with eight digests, the last bit on
        the final one in sorted order.
-   * - a batch full on a type whose two buffers are both in use
-     - The batch closes and waits its turn. The next digest of that type is not
-       taken until the older buffer has been read out to the ring port, and the
-       batch builder takes no digest of any type meanwhile. The wait goes back
-       through the filter to ``pipe_pause``, and nothing is lost or reordered.
+   * - a digest of a type whose two buffers are both closed and not yet read out
+     - The digest waits at the builder's input until the older buffer has been
+       read out of the payload memory, and the builder takes no digest of any
+       type meanwhile. The wait goes back through the filter to ``pipe_pause``,
+       and nothing is lost or reordered.
    * - batches of two types closing at the same half edge
-     - Either may be sent first, each whole.
+     - Sent in type order, lowest first, each whole.
    * - staleness step in the cycle a set is looked up
      - Either order. The ports cannot tell the difference because W is at
        most 1,023.
@@ -779,9 +808,10 @@ Simultaneous requests
    * - record at a pipe port in the cycle a core reset reaches the partition
      - Not accepted, and every record accepted before it and not yet reported
        is dropped.
-   * - record at a pipe port at the first core edge after the partition's reset
-     - The pipe sampled ``pipe_pause`` at 1 and must not present one. The first
-       record is accepted at the second edge.
+   * - record at a pipe port at the first two core edges after the partition's reset
+     - The pipe sampled ``pipe_pause`` at 1 at the edge before each and must not
+       present one. The first record is accepted at the third edge, edge 7
+       after the first edge that samples ``core_rst_n`` high.
    * - APB access under way when the APB reset starts
      - It may or may not have taken effect. The master starts it again after
        the reset.

@@ -34,7 +34,7 @@ rate, where the batch builder sorts each type into batches of eight. The
 host-ring port sends each closed batch as 256-bit beats of two digests at the
 quarter rate.
 
-Partition units (about 22,000 cells with ``RKC_ENTRIES`` at 24):
+Partition units (about 13,000 cells with ``RKC_ENTRIES`` at 24):
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +63,9 @@ Partition units (about 22,000 cells with ``RKC_ENTRIES`` at 24):
    * - digest queue
      - ``dgm_pipe_queue``
      - core write, half read
-     - 128 digests in two 128x64 SRAMs, head and next buffer in flops, flop bypass while the queue is empty
+     - 128 digests in two 128x64 SRAMs, head, next and one spare slot in flops, flop bypass while the queue is empty
 
-Top units (about 17,000 cells):
+Top units (about 28,000 cells):
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ Top units (about 17,000 cells):
    * - gearboxes
      - ``dgm_gearbox_in``, ``dgm_gearbox_out``
      - half and core
-     - two digests per half cycle into one per core cycle, and back through the filter's output FIFO
+     - two digests per half cycle into one per core cycle through a head register and seven entries, and back through the filter's 16-entry output FIFO
    * - duplicate filter
      - ``dgm_filter``
      - core
@@ -112,8 +112,17 @@ Top units (about 17,000 cells):
      - quarter
      - beats, per-ring credits, closing beat, ``DIGESTS_SENT``
 
-The chip holds 8 x 22,000 + 17,000 = 193,000 cells and 8 x 2 + 10 + 6 = 32
-SRAM macros. Every SRAM sits behind ``dgm_sram_128x64`` or ``dgm_sram_32x46``,
+The first synthesis, from the RTL of commit 7288aff at the slow corner with
+every register kept, counted 12,924 cells in the partition with
+``RKC_ENTRIES`` at 24 (11,353 at 20 and 9,919 at 16) and 27,605 in the top's
+own logic. A cache entry costs about 390 cells, so no setting from 16 to 24
+comes near the planned 22,000 cells. We keep 24, the nearest, and correct the
+planned sizes to about 13,000 cells a partition and 28,000 in the top, without
+adding or removing logic. The top grew mainly in the filter and its gearboxes
+(about 12,200 cells before the output FIFO went from 4 to 16 entries and the
+input gearbox from 5 to 7) and in the crossbar, batch builder and ring port
+(11,250 cells). The chip holds about 8 x 13,000 + 28,000 = 132,000 cells and
+8 x 2 + 10 + 6 = 32 SRAM macros. Every SRAM sits behind ``dgm_sram_128x64`` or ``dgm_sram_32x46``,
 every clock gate behind ``dgm_clock_gate`` and every synchronizer behind
 ``dgm_sync``. Every SRAM input comes straight from a register.
 
@@ -161,19 +170,58 @@ The host link keeps one beat per ring_clk cycle on one ring as long as the DMA
 returns credits within the loop stated in *Oryx-DGM ports and registers*
 (Credits).
 
-The testbench's sustained run prints two figures. ``filter_per_kcycle`` counts
-lookups in 1,000 consecutive core cycles while both crossbar outputs have
-digests waiting. ``ring_per_khalf`` counts digests sent on the host link in
-1,000 consecutive half cycles of unique traffic with credits returned at once.
-Both must reach 1,000.
+Each partition pauses its pipe when the queue level (digests written less
+digests moved into the output slots) reaches 123. Six records can still arrive
+after the level is sampled: three in the partition's pipeline, one at the pin
+and two that the pipe may send before it sees the pause. The queue holds 128
+digests in the SRAMs and three in flops (head, next and one spare). The spare
+is needed because the SRAM read is requested half a cycle before the pop that
+makes room for it is known.
+
+The bench prints these figures, all from the runs of the testbench on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - figure
+     - result
+     - run and condition
+   * - ``filter_per_kcycle``
+     - 1,000
+     - ``workload``, lookups in 1,000 core cycles with digests waiting on both crossbar outputs
+   * - ``ring_per_khalf``
+     - 1,000
+     - ``workload``, digests on the link in 1,000 half cycles of unique traffic with credits returned at once, types in batch-sized runs with the timestamp order 10, 30, 20, 40, 50, 70, 60, 80
+   * - ``one_pipe_per_khalf``, ``two_pipe_per_khalf``
+     - 1,000
+     - ``one_pipe_rate``, unique traffic on one and on two pipes
+   * - ``two_pipe_filter_per_kcycle``
+     - 1,000
+     - ``one_pipe_rate``, two pipes with shared keys
+   * - ``link_latency_cycles``
+     - 35
+     - ``one_pipe_rate``, pin to link for the last record of a full batch, bound 42
+
+Known weakness
+--------------
+
+The link reaches 1,000 digests per 1,000 half cycles only when digest types
+arrive in runs of about a batch, as in the workload. With a uniformly random
+type per digest, a variant of the workload run gave 974 to 987 per 1,000 half
+cycles (about 98%). Each type has two batch buffers. At full load a type often
+has both closed and waiting for the ring port, and its next digest then stops
+the builder's single input for every type. There is no fix in this release,
+because the figure holds for the specified workload. A third buffer per type
+would remove the stall.
 
 
 Latency
 =======
 
-We count from the core edge at which the partition's input register takes a
+We count from the core edge n at which the partition's input register takes a
 record to the core edge at which the filter registers its hit or miss, with no
-other traffic.
+other traffic. The table is the pipeline as built.
 
 .. list-table::
    :header-rows: 1
@@ -182,34 +230,44 @@ other traffic.
    * - step
      - clock
      - core cycles
-   * - input register, extractor, hash and cache compare, cache decision
+   * - extractor and hash, cache compare, cache decision register
      - core
-     - 4
-   * - queue bypass into the head register on the next half edge
+     - 2
+   * - queue write registers
+     - core
+     - 1
+   * - flop bypass into the head register on the next half edge
      - half
-     - up to 2
+     - 1 or 2
    * - allocation and registered grant
      - half
      - 2
-   * - crossbar data down the column into the centre
+   * - crossbar data down the column into the centre register
      - half
      - 2
-   * - gearbox into the filter
+   * - gearbox head register
      - core
      - 1
-   * - filter read, compare and decision
+   * - filter lookup (SRAM read), compare, decision register
      - core
      - 3
-   * - total planned
+   * - total
      -
-     - 14
+     - 12 or 13
    * - limit
      -
      - 18
 
-The four spare cycles are kept for a second wire stage on the crossbar if
-placement asks for one. The filter's update bypass lets the next core cycle's
-lookup of the same set see the update, so back-to-back lookups add no stall.
+The head register is loaded at edge n+4 when that is a half edge and at n+5
+otherwise. Two records back to back into an empty queue both reach head and
+next by n+6. A digest that finds the queue not empty passes through the SRAM,
+which adds 4 core cycles. The latency check (tests/latency) measured 12 or 13
+core cycles on every pipe, worst 13, for unique and repeated keys alike. The
+plan had 14, because it allowed two cycles for the head register step. Five
+cycles remain against the limit, and the placement trial did not call for a
+second wire stage on the crossbar. The filter's update bypass lets the next
+core cycle's lookup of the same set see the update, so back-to-back lookups
+add no stall.
 
 
 Clocking
@@ -257,7 +315,11 @@ while the staged core reset is asserted and while ``scan_mode`` is 1, and its
 reset stage has the same depth as every unit's, so counter and units leave
 reset on the same edge. Each gate has its own enable register, all at the same
 depth from the counter, so every enable meets the gate's setup at the next
-rising edge.
+rising edge. An enable register acts one edge after it is loaded, so its input
+looks two edges ahead. It takes the reset from the root stage, one flop ahead
+of the units, so the internal gates open on exactly the edges at which the
+units are in reset, and the half and quarter pattern runs on without a break
+at release.
 
 .. list-table::
    :header-rows: 1
@@ -291,20 +353,30 @@ rising edge.
 
 Every gate is the same ICG cell type behind ``dgm_clock_gate``, and every
 test-enable pin is driven by ``scan_mode``, so in shift every gate passes
-scan_clk. After the core reset is released the counter reads 1, 2, 3, 0 on the
-first four edges. The first half edge is therefore the second core edge after
-release and the first quarter and ring edge is the fourth. The phase
-simulation must show this within 8 core cycles of release and after scan exit.
+scan_clk. After the last reset edge the counter reads 1, 2, 3, 0 on the next
+four edges, so the first half edge is the second core edge after the last
+reset edge and the first quarter and ring edge is the fourth. Counted from the
+first core edge that samples ``core_rst_n`` high, the last reset edge is edge 4,
+the first half edge is edge 6 and the first quarter and ring edge is edge 8
+(one later if the first sample is metastable). The phase check (tests/phase,
+four-state) measured exactly these edges at power-up and after core resets in
+mid-traffic started in each phase of the quarter period, and half and
+quarter on the second and fourth core edge after scan exit. The smallest
+ring_clk period it saw was 4 core cycles.
 
 In the constraints the divided clocks are generated clocks on the gate outputs:
 half_clk with ``-edges {1 2 5}`` and quarter_clk with ``-edges {1 2 9}`` of
-core_clk, and ring_clk with ``-edges {1 2 9}`` on its output port. Every quarter
+core_clk. The ring gate's output belongs to quarter_clk, and ring_clk is a
+combinational generated clock of it on the ``ring_clk`` port. Every quarter
 edge is a half edge and every half edge a core edge, which is what the
 constraints assume. Every path between core, half and quarter registers is a
-timed one-core-period path without a multicycle exception, with 30 ps of setup
-uncertainty in both directions. The two ends of such a path hang off different
-gates, so tree skew lands on it in full. We bound that skew at 80 ps per
-register pair.
+timed one-core-period path without a multicycle exception. The sign-off limits
+require each clock's own setup uncertainty wherever it captures, so a path into
+a core register carries 30 ps, while a path into a half register carries 60 ps
+and one into a quarter register 110 ps. On paths into half and quarter
+registers this is stricter than the requirement's 30 ps between ratios. The two
+ends of such a path hang off different gates, so tree skew lands on it in
+full. We bound that skew at 80 ps per register pair.
 
 While the core reset is asserted the internal half and quarter gates pass every
 core edge, so every half and quarter register takes its reset. This is safe
@@ -334,7 +406,9 @@ address and data holding registers stay stable from the request until the
 acknowledge returns, so the core side reads them as quasi-static signals. Their
 paths get a datapath-only maximum delay of one core period in place of a clock
 relation, because the core side samples them at least two core edges after
-they settle. The reset pins feed synchronizers only and are not timed.
+they settle. The same bound, with the hold check cut, applies in both
+directions. Each reset pin feeds only its synchronizer, and its wire is
+bounded to one period of that synchronizer's clock with no hold check.
 
 
 Resets
@@ -362,13 +436,17 @@ root clock and is forced inactive while ``scan_mode`` is 1.
      - the APB side of ``dgm_apb_regs``
    * - link reset
      - core reset and the APB reset seen in the core domain through a ``dgm_sync``
-     - staged like the core reset
-     - the ring port's credit counters and open-batch flags
+     - one stage, at the depth of the unit stages
+     - the ring port's credit counters, open-batch flags and owed closing beats
 
-The depths in the reset path are 2 synchronizer flops, 1 root stage and 1 unit
-stage, so a unit register first sees the reset at the fourth core edge after
-the first edge that samples the pin low, and leaves reset equally late after
-the release. These depths are to be confirmed by the clock and reset RTL.
+The core reset passes 2 synchronizer flops, 1 root stage and 1 unit stage.
+Let edge 1 be the first core edge that samples ``core_rst_n`` at a new level.
+The unit stages change at edge 4, so unit registers take their reset first at
+edge 5 after the pin falls and last at edge 4 after it rises, one edge later if
+the first sample is metastable. The APB reset passes 2 synchronizer flops and
+1 stage on the APB root. Counted the same way in APB edges, the APB registers
+take their reset first at edge 4 after ``apb_presetn`` falls and last at edge
+3 after it rises.
 
 What each reset does:
 
@@ -397,20 +475,20 @@ What each reset does:
      - kept
      - defaults and 0
    * - APB handshake and holding registers
-     - kept, the access waits
-     - cleared
+     - APB side kept, the access waits and is carried out after the reset, possibly a second time
+     - cleared, an access under way may or may not take effect
      - cleared
    * - ring credit counters and open-batch flags
+     - kept, a cut batch owes a closing beat
      - kept
-     - kept
-     - 16 credits, no open batch
+     - 16 credits, no open batch, nothing owed
    * - clocks
      - internal gates open, ring_clk stopped low
      - running
      - as for core reset
 
 A core reset alone lets the host link continue where it stopped. The port
-keeps its credits and ends a batch cut short by one closing beat after the
+keeps its credits and ends each batch cut short by one closing beat after the
 reset (*Oryx-DGM ports and registers*, Host link). At power-up both resets are
 asserted, which is a link reset.
 
@@ -418,60 +496,38 @@ Minimum lengths
 ---------------
 
 The synchronizer and stage depths delay assertion and release by the same
-amount, so they set how late the reset acts but not how long it lasts inside.
-What the length must cover is the sampling uncertainty of the pin and the
-clocks, pipelines and handshakes that have to be cleared.
+amount, so they set how late a reset acts but not how long it lasts inside.
+Every register is reset synchronously, and while the core reset is asserted
+every half and quarter register sees every core edge, so one edge of internal
+reset clears every unit, pipeline and handshake behind it. What the pin length
+must cover is the sampling of an asynchronous pin and, for the link reset, the
+path of the APB reset into the core domain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 62 19 19
+   :widths: 28 36 36
 
-   * - core reset, at ``core_rst_n``
-     - core cycles
-     - source
-   * - pin sampled by an asynchronous synchronizer
-     - 1
-     - derived
-   * - one full quarter period, so every quarter register sees the reset even before the forced gate opening acts
-     - 4
-     - derived
-   * - the one record a pipe may still send after ``pipe_pause`` rises
-     - 1
-     - derived
-   * - derived minimum
-     - 6
-     -
-   * - specified minimum
-     - 16
-     - covers two more stages and the depths still to be confirmed
+   * - reset
+     - needed by the logic
+     - specified minimum
+   * - ``core_rst_n``
+     - 2 core cycles
+     - 16 core cycles
+   * - ``apb_presetn``
+     - 2 APB cycles
+     - 4 APB cycles
+   * - link reset, both pins low together
+     - 4 APB cycles plus 4 core cycles
+     - 4 APB cycles plus 16 core cycles
 
-.. list-table::
-   :header-rows: 1
-   :widths: 62 19 19
-
-   * - APB reset, at ``apb_presetn``
-     - APB cycles
-     - source
-   * - pin sampled by an asynchronous synchronizer
-     - 1
-     - derived
-   * - request cleared, seen by the core side, acknowledge dropped (under 4 ns)
-     - 1
-     - derived
-   * - acknowledge back through two synchronizer flops, handshake idle
-     - 2
-     - derived
-   * - specified minimum
-     - 4
-     -
-
-For a link reset both pins must be low together long enough for the APB reset
-to reach the core side while the core reset is still asserted. That path is up
-to 3 APB cycles (sampling and synchronizer) and 3 core cycles (second
-synchronizer) longer than the core reset's, and the credit counters need one
-edge of the result. The derived overlap is therefore 3 APB cycles and 4 core
-cycles. We specify an overlap of at least 4 APB cycles plus 16 core cycles,
-with both clocks running.
+The two cycles cover a sample lost to metastability. For the link reset the
+APB reset reaches the core side through 3 APB flops and 2 core synchronizer
+flops, and the credit counters need one edge of the result while the core
+reset is still asserted. The specified minimums leave margin over these needs,
+and every reset in the bench uses them. ``reset_minimum`` starts a core reset
+in each of 48 core cycles of an APB write and link resets at random points in
+traffic, and ``reset_link`` starts one from the random state that a scan shift
+leaves. Both clocks must run during a reset.
 
 
 Modes and scan
@@ -498,33 +554,58 @@ Only these two modes are timed. Each partition has four scan chains. At the
 top, ``scan_in[k]`` enters ``u_pipe<k>.scan_in[0]``, the partition's chains
 run in series through ``scan_out[j-1]`` to ``scan_in[j]``, and
 ``u_pipe<k>.scan_out[3]`` continues through one eighth of the top's own flops
-to ``scan_out[k]``. The partition RTL ties its scan outputs to 0 and the flow
-stitches the chains by location after the first global placement. Chain
-lengths follow from the flop counts of the first synthesis (TBD by first
-synthesis).
+to ``scan_out[k]``. The partition RTL ties its scan outputs to 0. The flow
+swaps every flop for its scan twin and stitches the chains by location after
+global placement, cutting each level's flops into equal groups along the
+longer side of the die. A synchronizer's first stage never ends a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - chains, placement trial
+     - chains
+     - flops
+   * - partition
+     - 4
+     - 792 each
+   * - top's own flops
+     - 8
+     - 871 (868 on chain 7)
+   * - top chain k, partition k's chains and the top's share
+     - 8
+     - up to 4,039
+
+A load therefore takes 4,039 scan_clk cycles, 40.4 us at 100 MHz.
+
+The root clock muxes are built from an inverter and an AND-OR cell, because
+the library has no 2:1 multiplexer cell, and they are not glitch free.
+``scan_mode`` may therefore change only while core_clk and scan_clk are both
+low. The APB root can glitch at the change, which is harmless because the APB
+side is reset at scan exit.
 
 Entry:
 
-#. Stop core_clk, apb_pclk and scan_clk low. The root muxes are plain 2:1
-   clock muxes, so their select must not change while an input is high.
-#. Set ``scan_mode`` to 1, then ``scan_en`` to 1.
-#. Shift on scan_clk. Every chain shifts together and a load takes as many
-   scan_clk cycles as the longest chain has flops.
+#. Stop scan_clk low.
+#. In a low phase of core_clk, set ``scan_mode`` and ``scan_en`` to 1.
+#. Shift on scan_clk. Every chain shifts together.
 
 Exit:
 
-#. Stop scan_clk low, and hold ``core_rst_n`` and ``apb_presetn`` low.
-#. Set ``scan_en`` to 0, then ``scan_mode`` to 0, with core_clk and apb_pclk
-   still low.
-#. Start core_clk and apb_pclk and keep both resets low for at least the link
-   reset overlap.
-#. Release the resets. The phase check then shows half and quarter on their
-   assumed edges within 8 core cycles.
+#. Stop scan_clk low, and pull ``core_rst_n`` and ``apb_presetn`` low.
+#. In a low phase of core_clk, set ``scan_en`` and ``scan_mode`` to 0.
+#. Keep both resets low, with core_clk and apb_pclk running, for at least the
+   link reset overlap, then release them.
 
 Shifting leaves every flop and SRAM with arbitrary contents, and SRAMs can be
-written during shift. A link reset after every scan session restores a defined
-state, as at power-up. ring_clk carries scan_clk in shift and can pulse
-irregularly until the core reset reaches the gate enables after scan exit.
+written during shift. The phase counter is held at 0 in scan mode, but the gate
+enable registers keep shifted values, and the credit counters are arbitrary.
+Scan exit therefore ends with a core reset held together with the APB reset (a
+link reset), which restores the state of power-up. A single scan_clk pulse with
+``scan_en`` at 0 and ``scan_mode`` at 1 would also set the enables, but not the
+credits. ring_clk carries scan_clk in shift and can pulse irregularly until the
+core reset reaches the gate enables after scan exit. The ``reset_link`` run
+starts from random shifted data and leaves shift with both resets low.
 
 
 Floorplan
@@ -533,187 +614,124 @@ Floorplan
 The die is a rectangle with north-south about 1.8 times east-west. The eight
 partitions are stacked along the west edge in pipe order, pipe 0 at the south,
 and the top's logic and SRAMs stand in a strip east of them. Sizes are in
-whole placement rows (0.27 um) and sites (0.054 um).
+whole placement rows (0.27 um) and sites (0.054 um). Utilization counts
+standard cells and SRAMs over the core area.
 
 Partition
 ---------
 
 Data flows west to east, from the pipe pins to the two queue SRAMs at the east
-end, and the head leaves by pins on the north edge. The partition routes on M1
-to M5. The SRAM rules come from
-the review of the architecture (Design review of the architecture, R7):
+end, and the head leaves by pins on the north edge. The partition routes on M2
+to M5. The SRAM rules come from the review of the architecture (Design review
+of the architecture, R7):
 
-* Both SRAMs stand unrotated (R0), pins facing west, flush with the
-  partition's south edge, and the eastern one flush with the east edge.
-* A 4.32 um pin-access gap separates the two, and the eastern SRAM's wires
-  leave it northward through the sliver above the SRAMs.
-* The sliver above the SRAMs and the gap are blocked for placement, apart from
-  the tie cells of the eastern SRAM's write mask, which are placed in the gap.
-* The western SRAM has a 2.0 um halo on its pin side.
+* Both SRAMs (8.36 x 33.6 um) stand unrotated (R0), pins facing west, flush
+  with the partition's south edge, and the eastern one flush with the east
+  edge.
+* A 6.0 um channel without rows separates the two, and the eastern SRAM's
+  wires leave through it and through the 5 um sliver above the SRAMs.
+* The sliver is blocked for placement. Its rows stay, so that their rails join
+  the straps over the SRAMs, and only the end caps at the east edge stand in
+  it.
+* Each SRAM's write mask is tied high by one tie cell on one net, kept from
+  repair, so that no fan of tie nets crowds the sliver.
 * Every pin to the top is on the north edge, west of the SRAMs, so no pin needs
   a wire past them.
-* The M4 supply stripes of an unrotated SRAM cross the M5 straps at right
+* The M4 supply bars of an unrotated SRAM cross the M5 straps at right
   angles, which is why no rotated placement is allowed.
 
-The SRAM strip at the east end is 2.00 + 8.36 + 4.32 + 8.36 = 23.04 um wide.
-
-The partition height H follows from three limits, and the last one governs.
-
-* SRAM and escape: 33.6 um of SRAM plus a sliver for the eastern SRAM's 146
-  signal nets. M4 and M2 give about 43 horizontal tracks per um, so at 70% use
-  the sliver needs 4.9 um and H is at least 38.5 um.
-* West pins: 256 data bits, valid and pause at three M4 tracks (0.144 um) take
-  37.2 um.
-* Top strip: the die width set by the aspect ratio, less the partition width,
-  must leave the top strip its minimum of 61.1 um (below). With the first
-  estimate of the cell area this needs H of at least 39.96 um.
-
-We take 150 rows (H = 40.50 um), which leaves about 5.6 um of spare width in the
-top strip. Each extra row of height widens the top strip by about 2 um,
-because the die grows by eight rows while the partition gets shorter.
-
-The width W is the placeable area at 54% start utilization divided by H, plus
-the SRAM strip. Utilization counts standard-cell area over the outline less
-the SRAM strip. ``RKC_ENTRIES`` is set first, within 16 to 24, to bring the
-partition nearest 22,000 cells, and only then is the outline derived and frozen.
+The outline follows from the first synthesis at 54% start utilization.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 60 40
 
    * - partition outline
-     - first estimate
-     - first synthesis
+     - value
    * - ``RKC_ENTRIES``
      - 24
-     - TBD by first synthesis
-   * - cells
-     - 22,000
-     - TBD by first synthesis
-   * - standard-cell area (um²)
-     - 2,489
-     - TBD by first synthesis
-   * - placeable area at 54% (um²)
-     - 4,609
-     - TBD by first synthesis
-   * - height H (um)
-     - 40.50
-     - TBD by first synthesis
-   * - width W = area / H + 23.04 (um)
-     - 136.836
-     - TBD by first synthesis
-   * - die height and width (um)
-     - 370.17 x 205.686
-     - TBD by first synthesis
-   * - spare top strip width (um)
-     - 5.6
-     - TBD by first synthesis
+   * - cells, first synthesis
+     - 12,924
+   * - standard-cell area
+     - 1,905 um²
+   * - two SRAMs
+     - 562 um²
+   * - core area at 54%
+     - 4,567 um²
+   * - die height: SRAM and a 5 um sliver
+     - 38.61 um (143 rows)
+   * - core height, less a 0.54 um north margin
+     - 38.07 um
+   * - core width: area / core height, on the site grid
+     - 119.988 um
+   * - die width, plus a 0.54 um west margin
+     - 120.528 um
+   * - placement trial: cells and taps, utilization after placement
+     - 13,514 and 498, 60.5%
 
-The first estimate is the architecture's outline of 140 by 38 um at 54%,
-which implies about 0.113 um² per cell.
+The height is set by the SRAM and its sliver. The first floorplan, with a
+lower sliver and a narrower gap, overflowed at 153% beside the SRAMs in a
+trial global route (run record *Partition trial global route beside the queue
+SRAMs*). With the height and channel above, the same trial reported 47
+overflowing edges and its tightest region at 93%. The west pins (256 data bits,
+valid and pause) need 37.2 um at three M4 tracks each, which fits the height.
 
 The partition's pins:
 
-* West edge: ``pipe_data``, ``pipe_valid`` and ``pipe_pause`` on M4 at 0.144 um,
-  centred on the edge and level with the matching die pins.
-* North edge: ``core_clk`` and ``half_clk`` side by side at the middle, then,
-  toward the SRAMs, the resets, the head interface, the ``cfg_*`` inputs and
-  the scan pins, about 206 pins on M5.
+* West edge: ``pipe_data``, ``pipe_valid`` and ``pipe_pause`` on M4, in bit
+  order.
+* North edge: ``core_clk`` and ``half_clk`` side by side at the middle, and
+  every other pin (resets, head interface, ``cfg_*``, scan) on M5 west of the
+  SRAMs.
 
 Die
 ---
 
-The die height is the stack of partitions and channels plus the south margin.
+The partitions stand one every 43.2 um, which leaves a 4.59 um channel north of
+each, against the 10 um allowed. The step is 160 rows and 900 M4 tracks, so
+every copy's pins fall on the top's tracks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 60 40
 
-   * - item
+   * - die
      - um
-     - rows
-   * - south margin (clock pins, root mux)
-     - 5.13
-     - 19
-   * - 8 partitions of 40.50
-     - 324.00
-     - 1200
-   * - 7 channels between partitions and 1 strip north of pipe 7, 5.13 each
-     - 41.04
-     - 152
-   * - die height
-     - 370.17
-     - 1371
+   * - height, 8 partitions of 38.61 and 8 channels of 4.59
+     - 345.6
+   * - width, 345.6 / 1.8 rounded up to a multiple of 0.432 (site and M5 pitch)
+     - 192.24
+   * - top strip east of the partitions
+     - 71.712
+   * - placement trial: top's own cells and taps, utilization
+     - 36,740 and 6,911, 69.8%
 
-The die width is 370.17 / 1.8 = 205.65 um, rounded up to 205.686 um (3,809
-sites), an aspect ratio of 1.7997. Across the width we have a west margin of
-2.16 um, the partition, and the top strip up to the east edge.
-
-Minimum width of the top strip, from the partition's east edge to the die's
-east edge:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - item
-     - um
-   * - gap to the partitions
-     - 2.16
-   * - filter SRAM column, pins east (MY)
-     - 8.36
-   * - halo
-     - 2.00
-   * - filter logic, allocator and last crossbar stage
-     - 14.00
-   * - halo
-     - 2.00
-   * - filter SRAM column, pins west (R0)
-     - 8.36
-   * - batch builder logic
-     - 10.00
-   * - halo
-     - 2.00
-   * - batch builder SRAM column, pins west (R0)
-     - 6.08
-   * - ring port registers
-     - 4.00
-   * - east margin
-     - 2.16
-   * - minimum
-     - 61.12
-
-With the first estimate the strip is 205.686 - 2.16 - 136.836 = 66.69 um wide,
-so 5.6 um is spare and goes to the batch builder.
-
-Channels
---------
-
-The channels between partitions, and the strip north of pipe 7, are 5.13 um
-wide, against the 10 um allowed. A channel carries the north pins of the
-partition south of it, about 206 nets, eastward to the top strip. In 5.13 um it
-offers about 106 M4 tracks, 80 M6 tracks and 110 usable M2 tracks, so those
-nets use about 70% of it, and the top can also run them on M6 over the
-neighbouring partition. Each channel also holds that partition's clock tap (a
-core driver, a half gate and their enable registers), its reset stage flops and
-its ``cfg_epoch`` register, placed at the middle of the partition's north edge.
+The aspect ratio is 1.798. A channel carries the north pins of the partition
+south of it, about 206 nets, eastward to the top strip, and the top can also
+run them on M6 over the neighbouring partition. Each channel also holds that
+partition's clock tap (a core driver, a half gate and their enable registers),
+its reset stage flops and its ``cfg_epoch`` register, at the middle of the
+partition's north edge.
 
 Top placement
 -------------
 
-* The ten filter SRAMs form two columns of five, each 176 um tall, centred on
-  the die's mid-height and facing the filter logic between them.
-* The allocator and the last crossbar stage sit between the filter columns at
-  mid-height. The crossbar's earlier mux stages run along the west side of the
-  strip, north and south of the filter.
-* The six batch builder SRAMs form one column, 110.8 um tall, centred on
-  mid-height. The ring port's registers stand along the east edge beside them,
-  next to the ring pins.
+* The ten filter SRAMs form two columns of five, 3.0 um apart, each column
+  180 um tall and centred on the die's mid-height. The columns face a 20 um
+  channel at the middle of the strip, the western one mirrored (MY) with pins
+  east and the eastern one R0 with pins west, and the filter's compare logic
+  is placed in that channel.
+* The allocator and the last crossbar stage sit beside the filter. The
+  crossbar's earlier mux stages run along the west side of the strip, north
+  and south of the filter.
+* The six batch builder SRAMs form one column, 1.0 um apart and 105.8 um tall,
+  2.0 um from the east edge and centred on mid-height, pins facing west. The
+  ring pins leave the east edge beside that column.
 * The APB registers and the clock and reset unit sit at the south end of the
-  strip, next to the APB pins.
-* SRAMs in the top may be placed R0, MY, MX or R180, never rotated by 90
-  degrees, so that their M4 stripes always cross the M5 straps.
-* The top routes on M1 to M7 and crosses the partitions on M6 and M7.
+  strip, next to the south pins.
+* Macros get a 1.0 um halo. SRAMs are never rotated by 90 degrees, so that
+  their M4 bars always cross the M5 straps.
+* The top routes on M2 to M7 and crosses the partitions on M6 and M7.
 
 Pins
 ----
@@ -727,16 +745,21 @@ Pins
      - placement
    * - west
      - ``pipe<k>_data``, ``pipe<k>_valid``, ``pipe<k>_pause`` (2,064)
-     - level with partition k, M4
+     - on partition k's own pins, M4
    * - east
      - ``ring_clk``, ``ring_data``, ``ring_valid``, ``ring_id``, ``ring_credit`` (264)
-     - mid-height, beside the ring port
+     - beside the batch SRAM column
    * - south
-     - ``core_clk``, ``scan_clk``
-     - below the column's centre line
-   * - south
-     - APB, resets, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (109)
+     - ``core_clk``, ``scan_clk``, APB, resets, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - below the top strip
+
+In the placement trial (slow corner, 5% derate, the limits' uncertainty,
+ideal clocks) the partition's worst setup slack is +99 ps, from the cache's
+epoch register to its repeat decision, and +183 ps on the half clock. The
+top's is +15 ps, from the filter's decision register into the APB hit
+counter. Hold before the clock tree is -11.7 ps and -8.1 ps. The SRAMs have a
+typical view only and carry twice the derate, so slack on paths through them
+is an estimate.
 
 
 Power grid
@@ -751,48 +774,50 @@ Every SRAM counts 2 mW in the analysis (3.2 mA at 0.63 V).
 Partition:
 
 * M1 and M2 rails on every row.
-* M5 straps, 0.12 um wide, a VDD and VSS pair every 2.16 um. Each 8.36 um SRAM
-  is crossed by at least three pairs, which pick up its M4 stripes through
-  M4 to M5 vias.
-* The supply pins are the full M5 straps, so the top's M6 straps can reach
-  them anywhere over the partition.
+* M5 straps, 0.12 um wide, a VDD and VSS pair every 5.4 um, over the rows and
+  the SRAMs, which they join through M4 to M5 vias on the SRAMs' M4 supply
+  bars.
+* The supply pins are the M5 straps, so the top's M6 straps can reach them
+  anywhere over the partition.
 
 Top:
 
-* M1 and M2 rails and the same M5 straps in the top strip and channels.
-* M6 straps, 0.288 um wide, a pair every 4.32 um, over the whole die, partitions
-  included. They take the partitions' M5 pins.
-* M7 straps, 0.288 um wide, a pair every 8.64 um, over the whole die, joining M6 to the chip
-  grid's M8 at the feed points.
+* M1 and M2 rails and the same M5 straps over the top's own rows and SRAMs.
+* M6 straps, 0.288 um wide, a pair every 5.4 um, over the whole die,
+  partitions included. They take the partitions' M5 pins.
+* M7 straps, 0.544 um wide, a pair every 10.8 um, over the whole die. They are
+  the top's supply pins, where the chip grid's M8 feeds it. The M6 to M7 vias
+  are spread out, as the kit's via spacing asks.
 
-Together the M6 and M7 straps take about 15% and 8% of those layers' tracks
-over the partitions. These pitches are starting values, to be set by the first
-IR analysis of each level.
+These pitches are starting values. The IR analysis of either level has not
+been run yet.
 
 
 Clock tree
 ==========
 
-The core clock pin and the scan clock pin are on the south edge under the
-column's centre line, with the core root mux in the south margin just north of
-them. From the mux a buffered trunk on M7 runs north over the column's centre
-line to the die's mid-height. From there a binary tree on M6 and M7 feeds two
-quarter points, four eighth points and eight taps, one in the channel above the
-middle of each partition's north edge, with equal wire and buffers on every
-leg. At each tap a core driver and a half gate feed the partition's two clock
-pins. The top's own gates take taps of the same depth, and their enables
-come through the same number of flops from the phase counter. The quarter gate
-and the ring gate stand side by side at one tap beside the ring port, and the
-ring gate's output runs straight to the ``ring_clk`` pin. The ring port's data
-therefore leaves later than ring_clk by the leaf tree and clock-to-output
-delay, which is the safe side for the DMA's hold.
+The clock tree has not been built yet. This section is the plan for it.
+
+The core root mux stands by the ``core_clk`` pin. From the mux a buffered
+trunk on M7 runs to the die's mid-height over the column's centre line. From
+there a binary tree on M6 and M7 feeds two quarter points, four eighth points
+and eight taps, one in the channel above the middle of each partition's north
+edge, with equal wire and buffers on every leg. At each tap a core driver and a
+half gate feed the partition's two clock pins. The top's own gates take taps
+of the same depth, and their enables come through the same number of flops
+from the phase counter. The quarter gate and the ring gate stand side by side
+at one tap beside the ring port, and the ring gate's output runs straight to
+the ``ring_clk`` pin. The ring port's data therefore leaves later than ring_clk
+by the leaf tree and clock-to-output delay, which is the safe side for the
+DMA's hold.
 
 Below each gate the router's tree builder builds the leaf tree with a skew bound
 and a latency target, and our script then equalizes the branches. Inside a
 partition both trees are built to one latency target, the same in all eight
 copies.
 
-Planned insertion delay at the slow corner:
+Planned insertion delay at the slow corner, at the first estimate's rates per
+length:
 
 .. list-table::
    :header-rows: 1
@@ -804,12 +829,12 @@ Planned insertion delay at the slow corner:
    * - core_clk pin to root mux output
      - under 5 um
      - 30
-   * - trunk to mid-height
-     - 180 um
-     - 130
+   * - trunk to mid-height over the column
+     - about 270 um
+     - 195
    * - three binary levels to a tap
-     - 161 um
-     - 120
+     - 151 um
+     - 113
    * - gate
      -
      - 45
@@ -818,12 +843,15 @@ Planned insertion delay at the slow corner:
      - 190
    * - total
      -
-     - 515
+     - 573
 
-This leaves 80 ps against the 595 ps core limit and 199 ps against the 714 ps
-limit of the divided clocks. The skew targets are 80 ps per clock within a
-level, 100 ps for core across the hierarchy, and 80 ps launch to capture on
-every register pair between ratios at both corners.
+This leaves 22 ps against the 595 ps core limit and 141 ps against the 714 ps
+limit of the divided clocks. The margin is thin because the floorplan places
+``core_clk`` with the other south pins below the top strip. Below the column's
+centre line, as first planned, the trunk would be about 100 um shorter, which
+saves about 70 ps. The skew targets are 80 ps per clock within a level, 100 ps
+for core across the hierarchy, and 80 ps launch to capture on every register
+pair between ratios at both corners.
 
 The constraints set no separate slew limit on clock paths. The pipe ports count
 their 420 ps from the mean clock arrival at the port registers, so insertion
@@ -836,8 +864,8 @@ Vt and sizing
 
 * Flops, clock gates, clock buffers and the root muxes use LVT.
 * Logic is synthesized on LVT. SLVT is allowed where timing needs it, at most
-  25% of the cells of each level, counted by our own script on the final
-  netlist.
+  25% of the cells of each level. The first synthesis used 0.8% in the
+  partition and 1.5% in the top.
 * Synthesis keeps every register (no merging of constant or equal registers)
   so that the netlist can be checked against the RTL register by register.
 * The always-enabled core drivers are kept from optimization so that every
@@ -850,75 +878,45 @@ Verification plan
 
 The specification and the reference model come first. The self-checking
 top-level testbench is written from this specification by an engineer other
-than the RTL's author, and it checks every digest on the host link against the
-model. The tests below are keyed to the cases of *Oryx-DGM design review*.
+than the RTL's author, and it checks every digest on the host link, every
+register read and every credit against the model. It has ten runs, and three
+checks of our own cover what the bench does not see at the ports. The cases
+of *Oryx-DGM design review* name the run that covers each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 26 74
 
-   * - test or run
-     - case
-     - pass rule
-   * - ``cache_window``
-     - R1
-     - a quiet pipe with four long-lived keys is re-reported once per window, count equal to the model's
+   * - run or check
+     - covers
+   * - ``workload``
+     - shared keys on all pipes for the filter figure, then unique traffic in batch-sized runs of each type with timestamps 10, 30, 20, 40, 50, 70, 60, 80 for the link figure, and the activity for power analysis
    * - ``one_pipe_rate``
-     - R2
-     - one and then two pipes at full unique rate reach the crossbar share, and one pipe at one unique record per 3 core cycles stays within 18 cycles
+     - one and two pipes at full unique rate, two pipes with shared keys, one pipe at one unique record per 3 core cycles with the pin-to-link latency
+   * - ``cache_window``
+     - long-lived keys on a quiet pipe, re-reported once per window
    * - ``filter_stale_set``
-     - R3
-     - after a set is idle for over 4,096 epochs, a new key followed next cycle by the old key both miss
-   * - ``phase_reset``
-     - R4
-     - across a mid-traffic core reset no ring_clk period is shorter than the quarter period, and half and quarter rise on the assumed edges within 8 core cycles
-   * - ``core_reset_credits``
-     - R5
-     - with ring 2's credits used up, a core reset alone leaves beats after release within the credits
-   * - ``core_reset_filter``
-     - R6
-     - keys seen just before a core reset miss afterwards, and the four-state run from power-up has no X at the filter's outputs
-   * - partition first global route
-     - R7
-     - no overflow beside the SRAMs, congestion map kept with the run
-   * - ``ring_interleaved``
-     - R8
-     - timestamps 10, 30, 20, 40, 50, 70, 60, 80 still give 1,000 digests per 1,000 half cycles
-   * - partition first clock tree
-     - R9
-     - pipe port setup and hold slack reported at SS and FF
-   * - sign-off clock check
-     - R10
-     - derived periods within the limits' ceilings
-   * - first synthesis count
-     - R11
-     - ``RKC_ENTRIES`` set before the outline is derived
-   * - ``ring_port_reset``
-     - review case (a)
-     - after a core reset alone the ring port's outputs hold their reset values in four states, and the first ring_clk edge sees ``ring_valid`` at 0
-   * - ``sort_wrap``
-     - review case (b)
-     - a batch whose timestamps span the 32-bit wrap arrives in signed-difference order
+     - sets idle for 1,000 to over 4,096 epochs, then new and old keys
+   * - ``reset_core``
+     - core reset alone in mid-traffic with ring 2 out of credits, keys of just before the reset sent again
+   * - ``reset_apb``
+     - APB reset alone, cutting a write at each point of its handshake, and an access right after
+   * - ``reset_link``
+     - scan shift of random data left into a link reset, link resets in mid-traffic, each reset alone at random points
+   * - ``reset_minimum``
+     - a core reset at its minimum length in each of 48 cycles of an APB write, link resets at the minimum overlap
+   * - ``ring``
+     - interleaved and wrapping timestamps, batch timeout, eighth digest at the timeout edge, timeout off, a ring out of credits
+   * - ``apb_map``
+     - reset values, field widths, byte strobes, slave errors, read-only registers, window 0, the hash examples, writes during traffic
+   * - tests/phase
+     - four-state run of the clock and reset unit and the top: half, quarter and ring edges after every reset and after scan exit, smallest ring_clk period, no unknown ``pipe_pause``, ``ring_valid``, ``ring_id``, ``apb_pready`` or ``apb_pslverr`` after reset
+   * - tests/latency
+     - pin to filter decision on every pipe, against 18 core cycles
+   * - tests/filter
+     - the filter with its gearboxes against the repeat rule in lookup order, the same set in consecutive cycles, stale sets, window changes
 
-Further tests, from the requirements and from *Oryx-DGM ports and registers*:
-
-* ``hash_examples``: the worked hash and extraction examples, offsets that
-  wrap past byte 31.
-* ``reset_core``, ``reset_apb``, ``reset_link``: each reset alone and both
-  together in mid-traffic, followed by an access in the first cycle each port
-  allows.
-* ``reset_minimum``: each reset at its minimum length, alone and together,
-  from a random start state, started in each core cycle of a quarter period and
-  in each cycle of an APB handshake.
-* ``closing_beat``: a batch cut short on the link by a core reset ends with one
-  closing beat on its ring.
-* ``same_set``, ``same_key``, ``config_in_flight``, ``credit_same_edge``,
-  ``batch_timeout_full``, ``batch_buffers_busy``: the simultaneous cases of
-  *Oryx-DGM ports and registers*, one test each.
-* ``apb_map``: reset values, access types, byte strobes, slave errors.
-* ``sustained``: the sustained workload that prints the two throughput figures
-  and writes the activity for power analysis.
-* Scan shift simulation through every chain, the four-state check that no
-  control output is unknown after reset, and the phase simulation.
-* Our scripts measure insertion delay, skew, crossing skew, utilization, SLVT
-  share, IR drop per level and latency, each against the limit stated here.
+The ten bench runs and the three checks passed in their last runs. Not yet
+written or run: the scan shift simulation through every chain, the bench on
+the netlists, and the scripts that measure insertion delay, skew, crossing
+skew and IR drop.
