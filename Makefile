@@ -17,6 +17,9 @@ export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export TIEHI_CELL = TIEHIx1_ASAP7_75t_L
 export TIEHI_PIN = H
+CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ADDITIONAL_GDS =
+KLAYOUT = klayout
 
 # Thin cells as the platform bars them, flops without a scan twin, latches, and SLVT flops and gates.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* \
@@ -46,6 +49,7 @@ $(PIPE)/%: export RTL_FILES = $(PIPE_RTL)
 $(PIPE)/%: export BLOCKS =
 $(PIPE)/%: export ADDITIONAL_LEFS = $(call macro_lef,$(PIPE_MACROS))
 $(PIPE)/%: export ADDITIONAL_LIBS = $(call macro_lib,$(PIPE_MACROS))
+$(PIPE)/%: GDS_ALLOW_EMPTY = fakeregfile_.*
 
 $(TOP)/%: export LEVEL = dgm_top
 $(TOP)/%: export RTL_FILES = $(TOP_RTL)
@@ -114,9 +118,52 @@ $(PIPE_VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/dgm_pipe_$(corne
 	grep -v '^set_driving_cell' constraints/dgm_pipe.func.sdc > $(@D)/dgm_pipe.views.sdc
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) $(call layout,flow/views.tcl,$(@D)) && mv $(@D)/views.log $(@D)/views_$(corner).log &&) true
 
+# CLOCK TREE, ROUTING AND FINISH
+# $(1) level folder, $(2) level name
+define finish_rules
+$(1)/cts/inputs.md5: $(1)/place/place.odb flow/cts.tcl flow/scenes.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
+	$$(call stamp,$$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) $$(DONT_USE_CELLS) $$(ADDITIONAL_LIBS))
+
+$(1)/cts/cts.odb: $(1)/cts/inputs.md5
+	$$(call layout,flow/cts.tcl,$$(@D))
+
+$(1)/route/inputs.md5: $(1)/cts/cts.odb flow/route.tcl flow/scenes.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
+	$$(call stamp,$$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) $$(DONT_USE_CELLS) $$(ADDITIONAL_LIBS))
+
+$(1)/route/route.odb: $(1)/route/inputs.md5
+	$$(call layout,flow/route.tcl,$$(@D))
+
+$(1)/finish/inputs.md5: $(1)/route/route.odb flow/finish.tcl flow/scenes.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
+	$$(call stamp,$$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) $$(ADDITIONAL_LIBS))
+
+$(1)/finish/finish.odb: $(1)/finish/inputs.md5
+	$$(call layout,flow/finish.tcl,$$(@D))
+
+# The GDS takes each cell's own layout. SRAM models without a layout stay empty cells.
+$(1)/finish/$(2).gds: $(1)/finish/finish.odb flow/gds.py
+	$$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(1)/finish/finish.def -rd out=$$@ \
+	  -rd tech=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)" \
+	  -rd gds="$$(CELL_GDS) $$(ADDITIONAL_GDS)" -rd allow_empty='$$(GDS_ALLOW_EMPTY)' > $(1)/finish/gds.log 2>&1
+endef
+
+$(eval $(call finish_rules,$(PIPE),dgm_pipe))
+
+# ROUTED PARTITION VIEWS
+# LEF and Liberty of the routed partition, one corner a session, from the same constraints
+# without port drivers as the placed views.
+FINAL_VIEWS = $(PIPE)/finish/views
+
+$(FINAL_VIEWS)/inputs.md5: $(PIPE)/finish/finish.odb flow/final_views.tcl $(LAYOUT_SCRIPTS) constraints/dgm_pipe.func.sdc FORCE
+	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS))
+
+$(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) &: $(FINAL_VIEWS)/inputs.md5
+	grep -v '^set_driving_cell' constraints/dgm_pipe.func.sdc > $(@D)/dgm_pipe.views.sdc
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) $(call layout,flow/final_views.tcl,$(@D)) && mv $(@D)/final_views.log $(@D)/views_$(corner).log &&) true
+
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout, or on the netlist of a level that is not placed yet.
 EARLY_OUT ?= build/signoff
+SIGNOFF_OUT ?= build/signoff
 early_input = $(if $(wildcard $(1)/place/place.def),$(1)/place/place.def,$(1)/synth/netlist.v)
 
 # PICTURES
@@ -124,8 +171,12 @@ early_input = $(if $(wildcard $(1)/place/place.def),$(1)/place/place.def,$(1)/sy
 %/place/place.png: %/place/place.odb flow/picture.tcl
 	DEF=$*/place/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl > $*/place/picture.log 2>&1
 
+%/route/route.png: %/route/route.odb flow/picture.tcl
+	DEF=$*/route/route.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl > $*/route/picture.log 2>&1
+
 # TARGETS
 .PHONY: synth-pipe floorplan-pipe scan-pipe pdn-pipe place-pipe views-pipe picture-pipe early-pipe
+.PHONY: cts-pipe route-pipe finish-pipe signoff-pipe
 .PHONY: synth-top floorplan-top scan-top pdn-top place-top picture-top early-top
 
 synth-pipe: $(PIPE)/synth/netlist.v
@@ -135,6 +186,12 @@ pdn-pipe: $(PIPE)/pdn/pdn.odb
 place-pipe: $(PIPE)/place/place.odb
 views-pipe: $(PIPE_VIEW_LEF) $(PIPE_VIEW_LIB)
 picture-pipe: $(PIPE)/place/place.png
+cts-pipe: $(PIPE)/cts/cts.odb
+route-pipe: $(PIPE)/route/route.odb
+finish-pipe: $(PIPE)/finish/finish.odb $(PIPE)/finish/dgm_pipe.gds $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib)
+
+signoff-pipe: finish-pipe
+	$(PIN) signoff run signoff/dgm_pipe.toml -j $(THREADS) --out $(SIGNOFF_OUT)/dgm_pipe
 
 synth-top: $(TOP)/synth/netlist.v
 floorplan-top: $(TOP)/floorplan/floorplan.odb
@@ -152,3 +209,40 @@ early-top:
 include tests/phase/phase.mk
 include tests/latency/latency.mk
 include tests/filter/filter.mk
+include ci.mk
+
+# CHECKS OF THE PLACED LAYOUT
+# Constraints of every mode, macros and supply pins, then the floorplan and scan targets. Each
+# takes seconds, so they run on every call.
+CHECK_MODES = func shift
+
+build/%/checks/placed: build/%/place/place.odb FORCE
+	@mkdir -p $(@D)
+	@for mode in $(CHECK_MODES); do \
+	  MODE=$$mode $(PNR) flow/check_placed.tcl > $(@D)/placed_$$mode.log 2>&1 \
+	    || { grep -A20 '^FAULT\|^Error' $(@D)/placed_$$mode.log; exit 1; }; \
+	  tail -1 $(@D)/placed_$$mode.log; \
+	done
+	@touch $@
+
+build/%/checks/floorplan: build/%/place/place.odb FORCE
+	@mkdir -p $(@D)
+	@$(PNR) checks/floorplan.tcl > $(@D)/floorplan.log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL\|^Error' $(@D)/floorplan.log; exit $$status
+	@touch $@
+
+# NETLIST OF THE PLACED LAYOUT
+%/place/place.v %/place/place.noscan.v: %/place/place.odb flow/netlist.tcl $(LAYOUT_SCRIPTS)
+	STAGE=place $(call layout,flow/netlist.tcl,$(@D))
+
+# EQUIVALENCE
+# The placed and stitched partition against its RTL, in functional mode.
+include tools/equiv.mk
+$(eval $(call equivalence_rules,$(PIPE),dgm_pipe,$(PIPE_RTL),$(PIPE_MACROS),core_clk half_clk,place))
+
+.PHONY: check-placed-pipe check-placed-top check-floorplan-pipe check-floorplan-top equiv-pipe
+check-placed-pipe: $(PIPE)/checks/placed
+check-placed-top: $(TOP)/checks/placed
+check-floorplan-pipe: $(PIPE)/checks/floorplan
+check-floorplan-top: $(TOP)/checks/floorplan
+equiv-pipe: $(PIPE)/equiv/equivalent

@@ -22,7 +22,7 @@ set_case_analysis 1 [get_ports scan_en]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell ICGx4_ASAP7_75t_L -from_pin CLK -pin GCLK [get_ports {core_clk half_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {pipe_data* pipe_valid}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst half_rst cfg_* head_pop scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst half_rst cfg_* head_pop scan_in* scan_en}]
 set_load 5 [all_outputs]
 
 # PORTS

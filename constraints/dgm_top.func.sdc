@@ -85,8 +85,12 @@ set_output_delay {*}$core_mean -min 0 [get_ports scan_out*]
 # ASYNCHRONOUS RESETS
 # Both resets enter through a two-flop synchronizer on their own clock. The bound keeps each
 # wire within one period of that clock, and there is no hold relation to keep.
+# The input delays only give the timer a start point; the maximum delay replaces their check.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 941.176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+set_input_delay {*}$apb_mean -max 5000 [get_ports apb_presetn]
+set_input_delay {*}$apb_mean -min 0 [get_ports apb_presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
