@@ -172,7 +172,21 @@ early_input = $(if $(wildcard $(1)/place/place.def),$(1)/place/place.def,$(1)/sy
 	DEF=$*/place/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl > $*/place/picture.log 2>&1
 
 %/route/route.png: %/route/route.odb flow/picture.tcl
-	DEF=$*/route/route.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl > $*/route/picture.log 2>&1
+	DEF=$*/route/route.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -gui flow/picture.tcl > $*/route/picture.log 2>&1
+
+# Share of the routing tracks that signal wires take, gcell by gcell, over the whole partition
+# and beside the SRAMs.
+CONGESTION_LAYERS = M2 M3 M4 M5
+congestion = $(PIN) $(KLAYOUT) -zz -r flow/congestion.py -rd def_file=$(1)/route/route.def -rd guides=$(1)/route/route.guide \
+  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+  -rd layers="$(CONGESTION_LAYERS)" -rd supplies="VDD VSS" -rd macros="$(basename $(notdir $(ADDITIONAL_LEFS)))" \
+  -rd image=$(2) -rd image_width=$(3) -rd image_height=$(4) -rd area="$(5)"
+
+%/route/congestion.png: %/route/route.odb flow/congestion.py
+	$(call congestion,$*,$@,2400,800,) > $*/route/congestion.log 2>&1
+
+$(PIPE)/route/congestion_srams.png: $(PIPE)/route/route.odb flow/congestion.py
+	$(call congestion,$(PIPE),$@,1200,1000,84 0 120.528 38.61) > $(PIPE)/route/congestion_srams.log 2>&1
 
 # TARGETS
 .PHONY: synth-pipe floorplan-pipe scan-pipe pdn-pipe place-pipe views-pipe picture-pipe early-pipe
@@ -185,7 +199,7 @@ scan-pipe: $(PIPE)/scan/scan.odb
 pdn-pipe: $(PIPE)/pdn/pdn.odb
 place-pipe: $(PIPE)/place/place.odb
 views-pipe: $(PIPE_VIEW_LEF) $(PIPE_VIEW_LIB)
-picture-pipe: $(PIPE)/place/place.png
+picture-pipe: $(PIPE)/place/place.png $(PIPE)/route/route.png $(PIPE)/route/congestion.png $(PIPE)/route/congestion_srams.png
 cts-pipe: $(PIPE)/cts/cts.odb
 route-pipe: $(PIPE)/route/route.odb
 finish-pipe: $(PIPE)/finish/finish.odb $(PIPE)/finish/dgm_pipe.gds $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib)
@@ -246,3 +260,14 @@ check-placed-top: $(TOP)/checks/placed
 check-floorplan-pipe: $(PIPE)/checks/floorplan
 check-floorplan-top: $(TOP)/checks/floorplan
 equiv-pipe: $(PIPE)/equiv/equivalent
+
+# PICTURES OF THE DOCUMENTS
+# The committed pictures in doc/images are made here from the placed layouts.
+doc/images/dgm_top_placed.png: $(TOP)/place/place.png
+	convert $< -resize 280x -colors 64 $@
+
+doc/images/dgm_pipe_placed.png: $(PIPE)/place/place.png
+	convert $< -resize 800x -colors 64 $@
+
+.PHONY: pictures
+pictures: doc/images/dgm_top_placed.png doc/images/dgm_pipe_placed.png
