@@ -28,3 +28,33 @@ set macro_connects {fakeregfile_* {M4 M5}}
 
 # PLACEMENT
 set place_density 0.62
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+# Both trees take LVT buffers and are priced on M5, where their trunks run. The buffer that
+# clocks each SRAM stands just west of its clock pin, and those that delay the earlier tree
+# just inside the north edge below the clock pins.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set sram_clock_offset 1.0
+set clock_pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_pad_depth 2.0
+
+# TIMING REPAIR
+# Hold keeps 10 ps in hand for the neighbours and wires that a flat run of the top adds.
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# Pin access takes its share of M2 and M3. M4 and M5 keep more of their tracks, since the
+# horizontal wires of the east SRAM cross the sliver on M4 and M2.
+set clock_routing_layers M4-M5
+set routing_adjustments {M2-M3 0.25 M4-M5 0.15}
+
+# FINISH
+# Each threshold flavour takes fillers of its own.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

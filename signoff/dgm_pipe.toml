@@ -18,7 +18,8 @@ model = ["model/macros/fakeregfile_32x46.sv"]
 # LAYOUT AND TIMING
 [files]
 synth = "build/dgm_pipe/synth/netlist.v"
-def = "build/dgm_pipe/place/place.def"
+def = "build/dgm_pipe/finish/finish.def"
+gds = "build/dgm_pipe/finish/dgm_pipe.gds"
 
 [[mode]]
 name = "func"
