@@ -63,6 +63,15 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - not run
      - not run
      - 46,333 with partitions (70%)
+   * - *Partition to GDS and its first whole sign-off*
+     - dgm_pipe
+     - GDS, sign-off OPEN (mutants)
+     - +114
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 2,389.5 (64.9%)
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*.
