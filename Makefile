@@ -39,10 +39,14 @@ TOP_RTL = rtl/dgm_pkg.sv $(filter-out rtl/dgm_pkg.sv,$(sort $(wildcard rtl/*.sv)
 PIPE_MACROS = fakeregfile_128x64
 TOP_MACROS = fakeregfile_128x64 fakeregfile_32x46
 
-# The top sees each partition as a macro, through the views of its placed database.
+# The top sees each partition as a macro, through the views and GDS of its routed database.
+# The views of the placed database serve the partition's own early checks.
 PIPE_VIEWS = $(PIPE)/views
-PIPE_VIEW_LEF = $(PIPE_VIEWS)/dgm_pipe.lef
-PIPE_VIEW_LIB = $(PIPE_VIEWS)/dgm_pipe_slow.lib
+FINAL_VIEWS = $(PIPE)/finish/views
+PIPE_VIEW_LEF = $(FINAL_VIEWS)/dgm_pipe.lef
+PIPE_VIEW_LIB = $(FINAL_VIEWS)/dgm_pipe_slow.lib
+PIPE_VIEW_FAST_LIB = $(FINAL_VIEWS)/dgm_pipe_fast.lib
+PIPE_GDS = $(PIPE)/finish/dgm_pipe.gds
 
 $(PIPE)/%: export LEVEL = dgm_pipe
 $(PIPE)/%: export RTL_FILES = $(PIPE_RTL)
@@ -56,6 +60,9 @@ $(TOP)/%: export RTL_FILES = $(TOP_RTL)
 $(TOP)/%: export BLOCKS = dgm_pipe
 $(TOP)/%: export ADDITIONAL_LEFS = $(call macro_lef,$(TOP_MACROS)) $(wildcard $(PIPE_VIEW_LEF))
 $(TOP)/%: export ADDITIONAL_LIBS = $(call macro_lib,$(TOP_MACROS)) $(wildcard $(PIPE_VIEW_LIB))
+$(TOP)/%: export FAST_ADDITIONAL_LIBS = $(call macro_lib,$(TOP_MACROS)) $(wildcard $(PIPE_VIEW_FAST_LIB))
+$(TOP)/%: ADDITIONAL_GDS = $(PIPE_GDS)
+$(TOP)/%: GDS_ALLOW_EMPTY = fakeregfile_.*
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs, or the settings named, change.
@@ -114,7 +121,7 @@ VIEW_CORNERS = slow typical fast
 $(PIPE_VIEWS)/inputs.md5: $(PIPE)/place/place.odb flow/views.tcl $(LAYOUT_SCRIPTS) constraints/dgm_pipe.func.sdc FORCE
 	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS))
 
-$(PIPE_VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/dgm_pipe_$(corner).lib) &: $(PIPE_VIEWS)/inputs.md5
+$(PIPE_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/dgm_pipe_$(corner).lib) &: $(PIPE_VIEWS)/inputs.md5
 	grep -v '^set_driving_cell' constraints/dgm_pipe.func.sdc > $(@D)/dgm_pipe.views.sdc
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) $(call layout,flow/views.tcl,$(@D)) && mv $(@D)/views.log $(@D)/views_$(corner).log &&) true
 
@@ -151,7 +158,6 @@ $(eval $(call finish_rules,$(PIPE),dgm_pipe))
 # ROUTED PARTITION VIEWS
 # LEF and Liberty of the routed partition, one corner a session, from the same constraints
 # without port drivers as the placed views.
-FINAL_VIEWS = $(PIPE)/finish/views
 
 $(FINAL_VIEWS)/inputs.md5: $(PIPE)/finish/finish.odb flow/final_views.tcl $(LAYOUT_SCRIPTS) constraints/dgm_pipe.func.sdc FORCE
 	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS))
@@ -159,6 +165,41 @@ $(FINAL_VIEWS)/inputs.md5: $(PIPE)/finish/finish.odb flow/final_views.tcl $(LAYO
 $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) &: $(FINAL_VIEWS)/inputs.md5
 	grep -v '^set_driving_cell' constraints/dgm_pipe.func.sdc > $(@D)/dgm_pipe.views.sdc
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) $(call layout,flow/final_views.tcl,$(@D)) && mv $(@D)/final_views.log $(@D)/views_$(corner).log &&) true
+
+# CLOCK TREE, ROUTING AND FINISH OF THE TOP
+# The top's stages time the partitions by their routed views at both corners. Its GDS takes in
+# each partition's drawn layout, through a copy whose library cells are left empty so that the
+# merge draws every library cell once.
+TOP_BLOCK_VIEWS = $(PIPE_VIEW_LEF) $(PIPE_VIEW_LIB) $(PIPE_VIEW_FAST_LIB)
+TOP_STAGE_SCRIPTS = flow/dgm_top.scenes.tcl flow/dgm_top.cfg.tcl $(LAYOUT_SCRIPTS) constraints/dgm_top.func.sdc
+$(TOP)/%: CONGESTION_LAYERS = M2 M3 M4 M5 M6 M7
+
+$(TOP)/cts/inputs.md5: $(TOP)/place/place.odb $(TOP_BLOCK_VIEWS) flow/dgm_top.cts.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(call stamp,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(ADDITIONAL_LIBS) $(FAST_ADDITIONAL_LIBS))
+
+$(TOP)/cts/cts.odb: $(TOP)/cts/inputs.md5
+	$(call layout,flow/dgm_top.cts.tcl,$(@D))
+
+$(TOP)/route/inputs.md5: $(TOP)/cts/cts.odb flow/dgm_top.route.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(call stamp,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(ADDITIONAL_LIBS) $(FAST_ADDITIONAL_LIBS))
+
+$(TOP)/route/route.odb: $(TOP)/route/inputs.md5
+	$(call layout,flow/dgm_top.route.tcl,$(@D))
+
+$(TOP)/finish/inputs.md5: $(TOP)/route/route.odb flow/dgm_top.finish.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(call stamp,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS) $(FAST_ADDITIONAL_LIBS))
+
+$(TOP)/finish/finish.odb: $(TOP)/finish/inputs.md5
+	$(call layout,flow/dgm_top.finish.tcl,$(@D))
+
+$(TOP)/finish/dgm_pipe.shell.gds: $(PIPE_GDS) flow/gds_shell.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/gds_shell.py -rd gds=$< -rd out=$@ -rd libraries="$(CELL_GDS)" > $(@D)/gds_shell.log 2>&1
+
+$(TOP)/finish/dgm_top.gds: $(TOP)/finish/finish.odb $(TOP)/finish/dgm_pipe.shell.gds flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(TOP)/finish/finish.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(abspath $(ADDITIONAL_LEFS))" \
+	  -rd gds="$(CELL_GDS) $(TOP)/finish/dgm_pipe.shell.gds" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(TOP)/finish/gds.log 2>&1
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout, or on the netlist of a level that is not placed yet.
@@ -178,12 +219,15 @@ early_input = $(if $(wildcard $(1)/place/place.def),$(1)/place/place.def,$(1)/sy
 # and beside the SRAMs.
 CONGESTION_LAYERS = M2 M3 M4 M5
 congestion = $(PIN) $(KLAYOUT) -zz -r flow/congestion.py -rd def_file=$(1)/route/route.def -rd guides=$(1)/route/route.guide \
-  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(abspath $(ADDITIONAL_LEFS))" \
   -rd layers="$(CONGESTION_LAYERS)" -rd supplies="VDD VSS" -rd macros="$(basename $(notdir $(ADDITIONAL_LEFS)))" \
   -rd image=$(2) -rd image_width=$(3) -rd image_height=$(4) -rd area="$(5)"
 
 %/route/congestion.png: %/route/route.odb flow/congestion.py
 	$(call congestion,$*,$@,2400,800,) > $*/route/congestion.log 2>&1
+
+$(TOP)/route/congestion.png: $(TOP)/route/route.odb flow/congestion.py
+	$(call congestion,$(TOP),$@,800,1440,) > $(TOP)/route/congestion.log 2>&1
 
 $(PIPE)/route/congestion_srams.png: $(PIPE)/route/route.odb flow/congestion.py
 	$(call congestion,$(PIPE),$@,1200,1000,84 0 120.528 38.61) > $(PIPE)/route/congestion_srams.log 2>&1
@@ -192,13 +236,14 @@ $(PIPE)/route/congestion_srams.png: $(PIPE)/route/route.odb flow/congestion.py
 .PHONY: synth-pipe floorplan-pipe scan-pipe pdn-pipe place-pipe views-pipe picture-pipe early-pipe
 .PHONY: cts-pipe route-pipe finish-pipe signoff-pipe
 .PHONY: synth-top floorplan-top scan-top pdn-top place-top picture-top early-top
+.PHONY: cts-top route-top finish-top signoff-top
 
 synth-pipe: $(PIPE)/synth/netlist.v
 floorplan-pipe: $(PIPE)/floorplan/floorplan.odb
 scan-pipe: $(PIPE)/scan/scan.odb
 pdn-pipe: $(PIPE)/pdn/pdn.odb
 place-pipe: $(PIPE)/place/place.odb
-views-pipe: $(PIPE_VIEW_LEF) $(PIPE_VIEW_LIB)
+views-pipe: $(PIPE_VIEWS)/dgm_pipe.lef $(PIPE_VIEWS)/dgm_pipe_slow.lib
 picture-pipe: $(PIPE)/place/place.png $(PIPE)/route/route.png $(PIPE)/route/congestion.png $(PIPE)/route/congestion_srams.png
 cts-pipe: $(PIPE)/cts/cts.odb
 route-pipe: $(PIPE)/route/route.odb
@@ -212,7 +257,13 @@ floorplan-top: $(TOP)/floorplan/floorplan.odb
 scan-top: $(TOP)/scan/scan.odb
 pdn-top: $(TOP)/pdn/pdn.odb
 place-top: $(TOP)/place/place.odb
-picture-top: $(TOP)/place/place.png
+picture-top: $(TOP)/place/place.png $(TOP)/route/route.png $(TOP)/route/congestion.png
+cts-top: $(TOP)/cts/cts.odb
+route-top: $(TOP)/route/route.odb
+finish-top: $(TOP)/finish/finish.odb $(TOP)/finish/dgm_top.gds
+
+signoff-top: finish-top
+	$(PIN) signoff run signoff/dgm_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/dgm_top
 
 early-pipe:
 	signoff run signoff/dgm_pipe.toml --early $(call early_input,$(PIPE)) --out $(EARLY_OUT)/dgm_pipe.early
@@ -271,3 +322,82 @@ doc/images/dgm_pipe_placed.png: $(PIPE)/place/place.png
 
 .PHONY: pictures
 pictures: doc/images/dgm_top_placed.png doc/images/dgm_pipe_placed.png
+
+doc/images/dgm_pipe_routed.png: $(PIPE)/route/route.png
+	convert $< -resize 800x -colors 64 $@
+
+doc/images/dgm_pipe_congestion.png: $(PIPE)/route/congestion.png
+	convert $< -resize 800x -colors 32 $@
+
+pictures: doc/images/dgm_pipe_routed.png doc/images/dgm_pipe_congestion.png
+
+# SCAN SHIFT
+include tests/scan/scan.mk
+
+# VT SHARE AND UTILIZATION
+# SLVT share of the final netlist cells, and utilization at floorplan and final.
+build/%/checks/slvt: build/%/floorplan/floorplan.odb build/%/finish/finish.odb checks/slvt.tcl FORCE
+	@mkdir -p $(@D)
+	@$(PNR) checks/slvt.tcl > $(@D)/slvt.log 2>&1; status=$$?; \
+	  grep '^FIGURE\|^PASS\|^FAIL\|^Error\|_dgm_' $(@D)/slvt.log; exit $$status
+	@touch $@
+
+.PHONY: check-slvt
+check-slvt: $(PIPE)/checks/slvt $(TOP)/checks/slvt
+
+# CLOCK TARGETS AND FLAT TIMING
+# Insertion delay, skew and the skew between ratios on the final layouts, and the flat timing of
+# the top in every mode, one corner a session. The top is linked with each partition from the
+# partition's own netlist, and the partition's parasitics are read by instance. Until the top is
+# finished, its placed netlist stands in, with wires estimated from the placement.
+CHECK_CORNERS = slow fast
+FLAT_MODES = func shift
+PIPE_INSTANCES = $(foreach k,0 1 2 3 4 5 6 7,u_pipe$(k))
+TOP_FINISHED = $(wildcard $(TOP)/finish/dgm_top.spef)
+TOP_FINAL_NETLIST = $(if $(TOP_FINISHED),$(TOP)/finish/dgm_top.v,$(TOP)/place/place.v)
+TOP_FINAL_SPEF = $(if $(TOP_FINISHED),$(TOP)/finish/dgm_top.spef,$(TOP)/checks/place.spef)
+TOP_FINAL = $(if $(TOP_FINISHED),$(TOP)/finish/finish.odb,$(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF))
+TIMING_CHECK_SCRIPTS = checks/load_timing.tcl checks/targets.tcl
+
+pipe_timing = DESIGN=dgm_pipe MACRO_LEFS="$(call macro_lef,$(PIPE_MACROS))" MACRO_LIBS="$(call macro_lib,$(PIPE_MACROS))" \
+  NETLISTS=$(PIPE)/finish/dgm_pipe.v SPEF=$(PIPE)/finish/dgm_pipe.spef
+top_timing = DESIGN=dgm_top MACRO_LEFS="$(call macro_lef,$(TOP_MACROS))" MACRO_LIBS="$(call macro_lib,$(TOP_MACROS))" \
+  NETLISTS="$(PIPE)/finish/dgm_pipe.v $(TOP_FINAL_NETLIST)" SPEF=$(TOP_FINAL_SPEF) \
+  BLOCK_SPEFS="$(foreach instance,$(PIPE_INSTANCES),$(instance) $(PIPE)/finish/dgm_pipe.spef)"
+
+# $(1) script, $(2) report name, $(3) design settings, $(4) modes
+define timing_check
+	@mkdir -p $(@D)
+	@status=0; for mode in $(4); do for corner in $(CHECK_CORNERS); do \
+	  name=$(2)_$${mode}_$${corner}; \
+	  MODE=$$mode CORNER=$$corner REPORT=$(@D)/$$name.rpt $(3) $(PNR) $(1) > $(@D)/$$name.log 2>&1 || status=1; \
+	  grep -h '^PASS\|^FAIL\|^Error' $(@D)/$$name.log || echo "FAIL $(2) $$mode $$corner: no result, see $(@D)/$$name.log"; \
+	done; done; exit $$status
+	@touch $@
+endef
+
+$(TOP)/checks/place.spef: $(TOP)/place/place.odb checks/estimate_parasitics.tcl
+	@mkdir -p $(@D)
+	DESIGN=dgm_top DATABASE=$< SPEF=$@ MACRO_LIBS="$(call macro_lib,$(TOP_MACROS))" $(PNR) checks/estimate_parasitics.tcl > $(@D)/estimate_parasitics.log 2>&1
+
+$(PIPE)/checks/clocks: $(PIPE)/finish/finish.odb checks/clocks.tcl $(TIMING_CHECK_SCRIPTS) FORCE
+	$(call timing_check,checks/clocks.tcl,clocks,$(pipe_timing),func)
+
+$(PIPE)/checks/crossings: $(PIPE)/finish/finish.odb checks/crossings.tcl $(TIMING_CHECK_SCRIPTS) FORCE
+	$(call timing_check,checks/crossings.tcl,crossings,$(pipe_timing),func)
+
+$(TOP)/checks/clocks: $(PIPE)/finish/finish.odb $(TOP_FINAL) checks/clocks.tcl $(TIMING_CHECK_SCRIPTS) FORCE
+	$(call timing_check,checks/clocks.tcl,clocks,$(top_timing),func)
+
+$(TOP)/checks/crossings: $(PIPE)/finish/finish.odb $(TOP_FINAL) checks/crossings.tcl $(TIMING_CHECK_SCRIPTS) FORCE
+	$(call timing_check,checks/crossings.tcl,crossings,$(top_timing),func)
+
+$(TOP)/checks/flat: $(PIPE)/finish/finish.odb $(TOP_FINAL) checks/flat_timing.tcl $(TIMING_CHECK_SCRIPTS) FORCE
+	$(call timing_check,checks/flat_timing.tcl,flat,$(top_timing),$(FLAT_MODES))
+
+.PHONY: check-clocks-pipe check-crossings-pipe check-clocks-top check-crossings-top check-flat
+check-clocks-pipe: $(PIPE)/checks/clocks
+check-crossings-pipe: $(PIPE)/checks/crossings
+check-clocks-top: $(TOP)/checks/clocks
+check-crossings-top: $(TOP)/checks/crossings
+check-flat: $(TOP)/checks/flat

@@ -22,7 +22,7 @@ set_case_analysis 1 [get_ports scan_en]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk apb_pclk scan_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {pipe*_data* pipe*_valid ring_credit*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst_n apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst_n apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* scan_in* scan_mode scan_en}]
 set_load 10 [get_ports {pipe*_pause ring_data* ring_valid ring_id* ring_clk}]
 set_load 5 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out*}]
 

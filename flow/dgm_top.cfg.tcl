@@ -25,11 +25,40 @@ set scan_not_last {*_sync.meta*}
 
 # POWER GRID
 # M5 straps over the top's own rows and SRAMs, M6 and M7 over everything, the partitions joined
-# from their M5 pins. The M6 to M7 vias are spread out, as the deck's via spacing asks.
+# from their M5 pins. The M6 to M7 vias are spread out, as the deck's via spacing asks. Each M6
+# pair stands 1.9 um clear of the partitions' north edges, whose pins need the layer free above
+# them.
 set grid_pins M7
-set grid_straps {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.192 10.8 1.0}}
+set grid_straps {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 2.7} {M7 0.544 0.192 10.8 1.0}}
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078}}
 set macro_connects {fakeregfile_* {M4 M5} dgm_pipe {M5 M6}}
 
 # PLACEMENT
 set place_density 0.55
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+# Each partition's core driver and half gate stand in the channel north of the partition, this
+# far above its clock pins, so that both partition clock wires stay short. The trees take LVT
+# buffers and are priced on M5, where the leaf trunks run.
+set tap_height 1.35
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set sram_clock_offset 1.0
+set clock_pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# The trunk runs on M6 and M7, the only layers that cross the partitions.
+set clock_routing_layers M6-M7
+set routing_adjustments {M2-M3 0.25 M4-M7 0.15}
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,465 @@
+source flow/setup.tcl
+read_db $build/place/place.odb
+source flow/dgm_top.scenes.tcl
+set block [ord::get_db_block]
+set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+set to_dbu [$block getDbUnitsPerMicron]
+
+# GRID AT THE PINS
+# The partitions' pins to the top sit on M5 at their north edges, and the die's APB, clock and
+# scan pins on M5 at its south edge, where straps of the grid and their vias would leave the
+# router no way out. Grid shapes on M3 to M5 within half a micron of such a pin are taken off,
+# and the straps are cut around them.
+set clearance [expr {round(0.5 * $to_dbu)}]
+set keepouts {}
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ni $::env(BLOCKS)} {
+    continue
+  }
+  set north [[$partition getBBox] yMax]
+  foreach pin [$partition getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$pin getBBox]
+    if {[$box yMax] >= $north} {
+      lappend keepouts [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+}
+set south [[$block getDieArea] yMin]
+foreach port [$block getBTerms] {
+  set box [$port getBBox]
+  if {[$port getSigType] ne "SIGNAL" || [$box yMin] > $south} {
+    continue
+  }
+  lappend keepouts [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+
+# Keep-outs lie along a few edges, so each shape is first held to the band of rows they span.
+set bands {}
+foreach keepout $keepouts {
+  lassign $keepout x1 y1 x2 y2
+  set band [list $y1 $y2]
+  if {$band ni $bands} {
+    lappend bands $band
+  }
+}
+
+proc in_bands {box bands} {
+  foreach band $bands {
+    lassign $band low high
+    if {[$box yMin] < $high && [$box yMax] > $low} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc overlaps {box keepout} {
+  lassign $keepout x1 y1 x2 y2
+  expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
+}
+
+set cleared_layers {M3 M4 M5}
+set cut_straps 0
+set removed_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![in_bands $sbox $bands]} {
+        continue
+      }
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        if {[llength [lsearch -all -inline -exact $cleared_layers [lindex $layers 0]]] == 0 &&
+            [llength [lsearch -all -inline -exact $cleared_layers [lindex $layers 1]]] == 0} {
+          continue
+        }
+        foreach keepout $keepouts {
+          if {[overlaps $sbox $keepout]} {
+            odb::dbSBox_destroy $sbox
+            incr removed_vias
+            break
+          }
+        }
+        continue
+      }
+      set layer [$sbox getTechLayer]
+      if {[$layer getName] ni $cleared_layers} {
+        continue
+      }
+      set hits {}
+      foreach keepout $keepouts {
+        if {[overlaps $sbox $keepout]} {
+          lappend hits $keepout
+        }
+      }
+      if {[llength $hits] == 0} {
+        continue
+      }
+      # Vertical straps are cut along y, horizontal ones along x.
+      set vertical [expr {[$sbox getDY] > [$sbox getDX]}]
+      set low [expr {$vertical ? [$sbox yMin] : [$sbox xMin]}]
+      set high [expr {$vertical ? [$sbox yMax] : [$sbox xMax]}]
+      set pieces [list [list $low $high]]
+      foreach keepout $hits {
+        lassign $keepout x1 y1 x2 y2
+        set cut_low [expr {$vertical ? $y1 : $x1}]
+        set cut_high [expr {$vertical ? $y2 : $x2}]
+        set kept {}
+        foreach piece $pieces {
+          lassign $piece a b
+          if {$cut_low > $a} {
+            lappend kept [list $a [expr {min($b, $cut_low)}]]
+          }
+          if {$cut_high < $b} {
+            lappend kept [list [expr {max($a, $cut_high)}] $b]
+          }
+        }
+        set pieces $kept
+      }
+      set shape [$sbox getWireShapeType]
+      lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x1 y1 x2 y2
+      odb::dbSBox_destroy $sbox
+      foreach piece $pieces {
+        lassign $piece a b
+        if {$b - $a < 2 * $clearance} {
+          continue
+        }
+        if {$vertical} {
+          odb::dbSBox_create $swire $layer $x1 $a $x2 $b $shape
+        } else {
+          odb::dbSBox_create $swire $layer $a $y1 $b $y2 $shape
+        }
+      }
+      incr cut_straps
+    }
+  }
+}
+puts "grid at the pins: [llength $keepouts] pins, $cut_straps straps cut, $removed_vias vias taken off"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# PORT BUFFERS
+# Every port but the pipe ports meets a buffer of its own at the edge. A pipe port lies on its
+# partition's pin, and the buffer inside the partition serves it.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# Buffers that placement put on a pipe port's net go as well, until port and pin meet.
+set pipe_ports [lmap port [get_ports {pipe*_data* pipe*_valid pipe*_pause}] {get_name $port}]
+set previous {}
+while 1 {
+  set pipe_buffers {}
+  foreach port $pipe_ports {
+    foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+      set inst [$pin getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pipe_buffers [$inst getName]
+      }
+    }
+  }
+  if {[llength $pipe_buffers] == 0 || $pipe_buffers eq $previous} {
+    break
+  }
+  remove_buffers {*}$pipe_buffers
+  set previous $pipe_buffers
+}
+
+# The partition covers its pins on M1 to M5, so a cell on a pipe port's net would hang off a
+# long detour to the nearest channel. Repairs leave these nets alone.
+set_dont_touch [get_nets -of_objects [get_ports {pipe*_data* pipe*_valid pipe*_pause}]]
+
+proc driver_of {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return "NULL"
+  }
+  return [[$net getFirstOutput] getInst]
+}
+
+proc is_register {inst} {
+  expr {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}
+}
+
+proc clock_sinks {gate} {
+  set sinks {}
+  foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$pin getInst] ne $gate} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc pin_center {pin} {
+  set box [$pin getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc move_to {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# PARTITION TAPS
+# The core driver and the half gate of each partition stand side by side in the channel above
+# the middle of its north edge, over the clock pins they drive, with the half gate's enable
+# register beside them.
+set gates {}
+set tap_cells {}
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ni $::env(BLOCKS)} {
+    continue
+  }
+  set north [[$partition getBBox] yMax]
+  foreach pin_name {core_clk half_clk} {
+    set pin [$partition findITerm $pin_name]
+    set gate [driver_of $pin]
+    lassign [pin_center $pin] x y
+    move_to $gate [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$north + $tap_height * $to_dbu}]
+    lappend gates $gate
+    lappend tap_cells $gate
+    set enable [driver_of [$gate findITerm ENA]]
+    if {[is_register $enable]} {
+      move_to $enable [expr {$x + 2 * $to_dbu}] [expr {$north + $tap_height * $to_dbu}]
+      lappend tap_cells $enable
+    }
+  }
+}
+
+# TOP GATES
+# Each of the top's own gates stands at the centre of the registers and SRAMs that it clocks,
+# with its enable register beside it. The ring gate, which drives only its port, stands at
+# that port.
+set top_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $gates} {
+    continue
+  }
+  set sinks [clock_sinks $inst]
+  set port_pins [[[$inst findITerm GCLK] getNet] getBTerms]
+  if {[llength $port_pins] > 0} {
+    set box [[lindex $port_pins 0] getBBox]
+    set x [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 10 * $to_dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [pin_center $sink] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+  }
+  move_to $inst $x $y
+  lappend gates $inst
+  lappend top_gates $inst
+  lappend tap_cells $inst
+  set enable [driver_of [$inst findITerm ENA]]
+  if {[is_register $enable]} {
+    move_to $enable [expr {$x + 2 * $to_dbu}] $y
+    lappend tap_cells $enable
+  }
+  puts "[$inst getName]: [llength $sinks] sinks, at [format %.1f [expr {$x * $to_um}]] [format %.1f [expr {$y * $to_um}]] um"
+}
+
+# The cells are made legal where they stand and then held there.
+detailed_placement
+foreach inst $tap_cells {
+  $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+
+# SRAM CLOCK PINS
+# Left on their clocks, the SRAMs would get a macro tree of their own, clocked well apart from
+# the registers. They leave the clock nets until the register trees stand. The partitions stay
+# on their gates, which drive nothing else.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $::env(BLOCKS)} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREES
+# One tree from the root mux through every gate. The tree builder balances the branches behind
+# the gates against each other, and counts each partition's own insertion delay from its view.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -no_gate_clones
+report_cts -out_file $build/cts/tree.rpt
+
+# SRAMS ON THE REGISTER TREES
+# Each SRAM clock pin gets a twin of the register leaf buffer of its clock nearest to it, fed
+# from the same branch and placed beside the pin, so that the SRAM is clocked at the depth of
+# the registers.
+foreach entry $sram_clock_pins {
+  lassign $entry sram_pin clock_net
+  lassign [pin_center $sram_pin] pin_x pin_y
+  set nearest ""
+  set best 0
+  foreach inst [$block getInsts] {
+    if {![string match "clkbuf_leaf_*_$clock_net" [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  $sram_pin connect [[$nearest findITerm A] getNet]
+  set pin_name "[[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"
+  set side [expr {[[$sram_pin getInst] getOrient] eq "MY" ? 1 : -1}]
+  insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [[$nearest getMaster] getName] \
+    -location [list [expr {$pin_x * $to_um + $side * $sram_clock_offset}] [expr {$pin_y * $to_um}]] \
+    -buffer_name clkbuf_sram_$clock_net -net_name clknet_sram_$clock_net
+}
+
+# TIMING AFTER THE TREE
+load_tree_timing
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene > $build/cts/latency_tree_$scene.rpt
+}
+
+# PARTITIONS AHEAD OF THE TOP
+# A pipe port meets its partition's pin with no cell between them, so hold there can only be
+# won by the clocks. The pipe ports count from the mean arrival at the top's registers, and at
+# the fast corner that mean can come out earlier than the partitions' own port registers. Each
+# of the top's own gates then gets one pad cell ahead of its clock pin, the smallest that
+# brings the pipe ports to the hold margin, so that every branch of the top moves alike.
+set pipe_pins {}
+foreach port $pipe_ports {
+  foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend pipe_pins [sta::db_to_sta_pin $pin]
+    }
+  }
+}
+proc pipe_hold {} {
+  global pipe_pins
+  tcl::mathfunc::min {*}[lmap pin $pipe_pins {get_property $pin slack_min}]
+}
+set hold [pipe_hold]
+puts "hold at the pipe ports: [format %.1f $hold] ps"
+if {$hold < $hold_margin} {
+  set chosen ""
+  set chosen_hold $hold
+  foreach cell $clock_pad_buffers {
+    set pads {}
+    foreach gate $top_gates {
+      lappend pads [insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $cell \
+        -buffer_name clkpad_[$gate getName] -net_name clknet_pad_[$gate getName]]
+    }
+    estimate_parasitics -placement
+    set trial [pipe_hold]
+    remove_buffers {*}$pads
+    puts "  pad $cell: [format %.1f $trial] ps"
+    if {$trial > $chosen_hold} {
+      set chosen $cell
+      set chosen_hold $trial
+    }
+    if {$trial >= $hold_margin} {
+      break
+    }
+  }
+  if {$chosen ne ""} {
+    foreach gate $top_gates {
+      insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $chosen \
+        -buffer_name clkpad_[$gate getName] -net_name clknet_pad_[$gate getName]
+    }
+    estimate_parasitics -placement
+    puts "top gates padded with $chosen: hold at the pipe ports [format %.1f [pipe_hold]] ps"
+  }
+}
+
+# APB TREE AT THE CORE LATENCY
+# In shift mode both roots take the scan clock, and the chains join APB registers to core ones.
+# The APB tree is short, so its root is delayed, a pad cell at a time, towards the mean arrival
+# of the core clock at the slow corner. Each step takes the cell that leaves the smallest gap.
+set apb_mux [[lindex [[[$block findBTerm apb_pclk] getNet] getITerms] 0] getInst]
+set apb_root [$apb_mux findITerm Y]
+set mux_location [list [expr {[[[$apb_mux findITerm Y] getBBox] xMin] * $to_um}] [expr {[[[$apb_mux findITerm Y] getBBox] yMin] * $to_um + 1.0}]]
+set target [mean_clock_arrival core_clk slow]
+set gap [expr {$target - [mean_clock_arrival apb_clk slow]}]
+while {$gap > 0} {
+  set best_cell ""
+  set best_gap $gap
+  foreach cell $clock_pad_buffers {
+    set pad [insert_buffer -net [[$apb_root getNet] getName] -buffer_cell $cell -location $mux_location \
+      -buffer_name clkpad_apb -net_name clknet_pad_apb]
+    estimate_parasitics -placement
+    set trial_gap [expr {$target - [mean_clock_arrival apb_clk slow]}]
+    remove_buffers $pad
+    if {abs($trial_gap) < abs($best_gap)} {
+      set best_cell $cell
+      set best_gap $trial_gap
+    }
+  }
+  if {$best_cell eq ""} {
+    break
+  }
+  insert_buffer -net [[$apb_root getNet] getName] -buffer_cell $best_cell -location $mux_location \
+    -buffer_name clkpad_apb -net_name clknet_pad_apb
+  estimate_parasitics -placement
+  set gap [expr {$target - [mean_clock_arrival apb_clk slow]}]
+}
+puts "mean arrival of apb_clk: [format %.1f [mean_clock_arrival apb_clk slow]] ps, core_clk [format %.1f $target] ps"
+
+# Port delays count from the new mean arrivals.
+load_tree_timing
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+# Each corner alone: slack, the pipe and ring port paths, latency and skew per clock, and the
+# paths between ratios.
+set ratios [get_clocks {core_clk half_clk quarter_clk}]
+foreach scene {slow fast} {
+  set report $build/cts/timing_$scene.rpt
+  report_checks -scenes $scene -path_delay max -group_path_count 3 -format end > $report
+  report_checks -scenes $scene -path_delay min -group_path_count 3 -format end >> $report
+  report_clock_latency -scenes $scene >> $report
+  report_clock_skew -setup -scenes $scene >> $report
+  report_clock_skew -hold -scenes $scene >> $report
+  foreach delay {max min} {
+    report_checks -scenes $scene -path_delay $delay -through [get_pins u_pipe*/head_*] -format full_clock_expanded -digits 1 >> $report
+    report_checks -scenes $scene -path_delay $delay -to [get_ports ring_*] -format full_clock_expanded -digits 1 >> $report
+    foreach launch {core_clk half_clk quarter_clk} {
+      foreach capture {core_clk half_clk quarter_clk} {
+        if {$launch ne $capture} {
+          report_checks -scenes $scene -path_delay $delay -from [get_clocks $launch] -to [get_clocks $capture] \
+            -format full_clock_expanded -digits 1 >> $report
+        }
+      }
+    }
+  }
+}
+report_tns -max > $build/cts/slack.rpt
+report_worst_slack -max >> $build/cts/slack.rpt
+report_tns -min >> $build/cts/slack.rpt
+report_worst_slack -min >> $build/cts/slack.rpt
+report_design_area > $build/cts/area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts/electrical.rpt
+
+save_stage cts
