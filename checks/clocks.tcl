@@ -1,0 +1,101 @@
+source checks/load_timing.tcl
+source checks/targets.tcl
+
+set report [open $::env(REPORT) w]
+set figures 0
+set missed 0
+
+proc judge {figure value limit} {
+  global report figures missed
+  incr figures
+  set verdict met
+  if {$value > $limit} {
+    set verdict MISSED
+    incr missed
+  }
+  puts $report [format "%-40s %7.1f ps  limit %3d ps  %s" $figure $value $limit $verdict]
+}
+
+# SINKS
+# Each register and SRAM clock pin counts under the clock that reaches it, in the partition instance
+# that holds it or in the level itself. At the top, divided clocks are timed from the core clock pin.
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  set group $design
+  regexp {^(u_pipe[0-9]+)/} $name -> group
+  set arrival [get_property $pin arrival_max_rise]
+  foreach clock [get_property $pin clocks] {
+    dict lappend sinks [list [get_name $clock] $group] [list $arrival $name]
+  }
+}
+
+# ARRIVALS
+# Skew is the spread of one clock's late arrivals at one corner. Early against late derates is left
+# to the timing checks, which take off the common part of the tree.
+puts $report "$design, $mode mode, $corner corner: late rising clock arrivals in ps, derates included\n"
+puts $report [format "%-12s %-8s %6s %9s %9s %7s  %s" clock group sinks earliest latest skew "latest sink"]
+set spread {}
+foreach key [lsort [dict keys $sinks]] {
+  lassign $key clock group
+  set sorted [lsort -real -index 0 [dict get $sinks $key]]
+  set earliest [lindex $sorted 0 0]
+  set latest [lindex $sorted end 0]
+  dict set spread $key [list $earliest $latest]
+  puts $report [format "%-12s %-8s %6d %9.1f %9.1f %7.1f  %s" $clock $group [llength $sorted] \
+    $earliest $latest [expr {$latest - $earliest}] [lindex $sorted end 1]]
+}
+puts $report ""
+
+# INSERTION DELAY
+dict for {key range} $spread {
+  lassign $key clock group
+  lassign $range earliest latest
+  switch $clock {
+    core_clk {
+      judge "$clock insertion in $group" $latest $insertion_limit
+    }
+    half_clk -
+    quarter_clk {
+      judge "$clock insertion in $group" $latest $divided_limit
+    }
+  }
+}
+
+# The forwarded ring clock counts at its port, where the host takes it.
+foreach port [get_ports -quiet ring_clk] {
+  judge "ring_clk at its port" [get_property $port arrival_max_rise] $divided_limit
+}
+
+# SKEW WITHIN A LEVEL
+dict for {key range} $spread {
+  lassign $key clock group
+  lassign $range earliest latest
+  judge "$clock skew in $group" [expr {$latest - $earliest}] $skew_limit
+}
+
+# CORE SKEW ACROSS THE HIERARCHY
+# Partition flops are seen through the top's tree and the partition's own.
+set core {}
+dict for {key range} $spread {
+  if {[lindex $key 0] eq "core_clk"} {
+    lappend core {*}$range
+  }
+}
+if {[llength [dict keys $spread {core_clk u_pipe*}]]} {
+  judge "core_clk skew across the hierarchy" [expr {[tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core]}] $hierarchy_skew_limit
+}
+
+close $report
+
+# A level whose core clock reaches no register has lost its clocks, which fails too.
+if {![dict size [dict filter $spread key {core_clk *}]]} {
+  incr missed
+}
+set summary "clocks $design $mode $corner: $missed of $figures figures missed, see $::env(REPORT)"
+if {$missed} {
+  puts "FAIL $summary"
+  exit 1
+}
+puts "PASS $summary"
+
