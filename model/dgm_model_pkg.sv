@@ -476,6 +476,24 @@ package dgm_model_pkg;
       epoch_done = now;
     endfunction
 
+    // STIMULUS
+    // A record of random bytes carrying key and timestamp at the offsets of
+    // its type
+    function bit [255:0] make_record(bit [1:0] rtype, bit [63:0] key, bit [31:0] ts);
+      bit [255:0] data;
+      for (int i = 0; i < 8; i++) begin
+        data[32 * i +: 32] = $urandom;
+      end
+      for (int i = 0; i < 8; i++) begin
+        data[8 * ((cfg.key_offset[rtype] + i) % 32) +: 8] = key[8 * i +: 8];
+      end
+      for (int i = 0; i < 4; i++) begin
+        data[8 * ((cfg.ts_offset[rtype] + i) % 32) +: 8] = ts[8 * i +: 8];
+      end
+      data[1:0] = rtype;
+      return data;
+    endfunction
+
     function void write_register(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, longint cycle);
       int old_timeout;
       old_timeout = cfg.batch_timeout;
