@@ -17,13 +17,16 @@ model = ["model/macros/fakeregfile_32x46.sv"]
 # LAYOUT AND TIMING
 [files]
 synth = "build/dgm_top/synth/netlist.v"
-def = "build/dgm_top/place/place.def"
+def = "build/dgm_top/finish/finish.def"
+gds = "build/dgm_top/finish/dgm_top.gds"
 
 # PARTITION
+# The routed partition's views and GDS; its own whole run is found under build/signoff.
 [[macro]]
 name = "dgm_pipe"
-lef = "build/dgm_pipe/views/dgm_pipe.lef"
-lib = { slow = "build/dgm_pipe/views/dgm_pipe_slow.lib", typical = "build/dgm_pipe/views/dgm_pipe_typical.lib", fast = "build/dgm_pipe/views/dgm_pipe_fast.lib" }
+lef = "build/dgm_pipe/finish/views/dgm_pipe.lef"
+lib = { slow = "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", typical = "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", fast = "build/dgm_pipe/finish/views/dgm_pipe_fast.lib" }
+gds = "build/dgm_pipe/finish/dgm_pipe.gds"
 
 [[mode]]
 name = "func"
