@@ -204,12 +204,47 @@ proc move_to {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+set tap_cells {}
+
+# ROOT MUXES
+# Each root mux and its select inverter stand at the functional clock's pin, beside the scan
+# clock's pin, so that both clocks reach the mux alike and the tree starts there.
+proc root_mux {port} {
+  set net [$port getNet]
+  while 1 {
+    set load [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$load getMaster] getName]]} {
+      return $load
+    }
+    set net [[$load findITerm Y] getNet]
+  }
+}
+
+set root_muxes {}
+foreach port_name {core_clk apb_pclk} {
+  set port [$block findBTerm $port_name]
+  set mux [root_mux $port]
+  set port_buffers [lmap pin [[$port getNet] getITerms] {$pin getInst}]
+  while {[string match BUF* [[[lindex $port_buffers 0] getMaster] getName]]} {
+    remove_buffers [[lindex $port_buffers 0] getName]
+    set port_buffers [lmap pin [[$port getNet] getITerms] {$pin getInst}]
+  }
+  dict set root_muxes $port_name $mux
+  set box [$port getBBox]
+  set x [expr {[$box xMin]}]
+  set y [expr {[[$block getCoreArea] yMin] + $tap_height * $to_dbu}]
+  move_to $mux $x $y
+  lappend tap_cells $mux
+  set inverter [driver_of [$mux findITerm A2]]
+  move_to $inverter [expr {$x + 1.0 * $to_dbu}] $y
+  lappend tap_cells $inverter
+}
+
 # PARTITION TAPS
 # The core driver and the half gate of each partition stand side by side in the channel above
 # the middle of its north edge, over the clock pins they drive, with the half gate's enable
 # register beside them.
 set gates {}
-set tap_cells {}
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ni $::env(BLOCKS)} {
     continue
@@ -339,9 +374,9 @@ foreach scene {slow fast} {
 # PARTITIONS AHEAD OF THE TOP
 # A pipe port meets its partition's pin with no cell between them, so hold there can only be
 # won by the clocks. The pipe ports count from the mean arrival at the top's registers, and at
-# the fast corner that mean can come out earlier than the partitions' own port registers. Each
-# of the top's own gates then gets one pad cell ahead of its clock pin, the smallest that
-# brings the pipe ports to the hold margin, so that every branch of the top moves alike.
+# the fast corner that mean can come out earlier than the partitions' own port registers. The
+# top's own gates then get pad cells ahead of their clock pins, the same cell on each at every
+# step, until the pipe ports reach the hold margin, so that every branch of the top moves alike.
 set pipe_pins {}
 foreach port $pipe_ports {
   foreach pin [[[$block findBTerm $port] getNet] getITerms] {
@@ -356,7 +391,7 @@ proc pipe_hold {} {
 }
 set hold [pipe_hold]
 puts "hold at the pipe ports: [format %.1f $hold] ps"
-if {$hold < $hold_margin} {
+while {$hold < $hold_margin} {
   set chosen ""
   set chosen_hold $hold
   foreach cell $clock_pad_buffers {
@@ -368,7 +403,6 @@ if {$hold < $hold_margin} {
     estimate_parasitics -placement
     set trial [pipe_hold]
     remove_buffers {*}$pads
-    puts "  pad $cell: [format %.1f $trial] ps"
     if {$trial > $chosen_hold} {
       set chosen $cell
       set chosen_hold $trial
@@ -377,21 +411,23 @@ if {$hold < $hold_margin} {
       break
     }
   }
-  if {$chosen ne ""} {
-    foreach gate $top_gates {
-      insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $chosen \
-        -buffer_name clkpad_[$gate getName] -net_name clknet_pad_[$gate getName]
-    }
-    estimate_parasitics -placement
-    puts "top gates padded with $chosen: hold at the pipe ports [format %.1f [pipe_hold]] ps"
+  if {$chosen eq ""} {
+    break
   }
+  foreach gate $top_gates {
+    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $chosen \
+      -buffer_name clkpad_[$gate getName] -net_name clknet_pad_[$gate getName]
+  }
+  estimate_parasitics -placement
+  set hold [pipe_hold]
+  puts "top gates padded with $chosen: hold at the pipe ports [format %.1f $hold] ps"
 }
 
 # APB TREE AT THE CORE LATENCY
 # In shift mode both roots take the scan clock, and the chains join APB registers to core ones.
 # The APB tree is short, so its root is delayed, a pad cell at a time, towards the mean arrival
 # of the core clock at the slow corner. Each step takes the cell that leaves the smallest gap.
-set apb_mux [[lindex [[[$block findBTerm apb_pclk] getNet] getITerms] 0] getInst]
+set apb_mux [dict get $root_muxes apb_pclk]
 set apb_root [$apb_mux findITerm Y]
 set mux_location [list [expr {[[[$apb_mux findITerm Y] getBBox] xMin] * $to_um}] [expr {[[[$apb_mux findITerm Y] getBBox] yMin] * $to_um + 1.0}]]
 set target [mean_clock_arrival core_clk slow]
@@ -415,10 +451,30 @@ while {$gap > 0} {
   }
   insert_buffer -net [[$apb_root getNet] getName] -buffer_cell $best_cell -location $mux_location \
     -buffer_name clkpad_apb -net_name clknet_pad_apb
+  detailed_placement
   estimate_parasitics -placement
   set gap [expr {$target - [mean_clock_arrival apb_clk slow]}]
 }
 puts "mean arrival of apb_clk: [format %.1f [mean_clock_arrival apb_clk slow]] ps, core_clk [format %.1f $target] ps"
+
+# RING CLOCK AT THE MEAN
+# In shift mode the tester reads ring_clk against the mean arrival at the registers, so the
+# ring gate's output is delayed likewise until ring_clk leaves at or after the quarter clock's
+# mean. In functional mode that only eases hold on the ring data, which counts from ring_clk.
+set ring_port [get_ports ring_clk]
+set ring_gate [[[[$block findBTerm ring_clk] getNet] getFirstOutput] getInst]
+while {[string match BUF* [[$ring_gate getMaster] getName]]} {
+  set ring_gate [driver_of [$ring_gate findITerm A]]
+}
+set ring_location [list [expr {[[$ring_gate getBBox] xMin] * $to_um}] [expr {[[$ring_gate getBBox] yMin] * $to_um}]]
+set target [mean_clock_arrival quarter_clk slow]
+while {[get_property $ring_port arrival_max_rise] < $target} {
+  insert_buffer -net [[[$ring_gate findITerm GCLK] getNet] getName] -buffer_cell [lindex $clock_pad_buffers 0] \
+    -location $ring_location -buffer_name clkpad_ring -net_name clknet_pad_ring
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "ring_clk at its port: [format %.1f [get_property $ring_port arrival_max_rise]] ps, quarter_clk [format %.1f $target] ps"
 
 # Port delays count from the new mean arrivals.
 load_tree_timing
