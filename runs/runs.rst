@@ -72,6 +72,15 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 2,389.5 (64.9%)
+   * - *Top to GDS and its first whole sign-off*
+     - dgm_top
+     - GDS, sign-off FAIL (listed items)
+     - +52.9
+     - 0
+     - +7.4 (FF, func); -446 (SS, shift)
+     - 0
+     - 0
+     - 47,887 with partitions (72.1%)
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*.
