@@ -81,6 +81,16 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 47,887 with partitions (72.1%)
+   * - *Partition signed off*
+     - dgm_pipe
+     - GDS, SIGNOFF PASS
+     - +114
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 2,389.5 (64.9%)
 
 The bench runs that decided something are recorded in
-*Filter throughput in the sustained workload*.
+*Filter throughput in the sustained workload*, and the own checks on the
+routed top in *Own clock, crossing and flat checks on the routed top*.

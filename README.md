@@ -17,9 +17,9 @@ made by `make pictures`.
 The specification, the port and register specification, the design review
 table and the integration notes are in `doc/`; the run records are in `runs/`.
 
-**Status: not signed off.** Both levels reach GDS. The partition's whole
-sign-off run is OPEN only on items that it lists, the top's whole run fails on
-the open items below; `signoff/pending` lists each with its figure and cause.
+**Status: not signed off.** Both levels reach GDS. The partition `dgm_pipe`
+gives SIGNOFF PASS; the top's whole run fails on the open items below, which
+`signoff/pending` lists with their figures and causes.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | scan shift through every chain | all chains | 4 partition chains of 792, 8 top chains of 4,199 | `make check-scan-pipe check-scan-top`, 8b96f94 |
 | bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition, 29 of 30 top mutants | `signoff run --only ...`, 2277407 |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe`, 1ad2426 |
-| sign-off | SIGNOFF PASS at both levels | partition: all checks but the listed ones pass; top: FAIL on the listed items | 192f4f9, d84b295 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: FAIL on the listed items | partition run of 2277407, top run of d84b295 |
 
 ## Building and testing
 
