@@ -401,3 +401,26 @@ check-crossings-pipe: $(PIPE)/checks/crossings
 check-clocks-top: $(TOP)/checks/clocks
 check-crossings-top: $(TOP)/checks/crossings
 check-flat: $(TOP)/checks/flat
+
+# SIGN-OFF OF EVERY LEVEL
+# The partition first, since the top's levels check reads its run, then the own scripts.
+# Every step runs, and the target fails if any of them failed.
+OWN_CHECKS = phase checks-sim check-clocks-pipe check-clocks-top check-crossings-pipe check-crossings-top \
+             check-flat check-scan-pipe check-scan-top check-slvt
+
+.PHONY: signoff
+signoff:
+	$(MAKE) -k signoff-pipe signoff-top $(OWN_CHECKS)
+
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics and constraints of each level, and the partition's LEF and Liberty.
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: finish-pipe finish-top
+	mkdir -p $(HANDOFF)/dgm_pipe $(HANDOFF)/dgm_top
+	cp $(PIPE)/finish/dgm_pipe.gds $(PIPE)/finish/dgm_pipe.v $(PIPE)/finish/dgm_pipe.spef $(HANDOFF)/dgm_pipe/
+	cp $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) $(HANDOFF)/dgm_pipe/
+	cp constraints/dgm_pipe.func.sdc constraints/dgm_pipe.shift.sdc $(HANDOFF)/dgm_pipe/
+	cp $(TOP)/finish/dgm_top.gds $(TOP)/finish/dgm_top.v $(TOP)/finish/dgm_top.spef $(HANDOFF)/dgm_top/
+	cp constraints/dgm_top.func.sdc constraints/dgm_top.shift.sdc $(HANDOFF)/dgm_top/

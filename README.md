@@ -60,8 +60,9 @@ and equivalence tools that `tools/README.rst` lists with their versions. Only
 
     make ci            # the test command: what CI runs
     make place-pipe    # the partition through placement
-    make place-top     # the top through placement, on the partition's views
-    make phase latency filter
+    make finish-top    # both levels to GDS, partition first
+    make signoff       # the sign-off command at both levels, then the own checks
+    make handoff       # GDS, netlist, SPEF and SDC of each level, partition LEF and Liberty
 
 `build/` holds every result; it is best made a link to a large scratch disk.
 Stages rerun when the content of their inputs changes.
@@ -81,5 +82,6 @@ Open items that the sign-off command judges stand in `signoff/pending`.
 - The ring reaches 1,000 digests per 1,000 half cycles when types arrive in
   batch-sized runs; with uniformly random types it gives about 98%, a limit of
   two batch buffers per type (see the design review table).
+- Hand-off: the top's own LEF and Liberty are not written yet.
 - RTL freeze is not declared yet: the open items above may still move the
   outline (the port buffer column).
