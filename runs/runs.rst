@@ -90,6 +90,15 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 2,389.5 (64.9%)
+   * - *Top after the root-mux move, second whole sign-off*
+     - dgm_top
+     - GDS, sign-off FAIL (listed items, stale GDS)
+     - +37.1
+     - 0
+     - +7.4 (FF, func); -99 (SS, shift)
+     - 0
+     - see record
+     - 7,081.6 own cells
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the

@@ -37,8 +37,8 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | SLVT share | at most 25% | 0.63% partition, 1.1% top (placed) | `make check-slvt`, 8b96f94 |
 | partition utilization | 54% at start | 53.9% at floorplan, 64.6% final | `make check-floorplan-pipe check-slvt`, 8b96f94 |
 | setup and hold, partition, SS and FF, both modes | 0 | setup +114 ps SS, hold +9.1 ps FF | partition sign-off, 192f4f9 |
-| setup and hold, top, functional | 0 | setup +52.9 ps SS, hold +7.4 ps FF | top sign-off, d84b295 |
-| hold, top, shift mode | 0 | -446 ps SS (open); -99 ps in a scratch build of e7c8645 | top sign-off, d84b295 |
+| setup and hold, top, functional | 0 | setup +37.1 ps SS, hold +7.4 ps FF | top sign-off, e7c8645 |
+| hold, top, shift mode | 0 | -99 ps SS on 64 endpoints, output hold -14 ps (open) | top sign-off, e7c8645 |
 | flat timing across the hierarchy | 0 | func SS met (+53.8 / +9.7 ps); func FF hold -8.6 ps and shift hold -132.6 ps missed (open) | `make check-flat`, e7c8645 |
 | core insertion to any flop | 595 ps | 504 ps top, 453 ps partition flops | `make check-clocks-top`, e7c8645 |
 | divided clocks from the core pin | 714 ps | 511 ps half, 493 ps quarter | `make check-clocks-top`, e7c8645 |
@@ -49,7 +49,7 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | scan shift through every chain | all chains | 4 partition chains of 792, 8 top chains of 4,199 | `make check-scan-pipe check-scan-top`, 8b96f94 |
 | bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition, 29 of 30 top mutants | `signoff run --only ...`, 2277407 |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe`, 1ad2426 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: FAIL on the listed items | partition run of 2277407, top run of d84b295 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: FAIL on the listed items (levels now passes) | partition run of 2277407, top run of e7c8645 |
 
 ## Building and testing
 
@@ -74,7 +74,7 @@ Open items that the sign-off command judges stand in `signoff/pending`.
 - Top: port buffers and parasitics on the 2,064 pipe ports, which lie on the
   partitions' pins at the west edge and need a buffer column west of the
   partitions.
-- Top: shift-mode hold, which needs hold repair in a shift scene.
+- Top: shift-mode hold (-99 ps), which needs hold repair in a shift scene.
 - Top: static IR drop of 4.2% against 2.0%, with no chip feed points given yet.
 - Top: unread APB inputs to list with reasons, and the drivers on `scan_out[0]`.
 - Flat timing at FF: hold -8.6 ps into the partitions' input registers, under
