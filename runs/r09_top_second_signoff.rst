@@ -37,5 +37,10 @@ with the partition's passing run beside it::
 The DRC and LVS failures were of the run, not of the layout: the own checks had
 rebuilt the finish stage's database, which does not stream the GDS, and the
 GDS was streamed again only after the run had read it. The make target for the
-finish stage streams it; DRC and LVS were run again on the new GDS alone. The
-other open items are unchanged and stay listed.
+finish stage streams it, and DRC and LVS run again on the new GDS alone both
+passed::
+
+    PASS  lvs          7 of 7 items passed, 238 s
+    PASS  drc          3 of 3 items passed, 683 s
+
+The other open items are unchanged and stay listed.

@@ -92,12 +92,12 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 2,389.5 (64.9%)
    * - *Top after the root-mux move, second whole sign-off*
      - dgm_top
-     - GDS, sign-off FAIL (listed items, stale GDS)
+     - GDS, sign-off FAIL (listed items; DRC and LVS pass on the restreamed GDS)
      - +37.1
      - 0
      - +7.4 (FF, func); -99 (SS, shift)
      - 0
-     - see record
+     - 0
      - 7,081.6 own cells
 
 The bench runs that decided something are recorded in

@@ -49,7 +49,7 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | scan shift through every chain | all chains | 4 partition chains of 792, 8 top chains of 4,199 | `make check-scan-pipe check-scan-top`, 8b96f94 |
 | bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition, 29 of 30 top mutants | `signoff run --only ...`, 2277407 |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe`, 1ad2426 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: FAIL on the listed items (levels now passes) | partition run of 2277407, top run of e7c8645 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: FAIL on the listed items; levels, DRC and LVS pass | partition run of 2277407, top run of e7c8645 |
 
 ## Building and testing
 
