@@ -57,8 +57,8 @@ foreach port [$block getBTerms] {
 check routing_pins [expr {[llength $high_pins] == 0}] "[llength $high_pins] pins above $target_layer [lrange $high_pins 0 4]"
 
 # SCAN CHAINS
-# Each chain is followed from scan_in[k] through buffers, inverters, scan flops and the chains of
-# partitions, to the scan output that it reaches.
+# Each chain is followed from scan_in[k] through buffers, inverters, lockup latches, scan flops
+# and the chains of partitions, to the scan output that it reaches.
 proc scan_loads {net} {
   set loads {}
   foreach port [$net getBTerms] {
@@ -77,7 +77,7 @@ proc scan_loads {net} {
       lappend loads [list flop $inst]
     } elseif {[$master isBlock] && [string match scan_in* $pin_name]} {
       lappend loads [list block $inst $pin_name]
-    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] || ($pin_name eq "D" && [string match DLL* [$master getName]])} {
       set output [$inst getFirstOutput]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend loads {*}[scan_loads [$output getNet]]

@@ -55,5 +55,7 @@ set_output_delay {*}$half_mean -min 0 [get_ports {head_valid next_valid head_dig
 # Scan data pins are timed in this mode too, because the scan flops' data-to-clock checks are unconditional.
 set_input_delay {*}$core_mean -max 470 [get_ports scan_in*]
 set_input_delay {*}$core_mean -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_mean -max 470 [get_ports scan_out*]
+# Each scan output leaves a lockup latch that opens on the falling edge, so it has the later
+# part of the cycle only.
+set_output_delay {*}$core_mean -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_mean -min 0 [get_ports scan_out*]

@@ -14,9 +14,12 @@ set pin_layer_north M5
 set routing_layers M2-M5
 
 # SCAN
+# Each chain ends on a lockup latch, because the next stage at the top stands on another branch.
 set scan_chains 4
 set scan_column 6.0
 set scan_not_last {}
+set scan_lockup DLLx1_ASAP7_75t_L
+set scan_end_lockup 1
 
 # POWER GRID
 # M5 straps cross the rows and the SRAMs, whose supply bars run east-west on M4. The rails of the
@@ -24,7 +27,8 @@ set scan_not_last {}
 set grid_pins M5
 set grid_straps {{M5 0.12 0.072 5.4 0.3}}
 set grid_connects {{M1 M2} {M2 M5}}
-set macro_connects {fakeregfile_* {M4 M5}}
+set macro_connects {fakeregfile_* {{M4 M5}}}
+set macro_straps {}
 
 # PLACEMENT
 set place_density 0.62

@@ -21,7 +21,8 @@ foreach connect $grid_connects {
 }
 
 # MACRO HOOKUP
-# Each kind of macro joins the straps that cross it from its own supply layer.
+# Each kind of macro joins the straps that cross it from its own supply layer. Where a level
+# gives a kind straps of its own, they run over the macro alone and join the grid above.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -33,7 +34,15 @@ foreach master [lsort -unique $macro_masters] {
   foreach {pattern layers} $macro_connects {
     if {[string match $pattern $master]} {
       define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {0 0 0 0}
-      add_pdn_connect -grid $master -layers [lrange $layers 0 1] {*}[lrange $layers 2 end]
+      foreach {strap_pattern strap} $macro_straps {
+        if {[string match $strap_pattern $master]} {
+          lassign $strap layer width spacing pitch offset
+          add_pdn_stripe -grid $master -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+        }
+      }
+      foreach connect $layers {
+        add_pdn_connect -grid $master -layers [lrange $connect 0 1] {*}[lrange $connect 2 end]
+      }
       break
     }
   }

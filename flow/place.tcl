@@ -6,10 +6,11 @@ load_timing func
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-# Flops are cut into equal groups along the longer side of the die, one a chain, and each group
-# is stitched in columns across it, forth and back. Scan flops have only QN, so every stage
-# inverts. A chain starts at its scan input, or, where a partition's chain already drives the
-# scan output, at that partition's end.
+# Flops are cut into equal groups along the longer side of the die, one a chain. Inside a chain
+# the flops of each clock branch are stitched together, in columns across the die, forth and
+# back, and the branches follow one another. Scan flops have only QN, so every stage inverts. A
+# chain starts at its scan input, or, where a partition's chain already drives the scan output,
+# at that partition's end.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set along [expr {[$die dx] >= [$die dy] ? 1 : 2}]
@@ -23,6 +24,7 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index $along $flops]
 set column [expr {round($scan_column * [$block getDbUnitsPerMicron])}]
 set length [expr {int(ceil(double([llength $flops]) / $scan_chains))}]
+set lockup_master [[ord::get_db] findMaster $scan_lockup]
 
 proc driver_of {net} {
   set pin [$net getFirstOutput]
@@ -51,11 +53,57 @@ proc qn_net {flop} {
   return $net
 }
 
-proc distance {box inst} {
-  lassign [$inst getLocation] x y
-  expr {abs([$box xMin] + [$box xMax] - 2 * $x) + abs([$box yMin] + [$box yMax] - 2 * $y)}
+proc clock_net {flop} {
+  [[$flop findITerm CLK] getNet] getName
 }
 
+proc distance {x y inst} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {abs($x - $inst_x) + abs($y - $inst_y)}
+}
+
+# Flops of one branch in columns, forth and back: of the four ways through them, the one that
+# begins nearest the point given.
+proc columns {entries x y} {
+  global along across column
+  set orders {}
+  foreach way {1 -1} {
+    set group {}
+    foreach entry $entries {
+      set band [expr {[lindex $entry $along] / $column}]
+      set place [expr {$way * [lindex $entry $across]}]
+      lappend group [list [lindex $entry 0] $band [expr {$band % 2 ? -$place : $place}]]
+    }
+    set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $group]] {lindex $entry 0}]
+    lappend orders $order [lreverse $order]
+  }
+  set best [lindex $orders 0]
+  foreach order $orders {
+    if {[distance $x $y [lindex $order 0]] < [distance $x $y [lindex $best 0]]} {
+      set best $order
+    }
+  }
+  return $best
+}
+
+# A lockup latch after a flop, on the flop's own clock. It is open while that clock is low, so
+# the next stage sees the shifted bit half a cycle after the launching edge, whatever the skew
+# between the two branches.
+proc lockup {flop net name} {
+  global block lockup_master lockups
+  set latch [odb::dbInst_create $block $lockup_master $name]
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm D] connect $net
+  set out [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out
+  incr lockups
+  return $out
+}
+
+set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
@@ -63,28 +111,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set start_pin [$block findBTerm "scan_in\[$chain\]"]
     set net [$start_pin getNet]
   } else {
+    # The partition's net keeps the chain, under a name of its own, and the port gets the end.
     set start_pin [$port_net getFirstOutput]
     set net $port_net
     $port disconnect
+    $net rename "scan_chain${chain}_start"
   }
-  set start [$start_pin getBBox]
+  set box [$start_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  # Of the two ways through the columns, the chain takes the one that begins nearer its start.
-  set orders {}
-  foreach way {1 -1} {
-    set group {}
-    foreach entry [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
-      set band [expr {[lindex $entry $along] / $column}]
-      set place [expr {$way * [lindex $entry $across]}]
-      lappend group [list [lindex $entry 0] $band [expr {$band % 2 ? -$place : $place}]]
-    }
-    lappend orders [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $group]] {lindex $entry 0}]
+  set branches [dict create]
+  foreach entry [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
+    dict lappend branches [clock_net [lindex $entry 0]] $entry
   }
-  lassign $orders group other
-  foreach order [list $other [lreverse $group] [lreverse $other]] {
-    if {[distance $start [lindex $order 0]] < [distance $start [lindex $group 0]]} {
-      set group $order
-    }
+  set group {}
+  foreach branch [lsort [dict keys $branches]] {
+    set order [columns [dict get $branches $branch] $x $y]
+    lassign [[lindex $order end] getLocation] x y
+    lappend group {*}$order
   }
 
   # A synchronizer's first stage never ends a chain, so the last two trade places.
@@ -95,9 +140,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
+  set previous ""
+  set index 0
   foreach flop $group {
+    if {$previous ne "" && [clock_net $previous] ne [clock_net $flop]} {
+      set net [lockup $previous $net "scan_lockup_${chain}_$index"]
+      incr index
+    }
     [$flop findITerm SI] connect $net
     set net [qn_net $flop]
+    set previous $flop
+  }
+  # A partition's chain leaves it through a latch, so that its scan output changes half a cycle
+  # after the edge and the next stage outside may stand on any branch.
+  if {$scan_end_lockup} {
+    set net [lockup $previous $net "scan_lockup_${chain}_end"]
   }
 
   # A port buffer that held scan_out low now drives the end of the chain.
@@ -108,8 +165,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $port disconnect
     $port connect $net
   }
-  puts "scan chain $chain: [llength $group] flops"
+  puts "scan chain $chain: [llength $group] flops, $index lockup latches between branches"
 }
+puts "lockup latches: $lockups"
+global_connect
 
 # Ties that held the scan outputs now drive nothing.
 foreach inst [$block getInsts] {

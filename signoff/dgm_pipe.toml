@@ -35,6 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the four chains; the RTL leaves the scan inputs unread and ties the scan outputs low"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout puts on a scan chain where it passes from one clock branch to the next, and at the end of each chain"
+
 # PORT BUDGETS
 [[timing.port]]
 name = ["pipe_data*", "pipe_valid", "pipe_pause"]
@@ -51,11 +57,15 @@ input_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
-name = ["cfg_*", "scan_in*", "scan_out*"]
+name = ["cfg_*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
 driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.20]
 load_ff = 5
 
 [[timing.port]]

@@ -3,8 +3,8 @@ set netlists [lrange $argv 2 end]
 
 # NETLIST
 # Flat gate-level modules as the layout writes them. Loads are kept only for the pins that a
-# chain can pass: scan inputs, buffer and inverter inputs, the partitions' scan inputs and
-# assignments.
+# chain can pass: scan inputs, buffer and inverter inputs, lockup latch inputs, the partitions'
+# scan inputs and assignments.
 proc bits {module text} {
   global width
   set text [string trim $text]
@@ -47,6 +47,7 @@ foreach netlist $netlists {
       lappend modules $module
       set flops($module) {}
       set plain($module) {}
+      set latches($module) {}
       continue
     }
     if {[regexp {^(input|output|inout|wire)\s+(\[(\d+):(\d+)\]\s+)?(.*)$} $statement -> kind range msb lsb names]} {
@@ -96,12 +97,16 @@ foreach netlist $netlists {
         add_load $module $net [list buffer $inst 0]
       } elseif {$pin eq "A" && [string match INV* $cell]} {
         add_load $module $net [list buffer $inst 1]
+      } elseif {$pin eq "D" && [string match DLL* $cell]} {
+        add_load $module $net [list latch $inst 0]
       }
     }
     if {[string match SDF* $cell]} {
       lappend flops($module) $inst
-    } elseif {[regexp {^(DFF|DHL|DLL)} $cell]} {
+    } elseif {[regexp {^(DFF|DHL)} $cell]} {
       lappend plain($module) $inst
+    } elseif {[string match DLL* $cell]} {
+      lappend latches($module) $inst
     }
   }
 }
@@ -115,7 +120,7 @@ if {[lsearch $modules $top] < 0} {
 # The scan loads of a net, through buffers, inverters and assignments, each with the inversion
 # on its way: a scan flop, a partition's scan input or a scan output port.
 proc scan_loads {module net inversion depth} {
-  global loads pins direction
+  global loads pins direction lockup
   set result {}
   if {[info exists direction($module,$net)] && $direction($module,$net) eq "output" && [string match scan_out* $net]} {
     lappend result [list port $net $inversion]
@@ -139,6 +144,13 @@ proc scan_loads {module net inversion depth} {
       }
       assign {
         lappend result {*}[scan_loads $module [lindex $load 1] $inversion [expr {$depth + 1}]]
+      }
+      latch {
+        set inst [lindex $load 1]
+        set lockup($module,$inst) 1
+        if {[info exists pins($module,$inst,Q)]} {
+          lappend result {*}[scan_loads $module $pins($module,$inst,Q) $inversion [expr {$depth + 1}]]
+        }
       }
     }
   }
@@ -227,9 +239,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # COVERAGE
-# Every flop is a scan flop, every scan flop of every module is on exactly one chain, and so is
-# every chain of every partition.
+# Every flop is a scan flop and every latch a lockup latch on a chain. Every scan flop of every
+# module is on exactly one chain, and so is every chain of every partition.
 foreach module $modules {
+  foreach inst $latches($module) {
+    if {![info exists lockup($module,$inst)]} {
+      lappend plain($module) $inst
+    }
+  }
   if {[llength $plain($module)]} {
     puts "SCAN FAIL $module: [llength $plain($module)] flops or latches without scan, first [lindex $plain($module) 0]"
     incr failures

@@ -54,8 +54,9 @@ module dgm_scan_shift
   endfunction
 
   // SHIFT
-  // Bit n is driven before rising edge n and sampled after it, so a chain of L flops returns
-  // bit n after edge n + L - 1. Entry 0 of both queues is a placeholder.
+  // Bit n is driven before rising edge n and sampled late in the low phase after it, where a
+  // lockup latch at a chain's end has opened too, so a chain of L flops returns bit n after
+  // edge n + L - 1. Entry 0 of both queues is a placeholder.
   initial begin
     int longest;
     int failures;
@@ -72,6 +73,7 @@ module dgm_scan_shift
     scan_in = sent[1];
     for (int cycle = 1; cycle < longest + CHECKED; cycle++) begin
       @(negedge scan_clk);
+      #(SCAN_HALF / 2);
       seen.push_back(scan_out);
       sent.push_back(next_bits());
       scan_in = sent[cycle + 1];
