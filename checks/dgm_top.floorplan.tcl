@@ -12,14 +12,16 @@ foreach inst [$block getInsts] {
 set partitions [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
 
 # PARTITIONS
-# Unrotated, flush with the west edge, in pipe order from the south edge one step apart.
+# Unrotated, east of the port buffers' strip, in pipe order from the south edge one step apart.
 set index 0
+set column [format %.3f $port_column]
 foreach inst $partitions {
   set box [$inst getBBox]
+  set x [um [$box xMin]]
   set y [um [$box yMin]]
   set expected [format %.3f [expr {$index * $partition_step}]]
-  check partition_[$inst getName] [expr {[$inst getOrient] eq "R0" && [$box xMin] == [$die xMin] && $y == $expected}] \
-    "[$inst getOrient] at ([um [$box xMin]] $y), R0 at (0.000 $expected) intended"
+  check partition_[$inst getName] [expr {[$inst getOrient] eq "R0" && $x == $column && $y == $expected}] \
+    "[$inst getOrient] at ($x $y), R0 at ($column $expected) intended"
   incr index
 }
 

@@ -1,11 +1,13 @@
 # FLOORPLAN
-# Eight partitions of 120.528 um by 38.61 um stand at the west edge, one every 43.2 um, which
-# leaves a 4.59 um channel north of each. The step is a multiple of both the row height and the
-# M4 pitch, so every copy's pins fall on the top's tracks. The width follows from the aspect
-# ratio of 1.8, on the M5 pitch.
+# Eight partitions of 120.528 um by 38.61 um stand in a column one every 43.2 um, which leaves a
+# 4.59 um channel north of each. The step is a multiple of both the row height and the M4 pitch,
+# so every copy's pins fall on the top's tracks. West of the column a strip of 4.32 um holds the
+# pipe ports' buffers, and its width is a multiple of the site and the M5 pitch. The die width
+# follows from the aspect ratio of 1.8, on the M5 pitch.
 set die_width 192.24
 set die_height 345.6
 set core_space {0 0 0 0}
+set port_column 4.32
 set partition_step 43.2
 set macro_halo 1.0
 set filter_channel 20.0
@@ -22,6 +24,8 @@ set routing_layers M2-M7
 set scan_chains 8
 set scan_column 6.0
 set scan_not_last {*_sync.meta*}
+set scan_lockup DLLx1_ASAP7_75t_L
+set scan_end_lockup 0
 
 # POWER GRID
 # M5 straps over the top's own rows and SRAMs, M6 and M7 over everything, the partitions joined
@@ -29,15 +33,23 @@ set scan_not_last {*_sync.meta*}
 # pair stands 1.9 um clear of the partitions' north edges, whose pins need the layer free above
 # them.
 set grid_pins M7
+# The chip grid's M8 straps, which feed the top at their crossings with its M7 straps.
+set chip_feed_pitch 10.8
+set chip_feed_offset 5.4
 set grid_straps {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 2.7} {M7 0.544 0.192 10.8 1.0}}
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078}}
-set macro_connects {fakeregfile_* {M4 M5} dgm_pipe {M5 M6}}
+set macro_connects {fakeregfile_* {{M4 M5} {M5 M6}} dgm_pipe {{M5 M6}}}
+# An SRAM takes its current through thin M4 bars, so straps of its own cross it every 1.08 um,
+# where the core straps left a batch SRAM with one pair.
+set macro_straps {fakeregfile_* {M5 0.12 0.072 1.08 0.54}}
 
 # PLACEMENT
 set place_density 0.55
 
 # PORT BUFFERS
+# The pipe ports' buffers start past the end caps at the west edge.
 set port_buffer BUFx2_ASAP7_75t_L
+set port_buffer_inset 0.216
 
 # CLOCK TREE
 # Each partition's core driver and half gate stand in the channel north of the partition, this
@@ -54,6 +66,11 @@ set clock_pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 10
+# Pipe inputs keep 30 ps of hold against the views, for the 16 ps that flat timing reads less,
+# and take a delay cell only where 60 ps of setup is left.
+set pipe_hold_margin 30
+set pipe_delay_setup_room 60
+set pipe_delay_cell BUFx2_ASAP7_75t_L
 
 # ROUTING
 # The trunk runs on M6 and M7, the only layers that cross the partitions.

@@ -145,31 +145,30 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # PORT BUFFERS
-# Every port but the pipe ports meets a buffer of its own at the edge. A pipe port lies on its
-# partition's pin, and the buffer inside the partition serves it.
+# Every port but the pipe ports meets a buffer of its own at the edge. The pipe ports have theirs
+# in the strip west of the partitions since the floorplan, and any other buffer that lands on
+# their nets goes again.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-# Buffers that placement put on a pipe port's net go as well, until port and pin meet.
 set pipe_ports [lmap port [get_ports {pipe*_data* pipe*_valid pipe*_pause}] {get_name $port}]
 set previous {}
 while 1 {
-  set pipe_buffers {}
+  set extra_buffers {}
   foreach port $pipe_ports {
     foreach pin [[[$block findBTerm $port] getNet] getITerms] {
       set inst [$pin getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend pipe_buffers [$inst getName]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match *_buffer [$inst getName]]} {
+        lappend extra_buffers [$inst getName]
       }
     }
   }
-  if {[llength $pipe_buffers] == 0 || $pipe_buffers eq $previous} {
+  if {[llength $extra_buffers] == 0 || $extra_buffers eq $previous} {
     break
   }
-  remove_buffers {*}$pipe_buffers
-  set previous $pipe_buffers
+  remove_buffers {*}$extra_buffers
+  set previous $extra_buffers
 }
 
-# The partition covers its pins on M1 to M5, so a cell on a pipe port's net would hang off a
-# long detour to the nearest channel. Repairs leave these nets alone.
+# Repairs leave the nets from the pipe ports to their buffers alone.
 set_dont_touch [get_nets -of_objects [get_ports {pipe*_data* pipe*_valid pipe*_pause}]]
 
 proc driver_of {pin} {
@@ -269,7 +268,6 @@ foreach partition [$block getInsts] {
 # Each of the top's own gates stands at the centre of the registers and SRAMs that it clocks,
 # with its enable register beside it. The ring gate, which drives only its port, stands at
 # that port.
-set top_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || $inst in $gates} {
     continue
@@ -293,7 +291,6 @@ foreach inst [$block getInsts] {
   }
   move_to $inst $x $y
   lappend gates $inst
-  lappend top_gates $inst
   lappend tap_cells $inst
   set enable [driver_of [$inst findITerm ENA]]
   if {[is_register $enable]} {
@@ -371,58 +368,6 @@ foreach scene {slow fast} {
   report_clock_latency -scenes $scene > $build/cts/latency_tree_$scene.rpt
 }
 
-# PARTITIONS AHEAD OF THE TOP
-# A pipe port meets its partition's pin with no cell between them, so hold there can only be
-# won by the clocks. The pipe ports count from the mean arrival at the top's registers, and at
-# the fast corner that mean can come out earlier than the partitions' own port registers. The
-# top's own gates then get pad cells ahead of their clock pins, the same cell on each at every
-# step, until the pipe ports reach the hold margin, so that every branch of the top moves alike.
-set pipe_pins {}
-foreach port $pipe_ports {
-  foreach pin [[[$block findBTerm $port] getNet] getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend pipe_pins [sta::db_to_sta_pin $pin]
-    }
-  }
-}
-proc pipe_hold {} {
-  global pipe_pins
-  tcl::mathfunc::min {*}[lmap pin $pipe_pins {get_property $pin slack_min}]
-}
-set hold [pipe_hold]
-puts "hold at the pipe ports: [format %.1f $hold] ps"
-while {$hold < $hold_margin} {
-  set chosen ""
-  set chosen_hold $hold
-  foreach cell $clock_pad_buffers {
-    set pads {}
-    foreach gate $top_gates {
-      lappend pads [insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $cell \
-        -buffer_name clkpad_[$gate getName] -net_name clknet_pad_[$gate getName]]
-    }
-    estimate_parasitics -placement
-    set trial [pipe_hold]
-    remove_buffers {*}$pads
-    if {$trial > $chosen_hold} {
-      set chosen $cell
-      set chosen_hold $trial
-    }
-    if {$trial >= $hold_margin} {
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    break
-  }
-  foreach gate $top_gates {
-    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $chosen \
-      -buffer_name clkpad_[$gate getName] -net_name clknet_pad_[$gate getName]
-  }
-  estimate_parasitics -placement
-  set hold [pipe_hold]
-  puts "top gates padded with $chosen: hold at the pipe ports [format %.1f $hold] ps"
-}
-
 # APB TREE AT THE CORE LATENCY
 # In shift mode both roots take the scan clock, and the chains join APB registers to core ones.
 # The APB tree is short, so its root is delayed, a pad cell at a time, towards the mean arrival
@@ -457,24 +402,29 @@ while {$gap > 0} {
 }
 puts "mean arrival of apb_clk: [format %.1f [mean_clock_arrival apb_clk slow]] ps, core_clk [format %.1f $target] ps"
 
-# RING CLOCK AT THE MEAN
-# In shift mode the tester reads ring_clk against the mean arrival at the registers, so the
-# ring gate's output is delayed likewise until ring_clk leaves at or after the quarter clock's
-# mean. In functional mode that only eases hold on the ring data, which counts from ring_clk.
+# RING CLOCK AFTER THE REGISTERS
+# In shift mode the tester reads ring_clk as data against the mean arrival at the registers, and
+# its hold check sets the early ring clock against the late mean. The ring gate's output is
+# delayed, a pad cell at a time, until that check keeps the hold margin. In functional mode the
+# delay eases setup on the ring data, which counts from ring_clk, and takes the same from their
+# hold.
 set ring_port [get_ports ring_clk]
 set ring_gate [[[[$block findBTerm ring_clk] getNet] getFirstOutput] getInst]
 while {[string match BUF* [[$ring_gate getMaster] getName]]} {
   set ring_gate [driver_of [$ring_gate findITerm A]]
 }
 set ring_location [list [expr {[[$ring_gate getBBox] xMin] * $to_um}] [expr {[[$ring_gate getBBox] yMin] * $to_um}]]
-set target [mean_clock_arrival quarter_clk slow]
-while {[get_property $ring_port arrival_max_rise] < $target} {
+load_tree_timing
+estimate_parasitics -placement
+set ring_pads 0
+while {[get_property $ring_port slack_min] < $hold_margin && $ring_pads < 12} {
+  incr ring_pads
   insert_buffer -net [[[$ring_gate findITerm GCLK] getNet] getName] -buffer_cell [lindex $clock_pad_buffers 0] \
     -location $ring_location -buffer_name clkpad_ring -net_name clknet_pad_ring
   detailed_placement
   estimate_parasitics -placement
 }
-puts "ring_clk at its port: [format %.1f [get_property $ring_port arrival_max_rise]] ps, quarter_clk [format %.1f $target] ps"
+puts "ring_clk at its port: $ring_pads pads, [format %.1f [get_property $ring_port arrival_max_rise]] ps, shift hold [format %.1f [get_property $ring_port slack_min]] ps"
 
 # Port delays count from the new mean arrivals.
 load_tree_timing
@@ -483,6 +433,61 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# PIPE PORT HOLD
+# The pipe ports count from the mean arrival at the top's registers, which at the fast corner can
+# come out earlier than the partitions' own port registers. Timed flat, with the partitions'
+# registers in that mean, hold at the pipe inputs reads up to 16 ps worse again than against the
+# partitions' views. Each pipe input whose setup has room gets delay cells beside its port
+# buffer until its hold reaches a margin of its own.
+proc pipe_input_pins {} {
+  global block pipe_ports
+  set pins {}
+  foreach port $pipe_ports {
+    set bterm [$block findBTerm $port]
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach pin [[$bterm getNet] getITerms] {
+      set buffer [$pin getInst]
+      set inner [[$buffer findITerm Y] getNet]
+      while 1 {
+        set load [lindex [$inner getITerms] [expr {[[lindex [$inner getITerms] 0] getInst] eq $buffer}]]
+        if {[[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] isBlock]} {
+          break
+        }
+        set buffer [$load getInst]
+        set inner [[$buffer findITerm Y] getNet]
+      }
+      lappend pins [list $load $buffer]
+    }
+  }
+  return $pins
+}
+set pipe_delays 0
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach entry [pipe_input_pins] {
+    lassign $entry pin buffer
+    set sta_pin [sta::db_to_sta_pin $pin]
+    if {[get_property $sta_pin slack_min] >= $pipe_hold_margin || [get_property $sta_pin slack_max] < $pipe_delay_setup_room} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set name [string map {/ _ [ _ ] {}} [get_full_name $sta_pin]]
+    insert_buffer -load_pins $sta_pin -buffer_cell $pipe_delay_cell \
+      -location [list [expr {($x * $to_um) + 0.5}] [expr {$y * $to_um}]] \
+      -buffer_name ${name}_hold$round -net_name ${name}_held$round
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+  incr pipe_delays $added
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "pipe port hold: $pipe_delays delay cells, worst hold [format %.1f [tcl::mathfunc::min {*}[lmap entry [pipe_input_pins] {get_property [sta::db_to_sta_pin [lindex $entry 0]] slack_min}]]] ps"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

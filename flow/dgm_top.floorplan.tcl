@@ -24,18 +24,19 @@ proc size_of {inst} {
 }
 
 # PARTITIONS
-# In pipe order from the south along the west edge, each with its channel to the north.
+# In pipe order from the south, east of the port buffers' strip, each with its channel to the
+# north.
 set y 0
 foreach inst [lsort -command $by_name $partitions] {
   lassign [size_of $inst] partition_width partition_height
-  place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $port_column $y] -orientation R0 -exact
   set y [expr {$y + $partition_step}]
 }
 
 # FILTER SRAMS
 # Two columns of five at the middle of the strip east of the partitions, their pins facing the
 # channel between them, where the filter's compare logic is placed.
-set strip_west $partition_width
+set strip_west [expr {$port_column + $partition_width}]
 set middle_x [expr {($strip_west + $die_width) / 2}]
 set middle_y [expr {$die_height / 2}]
 set filter_srams [lsort -command $by_name $filter_srams]
@@ -76,9 +77,9 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Each pipe port sits on its partition's own pin at the west edge, so the two meet without a
-# wire. The host ring leaves the east edge beside the batch SRAMs, and the APB, clock, reset
-# and scan ports leave the south edge of the strip.
+# Each pipe port sits at the west edge level with its partition's own pin, so that the wire
+# through its buffer runs straight across the strip. The host ring leaves the east edge beside
+# the batch SRAMs, and the APB, clock, reset and scan ports leave the south edge of the strip.
 set pin_layer [[$block getTech] findLayer $pin_layer_horizontal]
 foreach inst $partitions {
   foreach pin [$inst getITerms] {
@@ -105,3 +106,51 @@ foreach port [lmap port [get_ports *] {get_name $port}] {
 set_io_pin_constraint -pin_names $east_ports -region "right:$batch_south-$batch_north"
 set_io_pin_constraint -pin_names $south_ports -region "bottom:[expr {$strip_west + 1}]-[expr {$die_width - 1}]"
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+
+# PIPE PORT BUFFERS
+# Each pipe port gets its buffer in the strip, in the row of its pin, and the buffers of a row
+# stand side by side from the west. They are held in place, so that placement keeps the strip to
+# them.
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffer_width [$buffer_master getWidth]
+set site_width [[$buffer_master getSite] getWidth]
+set row_height [[$buffer_master getSite] getHeight]
+set strip_start [expr {round($port_buffer_inset / $to_um)}]
+set row_fill [dict create]
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set pipe_buffers 0
+foreach port [lsort -dictionary [lmap port [get_ports {pipe*_data* pipe*_valid pipe*_pause}] {get_name $port}]] {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set row [expr {(([$box yMin] + [$box yMax]) / 2) / $row_height}]
+  set slot [expr {[dict exists $row_fill $row] ? [dict get $row_fill $row] : 0}]
+  dict set row_fill $row [expr {$slot + 1}]
+  set x [expr {$strip_start + $slot * ($buffer_width + $site_width)}]
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set inner [odb::dbNet_create $block ${name}_buffered]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setOrient [dict get $row_orient [expr {$row * $row_height}]]
+  $buffer setLocation $x [expr {$row * $row_height}]
+  $buffer setPlacementStatus FIRM
+  incr pipe_buffers
+}
+puts "pipe port buffers: $pipe_buffers, at most [tcl::mathfunc::max {*}[dict values $row_fill]] a row"
