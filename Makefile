@@ -250,7 +250,7 @@ route-pipe: $(PIPE)/route/route.odb
 finish-pipe: $(PIPE)/finish/finish.odb $(PIPE)/finish/dgm_pipe.gds $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib)
 
 signoff-pipe: finish-pipe
-	$(PIN) signoff run signoff/dgm_pipe.toml -j $(THREADS) --out $(SIGNOFF_OUT)/dgm_pipe
+	$(PIN) signoff run signoff/dgm_pipe.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dgm_pipe
 
 synth-top: $(TOP)/synth/netlist.v
 floorplan-top: $(TOP)/floorplan/floorplan.odb
@@ -262,8 +262,24 @@ cts-top: $(TOP)/cts/cts.odb
 route-top: $(TOP)/route/route.odb
 finish-top: $(TOP)/finish/finish.odb $(TOP)/finish/dgm_top.gds
 
-signoff-top: finish-top
-	$(PIN) signoff run signoff/dgm_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/dgm_top
+signoff-top: finish-top check-feed-points
+	$(PIN) signoff run signoff/dgm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dgm_top
+
+# FEED POINTS
+# The chip grid's feed points stand in the top's sign-off configuration, which the checkout
+# carries, so the committed file must match the grid of the layout that is signed off.
+FEED_POINTS = signoff/dgm_top.feed.toml
+
+$(TOP)/checks/feed.toml: $(TOP)/pdn/pdn.odb flow/feed_points.tcl flow/dgm_top.cfg.tcl
+	@mkdir -p $(@D)
+	FEED_POINTS=$@ $(call layout,flow/feed_points.tcl,$(@D))
+
+.PHONY: feed-points check-feed-points
+feed-points: $(TOP)/checks/feed.toml
+	cp $< $(FEED_POINTS)
+
+check-feed-points: $(TOP)/checks/feed.toml
+	@cmp -s $< $(FEED_POINTS) || { echo "FAIL $(FEED_POINTS) differs from the grid of the layout: make feed-points writes it"; exit 1; }
 
 early-pipe:
 	signoff run signoff/dgm_pipe.toml --early $(call early_input,$(PIPE)) --out $(EARLY_OUT)/dgm_pipe.early
@@ -413,14 +429,28 @@ signoff:
 	$(MAKE) -k signoff-pipe signoff-top $(OWN_CHECKS)
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints of each level, and the partition's LEF and Liberty.
+# GDS, netlist, parasitics, constraints, LEF and Liberty of each level. The top's views are made
+# like the partition's, one corner a session, each with the partition's view of that corner.
 HANDOFF = build/handoff
+TOP_VIEWS = $(TOP)/finish/views
+TOP_VIEW_FILES = $(TOP_VIEWS)/dgm_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dgm_top_$(corner).lib)
 
-.PHONY: handoff
-handoff: finish-pipe finish-top
+$(TOP_VIEWS)/inputs.md5: $(TOP)/finish/finish.odb flow/final_views.tcl $(LAYOUT_SCRIPTS) constraints/dgm_top.func.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) FORCE
+	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+
+$(TOP_VIEW_FILES) &: $(TOP_VIEWS)/inputs.md5
+	grep -v '^set_driving_cell' constraints/dgm_top.func.sdc > $(@D)/dgm_top.views.sdc
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) ADDITIONAL_LIBS="$(call macro_lib,$(TOP_MACROS)) $(FINAL_VIEWS)/dgm_pipe_$(corner).lib" \
+	  $(call layout,flow/final_views.tcl,$(@D)) && mv $(@D)/final_views.log $(@D)/views_$(corner).log &&) true
+
+.PHONY: handoff views-top
+views-top: $(TOP_VIEW_FILES)
+
+handoff: finish-pipe finish-top $(TOP_VIEW_FILES)
 	mkdir -p $(HANDOFF)/dgm_pipe $(HANDOFF)/dgm_top
 	cp $(PIPE)/finish/dgm_pipe.gds $(PIPE)/finish/dgm_pipe.v $(PIPE)/finish/dgm_pipe.spef $(HANDOFF)/dgm_pipe/
 	cp $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) $(HANDOFF)/dgm_pipe/
 	cp constraints/dgm_pipe.func.sdc constraints/dgm_pipe.shift.sdc $(HANDOFF)/dgm_pipe/
 	cp $(TOP)/finish/dgm_top.gds $(TOP)/finish/dgm_top.v $(TOP)/finish/dgm_top.spef $(HANDOFF)/dgm_top/
-	cp constraints/dgm_top.func.sdc constraints/dgm_top.shift.sdc $(HANDOFF)/dgm_top/
+	cp constraints/dgm_top.func.sdc constraints/dgm_top.shift.sdc $(TOP_VIEW_FILES) $(HANDOFF)/dgm_top/

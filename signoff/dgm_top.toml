@@ -1,4 +1,4 @@
-include = "signoff/dgm_top.limits.toml"
+include = ["signoff/dgm_top.limits.toml", "signoff/dgm_top.feed.toml"]
 design = "design.json"
 
 # MACROS
@@ -52,6 +52,17 @@ reason = "the APB request into the core domain, its acknowledge back, and the AP
 scheme = "qualified"
 from = ["u_apb_regs.hold_addr*", "u_apb_regs.hold_write*", "u_apb_regs.hold_wdata*", "u_apb_regs.hold_strb*", "u_apb_regs.core_rdata*", "u_apb_regs.core_error*"]
 reason = "held while the request or acknowledge that qualifies them is up, and read only behind its synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable field lies in bits 15 to 0, so write data bits 31 to 16 and their byte strobes reach no field, and the register map ignores the protection type"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout puts on a scan chain where it passes from one clock branch to the next"
 
 # SCAN
 [[inserted]]

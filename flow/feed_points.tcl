@@ -1,0 +1,31 @@
+source flow/setup.tcl
+read_db $build/pdn/pdn.odb
+
+# FEED POINTS
+# The chip grid feeds the top where its M8 straps cross the top's M7 straps. One point stands on
+# each crossing, at the middle of the M7 strap.
+set block [ord::get_db_block]
+set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+set die [$block getDieArea]
+set stream [open $::env(FEED_POINTS) w]
+puts $stream "# Written by flow/feed_points.tcl from the top's power grid (make feed-points)."
+puts $stream "\[power\]"
+foreach net_name {VDD VSS} {
+  set points {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $grid_pins} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2 * $to_um}]
+      for {set y $chip_feed_offset} {$y < [$die yMax] * $to_um} {set y [expr {$y + $chip_feed_pitch}]} {
+        if {$y > [$box yMin] * $to_um && $y < [$box yMax] * $to_um} {
+          lappend points [format {["%s", %.3f, %.3f]} $grid_pins $x $y]
+        }
+      }
+    }
+  }
+  puts $stream "sources.$net_name = \[\n  [join [lsort -dictionary -unique $points] ",\n  "],\n\]"
+  puts "$net_name: [llength $points] feed points"
+}
+close $stream
