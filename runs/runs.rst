@@ -99,6 +99,24 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 7,081.6 own cells
+   * - *Both levels signed off*
+     - dgm_pipe
+     - GDS, SIGNOFF PASS
+     - +106.6
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 2,370.0 (64.5%)
+   * - *Both levels signed off*
+     - dgm_top
+     - GDS, SIGNOFF PASS
+     - +37.0
+     - 0
+     - +9.3 (FF, func); +8.8 (SS, shift)
+     - 0
+     - 0
+     - 8,007.2 own cells (73.6% with partitions)
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
