@@ -8,7 +8,8 @@ errors and mode changes, and the budgets. Every fault below comes with the case
 that shows it. R1 to R11 are the findings of that review. Cases (a) and (b)
 were found after it, and case (c) came from the throughput runs of the built
 design. The last column names the bench run, own check or flow run that covers
-each case, and says where that run has not happened yet.
+each case, and says where that run has not happened yet. The review of the
+layout changes follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,70 @@ each case, and says where that run has not happened yet.
        A third buffer per type would remove it.
      - ``workload`` (1,000 with types in batch-sized runs). The random-type
        figure comes from a variant of that run, not one of the ten.
+
+Review of the layout changes
+----------------------------
+
+The changes of the first full pass (the port buffer strip, lockup latches,
+SRAM straps and feed points, the clock tree as built and the outline at RTL
+freeze) were read the same way, against the requirements and the
+specification alone. The lockup latches held in both modes, and the strip,
+pins, grid arithmetic and outline sizes were recomputed without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - L1
+     - The pipe inputs' delay cells trade setup at SS for hold at FF at about
+       two to one, and an input with less than 60 ps of setup to spare gets no
+       hold fix at all.
+     - minor
+     - The sign-off limits give the pipe ports 0 to 420 ps, so the minimum of
+       0 stands. Setup is timed again after the cells go in, by the repairs
+       at global route and by sign-off, and the inputs without room are the
+       type bits, whose paths are long.
+     - Top sign-off (setup and hold in both modes at SS, TT and FF),
+       ``make check-flat``
+   * - L2
+     - The top meets its 2.0% share only with the chip's M8 straps every
+       10.8 um. Every 21.6 um the same layout drops 2.68% and 2.77%.
+     - major
+     - The integration notes state the M8 pitch and offset that the top needs.
+       The straps are not moved in this pass.
+     - Top sign-off (ir), and the run with 21.6 um in the run records
+   * - L3
+     - A ring gate enable left at 1 by shifting can pass a ring_clk pulse on
+       the first core edge after scan exit and another three core cycles
+       later, faster than the quarter rate, with a shifted ``ring_valid``.
+     - minor
+     - No change. Every scan session ends with a link reset, and the
+       integration notes keep the DMA's ring port in reset across scan.
+     - None in the bench. tests/phase covers reset release, not a shifted
+       enable state.
+   * - L4
+     - The insertion and skew table left out the top's half, quarter and APB
+       skew.
+     - minor
+     - Rows added.
+     - ``make check-clocks-top``
+   * - L5
+     - The port buffer strip puts top cells west of the partitions, which the
+       requirements place at the west edge.
+     - minor
+     - Kept, and stated in the specification as a deviation. The sign-off
+       command asks for a buffer at every switching port, and the partition's
+       own input buffers cannot serve the top.
+     - Top sign-off (electrical), ``make check-floorplan-top``
+   * - L6
+     - (1,905 + 562) um² over 4,567.9 um² is 54.00%, not the 53.87% given.
+     - minor
+     - The floorplan figure counts the netlist of the frozen RTL, which has
+       6 um² less cell area than the first synthesis that sized the outline.
+       The text says so.
+     - ``make check-floorplan-pipe``

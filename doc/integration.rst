@@ -134,19 +134,24 @@ Scan has one timed mode, shift (``scan_mode`` and ``scan_en`` both 1), at
   clock gate's test-enable pin, so all chains shift together.
 * ``scan_in`` and ``scan_out`` have 2.0 ns budgets against scan_clk, as
   every other port has in shift.
+* Lockup latches join a chain's clock branches, and every partition chain ends
+  on one, so a partition's ``scan_out`` changes on the falling edge. The top's
+  own ``scan_out`` ports come straight from flops.
+* ``ring_clk`` carries scan_clk in shift, delayed so that it changes after the
+  registers' mean clock arrival. It is a data output to the tester then.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - chains, placement trial
+   * - chains, routed layouts
      - value
    * - flops per partition
      - 3,168 in four chains of 792
    * - top's own flops
-     - 6,965 in eight shares of 871 (868 on chain 7)
+     - 8,247 in eight shares of 1,031 (1,030 on chain 7)
    * - longest chain, scan_clk cycles per load
-     - 4,039 (40.4 us)
+     - 4,199 (42.0 us)
 
 Contents of flops and SRAMs are arbitrary after shifting, so a link reset must
 follow every scan session.
@@ -155,9 +160,10 @@ follow every scan session.
 Hand-off views
 ==============
 
-Make is to build these for each level (``dgm_top`` and ``dgm_pipe``) from a
-clean checkout. So far the flow reaches placement, and it builds the
-partition's LEF and Liberty from the placed database for the top's use.
+``make handoff`` builds these for each level (``dgm_top`` and ``dgm_pipe``)
+from a clean checkout into ``build/handoff``. The LEF and Liberty of each
+level come from its routed database, one corner a session, from the
+functional constraints without their port drivers.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +176,7 @@ partition's LEF and Liberty from the placed database for the top's use.
    * - LEF
      - abstract with pins and routing blockages up to M7 (M5 for the partition)
    * - Liberty
-     - timing views at the slow and fast corners
+     - timing views at the slow, typical and fast corners
    * - netlist
      - routed Verilog netlist with scan chains stitched
    * - SPEF
@@ -191,9 +197,15 @@ straps at fixed feed points. The static IR limit of 3% per rail is split, with
 2.0% inside the top from the feed points down and 1.0% inside each partition.
 The chip grid's own drop to the feed points is outside both.
 
-The positions of the feed points on M8 and the pitch of the chip's M8 and M9
-straps are set with the chip grid and are not known yet.
+The top's analysis assumes chip M8 straps every 10.8 um, starting 5.4 um
+above the south edge, each with a via stack onto every M7 strap of the top it
+crosses. That gives 576 feed points a rail. A sparser chip grid raises the
+top's drop: with M8 every 21.6 um the same layout read 2.68% on VDD and 2.77% on
+VSS, over the top's share. The chip grid must therefore give this block at
+least the assumed density, or the top's straps must be revisited.
 
-For IR analysis every SRAM macro counts 2 mW, 64 mW for the 32 macros. The
-standard-cell power will come from the activity of the testbench's workload
-run. The IR analysis has not been run yet.
+For IR analysis every SRAM macro counts 2 mW, 64 mW for the 32 macros, and the
+standard-cell power comes from the activity of the testbench's workload run.
+The top's worst drop is 1.61% on VDD and 1.77% on VSS, at a batch SRAM by the
+east edge, and a partition's is 0.29%. Both rest on the SRAMs' typical-only
+models, so they are estimates.

@@ -557,13 +557,33 @@ run in series through ``scan_out[j-1]`` to ``scan_in[j]``, and
 to ``scan_out[k]``. The partition RTL ties its scan outputs to 0. The flow
 swaps every flop for its scan twin and stitches the chains by location after
 global placement, cutting each level's flops into equal groups along the
-longer side of the die. A synchronizer's first stage never ends a chain.
+longer side of the die. Inside a chain the flops of one clock branch follow
+one another, and where the chain passes to another branch a lockup latch
+(DLLx1, open while its clock is low) on the launching branch holds the shifted
+bit until the falling edge. Every partition chain also ends on such a latch,
+so a partition's scan outputs change half a cycle after the edge and the
+top's next stage may stand on any branch. A synchronizer's first stage never
+ends a chain.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - chains, placement trial
+   * - lockup latches, routed layouts
+     - between branches
+     - at chain ends
+   * - partition (core and half branches)
+     - 1
+     - 4
+   * - top (core, half, quarter, APB and partition gates)
+     - 15
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - chains, routed layouts
      - chains
      - flops
    * - partition
@@ -571,12 +591,12 @@ longer side of the die. A synchronizer's first stage never ends a chain.
      - 792 each
    * - top's own flops
      - 8
-     - 871 (868 on chain 7)
+     - 1,031 (1,030 on chain 7)
    * - top chain k, partition k's chains and the top's share
      - 8
-     - up to 4,039
+     - up to 4,199
 
-A load therefore takes 4,039 scan_clk cycles, 40.4 us at 100 MHz.
+A load therefore takes 4,199 scan_clk cycles, 42.0 us at 100 MHz.
 
 The root clock muxes are built from an inverter and an AND-OR cell, because
 the library has no 2:1 multiplexer cell, and they are not glitch free.
@@ -689,7 +709,13 @@ Die
 
 The partitions stand one every 43.2 um, which leaves a 4.59 um channel north of
 each, against the 10 um allowed. The step is 160 rows and 900 M4 tracks, so
-every copy's pins fall on the top's tracks.
+every copy's pins fall on the top's tracks. West of the column a strip of
+4.32 um (80 sites) holds the buffers of the 2,064 pipe ports. Each port stands
+at the die edge level with its partition pin, and its buffer in the same row,
+so that the wire runs straight across the strip. This departs from the
+architecture, which has the partitions at the west edge itself. The sign-off
+command asks for a buffer at every switching port, and the partition's own
+input buffers cannot serve the top.
 
 .. list-table::
    :header-rows: 1
@@ -701,10 +727,10 @@ every copy's pins fall on the top's tracks.
      - 345.6
    * - width, 345.6 / 1.8 rounded up to a multiple of 0.432 (site and M5 pitch)
      - 192.24
+   * - port buffer strip west of the partitions
+     - 4.32
    * - top strip east of the partitions
-     - 71.712
-   * - placement trial: top's own cells and taps, utilization
-     - 36,740 and 6,911, 69.8%
+     - 67.392
 
 The aspect ratio is 1.798. A channel carries the north pins of the partition
 south of it, about 206 nets, eastward to the top strip, and the top can also
@@ -745,7 +771,7 @@ Pins
      - placement
    * - west
      - ``pipe<k>_data``, ``pipe<k>_valid``, ``pipe<k>_pause`` (2,064)
-     - on partition k's own pins, M4
+     - level with partition k's own pins, M4, each through a buffer in the west strip
    * - east
      - ``ring_clk``, ``ring_data``, ``ring_valid``, ``ring_id``, ``ring_credit`` (264)
      - beside the batch SRAM column
@@ -788,75 +814,116 @@ Top:
 * M7 straps, 0.544 um wide, a pair every 10.8 um, over the whole die. They are
   the top's supply pins, where the chip grid's M8 feeds it. The M6 to M7 vias
   are spread out, as the kit's via spacing asks.
+* Every SRAM has M5 straps of its own, a pair every 1.08 um over the macro,
+  joined to its M4 bars and to the M6 straps. A batch SRAM (6.08 um wide) takes
+  its current through thin M4 bars, and with the core's M5 pitch alone it met
+  only one pair of straps.
+* The chip grid feeds the top where its M8 straps, assumed every 10.8 um from
+  y = 5.4 um, cross the top's M7 straps: 576 feed points a rail, listed in the
+  sign-off set-up and written from the grid by ``make feed-points``.
 
-These pitches are starting values. The IR analysis of either level has not
-been run yet.
+Static drop, worst point on each rail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - level and run
+     - VDD
+     - VSS
+   * - partition, fed over its M5 pins
+     - 0.28%
+     - 0.29%
+   * - top, fed over whole M7 straps, core M5 straps only
+     - 4.20%
+     - 4.37%
+   * - top, SRAM straps, feed points every 21.6 um
+     - 2.68%
+     - 2.77%
+   * - top, SRAM straps, feed points every 10.8 um
+     - 1.61%
+     - 1.77%
+
+The worst point is a batch SRAM at the east edge in every top run. The last M7
+strap pair crosses the west part of that SRAM column, 7 um from the east edge,
+and carries the column's current and the ring port's. The figures rest on 2 mW an SRAM and the SRAMs'
+typical-only view, so they are estimates.
 
 
 Clock tree
 ==========
 
-The clock tree has not been built yet. This section is the plan for it.
+The core and APB root muxes stand at their clock pins on the south edge, with
+the scan clock pin beside each, so that both clocks reach a mux alike. One tree
+runs from the core root mux through every gate. The tree builder builds it
+with a 30 ps skew bound from LVT buffers (BUFx4 to BUFx16f), with wires priced
+on M5, and the router keeps the trunk on M6 and M7, the only layers that cross
+the partitions. The architecture's binary trunk with equal legs is not drawn
+as a trunk of our own. The tree builder's balanced tree stands in for it, and
+the figures below are those of that tree.
 
-The core root mux stands by the ``core_clk`` pin. From the mux a buffered
-trunk on M7 runs to the die's mid-height over the column's centre line. From
-there a binary tree on M6 and M7 feeds two quarter points, four eighth points
-and eight taps, one in the channel above the middle of each partition's north
-edge, with equal wire and buffers on every leg. At each tap a core driver and a
-half gate feed the partition's two clock pins. The top's own gates take taps
-of the same depth, and their enables come through the same number of flops
-from the phase counter. The quarter gate and the ring gate stand side by side
-at one tap beside the ring port, and the ring gate's output runs straight to
-the ``ring_clk`` pin. The ring port's data therefore leaves later than ring_clk
-by the leaf tree and clock-to-output delay, which is the safe side for the
-DMA's hold.
+* Each partition's core driver and half gate stand side by side in the channel
+  1.35 um above the partition's clock pins, with the half gate's enable
+  register beside them. Nothing else hangs on those gates.
+* Each of the top's own gates stands at the centre of the registers and SRAMs
+  that it clocks, with its enable register beside it. The ring gate stands at
+  the ``ring_clk`` pin and drives only that pin.
+* SRAM clock pins leave their clock nets while the trees are built, and each
+  then gets a twin of the nearest leaf buffer of its clock, fed from the same
+  branch, so that it is clocked at the depth of the registers.
+* The APB tree is short, so its root gets pad cells until its mean arrival
+  meets the core clock's at the slow corner. Both roots carry the scan clock in
+  shift mode, where the chains join APB and core registers.
+* The ring gate gets pad cells until ``ring_clk``, which the tester reads as
+  data in shift mode, keeps the hold margin against the mean arrival at the
+  registers. In functional mode the pad only moves ring_clk later than the ring
+  data's launch, which eases their setup.
+* Inside a partition both trees are built to one latency target, the same in
+  all eight copies, and the partition's SRAMs hang on twin leaf buffers too.
 
-Below each gate the router's tree builder builds the leaf tree with a skew bound
-and a latency target, and our script then equalizes the branches. Inside a
-partition both trees are built to one latency target, the same in all eight
-copies.
-
-Planned insertion delay at the slow corner, at the first estimate's rates per
-length:
+Insertion delay and skew at the slow corner, from ``make check-clocks-top``
+and ``make check-crossings-top`` on the routed top of cb7fd74:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 55 25 20
 
-   * - segment
-     - length
-     - ps
-   * - core_clk pin to root mux output
-     - under 5 um
-     - 30
-   * - trunk to mid-height over the column
-     - about 270 um
-     - 195
-   * - three binary levels to a tap
-     - 151 um
-     - 113
-   * - gate
-     -
-     - 45
-   * - leaf tree
-     -
-     - 190
-   * - total
-     -
-     - 573
-
-This leaves 22 ps against the 595 ps core limit and 141 ps against the 714 ps
-limit of the divided clocks. The margin is thin because the floorplan places
-``core_clk`` with the other south pins below the top strip. Below the column's
-centre line, as first planned, the trunk would be about 100 um shorter, which
-saves about 70 ps. The skew targets are 80 ps per clock within a level, 100 ps
-for core across the hierarchy, and 80 ps launch to capture on every register
-pair between ratios at both corners.
+   * - figure
+     - measured
+     - limit
+   * - core_clk insertion, top registers and partition registers
+     - 447.7 and 460.3 ps
+     - 595 ps
+   * - half_clk and quarter_clk insertion, from the core pin
+     - 459.6 and 440.2 ps
+     - 714 ps
+   * - ring_clk at its pin, from the core pin
+     - 562.3 ps
+     - 714 ps
+   * - core skew in the top, in a partition
+     - 36.2 and 10.6 ps
+     - 80 ps
+   * - half, quarter and APB skew in the top
+     - 21.3, 8.6 and 2.5 ps
+     - 80 ps
+   * - half skew in a partition, its SRAM read clock included
+     - 43.3 ps
+     - 80 ps
+   * - core skew across the hierarchy, slow and fast corner
+     - 48.7 and 33.1 ps
+     - 100 ps
+   * - launch-to-capture skew between ratios, 49,361 pairs, slow and fast
+     - 50.9 and 33.6 ps
+     - 80 ps
 
 The constraints set no separate slew limit on clock paths. The pipe ports count
 their 420 ps from the mean clock arrival at the port registers, so insertion
 delay cancels, and those registers must stay within the port-skew window of
-that mean.
+that mean. At the fast corner the top's mean comes out earlier than the
+partitions' port registers, so every pipe input whose setup has 60 ps to spare
+gets delay cells beside its port buffer until its hold against the partition's
+view reaches 30 ps. Flat timing, which counts the partitions' registers into
+the top's mean, reads that hold up to 16 ps lower.
 
 
 Vt and sizing
@@ -916,7 +983,40 @@ of *Oryx-DGM design review* name the run that covers each.
    * - tests/filter
      - the filter with its gearboxes against the repeat rule in lookup order, the same set in consecutive cycles, stale sets, window changes
 
-The ten bench runs and the three checks passed in their last runs. Not yet
-written or run: the scan shift simulation through every chain, the bench on
-the netlists, and the scripts that measure insertion delay, skew, crossing
-skew and IR drop.
+Beside these, our own scripts on the final layouts cover the scan shift
+through every chain (``make check-scan-pipe check-scan-top``), insertion
+delay and skew (``make check-clocks-top``), launch-to-capture skew between
+ratios (``make check-crossings-top``), flat timing across the hierarchy in both
+modes at both corners (``make check-flat``), the SLVT share and utilization
+(``make check-slvt``), and the floorplan and scan targets. The sign-off command
+runs the bench on the RTL and the netlists, coverage and mutants. The runs and
+their figures are in the run records.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit b7622b8, the last one to change ``rtl/``. The
+outline is fixed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - outline
+     - size
+     - derivation
+   * - partition ``dgm_pipe``
+     - 120.528 x 38.61 um
+     - 54% start utilization of the first synthesis, height from the SRAM and its sliver (53.87% at the floorplan, from the frozen RTL's slightly smaller netlist)
+   * - die ``dgm_top``
+     - 192.24 x 345.6 um
+     - height from eight partitions one every 43.2 um, width from the 1.8 aspect ratio on the 0.432 um grid (1.798)
+   * - die area
+     - 66,438.1 um²
+     -
+
+The top's own cells and SRAMs take the strip east of the column, the channels
+and the port buffer strip, 73% of the whole core with the partitions counted
+as macros. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and its commit names it.

@@ -12,14 +12,15 @@ hardened partition `dgm_pipe` in a column along the west edge and the top
 
 <img src="doc/images/dgm_top_placed.png" width="140" alt="dgm_top placed, partitions in the west column, filter and batch SRAMs east">
 
-The picture is the top after placement (run *Placement trial of both levels*),
-made by `make pictures`.
+The picture is the top after placement (run *Both levels signed off*), made by
+`make pictures`.
 The specification, the port and register specification, the design review
 table and the integration notes are in `doc/`; the run records are in `runs/`.
 
-**Status: not signed off.** Both levels reach GDS. The partition `dgm_pipe`
-gives SIGNOFF PASS; the top's whole run fails on the open items below, which
-`signoff/pending` lists with their figures and causes.
+**Status: signed off.** Both levels reach GDS, and the sign-off command gives
+SIGNOFF PASS on each in both modes at every corner (run record *Both levels
+signed off*, layouts of commit 282133b). The RTL is frozen at commit b7622b8;
+the plan's section *RTL freeze* gives the outline. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -28,28 +29,32 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| filter throughput (`filter_per_kcycle`) | 1,000 | 1,000 | bench `workload`, 2277407 |
-| ring throughput (`ring_per_khalf`) | 1,000 | 1,000 | bench `workload`, 2277407 |
+| filter throughput (`filter_per_kcycle`) | 1,000 | 1,000 | top sign-off bench `workload`, 282133b |
+| ring throughput (`ring_per_khalf`) | 1,000 | 1,000 | top sign-off bench `workload`, 282133b |
 | pin to filter decision, uncontended | 18 core cycles | 13 | `make latency`, ee8e2ef |
 | next-cycle visibility of a set's update | every decision | 38,061 lookups, 0 errors | `make filter`, ee8e2ef |
 | half and quarter rise on the assumed core edge | within 8 cycles of reset and scan exit | 6 and 8 edges after the port, 2 and 4 after scan exit | `make phase`, 0d9076d |
 | partition and top size | about 22,000 and 17,000 cells | 12,924 (`RKC_ENTRIES` 24) and 27,605; plan corrected | first synthesis, 7288aff |
-| SLVT share | at most 25% | 0.63% partition, 1.1% top (placed) | `make check-slvt`, 8b96f94 |
-| partition utilization | 54% at start | 53.9% at floorplan, 64.6% final | `make check-floorplan-pipe check-slvt`, 8b96f94 |
-| setup and hold, partition, SS and FF, both modes | 0 | setup +114 ps SS, hold +9.1 ps FF | partition sign-off, 192f4f9 |
-| setup and hold, top, functional | 0 | setup +37.1 ps SS, hold +7.4 ps FF | top sign-off, e7c8645 |
-| hold, top, shift mode | 0 | -99 ps SS on 64 endpoints, output hold -14 ps (open) | top sign-off, e7c8645 |
-| flat timing across the hierarchy | 0 | func SS met (+53.8 / +9.7 ps); func FF hold -8.6 ps and shift hold -132.6 ps missed (open) | `make check-flat`, e7c8645 |
-| core insertion to any flop | 595 ps | 504 ps top, 453 ps partition flops | `make check-clocks-top`, e7c8645 |
-| divided clocks from the core pin | 714 ps | 511 ps half, 493 ps quarter | `make check-clocks-top`, e7c8645 |
-| skew per clock and level | 80 ps | 30.9 ps top core, 10.4 ps partition core | `make check-clocks-top`, e7c8645 |
-| core skew across the hierarchy | 100 ps | 67.3 ps SS, 40.6 ps FF | `make check-clocks-top`, e7c8645 |
-| crossing skew, every register pair between ratios | 80 ps | 20.6 ps SS, 14.2 ps FF over 51,179 pairs | `make check-crossings-top`, e7c8645 |
-| static IR drop | 1.0% partition, 2.0% top | 0.30% partition; 4.20% VDD and 4.37% VSS top (open) | sign-off runs, 192f4f9 and d84b295 |
-| scan shift through every chain | all chains | 4 partition chains of 792, 8 top chains of 4,199 | `make check-scan-pipe check-scan-top`, 8b96f94 |
-| bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition, 29 of 30 top mutants | `signoff run --only ...`, 2277407 |
-| equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe`, 1ad2426 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: FAIL on the listed items; levels, DRC and LVS pass | partition run of 2277407, top run of e7c8645 |
+| SLVT share | at most 25% | 0.73% partition, 1.81% top | `make check-slvt`, 282133b |
+| partition utilization | 54% at start | 53.87% at floorplan, 64.2% final | `make check-slvt`, 282133b |
+| setup and hold, partition, SS and FF, both modes | 0 | setup +106.6 ps SS, hold +8.8 ps FF (+27.7 ps SS) | partition sign-off, 282133b |
+| setup and hold, top, functional | 0 | setup +37.0 ps SS, hold +22.9 ps SS and +9.3 ps FF | top sign-off, 282133b |
+| setup and hold, top, shift | 0 | setup +2.53 ns SS, hold +8.8 ps SS and +9.3 ps FF | top sign-off, 282133b |
+| flat timing across the hierarchy, both modes | 0 | setup +23.7 ps SS; hold +21.5 ps SS and +9.4 ps FF (func), +8.3 and +7.6 ps (shift) | `make check-flat`, 282133b |
+| core insertion to any flop | 595 ps | 447.7 ps top, 460.3 ps partition flops | `make check-clocks-top`, 282133b |
+| divided clocks from the core pin | 714 ps | 459.6 ps half, 440.2 ps quarter, ring_clk 562.3 ps | `make check-clocks-top`, 282133b |
+| skew per clock and level | 80 ps | 36.2 ps top core, 10.6 ps partition core, 43.3 ps partition half | `make check-clocks-top`, 282133b |
+| core skew across the hierarchy | 100 ps | 48.7 ps SS, 33.1 ps FF | `make check-clocks-top`, 282133b |
+| crossing skew, every register pair between ratios | 80 ps | 50.9 ps SS, 33.6 ps FF over 49,361 pairs | `make check-crossings-top`, 282133b |
+| static IR drop | 1.0% partition, 2.0% top | 0.29% partition; 1.61% VDD and 1.77% VSS top, feed points every 10.8 um | sign-off runs, 282133b |
+| scan shift through every chain | all chains | 4 partition chains of 792, 8 top chains of up to 4,199 | `make check-scan-pipe check-scan-top`, 282133b |
+| bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition, 29 of 30 top mutants | sign-off runs, 282133b |
+| equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe`, 282133b |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | sign-off runs, 282133b |
+
+The top's one surviving mutant holds the test enable of its always-open core
+gate at 1. That gate's enable is tied to 1, so the mutant changes nothing and
+no test can catch it.
 
 ## Building and testing
 
@@ -62,26 +67,21 @@ and equivalence tools that `tools/README.rst` lists with their versions. Only
     make place-pipe    # the partition through placement
     make finish-top    # both levels to GDS, partition first
     make signoff       # the sign-off command at both levels, then the own checks
-    make handoff       # GDS, netlist, SPEF and SDC of each level, partition LEF and Liberty
+    make handoff       # GDS, netlist, SPEF, SDC, LEF and Liberty of each level
 
 `build/` holds every result; it is best made a link to a large scratch disk.
 Stages rerun when the content of their inputs changes.
 
 ## Open items
 
-Open items that the sign-off command judges stand in `signoff/pending`.
-
-- Top: port buffers and parasitics on the 2,064 pipe ports, which lie on the
-  partitions' pins at the west edge and need a buffer column west of the
-  partitions.
-- Top: shift-mode hold (-99 ps), which needs hold repair in a shift scene.
-- Top: static IR drop of 4.2% against 2.0%, with no chip feed points given yet.
-- Top: unread APB inputs to list with reasons, and the drivers on `scan_out[0]`.
-- Flat timing at FF: hold -8.6 ps into the partitions' input registers, under
-  the 10 ps margin the partition keeps.
+- The top's IR figure needs the chip's M8 straps at least every 10.8 um. With
+  straps every 21.6 um the same top drops 2.68% on VDD and 2.77% on VSS, over
+  its 2.0% share (see the integration notes and the design review, case L2).
 - The ring reaches 1,000 digests per 1,000 half cycles when types arrive in
   batch-sized runs; with uniformly random types it gives about 98%, a limit of
   two batch buffers per type (see the design review table).
-- Hand-off: the top's own LEF and Liberty are not written yet.
-- RTL freeze is not declared yet: the open items above may still move the
-  outline (the port buffer column).
+- The architecture's binary clock trunk is not drawn as a trunk of its own; the
+  tree builder's balanced tree stands in for it, and its figures are above.
+- The outline belongs in the locked limits from RTL freeze on; the locked
+  files are kept outside this checkout and carry no outline yet.
+- SRAM timing, power and IR rest on typical-only SRAM models (estimates).
