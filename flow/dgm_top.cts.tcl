@@ -239,6 +239,13 @@ foreach port_name {core_clk apb_pclk} {
   lappend tap_cells $inverter
 }
 
+# The scan clock feeds both muxes, so it gets a buffer of its own at its pin.
+set scan_port [$block findBTerm scan_clk]
+set scan_x [expr {[[$scan_port getBBox] xMin] * $to_um + 2.0}]
+set scan_y [expr {([[$block getCoreArea] yMin] + $tap_height * $to_dbu) * $to_um}]
+lappend tap_cells [insert_buffer -net [[$scan_port getNet] getName] -buffer_cell [lindex $clock_buffers 0] \
+  -location [list $scan_x $scan_y] -buffer_name clkbuf_scan_clk -net_name clknet_scan_clk]
+
 # PARTITION TAPS
 # The core driver and the half gate of each partition stand side by side in the channel above
 # the middle of its north edge, over the clock pins they drive, with the half gate's enable
@@ -300,6 +307,114 @@ foreach inst [$block getInsts] {
   puts "[$inst getName]: [llength $sinks] sinks, at [format %.1f [expr {$x * $to_um}]] [format %.1f [expr {$y * $to_um}]] um"
 }
 
+# CLOCK TRUNK
+# A buffered binary trunk runs north from the core root mux along the strip, just east of the
+# partitions, to the middle of the partition taps. From there equal legs lead to two quarter
+# points, four eighth points and the eight taps, each leg to a tap running west along its
+# channel.
+proc trunk_buffer {name x y input_net} {
+  global block to_dbu trunk_buffer_master
+  set inst [odb::dbInst_create $block $trunk_buffer_master $name]
+  move_to $inst [expr {$x * $to_dbu}] [expr {$y * $to_dbu}]
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc center_y {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    lassign [pin_center $pin] x y
+    set sum [expr {$sum + $y}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+set trunk_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set core_mux [dict get $root_muxes core_clk]
+set root_net [[$core_mux findITerm Y] getNet]
+set tap_pins [dict create]
+set top_gate_pins {}
+foreach pin [$root_net getITerms] {
+  if {[[$pin getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  if {[regexp {g_pipe\\?\[([0-9]+)\\?\]} [[$pin getInst] getName] -> index]} {
+    dict lappend tap_pins $index $pin
+  } else {
+    lappend top_gate_pins $pin
+  }
+}
+set taps [lmap index [lsort -integer [dict keys $tap_pins]] {dict get $tap_pins $index}]
+
+# Eighth points between two taps, quarter points between two eighth points, the middle between
+# the quarter points, all at the trunk's column.
+set column_east 0
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] in $::env(BLOCKS)} {
+    set column_east [expr {max($column_east, [[$partition getBBox] xMax])}]
+  }
+}
+set trunk_x [expr {$column_east * $to_um + $trunk_offset}]
+set eighths {}
+for {set k 0} {$k < [llength $taps]} {incr k 2} {
+  set pins [concat [lindex $taps $k] [lindex $taps [expr {$k + 1}]]]
+  lappend eighths [list $pins [expr {([center_y [lindex $taps $k]] + [center_y [lindex $taps [expr {$k + 1}]]]) / 2 * $to_um}]]
+}
+set quarters {}
+for {set k 0} {$k < [llength $eighths]} {incr k 2} {
+  lappend quarters [list [lrange $eighths $k [expr {$k + 1}]] \
+    [expr {([lindex $eighths $k 1] + [lindex $eighths [expr {$k + 1}] 1]) / 2}]]
+}
+set middle_y [expr {([lindex $quarters 0 1] + [lindex $quarters 1 1]) / 2}]
+
+# Repeaters from the mux to the middle, evenly spaced.
+lassign [pin_center [$core_mux findITerm Y]] mux_x mux_y
+set net $root_net
+foreach pin [concat {*}$taps $top_gate_pins] {
+  $pin disconnect
+}
+for {set k 1} {$k <= $trunk_repeaters} {incr k} {
+  set share [expr {double($k) / ($trunk_repeaters + 1)}]
+  set x [expr {$mux_x * $to_um + $share * ($trunk_x - $mux_x * $to_um)}]
+  set y [expr {$mux_y * $to_um + $share * ($middle_y - $mux_y * $to_um)}]
+  set repeater [trunk_buffer clktrunk_repeater_$k $x $y $net]
+  lappend tap_cells $repeater
+  set net [[$repeater findITerm Y] getNet]
+}
+set middle [trunk_buffer clktrunk_middle $trunk_x $middle_y $net]
+lappend tap_cells $middle
+set index 0
+set eighth_index 0
+foreach quarter $quarters {
+  lassign $quarter quarter_eighths quarter_y
+  set quarter_buffer [trunk_buffer clktrunk_quarter_$index $trunk_x $quarter_y [[$middle findITerm Y] getNet]]
+  lappend tap_cells $quarter_buffer
+  foreach eighth $quarter_eighths {
+    lassign $eighth pins eighth_y
+    set eighth_buffer [trunk_buffer clktrunk_eighth_$eighth_index $trunk_x $eighth_y [[$quarter_buffer findITerm Y] getNet]]
+    incr eighth_index
+    lappend tap_cells $eighth_buffer
+    foreach pin $pins {
+      $pin connect [[$eighth_buffer findITerm Y] getNet]
+    }
+  }
+  incr index
+}
+
+# The top's gates branch off after the first repeater, level with their middle. Below its gate
+# the top's core tree has six levels for 5,019 registers, where a partition's own tree takes
+# about 150 ps, so the top's gates are fed that much earlier than the partition taps.
+set top_y [expr {[center_y $top_gate_pins] * $to_um}]
+set top_branch [trunk_buffer clktrunk_eighth_top $trunk_x $top_y [[[$block findInst clktrunk_repeater_1] findITerm Y] getNet]]
+lappend tap_cells $top_branch
+foreach pin $top_gate_pins {
+  $pin connect [[$top_branch findITerm Y] getNet]
+}
+puts "clock trunk: [expr {$trunk_repeaters + 1 + 2 + 4 + 1}] buffers at x [format %.2f $trunk_x] um, middle at [format %.1f $middle_y] um"
+
 # The cells are made legal where they stand and then held there.
 detailed_placement
 foreach inst $tap_cells {
@@ -325,12 +440,21 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# One tree from the root mux through every gate. The tree builder balances the branches behind
-# the gates against each other, and counts each partition's own insertion delay from its view.
+# Below the trunk the tree builder builds the leaf trees: one from the top's branch through the
+# top's gates, and the APB tree. The trunk and the partitions' gates are left as they stand.
+set leaf_nets [list [[[$block findInst clktrunk_eighth_top] findITerm Y] getNet]]
+foreach pin $top_gate_pins {
+  set gate [$pin getInst]
+  if {[llength [lsearch -all -inline -not [lmap sink [clock_sinks $gate] {is_register [$sink getInst]}] 0]] > 0} {
+    lappend leaf_nets [[$gate findITerm GCLK] getNet]
+  }
+}
+lappend leaf_nets [[[dict get $root_muxes apb_pclk] findITerm Y] getNet]
+puts "leaf trees: [join [lmap net $leaf_nets {$net getName}] {, }]"
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -no_gate_clones
+  -no_gate_clones -clk_nets [lmap net $leaf_nets {$net getName}]
 report_cts -out_file $build/cts/tree.rpt
 
 # SRAMS ON THE REGISTER TREES
@@ -368,39 +492,60 @@ foreach scene {slow fast} {
   report_clock_latency -scenes $scene > $build/cts/latency_tree_$scene.rpt
 }
 
-# APB TREE AT THE CORE LATENCY
-# In shift mode both roots take the scan clock, and the chains join APB registers to core ones.
-# The APB tree is short, so its root is delayed, a pad cell at a time, towards the mean arrival
-# of the core clock at the slow corner. Each step takes the cell that leaves the smallest gap.
-set apb_mux [dict get $root_muxes apb_pclk]
-set apb_root [$apb_mux findITerm Y]
-set mux_location [list [expr {[[[$apb_mux findITerm Y] getBBox] xMin] * $to_um}] [expr {[[[$apb_mux findITerm Y] getBBox] yMin] * $to_um + 1.0}]]
-set target [mean_clock_arrival core_clk slow]
-set gap [expr {$target - [mean_clock_arrival apb_clk slow]}]
-while {$gap > 0} {
-  set best_cell ""
-  set best_gap $gap
-  foreach cell $clock_pad_buffers {
-    set pad [insert_buffer -net [[$apb_root getNet] getName] -buffer_cell $cell -location $mux_location \
-      -buffer_name clkpad_apb -net_name clknet_pad_apb]
-    estimate_parasitics -placement
-    set trial_gap [expr {$target - [mean_clock_arrival apb_clk slow]}]
-    remove_buffers $pad
-    if {abs($trial_gap) < abs($best_gap)} {
-      set best_cell $cell
-      set best_gap $trial_gap
+# BRANCHES AT THE CORE LATENCY
+# The tree builder balances no gated branch against another, and the top's half and quarter
+# trees come out shorter than its core tree. In shift mode both roots take the scan clock, and
+# the chains join APB registers to core ones, so the short APB tree counts too. Each such branch
+# is delayed, a pad cell at a time ahead of its gate or root, towards the mean arrival of the
+# core clock at the slow corner. Each step takes the cell that leaves the smallest gap.
+proc pad_towards {clock target place name} {
+  global clock_pad_buffers
+  set gap [expr {$target - [mean_clock_arrival $clock slow]}]
+  set pads 0
+  while {$gap > 0} {
+    set best_cell ""
+    set best_gap $gap
+    foreach cell $clock_pad_buffers {
+      set pad [insert_buffer {*}$place -buffer_cell $cell -buffer_name $name -net_name ${name}_net]
+      estimate_parasitics -placement
+      set trial_gap [expr {$target - [mean_clock_arrival $clock slow]}]
+      remove_buffers $pad
+      if {abs($trial_gap) < abs($best_gap)} {
+        set best_cell $cell
+        set best_gap $trial_gap
+      }
     }
+    if {$best_cell eq ""} {
+      break
+    }
+    insert_buffer {*}$place -buffer_cell $best_cell -buffer_name $name -net_name ${name}_net
+    detailed_placement
+    estimate_parasitics -placement
+    set gap [expr {$target - [mean_clock_arrival $clock slow]}]
+    incr pads
   }
-  if {$best_cell eq ""} {
-    break
-  }
-  insert_buffer -net [[$apb_root getNet] getName] -buffer_cell $best_cell -location $mux_location \
-    -buffer_name clkpad_apb -net_name clknet_pad_apb
-  detailed_placement
-  estimate_parasitics -placement
-  set gap [expr {$target - [mean_clock_arrival apb_clk slow]}]
+  puts "mean arrival of $clock: [format %.1f [mean_clock_arrival $clock slow]] ps after $pads pads, core_clk [format %.1f $target] ps"
 }
-puts "mean arrival of apb_clk: [format %.1f [mean_clock_arrival apb_clk slow]] ps, core_clk [format %.1f $target] ps"
+
+proc location_of {inst} {
+  global to_um
+  lassign [$inst getLocation] x y
+  list [expr {$x * $to_um}] [expr {$y * $to_um + 1.0}]
+}
+
+set target [mean_clock_arrival core_clk slow]
+foreach {clock gate_name} {half_clk u_clock_reset.u_half_top_gate.u_icg quarter_clk u_clock_reset.u_quarter_top_gate.u_icg} {
+  set gate [$block findInst $gate_name]
+  pad_towards $clock $target [list -load_pins [get_pins $gate_name/CLK] -location [location_of $gate]] clkpad_$clock
+}
+set apb_mux [dict get $root_muxes apb_pclk]
+set apb_loads {}
+foreach pin [[[$apb_mux findITerm Y] getNet] getITerms] {
+  if {[$pin isInputSignal] || [[$pin getMTerm] getName] eq "A"} {
+    lappend apb_loads [sta::db_to_sta_pin $pin]
+  }
+}
+pad_towards apb_clk $target [list -load_pins $apb_loads -location [location_of $apb_mux]] clkpad_apb
 
 # RING CLOCK AFTER THE REGISTERS
 # In shift mode the tester reads ring_clk as data against the mean arrival at the registers, and
@@ -417,7 +562,7 @@ set ring_location [list [expr {[[$ring_gate getBBox] xMin] * $to_um}] [expr {[[$
 load_tree_timing
 estimate_parasitics -placement
 set ring_pads 0
-while {[get_property $ring_port slack_min] < $hold_margin && $ring_pads < 12} {
+while {[get_property $ring_port slack_min] < $hold_margin && $ring_pads < 20} {
   incr ring_pads
   insert_buffer -net [[[$ring_gate findITerm GCLK] getNet] getName] -buffer_cell [lindex $clock_pad_buffers 0] \
     -location $ring_location -buffer_name clkpad_ring -net_name clknet_pad_ring
