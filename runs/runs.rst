@@ -117,6 +117,15 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 8,007.2 own cells (73.6% with partitions)
+   * - *Own clock trunk of the top*
+     - dgm_top
+     - GDS, SIGNOFF PASS
+     - +43.1
+     - 0
+     - +7.3 (FF, func); +6.8 (FF, shift)
+     - 0
+     - 0
+     - 7,919.5 own cells (73.5% with partitions)
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
