@@ -153,8 +153,8 @@ Review of the layout changes
 ----------------------------
 
 The changes of the first full pass (the port buffer strip, lockup latches,
-SRAM straps and feed points, the clock tree as built and the outline at RTL
-freeze) were read the same way, against the requirements and the
+SRAM straps and feed points, the clock tree as built, the trunk of our own and
+the outline at RTL freeze) were read the same way, against the requirements and the
 specification alone. The lockup latches held in both modes, and the strip,
 pins, grid arithmetic and outline sizes were recomputed without a fault.
 
@@ -215,3 +215,20 @@ pins, grid arithmetic and outline sizes were recomputed without a fault.
        6 um² less cell area than the first synthesis that sized the outline.
        The text says so.
      - ``make check-floorplan-pipe``
+   * - L7
+     - The channel flops (gate enables, reset stages, ``cfg_epoch``) seemed to
+       hang on the partition taps, 150 ps ahead of the partitions' registers,
+       which would break the skew limits by 40 to 90 ps.
+     - minor
+     - No change in the layout: they hang on the top's core tree, and the
+       clock check counts them among its 5,021 core sinks. The specification
+       now says so.
+     - ``make check-clocks-top``
+   * - L8
+     - The ring gate's pad is a hold fix on a clock path, which the sizing
+       rules forbade, and it costs the credit inputs setup, which the text
+       left out.
+     - minor
+     - Stated as the one exception. The credit inputs keep about 2.0 ns.
+     - Top sign-off (slack, shift and func)
+

@@ -854,35 +854,54 @@ Clock tree
 ==========
 
 The core and APB root muxes stand at their clock pins on the south edge, with
-the scan clock pin beside each, so that both clocks reach a mux alike. One tree
-runs from the core root mux through every gate. The tree builder builds it
-with a 30 ps skew bound from LVT buffers (BUFx4 to BUFx16f), with wires priced
-on M5, and the router keeps the trunk on M6 and M7, the only layers that cross
-the partitions. The architecture's binary trunk with equal legs is not drawn
-as a trunk of our own. The tree builder's balanced tree stands in for it, and
-the figures below are those of that tree.
+the scan clock pin beside each, so that both clocks reach a mux alike. From
+the core root mux a buffered trunk of our own runs north along the strip, 2 um
+east of the partitions, to the middle of the partition taps, with two
+repeaters on the way. From the middle, legs of equal length lead to two
+quarter points, four eighth points and the eight partition taps, and each leg
+to a tap runs west along its partition's channel. Every trunk buffer is a
+BUFx16f, and the router keeps clock wires on M6 and M7, the only layers that
+cross the partitions. The points stand at the trunk's column and not over the
+middle of the partition column as the architecture drew them, because no cell
+can stand over a partition. The tree builder then builds the leaf trees below
+the top's gates and the APB tree, with a 30 ps skew bound, from LVT buffers
+(BUFx4 to BUFx16f), with wires priced on M5.
 
+* The top's own gates branch off after the first repeater, level with their
+  middle, and not at the eighth points. Below its gate the top's core tree
+  has six levels for 5,019 registers, while a partition's own tree takes about
+  150 ps, and at equal depth the top's registers came out 137 ps after the
+  partitions' (run record *Own clock trunk of the top*).
 * Each partition's core driver and half gate stand side by side in the channel
   1.35 um above the partition's clock pins, with the half gate's enable
-  register beside them. Nothing else hangs on those gates.
+  register beside them. Nothing else hangs on those gates. The top's flops in
+  the channels (the enable registers, the reset stages, ``cfg_epoch``) and the
+  phase counter hang on the top's core tree like every other top register, and
+  the root net carries the twenty gates alone.
 * Each of the top's own gates stands at the centre of the registers and SRAMs
   that it clocks, with its enable register beside it. The ring gate stands at
   the ``ring_clk`` pin and drives only that pin.
 * SRAM clock pins leave their clock nets while the trees are built, and each
   then gets a twin of the nearest leaf buffer of its clock, fed from the same
   branch, so that it is clocked at the depth of the registers.
-* The APB tree is short, so its root gets pad cells until its mean arrival
-  meets the core clock's at the slow corner. Both roots carry the scan clock in
-  shift mode, where the chains join APB and core registers.
+* The tree builder balances no gated branch against another. The top's half
+  and quarter gates therefore get pad cells ahead of their clock pins, and the
+  APB root after its mux, until the mean arrival of each clock at the slow
+  corner meets the core clock's. Both roots carry the scan clock in shift mode,
+  where the chains join APB and core registers.
 * The ring gate gets pad cells until ``ring_clk``, which the tester reads as
   data in shift mode, keeps the hold margin against the mean arrival at the
-  registers. In functional mode the pad only moves ring_clk later than the ring
-  data's launch, which eases their setup.
+  registers at both corners. This is the one hold fix on a clock path, since
+  ring_clk is the data there. In functional mode the pad moves ring_clk later
+  than the ring data's launch, which eases their output setup and takes the
+  same from their output hold and from the credit inputs' setup, whose 1.50 ns
+  count from ring_clk at the pin.
 * Inside a partition both trees are built to one latency target, the same in
   all eight copies, and the partition's SRAMs hang on twin leaf buffers too.
 
 Insertion delay and skew at the slow corner, from ``make check-clocks-top``
-and ``make check-crossings-top`` on the routed top of cb7fd74:
+and ``make check-crossings-top`` on the routed top of the trunk's commit (run
+record *Own clock trunk of the top*):
 
 .. list-table::
    :header-rows: 1
@@ -892,28 +911,28 @@ and ``make check-crossings-top`` on the routed top of cb7fd74:
      - measured
      - limit
    * - core_clk insertion, top registers and partition registers
-     - 447.7 and 460.3 ps
+     - 464.5 and 451.8 ps
      - 595 ps
    * - half_clk and quarter_clk insertion, from the core pin
-     - 459.6 and 440.2 ps
+     - 484.7 and 456.3 ps
      - 714 ps
    * - ring_clk at its pin, from the core pin
-     - 562.3 ps
+     - 593.0 ps
      - 714 ps
    * - core skew in the top, in a partition
-     - 36.2 and 10.6 ps
+     - 37.1 and 10.7 ps
      - 80 ps
    * - half, quarter and APB skew in the top
-     - 21.3, 8.6 and 2.5 ps
+     - 35.3, 14.2 and 1.5 ps
      - 80 ps
    * - half skew in a partition, its SRAM read clock included
      - 43.3 ps
      - 80 ps
    * - core skew across the hierarchy, slow and fast corner
-     - 48.7 and 33.1 ps
+     - 37.1 and 25.2 ps
      - 100 ps
    * - launch-to-capture skew between ratios, 49,361 pairs, slow and fast
-     - 50.9 and 33.6 ps
+     - 22.9 and 17.5 ps
      - 80 ps
 
 The constraints set no separate slew limit on clock paths. The pipe ports count
@@ -937,7 +956,8 @@ Vt and sizing
   so that the netlist can be checked against the RTL register by register.
 * The always-enabled core drivers are kept from optimization so that every
   branch passes through the same cell type.
-* Hold is fixed at the fast corner with delay cells, never on clock paths.
+* Hold is fixed at the fast corner with delay cells, and on no clock path but
+  the forwarded ring_clk in shift mode (Clock tree).
 
 
 Verification plan
