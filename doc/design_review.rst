@@ -183,7 +183,8 @@ pins, grid arithmetic and outline sizes were recomputed without a fault.
        10.8 um. Every 21.6 um the same layout drops 2.68% and 2.77%.
      - major
      - The integration notes state the M8 pitch and offset that the top needs.
-       The straps are not moved in this pass.
+       M7 straps every 7.2 um reached 1.98% at 21.6 um but cost the pipe
+       inputs 45 ps of flat setup, so the straps stay.
      - Top sign-off (ir), and the run with 21.6 um in the run records
    * - L3
      - A ring gate enable left at 1 by shifting can pass a ring_clk pulse on

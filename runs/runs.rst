@@ -126,6 +126,15 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 7,919.5 own cells (73.5% with partitions)
+   * - *Denser M7 straps for a sparser chip grid* (not taken)
+     - dgm_top
+     - GDS, IR check alone
+     - +21.7 (finish report); flat -4.6
+     - 0
+     - +9.2 (finish report); flat +0.9 (FF)
+     - 0
+     - not run
+     - not recorded
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
