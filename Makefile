@@ -347,6 +347,11 @@ doc/images/dgm_pipe_congestion.png: $(PIPE)/route/congestion.png
 
 pictures: doc/images/dgm_pipe_routed.png doc/images/dgm_pipe_congestion.png
 
+doc/images/dgm_top_routed.png: $(TOP)/route/route.png
+	convert $< -resize 400x -colors 64 $@
+
+pictures: doc/images/dgm_top_routed.png
+
 # SCAN SHIFT
 include tests/scan/scan.mk
 

@@ -13,7 +13,7 @@ hardened partition `dgm_pipe` in a column along the west edge and the top
 <img src="doc/images/dgm_top_placed.png" width="140" alt="dgm_top placed, partitions in the west column, filter and batch SRAMs east">
 
 The picture is the top after placement (run *Both levels signed off*), made by
-`make pictures`.
+`make pictures`, which also draws the routed top (`doc/images/dgm_top_routed.png`).
 The specification, the port and register specification, the design review
 table and the integration notes are in `doc/`; the run records are in `runs/`.
 
