@@ -12,11 +12,11 @@ EQUIV   = $(PIN) eqcheck
 # SYNTHESIS
 # tools/synth.tcl TOP OUT_DIR SDC
 SYNTH_SCRIPT = tools/synth.tcl
-synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) > $(2)/synth.log 2>&1
+synthesize = $(MEASURE) $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) > $(2)/synth.log 2>&1
 
 # LAYOUT
 # One stage script a session, with its log beside the stage's database.
-layout = $(PNR) $(1) > $(2)/$(notdir $(basename $(1))).log 2>&1
+layout = $(MEASURE) $(PNR) $(1) > $(2)/$(notdir $(basename $(1))).log 2>&1
 
 export THREADS
 
