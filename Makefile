@@ -1,5 +1,11 @@
 include tools/tools.mk
 
+# USAGE
+# Wall time (s) and peak resident memory (kB, of the largest process) of every synthesis and
+# layout stage and every sign-off run, a line each, appended to build/usage.log.
+USAGE_LOG = build/usage.log
+MEASURE = /usr/bin/time -a -o $(USAGE_LOG) -f '$@ $(notdir $(1)) %e %M'
+
 # PLATFORM
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -250,7 +256,7 @@ route-pipe: $(PIPE)/route/route.odb
 finish-pipe: $(PIPE)/finish/finish.odb $(PIPE)/finish/dgm_pipe.gds $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib)
 
 signoff-pipe: finish-pipe
-	$(PIN) signoff run signoff/dgm_pipe.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dgm_pipe
+	$(MEASURE) $(PIN) signoff run signoff/dgm_pipe.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dgm_pipe
 
 synth-top: $(TOP)/synth/netlist.v
 floorplan-top: $(TOP)/floorplan/floorplan.odb
@@ -263,7 +269,7 @@ route-top: $(TOP)/route/route.odb
 finish-top: $(TOP)/finish/finish.odb $(TOP)/finish/dgm_top.gds
 
 signoff-top: finish-top check-feed-points
-	$(PIN) signoff run signoff/dgm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dgm_top
+	$(MEASURE) $(PIN) signoff run signoff/dgm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dgm_top
 
 # FEED POINTS
 # The chip grid's feed points stand in the top's sign-off configuration, which the checkout
@@ -426,7 +432,8 @@ check-flat: $(TOP)/checks/flat
 # SIGN-OFF OF EVERY LEVEL
 # The partition first, since the top's levels check reads its run, then the own scripts.
 # Every step runs, and the target fails if any of them failed.
-OWN_CHECKS = phase checks-sim check-clocks-pipe check-clocks-top check-crossings-pipe check-crossings-top \
+OWN_CHECKS = phase checks-sim check-placed-pipe check-placed-top check-floorplan-pipe check-floorplan-top \
+             equiv-pipe check-clocks-pipe check-clocks-top check-crossings-pipe check-crossings-top \
              check-flat check-scan-pipe check-scan-top check-slvt
 
 .PHONY: signoff
