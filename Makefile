@@ -466,3 +466,6 @@ handoff: finish-pipe finish-top $(TOP_VIEW_FILES)
 	cp constraints/dgm_pipe.func.sdc constraints/dgm_pipe.shift.sdc $(HANDOFF)/dgm_pipe/
 	cp $(TOP)/finish/dgm_top.gds $(TOP)/finish/dgm_top.v $(TOP)/finish/dgm_top.spef $(HANDOFF)/dgm_top/
 	cp constraints/dgm_top.func.sdc constraints/dgm_top.shift.sdc $(TOP_VIEW_FILES) $(HANDOFF)/dgm_top/
+
+# FAULTS OF THE OWN CHECKS
+include tests/faults/faults.mk

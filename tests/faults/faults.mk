@@ -1,0 +1,121 @@
+# FAULTS
+# Each own check must fail on a damaged input. make fault-NAME plants a fault in a copy of the
+# checkout under build/faults/NAME, whose build folder holds links to the stage files of this
+# one, and runs the check there. The files that the damage writes are copied in first, so that
+# no write goes back through a link into this build. The sign-off faults run the same damage
+# targets in a full copy of the project.
+FAULT_DIR = build/faults
+FAULT_STAGES = synth floorplan scan pdn place cts route finish
+
+# $(1) fault, $(2) files that the damage writes, $(3) check target, $(4) line the check prints
+define fault_rule
+.PHONY: fault-$(1)
+fault-$(1):
+	@rm -rf $(FAULT_DIR)/$(1)
+	@mkdir -p $(FAULT_DIR)/$(1)
+	@git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(FAULT_DIR)/$(1)
+	@for level in dgm_pipe dgm_top; do for stage in $(FAULT_STAGES); do \
+	  if [ -d build/$$$$level/$$$$stage ]; then \
+	    mkdir -p $(FAULT_DIR)/$(1)/build/$$$$level && cp -rs $$$$(realpath build/$$$$level/$$$$stage) $(FAULT_DIR)/$(1)/build/$$$$level/; \
+	  fi; done; done
+	@cd $(FAULT_DIR)/$(1) && for file in $(2); do cp --remove-destination "$$$$(readlink -f $$$$file)" $$$$file; done
+	@$$(MAKE) --no-print-directory -C $(FAULT_DIR)/$(1) fault-damage-$(1)
+	@if $$(MAKE) --no-print-directory -C $(FAULT_DIR)/$(1) $(3) > $(FAULT_DIR)/$(1)/check.log 2>&1; then \
+	  echo "FAIL fault $(1): $(3) passed on the damaged input"; exit 1; fi
+	@grep -F '$(4)' $(FAULT_DIR)/$(1)/check.log || { echo "FAIL fault $(1): $(3) failed without '$(4)', see $(FAULT_DIR)/$(1)/check.log"; exit 1; }
+	@echo "PASS fault $(1): $(3) fails on the damaged input"
+
+FAULTS += fault-$(1)
+endef
+
+# DAMAGE
+# Each target runs in the root of a copy and writes only the files that its fault names.
+FAULT_LOG = build/fault-damage.log
+damage = $(PNR) tests/faults/$(1) > $(FAULT_LOG) 2>&1 || { tail -n 20 $(FAULT_LOG); exit 1; }
+
+PIPE_FINISH_FILES = build/dgm_pipe/finish/finish.odb build/dgm_pipe/finish/finish.def
+PIPE_PLACE_FILES = build/dgm_pipe/place/place.odb build/dgm_pipe/place/place.def
+PIPE_NETLIST = build/dgm_pipe/finish/dgm_pipe.v
+
+fault-damage-%: export LEVEL = dgm_pipe
+fault-damage-%: export ADDITIONAL_LIBS = $(call macro_lib,$(PIPE_MACROS))
+
+# Clock insertion, skew and crossing skew: a half_clk leaf of the partition behind seven delay buffers
+.PHONY: fault-damage-clock-branch fault-damage-crossing-branch
+fault-damage-clock-branch fault-damage-crossing-branch:
+	$(call damage,clock_branch.tcl)
+	grep 'sinks behind' $(FAULT_LOG)
+
+$(eval $(call fault_rule,clock-branch,$(PIPE_FINISH_FILES) $(PIPE_NETLIST),check-clocks-pipe,FAIL clocks dgm_pipe))
+$(eval $(call fault_rule,crossing-branch,$(PIPE_FINISH_FILES) $(PIPE_NETLIST),check-crossings-pipe,FAIL crossings dgm_pipe))
+
+# SLVT share: the partition's logic cells on SLVT
+.PHONY: fault-damage-slvt-share
+fault-damage-slvt-share:
+	$(call damage,slvt_swap.tcl)
+	grep 'swapped to SLVT' $(FAULT_LOG)
+
+$(eval $(call fault_rule,slvt-share,$(PIPE_FINISH_FILES),$(PIPE)/checks/slvt,FAIL dgm_pipe: SLVT share))
+
+# Floorplan targets: a queue SRAM turned, the cell area at floorplan raised, a scan chain cut
+.PHONY: fault-damage-sram-turned fault-damage-floorplan-area fault-damage-chain-open
+fault-damage-sram-turned:
+	$(call damage,sram_turn.tcl)
+	grep 'turned to' $(FAULT_LOG)
+
+fault-damage-floorplan-area:
+	sed -i 's/ INVx1_ASAP7_75t_L / INVx3_ASAP7_75t_L /' build/dgm_pipe/floorplan/floorplan.def
+
+fault-damage-chain-open:
+	$(call damage,scan_break.tcl)
+	grep 'taken off net' $(FAULT_LOG)
+
+$(eval $(call fault_rule,sram-turned,$(PIPE_PLACE_FILES),check-floorplan-pipe,FAIL orientation_u_queue.u_sram_high.u_ram))
+$(eval $(call fault_rule,floorplan-area,build/dgm_pipe/floorplan/floorplan.def,check-floorplan-pipe,FAIL utilization))
+$(eval $(call fault_rule,chain-open,$(PIPE_PLACE_FILES),check-floorplan-pipe,FAIL scan_chain_))
+
+# Placed layout: one supply pin open
+.PHONY: fault-damage-supply-open
+fault-damage-supply-open:
+	$(call damage,supply_open.tcl)
+	grep 'taken off its net' $(FAULT_LOG)
+
+$(eval $(call fault_rule,supply-open,$(PIPE_PLACE_FILES),check-placed-pipe,FAULT: supply pin))
+
+# Feed points: one point of the committed file moved
+.PHONY: fault-damage-feed-point
+fault-damage-feed-point:
+	tclsh tests/faults/feed_point.tcl $(FEED_POINTS)
+
+$(eval $(call fault_rule,feed-point,,check-feed-points,FAIL $(FEED_POINTS) differs))
+
+# Scan shift: one flop's scan enable tied low, and one scan input tied low
+SCAN_FAULT_FLOP = u_cache.entry_key[0][0]$$_DFFE_PP_
+
+.PHONY: fault-damage-scan-enable fault-damage-scan-link
+fault-damage-scan-enable:
+	tclsh tests/faults/scan_netlist.tcl $(PIPE_NETLIST) '\$(SCAN_FAULT_FLOP)' SE
+
+fault-damage-scan-link:
+	tclsh tests/faults/scan_netlist.tcl $(PIPE_NETLIST) '\$(SCAN_FAULT_FLOP)' SI
+
+$(eval $(call fault_rule,scan-enable,$(PIPE_NETLIST),check-scan-pipe,SCAN FAIL))
+$(eval $(call fault_rule,scan-link,$(PIPE_NETLIST),check-scan-pipe,SCAN FAIL dgm_pipe chain))
+
+# Simulation checks: patches to a copy of the RTL
+.PHONY: fault-damage-phase-edge fault-damage-filter-bypass fault-damage-latency-stages
+fault-damage-phase-edge:
+	patch -p1 < tests/faults/phase_half_edge.patch
+
+fault-damage-filter-bypass:
+	patch -p1 < tests/faults/filter_bypass.patch
+
+fault-damage-latency-stages:
+	patch -p1 < tests/faults/latency_stages.patch
+
+$(eval $(call fault_rule,phase-edge,,phase,PHASE FAIL))
+$(eval $(call fault_rule,filter-bypass,,filter,FILTER FAIL))
+$(eval $(call fault_rule,latency-stages,,latency,LATENCY FAIL))
+
+.PHONY: faults
+faults: $(FAULTS)
