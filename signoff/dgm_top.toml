@@ -105,3 +105,32 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# FAULTS OF THE OWN CHECKS
+# The feed point fault moves one point of the committed file in the copy, and needs the stage
+# databases up to the top's power grid, so that make finds the chain up to date. The others patch
+# a copy of the RTL for the simulation checks.
+[[fault]]
+name = "feed_point"
+build = "make fault-damage-feed-point"
+command = "make check-feed-points"
+says = "FAIL signoff/dgm_top.feed.toml differs"
+needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb"]
+
+[[fault]]
+name = "phase_half_edge"
+patch = "tests/faults/phase_half_edge.patch"
+command = "make phase"
+says = "PHASE FAIL"
+
+[[fault]]
+name = "filter_bypass"
+patch = "tests/faults/filter_bypass.patch"
+command = "make filter"
+says = "FILTER FAIL"
+
+[[fault]]
+name = "latency_stages"
+patch = "tests/faults/latency_stages.patch"
+command = "make latency"
+says = "LATENCY FAIL"
