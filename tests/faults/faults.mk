@@ -49,6 +49,21 @@ fault-damage-clock-branch fault-damage-crossing-branch:
 $(eval $(call fault_rule,clock-branch,$(PIPE_FINISH_FILES) $(PIPE_NETLIST),check-clocks-pipe,FAIL clocks dgm_pipe))
 $(eval $(call fault_rule,crossing-branch,$(PIPE_FINISH_FILES) $(PIPE_NETLIST),check-crossings-pipe,FAIL crossings dgm_pipe))
 
+# The same at the top: the fourth partition's core clock pin behind seven delay buffers
+TOP_FINISH_FILES = build/dgm_top/finish/finish.odb build/dgm_top/finish/finish.def build/dgm_top/finish/dgm_top.v
+TOP_DAMAGE = fault-damage-partition-clock fault-damage-partition-crossing fault-damage-partition-moved
+
+$(TOP_DAMAGE): export LEVEL = dgm_top
+$(TOP_DAMAGE): export ADDITIONAL_LIBS = $(call macro_lib,$(TOP_MACROS)) $(PIPE_VIEW_LIB)
+
+.PHONY: $(TOP_DAMAGE)
+fault-damage-partition-clock fault-damage-partition-crossing:
+	$(call damage,partition_clock.tcl)
+	grep 'behind' $(FAULT_LOG)
+
+$(eval $(call fault_rule,partition-clock,$(TOP_FINISH_FILES),check-clocks-top,FAIL clocks dgm_top))
+$(eval $(call fault_rule,partition-crossing,$(TOP_FINISH_FILES),check-crossings-top,FAIL crossings dgm_top))
+
 # SLVT share: the partition's logic cells on SLVT
 .PHONY: fault-damage-slvt-share
 fault-damage-slvt-share:
@@ -73,6 +88,13 @@ fault-damage-chain-open:
 $(eval $(call fault_rule,sram-turned,$(PIPE_PLACE_FILES),check-floorplan-pipe,FAIL orientation_u_queue.u_sram_high.u_ram))
 $(eval $(call fault_rule,floorplan-area,build/dgm_pipe/floorplan/floorplan.def,check-floorplan-pipe,FAIL utilization))
 $(eval $(call fault_rule,chain-open,$(PIPE_PLACE_FILES),check-floorplan-pipe,FAIL scan_chain_))
+
+# The top's floorplan: a partition moved off its step
+fault-damage-partition-moved:
+	$(call damage,partition_move.tcl)
+	grep 'moved to' $(FAULT_LOG)
+
+$(eval $(call fault_rule,partition-moved,build/dgm_top/place/place.odb build/dgm_top/place/place.def,check-floorplan-top,FAIL partition_u_pipe3))
 
 # Placed layout: one supply pin open
 .PHONY: fault-damage-supply-open
