@@ -139,3 +139,5 @@ overflowing edges. Area is standard-cell area from the stage's own report.
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
 routed top in *Own clock, crossing and flat checks on the routed top*.
+Each own check was seen to fail on a damaged input in *Own checks on damaged
+inputs*.
