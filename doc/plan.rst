@@ -1008,8 +1008,12 @@ through every chain (``make check-scan-pipe check-scan-top``), insertion
 delay and skew (``make check-clocks-top``), launch-to-capture skew between
 ratios (``make check-crossings-top``), flat timing across the hierarchy in both
 modes at both corners (``make check-flat``), the SLVT share and utilization
-(``make check-slvt``), and the floorplan and scan targets. The sign-off command
-runs the bench on the RTL and the netlists, coverage and mutants. The runs and
+(``make check-slvt``), and the floorplan and scan targets. Each of these
+checks but the flat timing, which has failed on a real layout, and the phase,
+latency and filter runs must fail on a damaged input planted in a copy of the
+checkout (``make faults``). The sign-off configurations of both levels plant
+the same faults. The sign-off command runs the bench on the RTL and the
+netlists, coverage and mutants. The runs and
 their figures are in the run records.
 
 
