@@ -792,10 +792,11 @@ Power grid
 ==========
 
 The static IR limit of 3% per rail is split between the levels because their
-drops add. A partition may drop 1.0% (6.3 mV at 0.63 V) from its M5 supply
-pins, and the top 2.0% (12.6 mV) from the chip grid's feed points to the
-partition pins and its own cells. The chip grid on M8 and M9 is outside both.
-Every SRAM counts 2 mW in the analysis (3.2 mA at 0.63 V).
+drops add. The drop is analyzed at the typical corner, so the percentages are
+of 0.70 V. A partition may drop 1.0% (7.0 mV) from its M5 supply pins, and the
+top 2.0% (14.0 mV) from the chip grid's feed points to the partition pins and
+its own cells. The chip grid on M8 and M9 is outside both. Every SRAM counts
+2 mW in the analysis (2.9 mA at 0.70 V).
 
 Partition:
 
