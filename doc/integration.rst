@@ -2,11 +2,164 @@
 Oryx-DGM integration notes
 ===========================
 
-The merger is one hard block of 192.24 um east-west by 345.6 um north-south,
-with the pipe ports on its west edge, the host link on its east edge, and APB,
-clocks, resets and scan on its south edge. It routes on M1 to M7
-and leaves M8 and M9 to the chip grid. Port timing and protocols are in
-*Oryx-DGM ports and registers*.
+The merger is one hard block of 192.24 um east-west by 345.6 um north-south.
+The pipe ports are on its west edge, the host link is on its east edge, and
+APB, clocks, resets and scan are on its south edge. Inside, eight copies of the
+partition ``dgm_pipe`` (120.528 um by 38.61 um) stand in a column one every
+43.2 um from the south edge, pipe 0 lowest, 4.32 um east of the west edge. The
+top's own logic and its 16 SRAMs fill the strip east of them. The top routes on
+M1 to M7, a partition on M1 to M5, and M8 and M9 are left to the chip grid.
+There is one supply, VDD and VSS, with no power gating.
+
+Port protocols, budgets and registers are in *Oryx-DGM ports and registers*.
+Clocking, resets and modes inside the block are in *Oryx-DGM digest merger
+specification*. These notes give what the chip needs around the block.
+
+
+Pins
+====
+
+Every pin is on the west, east or south edge, and the north edge has none. The
+west pins are placed by rule, level with the partitions' own pins, so that each
+wire runs straight through its port buffer. The east and south pins are placed
+by the pin placer inside the regions below, which fixes their order for each
+layout. The positions in the west table come from the partition floorplan
+built from commit 754c374 (``make floorplan-pipe``), whose RTL and flow are
+those of the signed-off layouts of 1b553a1.
+
+West edge, 2,064 pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - pins, for each pipe k from 0 to 7
+     - layer
+     - position (y from the south edge)
+   * - ``pipe<k>_data[255:0]``
+     - M4
+     - bit order from the south, bit i at 43.2 k + 3.564 + 0.096 i um, one pin
+       on every second M4 track
+   * - ``pipe<k>_pause``
+     - M4
+     - 43.2 k + 28.140 um, next above ``pipe<k>_data[255]``
+   * - ``pipe<k>_valid``
+     - M4
+     - 43.2 k + 28.236 um, the northmost pin of pipe k
+
+Each pipe thus occupies a band of 24.7 um, from 43.2 k + 3.56 um to
+43.2 k + 28.24 um, and the bands of neighbouring pipes are 18.5 um apart.
+
+East edge, 264 pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - pins
+     - layer
+     - position
+   * - ``ring_clk``, ``ring_data[255:0]``, ``ring_valid``, ``ring_id[1:0]``,
+       ``ring_credit[3:0]``
+     - M4
+     - y from 119.9 um to 225.7 um, beside the batch SRAM column, in the pin
+       placer's order
+
+South edge, 111 pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - pins
+     - layer
+     - position
+   * - ``core_clk``, ``apb_pclk``, ``scan_clk``
+     - M5
+     - x from 125.8 um to 191.2 um, below the top strip, in the pin placer's
+       order. The core and APB root muxes stand at their clock pins.
+   * - ``core_rst_n``, ``apb_presetn``
+     - M5
+     - as above
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - M5
+     - as above
+   * - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M5
+     - as above
+
+The exact shapes of every pin are in the LEF of the hand-off. On a built
+layout the DEF lists each pin with its layer, rectangle and placed centre in
+database units of 1 nm::
+
+    awk '/^PINS/,/^END PINS/' build/dgm_top/finish/finish.def
+    awk '/^PINS/,/^END PINS/' build/dgm_pipe/finish/finish.def
+
+Partition pins
+--------------
+
+The partition is delivered with views of its own. Its pins to the top leave
+the north edge into the channel above it. Positions are from the same floorplan
+as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 40
+
+   * - edge
+     - pins
+     - layer
+     - position
+   * - west
+     - ``pipe_data[255:0]``, ``pipe_pause``, ``pipe_valid`` (258)
+     - M4
+     - in that order from the south, y = 3.564 um to 28.236 um, one every
+       0.096 um
+   * - north
+     - ``core_clk``, ``half_clk``
+     - M5
+     - x = 60.204 um and 60.396 um, under the partition's clock tap
+   * - north
+     - ``scan_in``, ``scan_en``, ``cfg_*``, ``core_rst``
+     - M5
+     - x = 1.07 um to 43.6 um, in the pin placer's order
+   * - north
+     - ``head_valid``, ``next_valid``, ``head_digest``, ``head_pop``,
+       ``half_rst``, ``scan_out``
+     - M5
+     - x = 78.8 um to 91.8 um, west of the queue SRAMs, in the pin placer's
+       order
+
+Drivers and loads
+-----------------
+
+The constraints and timing views assume these drivers and loads at the
+block's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - ports
+     - driver
+     - load
+   * - ``core_clk``, ``apb_pclk``, ``scan_clk``, ``pipe<k>_data``,
+       ``pipe<k>_valid``, ``ring_credit``
+     - BUFx4
+     -
+   * - ``core_rst_n``, ``apb_presetn``, APB inputs, ``scan_mode``,
+       ``scan_en``, ``scan_in``
+     - BUFx2
+     -
+   * - ``pipe<k>_pause``, ``ring_clk``, ``ring_data``, ``ring_valid``,
+       ``ring_id``
+     -
+     - 10 fF
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``scan_out``
+     -
+     - 5 fF
 
 
 Clocks
@@ -14,55 +167,138 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 14 12 24 50
 
-   * - clock
-     - pin
+   * - pin
+     - edge
+     - rate
      - must run
-   * - core_clk
-     - ``core_clk``, south
-     - whenever ``core_rst_n`` or ``apb_presetn`` is low, and in func
-   * - apb_pclk
-     - ``apb_pclk``, south
-     - whenever ``apb_presetn`` is low, and in func
-   * - scan_clk
-     - ``scan_clk``, south
+   * - ``core_clk``
+     - south, in
+     - 1.0625 GHz at most (941.176 ps)
+     - in func, and through every reset
+   * - ``apb_pclk``
+     - south, in
+     - 100 MHz at most, asynchronous to core_clk
+     - in func, and through every reset
+   * - ``scan_clk``
+     - south, in
+     - 100 MHz at most
      - in shift only, held low otherwise
+   * - ``ring_clk``
+     - east, out
+     - core_clk divided by 4
+     - driven by the block, stopped low during a core reset
+
+The constraints assume a 50% duty cycle at every clock pin. The half and
+quarter clocks inside, and ring_clk, are single core high phases, so a
+narrower core high phase narrows them too.
 
 Every reset in the block is synchronous, so a reset does nothing while its
-clock is stopped. The core clock must also run during an APB reset, because the
-link reset is formed in the core domain. The clock pins connect to root muxes
-selected by ``scan_mode``, built from an AND-OR cell, which are not glitch
-free. Change ``scan_mode`` only while core_clk and scan_clk are both low.
+clock is stopped. Both clocks must therefore run during every reset, the core
+clock during an APB reset too, because the link reset is formed in the core
+domain. Each clock pin meets a root mux selected by ``scan_mode``, built from an
+AND-OR cell, which is not glitch free. Change ``scan_mode`` only while
+core_clk and scan_clk are both low.
+
+The chip's core clock tree ends at the ``core_clk`` pin. Inside, the block's
+own trunk and trees add the insertion delays below, and port budgets count
+from the mean clock arrival at the port registers, not from the pin. The chip
+therefore balances the pipes' and the APB master's port flops against the
+timing views, whose arcs are taken from the routed layout with its clock
+trees. Figures at the slow corner, from ``make check-clocks-top`` on the
+layouts of 1b553a1 (run record *Own clock trunk of the top*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - from the core_clk pin
+     - measured
+     - limit
+   * - core_clk insertion, top registers and partition registers
+     - 464.5 and 451.8 ps
+     - 595 ps
+   * - half_clk and quarter_clk insertion
+     - 484.7 and 456.3 ps
+     - 714 ps
+   * - ring_clk at its pin
+     - 593.0 ps
+     - 714 ps
 
 ring_clk
 --------
 
-``ring_clk`` is the quarter clock forwarded from a gate in the block, with the
-host link's data, valid, ring ID and credits timed against it at the pin.
+``ring_clk`` is the quarter clock, forwarded from the ring gate in the block
+through pad cells to its pin. The ring port's registers run on a separate
+quarter gate that passes exactly the same edges outside reset. The host link's
+data, valid, ring ID and credits are timed against ring_clk at the block's
+pin, and the DMA samples on the rising edge.
 
-* Period 3764.706 ps, high for 470.588 ps (one core high phase). The DMA's
-  input flops must accept that pulse width.
-* The DMA takes ``ring_data``, ``ring_valid`` and ``ring_id`` on the rising
-  edge. The block launches them on the previous rising edge and they settle at
-  the pin no later than 1.70 ns before the edge, and hold for 0 ns after it.
-* The DMA launches ``ring_credit`` on a rising edge, and it must reach the
-  block's pin within 1.50 ns.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - at the block's pins
+     - value
+   * - ring_clk period
+     - 3764.706 ps, four core periods
+   * - ring_clk high time
+     - one core high phase, 470.588 ps at a 50% core_clk
+   * - ``ring_data``, ``ring_valid``, ``ring_id``
+     - launched on one rising edge, settled at the pin at least 1.70 ns before
+       the next, held for 0 ns after it
+   * - ``ring_credit``
+     - launched by the DMA on a rising edge, must reach the pin within 1.50 ns
+       of that edge at the pin, and must not change before it
+
+The DMA side of this timing:
+
 * Route ring_clk beside the bus to the DMA with matched delay, since both
-  budgets count at the block's pins.
-* ring_clk stops low during a core reset and restarts at the eighth core edge
-  after the first one that samples ``core_rst_n`` high. It never runs faster
-  than the quarter rate in func.
-* In shift it carries scan_clk, and after scan exit it can pulse irregularly
-  until the core reset takes hold. Keep the DMA's ring port in reset across
-  scan.
+  budgets count at the block's pins. The 1.50 ns for the credits covers the
+  ring_clk wire out, the DMA's clock-to-output and the credit wire back.
+* The block guarantees only 0 ns of hold at its pins. A DMA input flop with a
+  positive hold time needs its data path longer than its ring_clk path by at
+  least that time.
+* The DMA's input flops must accept the 470.588 ps high pulse.
+* ring_clk stops low from the fifth core edge after the first one that samples
+  ``core_rst_n`` low and restarts at the eighth core edge after the first one
+  that samples it high. ``ring_valid`` is 0 at that first edge. In func it
+  never runs faster than the quarter rate (smallest period 4 core cycles in
+  ``make phase``, commit 0d9076d).
+* In shift it carries scan_clk, delayed so that it changes after the mean
+  clock arrival at the registers, and the tester reads it as data. After scan
+  exit it can pulse irregularly until the core reset takes hold. Keep the DMA's
+  ring port in reset across scan.
 
 
 Resets
 ======
 
-Both reset pins are asynchronous, low active, and synchronized inside. The
-minimum lengths are derived in *Oryx-DGM digest merger specification* (Resets).
+Both reset pins are asynchronous, low active, and synchronized inside, so they
+may be asserted and released at any time against the clocks. Each pin feeds
+only its synchronizer. The minimum lengths are derived in *Oryx-DGM digest
+merger specification* (Resets), and every reset run of the testbench uses
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - reset
+     - pins
+     - minimum, clocks running
+   * - core reset
+     - ``core_rst_n`` low
+     - 16 core cycles
+   * - APB reset
+     - ``apb_presetn`` low
+     - 4 APB cycles
+   * - link reset
+     - both low together
+     - overlap of 4 APB cycles plus 16 core cycles
+
+These sequences are allowed, at any point in traffic:
 
 .. list-table::
    :header-rows: 1
@@ -72,28 +308,28 @@ minimum lengths are derived in *Oryx-DGM digest merger specification* (Resets).
      - what to do
    * - power-up
      - Start core_clk and apb_pclk with both resets low. Hold both low together
-       for at least 4 APB cycles plus 16 core cycles, then release in either
-       order. The credit counters start at 16 per ring.
+       for at least the link reset overlap, then release in either order. The
+       credit counters start at 16 per ring.
    * - core reset alone
-     - Hold ``core_rst_n`` low for at least 16 core cycles with core_clk
-       running. Configuration returns to its defaults, so rewrite it after the
-       release. The host link keeps its credits.
+     - Hold ``core_rst_n`` low for at least 16 core cycles. Configuration
+       returns to its defaults, so rewrite it after the release. The host link
+       keeps its credits and may send one closing beat (Host DMA).
    * - APB reset alone
-     - Hold ``apb_presetn`` low for at least 4 APB cycles with apb_pclk
-       running. Configuration, counters and traffic are untouched. An access
-       cut by the reset must be repeated.
+     - Hold ``apb_presetn`` low for at least 4 APB cycles. Configuration,
+       counters and traffic are untouched. An access cut by the reset must be
+       repeated.
    * - link reset
      - Both resets low together, as at power-up. Reset the DMA's ring port in
        the same window, because the link has no reset of its own.
    * - after scan
-     - Follow the exit sequence of the specification (Modes and scan), which
-       ends in a link reset.
+     - The exit sequence (Scan) ends in a link reset.
 
 After the core reset is released, ``pipe_pause`` falls at the fifth core edge
-after the first one that samples ``core_rst_n`` high, and the pipes may start
-sending on the next edge. APB accesses made while the core side is in reset
-wait, with ``apb_pready`` low, until it leaves reset. An access normally has 3
-wait states, or 4 when it follows the previous one directly.
+after the first one that samples ``core_rst_n`` high, and the first record can
+be accepted at the seventh. ring_clk restarts at the eighth. APB accesses made
+while the core side is in reset wait, with ``apb_pready`` low, until it leaves
+reset. An access normally has 3 wait states, or 4 when it follows the previous
+one directly.
 
 
 Host DMA
@@ -124,21 +360,29 @@ Scan
 ====
 
 Scan has one timed mode, shift (``scan_mode`` and ``scan_en`` both 1), at
-100 MHz. There are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Hold
-``scan_mode`` and ``scan_en`` at 0 and ``scan_in`` steady in func.
+100 MHz. A capture with ``scan_en`` at 0 in scan mode is not a timed mode, and
+no test patterns beyond shifting were made or checked. There are eight chains,
+``scan_in[k]`` to ``scan_out[k]``, all on the south edge.
 
-* Each partition has four chains. Chain k of the top enters partition k at
-  ``u_pipe<k>.scan_in[0]``, runs through that partition's four chains in series
-  and then through one eighth of the top's own flops to ``scan_out[k]``.
-* Every chain is clocked by scan_clk through the root mux and through each
+* Chain k enters partition k at ``u_pipe<k>.scan_in[0]``, runs through that
+  partition's four chains in series and then through one eighth of the top's
+  own flops to ``scan_out[k]``.
+* Every chain is clocked by scan_clk through both root muxes and through each
   clock gate's test-enable pin, so all chains shift together.
-* ``scan_in`` and ``scan_out`` have 2.0 ns budgets against scan_clk, as
-  every other port has in shift.
-* Lockup latches join a chain's clock branches, and every partition chain ends
-  on one, so a partition's ``scan_out`` changes on the falling edge. The top's
-  own ``scan_out`` ports come straight from flops.
-* ``ring_clk`` carries scan_clk in shift, delayed so that it changes after the
-  registers' mean clock arrival. It is a data output to the tester then.
+* ``scan_in`` and ``scan_out`` have 2.0 ns budgets against scan_clk, as every
+  other port has in shift.
+* Lockup latches (DLLx1, open while their clock is low) join a chain's clock
+  branches, and every partition chain ends on one, so a partition's
+  ``scan_out`` changes on the falling edge. The top's ``scan_out`` ports come
+  from flops through port buffers and change after the rising edge.
+* Scan flops have an inverting output only, so a chain comes out inverted or
+  true according to the parity of its stages. ``make check-scan-top`` prints
+  which, chain by chain.
+* In func, ``scan_out`` follows the functional state of its last flop and
+  toggles. Nothing may rely on it outside shift.
+
+Chain figures from ``make check-scan-pipe check-scan-top`` on the layouts of
+1b553a1:
 
 .. list-table::
    :header-rows: 1
@@ -150,11 +394,151 @@ Scan has one timed mode, shift (``scan_mode`` and ``scan_en`` both 1), at
      - 3,168 in four chains of 792
    * - top's own flops
      - 8,247 in eight shares of 1,031 (1,030 on chain 7)
-   * - longest chain, scan_clk cycles per load
-     - 4,199 (42.0 us)
+   * - chain k, from ``scan_in[k]`` to ``scan_out[k]``
+     - 4,199 flops (4,198 on chain 7)
+   * - lockup latches per partition
+     - 1 between branches, 4 at chain ends
+   * - lockup latches in the top's own shares
+     - 15 between branches
+   * - scan_clk cycles per load
+     - 4,199, 42.0 us at 100 MHz
 
-Contents of flops and SRAMs are arbitrary after shifting, so a link reset must
-follow every scan session.
+In the top's sign-off on the same layouts, shift mode has setup +2.50 ns and
+hold +26.6 ps at SS and +6.8 ps at FF (run record *Own clock trunk of the
+top*).
+
+Entry:
+
+#. Stop scan_clk low.
+#. In a low phase of core_clk, set ``scan_mode`` and ``scan_en`` to 1.
+#. Shift on scan_clk.
+
+Exit:
+
+#. Stop scan_clk low, and pull ``core_rst_n`` and ``apb_presetn`` low.
+#. In a low phase of core_clk, set ``scan_en`` and ``scan_mode`` to 0.
+#. Keep both resets low, with core_clk and apb_pclk running, for at least the
+   link reset overlap, then release them.
+
+What the tester must hold:
+
+* In shift, ``scan_mode`` and ``scan_en`` at 1 throughout. The resets are
+  forced inactive inside, and the functional inputs do not reach the chains,
+  but every port is timed against scan_clk, so the tester may drive and read
+  any of them on that clock.
+* In func, ``scan_mode`` and ``scan_en`` at 0, ``scan_in`` steady and scan_clk
+  low.
+* The pipes, the APB master and the DMA's ring port idle or in reset across
+  the whole session, because every output, ``ring_clk`` included, toggles with
+  shifted data.
+
+Shifting leaves every flop and SRAM with arbitrary contents, since the SRAMs
+can be written during shift. The exit therefore ends in a link reset, which
+restores the state of power-up.
+
+
+Power
+=====
+
+The block has one supply, VDD and VSS, for cells and SRAMs alike. Timing is
+signed off at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and
+the static drop is analyzed at TT with the power of the testbench's workload. The top's supply pins are its M7 straps, a VDD and VSS pair every
+10.8 um across the die width (18 pairs). A partition's supply pins are its M5
+straps, which the top's M6 straps take.
+
+The sign-off power of the block is 278.7 mW at the workload's activity, with
+each partition counted at its own run's figure and every SRAM at 2 mW (run
+record *Own clock trunk of the top*). That is about 0.40 A a rail at 0.70 V.
+
+Chip grid
+---------
+
+The IR figures assume chip M8 straps every 10.8 um, centred on y = 5.4 um +
+10.8 um steps from the block's south edge (32 lines up to y = 340.2 um). At
+each line the chip supplies both rails, and each M8 strap has a via stack onto
+every M7 strap of its own net that it crosses. That gives 576 feed points a
+rail, at x = 1.0 um + 10.8 um steps for VSS and 1.736 um + 10.8 um steps for
+VDD. ``make feed-points`` writes them from the top's power grid into the top's
+sign-off configuration. The analysis treats each feed point as an ideal source,
+so the drop in the chip grid down to the M7 vias is not in these figures.
+
+A sparser chip grid raises the top's drop. With M8 every 21.6 um the same top
+read 2.68% on VDD and 2.77% on VSS, over its share (run record *Both levels
+signed off*). Denser M7 straps in the top, a pair every 7.2 um, brought that
+case to 1.98% and 1.99% but cost 45 ps of flat setup on the pipe inputs and
+were not taken (run record *Denser M7 straps for a sparser chip grid*). The
+chip grid must therefore give this block at least the assumed density.
+
+Shares of the drop
+------------------
+
+The 3% limit per rail is shared out between the levels, because their drops
+add. Percentages are of the typical corner's 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 12 32
+
+   * - level
+     - span
+     - share
+     - worst drop, VDD and VSS
+   * - chip grid
+     - bumps to the feed points on the top's M7
+     - the chip's own
+     - not analyzed here
+   * - top
+     - feed points to the partitions' M5 pins and the top's own cells
+     - 2.0% (14 mV)
+     - 1.61% and 1.77%, at a batch SRAM by the east edge
+   * - partition
+     - its M5 pins to its cells and SRAMs
+     - 1.0% (7 mV)
+     - 0.29% on the worse rail
+
+The top's figures come from the sign-off runs of *Both levels signed off* and
+*Own clock trunk of the top*, which read the same drop, and the partition's
+from *Both levels signed off*. A cell inside a partition therefore sees at most
+1.77% + 0.29% = 2.06% below the feed points. All of these rest on 2 mW an SRAM
+and the SRAMs' typical-only view, so they are estimates.
+
+
+Chip floorplan
+==============
+
+What the block needs from the chip's floorplan:
+
+* The outline placed unrotated (R0). The pins, the feed points and every
+  analysis are for that orientation.
+* The pipes' port logic west of the block, level with each pipe's band, the
+  DMA's ring port east of it level with y = 119.9 um to 225.7 um, and the
+  clock source, APB master and test access south of it, level with
+  x = 125.8 um to 191.2 um. The north edge carries no pins.
+* No chip cell, wire or fill inside the outline on M1 to M7. The LEF
+  obstructs every layer that the block uses. The block's rows, end caps and
+  west port buffers reach its edges, so the chip keeps its own cells out of a
+  halo of its choice around the outline.
+* M8 and M9 over the block for the chip grid, with the M8 straps and via
+  stacks of Chip grid. The block has no shape on M8 or M9.
+* The block's extraction sees nothing above M7, so chip wires on M8 or M9
+  over it add coupling that its SPEF and timing views do not carry. The block
+  carries filler cells but no metal fill, and fill added inside the outline is
+  not in its SPEF either.
+* ring_clk routed beside the ring bus (ring_clk).
+
+
+Estimates
+=========
+
+The SRAM macros have a typical view only. The timing at SS and FF uses that
+view with twice the derate (10%), and IR and power count 2 mW a macro. These
+figures rest on it and are estimates:
+
+* setup and hold on every path into or out of an SRAM, at both levels
+* the clock figures that include SRAM clock pins, such as the partition's half
+  skew of 43.3 ps (run record *Own clock trunk of the top*)
+* the block's power of 278.7 mW and every IR drop in Power
+* the Liberty views at SS and FF wherever an SRAM lies inside an arc
 
 
 Hand-off views
@@ -172,40 +556,24 @@ functional constraints without their port drivers.
    * - view
      - content
    * - GDS
-     - final layout, partitions merged into the top
-   * - LEF
-     - abstract with pins and routing blockages up to M7 (M5 for the partition)
-   * - Liberty
-     - timing views at the slow, typical and fast corners
+     - final layout of the level, the partition merged into the top's
    * - netlist
-     - routed Verilog netlist with scan chains stitched
+     - routed Verilog netlist with the scan chains stitched
+   * - netlist with supply pins
+     - the same with VDD and VSS connections
    * - SPEF
-     - extracted parasitics at each corner
+     - extracted parasitics at max and at min RC
    * - SDC
-     - constraints for func and shift
+     - constraints for func and shift, self-contained, with the port-budget
+       offsets resolved to numbers for each corner
+   * - LEF
+     - abstract with pins and obstructions up to M7 (M5 for the partition)
+   * - Liberty
+     - timing views at SS, TT and FF
    * - crossing-skew report
-     - launch to capture skew of every register pair between ratios, at both corners
-   * - phase simulation
-     - half and quarter edges after reset release and after scan exit
-
-
-Power
-=====
-
-The block takes its supply from the chip grid's M8 through the top's M7
-straps at fixed feed points. The static IR limit of 3% per rail is split, with
-2.0% inside the top from the feed points down and 1.0% inside each partition.
-The chip grid's own drop to the feed points is outside both.
-
-The top's analysis assumes chip M8 straps every 10.8 um, starting 5.4 um
-above the south edge, each with a via stack onto every M7 strap of the top it
-crosses. That gives 576 feed points a rail. A sparser chip grid raises the
-top's drop: with M8 every 21.6 um the same layout read 2.68% on VDD and 2.77% on
-VSS, over the top's share. The chip grid must therefore give this block at
-least the assumed density, or the top's straps must be revisited.
-
-For IR analysis every SRAM macro counts 2 mW, 64 mW for the 32 macros, and the
-standard-cell power comes from the activity of the testbench's workload run.
-The top's worst drop is 1.61% on VDD and 1.77% on VSS, at a batch SRAM by the
-east edge, and a partition's is 0.29%. Both rest on the SRAMs' typical-only
-models, so they are estimates.
+     - launch-to-capture skew of every register pair between ratios, at both
+       corners
+   * - phase simulation log
+     - half, quarter and ring edges after reset release and after scan exit
+   * - manifest
+     - checksum of every file, the commit and the sign-off run they come from
