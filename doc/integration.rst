@@ -263,7 +263,7 @@ The DMA side of this timing:
 * The DMA's input flops must accept the 470.588 ps high pulse.
 * ring_clk stops low from the fifth core edge after the first one that samples
   ``core_rst_n`` low and restarts at the eighth core edge after the first one
-  that samples it high. ``ring_valid`` is 0 at that first edge. In func it
+  that samples it high. ``ring_valid`` is 0 at the restarting edge. In func it
   never runs faster than the quarter rate (smallest period 4 core cycles in
   ``make phase``, commit 0d9076d).
 * In shift it carries scan_clk, delayed so that it changes after the mean
@@ -381,8 +381,9 @@ no test patterns beyond shifting were made or checked. There are eight chains,
 * In func, ``scan_out`` follows the functional state of its last flop and
   toggles. Nothing may rely on it outside shift.
 
-Chain figures from ``make check-scan-pipe check-scan-top`` on the layouts of
-1b553a1:
+Chain figures of the routed layouts of 1b553a1. The chain lengths are those
+that ``make check-scan-pipe check-scan-top`` shifted through, and the latch
+counts are those of the placement stage's log.
 
 .. list-table::
    :header-rows: 1
@@ -442,9 +443,10 @@ Power
 
 The block has one supply, VDD and VSS, for cells and SRAMs alike. Timing is
 signed off at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and
-the static drop is analyzed at TT with the power of the testbench's workload. The top's supply pins are its M7 straps, a VDD and VSS pair every
-10.8 um across the die width (18 pairs). A partition's supply pins are its M5
-straps, which the top's M6 straps take.
+the static drop is analyzed at TT with the power of the testbench's workload.
+The top's supply pins are its M7 straps, a VDD and VSS pair every 10.8 um
+across the die width (18 pairs). A partition's supply pins are its M5 straps,
+which the top's M6 straps take.
 
 The sign-off power of the block is 278.7 mW at the workload's activity, with
 each partition counted at its own run's figure and every SRAM at 2 mW (run
@@ -462,9 +464,9 @@ VDD. ``make feed-points`` writes them from the top's power grid into the top's
 sign-off configuration. The analysis treats each feed point as an ideal source,
 so the drop in the chip grid down to the M7 vias is not in these figures.
 
-A sparser chip grid raises the top's drop. With M8 every 21.6 um the same top
-read 2.68% on VDD and 2.77% on VSS, over its share (run record *Both levels
-signed off*). Denser M7 straps in the top, a pair every 7.2 um, brought that
+A sparser chip grid raises the top's drop. With M8 every 21.6 um the top read
+2.68% on VDD and 2.77% on VSS, over its share (run record *Both levels signed
+off*, on the layout before the pad cells ahead of its gates came off). Denser M7 straps in the top, a pair every 7.2 um, brought that
 case to 1.98% and 1.99% but cost 45 ps of flat setup on the pipe inputs and
 were not taken (run record *Denser M7 straps for a sparser chip grid*). The
 chip grid must therefore give this block at least the assumed density.
@@ -547,7 +549,8 @@ Hand-off views
 ``make handoff`` builds these for each level (``dgm_top`` and ``dgm_pipe``)
 from a clean checkout into ``build/handoff``. The LEF and Liberty of each
 level come from its routed database, one corner a session, from the
-functional constraints without their port drivers.
+functional constraints without their port drivers. The phase simulation log
+comes with the top only.
 
 .. list-table::
    :header-rows: 1
