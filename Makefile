@@ -358,6 +358,31 @@ doc/images/dgm_top_routed.png: $(TOP)/route/route.png
 
 pictures: doc/images/dgm_top_routed.png
 
+# DROP MAPS
+# Static drop of each supply of the top, from the voltage files of a sign-off IR run: the whole
+# run with the committed feed points, and a run of the IR check alone with the chip's M8 straps
+# at twice their pitch (IR_WIDE_RUN).
+DROP_LIMIT_PCT = 2.0
+IR_RUN ?= $(SIGNOFF_OUT)/dgm_top/ir
+IR_WIDE_RUN ?= $(SIGNOFF_OUT)/ir_wide/ir
+drop_map = python3 flow/drop_map.py $(1) $(2) 0.7 $(TOP_DIE) $(DROP_LIMIT_PCT) $(3)
+TOP_DIE = 192.24 345.6
+
+doc/images/dgm_top_drop_vdd.png: $(IR_RUN)/VDD.voltage.csv flow/drop_map.py
+	$(call drop_map,$<,VDD,$@)
+
+doc/images/dgm_top_drop_vss.png: $(IR_RUN)/VSS.voltage.csv flow/drop_map.py
+	$(call drop_map,$<,VSS,$@)
+
+doc/images/dgm_top_drop_vdd_wide.png: $(IR_WIDE_RUN)/VDD.voltage.csv flow/drop_map.py
+	$(call drop_map,$<,VDD,$@)
+
+doc/images/dgm_top_drop_vss_wide.png: $(IR_WIDE_RUN)/VSS.voltage.csv flow/drop_map.py
+	$(call drop_map,$<,VSS,$@)
+
+.PHONY: drop-maps
+drop-maps: doc/images/dgm_top_drop_vdd.png doc/images/dgm_top_drop_vss.png
+
 # SCAN SHIFT
 include tests/scan/scan.mk
 
@@ -429,12 +454,21 @@ check-clocks-top: $(TOP)/checks/clocks
 check-crossings-top: $(TOP)/checks/crossings
 check-flat: $(TOP)/checks/flat
 
+# CELL COUNTS
+# Placed cells of each level's final layout by class, with hold cells apart.
+build/%/finish/cells.rpt: build/%/finish/finish.odb flow/cell_report.tcl
+	$(call layout,flow/cell_report.tcl,$(@D))
+
+.PHONY: report-cells
+report-cells: $(PIPE)/finish/cells.rpt $(TOP)/finish/cells.rpt
+	@cat $^
+
 # SIGN-OFF OF EVERY LEVEL
 # The partition first, since the top's levels check reads its run, then the own scripts.
 # Every step runs, and the target fails if any of them failed.
 OWN_CHECKS = phase checks-sim check-placed-pipe check-placed-top check-floorplan-pipe check-floorplan-top \
              equiv-pipe check-clocks-pipe check-clocks-top check-crossings-pipe check-crossings-top \
-             check-flat check-scan-pipe check-scan-top check-slvt
+             check-flat check-scan-pipe check-scan-top check-slvt report-cells
 
 .PHONY: signoff
 signoff:
