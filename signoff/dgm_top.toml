@@ -99,7 +99,15 @@ name = ["scan_mode", "scan_en"]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
-name = ["pipe*", "ring_data*", "ring_valid", "ring_id*", "ring_credit*", "ring_clk", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr*", "apb_pwdata*", "apb_pstrb*", "apb_pprot*", "apb_prdata*", "apb_pready", "apb_pslverr", "core_rst_n", "apb_presetn", "scan_in*", "scan_out*"]
+name = ["pipe*", "ring_data*", "ring_valid", "ring_id*", "ring_credit*", "ring_clk"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr*", "apb_pwdata*", "apb_pstrb*", "apb_pprot*", "apb_prdata*", "apb_pready", "apb_pslverr", "core_rst_n", "apb_presetn", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
