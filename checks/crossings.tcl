@@ -36,22 +36,28 @@ foreach launch $ratios {
       foreach start [get_fanin -to $endpoint -startpoints_only] {
         if {![get_property $start is_register_clock]} continue
         if {$launch ni [lmap c [get_property $start clocks] {get_name $c}]} continue
-        set skew [expr {$capture_arrival - [get_property $start arrival_max_rise]}]
-        lappend pairs [list $launch $capture [get_full_name $start] [get_full_name $endpoint] $skew]
+        set launch_arrival [get_property $start arrival_max_rise]
+        set skew [expr {$capture_arrival - $launch_arrival}]
+        lappend pairs [list $launch $capture [get_full_name $start] [get_full_name $endpoint] $skew \
+          $launch_arrival $capture_arrival [expr {abs($skew)}]]
       }
     }
   }
 }
 
 # REPORTS
-# One line a pair, and one a launch and capture group with its worst pair.
+# One line a pair, largest skew either way first, with both late clock arrivals (ps), and one a
+# launch and capture group with its worst pair.
 set failed 0
 set listing [open $::env(REPORT).pairs w]
-puts $listing [format "%-12s %-12s %9s  %-60s %s" launch capture skew "launch clock pin" "capture pin"]
+puts $listing "$design, $mode mode, $corner corner: every register pair between ratios, limit $crossing_skew_limit ps on the skew\n"
+puts $listing [format "%-12s %-12s %9s %9s %9s  %-60s %s" launch capture "launch at" "capture at" skew \
+  "launch clock pin" "capture pin"]
 set groups {}
-foreach pair [lsort -real -decreasing -index 4 $pairs] {
-  lassign $pair launch capture start endpoint skew
-  puts $listing [format "%-12s %-12s %9.1f  %-60s %s" $launch $capture $skew $start $endpoint]
+foreach pair [lsort -real -decreasing -index 7 $pairs] {
+  lassign $pair launch capture start endpoint skew launch_arrival capture_arrival
+  puts $listing [format "%-12s %-12s %9.1f %9.1f %9.1f  %-60s %s" $launch $capture $launch_arrival $capture_arrival \
+    $skew $start $endpoint]
   set key [list $launch $capture [register_group [get_pins $start]] [register_group [get_pins $endpoint]]]
   dict incr count $key
   if {![dict exists $groups $key] || abs($skew) > abs([lindex [dict get $groups $key] 0])} {
