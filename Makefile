@@ -475,31 +475,7 @@ signoff:
 	$(MAKE) -k signoff-pipe signoff-top $(OWN_CHECKS)
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics, constraints, LEF and Liberty of each level. The top's views are made
-# like the partition's, one corner a session, each with the partition's view of that corner.
-HANDOFF = build/handoff
-TOP_VIEWS = $(TOP)/finish/views
-TOP_VIEW_FILES = $(TOP_VIEWS)/dgm_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dgm_top_$(corner).lib)
-
-$(TOP_VIEWS)/inputs.md5: $(TOP)/finish/finish.odb flow/final_views.tcl $(LAYOUT_SCRIPTS) constraints/dgm_top.func.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) FORCE
-	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
-
-$(TOP_VIEW_FILES) &: $(TOP_VIEWS)/inputs.md5
-	grep -v '^set_driving_cell' constraints/dgm_top.func.sdc > $(@D)/dgm_top.views.sdc
-	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) ADDITIONAL_LIBS="$(call macro_lib,$(TOP_MACROS)) $(FINAL_VIEWS)/dgm_pipe_$(corner).lib" \
-	  $(call layout,flow/final_views.tcl,$(@D)) && mv $(@D)/final_views.log $(@D)/views_$(corner).log &&) true
-
-.PHONY: handoff views-top
-views-top: $(TOP_VIEW_FILES)
-
-handoff: finish-pipe finish-top $(TOP_VIEW_FILES)
-	mkdir -p $(HANDOFF)/dgm_pipe $(HANDOFF)/dgm_top
-	cp $(PIPE)/finish/dgm_pipe.gds $(PIPE)/finish/dgm_pipe.v $(PIPE)/finish/dgm_pipe.spef $(HANDOFF)/dgm_pipe/
-	cp $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) $(HANDOFF)/dgm_pipe/
-	cp constraints/dgm_pipe.func.sdc constraints/dgm_pipe.shift.sdc $(HANDOFF)/dgm_pipe/
-	cp $(TOP)/finish/dgm_top.gds $(TOP)/finish/dgm_top.v $(TOP)/finish/dgm_top.spef $(HANDOFF)/dgm_top/
-	cp constraints/dgm_top.func.sdc constraints/dgm_top.shift.sdc $(TOP_VIEW_FILES) $(HANDOFF)/dgm_top/
+include flow/handoff.mk
 
 # FAULTS OF THE OWN CHECKS
 include tests/faults/faults.mk

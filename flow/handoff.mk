@@ -1,0 +1,175 @@
+# HAND-OFF VIEWS
+# Everything chip integration takes, one folder a level under build/handoff, from the finished
+# databases. Logs and scratch files stay in build/handoff_work, so that the manifest lists the
+# delivered files alone.
+HANDOFF = build/handoff
+HANDOFF_WORK = build/handoff_work
+HANDOFF_LEVELS = dgm_pipe dgm_top
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+OPENROAD = $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit
+
+kit_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+level_folder = build/$(1)
+
+# TOP VIEWS
+# The top's LEF and Liberty are made like the partition's, one corner a session, each with the
+# partition's view of that corner.
+TOP_VIEWS = $(TOP)/finish/views
+TOP_VIEW_FILES = $(TOP_VIEWS)/dgm_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dgm_top_$(corner).lib)
+
+$(TOP_VIEWS)/inputs.md5: $(TOP)/finish/finish.odb flow/final_views.tcl $(LAYOUT_SCRIPTS) constraints/dgm_top.func.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) FORCE
+	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+
+$(TOP_VIEW_FILES) &: $(TOP_VIEWS)/inputs.md5
+	grep -v '^set_driving_cell' constraints/dgm_top.func.sdc > $(@D)/dgm_top.views.sdc
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) ADDITIONAL_LIBS="$(call macro_lib,$(TOP_MACROS)) $(FINAL_VIEWS)/dgm_pipe_$(corner).lib" \
+	  $(call layout,flow/final_views.tcl,$(@D)) && mv $(@D)/final_views.log $(@D)/views_$(corner).log &&) true
+
+# MACROS AND VIEWS OF EACH LEVEL
+# $(1) corner
+handoff_lefs_dgm_pipe = $(call macro_lef,$(PIPE_MACROS))
+handoff_lefs_dgm_top = $(call macro_lef,$(TOP_MACROS)) $(PIPE_VIEW_LEF)
+handoff_libs_dgm_pipe = $(call macro_lib,$(PIPE_MACROS))
+handoff_libs_dgm_top = $(call macro_lib,$(TOP_MACROS)) $(FINAL_VIEWS)/dgm_pipe_$(1).lib
+level_views_dgm_pipe = $(FINAL_VIEWS)
+level_views_dgm_top = $(TOP_VIEWS)
+
+# CLOCK GATE MODELS
+# The kit's clock gates time CLK to GCLK only under a condition on the enables. Under the scan
+# constants the timer then sees no upright clock at any register and the port budgets can't be
+# resolved, so the constraints are resolved on copies of the register libraries without it.
+HANDOFF_LIB = $(HANDOFF_WORK)/lib
+resolve_libs = $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIB)/$(notdir $(lib)),$(lib)))
+
+$(HANDOFF_LIB)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# PARASITICS
+# Maximum RC for the slow corner and minimum RC for the fast one, each extracted in a session of
+# its own as the sign-off extracts them. The kit's rules hold a single model, so both take model 0
+# and the two files come out alike.
+rc_of = $(if $(filter fast,$(1)),min,max)
+RC_MODEL_max = 0
+RC_MODEL_min = 0
+
+# $(1) level
+define handoff_level_rules
+$(HANDOFF)/$(1)/$(1).gds: $(call level_folder,$(1))/finish/$(1).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(call level_folder,$(1))/finish/finish.odb
+	@mkdir -p $$(@D)
+	cp $(call level_folder,$(1))/finish/$(1).v $$@
+
+$(HANDOFF)/$(1)/$(1).pg.v: $(call level_folder,$(1))/finish/finish.odb flow/handoff_netlist.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
+	LEVEL=$(1) ADDITIONAL_LIBS="$(call handoff_libs_$(1),slow)" NETLIST=$$@ $$(call layout,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/$(1))
+
+$(HANDOFF)/$(1)/$(1).%.spef: $(call level_folder,$(1))/finish/finish.odb flow/handoff_spef.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
+	RC=$$* RC_MODEL=$$(RC_MODEL_$$*) DEF=$(call level_folder,$(1))/finish/finish.def ADDITIONAL_LEFS="$(handoff_lefs_$(1))" \
+	  SPEF=$$@ $$(OPENROAD) flow/handoff_spef.tcl > $(HANDOFF_WORK)/$(1)/spef_$$*.log 2>&1
+
+$(HANDOFF)/$(1)/$(1).lef: $(level_views_$(1))/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(level_views_$(1))/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).crossings.%.rpt $(HANDOFF)/$(1)/$(1).crossings.%.pairs: $(call level_folder,$(1))/checks/crossings
+	@mkdir -p $$(@D)
+	cp $(call level_folder,$(1))/checks/crossings_func_$$*.rpt $(HANDOFF)/$(1)/$(1).crossings.$$*.rpt
+	cp $(call level_folder,$(1))/checks/crossings_func_$$*.rpt.pairs $(HANDOFF)/$(1)/$(1).crossings.$$*.pairs
+endef
+
+# CONSTRAINTS
+# Each mode and corner from the committed constraints, read on the finished layout with the
+# hand-off parasitics, with every clock arrival that a port budget counts from written as a number.
+# A second session, on the numbers, gives each bus the tree credit that the numbers lost.
+# $(1) level, $(2) mode, $(3) corner
+define handoff_sdc_rule
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(call level_folder,$(1))/finish/finish.odb $(HANDOFF)/$(1)/$(1).$(call rc_of,$(3)).spef \
+  constraints/$(1).$(2).sdc flow/handoff_sdc.tcl flow/handoff_sdc_credit.tcl checks/port_groups.tcl \
+  $(call resolve_libs,$(call kit_corner,$(3)))
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBS="$(call resolve_libs,$(call kit_corner,$(3))) $(call handoff_libs_$(1),$(3))" \
+	  ADDITIONAL_LEFS="$(handoff_lefs_$(1))" DEF=$(call level_folder,$(1))/finish/finish.def \
+	  SPEF=$(HANDOFF)/$(1)/$(1).$(call rc_of,$(3)).spef WORK=$(HANDOFF_WORK)/$(1)/$(1).$(2).$(3) \
+	  $$(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log 2>&1
+	LEVEL=$(1) CORNER=$(3) ADDITIONAL_LIBS="$(call handoff_libs_$(1),$(3))" SPEF=$(HANDOFF)/$(1)/$(1).$(call rc_of,$(3)).spef \
+	  SDC=$$@ WORK=$(HANDOFF_WORK)/$(1)/$(1).$(2).$(3) $$(PNR) flow/handoff_sdc_credit.tcl > $(HANDOFF_WORK)/$(1)/credit_$(2)_$(3).log 2>&1
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# PHASE SIMULATION
+$(HANDOFF)/dgm_top/phase_unit.log $(HANDOFF)/dgm_top/phase_top.log &: phase
+	@mkdir -p $(@D)
+	cp $(PHASE_DIR)/unit.log $(HANDOFF)/dgm_top/phase_unit.log
+	cp $(PHASE_DIR)/top.log $(HANDOFF)/dgm_top/phase_top.log
+
+# FILES OF EACH LEVEL
+handoff_files = $(foreach name,$(1).gds $(1).v $(1).pg.v $(1).max.spef $(1).min.spef $(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc)) \
+  $(foreach corner,$(CHECK_CORNERS),$(1).crossings.$(corner).rpt $(1).crossings.$(corner).pairs),$(HANDOFF)/$(1)/$(name))
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) \
+  $(HANDOFF)/dgm_top/phase_unit.log $(HANDOFF)/dgm_top/phase_top.log
+
+# MANIFEST
+# Checksums of every file, the commit it was built from and the sign-off runs of both levels.
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/handoff_manifest.py FORCE
+	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --levels "$(HANDOFF_LEVELS)" > $@.new
+	mv $@.new $@
+
+.PHONY: handoff views-top handoff-check
+views-top: $(TOP_VIEW_FILES)
+handoff: $(HANDOFF)/MANIFEST
+
+# NEW-USER TIMING CHECK
+# A fresh timing session in a folder of its own, with the hand-off folder and the kit alone. Each
+# level is timed by its netlist, its parasitics and the hand-off constraints, in both modes at both
+# corners, the top with the partition by its Liberty view as the sign-off reads it. The worst
+# slacks must be the sign-off's. A wrapper netlist then times the top by its LEF and Liberty, in func, and its
+# port groups must time as on the routed top.
+HANDOFF_UNDER_TEST ?= $(HANDOFF)
+HANDOFF_CHECK = build/handoff_check
+HANDOFF_TOLERANCE = 2
+WRAPPER_TOLERANCE = 5
+signoff_figure = $(shell python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/$(1)/report.json'))['figures']['$(2)'])" 2>/dev/null)
+handoff_kit = TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEFS="$(call macro_lef,$(TOP_MACROS))" \
+  LIBS="$(call corner_libs,$(call kit_corner,$(1))) $(call macro_lib,$(TOP_MACROS))" HANDOFF=$(abspath $(HANDOFF_UNDER_TEST)) CORNER=$(1)
+
+# $(1) level, $(2) mode, $(3) corner
+define handoff_timing
+  LEVEL=$(1) MODE=$(2) RC=$(call rc_of,$(3)) TOLERANCE=$(HANDOFF_TOLERANCE) REPORT=timing_$(1)_$(2)_$(3).rpt \
+  SIGNOFF_SETUP=$(call signoff_figure,$(1),setup_slack_$(2)_$(call kit_corner,$(3))_ns) \
+  SIGNOFF_HOLD=$(call signoff_figure,$(1),hold_slack_$(2)_$(call kit_corner,$(3))_ns) \
+  PORT_SLACKS=$(abspath $(HANDOFF_WORK))/$(1)/$(1).$(2).$(3).ports $(call handoff_kit,$(3)) \
+  $(PNR) $(CURDIR)/checks/handoff_timing.tcl > timing_$(1)_$(2)_$(3).log 2>&1 || status=1; \
+  grep -h '^PASS\|^FAIL\|^Error' timing_$(1)_$(2)_$(3).log \
+    || { echo "FAIL hand-off $(1) $(2) $(3): no result, see $(HANDOFF_CHECK)/timing_$(1)_$(2)_$(3).log"; status=1; };
+endef
+
+# $(1) corner
+define handoff_wrapper
+  TOLERANCE=$(WRAPPER_TOLERANCE) REPORT=wrapper_$(1).rpt TOP_PORT_SLACKS=timing_dgm_top_func_$(1).rpt.ports $(call handoff_kit,$(1)) \
+  $(PNR) $(CURDIR)/checks/handoff_wrapper.tcl > wrapper_$(1).log 2>&1 || status=1; \
+  grep -h '^PASS\|^FAIL\|^Error' wrapper_$(1).log || { echo "FAIL wrapper $(1): no result, see $(HANDOFF_CHECK)/wrapper_$(1).log"; status=1; };
+endef
+
+handoff-check: $(HANDOFF)/MANIFEST checks/handoff_timing.tcl checks/handoff_wrapper.tcl checks/port_groups.tcl
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@cd $(HANDOFF_CHECK) && status=0; \
+	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_timing,$(level),$(mode),$(corner))))) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_wrapper,$(corner))) \
+	  exit $$status
