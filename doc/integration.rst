@@ -546,37 +546,80 @@ figures rest on it and are estimates:
 Hand-off views
 ==============
 
-``make handoff`` builds these for each level (``dgm_top`` and ``dgm_pipe``)
-from a clean checkout into ``build/handoff``. The LEF and Liberty of each
-level come from its routed database, one corner a session, from the
-functional constraints without their port drivers. The phase simulation log
-comes with the top only.
+``make handoff`` builds the views of each level from its finished database,
+one folder a level (``build/handoff/dgm_top`` and ``build/handoff/dgm_pipe``),
+and ``build/handoff/MANIFEST`` lists every file with its sha256 checksum, the
+commit it was built from (marked if the tree had changes) and the sign-off run
+of each level with its verdict. Files of the top carry the prefix
+``dgm_top``, those of the partition ``dgm_pipe``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - final layout of the level, the partition merged into the top's
-   * - netlist
-     - routed Verilog netlist with the scan chains stitched
-   * - netlist with supply pins
-     - the same with VDD and VSS connections
-   * - SPEF
-     - extracted parasitics at max and at min RC
-   * - SDC
-     - constraints for func and shift, self-contained, with the port-budget
-       offsets resolved to numbers for each corner
-   * - LEF
-     - abstract with pins and obstructions up to M7 (M5 for the partition)
-   * - Liberty
+   * - ``.gds``
+     - final layout, with the partitions merged into the top
+   * - ``.v``
+     - routed netlist with scan chains stitched
+   * - ``.pg.v``
+     - the same netlist with VDD and VSS on every instance, for the chip LVS
+   * - ``.max.spef``, ``.min.spef``
+     - parasitics at maximum RC (slow corner) and minimum RC (fast corner)
+   * - ``.func.slow.sdc`` and so on
+     - constraints of each mode (func, shift) at the slow and fast corner
+   * - ``.lef``
+     - abstract with pins and routing blockages up to M7 (M5 for the partition)
+   * - ``_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views at SS, TT and FF
-   * - crossing-skew report
-     - launch-to-capture skew of every register pair between ratios, at both
-       corners
-   * - phase simulation log
-     - half, quarter and ring edges after reset release and after scan exit
-   * - manifest
-     - checksum of every file, the commit and the sign-off run they come from
+   * - ``.crossings.slow.rpt``, ``.pairs``
+     - launch to capture skew between ratios at SS and FF, per group and per
+       register pair with both clock arrivals, worst first
+   * - ``phase_unit.log``, ``phase_top.log``
+     - the phase simulation, with the half and quarter edges after reset
+       release and after scan exit
+
+The LEF and Liberty come from the routed database, one corner a session, from
+the functional constraints without their port drivers. The top's view launches
+the ring outputs and captures ``ring_credit`` on every core_clk edge, where the
+block does so on the quarter clock. A parent that times the top by its view
+needs a multicycle of 4 for setup and 3 for hold between core_clk and ring_clk,
+counted at the core_clk end. The top's view does not yet time its ports as the
+routed top does (run record *Hand-off views and the new-user timing check*),
+so the netlist with its parasitics is the reference for port timing.
+
+Constraints
+-----------
+
+The committed constraints count every port budget on the pipe, APB, scan and
+partition head ports from the mean clock arrival at the registers, found on the
+layout by a helper of the sign-off tool. The hand-off constraints are
+self-contained instead, with that arrival written as a number for each mode and
+corner. A maximum input delay takes the late clock arrival at the register
+nearest the mean, a minimum input delay the early one, and an output delay the
+other way round, which is how the timer reads a reference pin. A check against
+a reference pin also has the clock reconvergence pessimism (CRPR) of the tree
+that the register at the other end shares with it removed, and a number cannot
+carry that. Each bus therefore has its delays moved by the CRPR credit that its
+worst path lost, so that every bus's worst setup and hold slack are as signed
+off. Other paths of a bus can differ from the signed-off figure by the
+difference in their credit.
+
+Parasitics
+----------
+
+The kit has one set of extraction rules, so the maximum and minimum RC files
+differ only in their date line. Both are extracted with the kit's via
+resistance, as the sign-off extracts them.
+
+Timing the top
+--------------
+
+``make handoff-check`` reads each level's netlist, parasitics and hand-off
+constraints in a fresh session, in a folder of its own, with nothing else than
+the hand-off folder and the kit. The top reads each partition by its Liberty
+view, as the sign-off does. A flat reading with the partition's netlist and
+parasitics on every instance is made by ``make check-flat`` from the build
+folder.
+

@@ -140,4 +140,5 @@ The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
 routed top in *Own clock, crossing and flat checks on the routed top*.
 Each own check was seen to fail on a damaged input in *Own checks on damaged
-inputs*.
+inputs*. The hand-off views and their timing in a fresh session are recorded in
+*Hand-off views and the new-user timing check*.

@@ -67,7 +67,8 @@ and equivalence tools that `tools/README.rst` lists with their versions. Only
     make place-pipe    # the partition through placement
     make finish-top    # both levels to GDS, partition first
     make signoff       # the sign-off command at both levels, then the own checks
-    make handoff       # GDS, netlist, SPEF, SDC, LEF and Liberty of each level
+    make handoff       # GDS, netlists, SPEF, SDC, LEF, Liberty, crossing and phase reports, manifest
+    make handoff-check # the hand-off timed in a fresh session against the sign-off
 
 `build/` holds every result; it is best made a link to a large scratch disk.
 Stages rerun when the content of their inputs changes.
