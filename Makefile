@@ -287,6 +287,18 @@ feed-points: $(TOP)/checks/feed.toml
 check-feed-points: $(TOP)/checks/feed.toml
 	@cmp -s $< $(FEED_POINTS) || { echo "FAIL $(FEED_POINTS) differs from the grid of the layout: make feed-points writes it"; exit 1; }
 
+# The top's drop with the chip's M8 straps at twice their pitch, by the IR check alone.
+CHIP_FEED_PITCH_WIDE = 21.6
+
+$(TOP)/checks/feed_wide.toml: $(TOP)/pdn/pdn.odb flow/feed_points.tcl flow/dgm_top.cfg.tcl
+	@mkdir -p $(@D)
+	FEED_POINTS=$@ CHIP_FEED_PITCH=$(CHIP_FEED_PITCH_WIDE) $(call layout,flow/feed_points.tcl,$(@D))
+
+.PHONY: ir-wide
+ir-wide: finish-top $(TOP)/checks/feed_wide.toml
+	-$(MEASURE) $(PIN) signoff run signoff/dgm_top.toml -D feed_points=$(TOP)/checks/feed_wide.toml --only ir -j $(THREADS) --out $(SIGNOFF_OUT)/ir_wide
+	@grep -h 'Percentage drop' $(SIGNOFF_OUT)/ir_wide/ir/VDD.log $(SIGNOFF_OUT)/ir_wide/ir/VSS.log
+
 early-pipe:
 	signoff run signoff/dgm_pipe.toml --early $(call early_input,$(PIPE)) --out $(EARLY_OUT)/dgm_pipe.early
 
@@ -381,7 +393,7 @@ doc/images/dgm_top_drop_vss_wide.png: $(IR_WIDE_RUN)/VSS.voltage.csv flow/drop_m
 	$(call drop_map,$<,VSS,$@)
 
 .PHONY: drop-maps
-drop-maps: doc/images/dgm_top_drop_vdd.png doc/images/dgm_top_drop_vss.png
+drop-maps: doc/images/dgm_top_drop_vdd.png doc/images/dgm_top_drop_vss.png doc/images/dgm_top_drop_vdd_wide.png doc/images/dgm_top_drop_vss_wide.png
 
 # SCAN SHIFT
 include tests/scan/scan.mk
@@ -468,7 +480,7 @@ report-cells: $(PIPE)/finish/cells.rpt $(TOP)/finish/cells.rpt
 # Every step runs, and the target fails if any of them failed.
 OWN_CHECKS = phase checks-sim check-placed-pipe check-placed-top check-floorplan-pipe check-floorplan-top \
              equiv-pipe check-clocks-pipe check-clocks-top check-crossings-pipe check-crossings-top \
-             check-flat check-scan-pipe check-scan-top check-slvt report-cells
+             check-flat check-scan-pipe check-scan-top check-slvt report-cells ir-wide
 
 .PHONY: signoff
 signoff:

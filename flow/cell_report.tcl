@@ -51,7 +51,7 @@ puts $report "level $level"
 foreach class {partition sram register clock logic hold_repair hold_port tap fill} {
   puts $report [format "%-12s %8d %12.1f" $class $count($class) $area($class)]
 }
-set placed [expr {$count(register) + $count(clock) + $count(logic) + $count(hold_repair) + $count(hold_port) + $count(sram)}]
+set placed [expr {$count(register) + $count(clock) + $count(logic) + $count(hold_repair) + $count(hold_port)}]
 puts $report [format "%-12s %8d" placed_cells $placed]
 puts $report [format "%-12s %8d" with_taps [expr {$placed + $count(tap)}]]
 close $report

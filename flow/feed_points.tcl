@@ -4,11 +4,14 @@ read_db $build/pdn/pdn.odb
 # FEED POINTS
 # The chip grid feeds the top where its M8 straps cross the top's M7 straps. One point stands on
 # each crossing, at the middle of the M7 strap.
+if {[info exists ::env(CHIP_FEED_PITCH)]} {
+  set chip_feed_pitch $::env(CHIP_FEED_PITCH)
+}
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 set die [$block getDieArea]
 set stream [open $::env(FEED_POINTS) w]
-puts $stream "# Written by flow/feed_points.tcl from the top's power grid (make feed-points)."
+puts $stream "# Written by flow/feed_points.tcl from the top's power grid (make feed-points), chip M8 straps every $chip_feed_pitch um."
 puts $stream "\[power\]"
 foreach net_name {VDD VSS} {
   set points {}

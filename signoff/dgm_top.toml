@@ -1,5 +1,9 @@
-include = ["signoff/dgm_top.limits.toml", "signoff/dgm_top.feed.toml"]
+include = ["signoff/dgm_top.limits.toml", "$feed_points"]
 design = "design.json"
+
+# The chip grid's feed points. A study of another chip grid names its own file.
+[vars]
+feed_points = "signoff/dgm_top.feed.toml"
 
 # MACROS
 [[macro]]
