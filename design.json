@@ -78,7 +78,8 @@
       "+test=reset_link",
       "+test=reset_minimum",
       "+test=ring",
-      "+test=apb_map"
+      "+test=apb_map",
+      "+test=collisions"
     ]
   },
   "spec": "doc/plan.rst",
