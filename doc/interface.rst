@@ -4,9 +4,9 @@ Oryx-DGM ports and registers
 
 The merger has eight pipe ports on its west edge, the host link on its east
 edge, and APB4, clocks, resets and scan on its south edge. Every synchronous
-port is sampled and launched on rising edges. Clocking, resets inside the
-block and their minimum lengths are in *Oryx-DGM digest merger
-specification*.
+port is sampled and launched on rising edges. Clocking and the resets inside
+the block are in *Oryx-DGM digest merger specification* (sections Clocking and
+Resets), and the minimum length of each reset in its section Minimum lengths.
 
 
 Ports
@@ -430,12 +430,16 @@ Repeat rule
 Epochs
 ------
 
-The epoch E is a 12-bit counter in the core domain. It counts core cycles and
-advances by one (mod 4096) at the core edge at which its cycle count has
-reached ``EPOCH_CYCLES``, and the count then restarts at 0. With a constant
-register this is one epoch every ``EPOCH_CYCLES`` + 1 core cycles. A staleness
-step happens in every core cycle in which E advances to a value whose low 10
-bits are 0, which is once every 1,024 epochs.
+The epoch E is a 12-bit counter in the core domain, with a cycle count beside
+it. A core reset sets both to 0, and they stay 0 through the last reset edge
+(edge 4 after the first edge that samples ``core_rst_n`` high). At every later
+core edge the count goes up by one, unless it was already at or above
+``EPOCH_CYCLES`` before the edge. In that case E advances by one (mod 4096) and
+the count returns to 0. With a constant register this is one epoch every
+``EPOCH_CYCLES`` + 1 core cycles, and the first record that sees E = 1 (now_c,
+Epoch views) is the one taken at edge ``EPOCH_CYCLES`` + 6 in that count. A
+staleness step happens in every core cycle in which E advances to a value
+whose low 10 bits are 0, which is once every 1,024 epochs.
 
 The window W is ``WINDOW`` (0 to 1,023 epochs). The age of a stamp s at epoch
 now is (now - s) mod 4096, and the stamp is inside the window when that age is
@@ -474,8 +478,11 @@ counter in flops, and the counter is 2 after reset. A counter steps, saturating
 at 2, in every core cycle in which the epoch advances to a value whose low ten
 bits are 0, and a lookup sets it to the number of such steps after its own
 now_f, so a set is stale when two or more multiples of 1,024 have been reached
-since the now_f of its last lookup. A lookup of digest d uses set d.index at
-the filter's view of the epoch, now_f.
+since the now_f of its last lookup. A lookup in the first cycle of an epoch
+whose low ten bits are 0 also counts the step to its own now_f, which makes the
+set stale 1,024 epochs earlier. The ports cannot see this, because every stamp
+in the set is then at least 1,024 epochs old. A lookup of digest d uses set
+d.index at the filter's view of the epoch, now_f.
 
 * If the set's counter is 2, every way counts as invalid.
 * A way is live when it is valid and its stamp is inside the window at now_f.
@@ -680,6 +687,9 @@ The registers are 32 bits wide on APB4, at word-aligned byte addresses in
      - 0
      - digests, not padding or closing beats, in beats taken by the DMA [31:0]
 
+The reset column gives the value after a core reset. The APB reset alone
+changes no register.
+
 Access rules:
 
 * Bits outside the fields read as 0 and ignore writes.
@@ -690,12 +700,18 @@ Access rules:
   ends with ``apb_pslverr`` at 1, no effect and read data 0.
 * ``apb_pprot`` is ignored.
 * The counters wrap at 2^32 and are cleared by the core reset.
+* ``apb_prdata`` carries no meaning on a write.
 * Every access, reads and errors included, is carried into the core domain and
   back by a four-phase handshake, and ``apb_pready`` stays 0 until it returns.
-  ``apb_pready`` comes from a register. An access has 3 wait states, or 4 when
-  its setup phase directly follows the previous access, because a new access
-  starts only after the previous acknowledge has fallen. An access set up in
-  the APB cycle in which ``apb_presetn`` rises has 6.
+  ``apb_pready`` comes from a register. ``apb_prdata`` and ``apb_pslverr`` come
+  from registers that are loaded only at the edge that raises ``apb_pready``
+  and are cleared by the APB reset, so they hold their values between
+  accesses.
+* An access has 3 wait states, or 4 when its setup phase directly follows the
+  previous access, because a new access starts only after the previous
+  acknowledge has fallen. After the APB reset no access starts before APB edge
+  4 counted from the first edge that samples ``apb_presetn`` high, so an access
+  set up in the APB cycle in which ``apb_presetn`` rises has 6.
 
 When a write takes effect
 -------------------------
@@ -714,8 +730,8 @@ event counted at that same edge.
   the filter. Records accepted after ``apb_pready`` meet the new window at
   both.
 * ``EPOCH_CYCLES``: the counter compares its cycle count with the new value from
-  the next core edge. A value below the current count advances the epoch at
-  that edge.
+  the next core edge. A value at or below the current count advances the epoch
+  at that edge.
 * ``BATCH_TIMEOUT``: the batch builder samples the register at every half
   edge and compares at the next. An open batch meets the new value from the
   second half edge after the write takes effect, and closes there if it has
@@ -724,6 +740,12 @@ event counted at that same edge.
 
 Ports across resets
 ===================
+
+The core reset is ``core_rst_n`` low and the APB reset ``apb_presetn`` low.
+While both are asserted together, for at least the overlap that the
+specification gives, they form a link reset. Only a link reset sets the host
+link's credit counters and clears its record of cut batches. Power-up and scan
+exit end with a link reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -742,7 +764,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - an access held over the release is performed and completes normally
    * - APB, core reset
      - ``apb_pready`` stays 0 for an access whose acknowledge has not reached the APB side
-     - the access is performed once the core side leaves reset, a second time if it was performed just before the reset
+     - the access is performed at edge 5 after the first edge that samples ``core_rst_n`` high, a second time if it was performed just before the reset
    * - host link, core reset
      - ring_clk stopped low from edge 5 after the first edge that samples ``core_rst_n`` low, nothing sent, no credit counted
      - ring_clk restarts at edge 8 after the first edge that samples ``core_rst_n`` high, ``ring_valid`` is 0 at that edge and credits returned there count
@@ -769,18 +791,21 @@ Simultaneous requests
        the ways that the first cleared and nothing inserted. After a lookup of
        a stale set, the second sees only the first's insert and a cleared
        counter.
-   * - the same key from two pipes in one half cycle
+   * - the same key from two pipes in one core cycle
      - Both pass their own caches. The allocator orders the two, and the first
        looked up misses and is reported with its pipe number. The second hits
-       the way just inserted and is dropped. The allocator grants up to two
+       the way just inserted and is dropped. Without other traffic both reach
+       their heads at the same half edge. The allocator grants up to two
        heads per half edge, the longest waiting first, by a count of half
-       edges waited that saturates at 15. Ties go to the input nearest at or
-       after a round-robin pointer, which is 0 after a core reset and moves to
-       one past the later-ranked grant. The first-ranked grant takes crossbar
-       output 0 and is looked up first, and a single grant always takes output
-       0.
+       edges that a head has waited, which saturates at 15. Ties go to the
+       input nearest at or after a round-robin pointer, which is 0 after a
+       core reset and moves to one past the later-ranked grant. The
+       first-ranked grant takes crossbar output 0 and is looked up first, and
+       a single grant always takes output 0. For example, with the pointer at
+       0, pipes 5 and 2 give a report from pipe 2 and move the pointer to 6.
    * - two records of one pipe with the same key in consecutive core cycles
-     - The second is a cache repeat.
+     - The second sees the entry of the first, so it is a cache repeat unless
+       W is 0, or W is 1 and an epoch began between the two.
    * - APB write of an offset or of the window while records are in flight
      - Each record sees one whole old or new value at each decision, and
        records accepted after ``apb_pready`` see the new value (When a write
@@ -788,23 +813,28 @@ Simultaneous requests
    * - credit return at the edge at which a beat is taken
      - Both count, and the counter ends unchanged. The returned credit can pay
        for a beat two edges later.
-   * - eighth digest of a batch taken at the edge of its timeout
-     - It joins the batch, which closes full with eight digests, the last bit on
-       the final one in sorted order.
+   * - digest taken at the half edge at which its type's batch times out
+     - It joins the batch, which closes at that edge, full with eight digests
+       if it was the eighth. A digest one half edge later opens a new batch.
    * - a digest of a type whose two buffers are both closed and not yet read out
      - The digest waits at the builder's input until the older buffer has been
        read out of the payload memory, and the builder takes no digest of any
        type meanwhile. The wait goes back through the filter to ``pipe_pause``,
        and nothing is lost or reordered.
-   * - batches of two types closing at the same half edge
+   * - batches of two types closing at the same half edge, by timeout or full
      - Sent in type order, lowest first, each whole.
+   * - a closing beat owed and a data beat ready at one ring_clk edge
+     - The closing beat goes first, lowest ring first among several (Closing
+       beat).
    * - staleness step in the cycle a set is looked up
      - Either order. The ports cannot tell the difference because W is at
        most 1,023.
    * - APB write during a core reset
      - Performed before the reset and then overwritten by the default, or
        performed after the reset, or both. The register ends at its default or
-       at the written value, so software repeats writes after a core reset.
+       at the written value, so software repeats writes after a core reset. A
+       write set up while ``core_rst_n`` is low, five or more core cycles
+       after it fell, is performed after the reset and keeps its value.
    * - record at a pipe port in the cycle a core reset reaches the partition
      - Not accepted, and every record accepted before it and not yet reported
        is dropped.
@@ -816,7 +846,7 @@ Simultaneous requests
      - It may or may not have taken effect. The master starts it again after
        the reset.
    * - APB access in the first cycle after the APB reset ends
-     - Performed and completes normally.
+     - Performed and completes normally (Access rules).
    * - host link at the last ring_clk edge before a core reset
      - Beats and credits at that edge count. The beat launched at that edge is
        never taken, and its credit stays with the block.

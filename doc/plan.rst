@@ -523,11 +523,11 @@ path of the APB reset into the core domain.
 The two cycles cover a sample lost to metastability. For the link reset the
 APB reset reaches the core side through 3 APB flops and 2 core synchronizer
 flops, and the credit counters need one edge of the result while the core
-reset is still asserted. The specified minimums leave margin over these needs,
-and every reset in the bench uses them. ``reset_minimum`` starts a core reset
-in each of 48 core cycles of an APB write and link resets at random points in
-traffic, and ``reset_link`` starts one from the random state that a scan shift
-leaves. Both clocks must run during a reset.
+reset is still asserted. The specified minimums leave margin over these needs.
+Every reset in the bench is at least that long, and most are exactly that
+long. ``reset_minimum`` starts a core reset in each of 48 core cycles of an APB
+write and link resets at random points in traffic, and ``reset_link`` starts
+one from the random state that a scan shift leaves. Both clocks must run during a reset.
 
 
 Modes and scan
@@ -967,7 +967,7 @@ Verification plan
 The specification and the reference model come first. The self-checking
 top-level testbench is written from this specification by an engineer other
 than the RTL's author, and it checks every digest on the host link, every
-register read and every credit against the model. It has ten runs, and three
+register read and every credit against the model. It has eleven runs, and three
 checks of our own cover what the bench does not see at the ports. The cases
 of *Oryx-DGM design review* name the run that covers each.
 
@@ -997,6 +997,8 @@ of *Oryx-DGM design review* name the run that covers each.
      - interleaved and wrapping timestamps, batch timeout, eighth digest at the timeout edge, timeout off, a ring out of credits
    * - ``apb_map``
      - reset values, field widths, byte strobes, slave errors, read-only registers, window 0, the hash examples, writes during traffic
+   * - ``collisions``
+     - directed cases where requests meet, each against the outcome that *Oryx-DGM ports and registers* states: one key from two pipes in one cycle (round-robin pointer and age), a digest at its batch's timeout edge and one a half edge later, the eighth digest at that edge, a timeout and a full batch closing at one half edge, a credit returned at the edge that takes a beat, APB wait states after the APB reset and back to back, pause and the first record around a core reset, an APB write held over a core reset, the first epoch after a core reset
    * - tests/phase
      - four-state run of the clock and reset unit and the top: half, quarter and ring edges after every reset and after scan exit, smallest ring_clk period, no unknown ``pipe_pause``, ``ring_valid``, ``ring_id``, ``apb_pready`` or ``apb_pslverr`` after reset
    * - tests/latency
