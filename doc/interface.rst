@@ -307,8 +307,8 @@ for lack of room, only by the repeat rule or by a core reset.
 
 ``pipe<k>_pause`` is raised when the partition's queue level (digests written
 less digests moved to its output buffer) reaches 123, which leaves room for
-the six records that can still reach the queue after the level is sampled. The queue holds 128 digests and three
-more in its output buffer.
+the six records that can still reach the queue after the level is sampled.
+The queue holds 128 digests and three more in its output buffer.
 
 Let edge 1 be the first core edge that samples ``core_rst_n`` at a new level.
 The partition is in reset from edge 5 after the pin falls through edge 4 after
