@@ -998,7 +998,7 @@ of *Oryx-DGM design review* name the run that covers each.
    * - ``apb_map``
      - reset values, field widths, byte strobes, slave errors, read-only registers, window 0, the hash examples, writes during traffic
    * - ``collisions``
-     - directed cases where requests meet, each against the outcome that *Oryx-DGM ports and registers* states: one key from two pipes in one cycle (round-robin pointer and age), a digest at its batch's timeout edge and one a half edge later, the eighth digest at that edge, a timeout and a full batch closing at one half edge, a credit returned at the edge that takes a beat, APB wait states after the APB reset and back to back, pause and the first record around a core reset, an APB write held over a core reset, the first epoch after a core reset
+     - directed cases where requests meet, each against the outcome that *Oryx-DGM ports and registers* states: one key from two pipes in one cycle (round-robin pointer and age), a digest at its batch's timeout edge and one a half edge later, the eighth digest at that edge, a timeout and a full batch closing at one half edge, a credit returned at the edge that takes a beat, a write of a type's offsets while records of that type arrive in every cycle, APB wait states after the APB reset and back to back, pause and the first record around a core reset, an APB write held over a core reset, the first epoch after a core reset
    * - tests/phase
      - four-state run of the clock and reset unit and the top: half, quarter and ring edges after every reset and after scan exit, smallest ring_clk period, no unknown ``pipe_pause``, ``ring_valid``, ``ring_id``, ``apb_pready`` or ``apb_pslverr`` after reset
    * - tests/latency
