@@ -36,10 +36,7 @@ set grid_pins M7
 # The chip grid's M8 straps, which feed the top at their crossings with its M7 straps.
 set chip_feed_pitch 10.8
 set chip_feed_offset 5.4
-# The six batch SRAMs at the east edge draw their current along the M7 pair over their column.
-# Two more pairs stand over the column's east half and the strip beside it.
-set grid_straps {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 2.7} {M7 0.544 0.192 10.8 1.0}
-                 {M7 0.544 0.192 2.7 187.336 -number_of_straps 2}}
+set grid_straps {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 2.7} {M7 0.544 0.192 10.8 1.0}}
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078}}
 set macro_connects {fakeregfile_* {{M4 M5} {M5 M6}} dgm_pipe {{M5 M6}}}
 # An SRAM takes its current through thin M4 bars, so straps of its own cross it every 1.08 um,

@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach strap $grid_straps {
   lassign $strap layer width spacing pitch offset
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}[lrange $strap 5 end]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 foreach connect $grid_connects {
   add_pdn_connect -grid core -layers [lrange $connect 0 1] {*}[lrange $connect 2 end]

@@ -577,70 +577,6 @@ sources.VDD = [
   ["M7", 185.336, 318.600],
   ["M7", 185.336, 329.400],
   ["M7", 185.336, 340.200],
-  ["M7", 188.072, 5.400],
-  ["M7", 188.072, 16.200],
-  ["M7", 188.072, 27.000],
-  ["M7", 188.072, 37.800],
-  ["M7", 188.072, 48.600],
-  ["M7", 188.072, 59.400],
-  ["M7", 188.072, 70.200],
-  ["M7", 188.072, 81.000],
-  ["M7", 188.072, 91.800],
-  ["M7", 188.072, 102.600],
-  ["M7", 188.072, 113.400],
-  ["M7", 188.072, 124.200],
-  ["M7", 188.072, 135.000],
-  ["M7", 188.072, 145.800],
-  ["M7", 188.072, 156.600],
-  ["M7", 188.072, 167.400],
-  ["M7", 188.072, 178.200],
-  ["M7", 188.072, 189.000],
-  ["M7", 188.072, 199.800],
-  ["M7", 188.072, 210.600],
-  ["M7", 188.072, 221.400],
-  ["M7", 188.072, 232.200],
-  ["M7", 188.072, 243.000],
-  ["M7", 188.072, 253.800],
-  ["M7", 188.072, 264.600],
-  ["M7", 188.072, 275.400],
-  ["M7", 188.072, 286.200],
-  ["M7", 188.072, 297.000],
-  ["M7", 188.072, 307.800],
-  ["M7", 188.072, 318.600],
-  ["M7", 188.072, 329.400],
-  ["M7", 188.072, 340.200],
-  ["M7", 190.772, 5.400],
-  ["M7", 190.772, 16.200],
-  ["M7", 190.772, 27.000],
-  ["M7", 190.772, 37.800],
-  ["M7", 190.772, 48.600],
-  ["M7", 190.772, 59.400],
-  ["M7", 190.772, 70.200],
-  ["M7", 190.772, 81.000],
-  ["M7", 190.772, 91.800],
-  ["M7", 190.772, 102.600],
-  ["M7", 190.772, 113.400],
-  ["M7", 190.772, 124.200],
-  ["M7", 190.772, 135.000],
-  ["M7", 190.772, 145.800],
-  ["M7", 190.772, 156.600],
-  ["M7", 190.772, 167.400],
-  ["M7", 190.772, 178.200],
-  ["M7", 190.772, 189.000],
-  ["M7", 190.772, 199.800],
-  ["M7", 190.772, 210.600],
-  ["M7", 190.772, 221.400],
-  ["M7", 190.772, 232.200],
-  ["M7", 190.772, 243.000],
-  ["M7", 190.772, 253.800],
-  ["M7", 190.772, 264.600],
-  ["M7", 190.772, 275.400],
-  ["M7", 190.772, 286.200],
-  ["M7", 190.772, 297.000],
-  ["M7", 190.772, 307.800],
-  ["M7", 190.772, 318.600],
-  ["M7", 190.772, 329.400],
-  ["M7", 190.772, 340.200],
 ]
 sources.VSS = [
   ["M7", 1.000, 5.400],
@@ -1219,68 +1155,4 @@ sources.VSS = [
   ["M7", 184.600, 318.600],
   ["M7", 184.600, 329.400],
   ["M7", 184.600, 340.200],
-  ["M7", 187.336, 5.400],
-  ["M7", 187.336, 16.200],
-  ["M7", 187.336, 27.000],
-  ["M7", 187.336, 37.800],
-  ["M7", 187.336, 48.600],
-  ["M7", 187.336, 59.400],
-  ["M7", 187.336, 70.200],
-  ["M7", 187.336, 81.000],
-  ["M7", 187.336, 91.800],
-  ["M7", 187.336, 102.600],
-  ["M7", 187.336, 113.400],
-  ["M7", 187.336, 124.200],
-  ["M7", 187.336, 135.000],
-  ["M7", 187.336, 145.800],
-  ["M7", 187.336, 156.600],
-  ["M7", 187.336, 167.400],
-  ["M7", 187.336, 178.200],
-  ["M7", 187.336, 189.000],
-  ["M7", 187.336, 199.800],
-  ["M7", 187.336, 210.600],
-  ["M7", 187.336, 221.400],
-  ["M7", 187.336, 232.200],
-  ["M7", 187.336, 243.000],
-  ["M7", 187.336, 253.800],
-  ["M7", 187.336, 264.600],
-  ["M7", 187.336, 275.400],
-  ["M7", 187.336, 286.200],
-  ["M7", 187.336, 297.000],
-  ["M7", 187.336, 307.800],
-  ["M7", 187.336, 318.600],
-  ["M7", 187.336, 329.400],
-  ["M7", 187.336, 340.200],
-  ["M7", 190.036, 5.400],
-  ["M7", 190.036, 16.200],
-  ["M7", 190.036, 27.000],
-  ["M7", 190.036, 37.800],
-  ["M7", 190.036, 48.600],
-  ["M7", 190.036, 59.400],
-  ["M7", 190.036, 70.200],
-  ["M7", 190.036, 81.000],
-  ["M7", 190.036, 91.800],
-  ["M7", 190.036, 102.600],
-  ["M7", 190.036, 113.400],
-  ["M7", 190.036, 124.200],
-  ["M7", 190.036, 135.000],
-  ["M7", 190.036, 145.800],
-  ["M7", 190.036, 156.600],
-  ["M7", 190.036, 167.400],
-  ["M7", 190.036, 178.200],
-  ["M7", 190.036, 189.000],
-  ["M7", 190.036, 199.800],
-  ["M7", 190.036, 210.600],
-  ["M7", 190.036, 221.400],
-  ["M7", 190.036, 232.200],
-  ["M7", 190.036, 243.000],
-  ["M7", 190.036, 253.800],
-  ["M7", 190.036, 264.600],
-  ["M7", 190.036, 275.400],
-  ["M7", 190.036, 286.200],
-  ["M7", 190.036, 297.000],
-  ["M7", 190.036, 307.800],
-  ["M7", 190.036, 318.600],
-  ["M7", 190.036, 329.400],
-  ["M7", 190.036, 340.200],
 ]
