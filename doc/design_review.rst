@@ -179,16 +179,16 @@ pins, grid arithmetic and outline sizes were recomputed without a fault.
      - Top sign-off (setup and hold in both modes at SS, TT and FF),
        ``make check-flat``
    * - L2
-     - The top met its 2.0% share only with the chip's M8 straps every
-       10.8 um. Every 21.6 um the layout of 1b553a1 dropped 2.69% and 2.79%,
-       on the batch SRAM column under a single M7 pair.
+     - The top meets its 2.0% share only with the chip's M8 straps every
+       10.8 um. Every 21.6 um the final layout drops 2.69% and 2.79%, on the
+       batch SRAM column, which has one M7 pair over its west part.
      - major
-     - Two more M7 pairs over the batch SRAM column. The top drops 0.86% and
-       0.87% at 10.8 um and 1.36% and 1.34% at 21.6 um, and the integration
-       notes allow 21.6 um. M7 straps every 7.2 um over the whole die had cost
-       the pipe inputs 45 ps of flat setup and were not taken.
-     - Top sign-off (ir), ``make ir-wide``, run record *M7 straps over the
-       batch SRAM column*
+     - The integration notes state the M8 pitch and offset that the top needs.
+       M7 straps every 7.2 um reached 1.98% at 21.6 um but cost the pipe
+       inputs 45 ps of flat setup. Two more pairs over the batch SRAM column
+       reached 1.36% but failed flat setup by 1.8 ps. The straps stay.
+     - Top sign-off (ir), ``make ir-wide``, run records *Denser M7 straps for a
+       sparser chip grid* and *M7 straps over the batch SRAM column*
    * - L3
      - A ring gate enable left at 1 by shifting can pass a ring_clk pulse on
        the first core edge after scan exit and another three core cycles

@@ -445,9 +445,8 @@ The block has one supply, VDD and VSS, for cells and SRAMs alike. Timing is
 signed off at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and
 the static drop is analyzed at TT with the power of the testbench's workload.
 The top's supply pins are its M7 straps, a VDD and VSS pair every 10.8 um
-across the die width (18 pairs) and two more pairs over the batch SRAM column
-at the east edge. A partition's supply pins are its M5 straps, which the top's
-M6 straps take.
+across the die width (18 pairs). A partition's supply pins are its M5 straps,
+which the top's M6 straps take.
 
 The sign-off power of the block is 278.7 mW at the workload's activity, with
 each partition counted at its own run's figure and every SRAM at 2 mW (run
@@ -459,21 +458,25 @@ Chip grid
 The IR figures assume chip M8 straps every 10.8 um, centred on y = 5.4 um +
 10.8 um steps from the block's south edge (32 lines up to y = 340.2 um). At
 each line the chip supplies both rails, and each M8 strap has a via stack onto
-every M7 strap of its own net that it crosses. That gives 640 feed points a
+every M7 strap of its own net that it crosses. That gives 576 feed points a
 rail, at x = 1.0 um + 10.8 um steps for VSS and 1.736 um + 10.8 um steps for
-VDD, and at x = 187.336 and 190.036 um (VSS) and 188.072 and 190.772 um (VDD)
-over the batch SRAM column. ``make feed-points`` writes them from the top's
-power grid into the top's sign-off configuration. The analysis treats each
-feed point as an ideal source, so the drop in the chip grid down to the M7
-vias is not in these figures.
+VDD. ``make feed-points`` writes them from the top's power grid into the top's
+sign-off configuration. The analysis treats each feed point as an ideal source,
+so the drop in the chip grid down to the M7 vias is not in these figures.
 
-A chip grid half as dense also keeps the top within its share. With M8 every
-21.6 um the top reads 1.36% on VDD and 1.34% on VSS, with the lines from
-y = 5.4 um or from y = 16.2 um alike (run record *M7 straps over the batch SRAM
-column*, and ``make ir-wide``). The chip's M8 straps must therefore stand at
-least every 21.6 um over the block. Before the column's straps were added, the
-top read 1.61% and 1.77% at 10.8 um and 2.69% and 2.79% at 21.6 um, with the
-worst drop on the batch SRAMs.
+A sparser chip grid raises the top's drop over its share. On the final
+layout, with M8 every 21.6 um, the top reads 2.69% on VDD and 2.79% on VSS
+with the lines from y = 5.4 um, and 2.58% and 2.81% with the lines from
+y = 16.2 um (``make ir-wide`` and run record *M7 straps over the batch SRAM
+column*). The worst drop lies on the six batch SRAMs at the east edge, whose
+column has one M7 pair over its west part, so each M7 segment between two M8
+lines carries the column's 17 mA twice as far. Two more M7 pairs over the
+column brought the top within its share at 21.6 um, but they moved the top's
+placement and clock tree and cost 6.8 ps of setup and 19 ps of crossing skew,
+so they were not taken. Denser M7 straps over the whole die (a pair every
+7.2 um) cost 45 ps of flat setup on the pipe inputs (run record *Denser M7
+straps for a sparser chip grid*). The chip grid must therefore give this block
+M8 straps at least every 10.8 um, as assumed.
 
 Shares of the drop
 ------------------

@@ -819,14 +819,9 @@ Top:
   joined to its M4 bars and to the M6 straps. A batch SRAM (6.08 um wide) takes
   its current through thin M4 bars, and with the core's M5 pitch alone it met
   only one pair of straps.
-* Two more M7 pairs, 2.7 um apart, stand over the east half of the batch SRAM
-  column and the strip of cells east of it. The six batch SRAMs draw 17 mA a
-  rail, and with one pair over the column its M7 segments between the chip's
-  M8 straps carried all of it.
 * The chip grid feeds the top where its M8 straps, assumed every 10.8 um from
-  y = 5.4 um, cross the top's M7 straps: 640 feed points a rail, listed in the
-  sign-off set-up and written from the grid by ``make feed-points``. The top
-  also stays within its share with M8 every 21.6 um.
+  y = 5.4 um, cross the top's M7 straps: 576 feed points a rail, listed in the
+  sign-off set-up and written from the grid by ``make feed-points``.
 
 Static drop, worst point on each rail:
 
@@ -844,23 +839,19 @@ Static drop, worst point on each rail:
      - 4.20%
      - 4.37%
    * - top, SRAM straps, feed points every 21.6 um
-     - 2.68%
-     - 2.77%
+     - 2.69%
+     - 2.79%
    * - top, SRAM straps, feed points every 10.8 um
      - 1.61%
      - 1.77%
-   * - top, column straps, feed points every 21.6 um
-     - 1.36%
-     - 1.34%
-   * - top, column straps, feed points every 10.8 um
-     - 0.86%
-     - 0.87%
 
-Until the column straps came, the worst point was a batch SRAM at the east
-edge in every top run, because the last M7 pair crossed only the west part of
-that SRAM column and carried the column's current and the ring port's. With
-them the drop is spread evenly over the top's east half (run record *M7 straps
-over the batch SRAM column*). The figures rest on 2 mW an SRAM and the SRAMs'
+The worst point is a batch SRAM at the east edge in every top run. The last M7
+strap pair crosses the west part of that SRAM column, 7 um from the east edge,
+and carries the column's current and the ring port's. Two more M7 pairs over
+the column met the share at 21.6 um (1.36%), but the new placement and tree
+that came with them failed flat setup by 1.8 ps, so the grid stays as it is
+and the chip's M8 straps must stand every 10.8 um (run record *M7 straps over
+the batch SRAM column*). The figures rest on 2 mW an SRAM and the SRAMs'
 typical-only view, so they are estimates.
 
 
