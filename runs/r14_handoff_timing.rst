@@ -84,9 +84,26 @@ Worst slack of the hand-off against the sign-off (ps), tolerance 2 ps:
      - pass
 
 In both failing cases every port group times within 2 ps of the committed
-constraints, so the difference lies on a path inside the level. It stays when
-the check reads the copied register libraries in place of the kit's. Its cause
-was not found, and both cases stay open.
+constraints, so the difference lies on a path inside the level. Both come from
+the timer that the check runs in, the place-and-route tool's, and not from the
+hand-off files:
+
+* ``dgm_top`` func FF. The worst path is the same in both, ``u_pipe4``
+  ``scan_out[0]`` to ``scan_in[1]``, launched on the falling core edge and
+  captured on the rising one. Sign-off removes 28.0 ps of clock reconvergence
+  pessimism on the shared trunk, the check's timer 18.9 ps, which is the
+  9.1 ps difference. That timer has no setting for the CRPR of paths between
+  opposite edges.
+* ``dgm_pipe`` func SS. The clock ports are driven by ``ICGx4`` from CLK to
+  GCLK, a cell with several arcs there. The check's timer takes the extremes
+  of them, the sign-off the last (the log warns of it). Timed in OpenROAD, the
+  same hand-off files give 106.6 ps, as signed off, and come within 0.1 ps of
+  the sign-off at every other corner and mode of the partition. OpenROAD cannot time the
+  top the same way, since it passes no edge through the always-open gates
+  whose enable is tied to 1.
+
+Both cases stay open in the pending list, with the figures of the clean
+rebuild (run record *Clean rebuild of both levels*).
 
 With one period changed in the hand-off SDC (core_clk 941.176 to 900 ps in
 ``dgm_top.func.slow.sdc``), the check fails as it should::
