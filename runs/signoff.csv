@@ -5,18 +5,18 @@ dgm_pipe,bench_one_pipe_per_khalf,1000
 dgm_pipe,bench_ring_per_khalf,1000
 dgm_pipe,bench_two_pipe_filter_per_kcycle,1000
 dgm_pipe,bench_two_pipe_per_khalf,1000
-dgm_pipe,cell_area_um2,2389.47
+dgm_pipe,cell_area_um2,2369.98
 dgm_pipe,core_area_um2,4567.94
 dgm_pipe,die_area_um2,4653.59
 dgm_pipe,excepted_endpoints,0
 dgm_pipe,exceptions,2
-dgm_pipe,hold_slack_ns,0.009102
+dgm_pipe,hold_slack_ns,0.008791
 dgm_pipe,period_ns,0.941176
-dgm_pipe,power_mw,18.9067
-dgm_pipe,setup_slack_ns,0.114115
+dgm_pipe,power_mw,18.9409
+dgm_pipe,setup_slack_ns,0.106561
 dgm_pipe,synth_cells,12920
-dgm_pipe,timed_endpoints,13254
-dgm_pipe,wire_length_um,94963.3
+dgm_pipe,timed_endpoints,13264
+dgm_pipe,wire_length_um,94133.1
 dgm_top,bench_filter_per_kcycle,1000
 dgm_top,bench_link_latency_cycles,35
 dgm_top,bench_one_pipe_per_khalf,1000
