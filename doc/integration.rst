@@ -505,9 +505,9 @@ add. Percentages are of the typical corner's 0.70 V.
      - 1.0% (7 mV)
      - 0.29% on the worse rail
 
-The top's figures come from the sign-off runs of *Both levels signed off* and
-*Own clock trunk of the top*, which read the same drop, and the partition's
-from *Both levels signed off*. A cell inside a partition therefore sees at most
+The figures come from the sign-off runs of the clean rebuild (run record
+*Clean rebuild of both levels*), which read the same drop as the earlier runs
+on these layouts. A cell inside a partition therefore sees at most
 1.77% + 0.29% = 2.06% below the feed points. All of these rest on 2 mW an SRAM
 and the SRAMs' typical-only view, so they are estimates.
 

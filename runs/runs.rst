@@ -135,10 +135,38 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - not run
      - not recorded
+   * - *M7 straps over the batch SRAM column* (not taken)
+     - dgm_top
+     - GDS, SIGNOFF PASS; flat check FAIL
+     - +36.3; flat -1.8
+     - 0
+     - +5.8 (FF, func)
+     - 0
+     - 0
+     - 8,229.2 own cells (74.0% with partitions)
+   * - *Clean rebuild of both levels*
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release
+     - +106.6
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 2,370.0 (64.5%)
+   * - *Clean rebuild of both levels*
+     - dgm_top
+     - GDS, SIGNOFF PASS, release
+     - +43.1
+     - 0
+     - +7.3 (FF, func); +6.8 (FF, shift)
+     - 0
+     - 0
+     - 7,919.5 own cells (73.5% with partitions)
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
 routed top in *Own clock, crossing and flat checks on the routed top*.
 Each own check was seen to fail on a damaged input in *Own checks on damaged
 inputs*. The hand-off views and their timing in a fresh session are recorded in
-*Hand-off views and the new-user timing check*.
+*Hand-off views and the new-user timing check*. The signed-off figures of
+release 1.0 come from *Clean rebuild of both levels*.

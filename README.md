@@ -14,9 +14,11 @@ hardened partition `dgm_pipe` in a column along the west edge and the top
 
 The picture is the top after placement, made by `make pictures` from the clean
 rebuild, which also draws the routed top (`doc/images/dgm_top_routed.png`).
-`make drop-maps` draws the top's static drop on each rail
-(`doc/images/dgm_top_drop_vdd.png` and `_vss.png`, with `_wide` for the chip's
-M8 straps at 21.6 um). The specification, the port and register
+`make drop-maps` draws the top's static drop on each rail from the sign-off
+IR runs (`doc/images/dgm_top_drop_vdd.png` and `_vss.png`, with `_wide` for
+the chip's M8 straps at 21.6 um). Each pixel takes the worst cell pin in it,
+from blue for no drop to red at the top's 2.0% share, white above it, and grey
+where the top has no cells (partitions and SRAMs). The specification, the port and register
 specification, the design review table, the integration notes and the release
 notes are in `doc/`; the run records are in `runs/`.
 
