@@ -2,9 +2,12 @@ Hand-off views and the new-user timing check
 ============================================
 
 ``make handoff`` now builds every view that chip integration takes from the
-finished databases of 1b553a1's layouts (DEF of both levels as signed off), and
-``make handoff-check`` times them in a fresh session with the hand-off folder
-and the kit alone. The top is read by its netlist, its parasitics and the
+finished databases, and ``make handoff-check`` times them in a fresh session
+with the hand-off folder and the kit alone. The figures below are from the
+build of the clean rebuild on 0fc4755 (run record *Clean rebuild of both
+levels*), whose manifest gives that commit, clean, and both sign-off runs
+PASS with every input as signed off. A first run on a copied build of
+1b553a1's layouts gave the same figures. The top is read by its netlist, its parasitics and the
 hand-off constraints, with each partition by its Liberty view as the sign-off
 reads it. The partition is read by its own netlist and parasitics. A wrapper
 netlist then times the top by its LEF and Liberty.
@@ -169,12 +172,9 @@ mended.
 Not checked
 -----------
 
-* The GDS of both levels was merged again from the signed-off DEF, because the
-  merge script is newer than the build's GDS. Its checksum differs from the
-  one the sign-off read, since a GDS holds the time it was written. Two merges
-  of the partition's DEF gave the same file with the times masked.
-* The top's LEF and Liberty in the build folder had been written from an
-  earlier top layout, and ``make handoff`` wrote them again (``views-top``)
-  from the signed-off one.
+* A GDS holds the time it was written, so a merge that runs again gives a file
+  with another checksum. In the clean rebuild the hand-off took the GDS that
+  the sign-off read. Two merges of the partition's DEF gave the same file with
+  the times masked.
 * Typical-corner constraints are not written, and the LVS of the netlist with
   supplies was not run.
