@@ -18,14 +18,14 @@ rebuild, which also draws the routed top (`doc/images/dgm_top_routed.png`).
 IR runs (`doc/images/dgm_top_drop_vdd.png` and `_vss.png`, with `_wide` for
 the chip's M8 straps at 21.6 um). Each pixel takes the worst cell pin in it,
 from blue for no drop to red at the top's 2.0% share, white above it, and grey
-where the top has no cells (partitions and SRAMs). The specification, the port and register
-specification, the design review table, the integration notes and the release
-notes are in `doc/`; the run records are in `runs/`.
+where the top has no cells (partitions and SRAMs). The specification, the
+port and register specification, the design review table, the integration
+notes and the release notes are in `doc/`; the run records are in `runs/`.
 
 **Status: release 1.0, signed off.** One `make signoff` from a fresh clone with
 an empty build folder, on commit 0fc4755, rebuilt both levels to GDS and gave
 SIGNOFF PASS at each, in both modes at every corner, with the outline goals of
-the locked limits met. Every own check passed in the same run, and
+the locked limits met. Every own check in it passed, and
 `signoff run --release` passed at both levels on its layouts (run record
 *Clean rebuild of both levels*). The RTL is frozen at commit b7622b8. Two
 checks of the hand-off views stay open in `signoff/pending` (see Open items).
@@ -59,7 +59,7 @@ figures are estimates.
 | static IR drop of the top, chip M8 every 21.6 um | 2.0% | 2.69% VDD and 2.79% VSS, not met: the chip grid must be 10.8 um | `make ir-wide` |
 | scan shift through every chain | all chains | 4 partition chains of 792, 8 top chains of up to 4,199 | `make check-scan-pipe check-scan-top` |
 | bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition, 29 of 30 top mutants | sign-off runs |
-| own checks fail on a damaged input | every own check | 16 faults, each caught; 9 and 7 planted by the sign-off runs | `make faults`, sign-off `faults` |
+| own checks fail on a damaged input | every own check | 16 faults, each caught (run record *Own checks on damaged inputs*); 9 and 7 planted and caught by the sign-off runs | `make faults`, sign-off `faults` |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe` |
 | placed cells (without fill and taps) | about 193,000 with taps | 15,387 partition, 59,627 top, 182,723 chip (196,026 with taps) | `make report-cells` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and with `--release` | sign-off runs |
