@@ -164,10 +164,13 @@ routed top (ps), tolerance 5 ps:
 The APB inputs agree. Every other group differs by 10 to 77 ps, and the
 maximum delays from the resets by 375 and 436 ps, so both wrapper runs fail.
 The view's hold is up to 31 ps optimistic at the outputs and 15 ps at the pipe
-inputs. We have not found whether the view loses the derates, the tree's CRPR
-credit or the port budgets' offsets, and the integration notes name the
-netlist with its parasitics as the reference for port timing until it is
-mended.
+inputs. A trial of the wrapper with the hand-off constraints' 5% derates kept
+(on the clean rebuild's views, SS, not committed) brought the APB outputs
+within 3.4 ps of the routed top, but left the pipe, scan and credit inputs
+15 to 25 ps off and put the ring outputs 26 to 29 ps pessimistic, so the
+derates explain the APB outputs alone. The rest was not traced, and the
+integration notes name the netlist with its parasitics as the reference for
+port timing until the view is mended.
 
 Not checked
 -----------
