@@ -26,6 +26,7 @@ export TIEHI_PIN = H
 CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ADDITIONAL_GDS =
 KLAYOUT = klayout
+OPENROAD = $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Thin cells as the platform bars them, flops without a scan twin, latches, and SLVT flops and gates.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* \
@@ -123,6 +124,7 @@ $(eval $(call level_rules,$(TOP),dgm_top,$(TOP_RTL),$(PIPE_VIEW_LEF) $(PIPE_VIEW
 # LEF and Liberty of the placed partition, one corner a session. The constraints leave out the
 # port drivers, which would count into every arc of the view.
 VIEW_CORNERS = slow typical fast
+rc_of = $(if $(filter fast,$(1)),min,max)
 
 $(PIPE_VIEWS)/inputs.md5: $(PIPE)/place/place.odb flow/views.tcl $(LAYOUT_SCRIPTS) constraints/dgm_pipe.func.sdc FORCE
 	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS))
@@ -161,16 +163,35 @@ endef
 
 $(eval $(call finish_rules,$(PIPE),dgm_pipe))
 
+# PARASITICS OF THE FINISHED LAYOUT
+# Extracted as the sign-off extracts them, maximum RC for the slow and typical corners and minimum
+# RC for the fast one. The place-and-route tool's own extraction gave the top's clock trunk 15 ps
+# less latency at the slow corner, so the views and the hand-off read these files. The kit's rules
+# hold a single model, so both take model 0.
+# $(1) level folder, $(2) level name
+define extract_rules
+$(1)/finish/$(2).%.spef: $(1)/finish/finish.odb flow/extract.tcl
+	RC=$$* RC_MODEL=0 DEF=$(1)/finish/finish.def SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $(1)/finish/extract_$$*.log 2>&1
+endef
+
+$(eval $(call extract_rules,$(PIPE),dgm_pipe))
+$(eval $(call extract_rules,$(TOP),dgm_top))
+
 # ROUTED PARTITION VIEWS
 # LEF and Liberty of the routed partition, one corner a session, from the same constraints
-# without port drivers as the placed views.
+# without port drivers as the placed views. Where the view can't be exact, the committed margins
+# say by how much it is pessimistic, and the header names them.
+PIPE_VIEW_MARGINS = constraints/dgm_pipe.view_margins.tsv
 
-$(FINAL_VIEWS)/inputs.md5: $(PIPE)/finish/finish.odb flow/final_views.tcl $(LAYOUT_SCRIPTS) constraints/dgm_pipe.func.sdc FORCE
+$(FINAL_VIEWS)/inputs.md5: $(PIPE)/finish/finish.odb $(PIPE)/finish/dgm_pipe.max.spef $(PIPE)/finish/dgm_pipe.min.spef \
+  flow/final_views.tcl flow/view_header.py $(PIPE_VIEW_MARGINS) $(LAYOUT_SCRIPTS) constraints/dgm_pipe.func.sdc FORCE
 	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS))
 
 $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) &: $(FINAL_VIEWS)/inputs.md5
 	grep -v '^set_driving_cell' constraints/dgm_pipe.func.sdc > $(@D)/dgm_pipe.views.sdc
-	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) $(call layout,flow/final_views.tcl,$(@D)) && mv $(@D)/final_views.log $(@D)/views_$(corner).log &&) true
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) VIEW_SPEF=$(PIPE)/finish/dgm_pipe.$(call rc_of,$(corner)).spef IDEAL_PORTS= \
+	  $(call layout,flow/final_views.tcl,$(@D)) && mv $(@D)/final_views.log $(@D)/views_$(corner).log && \
+	  python3 flow/view_header.py --view $(@D)/dgm_pipe_$(corner).lib --level dgm_pipe --corner $(corner) --margins $(PIPE_VIEW_MARGINS) &&) true
 
 # CLOCK TREE, ROUTING AND FINISH OF THE TOP
 # The top's stages time the partitions by their routed views at both corners. Its GDS takes in

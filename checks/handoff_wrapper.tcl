@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] port_groups.tcl]
 set handoff $::env(HANDOFF)
 set corner $::env(CORNER)
 set tolerance $::env(TOLERANCE)
+set instance u_top
 
 # WRAPPER NETLIST
 # One instance of the top, every port passed straight through, with the top's own port names.
@@ -16,13 +17,17 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
+if {![llength $declarations]} {
+  puts "FAIL wrapper of dgm_top func $corner: no port read from $handoff/dgm_top/dgm_top.v"
+  exit 1
+}
 set wrapper [open dgm_wrapper.v w]
 puts $wrapper "module dgm_wrapper ([join [lmap port $declarations {lindex $port 2}] {, }]);"
 foreach port $declarations {
   lassign $port direction range name
   puts $wrapper "  $direction $range $name;"
 }
-puts $wrapper "  dgm_top u_top ([join [lmap port $declarations {format {.%s(%s)} [lindex $port 2] [lindex $port 2]}] {, }]);"
+puts $wrapper "  dgm_top $instance ([join [lmap port $declarations {format {.%s(%s)} [lindex $port 2] [lindex $port 2]}] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
 
@@ -38,38 +43,44 @@ read_verilog dgm_wrapper.v
 link_design dgm_wrapper
 
 # CONSTRAINTS
-# The hand-off constraints of the corner, less what names the top's inner pins and clocks and less
-# the derates, which the timing view already holds. The ring clock leaves the view as a
-# combinational arc from core_clk, so it is defined on its port from core_clk with the quarter
-# clock's edges.
+# The hand-off constraints of the corner, derates included, less what names the top's inner pins
+# and clocks. The parent's lines from the integration notes take the place of the ring clock's
+# definition.
+set source [open $::env(PARENT_SDC)]
+set parent [string map [list {$dgm_top} $instance] [read $source]]
+close $source
 set source [open $handoff/dgm_top/dgm_top.func.$corner.sdc]
 regsub -all {\\\n\s*} [read $source] { } text
 close $source
-set constraints [open dgm_wrapper.sdc w]
+set constraints [open dgm_wrapper_$corner.sdc w]
 foreach line [split $text \n] {
   if {[regexp {^create_generated_clock -name ring_clk } $line]} {
-    puts $constraints {create_generated_clock -name ring_clk -source [get_ports core_clk] -edges {1 2 9} [get_ports ring_clk]}
-  } elseif {[regexp {get_pins|half_clk|quarter_clk|^set_timing_derate|^create_generated_clock|^current_design} $line]} {
-    continue
-  } else {
+    puts $constraints $parent
+  } elseif {![regexp {get_pins|half_clk|quarter_clk|^create_generated_clock|^current_design} $line]} {
     puts $constraints $line
   }
 }
-
-# The view launches the ring outputs and captures the credits on every core edge, where the top
-# does so on the quarter clock. These exceptions put back the quarter clock's one-cycle relation.
-puts $constraints {set_multicycle_path -setup -start 4 -from [get_clocks core_clk] -to [get_clocks ring_clk]}
-puts $constraints {set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to [get_clocks ring_clk]}
-puts $constraints {set_multicycle_path -setup -end 4 -from [get_clocks ring_clk] -to [get_clocks core_clk]}
-puts $constraints {set_multicycle_path -hold -end 3 -from [get_clocks ring_clk] -to [get_clocks core_clk]}
 close $constraints
-read_sdc dgm_wrapper.sdc
+read_sdc dgm_wrapper_$corner.sdc
+
+# STATED MARGINS
+# A port group may time worse than on the routed top by its margin from the committed list, never
+# better by more than the tolerance.
+set margins {}
+set listing [open $::env(MARGINS)]
+while {[gets $listing line] >= 0} {
+  if {[string trim $line] ne "" && ![string match "#*" $line]} {
+    lassign [split $line \t] group direction margin
+    dict set margins [list $group $direction] $margin
+  }
+}
+close $listing
 
 # PORT ARCS AGAINST THE ROUTED TOP
 set report [open $::env(REPORT) w]
 set failed 0
 puts $report "dgm_wrapper func $corner from the top's LEF and Liberty, tolerance $tolerance ps\n"
-puts $report "port group, direction: wrapper setup, hold; routed top setup, hold (ps)"
+puts $report [format "%-14s %-6s %10s %10s %10s %10s %8s %8s  %s" group dir "view setup" "view hold" "top setup" "top hold" "setup" "hold" verdict]
 set routed {}
 set listing [open $::env(TOP_PORT_SLACKS)]
 while {[gets $listing line] >= 0} {
@@ -78,37 +89,51 @@ while {[gets $listing line] >= 0} {
   }
 }
 close $listing
-set worst 0.0
+set worst_optimism -1e9
+set worst_pessimism 0.0
 dict for {key figures} [port_slacks] {
   set verdict same
+  set margin [expr {[dict exists $margins $key] ? [dict get $margins $key] : 0.0}]
+  set diffs {}
   if {![dict exists $routed $key]} {
     set verdict MISSING
     set failed 1
+    set before {none none}
+    set diffs {- -}
   } else {
-    foreach now $figures before [dict get $routed $key] {
-      if {$now eq "none" || $before eq "none"} {
-        if {$now ne $before} {
+    set before [dict get $routed $key]
+    foreach now $figures then $before {
+      if {$now eq "none" || $then eq "none"} {
+        lappend diffs -
+        if {$now ne $then} {
           set verdict DIFFERS
           set failed 1
         }
         continue
       }
-      set diff [expr {$now - $before}]
-      set worst [expr {max($worst, abs($diff))}]
-      if {abs($diff) > $tolerance} {
-        set verdict [format "DIFFERS by %.1f" $diff]
+      set diff [expr {$now - $then}]
+      lappend diffs [format %.1f $diff]
+      set worst_optimism [expr {max($worst_optimism, $diff)}]
+      set worst_pessimism [expr {max($worst_pessimism, -$diff)}]
+      if {$diff > $tolerance} {
+        set verdict OPTIMISTIC
         set failed 1
+      } elseif {$diff < -($tolerance + $margin)} {
+        set verdict [format "PESSIMISTIC beyond %g ps" [expr {$tolerance + $margin}]]
+        set failed 1
+      } elseif {$diff < -$tolerance && $verdict eq "same"} {
+        set verdict [format "within margin %g ps" $margin]
       }
     }
-    set figures [concat $figures [dict get $routed $key]]
   }
-  puts $report [format "%-14s %-6s %10s %10s %10s %10s  %s" {*}$key {*}$figures $verdict]
+  puts $report [format "%-14s %-6s %10s %10s %10s %10s %8s %8s  %s" {*}$key {*}$figures {*}$before {*}$diffs $verdict]
 }
 close $report
 
-set summary [format "wrapper of dgm_top func %s: port groups within %.1f ps of the routed top" $corner $worst]
+set summary [format "wrapper of dgm_top func %s: port groups at most %.1f ps optimistic and %.1f ps pessimistic against the routed top" \
+  $corner $worst_optimism $worst_pessimism]
 if {$failed} {
-  puts "FAIL $summary, limit $tolerance ps, see $::env(REPORT)"
+  puts "FAIL $summary, tolerance $tolerance ps and the stated margins, see $::env(REPORT)"
   exit 1
 }
 puts "PASS $summary"

@@ -6,26 +6,35 @@ HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_LEVELS = dgm_pipe dgm_top
 HANDOFF_MODES = func shift
-HANDOFF_CORNERS = slow fast
-OPENROAD = $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_CORNERS = slow typical fast
 
 kit_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 level_folder = build/$(1)
 
 # TOP VIEWS
 # The top's LEF and Liberty are made like the partition's, one corner a session, each with the
-# partition's view of that corner.
+# partition's view of that corner. The resets' bounds ignore clock latency, so their arcs come
+# from a view with ideal clocks. Where the view can't be exact, the committed margins say by how
+# much it is pessimistic, and the header names them.
 TOP_VIEWS = $(TOP)/finish/views
 TOP_VIEW_FILES = $(TOP_VIEWS)/dgm_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dgm_top_$(corner).lib)
+TOP_VIEW_MARGINS = constraints/dgm_top.view_margins.tsv
+TOP_PARENT_SDC = constraints/dgm_top.parent.sdc
+LATENCY_FREE_PORTS = $(shell sed -n 's/^set_max_delay .*-ignore_clock_latency -from \[get_ports \([a-z_]*\)\]$$/\1/p' constraints/dgm_top.func.sdc)
 
-$(TOP_VIEWS)/inputs.md5: $(TOP)/finish/finish.odb flow/final_views.tcl $(LAYOUT_SCRIPTS) constraints/dgm_top.func.sdc \
+$(TOP_VIEWS)/inputs.md5: $(TOP)/finish/finish.odb $(TOP)/finish/dgm_top.max.spef $(TOP)/finish/dgm_top.min.spef \
+  flow/final_views.tcl flow/view_header.py $(TOP_VIEW_MARGINS) $(LAYOUT_SCRIPTS) constraints/dgm_top.func.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) FORCE
-	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(LATENCY_FREE_PORTS))
 
 $(TOP_VIEW_FILES) &: $(TOP_VIEWS)/inputs.md5
+	test -n "$(LATENCY_FREE_PORTS)"
 	grep -v '^set_driving_cell' constraints/dgm_top.func.sdc > $(@D)/dgm_top.views.sdc
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) ADDITIONAL_LIBS="$(call macro_lib,$(TOP_MACROS)) $(FINAL_VIEWS)/dgm_pipe_$(corner).lib" \
-	  $(call layout,flow/final_views.tcl,$(@D)) && mv $(@D)/final_views.log $(@D)/views_$(corner).log &&) true
+	  VIEW_SPEF=$(TOP)/finish/dgm_top.$(call rc_of,$(corner)).spef IDEAL_PORTS="$(LATENCY_FREE_PORTS)" \
+	  $(call layout,flow/final_views.tcl,$(@D)) && mv $(@D)/final_views.log $(@D)/views_$(corner).log && \
+	  python3 flow/view_header.py --view $(@D)/dgm_top_$(corner).lib --level dgm_top --corner $(corner) \
+	    --ideal $(@D)/dgm_top_$(corner).ideal.lib --ports "$(LATENCY_FREE_PORTS)" --margins $(TOP_VIEW_MARGINS) &&) true
 
 # MACROS AND VIEWS OF EACH LEVEL
 # $(1) corner
@@ -47,14 +56,6 @@ $(HANDOFF_LIB)/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-# PARASITICS
-# Maximum RC for the slow corner and minimum RC for the fast one, each extracted in a session of
-# its own as the sign-off extracts them. The kit's rules hold a single model, so both take model 0
-# and the two files come out alike.
-rc_of = $(if $(filter fast,$(1)),min,max)
-RC_MODEL_max = 0
-RC_MODEL_min = 0
-
 # $(1) level
 define handoff_level_rules
 $(HANDOFF)/$(1)/$(1).gds: $(call level_folder,$(1))/finish/$(1).gds
@@ -69,10 +70,9 @@ $(HANDOFF)/$(1)/$(1).pg.v: $(call level_folder,$(1))/finish/finish.odb flow/hand
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	LEVEL=$(1) ADDITIONAL_LIBS="$(call handoff_libs_$(1),slow)" NETLIST=$$@ $$(call layout,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/$(1))
 
-$(HANDOFF)/$(1)/$(1).%.spef: $(call level_folder,$(1))/finish/finish.odb flow/handoff_spef.tcl
-	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	RC=$$* RC_MODEL=$$(RC_MODEL_$$*) DEF=$(call level_folder,$(1))/finish/finish.def ADDITIONAL_LEFS="$(handoff_lefs_$(1))" \
-	  SPEF=$$@ $$(OPENROAD) flow/handoff_spef.tcl > $(HANDOFF_WORK)/$(1)/spef_$$*.log 2>&1
+$(HANDOFF)/$(1)/$(1).%.spef: $(call level_folder,$(1))/finish/$(1).%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1).lef: $(level_views_$(1))/$(1).lef
 	@mkdir -p $$(@D)
@@ -110,6 +110,12 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
+# PARENT CONSTRAINTS
+# The lines that a parent adds when it times the top by its views.
+$(HANDOFF)/dgm_top/dgm_top.parent.sdc: $(TOP_PARENT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
 # PHASE SIMULATION
 $(HANDOFF)/dgm_top/phase_unit.log $(HANDOFF)/dgm_top/phase_top.log &: phase
 	@mkdir -p $(@D)
@@ -122,7 +128,7 @@ handoff_files = $(foreach name,$(1).gds $(1).v $(1).pg.v $(1).max.spef $(1).min.
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc)) \
   $(foreach corner,$(CHECK_CORNERS),$(1).crossings.$(corner).rpt $(1).crossings.$(corner).pairs),$(HANDOFF)/$(1)/$(name))
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) \
-  $(HANDOFF)/dgm_top/phase_unit.log $(HANDOFF)/dgm_top/phase_top.log
+  $(HANDOFF)/dgm_top/dgm_top.parent.sdc $(HANDOFF)/dgm_top/phase_unit.log $(HANDOFF)/dgm_top/phase_top.log
 
 # MANIFEST
 # Checksums of every file, the commit it was built from and the sign-off runs of both levels.
@@ -146,7 +152,7 @@ HANDOFF_TOLERANCE = 2
 WRAPPER_TOLERANCE = 5
 signoff_figure = $(shell python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/$(1)/report.json'))['figures']['$(2)'])" 2>/dev/null)
 handoff_kit = TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEFS="$(call macro_lef,$(TOP_MACROS))" \
-  LIBS="$(call corner_libs,$(call kit_corner,$(1))) $(call macro_lib,$(TOP_MACROS))" HANDOFF=$(abspath $(HANDOFF_UNDER_TEST)) CORNER=$(1)
+  LIBS="$(abspath $(call resolve_libs,$(call kit_corner,$(1)))) $(call macro_lib,$(TOP_MACROS))" HANDOFF=$(abspath $(HANDOFF_UNDER_TEST)) CORNER=$(1)
 
 # $(1) level, $(2) mode, $(3) corner
 define handoff_timing
@@ -154,7 +160,7 @@ define handoff_timing
   SIGNOFF_SETUP=$(call signoff_figure,$(1),setup_slack_$(2)_$(call kit_corner,$(3))_ns) \
   SIGNOFF_HOLD=$(call signoff_figure,$(1),hold_slack_$(2)_$(call kit_corner,$(3))_ns) \
   PORT_SLACKS=$(abspath $(HANDOFF_WORK))/$(1)/$(1).$(2).$(3).ports $(call handoff_kit,$(3)) \
-  $(PNR) $(CURDIR)/checks/handoff_timing.tcl > timing_$(1)_$(2)_$(3).log 2>&1 || status=1; \
+  $(OPENROAD) $(CURDIR)/checks/handoff_timing.tcl > timing_$(1)_$(2)_$(3).log 2>&1 || status=1; \
   grep -h '^PASS\|^FAIL\|^Error' timing_$(1)_$(2)_$(3).log \
     || { echo "FAIL hand-off $(1) $(2) $(3): no result, see $(HANDOFF_CHECK)/timing_$(1)_$(2)_$(3).log"; status=1; };
 endef
@@ -162,7 +168,8 @@ endef
 # $(1) corner
 define handoff_wrapper
   TOLERANCE=$(WRAPPER_TOLERANCE) REPORT=wrapper_$(1).rpt TOP_PORT_SLACKS=timing_dgm_top_func_$(1).rpt.ports $(call handoff_kit,$(1)) \
-  $(PNR) $(CURDIR)/checks/handoff_wrapper.tcl > wrapper_$(1).log 2>&1 || status=1; \
+  PARENT_SDC=$(CURDIR)/$(TOP_PARENT_SDC) MARGINS=$(CURDIR)/$(TOP_VIEW_MARGINS) \
+  $(OPENROAD) $(CURDIR)/checks/handoff_wrapper.tcl > wrapper_$(1).log 2>&1 || status=1; \
   grep -h '^PASS\|^FAIL\|^Error' wrapper_$(1).log || { echo "FAIL wrapper $(1): no result, see $(HANDOFF_CHECK)/wrapper_$(1).log"; status=1; };
 endef
 

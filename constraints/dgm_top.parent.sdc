@@ -1,0 +1,21 @@
+# Lines that a parent adds to the hand-off constraints when it times dgm_top by its LEF and
+# Liberty. Set dgm_top to the instance's path first. The constraints' own ring_clk definition
+# names the top's inner pins, so the parent replaces it with these lines.
+
+# RING CLOCK
+# The view passes core_clk to the ring_clk pin as a combinational arc. The forwarded clock is
+# defined on that pin with the quarter clock's edges, as the block generates it.
+create_generated_clock -name ring_clk -source [get_pins $dgm_top/core_clk] -edges {1 2 9} [get_pins $dgm_top/ring_clk]
+set_clock_uncertainty -setup 110 [get_clocks ring_clk]
+
+# RING PORTS ON THE QUARTER CLOCK
+# The view launches the ring outputs and captures ring_credit on every core edge, where the block
+# does both on the quarter clock, one core edge in four. These put back the quarter clock's
+# relation and its setup uncertainty of 110 ps where it captures.
+set ring_outputs [get_pins "$dgm_top/ring_data* $dgm_top/ring_id* $dgm_top/ring_valid"]
+set ring_credit [get_pins "$dgm_top/ring_credit*"]
+set_multicycle_path -setup -start 4 -from [get_clocks core_clk] -through $ring_outputs -to [get_clocks ring_clk]
+set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -through $ring_outputs -to [get_clocks ring_clk]
+set_multicycle_path -setup -end 4 -from [get_clocks ring_clk] -to $ring_credit
+set_multicycle_path -hold -end 3 -from [get_clocks ring_clk] -to $ring_credit
+set_clock_uncertainty -setup 110 -from [get_clocks ring_clk] -to [get_clocks core_clk]
