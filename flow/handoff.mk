@@ -180,3 +180,30 @@ handoff-check: $(HANDOFF)/MANIFEST checks/handoff_timing.tcl checks/handoff_wrap
 	    $(call handoff_timing,$(level),$(mode),$(corner))))) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_wrapper,$(corner))) \
 	  exit $$status
+
+# SUPPLY NETLIST
+# Each level's netlist with supplies must put every supply pin, fill and taps included, on VDD or
+# VSS by the pin's use in the LEF, and must equal the sign-off's netlist and the hand-off netlist
+# once supply pins and physical-only cells are set aside. The top takes the partition's pins from
+# the partition's hand-off LEF. The hand-off files are built first only when the own hand-off is
+# under test.
+supply_lefs_dgm_pipe = $(SC_LEF) $(call macro_lef,$(PIPE_MACROS))
+supply_lefs_dgm_top = $(SC_LEF) $(call macro_lef,$(TOP_MACROS)) $(HANDOFF_UNDER_TEST)/dgm_pipe/dgm_pipe.lef
+SUPPLY_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).pg.v $(HANDOFF)/$(level)/$(level).v) \
+  $(HANDOFF)/dgm_pipe/dgm_pipe.lef
+
+# $(1) level, $(2) netlist with supplies, $(3) report
+define supply_check
+  $(PIN) python3 checks/handoff_supply.py --level $(1) --netlist $(2) --lef $(supply_lefs_$(1)) \
+    --reference $(SIGNOFF_OUT)/$(1)/layout/final.v --reference $(HANDOFF_UNDER_TEST)/$(1)/$(1).v > $(3) 2>&1
+endef
+
+.PHONY: handoff-supply
+handoff-supply: checks/handoff_supply.py $(if $(filter $(HANDOFF),$(HANDOFF_UNDER_TEST)),$(SUPPLY_INPUTS))
+	@mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	  $(foreach level,$(HANDOFF_LEVELS),\
+	    $(call supply_check,$(level),$(HANDOFF_UNDER_TEST)/$(level)/$(level).pg.v,$(HANDOFF_CHECK)/supply_$(level).rpt) || status=1; \
+	    grep -h '^PASS\|^FAIL' $(HANDOFF_CHECK)/supply_$(level).rpt \
+	      || { echo "FAIL supply netlist $(level): no result, see $(HANDOFF_CHECK)/supply_$(level).rpt"; status=1; };) \
+	  exit $$status
