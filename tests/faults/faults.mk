@@ -141,3 +141,34 @@ $(eval $(call fault_rule,latency-stages,,latency,LATENCY FAIL))
 
 .PHONY: faults
 faults: $(FAULTS)
+
+# HAND-OFF SUPPLY NETLIST
+# One flop in a copy of the top's netlist with supplies: its VDD connection dropped from the list,
+# its VSS connection left empty, its VDD pin on VSS, or the flop deleted. These run on the hand-off
+# under test and the sign-off's netlists, outside make faults.
+SUPPLY_FAULT_DIR = $(FAULT_DIR)/pg
+SUPPLY_FAULT_CELL = \pipe_epoch[0][0]$$_DFF_P_
+
+# $(1) damage, $(2) line the check prints
+define supply_fault_rule
+.PHONY: fault-pg-$(1)
+fault-pg-$(1): checks/handoff_supply.py tests/faults/supply_netlist.py
+	@mkdir -p $(SUPPLY_FAULT_DIR)
+	@cp $$(HANDOFF_UNDER_TEST)/dgm_top/dgm_top.pg.v $(SUPPLY_FAULT_DIR)/$(1).pg.v
+	@python3 tests/faults/supply_netlist.py $(SUPPLY_FAULT_DIR)/$(1).pg.v '$$(SUPPLY_FAULT_CELL)' $(1)
+	@if $$(call supply_check,dgm_top,$(SUPPLY_FAULT_DIR)/$(1).pg.v,$(SUPPLY_FAULT_DIR)/$(1).rpt); then \
+	  echo "FAIL fault pg-$(1): handoff-supply passed on the damaged input"; exit 1; fi
+	@grep -F '$(2)' $(SUPPLY_FAULT_DIR)/$(1).rpt \
+	  || { echo "FAIL fault pg-$(1): handoff-supply failed without '$(2)', see $(SUPPLY_FAULT_DIR)/$(1).rpt"; exit 1; }
+	@echo "PASS fault pg-$(1): handoff-supply fails on the damaged input"
+
+SUPPLY_FAULTS += fault-pg-$(1)
+endef
+
+$(eval $(call supply_fault_rule,open,is not in the connection list))
+$(eval $(call supply_fault_rule,unconnected,is left unconnected))
+$(eval $(call supply_fault_rule,tied,is on VSS))
+$(eval $(call supply_fault_rule,deleted,of the reference is missing))
+
+.PHONY: handoff-supply-faults
+handoff-supply-faults: $(SUPPLY_FAULTS)
