@@ -144,8 +144,9 @@ faults: $(FAULTS)
 
 # HAND-OFF SUPPLY NETLIST
 # One flop in a copy of the top's netlist with supplies: its VDD connection dropped from the list,
-# its VSS connection left empty, its VDD pin on VSS, or the flop deleted. These run on the hand-off
-# under test and the sign-off's netlists, outside make faults.
+# its VSS connection left empty, its VDD pin on VSS, the flop deleted, its master unknown, or a
+# line in front of it that the reader does not take. These run on the hand-off under test and the
+# sign-off's netlists, outside make faults.
 SUPPLY_FAULT_DIR = $(FAULT_DIR)/pg
 SUPPLY_FAULT_CELL = \pipe_epoch[0][0]$$_DFF_P_
 
@@ -169,6 +170,8 @@ $(eval $(call supply_fault_rule,open,is not in the connection list))
 $(eval $(call supply_fault_rule,unconnected,is left unconnected))
 $(eval $(call supply_fault_rule,tied,is on VSS))
 $(eval $(call supply_fault_rule,deleted,of the reference is missing))
+$(eval $(call supply_fault_rule,renamed,which no LEF holds))
+$(eval $(call supply_fault_rule,stray,FAULT: read:))
 
 .PHONY: handoff-supply-faults
 handoff-supply-faults: $(SUPPLY_FAULTS)

@@ -7,7 +7,8 @@ netlist, instance, damage = sys.argv[1:]
 
 # ONE INSTANCE OF THE NETLIST WITH SUPPLIES
 # open drops the VDD connection from the list, unconnected empties the VSS connection, tied puts
-# VDD on VSS, and deleted removes the whole instance.
+# VDD on VSS, deleted removes the whole instance, renamed gives it a master that no LEF holds, and
+# stray puts a supply declaration, which the reader does not take, in front of it.
 with open(netlist) as stream:
     text = stream.read()
 start = text.find(f" {instance} ")
@@ -20,6 +21,11 @@ statement = text[start:end]
 if damage == "deleted":
     changed = ""
     end += 1
+elif damage == "renamed":
+    master = statement.split()[0]
+    changed = statement.replace(master, master + "_UNKNOWN", 1)
+elif damage == "stray":
+    changed = " supply1 VDD;\n" + statement
 else:
     pattern, replacement = {
         "open": (r",\s*\.VDD\(VDD\)", ""),
