@@ -376,7 +376,8 @@ def port_view(module):
 
 
 # SUPPLY PINS
-def check_supply(module, reader, masters, findings, label):
+def check_supply(module, masters, findings, label):
+    rails = set(SUPPLY_NETS.values())
     connected = 0
     for net in SUPPLY_NETS.values():
         if net not in module.direction:
@@ -390,16 +391,18 @@ def check_supply(module, reader, masters, findings, label):
         for pin, use in master.supply.items():
             expected = SUPPLY_NETS[use]
             nets = pins.get(pin)
-            if nets is None:
-                findings.add("supply pin", f"{label}: {name}/{pin} ({master_name}, {use}) is not in the connection list")
-            elif not nets:
-                findings.add("supply pin", f"{label}: {name}/{pin} ({master_name}, {use}) is left unconnected")
-            elif nets != [expected]:
-                findings.add("supply pin", f"{label}: {name}/{pin} ({master_name}, {use}) is on {' '.join(nets)}, not {expected}")
-            else:
+            if nets == [expected]:
                 connected += 1
+                continue
+            if nets is None:
+                state = "is not in the connection list"
+            elif not nets:
+                state = "is left unconnected"
+            else:
+                state = f"is on {' '.join(nets)}, not {expected}"
+            findings.add("supply pin", f"{label}: {name}/{pin} ({master_name}, {use}) {state}")
         for pin, nets in pins.items():
-            if pin not in master.supply and set(nets) & set(SUPPLY_NETS.values()):
+            if pin not in master.supply and rails.intersection(nets):
                 findings.add("signal on supply", f"{label}: signal pin {name}/{pin} ({master_name}) is on {' '.join(nets)}")
     return connected
 
@@ -469,7 +472,7 @@ def main():
 
         module, reader, seconds = read_netlist(options.netlist, options.level, findings)
         test = {"module": module, "view": signal_view(module, reader, masters, findings, options.netlist)}
-        supply_pins = check_supply(module, reader, masters, findings, options.netlist)
+        supply_pins = check_supply(module, masters, findings, options.netlist)
         instances = len(module.instances)
         print(f"{options.netlist}: {instances} instances, {supply_pins} supply pins on VDD/VSS, read in {seconds:.1f} s")
         del reader
