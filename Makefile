@@ -61,6 +61,7 @@ $(PIPE)/%: export BLOCKS =
 $(PIPE)/%: export ADDITIONAL_LEFS = $(call macro_lef,$(PIPE_MACROS))
 $(PIPE)/%: export ADDITIONAL_LIBS = $(call macro_lib,$(PIPE_MACROS))
 $(PIPE)/%: GDS_ALLOW_EMPTY = fakeregfile_.*
+$(PIPE)/%: ADDITIONAL_GDS =
 
 $(TOP)/%: export LEVEL = dgm_top
 $(TOP)/%: export RTL_FILES = $(TOP_RTL)
