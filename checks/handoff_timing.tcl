@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] port_groups.tcl]
+source [file join [file dirname [info script]] trace_ports.tcl]
 
 set handoff $::env(HANDOFF)
 set level $::env(LEVEL)
@@ -48,6 +49,9 @@ foreach {check delay} {setup max hold min} {
   puts $report [format "%-6s %10.3f %10.3f %8.3f  %s" $check $slack $reference $diff $verdict]
   lappend summary [format "%s %.1f ps (sign-off %.1f)" $check $slack $reference]
 }
+
+# WORST PATH OF EACH GROUP
+trace_port_groups $::env(REPORT).json
 
 # PORT GROUPS AGAINST THE COMMITTED CONSTRAINTS
 # An input must time as it did against its reference pin. An output may time worse by the tree

@@ -1,13 +1,15 @@
 source [file join [file dirname [info script]] port_groups.tcl]
+source [file join [file dirname [info script]] trace_ports.tcl]
 
 set handoff $::env(HANDOFF)
+set level $::env(LEVEL)
 set corner $::env(CORNER)
 set tolerance $::env(TOLERANCE)
-set instance u_top
+set instance u_block
 
 # WRAPPER NETLIST
-# One instance of the top, every port passed straight through, with the top's own port names.
-set netlist [open $handoff/dgm_top/dgm_top.v]
+# One instance of the level, every port passed straight through, with its own port names.
+set netlist [open $handoff/$level/$level.v]
 set declarations {}
 while {[gets $netlist line] >= 0} {
   if {[regexp {^\s*(input|output)\s+(\[[0-9]+:[0-9]+\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;} $line -> direction range name]} {
@@ -18,53 +20,68 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 if {![llength $declarations]} {
-  puts "FAIL wrapper of dgm_top func $corner: no port read from $handoff/dgm_top/dgm_top.v"
+  puts "FAIL wrapper of $level func $corner: no port read from $handoff/$level/$level.v"
   exit 1
 }
-set wrapper [open dgm_wrapper.v w]
-puts $wrapper "module dgm_wrapper ([join [lmap port $declarations {lindex $port 2}] {, }]);"
+set wrapper [open wrapper_$level.v w]
+puts $wrapper "module wrapper ([join [lmap port $declarations {lindex $port 2}] {, }]);"
 foreach port $declarations {
   lassign $port direction range name
   puts $wrapper "  $direction $range $name;"
 }
-puts $wrapper "  dgm_top $instance ([join [lmap port $declarations {format {.%s(%s)} [lindex $port 2] [lindex $port 2]}] {, }]);"
+puts $wrapper "  $level $instance ([join [lmap port $declarations {format {.%s(%s)} [lindex $port 2] [lindex $port 2]}] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
 
-# KIT AND THE TOP'S VIEWS
+# KIT AND THE LEVEL'S VIEWS
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $handoff/dgm_top/dgm_top.lef] {
+foreach lef [concat $::env(SC_LEF) $handoff/$level/$level.lef] {
   read_lef $lef
 }
-foreach lib [concat $::env(LIBS) $handoff/dgm_top/dgm_top_$corner.lib] {
+foreach lib [concat $::env(LIBS) $handoff/$level/${level}_$corner.lib] {
   read_liberty $lib
 }
-read_verilog dgm_wrapper.v
-link_design dgm_wrapper
+read_verilog wrapper_$level.v
+link_design wrapper
 
 # CONSTRAINTS
-# The hand-off constraints of the corner, derates included, less what names the top's inner pins
+# The hand-off constraints of the corner, derates included, less what names the level's inner pins
 # and clocks. The parent's lines from the integration notes take the place of the ring clock's
 # definition.
-set source [open $::env(PARENT_SDC)]
-set parent [string map [list {$dgm_top} $instance] [read $source]]
-close $source
-set source [open $handoff/dgm_top/dgm_top.func.$corner.sdc]
+set parent ""
+if {$::env(PARENT_SDC) ne ""} {
+  set source [open $::env(PARENT_SDC)]
+  set parent "set $level $instance\nset core_clk_source \[get_ports core_clk\]\n[read $source]"
+  close $source
+}
+set source [open $handoff/$level/$level.func.$corner.sdc]
 regsub -all {\\\n\s*} [read $source] { } text
 close $source
-set constraints [open dgm_wrapper_$corner.sdc w]
+set inner {}
 foreach line [split $text \n] {
+  if {[regexp {^create_generated_clock -name (\S+) .*\[get_pins [^\]]*\]\]?$} $line -> clock]} {
+    lappend inner $clock
+  }
+}
+set constraints [open wrapper_${level}_$corner.sdc w]
+foreach line [split $text \n] {
+  set names_inner 0
+  foreach clock $inner {
+    if {[string first $clock $line] >= 0} {
+      set names_inner 1
+    }
+  }
   if {[regexp {^create_generated_clock -name ring_clk } $line]} {
     puts $constraints $parent
-  } elseif {![regexp {get_pins|half_clk|quarter_clk|^create_generated_clock|^current_design} $line]} {
+  } elseif {!$names_inner && ![regexp {get_pins|^current_design} $line]} {
     puts $constraints $line
   }
 }
 close $constraints
-read_sdc dgm_wrapper_$corner.sdc
+read_sdc wrapper_${level}_$corner.sdc
 
 # STATED MARGINS
-# A port group may time worse than on the routed top by its margin from the committed list, never
+# A port group may time worse than on the routed layout by its margin from the committed list, never
 # better by more than the tolerance.
 set margins {}
 set listing [open $::env(MARGINS)]
@@ -76,13 +93,16 @@ while {[gets $listing line] >= 0} {
 }
 close $listing
 
-# PORT ARCS AGAINST THE ROUTED TOP
+# WORST PATH OF EACH GROUP
+trace_port_groups $::env(REPORT).json
+
+# PORT ARCS AGAINST THE ROUTED LAYOUT
 set report [open $::env(REPORT) w]
 set failed 0
-puts $report "dgm_wrapper func $corner from the top's LEF and Liberty, tolerance $tolerance ps\n"
-puts $report [format "%-14s %-6s %10s %10s %10s %10s %8s %8s  %s" group dir "view setup" "view hold" "top setup" "top hold" "setup" "hold" verdict]
+puts $report "wrapper of $level func $corner from its LEF and Liberty, tolerance $tolerance ps\n"
+puts $report [format "%-14s %-6s %10s %10s %10s %10s %8s %8s  %s" group dir "view setup" "view hold" "layout setup" "layout hold" "setup" "hold" verdict]
 set routed {}
-set listing [open $::env(TOP_PORT_SLACKS)]
+set listing [open $::env(LAYOUT_PORT_SLACKS)]
 while {[gets $listing line] >= 0} {
   if {![string match "#*" $line]} {
     dict set routed [lrange $line 0 1] [lrange $line 2 3]
@@ -130,8 +150,8 @@ dict for {key figures} [port_slacks] {
 }
 close $report
 
-set summary [format "wrapper of dgm_top func %s: port groups at most %.1f ps optimistic and %.1f ps pessimistic against the routed top" \
-  $corner $worst_optimism $worst_pessimism]
+set summary [format "wrapper of %s func %s: port groups at most %.1f ps optimistic and %.1f ps pessimistic against the routed layout" \
+  $level $corner $worst_optimism $worst_pessimism]
 if {$failed} {
   puts "FAIL $summary, tolerance $tolerance ps and the stated margins, see $::env(REPORT)"
   exit 1

@@ -1,11 +1,12 @@
 # Lines that a parent adds to the hand-off constraints when it times dgm_top by its LEF and
-# Liberty. Set dgm_top to the instance's path first. The constraints' own ring_clk definition
-# names the top's inner pins, so the parent replaces it with these lines.
+# Liberty, in place of their own ring_clk definition, which names the top's inner pins. Set
+# dgm_top to the instance's path and core_clk_source to the pin or port where core_clk is
+# created. The timer stalled with the instance's core_clk pin as the source.
 
 # RING CLOCK
 # The view passes core_clk to the ring_clk pin as a combinational arc. The forwarded clock is
 # defined on that pin with the quarter clock's edges, as the block generates it.
-create_generated_clock -name ring_clk -source [get_pins $dgm_top/core_clk] -edges {1 2 9} [get_pins $dgm_top/ring_clk]
+create_generated_clock -name ring_clk -source $core_clk_source -edges {1 2 9} [get_pins $dgm_top/ring_clk]
 set_clock_uncertainty -setup 110 [get_clocks ring_clk]
 
 # RING PORTS ON THE QUARTER CLOCK

@@ -2,6 +2,7 @@
 # Everything chip integration takes, one folder a level under build/handoff, from the finished
 # databases. Logs and scratch files stay in build/handoff_work, so that the manifest lists the
 # delivered files alone.
+RELEASE = 1.1
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_LEVELS = dgm_pipe dgm_top
@@ -133,7 +134,7 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))
 # MANIFEST
 # Checksums of every file, the commit it was built from and the sign-off runs of both levels.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/handoff_manifest.py FORCE
-	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --levels "$(HANDOFF_LEVELS)" > $@.new
+	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --levels "$(HANDOFF_LEVELS)" --release $(RELEASE) > $@.new
 	mv $@.new $@
 
 .PHONY: handoff views-top handoff-check
@@ -141,45 +142,80 @@ views-top: $(TOP_VIEW_FILES)
 handoff: $(HANDOFF)/MANIFEST
 
 # NEW-USER TIMING CHECK
-# A fresh timing session in a folder of its own, with the hand-off folder and the kit alone. Each
-# level is timed by its netlist, its parasitics and the hand-off constraints, in both modes at both
-# corners, the top with the partition by its Liberty view as the sign-off reads it. The worst
-# slacks must be the sign-off's. A wrapper netlist then times the top by its LEF and Liberty, in func, and its
-# port groups must time as on the routed top.
+# A fresh timing session in a folder of its own, with the hand-off folder and the kit alone, in the
+# sign-off's timer and with the same edit of the kit's clock gates as the constraints' session.
+# Each level is timed by its netlist, its parasitics and the hand-off constraints, in both modes at
+# every corner, the top with the partition by its Liberty view as the sign-off reads it. The worst
+# slacks must be the sign-off's. A wrapper netlist then times each level by its LEF and Liberty,
+# in func, and its port groups must time as on the routed layout, or worse by no more than the
+# view's stated margin. Each case writes its verdict line to a file of its own, and the cases run
+# side by side.
 HANDOFF_UNDER_TEST ?= $(HANDOFF)
 HANDOFF_CHECK = build/handoff_check
 HANDOFF_TOLERANCE = 2
 WRAPPER_TOLERANCE = 5
+HANDOFF_JOBS = 6
 signoff_figure = $(shell python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/$(1)/report.json'))['figures']['$(2)'])" 2>/dev/null)
 handoff_kit = TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEFS="$(call macro_lef,$(TOP_MACROS))" \
   LIBS="$(abspath $(call resolve_libs,$(call kit_corner,$(1)))) $(call macro_lib,$(TOP_MACROS))" HANDOFF=$(abspath $(HANDOFF_UNDER_TEST)) CORNER=$(1)
+HANDOFF_CHECK_INPUTS = checks/handoff_timing.tcl checks/handoff_wrapper.tcl checks/port_groups.tcl checks/trace_ports.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call resolve_libs,$(call kit_corner,$(corner))))
 
 # $(1) level, $(2) mode, $(3) corner
-define handoff_timing
-  LEVEL=$(1) MODE=$(2) RC=$(call rc_of,$(3)) TOLERANCE=$(HANDOFF_TOLERANCE) REPORT=timing_$(1)_$(2)_$(3).rpt \
-  SIGNOFF_SETUP=$(call signoff_figure,$(1),setup_slack_$(2)_$(call kit_corner,$(3))_ns) \
-  SIGNOFF_HOLD=$(call signoff_figure,$(1),hold_slack_$(2)_$(call kit_corner,$(3))_ns) \
-  PORT_SLACKS=$(abspath $(HANDOFF_WORK))/$(1)/$(1).$(2).$(3).ports $(call handoff_kit,$(3)) \
-  $(OPENROAD) $(CURDIR)/checks/handoff_timing.tcl > timing_$(1)_$(2)_$(3).log 2>&1 || status=1; \
-  grep -h '^PASS\|^FAIL\|^Error' timing_$(1)_$(2)_$(3).log \
-    || { echo "FAIL hand-off $(1) $(2) $(3): no result, see $(HANDOFF_CHECK)/timing_$(1)_$(2)_$(3).log"; status=1; };
+define handoff_timing_rule
+$(HANDOFF_CHECK)/timing_$(1)_$(2)_$(3).result: $(HANDOFF_CHECK_INPUTS)
+	@cd $(HANDOFF_CHECK) && LEVEL=$(1) MODE=$(2) RC=$(call rc_of,$(3)) TOLERANCE=$(HANDOFF_TOLERANCE) REPORT=timing_$(1)_$(2)_$(3).rpt \
+	  SIGNOFF_SETUP=$$(call signoff_figure,$(1),setup_slack_$(2)_$(call kit_corner,$(3))_ns) \
+	  SIGNOFF_HOLD=$$(call signoff_figure,$(1),hold_slack_$(2)_$(call kit_corner,$(3))_ns) \
+	  PORT_SLACKS=$(abspath $(HANDOFF_WORK))/$(1)/$(1).$(2).$(3).ports $$(call handoff_kit,$(3)) \
+	  $$(OPENROAD) $(CURDIR)/checks/handoff_timing.tcl > timing_$(1)_$(2)_$(3).log 2>&1; \
+	  grep -h '^PASS\|^FAIL\|^Error' timing_$(1)_$(2)_$(3).log > $$(@F) \
+	    || echo "FAIL hand-off $(1) $(2) $(3): no result, see $(HANDOFF_CHECK)/timing_$(1)_$(2)_$(3).log" > $$(@F); \
+	  cat $$(@F); grep -q '^PASS' $$(@F) && ! grep -q '^FAIL\|^Error' $$(@F)
 endef
 
-# $(1) corner
-define handoff_wrapper
-  TOLERANCE=$(WRAPPER_TOLERANCE) REPORT=wrapper_$(1).rpt TOP_PORT_SLACKS=timing_dgm_top_func_$(1).rpt.ports $(call handoff_kit,$(1)) \
-  PARENT_SDC=$(CURDIR)/$(TOP_PARENT_SDC) MARGINS=$(CURDIR)/$(TOP_VIEW_MARGINS) \
-  $(OPENROAD) $(CURDIR)/checks/handoff_wrapper.tcl > wrapper_$(1).log 2>&1 || status=1; \
-  grep -h '^PASS\|^FAIL\|^Error' wrapper_$(1).log || { echo "FAIL wrapper $(1): no result, see $(HANDOFF_CHECK)/wrapper_$(1).log"; status=1; };
+view_margins_dgm_pipe = $(PIPE_VIEW_MARGINS)
+view_margins_dgm_top = $(TOP_VIEW_MARGINS)
+parent_sdc_dgm_pipe =
+parent_sdc_dgm_top = $(CURDIR)/$(TOP_PARENT_SDC)
+
+# $(1) level, $(2) corner
+define handoff_wrapper_rule
+$(HANDOFF_CHECK)/wrapper_$(1)_$(2).result: $(HANDOFF_CHECK)/timing_$(1)_func_$(2).result $(view_margins_$(1)) $(TOP_PARENT_SDC)
+	@cd $(HANDOFF_CHECK) && LEVEL=$(1) TOLERANCE=$(WRAPPER_TOLERANCE) REPORT=wrapper_$(1)_$(2).rpt \
+	  LAYOUT_PORT_SLACKS=timing_$(1)_func_$(2).rpt.ports $$(call handoff_kit,$(2)) PARENT_SDC=$(parent_sdc_$(1)) \
+	  MARGINS=$(CURDIR)/$(view_margins_$(1)) $$(OPENROAD) $(CURDIR)/checks/handoff_wrapper.tcl > wrapper_$(1)_$(2).log 2>&1; \
+	  grep -h '^PASS\|^FAIL\|^Error' wrapper_$(1)_$(2).log > $$(@F) \
+	    || echo "FAIL wrapper $(1) $(2): no result, see $(HANDOFF_CHECK)/wrapper_$(1)_$(2).log" > $$(@F); \
+	  cat $$(@F); grep -q '^PASS' $$(@F) && ! grep -q '^FAIL\|^Error' $$(@F)
 endef
 
-handoff-check: $(HANDOFF)/MANIFEST checks/handoff_timing.tcl checks/handoff_wrapper.tcl checks/port_groups.tcl
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_timing_rule,$(level),$(mode),$(corner))))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_wrapper_rule,$(level),$(corner)))))
+HANDOFF_RESULTS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/timing_$(level)_$(mode)_$(corner).result) $(HANDOFF_CHECK)/wrapper_$(level)_$(corner).result))
+
+# Every check runs, and the target fails if any of them fails.
+.PHONY: handoff-check handoff-check-cases
+handoff-check-cases: $(HANDOFF_RESULTS)
+
+handoff-check: $(if $(filter $(HANDOFF),$(HANDOFF_UNDER_TEST)),$(HANDOFF)/MANIFEST) $(HANDOFF_CHECK_INPUTS)
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
-	@cd $(HANDOFF_CHECK) && status=0; \
-	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	    $(call handoff_timing,$(level),$(mode),$(corner))))) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_wrapper,$(corner))) \
+	@status=0; \
+	  $(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) handoff-check-cases || status=1; \
+	  $(MAKE) --no-print-directory handoff-supply || status=1; \
+	  echo "hand-off checks:"; cat $(HANDOFF_RESULTS) 2>/dev/null; \
+	  for result in $(HANDOFF_RESULTS); do test -f $$result || { echo "FAIL $$result: not run"; status=1; }; done; \
 	  exit $$status
+
+# RELEASE
+# The whole sign-off with the release bars, then the hand-off and its checks, in that order.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
+	$(MAKE) handoff-check
 
 # SUPPLY NETLIST
 # Each level's netlist with supplies must put every supply pin, fill and taps included, on VDD or

@@ -26,12 +26,13 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--levels", required=True)
+    parser.add_argument("--release", required=True)
     options = parser.parse_args()
 
     # COMMIT
     commit = git("rev-parse", "HEAD")
     changed = [line[3:] for line in git("status", "--porcelain").splitlines()]
-    print("Oryx-DGM hand-off")
+    print(f"Oryx-DGM hand-off, release {options.release}")
     print()
     print(f"commit {commit}" + (" DIRTY" if changed else " clean"))
     for path in changed:

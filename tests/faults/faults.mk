@@ -175,3 +175,37 @@ $(eval $(call supply_fault_rule,stray,FAULT: read:))
 
 .PHONY: handoff-supply-faults
 handoff-supply-faults: $(SUPPLY_FAULTS)
+
+# HAND-OFF WRAPPER
+# The top's views timed in the wrapper at the slow corner, with the parent's ring uncertainty left
+# out (ring_credit then reads optimistic) or with no stated margins (the ring groups then read
+# pessimistic beyond the tolerance). These take the routed top's port slacks from the last
+# handoff-check, outside make faults.
+WRAPPER_FAULT_DIR = $(FAULT_DIR)/wrapper
+
+# $(1) damage, $(2) parent constraints, $(3) margins, $(4) word of the report
+define wrapper_fault_rule
+.PHONY: fault-wrapper-$(1)
+fault-wrapper-$(1): checks/handoff_wrapper.tcl $(TOP_PARENT_SDC) $(TOP_VIEW_MARGINS)
+	@mkdir -p $(WRAPPER_FAULT_DIR)/$(1)
+	@test -f $(HANDOFF_CHECK)/timing_dgm_top_func_slow.rpt.ports || { echo "FAIL fault wrapper-$(1): run make handoff-check first"; exit 1; }
+	@$(2)
+	@$(3)
+	@if cd $(WRAPPER_FAULT_DIR)/$(1) && LEVEL=dgm_top TOLERANCE=$(WRAPPER_TOLERANCE) REPORT=wrapper.rpt \
+	    LAYOUT_PORT_SLACKS=$(abspath $(HANDOFF_CHECK))/timing_dgm_top_func_slow.rpt.ports $(call handoff_kit,slow) \
+	    PARENT_SDC=parent.sdc MARGINS=margins.tsv $(OPENROAD) $(CURDIR)/checks/handoff_wrapper.tcl > wrapper.log 2>&1; then \
+	  echo "FAIL fault wrapper-$(1): the wrapper check passed on the damaged input"; exit 1; fi
+	@grep -q '$(4)' $(WRAPPER_FAULT_DIR)/$(1)/wrapper.rpt \
+	  || { echo "FAIL fault wrapper-$(1): the wrapper check failed without '$(4)', see $(WRAPPER_FAULT_DIR)/$(1)"; exit 1; }
+	@echo "PASS fault wrapper-$(1): the wrapper check fails on the damaged input"
+
+WRAPPER_FAULTS += fault-wrapper-$(1)
+endef
+
+$(eval $(call wrapper_fault_rule,uncertainty,grep -v 'uncertainty -setup 110 -from' $(TOP_PARENT_SDC) > $(WRAPPER_FAULT_DIR)/uncertainty/parent.sdc,\
+  cp $(TOP_VIEW_MARGINS) $(WRAPPER_FAULT_DIR)/uncertainty/margins.tsv,OPTIMISTIC))
+$(eval $(call wrapper_fault_rule,margins,cp $(TOP_PARENT_SDC) $(WRAPPER_FAULT_DIR)/margins/parent.sdc,\
+  head -1 $(TOP_VIEW_MARGINS) > $(WRAPPER_FAULT_DIR)/margins/margins.tsv,PESSIMISTIC beyond))
+
+.PHONY: handoff-wrapper-faults
+handoff-wrapper-faults: $(WRAPPER_FAULTS)
