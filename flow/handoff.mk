@@ -103,8 +103,9 @@ $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(call level_folder,$(1))/finish/finish.odb 
 	  ADDITIONAL_LEFS="$(handoff_lefs_$(1))" DEF=$(call level_folder,$(1))/finish/finish.def \
 	  SPEF=$(HANDOFF)/$(1)/$(1).$(call rc_of,$(3)).spef WORK=$(HANDOFF_WORK)/$(1)/$(1).$(2).$(3) \
 	  $$(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log 2>&1
-	LEVEL=$(1) CORNER=$(3) ADDITIONAL_LIBS="$(call handoff_libs_$(1),$(3))" SPEF=$(HANDOFF)/$(1)/$(1).$(call rc_of,$(3)).spef \
-	  SDC=$$@ WORK=$(HANDOFF_WORK)/$(1)/$(1).$(2).$(3) $$(PNR) flow/handoff_sdc_credit.tcl > $(HANDOFF_WORK)/$(1)/credit_$(2)_$(3).log 2>&1
+	LIBS="$(call resolve_libs,$(call kit_corner,$(3))) $(call handoff_libs_$(1),$(3))" \
+	  ADDITIONAL_LEFS="$(handoff_lefs_$(1))" DEF=$(call level_folder,$(1))/finish/finish.def SPEF=$(HANDOFF)/$(1)/$(1).$(call rc_of,$(3)).spef \
+	  SDC=$$@ WORK=$(HANDOFF_WORK)/$(1)/$(1).$(2).$(3) $$(OPENROAD) flow/handoff_sdc_credit.tcl > $(HANDOFF_WORK)/$(1)/credit_$(2)_$(3).log 2>&1
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))

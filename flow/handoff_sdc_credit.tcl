@@ -1,6 +1,15 @@
-source flow/setup.tcl
 set work $::env(WORK)
-read_db $build/finish/finish.odb
+
+# LIBRARIES AND LAYOUT
+# As in the first session, so that both slacks come from the same timer and libraries.
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF)
 read_spef $::env(SPEF)
 read_sdc $work.numeric.sdc
 
