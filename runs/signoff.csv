@@ -23,16 +23,16 @@ dgm_top,bench_one_pipe_per_khalf,1000
 dgm_top,bench_ring_per_khalf,1000
 dgm_top,bench_two_pipe_filter_per_kcycle,1000
 dgm_top,bench_two_pipe_per_khalf,1000
-dgm_top,cell_area_um2,7919.51
+dgm_top,cell_area_um2,8085.97
 dgm_top,core_area_um2,66438.1
 dgm_top,die_area_um2,66438.1
 dgm_top,excepted_endpoints,310
 dgm_top,exceptions,12
-dgm_top,hold_slack_ns,0.006752
+dgm_top,hold_slack_ns,0.007468
 dgm_top,max_delays_ns,10.9412
 dgm_top,period_ns,0.941176
-dgm_top,power_mw,278.738
-dgm_top,setup_slack_ns,0.043101
-dgm_top,synth_cells,33319
+dgm_top,power_mw,279.123
+dgm_top,setup_slack_ns,0.038077
+dgm_top,synth_cells,33321
 dgm_top,timed_endpoints,41126
-dgm_top,wire_length_um,450810
+dgm_top,wire_length_um,466293
