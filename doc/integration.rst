@@ -207,7 +207,7 @@ from the mean clock arrival at the port registers, not from the pin. The chip
 therefore balances the pipes' and the APB master's port flops against the
 timing views, whose arcs are taken from the routed layout with its clock
 trees. Figures at the slow corner, from ``make check-clocks-top`` on the
-layouts of 1b553a1 (run record *Own clock trunk of the top*):
+layouts of release 1.1 (run record *Hand-off views of release 1.1*):
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +217,13 @@ layouts of 1b553a1 (run record *Own clock trunk of the top*):
      - measured
      - limit
    * - core_clk insertion, top registers and partition registers
-     - 464.5 and 451.8 ps
+     - 455.7 and 450.7 ps
      - 595 ps
    * - half_clk and quarter_clk insertion
-     - 484.7 and 456.3 ps
+     - 483.6 and 447.6 ps
      - 714 ps
    * - ring_clk at its pin
-     - 593.0 ps
+     - 577.4 ps
      - 714 ps
 
 ring_clk
@@ -381,7 +381,7 @@ no test patterns beyond shifting were made or checked. There are eight chains,
 * In func, ``scan_out`` follows the functional state of its last flop and
   toggles. Nothing may rely on it outside shift.
 
-Chain figures of the routed layouts of 1b553a1. The chain lengths are those
+Chain figures of the routed layouts of release 1.1. The chain lengths are those
 that ``make check-scan-pipe check-scan-top`` shifted through, and the latch
 counts are those of the placement stage's log.
 
@@ -404,9 +404,9 @@ counts are those of the placement stage's log.
    * - scan_clk cycles per load
      - 4,199, 42.0 us at 100 MHz
 
-In the top's sign-off on the same layouts, shift mode has setup +2.50 ns and
-hold +26.6 ps at SS and +6.8 ps at FF (run record *Own clock trunk of the
-top*).
+In the top's sign-off on the same layouts, shift mode has setup +2.52 ns and
+hold +22.1 ps at SS and +7.5 ps at FF (run record *Hand-off views of release
+1.1*).
 
 Entry:
 
@@ -448,9 +448,9 @@ The top's supply pins are its M7 straps, a VDD and VSS pair every 10.8 um
 across the die width (18 pairs). A partition's supply pins are its M5 straps,
 which the top's M6 straps take.
 
-The sign-off power of the block is 278.7 mW at the workload's activity, with
+The sign-off power of the block is 279.1 mW at the workload's activity, with
 each partition counted at its own run's figure and every SRAM at 2 mW (run
-record *Own clock trunk of the top*). That is about 0.40 A a rail at 0.70 V.
+record *Hand-off views of release 1.1*). That is about 0.40 A a rail at 0.70 V.
 
 Chip grid
 ---------
@@ -464,11 +464,11 @@ VDD. ``make feed-points`` writes them from the top's power grid into the top's
 sign-off configuration. The analysis treats each feed point as an ideal source,
 so the drop in the chip grid down to the M7 vias is not in these figures.
 
-A sparser chip grid raises the top's drop over its share. On the final
-layout, with M8 every 21.6 um, the top reads 2.69% on VDD and 2.79% on VSS
-with the lines from y = 5.4 um, and 2.58% and 2.81% with the lines from
-y = 16.2 um (``make ir-wide`` and run record *M7 straps over the batch SRAM
-column*). The worst drop lies on the six batch SRAMs at the east edge, whose
+A sparser chip grid raises the top's drop over its share. With M8 every
+21.6 um, the top of release 1.1 reads 2.69% on VDD and 2.79% on VSS with the
+lines from y = 5.4 um (``make ir-wide``). The layouts of release 1.0 read the
+same, and 2.58% and 2.81% with the lines from y = 16.2 um (run record *M7
+straps over the batch SRAM column*). The worst drop lies on the six batch SRAMs at the east edge, whose
 column has one M7 pair over its west part, so each M7 segment between two M8
 lines carries the column's 17 mA twice as far. Two more M7 pairs over the
 column brought the top within its share at 21.6 um, but they moved the top's
@@ -505,9 +505,8 @@ add. Percentages are of the typical corner's 0.70 V.
      - 1.0% (7 mV)
      - 0.29% on the worse rail
 
-The figures come from the sign-off runs of the clean rebuild (run record
-*Clean rebuild of both levels*), which read the same drop as the earlier runs
-on these layouts. A cell inside a partition therefore sees at most
+The figures come from the sign-off runs of release 1.1 (run record *Hand-off
+views of release 1.1*), which read the same drop as those of release 1.0. A cell inside a partition therefore sees at most
 1.77% + 0.29% = 2.06% below the feed points. All of these rest on 2 mW an SRAM
 and the SRAMs' typical-only view, so they are estimates.
 
@@ -545,8 +544,8 @@ figures rest on it and are estimates:
 
 * setup and hold on every path into or out of an SRAM, at both levels
 * the clock figures that include SRAM clock pins, such as the partition's half
-  skew of 43.3 ps (run record *Own clock trunk of the top*)
-* the block's power of 278.7 mW and every IR drop in Power
+  skew of 43.3 ps (run record *Hand-off views of release 1.1*)
+* the block's power of 279.1 mW and every IR drop in Power
 * the Liberty views at SS and FF wherever an SRAM lies inside an arc
 
 
@@ -555,10 +554,12 @@ Hand-off views
 
 ``make handoff`` builds the views of each level from its finished database,
 one folder a level (``build/handoff/dgm_top`` and ``build/handoff/dgm_pipe``),
-and ``build/handoff/MANIFEST`` lists every file with its sha256 checksum, the
-commit it was built from (marked if the tree had changes) and the sign-off run
-of each level with its verdict. Files of the top carry the prefix
-``dgm_top``, those of the partition ``dgm_pipe``.
+and ``build/handoff/MANIFEST`` names the release and lists every file with its
+sha256 checksum, the commit it was built from (marked if the tree had changes)
+and the sign-off run of each level with its verdict. Files of the top carry
+the prefix ``dgm_top``, those of the partition ``dgm_pipe``. ``make release``
+runs the whole sign-off with the release bars, then ``make handoff`` and
+``make handoff-check``, in that order.
 
 .. list-table::
    :header-rows: 1
@@ -571,15 +572,20 @@ of each level with its verdict. Files of the top carry the prefix
    * - ``.v``
      - routed netlist with scan chains stitched
    * - ``.pg.v``
-     - the same netlist with VDD and VSS on every instance, for the chip LVS
+     - the same netlist with VDD and VSS on every instance, fill and taps
+       included, for the chip LVS
    * - ``.max.spef``, ``.min.spef``
-     - parasitics at maximum RC (slow corner) and minimum RC (fast corner)
+     - parasitics at maximum RC (slow and typical corners) and minimum RC
+       (fast corner)
    * - ``.func.slow.sdc`` and so on
-     - constraints of each mode (func, shift) at the slow and fast corner
+     - constraints of each mode (func, shift) at the slow, typical and fast
+       corner
    * - ``.lef``
      - abstract with pins and routing blockages up to M7 (M5 for the partition)
    * - ``_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views at SS, TT and FF
+   * - ``dgm_top.parent.sdc``
+     - the lines a parent adds when it times the top by its views
    * - ``.crossings.slow.rpt``, ``.pairs``
      - launch to capture skew between ratios at SS and FF, per group and per
        register pair with both clock arrivals, worst first
@@ -587,14 +593,106 @@ of each level with its verdict. Files of the top carry the prefix
      - the phase simulation, with the half and quarter edges after reset
        release and after scan exit
 
+Timing views
+------------
+
 The LEF and Liberty come from the routed database, one corner a session, from
-the functional constraints without their port drivers. The top's view launches
-the ring outputs and captures ``ring_credit`` on every core_clk edge, where the
-block does so on the quarter clock. A parent that times the top by its view
-needs a multicycle of 4 for setup and 3 for hold between core_clk and ring_clk,
-counted at the core_clk end. The top's view does not yet time its ports as the
-routed top does (run record *Hand-off views and the new-user timing check*),
-so the netlist with its parasitics is the reference for port timing.
+the functional constraints without their port drivers, on the parasitics that
+the hand-off delivers. Each Liberty file opens with a header that states what
+follows and the view's margins.
+
+* Delay arcs (clock to output) are nominal. A parent derates them as it
+  derates any cell, at 0.95 early and 1.05 late as the block was signed off,
+  and the hand-off constraints set exactly that.
+* Setup and hold arcs already hold the block's own derate and its clock
+  latency, and take no further check derate.
+* The setup arcs of ``core_rst_n`` and ``apb_presetn`` count no clock latency
+  inside the block. They serve the maximum delays with
+  ``-ignore_clock_latency`` of the hand-off constraints, which bound each
+  reset to one period of its clock from the pin.
+* The top's view passes core_clk to ``ring_clk`` as a combinational arc and
+  launches the ring outputs and captures ``ring_credit`` on every core_clk
+  edge. The parent replaces the hand-off constraints' ring_clk definition,
+  which names the top's inner pins, with the lines of
+  ``dgm_top.parent.sdc``, after setting ``dgm_top`` to the instance's path
+  and ``core_clk_source`` to the pin or port where it creates core_clk::
+
+    create_generated_clock -name ring_clk -source $core_clk_source -edges {1 2 9} [get_pins $dgm_top/ring_clk]
+    set_clock_uncertainty -setup 110 [get_clocks ring_clk]
+    set ring_outputs [get_pins "$dgm_top/ring_data* $dgm_top/ring_id* $dgm_top/ring_valid"]
+    set ring_credit [get_pins "$dgm_top/ring_credit*"]
+    set_multicycle_path -setup -start 4 -from [get_clocks core_clk] -through $ring_outputs -to [get_clocks ring_clk]
+    set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -through $ring_outputs -to [get_clocks ring_clk]
+    set_multicycle_path -setup -end 4 -from [get_clocks ring_clk] -to $ring_credit
+    set_multicycle_path -hold -end 3 -from [get_clocks ring_clk] -to $ring_credit
+    set_clock_uncertainty -setup 110 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+The multicycles put back the quarter clock's relation, one core edge in four,
+and the last line its setup uncertainty where the ring registers capture. The
+hand-off constraints' lines on the half and quarter clocks name inner pins
+and are left out.
+
+Where a view cannot be exact it is pessimistic by a stated margin, never
+optimistic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - port group
+     - margin
+     - cause
+   * - ``dgm_top`` ``ring_data``, ``ring_id``, ``ring_valid``, ``ring_credit``
+     - 30 ps
+     - ring_clk and the ring registers share their clock path from the
+       core_clk pin, which the block's sign-off credits (27.6 ps at SS). The
+       view holds them as separate arcs, so the common path is derated twice.
+   * - ``dgm_top`` ``core_rst_n``, ``apb_presetn``
+     - 10 ps
+     - the reset arcs are taken with ideal clocks, whose sharp edge at the
+       synchronizer gives a larger setup time than the routed tree's
+   * - ``dgm_pipe`` ``head_pop``
+     - 15 ps
+     - the view writer's timer takes the fastest of a cell's several arcs
+       from one input, the sign-off's timer one of them
+
+``make handoff-check`` times each level by its LEF and Liberty in a wrapper,
+with the hand-off constraints and, for the top, the parent's lines, and puts
+each port group beside the routed layout timed with its netlist and
+parasitics. Worst difference over the port groups, view less layout, in the
+release run (run record *Hand-off views of release 1.1*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - most optimistic group (ps)
+     - most pessimistic group (ps)
+     - verdict
+   * - dgm_top SS
+     - 0.2
+     - 27.9
+     - pass
+   * - dgm_top TT
+     - 0.3
+     - 21.4
+     - pass
+   * - dgm_top FF
+     - 0.3
+     - 17.1
+     - pass
+   * - dgm_pipe SS
+     - 0.6
+     - 13.3
+     - pass
+   * - dgm_pipe TT
+     - 0.5
+     - 9.4
+     - pass
+   * - dgm_pipe FF
+     - 0.6
+     - 7.3
+     - pass
 
 Constraints
 -----------
@@ -609,24 +707,107 @@ other way round, which is how the timer reads a reference pin. A check against
 a reference pin also has the clock reconvergence pessimism (CRPR) of the tree
 that the register at the other end shares with it removed, and a number cannot
 carry that. Each bus therefore has its delays moved by the CRPR credit that its
-worst path lost, so that every bus's worst setup and hold slack are as signed
-off. Other paths of a bus can differ from the signed-off figure by the
-difference in their credit.
+worst path lost, 57.9 ps on the APB outputs and 62.0 ps on the pause and scan
+outputs of the top at SS, and under 1 ps elsewhere. Both sessions run in the
+sign-off's timer, so every bus's worst setup and hold slack are as signed off.
+Other paths of a bus can differ from the signed-off figure by the difference
+in their credit.
 
 Parasitics
 ----------
 
 The kit has one set of extraction rules, so the maximum and minimum RC files
 differ only in their date line. Both are extracted with the kit's via
-resistance, as the sign-off extracts them.
+resistance, as the sign-off extracts them, and the timing views are written on
+them.
 
 Timing the top
 --------------
 
 ``make handoff-check`` reads each level's netlist, parasitics and hand-off
 constraints in a fresh session, in a folder of its own, with nothing else than
-the hand-off folder and the kit. The top reads each partition by its Liberty
-view, as the sign-off does. A flat reading with the partition's netlist and
-parasitics on every instance is made by ``make check-flat`` from the build
-folder.
+the hand-off folder and the kit, in both modes at SS, TT and FF. The top reads
+each partition by its Liberty view, as the sign-off does. The kit's clock gates
+time CLK to GCLK only under a condition on their enables, and the timer then
+passes no edge through a gate whose enable is tied to 1, which leaves the
+registers behind the top's always-open gates untimed. The sign-off reads
+copies of the kit's sequential libraries without that condition, and the chip
+must do the same::
 
+    sed '/when : "(ENA) + (!ENA \* SE)";/d' asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib > copy.lib
+
+Worst slacks of the fresh session against the sign-off, in the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode, corner
+     - setup, hand-off / sign-off (ps)
+     - hold, hand-off / sign-off (ps)
+     - verdict
+   * - dgm_top func SS
+     - 38.1 / 38.1
+     - 26.6 / 26.6
+     - pass
+   * - dgm_top func TT
+     - 173.9 / 173.9
+     - 15.0 / 15.0
+     - pass
+   * - dgm_top func FF
+     - 247.4 / 247.4
+     - 7.5 / 7.5
+     - pass
+   * - dgm_top shift SS
+     - 2516.5 / 2516.5
+     - 22.1 / 22.1
+     - pass
+   * - dgm_top shift TT
+     - 2590.3 / 2590.3
+     - 15.0 / 15.0
+     - pass
+   * - dgm_top shift FF
+     - 2629.3 / 2629.3
+     - 7.5 / 7.5
+     - pass
+   * - dgm_pipe func SS
+     - 106.6 / 106.6
+     - 27.7 / 27.7
+     - pass
+   * - dgm_pipe func TT
+     - 145.4 / 145.4
+     - 15.7 / 15.7
+     - pass
+   * - dgm_pipe func FF
+     - 167.0 / 167.0
+     - 8.8 / 8.8
+     - pass
+   * - dgm_pipe shift SS
+     - 2567.7 / 2567.7
+     - 27.7 / 27.7
+     - pass
+   * - dgm_pipe shift TT
+     - 2605.7 / 2605.7
+     - 15.7 / 15.7
+     - pass
+   * - dgm_pipe shift FF
+     - 2626.7 / 2626.7
+     - 9.4 / 9.4
+     - pass
+
+A flat reading with the partition's netlist and parasitics on every instance
+is made by ``make check-flat`` from the build folder.
+
+Supply netlist
+--------------
+
+``make handoff-check`` also reads each level's ``.pg.v`` and checks that every
+instance's supply pins, as the LEF marks them, are on VDD and VSS, and that
+with the supply pins and the physical-only cells (fill, taps) set aside it
+equals the netlist that the sign-off's LVS traced the GDS against and the
+hand-off ``.v``. The kit has no LVS deck, so the GDS itself is tied to these
+netlists only by the sign-off's tracing of its metal to the cells' pins.
+
+In the release run::
+
+    PASS supply netlist dgm_pipe: 62531 instances, 125062 supply pins on VDD/VSS, 47142 physical cells, equal to dgm_pipe sign-off netlist and hand-off dgm_pipe/dgm_pipe.v (3 s)
+    PASS supply netlist dgm_top: 541732 instances, 1083464 supply pins on VDD/VSS, 481766 physical cells, equal to dgm_top sign-off netlist and hand-off dgm_top/dgm_top.v (21 s)

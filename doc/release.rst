@@ -2,6 +2,98 @@
 Oryx-DGM release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 hands off the same design as release 1.0 with timing views that
+time the top as its routed layout does, and with the hand-off's missing
+checks. Its figures come from one ``make release`` on commit 822838f from a
+fresh clone with an empty build folder (run record *Hand-off views of release
+1.1*).
+
+What changed:
+
+* Both levels' LEF and Liberty are written on parasitics extracted as the
+  sign-off extracts them. The partition's views changed with them, so the top,
+  which reads them in every stage, was laid out again and signed off again.
+  The RTL, constraints and floorplans are those of release 1.0.
+* The views state their derate convention in their header (nominal delay
+  arcs, setup and hold arcs with the block's derate), the resets' arcs leave
+  out the clock latency that their bounds ignore, and the lines that a parent
+  adds for ring_clk are delivered as ``dgm_top.parent.sdc``.
+* In a wrapper, every port group of the top's view times within 5 ps of the
+  routed top, or pessimistic by its stated margin (30 ps on the ring ports,
+  10 ps on the resets, 15 ps on the partition's ``head_pop``).
+* The fresh-session check runs in the sign-off's timer, at TT too, and all
+  twelve cases equal the sign-off. Constraints at the typical corner are
+  delivered for both modes and levels.
+* The netlist with supplies is checked against the sign-off's netlist.
+* ``make release`` runs the sign-off with the release bars, the hand-off and
+  every hand-off check.
+
+Signed-off results of release 1.1
+---------------------------------
+
+Worst slack at each corner, in ps unless marked, from the release run. The
+partition's figures are those of release 1.0, since its layout is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - verdict
+     - setup SS / FF
+     - hold SS / FF
+   * - ``dgm_pipe``, func
+     - SIGNOFF PASS
+     - +106.6 / +167.0
+     - +27.7 / +8.8
+   * - ``dgm_pipe``, shift
+     - SIGNOFF PASS
+     - +2.568 ns / +2.627 ns
+     - +27.7 / +9.4
+   * - ``dgm_top``, func
+     - SIGNOFF PASS
+     - +38.1 / +247.4
+     - +26.6 / +7.5
+   * - ``dgm_top``, shift
+     - SIGNOFF PASS
+     - +2.517 ns / +2.629 ns
+     - +22.1 / +7.5
+
+* Die and outline goals, static drop (1.61% and 1.77% in the top with the
+  chip's M8 straps every 10.8 um, 0.29% in the partition) and the bench,
+  coverage and mutant results are those of release 1.0.
+* Flat timing across the hierarchy: setup +30.2 ps at SS, hold +8.5 ps at FF.
+* Core insertion 455.7 ps (limit 595 ps), skew at most 43.3 ps per clock and
+  level (limit 80 ps), crossing skew 21.4 ps over 49,361 register pairs (limit
+  80 ps).
+* 183,038 placed cells in the chip (15,387 a partition and 59,942 in the top),
+  196,341 with taps, and 32 SRAMs.
+
+Hand-off of release 1.1
+-----------------------
+
+The files are those of release 1.0, with constraints at the typical corner
+(``.func.typical.sdc``, ``.shift.typical.sdc``) and the parent's ring clock
+lines (``dgm_top.parent.sdc``) added. ``MANIFEST`` names the release.
+
+Known limitations of release 1.1
+--------------------------------
+
+* Every SRAM figure (timing, power, IR) rests on typical-only models and is an
+  estimate.
+* The ring reaches about 98% of its rate with uniformly random types (design
+  review, case (c)).
+* The top's static drop meets its share only with the chip's M8 straps every
+  10.8 um over the block. At 21.6 um it drops 2.69% and 2.79%.
+* The top's views are pessimistic by up to 27.9 ps on the ring ports and
+  5.7 ps on the resets, and the partition's by up to 13.3 ps on ``head_pop``,
+  as their headers state.
+* The netlist with supplies is compared with the sign-off's netlist, since
+  the kit has no LVS deck.
+* Capture mode is not timed, and no test patterns are delivered.
+
 Release 1.0
 ===========
 
@@ -18,7 +110,7 @@ the ``collisions`` run, and every own check has been seen to fail on a damaged
 input.
 
 Signed-off results
-==================
+------------------
 
 Worst slack at each corner, in ps unless marked:
 
@@ -61,7 +153,7 @@ Worst slack at each corner, in ps unless marked:
   twelve chains and the phase simulation.
 
 Hand-off
-========
+--------
 
 ``make handoff`` builds the views of both levels from the finished databases
 into ``build/handoff``, and ``make handoff-check`` times them in a fresh
@@ -93,7 +185,7 @@ integration notes*, section *Hand-off views*.
      - sha256 of every file, the commit and the sign-off run of each level
 
 Known limitations
-=================
+-----------------
 
 * Every SRAM figure (timing, power, IR) rests on typical-only models and is an
   estimate. The constraints derate the SRAMs by 10% for it.

@@ -162,6 +162,24 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 7,919.5 own cells (73.5% with partitions)
+   * - *Hand-off views of release 1.1* (release run)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release
+     - +106.6
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 2,370.0 (64.5%)
+   * - *Hand-off views of release 1.1* (release run)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release
+     - +38.1
+     - 0
+     - +7.5 (FF, func); +7.5 (FF, shift)
+     - 0
+     - 0
+     - 8,086.0 own cells (73.8% with partitions)
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
@@ -169,4 +187,6 @@ routed top in *Own clock, crossing and flat checks on the routed top*.
 Each own check was seen to fail on a damaged input in *Own checks on damaged
 inputs*. The hand-off views and their timing in a fresh session are recorded in
 *Hand-off views and the new-user timing check*. The signed-off figures of
-release 1.0 come from *Clean rebuild of both levels*.
+release 1.0 come from *Clean rebuild of both levels*, and those of release 1.1,
+with the traced and mended hand-off views, from *Hand-off views of release
+1.1*.
