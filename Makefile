@@ -111,7 +111,7 @@ $(1)/pdn/inputs.md5: $(1)/scan/scan.odb flow/pdn.tcl flow/$(2).cfg.tcl $(LAYOUT_
 $(1)/pdn/pdn.odb: $(1)/pdn/inputs.md5
 	$$(call layout,flow/pdn.tcl,$$(@D))
 
-$(1)/place/inputs.md5: $(1)/pdn/pdn.odb flow/place.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
+$(1)/place/inputs.md5: $(1)/pdn/pdn.odb flow/place.tcl flow/spares.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
 	$$(call stamp,$$(SLOW_LIB_FILES) $$(DONT_USE_CELLS) $$(ADDITIONAL_LIBS))
 
 $(1)/place/place.odb: $(1)/place/inputs.md5
@@ -488,6 +488,18 @@ check-clocks-top: $(TOP)/checks/clocks
 check-crossings-top: $(TOP)/checks/crossings
 check-flat: $(TOP)/checks/flat
 
+# SPARE CELLS
+# Count, share and reach of each level's spares on its final layout, and the map of the hand-off.
+build/%/checks/spares: build/%/finish/finish.odb checks/spares.py FORCE
+	@mkdir -p $(@D)
+	@python3 checks/spares.py --def build/$*/finish/finish.def --lef $(SC_LEF) --level $* \
+	  --map $(@D)/spares.tsv > $(@D)/spares.log 2>&1; status=$$?; grep -v '^NOTE' $(@D)/spares.log; exit $$status
+	@touch $@
+
+.PHONY: check-spares-pipe check-spares-top
+check-spares-pipe: $(PIPE)/checks/spares
+check-spares-top: $(TOP)/checks/spares
+
 # CELL COUNTS
 # Placed cells of each level's final layout by class, with hold cells apart.
 build/%/finish/cells.rpt: build/%/finish/finish.odb flow/cell_report.tcl
@@ -502,7 +514,8 @@ report-cells: $(PIPE)/finish/cells.rpt $(TOP)/finish/cells.rpt
 # Every step runs, and the target fails if any of them failed.
 OWN_CHECKS = phase checks-sim check-placed-pipe check-placed-top check-floorplan-pipe check-floorplan-top \
              equiv-pipe check-clocks-pipe check-clocks-top check-crossings-pipe check-crossings-top \
-             check-flat check-scan-pipe check-scan-top check-slvt report-cells ir-wide
+             check-flat check-scan-pipe check-scan-top check-slvt check-spares-pipe check-spares-top \
+             report-cells ir-wide
 
 .PHONY: signoff
 signoff:
@@ -510,6 +523,9 @@ signoff:
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# METAL-ONLY ECO
+include flow/eco.mk
 
 # FAULTS OF THE OWN CHECKS
 include tests/faults/faults.mk

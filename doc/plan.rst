@@ -965,6 +965,120 @@ Vt and sizing
   the forwarded ring_clk in shift mode (Clock tree).
 
 
+Physical design
+===============
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a late functional fix on metal alone. The
+flow inserts them as a stage of its own after global placement and scan
+stitching, before electrical repair, the clock tree and the timing repairs
+(``flow/spares.tcl``), in clusters on a regular grid over each level's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - dgm_pipe
+     - dgm_top
+   * - cluster
+     - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 XNOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 2 SDFHx1 (14 cells)
+     - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1 (12 cells)
+   * - grid
+     - 8 columns by 3 rows over the core (15.1 by 12.7 um); the two points over the SRAMs fall together west of them, 21 clusters
+     - 16 along the port buffers' strip (21.6 um), 5 in each of the 8 channels north of the partitions (24.1 um), 4 columns by 20 rows east of the partitions (16.8 by 17.3 um), 136 clusters
+   * - count
+     - 294, about 1.9% of the placed cells
+     - 1,632, about 2.6% of the placed cells
+   * - flop clock
+     - ``core_clk`` at the port, ahead of the tree
+     - the output of the top's core gate, where most core registers hang
+
+All cells are LVT. A grid point that falls on a macro, its halo or a placement
+blockage moves sideways to the nearest free row position, and a point that
+lands within 6 um of one already taken is dropped. The cells of a cluster are
+dropped in four short rows about the point, and detailed placement legalizes
+them with the logic.
+
+Every input of a spare is tied low through the cluster's own TIELOx1, and every
+output is left open. The flops take D, SI and SE from the tie. They are of the
+design's own type, a scan flop without reset (synchronous reset comes through
+the logic ahead of D, as in every register of the design), and they stay off
+the scan chains because the chains are stitched before the spares exist. The
+gates, the ties and the tie nets are marked dont_touch, so that repair neither
+removes, resizes nor buffers them. The flops are left free because the tree
+builder must hang them on the clock (a dont_touch flop stops it), and the tree
+places them like every other sink. A spare flop therefore runs on the core
+clock from reset, with D low.
+
+We take 20 um as the reach of a fix. Every standard cell of a level must lie
+within 20 um (Manhattan, from its center to the farthest member) of a cluster
+that holds every spare master and every class that late fixes take
+(inverter, buffer, NAND2, NOR2, XOR or XNOR, AOI or OAI, an AO22 as the mux,
+scan flop). The grid pitches above give at most about 14 um at the grid points,
+and legalization and the cluster's own size add the rest. ``checks/spares.py``
+measures coverage, share (1% to 3% of the placed cells, taps and fill aside)
+and that every spare is tied and open on the final layout in ``make signoff``,
+and writes the spare map of the hand-off. The spares cost little area (about
+0.4% of the partition's cells) but they take row space near the logic, so the
+placed timing and the final figures are compared with release 1.1 in the run
+record.
+
+Metal-only ECO
+--------------
+
+A functional change after tape-out is made on the released routed database
+without new base layers. The change is a patch to the RTL (and to the testbench
+where the test changes) under ``eco/``, and the frozen RTL and flow stay as they
+are. ``make eco-rehearsal`` runs these steps for each level, each saved as a
+stage under ``build/eco/LEVEL``:
+
+#. Apply the patches to a copy of ``rtl/`` and ``tb/``.
+#. Synthesize the patched RTL with the level's own synthesis script. That
+   netlist is the reference of the rehearsal's equivalence check.
+#. Find the changed registers. Each register's next-state function in the
+   patched netlist is compared with the D input of the same register in the
+   released layout, by 2,048 random patterns on the register outputs, ports
+   and macro outputs. A register that only the patched netlist has is new.
+#. Cut each changed cone at nets that the layout already computes (equal
+   signature, or its complement behind a spare inverter), and write what is
+   left as a small patch module.
+#. Synthesize the patch onto the spare masters alone, every other master
+   barred.
+#. Give each patch cell a free spare of its master, flops first, from the
+   cluster nearest to the cone (the mean position of the cone's drivers and
+   loads), and write the netlist edits. No cell is added, moved or removed.
+   The old cone of a changed register is left in place with its output
+   unloaded.
+#. In the router's database, apply the edits and unroute every net whose pins
+   changed.
+#. In a session of its own read from that DEF, turn every other net's wiring
+   into fixed special wiring, route only the changed nets with M2 to M4 as
+   signal layers, and splice their wiring back into the patched DEF. Every
+   other wire is held exactly.
+#. Write the database, netlist, GDS, parasitics and (for the partition) the
+   timing views, one corner a session.
+
+A metal-only change may touch M1 to M4 and V1 to V3. V0, M5 to M9 and V4 to V8,
+the cells and the fill stay as released, and the rehearsal's sign-off holds
+them under ``[frozen]`` with ``base_layers``, ``pins``, ``pin_order`` and
+``outline``.
+
+A spare flop that joins a fix is on the core clock from reset. It has no reset
+pin, so the fix must give it its reset value through its D logic, like every
+register of the design. It is not on a scan chain: its SE and SI stay tied low,
+so in shift mode it keeps loading D, and scan coverage of the fixed logic is
+lost for it until the next base-layer revision. A fix that needs a register on
+the half, quarter or APB clock has no spare of its own. It must be built from a
+core spare with a logic enable, and every path it adds is then timed as a
+one-core-period path, with no exception.
+
+The rehearsal changes of release 1.2 are stated in ``eco/README`` and are not
+part of the released function.
+
+
 Verification plan
 =================
 

@@ -6,7 +6,7 @@ set to_um2 [expr {1.0 / pow([$block getDbUnitsPerMicron], 2)}]
 
 # CLASSES
 # Fill, taps and end caps hold no logic. Hold cells are the repair's (hold*) and the top's
-# delay cells on the pipe inputs (*_hold*).
+# delay cells on the pipe inputs (*_hold*). Spares and their ties are a class of their own.
 proc cell_class {inst master} {
   set name [$inst getName]
   set type [$master getType]
@@ -18,6 +18,9 @@ proc cell_class {inst master} {
   }
   if {[string match *WELLTAP* $type] || [string match ENDCAP* $type] || [string match TAP* [$master getName]]} {
     return tap
+  }
+  if {[string match spare_* $name]} {
+    return spare
   }
   if {[regexp {^hold[0-9]+$} $name]} {
     return hold_repair
@@ -34,7 +37,7 @@ proc cell_class {inst master} {
   return logic
 }
 
-foreach class {partition sram register clock logic hold_repair hold_port tap fill} {
+foreach class {partition sram register clock logic hold_repair hold_port spare tap fill} {
   set count($class) 0
   set area($class) 0.0
 }
@@ -48,10 +51,10 @@ foreach inst [$block getInsts] {
 # REPORT
 set report [open $build/finish/cells.rpt w]
 puts $report "level $level"
-foreach class {partition sram register clock logic hold_repair hold_port tap fill} {
+foreach class {partition sram register clock logic hold_repair hold_port spare tap fill} {
   puts $report [format "%-12s %8d %12.1f" $class $count($class) $area($class)]
 }
-set placed [expr {$count(register) + $count(clock) + $count(logic) + $count(hold_repair) + $count(hold_port)}]
+set placed [expr {$count(register) + $count(clock) + $count(logic) + $count(hold_repair) + $count(hold_port) + $count(spare)}]
 puts $report [format "%-12s %8d" placed_cells $placed]
 puts $report [format "%-12s %8d" with_taps [expr {$placed + $count(tap)}]]
 close $report

@@ -33,6 +33,19 @@ set macro_straps {}
 # PLACEMENT
 set place_density 0.62
 
+# SPARE CELLS
+# Seven columns and three rows of clusters over the rows west of the SRAMs, so that every cell
+# lies within 20 um of a whole cluster. Each cluster holds a flop on each clock.
+set spare_mix {INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
+               XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+               AO22x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_clocks {core_clk half_clk}
+set spare_regions {{0 0 94.8 38.07 7 3}}
+set spare_half_width 1.5
+set spare_search 30.0
+set spare_min_gap 6.0
+
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_L
 

@@ -2,7 +2,7 @@
 # Everything chip integration takes, one folder a level under build/handoff, from the finished
 # databases. Logs and scratch files stay in build/handoff_work, so that the manifest lists the
 # delivered files alone.
-RELEASE = 1.1
+RELEASE = 1.2
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_LEVELS = dgm_pipe dgm_top
@@ -83,6 +83,10 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(level_views_$(1))/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+$(HANDOFF)/$(1)/$(1).spares.tsv: $(call level_folder,$(1))/checks/spares
+	@mkdir -p $$(@D)
+	cp $(call level_folder,$(1))/checks/spares.tsv $$@
+
 $(HANDOFF)/$(1)/$(1).crossings.%.rpt $(HANDOFF)/$(1)/$(1).crossings.%.pairs: $(call level_folder,$(1))/checks/crossings
 	@mkdir -p $$(@D)
 	cp $(call level_folder,$(1))/checks/crossings_func_$$*.rpt $(HANDOFF)/$(1)/$(1).crossings.$$*.rpt
@@ -125,7 +129,7 @@ $(HANDOFF)/dgm_top/phase_unit.log $(HANDOFF)/dgm_top/phase_top.log &: phase
 	cp $(PHASE_DIR)/top.log $(HANDOFF)/dgm_top/phase_top.log
 
 # FILES OF EACH LEVEL
-handoff_files = $(foreach name,$(1).gds $(1).v $(1).pg.v $(1).max.spef $(1).min.spef $(1).lef \
+handoff_files = $(foreach name,$(1).gds $(1).v $(1).pg.v $(1).max.spef $(1).min.spef $(1).lef $(1).spares.tsv \
   $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc)) \
   $(foreach corner,$(CHECK_CORNERS),$(1).crossings.$(corner).rpt $(1).crossings.$(corner).pairs),$(HANDOFF)/$(1)/$(name))

@@ -185,14 +185,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+source flow/spares.tcl
+
 # ELECTRICAL REPAIR
 # The scan enable is held by case analysis in this mode, but it still needs its buffer tree.
 estimate_parasitics -placement
 repair_design -case_ports
 
 # DETAILED PLACEMENT
+# The spares keep their legal places from here on, so that later legalization leaves every
+# cluster whole.
 detailed_placement
 check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # REPORTS
 # Slow corner, ideal clocks, with the constraints' derates and uncertainties.

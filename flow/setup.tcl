@@ -1,5 +1,5 @@
 set level $::env(LEVEL)
-set build build/$level
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
 set platform $::env(PLATFORM_DIR)
 source flow/$level.cfg.tcl
 

@@ -209,3 +209,24 @@ $(eval $(call wrapper_fault_rule,margins,cp $(TOP_PARENT_SDC) $(WRAPPER_FAULT_DI
 
 .PHONY: handoff-wrapper-faults
 handoff-wrapper-faults: $(WRAPPER_FAULTS)
+
+# Spare cells: no XOR or XNOR spare in any cluster, the spares of the two south-west clusters gone, and
+# one spare's input on a logic net
+.PHONY: fault-damage-spare-class fault-damage-spare-reach fault-damage-spare-untied
+fault-damage-spare-class:
+	python3 tests/faults/spare_damage.py class build/dgm_pipe/finish/finish.def
+
+fault-damage-spare-reach:
+	python3 tests/faults/spare_damage.py reach build/dgm_pipe/finish/finish.def 0,1
+
+fault-damage-spare-untied:
+	python3 tests/faults/spare_damage.py untied build/dgm_pipe/finish/finish.def
+
+$(eval $(call fault_rule,spare-class,$(PIPE_FINISH_FILES),$(PIPE)/checks/spares,FAIL dgm_pipe spares: no spare of class xor))
+$(eval $(call fault_rule,spare-reach,$(PIPE_FINISH_FILES),$(PIPE)/checks/spares,more than 20.0 um from a complete cluster))
+$(eval $(call fault_rule,spare-untied,$(PIPE_FINISH_FILES),$(PIPE)/checks/spares,spares are not tied and open))
+
+SPARE_FAULTS = fault-spare-class fault-spare-reach fault-spare-untied
+.PHONY: spare-faults
+spare-faults: $(SPARE_FAULTS)
+faults: $(SPARE_FAULTS)
