@@ -236,3 +236,86 @@ pins, grid arithmetic and outline sizes were recomputed without a fault.
      - Stated as the one exception. The credit inputs keep about 2.0 ns.
      - Top sign-off (slack, shift and func)
 
+
+Spare cells and metal-only ECO
+==============================
+
+The spare plan and the ECO flow of release 1.2 were read against the
+requirements by one reader who had no part in them, and attacked with concrete
+cases until five serious faults were found. The run record of release 1.2
+gives the figures of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S1
+     - Every spare flop was on the core clock. A fix to a partition register on
+       the half clock (about 1,640 ps of logic) would have been timed as a
+       one-core-period path and missed by about 700 ps, and a fix on the ring
+       port's quarter clock or the APB side had no usable spare at all.
+     - serious
+     - Each partition cluster holds one flop on ``core_clk`` and one on
+       ``half_clk``. At the top a fix on another clock moves a spare flop's
+       clock pin to the nearest leaf net of that clock on M1 to M4, and the
+       clock, crossing and flat checks run on the result. That move is stated
+       and not rehearsed.
+     - ``make check-spares-pipe`` (every spare flop clocked); the top's move is
+       not run
+   * - S2
+     - A 64-bit key compare is 0 on all 2,048 random patterns, so its signature
+       equals every tie net's. A fix to the cache's hit path could be read as no
+       change, or cut at another entry's compare or at a tie net, and the fault
+       would show only at the final proof.
+     - serious
+     - Nets that are 1, or 0, on fewer than 64 patterns are never matched and
+       never taken as constants, and registers whose D is such a net are listed
+       as undecided. The patterns only propose the patch, and the sign-off's
+       equivalence and RTL checks of the rehearsed netlist decide it.
+     - Rehearsal sign-off at both levels (equiv, rtl)
+   * - S3
+     - A fix larger than one cluster took spares from the cone's mean position,
+       which for a fix reading registers at both ends of the top could lie
+       80 um from the register that it feeds, with no bound and no error when a
+       master ran out.
+     - medium
+     - Spares are taken by distance from the changed registers, master by
+       master across clusters. The stage stops with the master named when one
+       runs out, and with the spare named beyond 40 um.
+     - Rehearsal run record (spares used and their distances)
+   * - S4
+     - The top's east grid leaves 17.1 um to the nearest grid point, not the
+       14 um stated. With the cluster's extent only 1.3 to 1.7 um was left for
+       legalization, the end caps beside the partition's SRAMs lay 23.5 um from
+       a cluster, and the shares were given against synthesized counts.
+     - medium
+     - The plan gives the reach per region with the cluster's extent, coverage
+       counts logic cells only (taps, end caps, fill and spares left out), and
+       the shares are against the placed counts of release 1.1. Clusters are
+       held after their first legalization, because the top's port strip had
+       scattered one over 13 um. The partition's grid ends west of the SRAMs.
+     - ``make check-spares-pipe check-spares-top``
+   * - S5
+     - The plan did not say how a rehearsal is checked: the spare check would
+       fail on its used spares, the RTL check must read the patched copy, and
+       the size rule, the top reading the rehearsed partition and the flat
+       check on the rehearsed top were missing.
+     - medium
+     - The spare check judges released layouts only. The rehearsal's
+       configuration reads the patched RTL and testbench, the top's reads the
+       rehearsed partition's views, GDS and run, and ``make eco-rehearsal``
+       runs the flat check on the rehearsed top. The plan states the size rule.
+     - ``make eco-rehearsal``
+   * - S6
+     - The spares move the partition's cell count and area by more than the 2%
+       that the sign-off's record check allows, and three clusters stood in
+       front of the west SRAM's pins, the partition's most crowded spot.
+     - minor
+     - The record rows of release 1.2 are renewed with ``--record``, with the
+       reason in the run record. The grid ends west of the SRAMs.
+     - Release 1.2 sign-off (record)

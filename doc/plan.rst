@@ -984,23 +984,25 @@ stitching, before electrical repair, the clock tree and the timing repairs
      - dgm_pipe
      - dgm_top
    * - cluster
-     - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 XNOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 2 SDFHx1 (14 cells)
-     - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1 (12 cells)
+     - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 XNOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 2 SDFHx1 and a TIELOx1 (15 cells, 7.7 um of row)
+     - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1 and a TIELOx1 (13 cells, 5.7 um of row)
    * - grid
-     - 8 columns by 3 rows over the core (15.1 by 12.7 um); the two points over the SRAMs fall together west of them, 21 clusters
-     - 16 along the port buffers' strip (21.6 um), 5 in each of the 8 channels north of the partitions (24.1 um), 4 columns by 20 rows east of the partitions (16.8 by 17.3 um), 136 clusters
-   * - count
-     - 294, about 1.9% of the placed cells
-     - 1,632, about 2.6% of the placed cells
-   * - flop clock
-     - ``core_clk`` at the port, ahead of the tree
+     - 7 columns by 3 rows over the rows west of the SRAMs (13.5 by 12.7 um), 21 clusters
+     - 12 along the port buffers' strip (28.8 um), 4 in each of the 8 channels north of the partitions (30.1 um), 4 columns by 24 rows east of the partitions (16.8 by 14.4 um), 140 clusters
+   * - spares
+     - 294, 1.9% of the 15,387 placed cells of release 1.1
+     - 1,680, 2.7% of the 59,942 placed cells of release 1.1
+   * - flop clocks
+     - one flop on ``core_clk`` and one on ``half_clk``, at the ports, ahead of the tree
      - the output of the top's core gate, where most core registers hang
 
 All cells are LVT. A grid point that falls on a macro, its halo or a placement
 blockage moves sideways to the nearest free row position, and a point that
-lands within 6 um of one already taken is dropped. The cells of a cluster are
-dropped in four short rows about the point, and detailed placement legalizes
-them with the logic.
+lands within 6 um of one already taken is dropped. The partition's grid ends
+west of the SRAMs, so that no cluster stands in front of their pins. The cells
+of a cluster are dropped in four short rows about the point, legalized with the
+logic, and then held (FIRM), because in the top's crowded port strip later
+legalization had scattered a cluster over 13 um.
 
 Every input of a spare is tied low through the cluster's own TIELOx1, and every
 output is left open. The flops take D, SI and SE from the tie. They are of the
@@ -1009,22 +1011,22 @@ the logic ahead of D, as in every register of the design), and they stay off
 the scan chains because the chains are stitched before the spares exist. The
 gates, the ties and the tie nets are marked dont_touch, so that repair neither
 removes, resizes nor buffers them. The flops are left free because the tree
-builder must hang them on the clock (a dont_touch flop stops it), and the tree
-places them like every other sink. A spare flop therefore runs on the core
-clock from reset, with D low.
+builder must connect them to the tree (a dont_touch flop stops it). A spare
+flop therefore runs from reset on its clock, with D low. The spares draw
+leakage only and add about one point of utilization to the partition (44 um2),
+after the floorplan, whose starting utilization stays as it was.
 
-We take 20 um as the reach of a fix. Every standard cell of a level must lie
-within 20 um (Manhattan, from its center to the farthest member) of a cluster
-that holds every spare master and every class that late fixes take
-(inverter, buffer, NAND2, NOR2, XOR or XNOR, AOI or OAI, an AO22 as the mux,
-scan flop). The grid pitches above give at most about 14 um at the grid points,
-and legalization and the cluster's own size add the rest. ``checks/spares.py``
-measures coverage, share (1% to 3% of the placed cells, taps and fill aside)
-and that every spare is tied and open on the final layout in ``make signoff``,
-and writes the spare map of the hand-off. The spares cost little area (about
-0.4% of the partition's cells) but they take row space near the logic, so the
-placed timing and the final figures are compared with release 1.1 in the run
-record.
+We take 20 um as the reach of a fix. Every logic cell of a level (taps, end
+caps, fill and the spares left out) must lie within 20 um, Manhattan from its
+center to the farthest member, of a cluster that holds every spare master of
+the level and every class that late fixes take (inverter, buffer, NAND2, NOR2,
+XOR or XNOR, AOI or OAI, an AO22 as the mux, scan flop). The grid leaves at
+most 13.2 um in the partition and 17.1 um east of the top's partitions from a
+cell to the nearest grid point, to which the cluster's extent (about 1.3 um)
+and legalization add. ``checks/spares.py`` measures coverage, share (1% to 3%
+of the placed cells, taps and fill aside, spares included) and that every spare
+is tied and open, with every spare flop clocked, on the released layouts in
+``make signoff``, and writes the spare map of the hand-off.
 
 Metal-only ECO
 --------------
@@ -1035,7 +1037,7 @@ where the test changes) under ``eco/``, and the frozen RTL and flow stay as they
 are. ``make eco-rehearsal`` runs these steps for each level, each saved as a
 stage under ``build/eco/LEVEL``:
 
-#. Apply the patches to a copy of ``rtl/`` and ``tb/``.
+#. Apply the patches to a copy of ``rtl/``, ``tb/`` and ``model/``.
 #. Synthesize the patched RTL with the level's own synthesis script. That
    netlist is the reference of the rehearsal's equivalence check.
 #. Find the changed registers. Each register's next-state function in the
@@ -1043,40 +1045,57 @@ stage under ``build/eco/LEVEL``:
    released layout, by 2,048 random patterns on the register outputs, ports
    and macro outputs. A register that only the patched netlist has is new.
 #. Cut each changed cone at nets that the layout already computes (equal
-   signature, or its complement behind a spare inverter), and write what is
-   left as a small patch module.
+   signature, or its complement), and write what is left as a small patch
+   module. A net that is 1, or 0, on fewer than 64 patterns (a wide compare)
+   is told apart from others by too few patterns, so it is never matched and
+   never taken as a constant, and a register whose D is such a net is listed
+   as undecided. The patterns only propose the patch. The sign-off's
+   equivalence checks of the rehearsed netlist against the patched netlist and
+   the patched RTL decide, and a rehearsal that they do not prove is not used.
 #. Synthesize the patch onto the spare masters alone, every other master
    barred.
-#. Give each patch cell a free spare of its master, flops first, from the
-   cluster nearest to the cone (the mean position of the cone's drivers and
-   loads), and write the netlist edits. No cell is added, moved or removed.
-   The old cone of a changed register is left in place with its output
-   unloaded.
-#. In the router's database, apply the edits and unroute every net whose pins
-   changed.
+#. Give each patch cell the free spare of its master nearest to the changed
+   registers (or, where only new registers change, to the drivers of the
+   patch's inputs), and each new register the nearest free spare flop, and
+   write the netlist edits. Of the nets that carry a patch input, the one
+   driven nearest to that point is taken. No cell is added, moved or removed,
+   and the old cone of a changed register stays in place. The stage stops with
+   the master named when a master runs out, and with the spare named when one
+   lies more than 40 um from that point.
+#. In the router's database, apply the edits.
 #. In a session of its own read from that DEF, turn every other net's wiring
-   into fixed special wiring, route only the changed nets with M2 to M4 as
-   signal layers, and splice their wiring back into the patched DEF. Every
-   other wire is held exactly.
+   into fixed special wiring of the same shapes, route only the changed nets
+   on M1 to M4, and splice their wiring back into the patched DEF. Every other
+   wire is held exactly. M2 to M4 alone left three end-of-line faults between
+   two patch nets at a spare's pins, which M1 cleared.
 #. Write the database, netlist, GDS, parasitics and (for the partition) the
    timing views, one corner a session.
 
-A metal-only change may touch M1 to M4 and V1 to V3. V0, M5 to M9 and V4 to V8,
+A metal-only change may touch M1 to M4 and V1 to V3. V0, M5 to M9 and V4 to V9,
 the cells and the fill stay as released, and the rehearsal's sign-off holds
 them under ``[frozen]`` with ``base_layers``, ``pins``, ``pin_order`` and
-``outline``.
+``outline``. The run record lists, from a compare of the GDS layer by layer,
+which of the allowed layers a change touched.
 
-A spare flop that joins a fix is on the core clock from reset. It has no reset
+A spare flop that joins a fix runs on its clock from reset. It has no reset
 pin, so the fix must give it its reset value through its D logic, like every
 register of the design. It is not on a scan chain: its SE and SI stay tied low,
 so in shift mode it keeps loading D, and scan coverage of the fixed logic is
-lost for it until the next base-layer revision. A fix that needs a register on
-the half, quarter or APB clock has no spare of its own. It must be built from a
-core spare with a logic enable, and every path it adds is then timed as a
-one-core-period path, with no exception.
+lost for it until the next base-layer revision. A partition fix on either clock
+has a spare flop in every cluster. At the top every spare flop is on the core
+branch, so a fix on the half, quarter or APB clock must move a spare flop's
+clock pin, on M1 to M4, to the nearest leaf net of that clock, and the clock,
+crossing and flat timing checks must then be run on the result. That move has
+not been rehearsed.
 
-The rehearsal changes of release 1.2 are stated in ``eco/README`` and are not
-part of the released function.
+Each rehearsal change is at least ten gates and uses at least one spare flop.
+The two of release 1.2 are stated in ``eco/README`` and are not part of the
+released function. The top's rehearsal reads the rehearsed partition's views
+and GDS, so that both are signed off together, as a chip takes them. Each
+rehearsal is signed off with a configuration of its own, which holds the
+level's locked limits and ``[frozen]``, and the flat timing check runs on the
+rehearsed top. ``checks/spares.py`` judges released layouts only, since a
+rehearsal has used some of its spares.
 
 
 Verification plan

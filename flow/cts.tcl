@@ -107,10 +107,12 @@ load_tree_timing
 estimate_parasitics -placement
 
 # TIMING REPAIR
+tighten_pipe_inputs
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
+load_tree_timing
 estimate_parasitics -placement
 
 # REPORTS

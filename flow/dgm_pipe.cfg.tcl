@@ -62,9 +62,14 @@ set clock_pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 set clock_pad_depth 2.0
 
 # TIMING REPAIR
-# Hold keeps 10 ps in hand for the neighbours and wires that a flat run of the top adds.
+# Hold keeps 10 ps in hand for the neighbours and wires that a flat run of the top adds. The
+# pipe inputs' budget of the constraints is repaired 150 ps short, because the top's delay cells
+# for their hold need 60 ps of setup room in the view, and the type bits' decode ahead of the
+# input registers left the top less than that once the spares had changed the repair.
 set setup_margin 10
 set hold_margin 10
+set pipe_input_budget 440
+set pipe_input_room 150
 
 # ROUTING
 # Pin access takes its share of M2 and M3. M4 and M5 keep more of their tracks, since the

@@ -49,14 +49,16 @@ set place_density 0.55
 # SPARE CELLS
 # Clusters along the port buffers' strip, in each channel north of a partition, and on a grid
 # east of the partitions, so that every cell lies within 20 um of a whole cluster. Each holds
-# one flop on the core branch, where most registers stand.
+# one flop on the core branch, where most registers stand. In the strip a cluster is one column
+# of cells next to the partitions, so that the pipe ports' buffers and delay cells keep their
+# rows at the west edge.
 set spare_mix {INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
                XOR2x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
                SDFHx1_ASAP7_75t_L 1}
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_clocks {u_clock_reset.u_core_top_gate.u_icg/GCLK}
 set spare_regions {
-                   {0 0 4.32 345.6 1 12}
+                   {3.0 0 4.32 345.6 1 16 column}
                    {4.32 38.61 124.848 43.20 4 1}
                    {4.32 81.81 124.848 86.40 4 1}
                    {4.32 125.01 124.848 129.60 4 1}
@@ -67,7 +69,7 @@ set spare_regions {
                    {4.32 341.01 124.848 345.60 4 1}
                    {124.848 0 192.24 345.6 4 24}
 }
-set spare_half_width 1.0
+set spare_half_width 0.6
 set spare_search 30.0
 set spare_min_gap 6.0
 

@@ -16,10 +16,12 @@ write_guides $build/route/route.guide
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
+tighten_pipe_inputs
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+load_tree_timing
 estimate_parasitics -global_routing
 report_tns -max > $build/route/global.rpt
 report_worst_slack -max >> $build/route/global.rpt

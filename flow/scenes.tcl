@@ -16,3 +16,12 @@ proc load_tree_timing {} {
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer $clock_wire_layer
 }
+
+# PIPE INPUT ROOM
+# The top times the pipe inputs through this partition's view and gives them delay cells for
+# hold only where their setup has room, so the setup repair sees their budget shortened by the
+# room that the settings give. The stage reads the constraints again after the repair.
+proc tighten_pipe_inputs {} {
+  global pipe_input_budget pipe_input_room
+  set_input_delay {*}$::core_mean -max [expr {$pipe_input_budget + $pipe_input_room}] [get_ports {pipe_data* pipe_valid}]
+}

@@ -80,9 +80,11 @@ proc nearest_free {x y} {
 }
 
 # GRID POINTS
+# A region may ask for its clusters as one column of cells, one a row, where a strip is too
+# narrow for the usual four rows.
 set points {}
 foreach region $spare_regions {
-  lassign $region x0 y0 x1 y1 columns grid_rows
+  lassign $region x0 y0 x1 y1 columns grid_rows shape
   set pitch_x [expr {($x1 - $x0) / $columns}]
   set pitch_y [expr {($y1 - $y0) / $grid_rows}]
   for {set row 0} {$row < $grid_rows} {incr row} {
@@ -102,7 +104,7 @@ foreach region $spare_regions {
         }
       }
       if {!$taken} {
-        lappend points $point
+        lappend points [list {*}$point [expr {$shape eq "column" ? "column" : "block"}]]
       }
     }
   }
@@ -130,7 +132,7 @@ set row_height [expr {round(0.27 * $units)}]
 set cluster 0
 set spare_count 0
 foreach point $points {
-  lassign $point x y
+  lassign $point x y shape
   set cells {}
   foreach {master_name count} $spare_mix {
     for {set k 0} {$k < $count} {incr k} {
@@ -142,7 +144,8 @@ foreach point $points {
   [$tie findITerm $tie_pin] connect $low
   lappend cells [list tie 0 $tie]
 
-  set per_row [expr {int(ceil([llength $cells] / 4.0))}]
+  set per_row [expr {$shape eq "column" ? 1 : int(ceil([llength $cells] / 4.0))}]
+  set lines [expr {int(ceil(double([llength $cells]) / $per_row))}]
   set index 0
   foreach cell $cells {
     lassign $cell master_name k inst
@@ -169,7 +172,9 @@ foreach point $points {
     }
     set column [expr {$index % $per_row}]
     set line [expr {$index / $per_row}]
-    $inst setLocation [expr {$x + round(($column - $per_row / 2.0) * 0.5 * $units)}] [expr {$y + round(($line - 1.5) * $row_height)}]
+    set width [[$inst getMaster] getWidth]
+    set left [expr {$shape eq "column" ? $x - $width / 2 : $x + round(($column - $per_row / 2.0) * 0.5 * $units)}]
+    $inst setLocation $left [expr {$y + round(($line - ($lines - 1) / 2.0) * $row_height)}]
     $inst setPlacementStatus PLACED
     incr index
   }
