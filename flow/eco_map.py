@@ -1,0 +1,806 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import gzip
+import json
+import math
+import random
+import re
+import sys
+
+sys.setrecursionlimit(100000)
+
+PATTERNS = 2048
+MASK = (1 << PATTERNS) - 1
+
+# A net that is 1 (or 0) on fewer patterns than this, such as a wide compare, is told apart from
+# others by too few patterns: it is never matched to a layout net and never taken as constant.
+WEAK_ONES = 64
+REACH_UM = 40.0
+
+
+def weak(value):
+    ones = bin(value).count("1")
+    return ones < WEAK_ONES or PATTERNS - ones < WEAK_ONES
+
+
+class EcoError(Exception):
+    pass
+
+
+# LIBERTY FUNCTIONS
+# Each cell's output functions, and whether it holds state. Only the cells that the netlists
+# use are parsed.
+def block_end(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise EcoError("unbalanced Liberty group")
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.outputs = {}
+        self.sequential = False
+        self.state_vars = None
+
+
+def read_liberty(paths, wanted):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            if name not in wanted or name in cells:
+                continue
+            end = block_end(text, match.end() - 1)
+            body = text[match.end():end]
+            cell = Cell(name)
+            cell.sequential = bool(re.search(r"\b(ff|latch|statetable|clock_gating_integrated_cell|memory)\b", body))
+            state = re.search(r"\b(?:ff|latch)\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)", body)
+            cell.state_vars = state.groups() if state else None
+            for pin in re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                pin_end = block_end(body, pin.end() - 1)
+                pin_body = body[pin.end():pin_end]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                if not direction:
+                    continue
+                if direction.group(1) == "input":
+                    cell.inputs.append(pin.group(1))
+                elif direction.group(1) == "output":
+                    function = re.search(r"function\s*:\s*\"([^\"]*)\"", pin_body)
+                    cell.outputs[pin.group(1)] = function.group(1) if function else None
+            cells[name] = cell
+    missing = set(wanted) - set(cells)
+    if missing:
+        raise EcoError(f"no Liberty cell for {', '.join(sorted(missing)[:5])}")
+    return cells
+
+
+class Expression:
+    """A Liberty function, parsed into a tree of (operator, operands)."""
+
+    def __init__(self, text):
+        self.tokens = re.findall(r"[A-Za-z_][\w]*|[01]|[!'*&+|^()]", text)
+        self.position = 0
+        self.tree = self.parse_or()
+        if self.position != len(self.tokens):
+            raise EcoError(f"cannot parse function '{text}'")
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def take(self):
+        token = self.peek()
+        self.position += 1
+        return token
+
+    def parse_or(self):
+        node = self.parse_xor()
+        while self.peek() in ("+", "|"):
+            self.take()
+            node = ("or", node, self.parse_xor())
+        return node
+
+    def parse_xor(self):
+        node = self.parse_and()
+        while self.peek() == "^":
+            self.take()
+            node = ("xor", node, self.parse_and())
+        return node
+
+    def parse_and(self):
+        node = self.parse_not()
+        while self.peek() in ("*", "&") or (self.peek() not in (None, "+", "|", "^", ")", "'")):
+            if self.peek() in ("*", "&"):
+                self.take()
+            node = ("and", node, self.parse_not())
+        return node
+
+    def parse_not(self):
+        if self.peek() == "!":
+            self.take()
+            return ("not", self.parse_not())
+        node = self.parse_atom()
+        while self.peek() == "'":
+            self.take()
+            node = ("not", node)
+        return node
+
+    def parse_atom(self):
+        token = self.take()
+        if token == "(":
+            node = self.parse_or()
+            if self.take() != ")":
+                raise EcoError("unbalanced parentheses in a function")
+            return node
+        if token in ("0", "1"):
+            return ("const", int(token))
+        if token is None or not re.match(r"[A-Za-z_]", token):
+            raise EcoError(f"unexpected token {token} in a function")
+        return ("pin", token)
+
+    def evaluate(self, values, node=None):
+        node = self.tree if node is None else node
+        kind = node[0]
+        if kind == "pin":
+            return values[node[1]]
+        if kind == "const":
+            return MASK if node[1] else 0
+        if kind == "not":
+            return self.evaluate(values, node[1]) ^ MASK
+        left = self.evaluate(values, node[1])
+        right = self.evaluate(values, node[2])
+        if kind == "and":
+            return left & right
+        if kind == "or":
+            return left | right
+        return left ^ right
+
+    def verilog(self, names, node=None):
+        node = self.tree if node is None else node
+        kind = node[0]
+        if kind == "pin":
+            return names[node[1]]
+        if kind == "const":
+            return f"1'b{node[1]}"
+        if kind == "not":
+            return f"~({self.verilog(names, node[1])})"
+        operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+        return f"({self.verilog(names, node[1])} {operator} {self.verilog(names, node[2])})"
+
+
+# NETLISTS
+# Flat structural Verilog: ports, wires, assigns and cell instances with named pins.
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+
+
+def clean(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name
+
+
+class Instance:
+    def __init__(self, name, master, pins):
+        self.name = name
+        self.master = master
+        self.pins = pins
+
+
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        module = re.search(r"\bmodule\s+(\S+)\s*\((.*?)\)\s*;(.*?)\bendmodule", text, re.S)
+        if not module:
+            raise EcoError(f"no module in {path}")
+        self.name = module.group(1)
+        body = module.group(3)
+        self.inputs = []
+        self.outputs = []
+        self.instances = {}
+        self.assigns = []
+        statements = self.statements(body)
+        for statement in statements:
+            words = statement.split(None, 1)
+            if not words:
+                continue
+            keyword = words[0]
+            if keyword in ("input", "output", "inout", "wire"):
+                self.declare(keyword, words[1] if len(words) > 1 else "")
+            elif keyword == "assign":
+                left, right = words[1].split("=", 1)
+                self.assigns.append((self.reference(left), self.reference(right)))
+            else:
+                self.instance(statement)
+
+    @staticmethod
+    def statements(body):
+        # Split on semicolons that are not inside an escaped identifier.
+        parts = []
+        current = []
+        index = 0
+        while index < len(body):
+            char = body[index]
+            if char == "\\":
+                end = index
+                while end < len(body) and not body[end].isspace():
+                    end += 1
+                current.append(body[index:end])
+                index = end
+                continue
+            if char == ";":
+                parts.append("".join(current).strip())
+                current = []
+            else:
+                current.append(char)
+            index += 1
+        return parts
+
+    def declare(self, keyword, text):
+        bus = re.match(r"\s*\[(\d+):(\d+)\]\s*(.*)", text, re.S)
+        names = bus.group(3) if bus else text
+        for name in re.findall(IDENTIFIER, names):
+            name = clean(name)
+            bits = [name]
+            if bus:
+                high, low = int(bus.group(1)), int(bus.group(2))
+                step = -1 if high >= low else 1
+                bits = [f"{name}[{k}]" for k in range(high, low + step, step)]
+            if keyword == "input":
+                self.inputs.extend(bits)
+            elif keyword == "output":
+                self.outputs.extend(bits)
+
+    def reference(self, text):
+        text = text.strip()
+        if not text:
+            return None
+        constant = re.fullmatch(r"1'b([01])", text)
+        if constant:
+            return int(constant.group(1))
+        match = re.fullmatch(r"(\\\S+|[A-Za-z_][\w$]*)\s*(\[\d+\])?", text)
+        if not match:
+            raise EcoError(f"cannot read connection {text[:60]}")
+        return clean(match.group(1)) + (match.group(2) or "")
+
+    def instance(self, statement):
+        match = re.match(r"\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            raise EcoError(f"cannot read statement {statement[:80]}")
+        master, name, connections = match.group(1), clean(match.group(2)), match.group(3)
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(((?:\\\S+\s|[^()])*)\)", connections):
+            text = pin.group(2).strip()
+            if text.startswith("{"):
+                # A bus pin joined bit by bit, highest bit first.
+                parts = re.findall(r"\\\S+|[^,{}\s][^,{}]*", text)
+                for index, part in enumerate(parts):
+                    pins[f"{pin.group(1)}[{len(parts) - 1 - index}]"] = self.reference(part)
+            else:
+                pins[pin.group(1)] = self.reference(text)
+        self.instances[name] = Instance(name, master, pins)
+
+
+# SIGNATURES
+# Every net as a function of the leaves: register states, input ports and the outputs of
+# macros and other state-holding cells, each leaf a random word of PATTERNS bits. A register's
+# outputs are its state and its complement, keyed by the register's name, so that the same
+# register has the same leaf in every netlist.
+class Signatures:
+    def __init__(self, netlist, cells, seed_words):
+        self.netlist = netlist
+        self.cells = cells
+        self.seed_words = seed_words
+        self.driver = {}
+        self.values = {}
+        self.expressions = {}
+        for instance in netlist.instances.values():
+            if not instance.pins:
+                continue
+            cell = cells[instance.master]
+            for pin, net in instance.pins.items():
+                if isinstance(net, str) and base(pin) in cell.outputs:
+                    self.driver[net] = (instance, pin)
+        self.alias = {}
+        for left, right in netlist.assigns:
+            self.alias[left] = right
+
+    def leaf(self, key):
+        if key not in self.seed_words:
+            self.seed_words[key] = random.getrandbits(PATTERNS)
+        return self.seed_words[key]
+
+    def register_state(self, name):
+        return self.leaf(("register", name))
+
+    def value(self, net):
+        if net is None:
+            return 0
+        if isinstance(net, int):
+            return MASK if net else 0
+        if net in self.values:
+            return self.values[net]
+        if net in self.alias:
+            result = self.value(self.alias[net])
+        elif net in self.driver:
+            instance, pin = self.driver[net]
+            result = self.output(instance, pin)
+        elif net in self.netlist.inputs:
+            result = self.leaf(("port", net))
+        else:
+            result = 0
+        self.values[net] = result
+        return result
+
+    def output(self, instance, pin):
+        cell = self.cells[instance.master]
+        function = cell.outputs[base(pin)]
+        if cell.sequential or function is None:
+            if cell.state_vars and function:
+                state = self.register_state(instance.name)
+                text = re.sub(r"[\s()]", "", function)
+                true_var, false_var = cell.state_vars
+                if text in (false_var, "!" + true_var):
+                    return state ^ MASK
+                if text == true_var:
+                    return state
+            return self.leaf(("macro", instance.name, pin))
+        expression = self.expressions.get((cell.name, pin))
+        if expression is None:
+            expression = self.expressions[(cell.name, pin)] = Expression(function)
+        values = {name: self.value(instance.pins.get(name)) for name in cell.inputs}
+        return expression.evaluate(values)
+
+
+def base(pin):
+    return pin.split("[", 1)[0]
+
+
+def masters_of(netlist):
+    return {instance.master for instance in netlist.instances.values() if instance.pins}
+
+
+def flops(netlist, cells):
+    return {name: instance for name, instance in netlist.instances.items()
+            if instance.master in cells and cells[instance.master].sequential and "D" in instance.pins}
+
+
+# CUT
+def cut(args):
+    random.seed(1)
+    patched = Netlist(args.patched)
+    layout = Netlist(args.layout)
+    wanted = masters_of(patched) | masters_of(layout)
+    cells = read_liberty(args.liberty, wanted | set(args.spare_masters))
+    seeds = {}
+    new_sig = Signatures(patched, cells, seeds)
+    old_sig = Signatures(layout, cells, seeds)
+
+    patched_flops = flops(patched, cells)
+    layout_flops = flops(layout, cells)
+    changed = []
+    new = []
+    undecided = []
+    for name, instance in sorted(patched_flops.items()):
+        if name not in layout_flops:
+            new.append(name)
+            continue
+        new_value = new_sig.value(instance.pins.get("D"))
+        if new_value != old_sig.value(layout_flops[name].pins.get("D")):
+            changed.append(name)
+        elif weak(new_value):
+            undecided.append(name)
+    removed = sorted(name for name in layout_flops if name not in patched_flops
+                     and not name.startswith("spare_") and not name.startswith("scan_lockup"))
+    for port in patched.outputs:
+        if port.startswith("scan_out"):
+            continue
+        if new_sig.value(port) != old_sig.value(port):
+            target = new_sig.driver.get(port)
+            if not (target and target[0].name in changed + new):
+                raise EcoError(f"output {port} changes outside a register, which this flow does not patch")
+    if removed:
+        raise EcoError(f"registers removed by the change: {', '.join(removed[:5])}")
+    if not changed and not new:
+        raise EcoError("the patched netlist has no changed register")
+    print(f"changed registers: {len(changed)}, new registers: {len(new)}, "
+          f"{len(undecided)} registers equal on too few patterns to tell, left to the equivalence proof")
+    for name in changed:
+        print(f"  changed {name}")
+    for name in new:
+        print(f"  new {name}")
+
+    # Every layout net by signature, with a driver that stays. The new registers' outputs will
+    # exist once their spares are connected.
+    table = collections.defaultdict(list)
+    for net in list(old_sig.driver) + layout.inputs:
+        if net.startswith("spare_"):
+            continue
+        value = old_sig.value(net)
+        if not weak(value):
+            table[value].append(net)
+    new_outputs = {}
+    for name in new:
+        instance = patched_flops[name]
+        for pin, net in instance.pins.items():
+            if isinstance(net, str) and pin in cells[instance.master].outputs:
+                new_outputs[net] = (name, pin)
+    constants = {0: 0, MASK: 1}
+
+    # Cone of each target, cut where the layout already has the net or its complement.
+    cost = {}
+
+    def solve(net):
+        if isinstance(net, int) or net is None:
+            return 0
+        if net in cost:
+            return cost[net][0]
+        if net in new_outputs:
+            cost[net] = (0, "new", net)
+            return 0
+        value = new_sig.value(net)
+        if value in table:
+            cost[net] = (0, "same", table[value])
+            return 0
+        if value ^ MASK in table:
+            cost[net] = (0.5, "complement", table[value ^ MASK])
+            return 0.5
+        if net in new_sig.alias:
+            total = solve(new_sig.alias[net])
+            cost[net] = (total, "alias", new_sig.alias[net])
+            return total
+        if net not in new_sig.driver:
+            raise EcoError(f"net {net} of the patched netlist has no driver and no match in the layout")
+        instance, pin = new_sig.driver[net]
+        cell = cells.get(instance.master)
+        if cell is None or cell.sequential:
+            raise EcoError(f"net {net} comes from {instance.master} {instance.name}, which the layout lacks")
+        if not cell.inputs:
+            constant = constants.get(value)
+            if constant is None:
+                raise EcoError(f"net {net} comes from {instance.master}, a cell without inputs")
+            cost[net] = (0, "constant", constant)
+            return 0
+        total = 1 + sum(solve(instance.pins.get(name)) for name in cell.inputs)
+        cost[net] = (total, "gate", (instance, pin))
+        return total
+
+    targets = {}
+    for name in changed + new:
+        d_net = patched_flops[name].pins.get("D")
+        solve(d_net)
+        targets[name] = d_net
+
+    # PATCH MODULE
+    inputs = {}
+    assigns = []
+    done = set()
+
+    def emit(net):
+        if isinstance(net, int):
+            return f"1'b{net}"
+        if net is None:
+            return "1'b0"
+        entry = cost[net]
+        kind = entry[1]
+        if kind == "new":
+            return inputs.setdefault((entry[2],), f"in_{len(inputs)}")
+        if kind == "same":
+            return inputs.setdefault(tuple(entry[2]), f"in_{len(inputs)}")
+        if kind == "complement":
+            return "~" + inputs.setdefault(tuple(entry[2]), f"in_{len(inputs)}")
+        if kind == "alias":
+            return emit(entry[2])
+        if kind == "constant":
+            return f"1'b{entry[2]}"
+        instance, pin = entry[2]
+        wire = f"w_{len(done)}_{re.sub(r'[^A-Za-z0-9_]', '_', net)[:40]}"
+        if net in done:
+            return done_names[net]
+        cell = cells[instance.master]
+        names = {name: emit(instance.pins.get(name)) for name in cell.inputs}
+        done.add(net)
+        done_names[net] = wire
+        expression = Expression(cell.outputs[pin])
+        assigns.append(f"  assign {wire} = {expression.verilog(names)};")
+        return wire
+
+    done_names = {}
+    outputs = {}
+    for index, (name, d_net) in enumerate(sorted(targets.items())):
+        outputs[name] = f"out_{index}"
+        assigns.append(f"  assign out_{index} = {emit(d_net)};")
+    ports = list(inputs.values()) + list(outputs.values())
+    with open(f"{args.out}/patch.v", "w") as handle:
+        handle.write(f"module eco_patch ({', '.join(ports)});\n")
+        for port in inputs.values():
+            handle.write(f"  input {port};\n")
+        for port in outputs.values():
+            handle.write(f"  output {port};\n")
+        for net in done:
+            handle.write(f"  wire {done_names[net]};\n")
+        handle.write("\n".join(assigns) + "\nendmodule\n")
+    cut_data = {
+        "changed": changed,
+        "new": new,
+        "new_outputs": {net: list(value) for net, value in new_outputs.items()},
+        "inputs": {port: list(nets) for nets, port in inputs.items()},
+        "outputs": outputs,
+        "old_d": {name: layout_flops[name].pins.get("D") for name in changed},
+        "cone_gates": len(done),
+    }
+    with open(f"{args.out}/cut.json", "w") as handle:
+        json.dump(cut_data, handle, indent=1)
+    print(f"patch: {len(inputs)} inputs, {len(outputs)} outputs, {len(done)} gates before mapping")
+    return 0
+
+
+# ASSIGNMENT
+def read_components(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    places = {}
+    for match in re.finditer(r"\n\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text[start:end]):
+        name = match.group(1).replace("\\", "")
+        places[name] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
+    return places
+
+
+def net_layers(path):
+    text = open(path).read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    layers = {}
+    for match in re.finditer(r"\n\s*- (\S+)(.*?);", text[start:end], re.S):
+        layers[match.group(1).replace("\\", "")] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", match.group(2)))
+    return layers
+
+
+def assign(args):
+    with open(f"{args.out}/cut.json") as handle:
+        cut_data = json.load(handle)
+    wiring = net_layers(args.def_file)
+    allowed = set(args.layers)
+    if not allowed:
+        raise EcoError("no layers given for the change")
+
+    def held_layers(net):
+        return sorted(wiring.get(net, set()) - allowed)
+    mapped = Netlist(args.mapped)
+    layout = Netlist(args.layout)
+    places = read_components(args.def_file)
+    cells = read_liberty(args.liberty, masters_of(mapped) | set(args.spare_masters))
+    for instance in mapped.instances.values():
+        if instance.master not in args.spare_masters:
+            raise EcoError(f"the mapped patch uses {instance.master}, which is no spare master")
+
+    # Where the patch goes: the mean position of the registers it feeds and of the drivers of
+    # its inputs.
+    layout_driver = {}
+    layout_cells = read_liberty(args.liberty, masters_of(layout))
+    for instance in layout.instances.values():
+        cell = layout_cells.get(instance.master)
+        for pin, net in instance.pins.items():
+            if isinstance(net, str) and cell is not None and base(pin) in cell.outputs:
+                layout_driver[net] = instance.name
+    anchor_points = [places[name][1:] for name in cut_data["changed"] if name in places]
+    if not anchor_points:
+        for nets in cut_data["inputs"].values():
+            driver = layout_driver.get(nets[0])
+            if driver in places:
+                anchor_points.append(places[driver][1:])
+    if not anchor_points:
+        raise EcoError("no placed register or driver to anchor the patch")
+    anchor = (sum(p[0] for p in anchor_points) / len(anchor_points),
+              sum(p[1] for p in anchor_points) / len(anchor_points))
+
+    # Of the layout nets that carry a patch input, one whose wiring lies on the layers that the
+    # change may touch, and of those the one whose driver is nearest the anchor, since each is
+    # routed again whole.
+    def reach(net):
+        driver = layout_driver.get(net)
+        if driver not in places:
+            return math.inf
+        return abs(places[driver][1] - anchor[0]) + abs(places[driver][2] - anchor[1])
+
+    chosen_input = {}
+    for port, nets in cut_data["inputs"].items():
+        if len(nets) == 1 and nets[0] in cut_data["new_outputs"]:
+            chosen_input[port] = nets[0]
+        else:
+            chosen_input[port] = min(nets, key=lambda net: (bool(held_layers(net)), reach(net), net))
+    cut_data["inputs"] = chosen_input
+
+    # Free spares: every pin but the clock on the cluster's tie net, or open.
+    free = collections.defaultdict(list)
+    for instance in layout.instances.values():
+        match = re.fullmatch(r"spare_(\d+)_(\S+)", instance.name)
+        if not match or match.group(2) == "tie":
+            continue
+        tie = f"spare_{match.group(1)}_low"
+        if all(net in (None, tie) or pin == "CLK" for pin, net in instance.pins.items()):
+            master, x, y = places[instance.name]
+            free[master].append((abs(x - anchor[0]) + abs(y - anchor[1]), instance.name, match.group(1)))
+    for master in free:
+        free[master].sort()
+
+    # Flops first, so that each new register takes the nearest spare flop.
+    order = sorted(mapped.instances.values(), key=lambda inst: (not cells[inst.master].sequential, inst.name))
+    chosen = {}
+    report = []
+    for instance in order:
+        if not free[instance.master]:
+            raise EcoError(f"no free spare {instance.master} is left")
+        distance, spare, cluster = free[instance.master].pop(0)
+        chosen[instance.name] = spare
+        report.append((spare, instance.master, cluster, distance))
+
+    # Nets of the patch in the layout: its inputs, its outputs at the registers' D pins, and new
+    # nets for what lies between.
+    aliases = dict(mapped.assigns)
+    new_reg_spare = {}
+    net_name = {}
+
+    def layout_net(net):
+        while net in aliases:
+            net = aliases[net]
+        if isinstance(net, int):
+            raise EcoError("the mapped patch drives a constant, which this flow does not tie")
+        if net in cut_data["inputs"]:
+            target = cut_data["inputs"][net]
+            if target in cut_data["new_outputs"]:
+                register, pin = cut_data["new_outputs"][target]
+                return ("new_register", register, pin)
+            return ("net", target)
+        if net not in net_name:
+            net_name[net] = f"eco_net_{len(net_name)}"
+        return ("net", net_name[net])
+
+    edits = []
+    changed_nets = set()
+    register_of_output = {port: name for name, port in cut_data["outputs"].items()}
+    for instance in mapped.instances.values():
+        spare = chosen[instance.name]
+        cluster = re.fullmatch(r"spare_(\d+)_\S+", spare).group(1)
+        changed_nets.add(f"spare_{cluster}_low")
+        for pin, net in instance.pins.items():
+            if pin == "CLK":
+                continue
+            if net in register_of_output:
+                register = register_of_output[net]
+                net_name[net] = f"eco_{re.sub(r'[^A-Za-z0-9_]', '_', register)}_d"
+            edits.append((spare, pin, layout_net(net)))
+    for name, port in cut_data["outputs"].items():
+        resolved = layout_net(port)
+        if name in cut_data["new"]:
+            continue
+        edits.append((name, "D", resolved))
+        changed_nets.add(cut_data["old_d"][name])
+
+    # New registers take the spare flop that the mapped patch gave them, matched by the patch
+    # output that drives its D pin.
+    flop_masters = [inst for inst in mapped.instances.values() if cells[inst.master].sequential]
+    if flop_masters:
+        raise EcoError("the mapped patch holds flops; new registers must stay outside it")
+    spare_flops = sorted(free.get(args.flop_master, []))
+    for name in cut_data["new"]:
+        if not spare_flops:
+            raise EcoError("no free spare flop is left")
+        distance, spare, cluster = spare_flops.pop(0)
+        for master in free:
+            free[master] = [entry for entry in free[master] if entry[1] != spare]
+        new_reg_spare[name] = spare
+        report.append((spare, args.flop_master, cluster, distance))
+        changed_nets.add(f"spare_{cluster}_low")
+        edits.append((spare, "D", layout_net(cut_data["outputs"][name])))
+
+    # RESOLVE
+    lines = ["set block [ord::get_db_block]", ""]
+    lines.append("proc eco_net {name} {")
+    lines.append("  global block")
+    lines.append("  set net [$block findNet $name]")
+    lines.append("  if {$net eq \"NULL\"} {")
+    lines.append("    set net [odb::dbNet_create $block $name]")
+    lines.append("  }")
+    lines.append("  return $net")
+    lines.append("}")
+    lines.append("")
+    lines.append("proc eco_connect {inst_name pin net_name} {")
+    lines.append("  global block")
+    lines.append("  set inst [$block findInst $inst_name]")
+    lines.append("  if {$inst eq \"NULL\"} {")
+    lines.append("    error \"no instance $inst_name\"")
+    lines.append("  }")
+    lines.append("  set iterm [$inst findITerm $pin]")
+    lines.append("  set kept [$inst isDoNotTouch]")
+    lines.append("  set old [$iterm getNet]")
+    lines.append("  set old_kept [expr {$old ne \"NULL\" && [$old isDoNotTouch]}]")
+    lines.append("  $inst setDoNotTouch 0")
+    lines.append("  if {$old_kept} {")
+    lines.append("    $old setDoNotTouch 0")
+    lines.append("  }")
+    lines.append("  $iterm disconnect")
+    lines.append("  $iterm connect [eco_net $net_name]")
+    lines.append("  $inst setDoNotTouch $kept")
+    lines.append("  if {$old_kept} {")
+    lines.append("    $old setDoNotTouch 1")
+    lines.append("  }")
+    lines.append("}")
+    lines.append("")
+    new_output_nets = {}
+    for name, spare in new_reg_spare.items():
+        new_output_nets[name] = f"eco_{re.sub(r'[^A-Za-z0-9_]', '_', name)}_qn"
+        lines.append(f"eco_connect {{{spare}}} QN {{{new_output_nets[name]}}}")
+        changed_nets.add(new_output_nets[name])
+    for instance_name, pin, target in edits:
+        if target[0] == "new_register":
+            net = new_output_nets[target[1]]
+            if target[2] != "QN":
+                raise EcoError(f"new register {target[1]} is read from pin {target[2]}, and spares have QN only")
+        else:
+            net = target[1]
+        changed_nets.add(net)
+        lines.append(f"eco_connect {{{instance_name}}} {pin} {{{net}}}")
+    for spare, master, cluster, distance in report:
+        if master in args.spare_masters and not cells[master].sequential:
+            pass
+    lines.append("")
+    with open(f"{args.out}/edit.tcl", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    for net in sorted(changed_nets):
+        if held_layers(net):
+            print(f"note: changed net {net} has wiring on {' '.join(held_layers(net))}, which its new route leaves")
+    with open(f"{args.out}/changed_nets.txt", "w") as handle:
+        handle.write("\n".join(sorted(changed_nets)) + "\n")
+    with open(f"{args.out}/spares_used.tsv", "w") as handle:
+        handle.write("spare\tmaster\tcluster\tdistance_um\n")
+        for spare, master, cluster, distance in sorted(report, key=lambda entry: entry[3]):
+            handle.write(f"{spare}\t{master}\t{cluster}\t{distance:.2f}\n")
+    far = [entry for entry in report if entry[3] > REACH_UM]
+    if far:
+        raise EcoError(f"{len(far)} spares lie beyond {REACH_UM} um of the patch, such as {far[0][0]} at {far[0][3]:.1f} um")
+    gates = sum(1 for entry in report if entry[1] != args.flop_master)
+    flops_used = sum(1 for entry in report if entry[1] == args.flop_master)
+    print(f"anchor ({anchor[0]:.2f}, {anchor[1]:.2f}) um: {gates} spare gates and {flops_used} spare flops, "
+          f"farthest {max(entry[3] for entry in report):.2f} um, {len(changed_nets)} nets changed")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["cut", "assign"])
+    parser.add_argument("--patched")
+    parser.add_argument("--layout", required=True)
+    parser.add_argument("--mapped")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--spare-masters", nargs="+", required=True)
+    parser.add_argument("--flop-master", required=True)
+    parser.add_argument("--layers", nargs="+", default=[])
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    return cut(args) if args.step == "cut" else assign(args)
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (EcoError, OSError, KeyError) as error:
+        print(f"ECO FAIL: {error}")
+        sys.exit(1)
