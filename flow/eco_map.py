@@ -11,7 +11,11 @@ import sys
 
 sys.setrecursionlimit(100000)
 
-PATTERNS = 2048
+# Four groups of patterns: leaf bits 1 with odds of one half, one sixteenth, fifteen sixteenths
+# and one half again. The skewed groups make compares against sparse constants, and compares of
+# two registers, come true often enough to be seen.
+GROUP = 16384
+PATTERNS = 4 * GROUP
 MASK = (1 << PATTERNS) - 1
 
 # A net that is 1 (or 0) on fewer patterns than this, such as a wide compare, is told apart from
@@ -321,7 +325,11 @@ class Signatures:
 
     def leaf(self, key):
         if key not in self.seed_words:
-            self.seed_words[key] = random.getrandbits(PATTERNS)
+            even = random.getrandbits(GROUP)
+            sparse = random.getrandbits(GROUP) & random.getrandbits(GROUP) & random.getrandbits(GROUP) & random.getrandbits(GROUP)
+            dense = random.getrandbits(GROUP) | random.getrandbits(GROUP) | random.getrandbits(GROUP) | random.getrandbits(GROUP)
+            last = random.getrandbits(GROUP)
+            self.seed_words[key] = even | (sparse << GROUP) | (dense << (2 * GROUP)) | (last << (3 * GROUP))
         return self.seed_words[key]
 
     def register_state(self, name):
@@ -395,9 +403,31 @@ def cut(args):
     changed = []
     new = []
     undecided = []
+    new_leaves = {net for name, instance in patched_flops.items() if name not in layout_flops
+                  for pin, net in instance.pins.items() if isinstance(net, str) and pin in cells[instance.master].outputs}
+
+    def reads_new(net, seen):
+        # Whether a net of the patched netlist depends on a register that only it has.
+        if not isinstance(net, str) or net in seen:
+            return False
+        seen.add(net)
+        if net in new_leaves:
+            return True
+        net = new_sig.alias.get(net, net)
+        driver = new_sig.driver.get(net)
+        if driver is None:
+            return False
+        cell = cells[driver[0].master]
+        if cell.sequential or not cell.inputs:
+            return False
+        return any(reads_new(driver[0].pins.get(pin), seen) for pin in cell.inputs)
+
     for name, instance in sorted(patched_flops.items()):
         if name not in layout_flops:
             new.append(name)
+            continue
+        if reads_new(instance.pins.get("D"), set()):
+            changed.append(name)
             continue
         new_value = new_sig.value(instance.pins.get("D"))
         if new_value != old_sig.value(layout_flops[name].pins.get("D")):
