@@ -87,10 +87,16 @@ proc scan_loads {net} {
   return $loads
 }
 
+# Spare flops stay off the chains.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL"} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 
@@ -141,7 +147,7 @@ if {[llength $lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   check scan_balance [expr {$spread <= 1}] "chain lengths $lengths, spread $spread flops, at most 1"
 }
-check scan_coverage [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops on the chains"
+check scan_coverage [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops on the chains, $spare_flops spare flops off them"
 
 # LEVEL
 source checks/$level.floorplan.tcl

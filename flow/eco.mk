@@ -147,7 +147,7 @@ eco-signoff-top: eco-top check-feed-points
 eco-check-flat: $(ECO_TOP)/checks/flat
 
 eco-rehearsal:
-	$(MAKE) -k eco-signoff-pipe eco-signoff-top eco-check-flat eco-bench
+	$(MAKE) -k eco-signoff-pipe eco-signoff-top eco-check-flat eco-bench eco-layers
 
 # REHEARSAL RUN ON BOTH RTLS
 # The testbench's rehearsal run, in the simulator, must fail on the released RTL and pass on the
@@ -168,3 +168,20 @@ eco-bench: $(ECO_SRC)/patched $(PHASE_CELLS)
 	  tail -n 20 $(ECO_BENCH)/patched.log; echo "FAIL eco-bench: the rehearsal run did not pass on the patched RTL"; exit 1; }
 	@grep -h '^BENCH' $(ECO_BENCH)/released.log $(ECO_BENCH)/patched.log
 	@echo "PASS eco-bench: the rehearsal run fails on the released RTL and passes on the patched RTL"
+
+# LAYERS CHANGED
+# Each rehearsed GDS against the released one, layer by layer. The top's compare empties the
+# partition's cell in both, so that it lists the top's own layers.
+LAYER_NAMES = $(PLATFORM_DIR)/KLayout/asap7.lyp
+eco_compare = $(KLAYOUT) -zz -r flow/gds_compare.py -rd base_gds=$(1) -rd other_gds=$(2) -rd properties=$(LAYER_NAMES) $(3)
+
+$(ECO_PIPE)/layers.txt: $(ECO_PIPE)/finish/dgm_pipe.gds $(PIPE_GDS) flow/gds_compare.py
+	$(call eco_compare,$(PIPE_GDS),$<,) > $@ 2>&1 || { cat $@; exit 1; }
+	grep 'differ' $@
+
+$(ECO_TOP)/layers.txt: $(ECO_TOP)/finish/dgm_top.gds $(TOP)/finish/dgm_top.gds flow/gds_compare.py
+	$(call eco_compare,$(TOP)/finish/dgm_top.gds,$<,-rd skip_cells=dgm_pipe) > $@ 2>&1 || { cat $@; exit 1; }
+	grep 'differ' $@
+
+.PHONY: eco-layers
+eco-layers: $(ECO_PIPE)/layers.txt $(ECO_TOP)/layers.txt

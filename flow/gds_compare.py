@@ -11,6 +11,12 @@ other.read(other_gds)
 base_top = base.top_cell()
 other_top = other.top_cell()
 
+# Cells named in skip_cells (a partition, compared on its own) are emptied in both layouts.
+for name in globals().get("skip_cells", "").split():
+    for layout in (base, other):
+        if layout.has_cell(name):
+            layout.cell(name).clear()
+
 layers = {}
 for index in base.layer_indexes():
     info = base.get_info(index)

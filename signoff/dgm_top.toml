@@ -29,27 +29,27 @@ name = "partition_clock"
 build = "make fault-damage-partition-clock"
 command = "make check-clocks-top"
 says = "FAIL clocks dgm_top"
-needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/dgm_pipe.v", "build/dgm_pipe/finish/dgm_pipe.spef", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb", "build/dgm_top/place/place.odb", "build/dgm_top/cts/cts.odb", "build/dgm_top/route/route.odb", "build/dgm_top/finish/finish.odb", "build/dgm_top/finish/dgm_top.v", "build/dgm_top/finish/dgm_top.spef"]
+needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/dgm_pipe.v", "build/dgm_pipe/finish/dgm_pipe.spef", "build/dgm_pipe/finish/dgm_pipe.max.spef", "build/dgm_pipe/finish/dgm_pipe.min.spef", "build/dgm_pipe/finish/views/dgm_pipe.lef", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb", "build/dgm_top/place/place.odb", "build/dgm_top/cts/cts.odb", "build/dgm_top/route/route.odb", "build/dgm_top/finish/finish.odb", "build/dgm_top/finish/dgm_top.v", "build/dgm_top/finish/dgm_top.spef"]
 
 [[fault]]
 name = "partition_crossing"
 build = "make fault-damage-partition-crossing"
 command = "make check-crossings-top"
 says = "FAIL crossings dgm_top"
-needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/dgm_pipe.v", "build/dgm_pipe/finish/dgm_pipe.spef", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb", "build/dgm_top/place/place.odb", "build/dgm_top/cts/cts.odb", "build/dgm_top/route/route.odb", "build/dgm_top/finish/finish.odb", "build/dgm_top/finish/dgm_top.v", "build/dgm_top/finish/dgm_top.spef"]
+needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/dgm_pipe.v", "build/dgm_pipe/finish/dgm_pipe.spef", "build/dgm_pipe/finish/dgm_pipe.max.spef", "build/dgm_pipe/finish/dgm_pipe.min.spef", "build/dgm_pipe/finish/views/dgm_pipe.lef", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb", "build/dgm_top/place/place.odb", "build/dgm_top/cts/cts.odb", "build/dgm_top/route/route.odb", "build/dgm_top/finish/finish.odb", "build/dgm_top/finish/dgm_top.v", "build/dgm_top/finish/dgm_top.spef"]
 
 [[fault]]
 name = "partition_moved"
 build = "make fault-damage-partition-moved"
 command = "make check-floorplan-top"
 says = "FAIL partition_u_pipe3"
-needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/floorplan/floorplan.def", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb", "build/dgm_top/place/place.odb"]
+needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/dgm_pipe.max.spef", "build/dgm_pipe/finish/dgm_pipe.min.spef", "build/dgm_pipe/finish/views/dgm_pipe.lef", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/floorplan/floorplan.def", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb", "build/dgm_top/place/place.odb"]
 [[fault]]
 name = "feed_point"
 build = "make fault-damage-feed-point"
 command = "make check-feed-points"
 says = "FAIL signoff/dgm_top.feed.toml differs"
-needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb"]
+needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/dgm_pipe.max.spef", "build/dgm_pipe/finish/dgm_pipe.min.spef", "build/dgm_pipe/finish/views/dgm_pipe.lef", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb"]
 
 [[fault]]
 name = "phase_half_edge"

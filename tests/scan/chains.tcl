@@ -46,6 +46,7 @@ foreach netlist $netlists {
     if {[regexp {^module\s+(\S+)} $statement -> module]} {
       lappend modules $module
       set flops($module) {}
+      set spares($module) {}
       set plain($module) {}
       set latches($module) {}
       continue
@@ -101,7 +102,9 @@ foreach netlist $netlists {
         add_load $module $net [list latch $inst 0]
       }
     }
-    if {[string match SDF* $cell]} {
+    if {[string match SDF* $cell] && [string match spare_* $inst]} {
+      lappend spares($module) $inst
+    } elseif {[string match SDF* $cell]} {
       lappend flops($module) $inst
     } elseif {[regexp {^(DFF|DHL)} $cell]} {
       lappend plain($module) $inst
@@ -240,7 +243,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # COVERAGE
 # Every flop is a scan flop and every latch a lockup latch on a chain. Every scan flop of every
-# module is on exactly one chain, and so is every chain of every partition.
+# module is on exactly one chain, and so is every chain of every partition. Spare flops stay off
+# the chains and are counted apart.
 foreach module $modules {
   foreach inst $latches($module) {
     if {![info exists lockup($module,$inst)]} {
@@ -270,7 +274,7 @@ foreach module $modules {
   if {[llength $flops($module)] == 0} {
     continue
   }
-  puts "$module: [expr {[llength $flops($module)] - $missing}] of [llength $flops($module)] scan flops on the chains"
+  puts "$module: [expr {[llength $flops($module)] - $missing}] of [llength $flops($module)] scan flops on the chains, [llength $spares($module)] spare flops off them"
   if {$missing} {
     puts "SCAN FAIL $module: $missing scan flops on no chain"
     incr failures
