@@ -392,6 +392,18 @@ doc/images/dgm_top_routed.png: $(TOP)/route/route.png
 
 pictures: doc/images/dgm_top_routed.png
 
+# SPARE MAPS
+# Spare cells in red over each level's finished layout, their ties black.
+spare_map = python3 flow/spare_map.py $(1)/finish/finish.def "$(SC_LEF) $(call macro_lef,$(2)) $(3)" $@ $(4)
+
+doc/images/dgm_pipe_spares.png: $(PIPE)/finish/finish.odb flow/spare_map.py
+	$(call spare_map,$(PIPE),$(PIPE_MACROS),,0.15)
+
+doc/images/dgm_top_spares.png: $(TOP)/finish/finish.odb flow/spare_map.py
+	$(call spare_map,$(TOP),$(TOP_MACROS),$(PIPE_VIEW_LEF),0.6)
+
+pictures: doc/images/dgm_pipe_spares.png doc/images/dgm_top_spares.png
+
 # DROP MAPS
 # Static drop of each supply of the top, from the voltage files of a sign-off IR run: the whole
 # run with the committed feed points, and a run of the IR check alone with the chip's M8 straps
