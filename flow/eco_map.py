@@ -374,6 +374,24 @@ class Signatures:
         return expression.evaluate(values)
 
 
+def clock_root(netlist, cells, driver, net):
+    # The port or the output of a cell other than a buffer that a clock net comes from.
+    seen = set()
+    while isinstance(net, str) and net not in seen:
+        seen.add(net)
+        if net in netlist.inputs:
+            return f"port:{net}"
+        if net not in driver:
+            return f"net:{net}"
+        instance, pin = driver[net]
+        cell = cells[instance.master]
+        function = re.sub(r"[\s()]", "", cell.outputs.get(base(pin)) or "")
+        if cell.sequential or len(cell.inputs) != 1 or function != cell.inputs[0]:
+            return f"pin:{instance.name}/{pin}"
+        net = instance.pins.get(cell.inputs[0])
+    return f"net:{net}"
+
+
 def base(pin):
     return pin.split("[", 1)[0]
 
@@ -571,6 +589,7 @@ def cut(args):
         "inputs": {port: list(nets) for nets, port in inputs.items()},
         "outputs": outputs,
         "old_d": {name: layout_flops[name].pins.get("D") for name in changed},
+        "new_clock": {name: clock_root(patched, cells, new_sig.driver, patched_flops[name].pins.get("CLK")) for name in new},
         "cone_gates": len(done),
     }
     with open(f"{args.out}/cut.json", "w") as handle:
@@ -728,11 +747,22 @@ def assign(args):
     flop_masters = [inst for inst in mapped.instances.values() if cells[inst.master].sequential]
     if flop_masters:
         raise EcoError("the mapped patch holds flops; new registers must stay outside it")
+    # A new register takes the nearest free spare flop on the same clock.
+    layout_driver_pins = {}
+    for instance in layout.instances.values():
+        cell = layout_cells.get(instance.master)
+        for pin, net in instance.pins.items():
+            if isinstance(net, str) and cell is not None and base(pin) in cell.outputs:
+                layout_driver_pins[net] = (instance, pin)
     spare_flops = sorted(free.get(args.flop_master, []))
     for name in cut_data["new"]:
-        if not spare_flops:
-            raise EcoError("no free spare flop is left")
-        distance, spare, cluster = spare_flops.pop(0)
+        wanted = cut_data["new_clock"][name]
+        on_clock = [entry for entry in spare_flops
+                    if clock_root(layout, layout_cells, layout_driver_pins, layout.instances[entry[1]].pins.get("CLK")) == wanted]
+        if not on_clock:
+            raise EcoError(f"no free spare flop is left on the clock of {name} ({wanted})")
+        distance, spare, cluster = on_clock[0]
+        spare_flops.remove(on_clock[0])
         for master in free:
             free[master] = [entry for entry in free[master] if entry[1] != spare]
         new_reg_spare[name] = spare
@@ -787,9 +817,10 @@ def assign(args):
             net = target[1]
         changed_nets.add(net)
         lines.append(f"eco_connect {{{instance_name}}} {pin} {{{net}}}")
-    for spare, master, cluster, distance in report:
-        if master in args.spare_masters and not cells[master].sequential:
-            pass
+    # Each spare flop that becomes a new register takes the register's name, so that the
+    # equivalence check pairs it with the register of the patched netlist.
+    for name, spare in new_reg_spare.items():
+        lines.append(f"[$block findInst {{{spare}}}] rename {{{name}}}")
     lines.append("")
     with open(f"{args.out}/edit.tcl", "w") as handle:
         handle.write("\n".join(lines) + "\n")
