@@ -262,7 +262,7 @@ gives the figures of the runs named.
      - serious
      - Each partition cluster holds one flop on ``core_clk`` and one on
        ``half_clk``. At the top a fix on another clock moves a spare flop's
-       clock pin to the nearest leaf net of that clock on M1 to M4, and the
+       clock pin to the nearest leaf net of that clock on M1 to M5, and the
        clock, crossing and flat checks run on the result. That move is stated
        and not rehearsed.
      - ``make check-spares-pipe`` (every spare flop clocked); the top's move is
@@ -273,9 +273,11 @@ gives the figures of the runs named.
        change, or cut at another entry's compare or at a tie net, and the fault
        would show only at the final proof.
      - serious
-     - Nets that are 1, or 0, on fewer than 64 patterns are never matched and
-       never taken as constants, and registers whose D is such a net are listed
-       as undecided. The patterns only propose the patch, and the sign-off's
+     - Nets that are 1, or 0, on fewer than 64 of 65,536 patterns are never
+       matched and never taken as constants, and registers whose D is such a
+       net are listed as undecided. A quarter of the patterns have bits at odds
+       of 1/16 and a quarter at 15/16, and a register that reads a new register
+       counts as changed. The patterns only propose the patch, and the sign-off's
        equivalence and RTL checks of the rehearsed netlist decide it.
      - Rehearsal sign-off at both levels (equiv, rtl)
    * - S3

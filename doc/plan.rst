@@ -1042,8 +1042,11 @@ stage under ``build/eco/LEVEL``:
    netlist is the reference of the rehearsal's equivalence check.
 #. Find the changed registers. Each register's next-state function in the
    patched netlist is compared with the D input of the same register in the
-   released layout, by 2,048 random patterns on the register outputs, ports
-   and macro outputs. A register that only the patched netlist has is new.
+   released layout, by 65,536 random patterns on the register outputs, ports
+   and macro outputs, a quarter of them with bits at odds of 1/16 and a
+   quarter at 15/16, so that compares against sparse constants and between
+   registers come true. A register that only the patched netlist has is new,
+   and one that reads a new register has changed.
 #. Cut each changed cone at nets that the layout already computes (equal
    signature, or its complement), and write what is left as a small patch
    module. A net that is 1, or 0, on fewer than 64 patterns (a wide compare)
@@ -1056,8 +1059,10 @@ stage under ``build/eco/LEVEL``:
    barred.
 #. Give each patch cell the free spare of its master nearest to the changed
    registers (or, where only new registers change, to the drivers of the
-   patch's inputs), and each new register the nearest free spare flop, and
-   write the netlist edits. Of the nets that carry a patch input, the one
+   patch's inputs), and each new register the nearest free spare flop whose
+   clock comes from the same port or gate, and write the netlist edits. The
+   spare flop takes the register's name, so that the equivalence check pairs
+   the two. Of the nets that carry a patch input, the one
    driven nearest to that point is taken. No cell is added, moved or removed,
    and the old cone of a changed register stays in place. The stage stops with
    the master named when a master runs out, and with the spare named when one
@@ -1065,13 +1070,17 @@ stage under ``build/eco/LEVEL``:
 #. In the router's database, apply the edits.
 #. In a session of its own read from that DEF, turn every other net's wiring
    into fixed special wiring of the same shapes, route only the changed nets
-   on M1 to M4, and splice their wiring back into the patched DEF. Every other
-   wire is held exactly. M2 to M4 alone left three end-of-line faults between
-   two patch nets at a spare's pins, which M1 cleared.
+   on M1 to M5, and splice their wiring back into the patched DEF. Every other
+   wire is held exactly. With M2 as the lowest layer three end-of-line faults
+   were left between two patch nets at a spare's pins, which M1 cleared.
 #. Write the database, netlist, GDS, parasitics and (for the partition) the
    timing views, one corner a session.
 
-A metal-only change may touch M1 to M4 and V1 to V3. V0, M5 to M9 and V4 to V9,
+A metal-only change may touch M1 to M5 and V1 to V4. Every net whose pins
+change is routed again whole, and a patch input that taps a long net (a reset
+or a select tree) takes that net's M5 wiring with it, so M5 and V4 are among
+the layers a change needs. Of the layout nets that carry a patch input, one
+without wiring above M5 is taken where there is one. V0, M6 to M9, V5 to V9,
 the cells and the fill stay as released, and the rehearsal's sign-off holds
 them under ``[frozen]`` with ``base_layers``, ``pins``, ``pin_order`` and
 ``outline``. The run record lists, from a compare of the GDS layer by layer,
@@ -1084,7 +1093,7 @@ so in shift mode it keeps loading D, and scan coverage of the fixed logic is
 lost for it until the next base-layer revision. A partition fix on either clock
 has a spare flop in every cluster. At the top every spare flop is on the core
 branch, so a fix on the half, quarter or APB clock must move a spare flop's
-clock pin, on M1 to M4, to the nearest leaf net of that clock, and the clock,
+clock pin, on M1 to M5, to the nearest leaf net of that clock, and the clock,
 crossing and flat timing checks must then be run on the result. That move has
 not been rehearsed.
 
