@@ -772,11 +772,18 @@ def assign(args):
 
     # RESOLVE
     lines = ["set block [ord::get_db_block]", ""]
+    lines.append("# A net of the layout may stand with its brackets escaped. Only the patch's own nets are new.")
     lines.append("proc eco_net {name} {")
     lines.append("  global block")
     lines.append("  set net [$block findNet $name]")
     lines.append("  if {$net eq \"NULL\"} {")
+    lines.append("    set net [$block findNet [string map {\\[ \\\\\\[ \\] \\\\\\]} $name]]")
+    lines.append("  }")
+    lines.append("  if {$net eq \"NULL\" && [string match eco_* $name]} {")
     lines.append("    set net [odb::dbNet_create $block $name]")
+    lines.append("  }")
+    lines.append("  if {$net eq \"NULL\"} {")
+    lines.append("    error \"no net $name\"")
     lines.append("  }")
     lines.append("  return $net")
     lines.append("}")
@@ -820,7 +827,8 @@ def assign(args):
     # Each spare flop that becomes a new register takes the register's name, so that the
     # equivalence check pairs it with the register of the patched netlist.
     for name, spare in new_reg_spare.items():
-        lines.append(f"[$block findInst {{{spare}}}] rename {{{name}}}")
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        lines.append(f"[$block findInst {{{spare}}}] rename {{{escaped}}}")
     lines.append("")
     with open(f"{args.out}/edit.tcl", "w") as handle:
         handle.write("\n".join(lines) + "\n")
