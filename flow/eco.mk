@@ -147,7 +147,7 @@ eco-signoff-top: eco-top check-feed-points
 eco-check-flat: $(ECO_TOP)/checks/flat
 
 eco-rehearsal:
-	$(MAKE) -k eco-signoff-pipe eco-signoff-top eco-check-flat eco-bench eco-layers
+	$(MAKE) -k eco-signoff-pipe eco-signoff-top eco-check-flat eco-equiv-pipe eco-bench eco-layers
 
 # REHEARSAL RUN ON BOTH RTLS
 # The testbench's rehearsal run, in the simulator, must fail on the released RTL and pass on the
@@ -185,3 +185,15 @@ $(ECO_TOP)/layers.txt: $(ECO_TOP)/finish/dgm_top.gds $(TOP)/finish/dgm_top.gds f
 
 .PHONY: eco-layers
 eco-layers: $(ECO_PIPE)/layers.txt $(ECO_TOP)/layers.txt
+
+# EQUIVALENCE OF THE REHEARSED PARTITION
+# The rehearsed partition's netlist against the patched RTL, as the released one is proved at
+# placement.
+$(ECO_PIPE)/finish/finish.v $(ECO_PIPE)/finish/finish.noscan.v &: $(ECO_PIPE)/finish/finish.odb flow/netlist.tcl
+	STAGE=finish $(call layout,flow/netlist.tcl,$(@D))
+
+$(eval $(call equivalence_rules,$(ECO_PIPE),dgm_pipe,$(addprefix $(ECO_SRC)/,$(PIPE_RTL)),$(PIPE_MACROS),core_clk half_clk,finish))
+$(ECO_PIPE)/equiv/inputs/reference.v: $(ECO_SRC)/patched
+
+.PHONY: eco-equiv-pipe
+eco-equiv-pipe: $(ECO_PIPE)/equiv/equivalent
