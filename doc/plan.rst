@@ -988,10 +988,10 @@ stitching, before electrical repair, the clock tree and the timing repairs
      - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1 and a TIELOx1 (13 cells, 5.7 um of row)
    * - grid
      - 7 columns by 3 rows over the rows west of the SRAMs (13.5 by 12.7 um), 21 clusters
-     - 12 along the port buffers' strip (28.8 um), 4 in each of the 8 channels north of the partitions (30.1 um), 4 columns by 24 rows east of the partitions (16.8 by 14.4 um), 140 clusters
+     - 16 along the port buffers' strip (21.6 um), each one column of cells next to the partitions, 4 in each of the 8 channels north of the partitions (30.1 um), 4 columns by 24 rows east of the partitions (16.8 by 14.4 um), 144 clusters
    * - spares
-     - 294, 1.9% of the 15,387 placed cells of release 1.1
-     - 1,680, 2.7% of the 59,942 placed cells of release 1.1
+     - 294, 1.86% of the placed cells (15,801 with the spares, release 1.2)
+     - 1,728, 2.79% of the placed cells (62,046 with the spares, release 1.2)
    * - flop clocks
      - one flop on ``core_clk`` and one on ``half_clk``, at the ports, ahead of the tree
      - the output of the top's core gate, where most core registers hang
@@ -1002,7 +1002,9 @@ lands within 6 um of one already taken is dropped. The partition's grid ends
 west of the SRAMs, so that no cluster stands in front of their pins. The cells
 of a cluster are dropped in four short rows about the point, legalized with the
 logic, and then held (FIRM), because in the top's crowded port strip later
-legalization had scattered a cluster over 13 um.
+legalization had scattered a cluster over 13 um. In that strip a cluster is one
+column of cells next to the partitions, since clusters held in its middle
+pushed the pipe ports' buffers and delay cells off their rows.
 
 Every input of a spare is tied low through the cluster's own TIELOx1, and every
 output is left open. The flops take D, SI and SE from the tie. They are of the
@@ -1023,7 +1025,8 @@ the level and every class that late fixes take (inverter, buffer, NAND2, NOR2,
 XOR or XNOR, AOI or OAI, an AO22 as the mux, scan flop). The grid leaves at
 most 13.2 um in the partition and 17.1 um east of the top's partitions from a
 cell to the nearest grid point, to which the cluster's extent (about 1.3 um)
-and legalization add. ``checks/spares.py`` measures coverage, share (1% to 3%
+and legalization add. The final layouts of release 1.2 read 16.85 um and
+18.12 um. ``checks/spares.py`` measures coverage, share (1% to 3%
 of the placed cells, taps and fill aside, spares included) and that every spare
 is tied and open, with every spare flop clocked, on the released layouts in
 ``make signoff``, and writes the spare map of the hand-off.
