@@ -56,6 +56,7 @@ PIPE_VIEW_FAST_LIB = $(FINAL_VIEWS)/dgm_pipe_fast.lib
 PIPE_GDS = $(PIPE)/finish/dgm_pipe.gds
 
 $(PIPE)/%: export LEVEL = dgm_pipe
+$(PIPE)/%: export BUILD = $(PIPE)
 $(PIPE)/%: export RTL_FILES = $(PIPE_RTL)
 $(PIPE)/%: export BLOCKS =
 $(PIPE)/%: export ADDITIONAL_LEFS = $(call macro_lef,$(PIPE_MACROS))
@@ -64,6 +65,7 @@ $(PIPE)/%: GDS_ALLOW_EMPTY = fakeregfile_.*
 $(PIPE)/%: ADDITIONAL_GDS =
 
 $(TOP)/%: export LEVEL = dgm_top
+$(TOP)/%: export BUILD = $(TOP)
 $(TOP)/%: export RTL_FILES = $(TOP_RTL)
 $(TOP)/%: export BLOCKS = dgm_pipe
 $(TOP)/%: export ADDITIONAL_LEFS = $(call macro_lef,$(TOP_MACROS)) $(wildcard $(PIPE_VIEW_LEF))

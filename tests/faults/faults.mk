@@ -1,8 +1,9 @@
 # FAULTS
 # Each own check must fail on a damaged input. make fault-NAME plants a fault in a copy of the
 # checkout under build/faults/NAME, whose build folder holds links to the stage files of this
-# one, and runs the check there. The files that the damage writes are copied in first, so that
-# no write goes back through a link into this build. The sign-off faults run the same damage
+# one, and runs the check there. The folders of the files that the damage writes are copied in
+# whole first, so that neither the damage nor a file that make rebuilds from it (the parasitics
+# and views of a damaged finish stage) writes back through a link into this build. The sign-off faults run the same damage
 # targets in a full copy of the project.
 FAULT_DIR = build/faults
 FAULT_STAGES = synth floorplan scan pdn place cts route finish
@@ -18,7 +19,8 @@ fault-$(1):
 	  if [ -d build/$$$$level/$$$$stage ]; then \
 	    mkdir -p $(FAULT_DIR)/$(1)/build/$$$$level && cp -rs $$$$(realpath build/$$$$level/$$$$stage) $(FAULT_DIR)/$(1)/build/$$$$level/; \
 	  fi; done; done
-	@cd $(FAULT_DIR)/$(1) && for file in $(2); do cp --remove-destination "$$$$(readlink -f $$$$file)" $$$$file; done
+	@cd $(FAULT_DIR)/$(1) && for dir in $$$$(for file in $(2); do dirname $$$$file; done | sort -u); do \
+	  rm -rf $$$$dir && cp -r "$$$$(realpath $(CURDIR)/$$$$dir)" $$$$dir; done
 	@$$(MAKE) --no-print-directory -C $(FAULT_DIR)/$(1) fault-damage-$(1)
 	@if $$(MAKE) --no-print-directory -C $(FAULT_DIR)/$(1) $(3) > $(FAULT_DIR)/$(1)/check.log 2>&1; then \
 	  echo "FAIL fault $(1): $(3) passed on the damaged input"; exit 1; fi
