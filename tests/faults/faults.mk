@@ -3,10 +3,15 @@
 # checkout under build/faults/NAME, whose build folder holds links to the stage files of this
 # one, and runs the check there. The folders of the files that the damage writes are copied in
 # whole first, so that neither the damage nor a file that make rebuilds from it (the parasitics
-# and views of a damaged finish stage) writes back through a link into this build. The sign-off faults run the same damage
+# and views of a damaged finish stage) writes back through a link into this build. The copy
+# keeps the checkout's dates, so that no rule that reads a script directly finds its linked
+# result older than the script. The sign-off faults run the same damage
 # targets in a full copy of the project.
 FAULT_DIR = build/faults
 FAULT_STAGES = synth floorplan scan pdn place cts route finish
+# Small results that a check's make may write again in any copy: copied, never linked.
+FAULT_OWN_COPIES = build/dgm_pipe/finish/views build/dgm_top/finish/views \
+  build/dgm_pipe/finish/dgm_pipe.max.spef build/dgm_pipe/finish/dgm_pipe.min.spef
 
 # $(1) fault, $(2) files that the damage writes, $(3) check target, $(4) line the check prints
 define fault_rule
@@ -14,13 +19,13 @@ define fault_rule
 fault-$(1):
 	@rm -rf $(FAULT_DIR)/$(1)
 	@mkdir -p $(FAULT_DIR)/$(1)
-	@git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(FAULT_DIR)/$(1)
+	@git ls-files -z --cached --others --exclude-standard | xargs -0 cp --preserve=timestamps --parents -t $(FAULT_DIR)/$(1)
 	@for level in dgm_pipe dgm_top; do for stage in $(FAULT_STAGES); do \
 	  if [ -d build/$$$$level/$$$$stage ]; then \
 	    mkdir -p $(FAULT_DIR)/$(1)/build/$$$$level && cp -rs $$$$(realpath build/$$$$level/$$$$stage) $(FAULT_DIR)/$(1)/build/$$$$level/; \
 	  fi; done; done
-	@cd $(FAULT_DIR)/$(1) && for dir in $$$$(for file in $(2); do dirname $$$$file; done | sort -u); do \
-	  rm -rf $$$$dir && cp -r "$$$$(realpath $(CURDIR)/$$$$dir)" $$$$dir; done
+	@cd $(FAULT_DIR)/$(1) && for dir in $$$$(for file in $(2); do dirname $$$$file; done | sort -u) $(FAULT_OWN_COPIES); do \
+	  if [ -e $(CURDIR)/$$$$dir ]; then rm -rf $$$$dir && cp -rp "$$$$(realpath $(CURDIR)/$$$$dir)" $$$$dir; fi; done
 	@$$(MAKE) --no-print-directory -C $(FAULT_DIR)/$(1) fault-damage-$(1)
 	@if $$(MAKE) --no-print-directory -C $(FAULT_DIR)/$(1) $(3) > $(FAULT_DIR)/$(1)/check.log 2>&1; then \
 	  echo "FAIL fault $(1): $(3) passed on the damaged input"; exit 1; fi
