@@ -207,7 +207,7 @@ from the mean clock arrival at the port registers, not from the pin. The chip
 therefore balances the pipes' and the APB master's port flops against the
 timing views, whose arcs are taken from the routed layout with its clock
 trees. Figures at the slow corner, from ``make check-clocks-top`` on the
-layouts of release 1.1 (run record *Hand-off views of release 1.1*):
+layouts of release 1.2 (run record *Spare cells and ECO rehearsal of release 1.2*):
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +217,13 @@ layouts of release 1.1 (run record *Hand-off views of release 1.1*):
      - measured
      - limit
    * - core_clk insertion, top registers and partition registers
-     - 455.7 and 450.7 ps
+     - 481.1 and 463.5 ps
      - 595 ps
    * - half_clk and quarter_clk insertion
-     - 483.6 and 447.6 ps
+     - 480.4 and 473.0 ps
      - 714 ps
    * - ring_clk at its pin
-     - 577.4 ps
+     - 597.1 ps
      - 714 ps
 
 ring_clk
@@ -381,7 +381,7 @@ no test patterns beyond shifting were made or checked. There are eight chains,
 * In func, ``scan_out`` follows the functional state of its last flop and
   toggles. Nothing may rely on it outside shift.
 
-Chain figures of the routed layouts of release 1.1. The chain lengths are those
+Chain figures of the routed layouts of release 1.2. The chain lengths are those
 that ``make check-scan-pipe check-scan-top`` shifted through, and the latch
 counts are those of the placement stage's log.
 
@@ -403,10 +403,11 @@ counts are those of the placement stage's log.
      - 15 between branches
    * - scan_clk cycles per load
      - 4,199, 42.0 us at 100 MHz
+   * - spare flops, on no chain
+     - 42 per partition, 144 in the top
 
-In the top's sign-off on the same layouts, shift mode has setup +2.52 ns and
-hold +22.1 ps at SS and +7.5 ps at FF (run record *Hand-off views of release
-1.1*).
+In the top's sign-off on the same layouts, shift mode has setup +2.51 ns and
+hold +17.4 ps at SS and +9.0 ps at FF (run record *Spare cells and ECO rehearsal of release 1.2*).
 
 Entry:
 
@@ -448,9 +449,8 @@ The top's supply pins are its M7 straps, a VDD and VSS pair every 10.8 um
 across the die width (18 pairs). A partition's supply pins are its M5 straps,
 which the top's M6 straps take.
 
-The sign-off power of the block is 279.1 mW at the workload's activity, with
-each partition counted at its own run's figure and every SRAM at 2 mW (run
-record *Hand-off views of release 1.1*). That is about 0.40 A a rail at 0.70 V.
+The sign-off power of the block is 280.5 mW at the workload's activity, with
+each partition counted at its own run's figure and every SRAM at 2 mW (run record *Spare cells and ECO rehearsal of release 1.2*). That is about 0.40 A a rail at 0.70 V.
 
 Chip grid
 ---------
@@ -465,9 +465,9 @@ sign-off configuration. The analysis treats each feed point as an ideal source,
 so the drop in the chip grid down to the M7 vias is not in these figures.
 
 A sparser chip grid raises the top's drop over its share. With M8 every
-21.6 um, the top of release 1.1 reads 2.69% on VDD and 2.79% on VSS with the
-lines from y = 5.4 um (``make ir-wide``). The layouts of release 1.0 read the
-same, and 2.58% and 2.81% with the lines from y = 16.2 um (run record *M7
+21.6 um, the top of release 1.2 reads 2.70% VDD and 2.79% VSS with the
+lines from y = 5.4 um (``make ir-wide``). The layouts of release 1.1 read 2.69%
+and 2.79%, and those of release 1.0 the same, and 2.58% and 2.81% with the lines from y = 16.2 um (run record *M7
 straps over the batch SRAM column*). The worst drop lies on the six batch SRAMs at the east edge, whose
 column has one M7 pair over its west part, so each M7 segment between two M8
 lines carries the column's 17 mA twice as far. Two more M7 pairs over the
@@ -505,8 +505,7 @@ add. Percentages are of the typical corner's 0.70 V.
      - 1.0% (7 mV)
      - 0.29% on the worse rail
 
-The figures come from the sign-off runs of release 1.1 (run record *Hand-off
-views of release 1.1*), which read the same drop as those of release 1.0. A cell inside a partition therefore sees at most
+The figures come from the sign-off runs of release 1.2 (run record *Spare cells and ECO rehearsal of release 1.2*), which read the same drop as those of releases 1.0 and 1.1. A cell inside a partition therefore sees at most
 1.77% + 0.29% = 2.06% below the feed points. All of these rest on 2 mW an SRAM
 and the SRAMs' typical-only view, so they are estimates.
 
@@ -544,8 +543,8 @@ figures rest on it and are estimates:
 
 * setup and hold on every path into or out of an SRAM, at both levels
 * the clock figures that include SRAM clock pins, such as the partition's half
-  skew of 43.3 ps (run record *Hand-off views of release 1.1*)
-* the block's power of 279.1 mW and every IR drop in Power
+  skew of 27.6 ps (run record *Spare cells and ECO rehearsal of release 1.2*)
+* the block's power of 280.5 mW and every IR drop in Power
 * the Liberty views at SS and FF wherever an SRAM lies inside an arc
 
 
@@ -651,6 +650,10 @@ optimistic:
      - 10 ps
      - the reset arcs are taken with ideal clocks, whose sharp edge at the
        synchronizer gives a larger setup time than the routed tree's
+   * - ``dgm_top`` ``apb_psel`` (hold)
+     - 10 ps
+     - the same reading of the conditional arcs of the AO32x1 on the hold path
+       into the held write data (5.1 ps at SS in release 1.2)
    * - ``dgm_pipe`` ``head_pop``
      - 15 ps
      - the view writer's timer takes the fastest of a cell's several arcs
@@ -660,7 +663,8 @@ optimistic:
 with the hand-off constraints and, for the top, the parent's lines, and puts
 each port group beside the routed layout timed with its netlist and
 parasitics. Worst difference over the port groups, view less layout, in the
-release run (run record *Hand-off views of release 1.1*):
+release run of release 1.2 (run record *Spare cells and ECO rehearsal of
+release 1.2*):
 
 .. list-table::
    :header-rows: 1
@@ -670,28 +674,28 @@ release run (run record *Hand-off views of release 1.1*):
      - most pessimistic group (ps)
      - verdict
    * - dgm_top SS
-     - 0.2
-     - 27.9
+     - 0.3
+     - 28.2
      - pass
    * - dgm_top TT
-     - 0.3
-     - 21.4
+     - 0.2
+     - 21.8
      - pass
    * - dgm_top FF
-     - 0.3
-     - 17.1
+     - 0.2
+     - 17.5
      - pass
    * - dgm_pipe SS
-     - 0.6
-     - 13.3
+     - 0.8
+     - 13.2
      - pass
    * - dgm_pipe TT
-     - 0.5
+     - 0.8
      - 9.4
      - pass
    * - dgm_pipe FF
-     - 0.6
-     - 7.3
+     - 0.9
+     - 7.2
      - pass
 
 Constraints
@@ -736,7 +740,8 @@ must do the same::
 
     sed '/when : "(ENA) + (!ENA \* SE)";/d' asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib > copy.lib
 
-Worst slacks of the fresh session against the sign-off, in the release run:
+Worst slacks of the fresh session against the sign-off, in the release run of
+release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -746,52 +751,52 @@ Worst slacks of the fresh session against the sign-off, in the release run:
      - hold, hand-off / sign-off (ps)
      - verdict
    * - dgm_top func SS
-     - 38.1 / 38.1
-     - 26.6 / 26.6
+     - 67.6 / 67.6
+     - 19.7 / 19.7
      - pass
    * - dgm_top func TT
-     - 173.9 / 173.9
-     - 15.0 / 15.0
+     - 194.5 / 194.5
+     - 14.0 / 14.0
      - pass
    * - dgm_top func FF
-     - 247.4 / 247.4
-     - 7.5 / 7.5
+     - 247.0 / 247.0
+     - 9.0 / 9.0
      - pass
    * - dgm_top shift SS
-     - 2516.5 / 2516.5
-     - 22.1 / 22.1
+     - 2512.0 / 2512.0
+     - 17.4 / 17.4
      - pass
    * - dgm_top shift TT
-     - 2590.3 / 2590.3
-     - 15.0 / 15.0
+     - 2584.9 / 2584.9
+     - 14.1 / 14.1
      - pass
    * - dgm_top shift FF
-     - 2629.3 / 2629.3
-     - 7.5 / 7.5
+     - 2625.3 / 2625.3
+     - 9.0 / 9.0
      - pass
    * - dgm_pipe func SS
-     - 106.6 / 106.6
-     - 27.7 / 27.7
+     - 82.8 / 82.8
+     - 28.7 / 28.7
      - pass
    * - dgm_pipe func TT
-     - 145.4 / 145.4
-     - 15.7 / 15.7
+     - 143.0 / 143.0
+     - 16.2 / 16.2
      - pass
    * - dgm_pipe func FF
-     - 167.0 / 167.0
-     - 8.8 / 8.8
+     - 164.8 / 164.8
+     - 9.3 / 9.3
      - pass
    * - dgm_pipe shift SS
-     - 2567.7 / 2567.7
-     - 27.7 / 27.7
+     - 2565.2 / 2565.2
+     - 28.7 / 28.7
      - pass
    * - dgm_pipe shift TT
-     - 2605.7 / 2605.7
-     - 15.7 / 15.7
+     - 2603.7 / 2603.7
+     - 16.2 / 16.2
      - pass
    * - dgm_pipe shift FF
-     - 2626.7 / 2626.7
-     - 9.4 / 9.4
+     - 2625.0 / 2625.0
+     - 9.3 / 9.3
      - pass
 
 A flat reading with the partition's netlist and parasitics on every instance
@@ -809,5 +814,68 @@ netlists only by the sign-off's tracing of its metal to the cells' pins.
 
 In the release run::
 
-    PASS supply netlist dgm_pipe: 62531 instances, 125062 supply pins on VDD/VSS, 47142 physical cells, equal to dgm_pipe sign-off netlist and hand-off dgm_pipe/dgm_pipe.v (3 s)
-    PASS supply netlist dgm_top: 541732 instances, 1083464 supply pins on VDD/VSS, 481766 physical cells, equal to dgm_top sign-off netlist and hand-off dgm_top/dgm_top.v (21 s)
+    PASS supply netlist dgm_pipe: 61121 instances, 122242 supply pins on VDD/VSS, 45297 physical cells, equal to dgm_pipe sign-off netlist and hand-off dgm_pipe/dgm_pipe.v (3 s)
+    PASS supply netlist dgm_top: 538935 instances, 1077870 supply pins on VDD/VSS, 476721 physical cells, equal to dgm_top sign-off netlist and hand-off dgm_top/dgm_top.v (22 s)
+
+ECO
+===
+
+Both levels carry spare cells for a late functional fix on metal alone. Their
+places are in the spare map of each level (``dgm_pipe.spares.tsv`` and
+``dgm_top.spares.tsv`` in the hand-off), one line a cell with its instance,
+master, position in um (lower left corner, in the level's own coordinates) and
+cluster. Each cluster's inputs are tied low through its own TIELOx1, whose
+line also stands in the map, and its outputs are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - dgm_pipe
+     - dgm_top
+   * - clusters
+     - 21, on a grid of 7 columns and 3 rows west of the SRAMs (294 spares)
+     - 144: 16 in the port buffers' strip, 4 in each channel north of a partition, 4 columns of 24 east of the partitions (1,728 spares)
+   * - per cluster
+     - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 XNOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 2 SDFHx1
+     - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1
+   * - spare flops clocked by
+     - ``core_clk`` (first) and ``half_clk`` (second)
+     - the top's core gate
+   * - worst reach from a logic cell to a whole cluster
+     - 16.85 um
+     - 18.12 um
+
+An ECO that uses a spare flop must take care of three things that the spare
+does not give it:
+
+* Clock. The flop is on its tree from reset. At the top every spare flop is on
+  the core branch, so a register of the half, quarter or APB domain needs its
+  clock pin moved to the nearest leaf net of that clock, on metal, and the
+  clock, crossing and flat timing must be checked again.
+* Reset. The flop has no reset pin. The fix gives it its reset value through
+  its D logic, from the level's synchronized reset, as every register of the
+  design does.
+* Scan. The flop is on no chain, and its SE and SI stay tied low. In shift mode
+  it loads D, so it neither breaks a chain nor is tested by one, and the
+  patterns of the base lose the new logic's coverage.
+
+The rehearsal of release 1.2 (run record *Spare cells and ECO rehearsal of
+release 1.2*) changed, layer by layer against the released GDS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - layers that differ
+   * - dgm_pipe
+     - M1, V1, M2, V2, M3, V3, M4, V4, M5
+   * - dgm_top (its own cell, the partitions left out)
+     - M1, V1, M2, V2, M3, V3, M4, V4, M5
+
+Every other layer, the cells and the fill are those of the release. A patch
+input that taps a long existing net makes that whole net routed again on M1 to
+M5, so M5 and V4 can change where a fix reads such a net. M6 and above never
+change.

@@ -2,6 +2,139 @@
 Oryx-DGM release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 hands off the design of release 1.1 with spare cells at both
+levels and a metal-only ECO flow that was rehearsed once at each level on the
+released layouts. Its figures come from one ``make release`` on commit 70d22d4
+from a fresh clone with an empty build folder, and one ``make eco-rehearsal`` on
+its build (run record *Spare cells and ECO rehearsal of release 1.2*).
+
+What changed:
+
+* A flow stage after global placement puts clusters of tied, open spare cells
+  on a grid over each level: 294 in 21 clusters in the partition (1.86% of its
+  placed cells) and 1,728 in 144 clusters in the top (2.79%), every logic cell
+  within 20 um of a cluster that holds every spare master. The partition's
+  clusters hold a flop on each of its clocks, the top's one on its core branch.
+  ``make report-cells`` counts the spares as their own class, and the hand-off
+  gains a spare map of each level.
+* The partition's repair keeps its pipe inputs 150 ps inside their budget, so
+  that the top keeps the setup room that its hold delay cells on the pipe
+  inputs need.
+* ``make eco-pipe`` and ``make eco-top`` take a functional change given as a
+  patch under ``eco/`` to the released routed database of a level and make it
+  on the spares alone, routing only the changed nets. ``make eco-rehearsal``
+  signs both rehearsals off with their own configurations, which hold the
+  locked limits and ``[frozen]``.
+* The RTL (frozen at b7622b8), the constraints, the outlines and the
+  floorplans are those of release 1.1. Both levels were laid out again, and
+  the record rows of both were renewed.
+
+Signed-off results of release 1.2
+---------------------------------
+
+Worst slack at each corner, in ps unless marked, from the release run, with
+release 1.1 beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - verdict
+     - setup SS / FF
+     - hold SS / FF
+     - release 1.1
+   * - ``dgm_pipe``, func
+     - SIGNOFF PASS
+     - +82.8 / +164.8
+     - +28.7 / +9.3
+     - +106.6 / +167.0, +27.7 / +8.8
+   * - ``dgm_pipe``, shift
+     - SIGNOFF PASS
+     - +2.565 ns / +2.625 ns
+     - +28.7 / +9.3
+     - +2.568 ns / +2.627 ns, +27.7 / +9.4
+   * - ``dgm_top``, func
+     - SIGNOFF PASS
+     - +67.6 / +247.0
+     - +19.7 / +9.0
+     - +38.1 / +247.4, +26.6 / +7.5
+   * - ``dgm_top``, shift
+     - SIGNOFF PASS
+     - +2.512 ns / +2.625 ns
+     - +17.4 / +9.0
+     - +2.517 ns / +2.629 ns, +22.1 / +7.5
+
+* Flat timing across the hierarchy: func setup +62.9 ps at SS, hold +9.0 ps at
+  FF; shift hold +5.6 ps at SS and +6.1 ps at FF (release 1.1: +30.2, +8.5,
+  +16.3 and +8.5 ps).
+* Core insertion 481.1 ps (limit 595 ps), skew at most 39.9 ps per clock and
+  level (limit 80 ps), crossing skew 31.9 ps over 49,361 register pairs (limit
+  80 ps).
+* Static drop 1.61% and 1.77% in the top with the chip's M8 straps every
+  10.8 um, 0.29% in the partition. Sign-off power 280.5 mW (279.1 mW in release
+  1.1).
+* 188,766 placed cells in the chip (15,822 a partition and 62,190 in the top,
+  spares and their ties included), 202,069 with taps, and 32 SRAMs.
+
+ECO rehearsal of release 1.2
+----------------------------
+
+Each level's change of ``eco/README`` was made on the released layout from its
+spares alone and signed off with its own configuration (``make eco-rehearsal``
+on the release run's build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - spares used
+     - layers changed
+     - setup SS, hold FF against the release (ps)
+   * - ``dgm_pipe``
+     - SIGNOFF PASS, frozen
+     - 14 gates and 3 flops, at most 14.4 um from the changed register
+     - M1 to M5, V1 to V4
+     - +82.8 / +82.8, +9.2 / +9.3
+   * - ``dgm_top``
+     - SIGNOFF PASS, frozen
+     - 14 gates and 1 flop, at most 11.1 um
+     - M1 to M5, V1 to V4 (its own cell)
+     - +67.6 / +67.6, +9.0 / +9.0
+
+Both are proved equivalent to their patched netlists, the top also to its
+patched RTL register by register. The partition's rehearsed netlist is proved
+equal to its patched RTL by ``make eco-equiv-pipe``. The rehearsals are not
+part of the released function.
+
+Hand-off of release 1.2
+-----------------------
+
+The files are those of release 1.1 with a spare map of each level
+(``dgm_pipe.spares.tsv``, ``dgm_top.spares.tsv``). ``MANIFEST`` names the
+release.
+
+Known limitations of release 1.2
+--------------------------------
+
+* Every SRAM figure (timing, power, IR) rests on typical-only models and is an
+  estimate.
+* The ring reaches about 98% of its rate with uniformly random types (design
+  review, case (c)).
+* The top's static drop meets its share only with the chip's M8 straps every
+  10.8 um over the block.
+* The views are pessimistic within the margins that their headers state.
+* The top's spare flops are all on the core branch, and moving one to another
+  clock for a fix has not been rehearsed. Spare flops are off the scan chains.
+* A metal-only change that taps a long net can change M5 and V4 as well as M1
+  to M4, as both rehearsals did.
+* The netlist with supplies is compared with the sign-off's netlist, since
+  the kit has no LVS deck.
+* Capture mode is not timed, and no test patterns are delivered.
+
 Release 1.1
 ===========
 

@@ -180,6 +180,96 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 8,086.0 own cells (73.8% with partitions)
+   * - *Spare cells and ECO rehearsal of release 1.2* (clusters held in the port strip)
+     - dgm_top
+     - clock tree, stopped
+     - -232.4
+     - -2,653.0
+     - -15.3 (FF)
+     - -
+     - -
+     - -
+   * - *Spare cells and ECO rehearsal of release 1.2* (type bits slow in the partition)
+     - dgm_top
+     - route, stopped
+     - +39.7 (flow)
+     - 0
+     - -14.4 (FF, flow)
+     - 0
+     - 0
+     - -
+   * - *Spare cells and ECO rehearsal of release 1.2* (record run)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, record
+     - +82.8
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 2,424.1 (65.4%)
+   * - *Spare cells and ECO rehearsal of release 1.2* (record run)
+     - dgm_top
+     - GDS, SIGNOFF PASS, record
+     - +67.6
+     - 0
+     - +9.0 (FF, func); +9.0 (FF, shift)
+     - 0
+     - 0
+     - 8,248.2 own cells (73.6% with partitions)
+   * - *Spare cells and ECO rehearsal of release 1.2* (rehearsal record run)
+     - dgm_pipe_eco
+     - GDS, SIGNOFF PASS, record, frozen
+     - +82.8
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 2,424.1 (the same cells)
+   * - *Spare cells and ECO rehearsal of release 1.2* (rehearsal record run)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, record, frozen
+     - +67.6
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 8,248.2 (the same cells)
+   * - *Spare cells and ECO rehearsal of release 1.2* (release run)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release
+     - +82.8
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 2,424.1 (65.4%)
+   * - *Spare cells and ECO rehearsal of release 1.2* (release run)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release
+     - +67.6
+     - 0
+     - +9.0 (FF, func); +9.0 (FF, shift)
+     - 0
+     - 0
+     - 8,248.2 own cells (73.6% with partitions)
+   * - *Spare cells and ECO rehearsal of release 1.2* (rehearsal run on the release build)
+     - dgm_pipe_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +82.8
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 2,424.1 (the same cells)
+   * - *Spare cells and ECO rehearsal of release 1.2* (rehearsal run on the release build)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +67.6
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 8,248.2 (the same cells)
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
@@ -187,6 +277,7 @@ routed top in *Own clock, crossing and flat checks on the routed top*.
 Each own check was seen to fail on a damaged input in *Own checks on damaged
 inputs*. The hand-off views and their timing in a fresh session are recorded in
 *Hand-off views and the new-user timing check*. The signed-off figures of
-release 1.0 come from *Clean rebuild of both levels*, and those of release 1.1,
+release 1.0 come from *Clean rebuild of both levels*, those of release 1.1,
 with the traced and mended hand-off views, from *Hand-off views of release
-1.1*.
+1.1*, and those of release 1.2, with the spare cells and the ECO rehearsals,
+from *Spare cells and ECO rehearsal of release 1.2*.
