@@ -65,7 +65,7 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | scan shift through every chain | all chains | 4 partition chains of 792, 8 top chains of up to 4,199; spare flops off the chains | `make check-scan-pipe check-scan-top` |
 | bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition, 29 of 30 top mutants | sign-off runs |
 | spare cells, 1% to 3% of the placed cells | every cell within 20 um of a whole cluster | 294 partition (1.86%, worst 16.85 um), 1,728 top (2.79%, worst 18.12 um) | `make check-spares-pipe check-spares-top` |
-| own checks fail on a damaged input | every own check | 19 faults, each caught (3 of them on the new spare check); 9 and 7 planted and caught by the sign-off runs; 8 faults of the hand-off checks, each caught | `make faults`, sign-off `faults`, `make handoff-wrapper-faults handoff-supply-faults` |
+| own checks fail on a damaged input | every own check | 19 faults, each caught (3 of them on the new spare check), and 8 faults of the hand-off checks, each caught, on the development build of the same flow; 9 and 7 planted and caught by the release run's sign-off | `make faults`, sign-off `faults`, `make handoff-wrapper-faults handoff-supply-faults` |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe` |
 | placed cells (without fill and taps) | about 193,000 with taps | 15,822 partition and 62,190 top, spares and their ties included, 188,766 chip (202,069 with taps) | `make report-cells` |
 | hand-off timed in a fresh session against the sign-off | within 2 ps | 12 of 12 cases equal to the sign-off within 0.1 ps (two levels, two modes, SS, TT and FF) | `make handoff-check` |
