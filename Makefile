@@ -523,6 +523,36 @@ build/%/finish/cells.rpt: build/%/finish/finish.odb flow/cell_report.tcl
 report-cells: $(PIPE)/finish/cells.rpt $(TOP)/finish/cells.rpt
 	@cat $^
 
+# HOLD CELLS BY CLASS
+# Each hold cell of a level's final layout on the path it repairs, one mode and corner a session
+# (the partition alone, the top flat), then a table by class with the power of the sign-off's
+# power run. The table reads the sign-off runs in SIGNOFF_OUT.
+HOLD_SESSIONS = func_fast func_slow shift_fast shift_slow
+hold_session = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) REPORT=$(2) LEVEL=$(3)
+
+$(PIPE)/checks/hold_%.tsv: $(PIPE)/finish/finish.odb checks/hold_cells.tcl $(TIMING_CHECK_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call hold_session,$*,$@,dgm_pipe) $(pipe_timing) $(PNR) checks/hold_cells.tcl > $(@D)/hold_$*.log 2>&1
+
+$(TOP)/checks/hold_%.tsv: $(PIPE)/finish/finish.odb $(TOP_FINAL) checks/hold_cells.tcl $(TIMING_CHECK_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call hold_session,$*,$@,dgm_top) $(top_timing) $(PNR) checks/hold_cells.tcl > $(@D)/hold_$*.log 2>&1
+
+hold_table = python3 checks/hold_table.py --level $(1) --sessions $(filter %.tsv,$^) --lef $(SC_LEF) \
+  --power $(SIGNOFF_OUT)/$(1)/power/instances.tsv --report $(SIGNOFF_OUT)/$(1)/report.json \
+  --cells build/$(1)/checks/hold_cells.tsv $(2) > $@.new || { cat $@.new; exit 1; }; mv $@.new $@
+
+$(PIPE)/checks/hold_table.txt: $(foreach session,$(HOLD_SESSIONS),$(PIPE)/checks/hold_$(session).tsv) checks/hold_table.py FORCE
+	$(call hold_table,dgm_pipe,)
+
+$(TOP)/checks/hold_table.txt: $(foreach session,$(HOLD_SESSIONS),$(TOP)/checks/hold_$(session).tsv) $(PIPE)/checks/hold_table.txt \
+  checks/hold_table.py FORCE
+	$(call hold_table,dgm_top,--partition-table $(PIPE)/checks/hold_table.txt)
+
+.PHONY: report-hold-cells
+report-hold-cells: $(PIPE)/checks/hold_table.txt $(TOP)/checks/hold_table.txt
+	@cat $^
+
 # SIGN-OFF OF EVERY LEVEL
 # The partition first, since the top's levels check reads its run, then the own scripts.
 # Every step runs, and the target fails if any of them failed.
