@@ -84,7 +84,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-LAYOUT_SCRIPTS = flow/setup.tcl
+LAYOUT_SCRIPTS = flow/setup.tcl tools/hooks.tcl
 
 # STAGES OF ONE LEVEL
 # $(1) level folder, $(2) level name, $(3) RTL, $(4) views of blocks
@@ -553,13 +553,41 @@ $(TOP)/checks/hold_table.txt: $(foreach session,$(HOLD_SESSIONS),$(TOP)/checks/h
 report-hold-cells: $(PIPE)/checks/hold_table.txt $(TOP)/checks/hold_table.txt
 	@cat $^
 
+# HOLD-CELL TARGETS
+# Release 1.3 holds each level to half of its release 1.2 hold-cell area (111.6 um2 a partition,
+# 1,037.0 um2 at the top), the top to half of its 13,497 hold cells, and the block, each partition
+# counted eight times, to half of its 24,449. The partitions repair their pipe inputs' hold, so
+# no hold cell of the top may stand on a net into a partition's pipe input.
+HOLD_MAX_AREA_PIPE = 55.8
+HOLD_MAX_AREA_TOP = 518.5
+HOLD_MAX_CELLS_TOP = 6700
+HOLD_MAX_CELLS_BLOCK = 12200
+HOLD_MAX_CELLS_PIPE = $(HOLD_MAX_CELLS_BLOCK)
+hold_budget = python3 checks/hold_budget.py --level $(1) --def build/$(1)/finish/finish.def --lef $(SC_LEF) \
+  --max-cells $(HOLD_MAX_CELLS_$(2)) --max-area $(HOLD_MAX_AREA_$(2))
+
+$(PIPE)/checks/hold_budget: $(PIPE)/finish/finish.odb checks/hold_budget.py FORCE
+	@mkdir -p $(@D)
+	@$(call hold_budget,dgm_pipe,PIPE)
+	@touch $@
+
+$(TOP)/checks/hold_budget: $(TOP)/finish/finish.odb $(PIPE)/finish/finish.odb checks/hold_budget.py FORCE
+	@mkdir -p $(@D)
+	@$(call hold_budget,dgm_top,TOP) --partition-def $(PIPE)/finish/finish.def --partitions 8 \
+	  --max-block-cells $(HOLD_MAX_CELLS_BLOCK) --no-hold-pins 'u_pipe[0-7]/pipe_(data\[[0-9]+\]|valid)' 
+	@touch $@
+
+.PHONY: check-hold-pipe check-hold-top
+check-hold-pipe: $(PIPE)/checks/hold_budget
+check-hold-top: $(TOP)/checks/hold_budget
+
 # SIGN-OFF OF EVERY LEVEL
 # The partition first, since the top's levels check reads its run, then the own scripts.
 # Every step runs, and the target fails if any of them failed.
 OWN_CHECKS = phase checks-sim check-placed-pipe check-placed-top check-floorplan-pipe check-floorplan-top \
              equiv-pipe check-clocks-pipe check-clocks-top check-crossings-pipe check-crossings-top \
              check-flat check-scan-pipe check-scan-top check-slvt check-spares-pipe check-spares-top \
-             report-cells ir-wide
+             check-hold-pipe check-hold-top report-cells ir-wide
 
 .PHONY: signoff
 signoff:

@@ -34,9 +34,25 @@ proc read_parasitics {} {
   }
 }
 
-read_sdc constraints/$design.$mode.sdc
+# Linked with its partitions, the top reads a copy of its constraints that takes the mean over its
+# own registers (checks/top_mean.tcl), written beside the report.
+set constraints constraints/$design.$mode.sdc
+if {[info exists ::env(BLOCK_SPEFS)]} {
+  set source [open $constraints]
+  set text [read $source]
+  close $source
+  if {![regsub {(source /opt/signoff/sdc.tcl\n)} $text "\\1source checks/top_mean.tcl\n" text]} {
+    error "$constraints does not source the sign-off helper"
+  }
+  set constraints [file dirname $::env(REPORT)]/[file rootname [file tail $::env(REPORT)]].sdc
+  set copy [open $constraints w]
+  puts -nonewline $copy $text
+  close $copy
+}
+
+read_sdc $constraints
 read_parasitics
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 read_parasitics

@@ -32,9 +32,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst half_rs
 set_load 5 [all_outputs]
 
 # PIPE PORT
+# The pipe inputs' minimum is the hold budget between the levels. The partition alone repairs
+# their hold, and the top's trunk can bring them up to 30 ps before this partition's mean.
 set core_mean [at_mean_arrival core_clk]
 set_input_delay {*}$core_mean -max 440 [get_ports {pipe_data* pipe_valid}]
-set_input_delay {*}$core_mean -min 0 [get_ports {pipe_data* pipe_valid}]
+set_input_delay {*}$core_mean -min -30 [get_ports {pipe_data* pipe_valid}]
 set_output_delay {*}$core_mean -max 440 [get_ports pipe_pause]
 set_output_delay {*}$core_mean -min 0 [get_ports pipe_pause]
 

@@ -26,9 +26,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst half_rs
 set_load 5 [all_outputs]
 
 # PORTS
+# The pipe inputs keep the hold budget between the levels, as in functional mode.
 set scan_mean [at_mean_arrival scan_clk]
-set inputs [get_ports {pipe_data* pipe_valid core_rst half_rst cfg_* head_pop scan_in*}]
+set pipe_inputs [get_ports {pipe_data* pipe_valid}]
+set inputs [get_ports {core_rst half_rst cfg_* head_pop scan_in*}]
 set outputs [all_outputs]
+set_input_delay {*}$scan_mean -max 2000 $pipe_inputs
+set_input_delay {*}$scan_mean -min -30 $pipe_inputs
 set_input_delay {*}$scan_mean -max 2000 $inputs
 set_input_delay {*}$scan_mean -min 0 $inputs
 set_output_delay {*}$scan_mean -max 2000 $outputs

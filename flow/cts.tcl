@@ -4,8 +4,14 @@ source flow/scenes.tcl
 
 # PORT BUFFERS
 # Every signal port meets a buffer of its own at the edge, which the top's view of the
-# partition and its checks expect. Placement left the ports on the logic.
+# partition and its checks expect. Placement left the ports on the logic. The pipe inputs' port
+# buffers are delay cells (see the settings).
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port [get_ports {pipe_data* pipe_valid}] {
+  foreach pin [[[[ord::get_db_block] findBTerm [get_name $port]] getNet] getITerms] {
+    replace_cell [[$pin getInst] getName] $pipe_input_port_buffer
+  }
+}
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -32,9 +38,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 report_cts -out_file $build/cts/tree.rpt
 
 # SRAMS ON THE REGISTER TREES
-# Each SRAM clock pin gets a twin of the register leaf buffer of its clock nearest to it, fed
-# from the same branch and placed beside the pin, so that the SRAM is clocked at the depth of
-# the registers. Joined to the branch directly, its load would slow the registers below it.
+# Each SRAM clock pin gets a twin of the register leaf buffer of its clock nearest to it, placed
+# beside the pin. Joined to the branch directly, its load would slow the registers below it. The
+# twin is fed the settings' number of levels above that leaf's branch, so that the SRAM is
+# clocked ahead of the registers that write it, whose paths then meet the SRAM's hold.
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 foreach entry $sram_clock_pins {
   lassign $entry sram_pin clock_net
@@ -54,7 +61,7 @@ foreach entry $sram_clock_pins {
       set best $distance
     }
   }
-  $sram_pin connect [[$nearest findITerm A] getNet]
+  $sram_pin connect [sram_clock_feed $nearest]
   set pin_name "[[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"
   insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [[$nearest getMaster] getName] \
     -location [list [expr {$pin_x * $to_um - $sram_clock_offset}] [expr {$pin_y * $to_um}]] \
@@ -109,7 +116,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 tighten_pipe_inputs
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+hold_repair
 detailed_placement
 check_placement -verbose
 load_tree_timing

@@ -58,6 +58,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set sram_clock_offset 1.0
+# The SRAM models ask 50 ps of hold at every corner. Fed one level above the leaves, each SRAM
+# clock comes about 20 ps ahead of its registers, and the SRAM inputs have over 500 ps of setup.
+set sram_clock_lift 1
 set clock_pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_pad_depth 2.0
 
@@ -70,6 +73,15 @@ set setup_margin 10
 set hold_margin 10
 set pipe_input_budget 440
 set pipe_input_room 150
+# Hold repair alone takes the delay cells, which give the most delay for their area.
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_at_macros BUFx2_ASAP7_75t_L
+
+# PIPE INPUT HOLD
+# The partition alone repairs the pipe inputs' hold, against the budget between the levels in
+# the constraints. Their port buffers are delay cells, which give each input about 20 ps of it
+# without a further cell.
+set pipe_input_port_buffer HB4xp67_ASAP7_75t_L
 
 # ROUTING
 # Pin access takes its share of M2 and M3. M4 and M5 keep more of their tracks, since the

@@ -92,16 +92,17 @@ set clock_max_skew 30
 set trunk_offset 2.0
 set trunk_repeaters 2
 set sram_clock_offset 1.0
+# The SRAM models ask 50 ps of hold at every corner. Fed one level above the leaves, each SRAM
+# clock comes about 20 ps ahead of its registers, and the SRAM inputs have over 500 ps of setup.
+set sram_clock_lift 1
 set clock_pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 10
-# Pipe inputs keep 30 ps of hold against the views, for the 16 ps that flat timing reads less,
-# and take a delay cell only where 60 ps of setup is left.
-set pipe_hold_margin 30
-set pipe_delay_setup_room 60
-set pipe_delay_cell BUFx2_ASAP7_75t_L
+# Hold repair alone takes the delay cells, which give the most delay for their area.
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_at_macros BUFx2_ASAP7_75t_L
 
 # ROUTING
 # The trunk runs on M6 and M7, the only layers that cross the partitions.

@@ -458,9 +458,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 report_cts -out_file $build/cts/tree.rpt
 
 # SRAMS ON THE REGISTER TREES
-# Each SRAM clock pin gets a twin of the register leaf buffer of its clock nearest to it, fed
-# from the same branch and placed beside the pin, so that the SRAM is clocked at the depth of
-# the registers.
+# Each SRAM clock pin gets a twin of the register leaf buffer of its clock nearest to it, placed
+# beside the pin and fed the settings' number of levels above that leaf's branch, so that the
+# SRAM is clocked ahead of the registers that write it, whose paths then meet the SRAM's hold.
 foreach entry $sram_clock_pins {
   lassign $entry sram_pin clock_net
   lassign [pin_center $sram_pin] pin_x pin_y
@@ -477,7 +477,7 @@ foreach entry $sram_clock_pins {
       set best $distance
     }
   }
-  $sram_pin connect [[$nearest findITerm A] getNet]
+  $sram_pin connect [sram_clock_feed $nearest]
   set pin_name "[[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"
   set side [expr {[[$sram_pin getInst] getOrient] eq "MY" ? 1 : -1}]
   insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [[$nearest getMaster] getName] \
@@ -577,62 +577,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-
-# PIPE PORT HOLD
-# The pipe ports count from the mean arrival at the top's registers, which at the fast corner can
-# come out earlier than the partitions' own port registers. Timed flat, with the partitions'
-# registers in that mean, hold at the pipe inputs reads up to 16 ps worse again than against the
-# partitions' views. Each pipe input whose setup has room gets delay cells beside its port
-# buffer until its hold reaches a margin of its own.
-proc pipe_input_pins {} {
-  global block pipe_ports
-  set pins {}
-  foreach port $pipe_ports {
-    set bterm [$block findBTerm $port]
-    if {[$bterm getIoType] ne "INPUT"} {
-      continue
-    }
-    foreach pin [[$bterm getNet] getITerms] {
-      set buffer [$pin getInst]
-      set inner [[$buffer findITerm Y] getNet]
-      while 1 {
-        set load [lindex [$inner getITerms] [expr {[[lindex [$inner getITerms] 0] getInst] eq $buffer}]]
-        if {[[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] isBlock]} {
-          break
-        }
-        set buffer [$load getInst]
-        set inner [[$buffer findITerm Y] getNet]
-      }
-      lappend pins [list $load $buffer]
-    }
-  }
-  return $pins
-}
-set pipe_delays 0
-for {set round 0} {$round < 4} {incr round} {
-  set added 0
-  foreach entry [pipe_input_pins] {
-    lassign $entry pin buffer
-    set sta_pin [sta::db_to_sta_pin $pin]
-    if {[get_property $sta_pin slack_min] >= $pipe_hold_margin || [get_property $sta_pin slack_max] < $pipe_delay_setup_room} {
-      continue
-    }
-    lassign [$buffer getLocation] x y
-    set name [string map {/ _ [ _ ] {}} [get_full_name $sta_pin]]
-    insert_buffer -load_pins $sta_pin -buffer_cell $pipe_delay_cell \
-      -location [list [expr {($x * $to_um) + 0.5}] [expr {$y * $to_um}]] \
-      -buffer_name ${name}_hold$round -net_name ${name}_held$round
-    incr added
-  }
-  if {$added == 0} {
-    break
-  }
-  incr pipe_delays $added
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts "pipe port hold: $pipe_delays delay cells, worst hold [format %.1f [tcl::mathfunc::min {*}[lmap entry [pipe_input_pins] {get_property [sta::db_to_sta_pin [lindex $entry 0]] slack_min}]]] ps"
+hold_repair
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

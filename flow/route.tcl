@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 tighten_pipe_inputs
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+hold_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
 load_tree_timing
@@ -31,6 +31,14 @@ report_worst_slack -min >> $build/route/global.rpt
 # DETAILED ROUTE
 lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# HOLD ON THE ROUTED LAYOUT
+# From global routes to extracted wires, clock arrivals and short paths moved by up to 19 ps, so
+# ends that the repair above left at the margin could miss hold. Hold is repaired again on the
+# routed layout, with the pipe inputs' setup room as above.
+tighten_pipe_inputs
+routed_hold_repair
+load_tree_timing
 save_stage route
 
 # REPORTS

@@ -36,11 +36,15 @@ reason = "lockup latches that the layout puts on a scan chain where it passes fr
 
 # PORT BUDGETS
 [[timing.port]]
-name = ["pipe_data*", "pipe_valid", "pipe_pause"]
+name = ["pipe_data*", "pipe_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.44]
+input_ns = [-0.03, 0.44]
 driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["pipe_pause"]
+modes = ["func"]
+output_ns = [0.0, 0.44]
 load_ff = 5
 
 [[timing.port]]
@@ -76,7 +80,7 @@ driver = "ICGx4_ASAP7_75t_L"
 [[timing.port]]
 name = ["pipe_data*", "pipe_valid"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [-0.03, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]

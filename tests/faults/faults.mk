@@ -146,6 +146,26 @@ $(eval $(call fault_rule,phase-edge,,phase,PHASE FAIL))
 $(eval $(call fault_rule,filter-bypass,,filter,FILTER FAIL))
 $(eval $(call fault_rule,latency-stages,,latency,LATENCY FAIL))
 
+# Hold-cell targets: 200 logic cells of the partition and 7,000 of the top named as hold cells
+.PHONY: fault-damage-hold-area fault-damage-hold-count
+fault-damage-hold-area:
+	python3 tests/faults/hold_damage.py build/dgm_pipe/finish/finish.def 200
+
+fault-damage-hold-count:
+	python3 tests/faults/hold_damage.py build/dgm_top/finish/finish.def 7000
+
+$(eval $(call fault_rule,hold-area,$(PIPE_FINISH_FILES),check-hold-pipe,FAIL hold cells dgm_pipe))
+$(eval $(call fault_rule,hold-count,$(TOP_FINISH_FILES),check-hold-top,FAIL hold cells dgm_top))
+
+# Flat timing: the partition's HB4xp67 delay cells, the pipe inputs' port buffers among them, made
+# plain buffers in the netlist that flat timing links
+.PHONY: fault-damage-flat-hold
+fault-damage-flat-hold:
+	sed -i 's/^ HB4xp67_ASAP7_75t_L / BUFx2_ASAP7_75t_L /' $(PIPE_NETLIST)
+	grep -c '^ BUFx2_ASAP7_75t_L ' $(PIPE_NETLIST)
+
+$(eval $(call fault_rule,flat-hold,$(PIPE_NETLIST),check-flat,FAIL flat dgm_top))
+
 .PHONY: faults
 faults: $(FAULTS)
 
