@@ -321,3 +321,76 @@ gives the figures of the runs named.
      - The record rows of release 1.2 are renewed with ``--record``, with the
        reason in the run record. The grid ends west of the SRAMs.
      - Release 1.2 sign-off (record)
+
+
+Hold budget between the levels
+==============================
+
+The hold budget between the levels and the hold repair of release 1.3
+(*Oryx-DGM digest merger specification*, *Timing budgets* and *Clock tree*)
+were read against the requirements by one reader who had no part in them, and
+attacked with concrete cases until five serious faults were found. The run
+record of release 1.3 gives the figures of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - H1
+     - The 30 ps is one reading of one layout and not a bound. A tree within
+       every target with the partitions' input registers 10 ps after the top's
+       mean leaves the top 1 ps of hold through the view, under its 10 ps
+       margin, and its repair would pad all 2,056 pipe inputs again without a
+       word.
+     - serious
+     - The plan says the budget is no bound and adds a tree target for the
+       partitions' input registers. ``make signoff`` fails when any hold cell of
+       the top stands on a net into a partition's pipe input, so a layout that
+       takes more than the budget fails instead of hiding cells. Flat timing
+       covers all eight partitions in both modes at both corners.
+     - ``make check-hold-top`` (the pipe-input item), ``make check-flat``
+   * - H2
+     - The plan gave the flat and view readings of the pipe inputs two ways
+       (5 ps and 16 ps apart), and stacked the partition's 10 ps margin on a
+       budget that already held the top's wires.
+     - serious
+     - The two readings are measured on the release layouts and given in the
+       run record with their cause (the flat mean counts the partitions'
+       registers, the top's sign-off only the top's). The top keeps no margin
+       of its own on the pipe inputs. The 10 ps margin is the one that both
+       levels keep on every path.
+     - Release 1.3 run record (pipe-input hold at each level and flat)
+   * - H3
+     - The partition's hold-cell area could not halve with one HB4xp67 a bit,
+       and the delay-cell port buffers were hold delay under another name.
+     - serious
+     - The SRAM class is removed at its cause (SRAM clocks one level above the
+       leaves) and the repair no longer pads ends that meet the margin, which
+       takes the partition's other classes down. The run record counts the port
+       buffers' area over a plain buffer with the hold cells, and the plan
+       names them as the one use of delay cells outside hold repair.
+     - ``make check-hold-pipe``, release 1.3 run record
+   * - H4
+     - The 30 ps lived only in the repair script. A later step that weakened a
+       pipe input's delay would pass the partition's sign-off at 0 ns and fail
+       at the top, and no integrator was told of the assumption.
+     - serious
+     - The partition's constraints and sign-off configuration take the pipe
+       inputs at a minimum of -30 ps in both modes, so its sign-off, views and
+       hand-off constraints carry the budget. The integration notes state it.
+     - Partition sign-off (slack, sdc), ``make handoff-check``
+   * - H5
+     - The delay cells drive weakly, no stronger delay cell exists, and a
+       design repair that gives one a buffer after the last hold repair would
+       break hold, while one before it lets the weak cell back.
+     - serious
+     - A delay cell that drives a macro pin becomes a plain buffer before
+       legalization. The repair on the routed layout takes plain buffers only,
+       so no weak cell comes after the last look at slew. No design repair
+       runs after hold repair, since at the top it resized the clock trunk.
+     - Sign-off electrical and slack at both levels

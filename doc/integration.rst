@@ -717,6 +717,14 @@ sign-off's timer, so every bus's worst setup and hold slack are as signed off.
 Other paths of a bus can differ from the signed-off figure by the difference
 in their credit.
 
+The partition's pipe inputs carry the hold budget between the levels: its
+constraints take them as arriving up to 30 ps before the partition's mean clock
+arrival (a minimum input delay of -30 ps), and the partition's own hold delay
+on those inputs is repaired for that. The top adds no hold cell on them and
+relies on that budget. A chip that places ``dgm_pipe`` elsewhere must keep the
+early arrival at its pipe inputs within those 30 ps, or repair the difference
+at its own level.
+
 Parasitics
 ----------
 

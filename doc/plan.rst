@@ -855,6 +855,106 @@ the batch SRAM column*). The figures rest on 2 mW an SRAM and the SRAMs'
 typical-only view, so they are estimates.
 
 
+Timing budgets
+==============
+
+Port budgets count from the mean clock arrival at the registers of the level
+that is timed, midway between early and late, with the reference register
+nearest that mean (the sign-off command's rule). The top's budgets are those
+of *Oryx-DGM ports and registers*; the partition's are the project's own, in
+its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - minimum, maximum
+     - against
+   * - top ``pipe*``
+     - 0, 420 ps
+     - mean core_clk arrival at the top's registers
+   * - top ``ring_*``
+     - 0, 1.50 ns in, 1.70 ns out
+     - ``ring_clk`` at its pin
+   * - top ``apb_*``
+     - 0, 5.0 ns
+     - mean apb_clk arrival
+   * - partition ``pipe_data``, ``pipe_valid``, ``pipe_pause``
+     - 0, 440 ps
+     - mean core_clk arrival at the partition's registers
+   * - partition ``head_*``
+     - 0, 900 ps in, 1.50 ns out
+     - mean half_clk arrival
+   * - partition resets, ``cfg_*``, ``scan_in``
+     - 0, 300 and 470 ps
+     - mean core_clk arrival
+
+Hold budget between the levels
+------------------------------
+
+A pipe input crosses the top (its port buffer and wire) and then the
+partition (its port buffer and the input register). In release 1.2 both levels
+timed it against a minimum of 0 ns, each against its own mean, and both
+repaired it: two to three delay cells in the partition and four at the top for
+each of the 2,048 data bits, 8,196 of the top's 13,497 hold cells. From
+release 1.3 the partition alone repairs the pipe inputs' hold:
+
+* The partition's constraints take the pipe inputs as arriving up to 30 ps
+  before its mean clock arrival, in both modes (a minimum input delay of
+  -30 ps, tighter than the 0 ns of the top's ports). Its sign-off
+  configuration states the same minimum, so the partition's sign-off, its
+  views and its hand-off constraints carry the budget, and the integration
+  notes state it.
+* The 30 ps cover what the top takes from the path. At the top the reference
+  register of the mean shares only the root and the trunk's first legs with a
+  partition's input register, so the derates act on the trunk's last legs, the
+  partition's gate and its whole tree, about 250 ps at the fast corner.
+  Timed flat in release 1.2, at the fast corner in both modes, the worst pipe
+  input of the eight partitions had 22 ps less hold than the partition alone
+  gave it, and the top's view-based timing read 5 ps lower again. With the
+  partition repaired to its 10 ps margin against the -30 ps minimum, the top
+  reads about 13 ps through the view, over its own 10 ps margin.
+* The pipe inputs' port buffers in the partition are delay cells (HB4xp67),
+  which give each input about 20 ps of the delay without a further cell. They
+  are the one use of the delay cells outside hold repair, and the run record
+  counts their area over a plain buffer with the hold cells.
+* The top adds no hold cell on a pipe input. Its repair sees the partition's
+  delay through the view, and the 30 ps margin of release 1.2 on those inputs
+  is gone. ``make signoff`` fails if any hold cell of the top stands on a net
+  into a partition's pipe input, so a tree or placement that takes more than
+  the budget shows as a failure and not as hidden cells. Flat timing checks the
+  whole path of all eight partitions in both modes at both corners.
+* The budget is not a bound for any tree. It holds while the partitions' input
+  registers stay within the tree targets below, and the check above guards it.
+
+The setup side is unchanged: the partition's repair keeps the pipe inputs
+150 ps inside their 440 ps budget, which the top used in release 1.2 for its
+delay cells and which now stays as setup room at the top.
+
+Hold repair
+-----------
+
+* Both levels repair hold to a margin of 10 ps at the fast and slow corners in
+  both modes, for the neighbours and wires that a flat run of the top adds.
+* The repair takes the kit's delay cells (HB1xp67 to HB4xp67), which give the
+  most delay for their area and which every other step is barred from. They
+  drive weakly, so a delay cell that drives an SRAM or partition pin is made a
+  plain buffer (BUFx2) before legalization.
+* The repair pads no end that already meets the margin. In release 1.2 the
+  repair on the top's global routes added 2,619 cells for 156 ends, and 2,030
+  of them were on paths that met the margin without them.
+* Hold is repaired after the tree on placement wires, on global routes, and
+  again on the extracted routed layout, whose clock arrivals and short wires
+  differ from the global routes' by up to 19 ps. The last repair takes plain
+  buffers only and runs no design repair, which at the top resized the clock
+  trunk's buffers.
+* The SRAM models ask 50 ps of hold at every corner. Each SRAM clock pin is fed
+  one level above the register leaves (*Clock tree*), so that it is clocked
+  about 20 ps ahead of the registers that write it. Its inputs keep over
+  500 ps of setup and its outputs over 200 ps of hold.
+
+
 Clock tree
 ==========
 
@@ -887,8 +987,9 @@ the top's gates and the APB tree, with a 30 ps skew bound, from LVT buffers
   that it clocks, with its enable register beside it. The ring gate stands at
   the ``ring_clk`` pin and drives only that pin.
 * SRAM clock pins leave their clock nets while the trees are built, and each
-  then gets a twin of the nearest leaf buffer of its clock, fed from the same
-  branch, so that it is clocked at the depth of the registers.
+  then gets a twin of the nearest leaf buffer of its clock, fed from the net
+  one level above that leaf's branch, so that it is clocked about 20 ps ahead
+  of its registers (*Hold repair*).
 * The tree builder balances no gated branch against another. The top's half
   and quarter gates therefore get pad cells ahead of their clock pins, and the
   APB root after its mux, until the mean arrival of each clock at the slow
@@ -943,11 +1044,23 @@ record *Own clock trunk of the top*):
 The constraints set no separate slew limit on clock paths. The pipe ports count
 their 420 ps from the mean clock arrival at the port registers, so insertion
 delay cancels, and those registers must stay within the port-skew window of
-that mean. At the fast corner the top's mean comes out earlier than the
-partitions' port registers, so every pipe input whose setup has 60 ps to spare
-gets delay cells beside its port buffer until its hold against the partition's
-view reaches 30 ps. Flat timing, which counts the partitions' registers into
-the top's mean, reads that hold up to 16 ps lower.
+that mean. Their hold delay sits in the partition (*Timing budgets*).
+
+Targets of the tree, which the figures above and the run records measure
+against:
+
+* core_clk insertion at most 500 ps at the slow corner at both levels, under
+  the 595 ps limit, so that the derates on the tree stay within what the
+  hold budget between the levels allows for;
+* a partition's pipe input registers no later than 15 ps after the core mean
+  of the top's registers at the fast corner, for the same reason;
+* skew at most 40 ps within each level, SRAM clock pins included, and across
+  the hierarchy, against the limits of 80 and 100 ps;
+* port registers within 5% of the period of their clock's mean (47 ps for
+  core_clk) at every corner;
+* launch-to-capture skew between ratios at most 40 ps, against 80 ps, so that
+  no crossing needs hold cells for skew alone;
+* no hold fix on a clock path but the forwarded ring_clk in shift mode.
 
 
 Vt and sizing
@@ -961,8 +1074,9 @@ Vt and sizing
   so that the netlist can be checked against the RTL register by register.
 * The always-enabled core drivers are kept from optimization so that every
   branch passes through the same cell type.
-* Hold is fixed at the fast corner with delay cells, and on no clock path but
-  the forwarded ring_clk in shift mode (Clock tree).
+* Hold is fixed with the kit's delay cells, which no other step uses (*Timing
+  budgets*), and on no clock path but the forwarded ring_clk in shift mode
+  (*Clock tree*).
 
 
 Physical design
