@@ -5,13 +5,15 @@ set report [open $::env(REPORT) w]
 set figures 0
 set missed 0
 
+set missed_names {}
 proc judge {figure value limit} {
-  global report figures missed
+  global report figures missed missed_names
   incr figures
   set verdict met
   if {$value > $limit} {
     set verdict MISSED
     incr missed
+    lappend missed_names $figure
   }
   puts $report [format "%-40s %7.1f ps  limit %3d ps  %s" $figure $value $limit $verdict]
 }
@@ -86,6 +88,27 @@ if {[llength [dict keys $spread {core_clk u_pipe*}]]} {
   judge "core_clk skew across the hierarchy" [expr {[tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core]}] $hierarchy_skew_limit
 }
 
+# PIPE INPUT REGISTERS AGAINST THE TOP'S MEAN
+# The hold budget between the levels holds while each partition's pipe input registers come no
+# later than this after the mean late arrival of the top's own core registers.
+if {[dict exists $sinks [list core_clk $design]] && [llength [dict keys $spread {core_clk u_pipe*}]]} {
+  set top_arrivals [lmap sink [dict get $sinks [list core_clk $design]] {lindex $sink 0}]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+  set latest_input ""
+  foreach pin [get_pins -quiet {u_pipe*/u_input.record*/CLK}] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest_input eq "" || $arrival > $latest_input} {
+      set latest_input $arrival
+    }
+  }
+  if {$latest_input eq ""} {
+    puts $report "no pipe input register found"
+    incr missed
+  } else {
+    judge "pipe input registers after the top's core mean" [expr {$latest_input - $top_mean}] $pipe_register_offset_limit
+  }
+}
+
 close $report
 
 # A level whose core clock reaches no register has lost its clocks, which fails too.
@@ -93,6 +116,9 @@ if {![dict size [dict filter $spread key {core_clk *}]]} {
   incr missed
 }
 set summary "clocks $design $mode $corner: $missed of $figures figures missed, see $::env(REPORT)"
+if {[llength $missed_names]} {
+  append summary " ([join $missed_names {, }])"
+}
 if {$missed} {
   puts "FAIL $summary"
   exit 1

@@ -942,8 +942,8 @@ Hold repair
   drive weakly, so a delay cell that drives an SRAM or partition pin is made a
   plain buffer (BUFx2) before legalization.
 * The repair pads no end that already meets the margin. In release 1.2 the
-  repair on the top's global routes added 2,619 cells for 156 ends, and 2,030
-  of them were on paths that met the margin without them.
+  repair on the top's global routes added 2,629 cells, and 2,064 of them were
+  on paths that met the margin without them.
 * Hold is repaired after the tree on placement wires, on global routes, and
   again on the extracted routed layout, whose clock arrivals and short wires
   differ from the global routes' by up to 19 ps. The last repair takes plain
@@ -1052,10 +1052,11 @@ against:
 * core_clk insertion at most 500 ps at the slow corner at both levels, under
   the 595 ps limit, so that the derates on the tree stay within what the
   hold budget between the levels allows for;
-* a partition's pipe input registers no later than 15 ps after the core mean
-  of the top's registers at the fast corner, for the same reason;
-* skew at most 40 ps within each level, SRAM clock pins included, and across
-  the hierarchy, against the limits of 80 and 100 ps;
+* each partition's pipe input registers no later than 15 ps after the mean
+  late arrival of the top's own core registers, at both corners, for the same
+  reason (``make check-clocks-top``);
+* skew at most 60 ps within each level, SRAM clock pins and spare flops
+  included, and across the hierarchy, against the limits of 80 and 100 ps;
 * port registers within 5% of the period of their clock's mean (47 ps for
   core_clk) at every corner;
 * launch-to-capture skew between ratios at most 40 ps, against 80 ps, so that

@@ -58,17 +58,18 @@ $(eval $(call fault_rule,crossing-branch,$(PIPE_FINISH_FILES) $(PIPE_NETLIST),ch
 
 # The same at the top: the fourth partition's core clock pin behind seven delay buffers
 TOP_FINISH_FILES = build/dgm_top/finish/finish.odb build/dgm_top/finish/finish.def build/dgm_top/finish/dgm_top.v
-TOP_DAMAGE = fault-damage-partition-clock fault-damage-partition-crossing fault-damage-partition-moved
+TOP_DAMAGE = fault-damage-partition-clock fault-damage-partition-crossing fault-damage-partition-late fault-damage-partition-moved
 
 $(TOP_DAMAGE): export LEVEL = dgm_top
 $(TOP_DAMAGE): export ADDITIONAL_LIBS = $(call macro_lib,$(TOP_MACROS)) $(PIPE_VIEW_LIB)
 
 .PHONY: $(TOP_DAMAGE)
-fault-damage-partition-clock fault-damage-partition-crossing:
+fault-damage-partition-clock fault-damage-partition-crossing fault-damage-partition-late:
 	$(call damage,partition_clock.tcl)
 	grep 'behind' $(FAULT_LOG)
 
 $(eval $(call fault_rule,partition-clock,$(TOP_FINISH_FILES),check-clocks-top,FAIL clocks dgm_top))
+$(eval $(call fault_rule,partition-late,$(TOP_FINISH_FILES),check-clocks-top,pipe input registers after the))
 $(eval $(call fault_rule,partition-crossing,$(TOP_FINISH_FILES),check-crossings-top,FAIL crossings dgm_top))
 
 # SLVT share: the partition's logic cells on SLVT

@@ -1,0 +1,117 @@
+Hold cells of release 1.3
+=========================
+
+Release 1.2 spent 13,497 hold cells at the top (21.7% of its placed cells) and
+1,369 in each partition, 24,449 in the block with each partition counted eight
+times. Release 1.3 finds the path that each cell repairs, puts the cells in
+classes, and removes them at their causes. The RTL, the testbench, the locked
+limits, the port budgets of the top, the uncertainties and the derates are
+those of release 1.2.
+
+Attribution on release 1.2
+--------------------------
+
+``make report-hold-cells`` times every hold cell of a level's final layout on
+the worst early path through it, in four sessions (func and shift, slow and
+fast), the partition alone against its port budgets and the top flat with each
+partition from its own netlist and parasitics. The slack with the level's hold
+cells bypassed is the path's slack less the delay of those cells (wire changes
+are not counted). A cell belongs to the session whose path needs it most, and
+its class follows from the path's ends and clocks. Power comes from the
+instances of the sign-off's power run (activity of the workload test, TT).
+
+The tables below are the target's output (commit 49b54d2) on the release 1.2
+build of 70d22d4. The flat sessions of that commit took the top's mean over
+all registers, the partitions' included (see *Flat timing and the top's mean*).
+
+::
+
+    HOLD CELLS dgm_pipe: 1369 cells, 111.6 um2
+    class                    cells  area um2  FF bypassed worst  median  leak uW  dyn uW  needed in
+    pipe_input_partition       735      59.2              -18.7   -16.6     0.72   29.16  func/fast 514, func/slow 221
+    sram                       290      26.3              -31.9    -3.1     0.39   14.12  func/fast 290
+    scan                       265      19.4              -17.9     8.1     0.28    0.79  func/fast 262, func/slow 3
+    other                       75       6.4              -17.2   -13.4     0.12    0.01  func/fast 48, func/slow 27
+    reset                        4       0.3               -0.1     1.2     0.01    0.15  func/fast 4
+
+    HOLD CELLS dgm_top: 13497 cells, 1037.0 um2
+    class                    cells  area um2  FF bypassed worst  median  leak uW  dyn uW  needed in
+    pipe_input_top            8196     600.5               -7.9    -1.3     7.88  209.39  shift/fast 8196
+    other                     1275     100.9              -17.3    37.5     1.43   19.66  func/fast 1156, shift 119
+    sram                      1089      91.3              -30.1    -5.5     1.33  202.59  func/fast 1089
+    quarter_clk to ring_clk    945      81.1              -29.8   -17.1     1.10   70.26  func/slow 930, func/fast 15
+    half_clk to core_clk       586      45.0               14.1    28.8     0.56   24.84  func/fast 586
+    scan                       552      44.0              -11.1     6.4     0.61   24.45  func/fast 550, shift/fast 2
+    apb_sync                   243      21.5              -40.6   -38.9     0.44    0.04  shift/fast 91, shift/slow 152
+    half_clk to quarter_clk    229      20.5               -0.5     5.4     0.33   28.28  func/fast 229
+    reset                      226      19.9              -46.5     5.1     0.33   25.06  func/fast 207, shift 19
+    quarter_clk to core_clk    134      10.6               16.2    23.9     0.20    0.36  func/fast 134
+    partition_output_top        14       1.0               40.1    45.9     0.01    1.25  func/fast 14
+    core_clk to half_clk         8       0.6               14.1    16.0     0.01    0.00  func/fast 8
+
+The hold cells took 0.99 mW of the block's 280.5 mW (0.35%), most of it the
+dynamic power of the pipe inputs' cells at the top, which switch with the
+busiest bus. SRAMs took 211.6 mW (75.4%) and other logic 67.9 mW.
+
+Causes
+------
+
+*Pipe inputs.* Every bit was repaired at both levels. In the partition a bit
+took three cells (33 ps at FF) for a path whose reference register, near the
+partition's mean, arrives at 74.9 ps early while the input register arrives at
+89.6 ps late, 8 ps of uncertainty and 6.7 ps of library hold on top. Flat, the
+same bit then had 36.1 ps of slack with the top's four cells (43.8 ps) and
+-7.4 ps without them: the reference register stood in ``u_pipe7`` and the
+capturing one in ``u_pipe3``, so the paths shared the clock only up to the
+trunk's middle, and the derates acted on 250 ps of trunk, gate and partition
+tree. The top's own repair aimed at 30 ps through the view and added two
+repair cells and two delay cells a bit.
+
+*Repair past its target.* The repair on the top's global routes added 2,629
+cells. 2,064 of them lie on paths that need none of them at the end (bypassed
+slack over the 10 ps margin in every session): 1,149 in ``u_gearbox_in``'s
+buffer loads, 580 between ``u_crossbar`` (half clock) and ``u_gearbox_in``,
+133 from the quarter to the core clock, 14 from the partitions' outputs, and
+188 in other classes. The
+repair was run again on the global routes of the release's clock-tree database.
+It found 156 ends under the margin and added 2,619 cells; for one of them,
+``u_crossbar.xbar_digest1[124]`` to ``u_gearbox_in.buffer[2][124]``, slack went
+from 27.0 ps, over the margin before the repair, to 72.4 ps after it, with two
+cells at the launching register and three at the end. With the repair kept to
+the ends that miss the margin, the same ends took 162 cells and reached the
+same worst slack (10.0 ps).
+
+*SRAM pins.* The SRAM models ask 50 ps of hold at every corner, and each SRAM
+clock pin hung on a twin of a leaf buffer at the registers' depth, later than
+the registers by its own load: the partition's ``u_sram_low`` read clock was
+the latest half-clock sink at 175.5 ps against registers at 148 to 153 ps. The
+SRAM inputs have over 500 ps of setup and the outputs over 200 ps of hold.
+
+*Ring outputs.* ``ring_clk`` is read as data in shift mode and gets 17 pad
+cells until it keeps its hold against the registers' mean; in functional mode
+it then reaches its pin at 597 ps, while the ring data registers launch at
+399 ps, and the data outputs are timed against ``ring_clk`` at the pin
+(minimum 0). The worst needed 59.4 ps at SS.
+
+*Scan, APB, resets.* The scan inputs and the chains' short ``QN`` to ``SI``
+hops meet registers on other leaves against a minimum of 0; the APB inputs in
+shift mode and the reset synchronizers' first stages are ports timed against
+the mean with short paths. These have no cause beyond the budgets and the
+tree's spread.
+
+Fixes
+-----
+
+* The partition alone repairs the pipe inputs (plan, *Timing budgets*). Its
+  constraints and sign-off configuration take them at a minimum of -30 ps in
+  both modes, their port buffers are HB4xp67 delay cells, and the top's
+  delay-cell loop with its 30 ps margin is gone. ``make check-hold-top`` fails
+  if any hold cell of the top stands on a net into a partition's pipe input.
+* Hold repair pads no end that meets its margin, takes the HB1xp67 to
+  HB4xp67 delay cells, which every other step is barred from, makes a delay
+  cell at a macro pin a BUFx2, and runs again on the routed layout with plain
+  buffers (``tools/hooks.tcl``).
+* Each SRAM clock twin is fed one level above the register leaves, so the
+  SRAMs are clocked about 20 ps ahead of their registers.
+* The ring outputs, the scan hops, the APB inputs and the reset stages keep
+  their cells; the repair now gives them delay cells and stops at the margin.
