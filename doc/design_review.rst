@@ -175,7 +175,8 @@ pins, grid arithmetic and outline sizes were recomputed without a fault.
      - The sign-off limits give the pipe ports 0 to 420 ps, so the minimum of
        0 stands. Setup is timed again after the cells go in, by the repairs
        at global route and by sign-off, and the inputs without room are the
-       type bits, whose paths are long.
+       type bits, whose paths are long. From release 1.3 the partition repairs the
+       pipe inputs and the top puts no cell on them (cases H1 to H4).
      - Top sign-off (setup and hold in both modes at SS, TT and FF),
        ``make check-flat``
    * - L2

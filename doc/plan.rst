@@ -1075,9 +1075,9 @@ Vt and sizing
   so that the netlist can be checked against the RTL register by register.
 * The always-enabled core drivers are kept from optimization so that every
   branch passes through the same cell type.
-* Hold is fixed with the kit's delay cells, which no other step uses (*Timing
-  budgets*), and on no clock path but the forwarded ring_clk in shift mode
-  (*Clock tree*).
+* Hold is fixed with the kit's delay cells, which no other step uses but the
+  partition's pipe input buffers (*Timing budgets*), and on no clock path but
+  the forwarded ring_clk in shift mode (*Clock tree*).
 
 
 Physical design
