@@ -1100,13 +1100,13 @@ stitching, before electrical repair, the clock tree and the timing repairs
      - dgm_top
    * - cluster
      - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 XNOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 2 SDFHx1 and a TIELOx1 (15 cells, 7.7 um of row)
-     - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1 and a TIELOx1 (13 cells, 5.7 um of row)
+     - 1 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1 and a TIELOx1 (11 cells; 13 until release 1.2)
    * - grid
      - 7 columns by 3 rows over the rows west of the SRAMs (13.5 by 12.7 um), 21 clusters
      - 16 along the port buffers' strip (21.6 um), each one column of cells next to the partitions, 4 in each of the 8 channels north of the partitions (30.1 um), 4 columns by 24 rows east of the partitions (16.8 by 14.4 um), 144 clusters
    * - spares
      - 294, 1.86% of the placed cells (15,801 with the spares, release 1.2)
-     - 1,728, 2.79% of the placed cells (62,046 with the spares, release 1.2)
+     - 1,440 (1,728 until release 1.2, 2.79% of 62,046, which became 3.44% once release 1.3's layout had 11,900 fewer hold cells)
    * - flop clocks
      - one flop on ``core_clk`` and one on ``half_clk``, at the ports, ahead of the tree
      - the output of the top's core gate, where most core registers hang

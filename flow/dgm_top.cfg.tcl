@@ -51,8 +51,9 @@ set place_density 0.55
 # east of the partitions, so that every cell lies within 20 um of a whole cluster. Each holds
 # one flop on the core branch, where most registers stand. In the strip a cluster is one column
 # of cells next to the partitions, so that the pipe ports' buffers and delay cells keep their
-# rows at the west edge.
-set spare_mix {INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
+# rows at the west edge. Ten cells a cluster keep the spares under 3% of the placed cells, which
+# fell by the hold cells that release 1.3 no longer needs.
+set spare_mix {INVx2_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 1
                XOR2x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
                SDFHx1_ASAP7_75t_L 1}
 set spare_tie TIELOx1_ASAP7_75t_L

@@ -115,3 +115,49 @@ Fixes
   SRAMs are clocked about 20 ps ahead of their registers.
 * The ring outputs, the scan hops, the APB inputs and the reset stages keep
   their cells; the repair now gives them delay cells and stops at the margin.
+
+The plan's new parts (*Timing budgets*, the end of *Clock tree*) were read by
+one fresh reader against the requirements, who stopped at five serious faults,
+cases H1 to H5 of the design review. Their fixes went in before the layouts of
+this release: the budget moved from the repair script into the partition's
+constraints and sign-off configuration, ``make check-hold-top`` fails on a top
+hold cell on a pipe input, ``make check-clocks-top`` holds the partitions' input
+registers within 15 ps after the top's core mean, and delay cells at macro
+pins and in the routed repair were settled.
+
+Flat timing and the top's mean
+------------------------------
+
+Flat timing linked the top with its partitions and took the core mean over all
+27,381 core-clock registers, four fifths of them in the partitions, while the
+top's sign-off, with the partitions as macros, takes it over the top's 5,165. The two
+reference registers differ, and so do the two readings of every port budget.
+On the development layouts of this release, with the repair stopping at its
+margin, flat timing read the APB inputs in shift mode at -7.4 ps at SS
+(``u_apb_regs.hold_addr[1]``, reference at 420.3 ps against 439.8 ps for the
+top's own mean), where the top's sign-off read them above 10 ps. Release 1.2
+kept a 30 ps margin on the pipe inputs for the same kind of difference. Flat
+timing now reads the top's constraints with the mean over the top's own
+registers (``checks/top_mean.tcl``), as the sign-off does, and the same APB path
+reads +12.0 ps. Taken that way on the release 1.2 layouts, the pipe inputs
+without the top's cells read -10.2 ps at FF in place of -7.9 ps, so the flat
+reading of those paths became 2.3 ps stricter, not looser. ``make fault-flat-hold``
+(the partition's HB4xp67 cells made plain buffers in the netlist that flat
+timing links) fails the check at -19.8 ps.
+
+Faults on the way
+-----------------
+
+* Design repair after hold repair, meant for the delay cells' slew at SRAM
+  pins, resized the top's clock trunk and tree buffers (a BUFx5 after the core
+  root mux, ``clkbuf_2_2_0__10244_`` a BUFx4) and took the filter's compare path
+  to -36.4 ps of setup at SS. It was taken out; a delay cell at a macro pin is
+  made a BUFx2 instead, and the routed repair runs without its design repair.
+* With the repair stopped at the margin, the partition's scan input
+  ``scan_in[3]`` to ``u_cache.entry_key[18][11]`` met 10 ps on global routes and
+  read -8.7 ps on the routed layout: the input buffer is SLVT and the clock
+  arrivals moved on extraction. Hold is now repaired once more on the routed
+  layout (14 cells in the partition).
+* The top's spares were 1,728 in 144 clusters, 3.44% of 50,266 placed cells once
+  the hold cells were gone, over the 3% bound of ``checks/spares.py``. A top
+  cluster now holds ten cells (one INVx2 and one NOR2x1 fewer), 1,440 spares.
