@@ -147,10 +147,10 @@ $(eval $(call fault_rule,phase-edge,,phase,PHASE FAIL))
 $(eval $(call fault_rule,filter-bypass,,filter,FILTER FAIL))
 $(eval $(call fault_rule,latency-stages,,latency,LATENCY FAIL))
 
-# Hold-cell targets: 200 logic cells of the partition and 7,000 of the top named as hold cells
+# Hold-cell targets: 400 logic cells of the partition and 7,000 of the top named as hold cells
 .PHONY: fault-damage-hold-area fault-damage-hold-count
 fault-damage-hold-area:
-	python3 tests/faults/hold_damage.py build/dgm_pipe/finish/finish.def 200
+	python3 tests/faults/hold_damage.py build/dgm_pipe/finish/finish.def 400
 
 fault-damage-hold-count:
 	python3 tests/faults/hold_damage.py build/dgm_top/finish/finish.def 7000
