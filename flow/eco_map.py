@@ -415,6 +415,11 @@ def cut(args):
     seeds = {}
     new_sig = Signatures(patched, cells, seeds)
     old_sig = Signatures(layout, cells, seeds)
+    # A second, independent set of leaf words: two nets count as equal only if they agree on both
+    # sets. One set alone let a net that differs from another only on rare patterns pass as equal.
+    second_seeds = {}
+    new_second = Signatures(patched, cells, second_seeds)
+    old_second = Signatures(layout, cells, second_seeds)
 
     patched_flops = flops(patched, cells)
     layout_flops = flops(layout, cells)
@@ -448,7 +453,8 @@ def cut(args):
             changed.append(name)
             continue
         new_value = new_sig.value(instance.pins.get("D"))
-        if new_value != old_sig.value(layout_flops[name].pins.get("D")):
+        if (new_value != old_sig.value(layout_flops[name].pins.get("D"))
+                or new_second.value(instance.pins.get("D")) != old_second.value(layout_flops[name].pins.get("D"))):
             changed.append(name)
         elif weak(new_value):
             undecided.append(name)
@@ -457,7 +463,7 @@ def cut(args):
     for port in patched.outputs:
         if port.startswith("scan_out"):
             continue
-        if new_sig.value(port) != old_sig.value(port):
+        if new_sig.value(port) != old_sig.value(port) or new_second.value(port) != old_second.value(port):
             target = new_sig.driver.get(port)
             if not (target and target[0].name in changed + new):
                 raise EcoError(f"output {port} changes outside a register, which this flow does not patch")
@@ -479,8 +485,9 @@ def cut(args):
         if net.startswith("spare_"):
             continue
         value = old_sig.value(net)
-        if not weak(value):
-            table[value].append(net)
+        second = old_second.value(net)
+        if not weak(value) and not weak(second):
+            table[(value, second)].append(net)
     new_outputs = {}
     for name in new:
         instance = patched_flops[name]
@@ -501,11 +508,12 @@ def cut(args):
             cost[net] = (0, "new", net)
             return 0
         value = new_sig.value(net)
-        if value in table:
-            cost[net] = (0, "same", table[value])
+        pair = (value, new_second.value(net))
+        if pair in table:
+            cost[net] = (0, "same", table[pair])
             return 0
-        if value ^ MASK in table:
-            cost[net] = (0.5, "complement", table[value ^ MASK])
+        if (pair[0] ^ MASK, pair[1] ^ MASK) in table:
+            cost[net] = (0.5, "complement", table[(pair[0] ^ MASK, pair[1] ^ MASK)])
             return 0.5
         if net in new_sig.alias:
             total = solve(new_sig.alias[net])
