@@ -207,7 +207,7 @@ from the mean clock arrival at the port registers, not from the pin. The chip
 therefore balances the pipes' and the APB master's port flops against the
 timing views, whose arcs are taken from the routed layout with its clock
 trees. Figures at the slow corner, from ``make check-clocks-top`` on the
-layouts of release 1.2 (run record *Spare cells and ECO rehearsal of release 1.2*):
+layouts of release 1.3 (run record *Hold cells of release 1.3*):
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +217,13 @@ layouts of release 1.2 (run record *Spare cells and ECO rehearsal of release 1.2
      - measured
      - limit
    * - core_clk insertion, top registers and partition registers
-     - 481.1 and 463.5 ps
+     - 476.8 and 462.9 ps
      - 595 ps
    * - half_clk and quarter_clk insertion
-     - 480.4 and 473.0 ps
+     - 485.2 and 481.7 ps
      - 714 ps
    * - ring_clk at its pin
-     - 597.1 ps
+     - 611.3 ps
      - 714 ps
 
 ring_clk
@@ -381,7 +381,7 @@ no test patterns beyond shifting were made or checked. There are eight chains,
 * In func, ``scan_out`` follows the functional state of its last flop and
   toggles. Nothing may rely on it outside shift.
 
-Chain figures of the routed layouts of release 1.2. The chain lengths are those
+Chain figures of the routed layouts of release 1.3. The chain lengths are those
 that ``make check-scan-pipe check-scan-top`` shifted through, and the latch
 counts are those of the placement stage's log.
 
@@ -406,8 +406,8 @@ counts are those of the placement stage's log.
    * - spare flops, on no chain
      - 42 per partition, 144 in the top
 
-In the top's sign-off on the same layouts, shift mode has setup +2.51 ns and
-hold +17.4 ps at SS and +9.0 ps at FF (run record *Spare cells and ECO rehearsal of release 1.2*).
+In the top's sign-off on the same layouts, shift mode has setup +2.50 ns and
+hold +19.8 ps at SS and +8.7 ps at FF (run record *Hold cells of release 1.3*).
 
 Entry:
 
@@ -449,8 +449,8 @@ The top's supply pins are its M7 straps, a VDD and VSS pair every 10.8 um
 across the die width (18 pairs). A partition's supply pins are its M5 straps,
 which the top's M6 straps take.
 
-The sign-off power of the block is 280.5 mW at the workload's activity, with
-each partition counted at its own run's figure and every SRAM at 2 mW (run record *Spare cells and ECO rehearsal of release 1.2*). That is about 0.40 A a rail at 0.70 V.
+The sign-off power of the block is 279.3 mW at the workload's activity, with
+each partition counted at its own run's figure and every SRAM at 2 mW (run record *Hold cells of release 1.3*). That is about 0.40 A a rail at 0.70 V.
 
 Chip grid
 ---------
@@ -465,9 +465,9 @@ sign-off configuration. The analysis treats each feed point as an ideal source,
 so the drop in the chip grid down to the M7 vias is not in these figures.
 
 A sparser chip grid raises the top's drop over its share. With M8 every
-21.6 um, the top of release 1.2 reads 2.70% VDD and 2.79% VSS with the
-lines from y = 5.4 um (``make ir-wide``). The layouts of release 1.1 read 2.69%
-and 2.79%, and those of release 1.0 the same, and 2.58% and 2.81% with the lines from y = 16.2 um (run record *M7
+21.6 um, the top of release 1.3 reads 2.69% VDD and 2.78% VSS with the
+lines from y = 5.4 um (``make ir-wide``). The layouts of release 1.2 read 2.70%
+and 2.79%, those of release 1.1 2.69% and 2.79%, and those of release 1.0 the same, and 2.58% and 2.81% with the lines from y = 16.2 um (run record *M7
 straps over the batch SRAM column*). The worst drop lies on the six batch SRAMs at the east edge, whose
 column has one M7 pair over its west part, so each M7 segment between two M8
 lines carries the column's 17 mA twice as far. Two more M7 pairs over the
@@ -505,7 +505,7 @@ add. Percentages are of the typical corner's 0.70 V.
      - 1.0% (7 mV)
      - 0.29% on the worse rail
 
-The figures come from the sign-off runs of release 1.2 (run record *Spare cells and ECO rehearsal of release 1.2*), which read the same drop as those of releases 1.0 and 1.1. A cell inside a partition therefore sees at most
+The figures come from the sign-off runs of release 1.3 (run record *Hold cells of release 1.3*), which read the same drop as those of releases 1.0 to 1.2. A cell inside a partition therefore sees at most
 1.77% + 0.29% = 2.06% below the feed points. All of these rest on 2 mW an SRAM
 and the SRAMs' typical-only view, so they are estimates.
 
@@ -543,8 +543,8 @@ figures rest on it and are estimates:
 
 * setup and hold on every path into or out of an SRAM, at both levels
 * the clock figures that include SRAM clock pins, such as the partition's half
-  skew of 27.6 ps (run record *Spare cells and ECO rehearsal of release 1.2*)
-* the block's power of 280.5 mW and every IR drop in Power
+  skew of 6.5 ps (run record *Hold cells of release 1.3*)
+* the block's power of 279.3 mW and every IR drop in Power
 * the Liberty views at SS and FF wherever an SRAM lies inside an arc
 
 

@@ -42,6 +42,7 @@ $(1)/map/cut.json: $(1)/synth/netlist.v $(3)/finish/finish.odb flow/eco_map.py
 	@mkdir -p $$(@D)
 	python3 flow/eco_map.py cut --patched $(1)/synth/netlist.v --layout $(3)/finish/$(2).v \
 	  --liberty $$(SLOW_LIB_FILES) $(5) --spare-masters $$(call spare_masters,$(2)) --flop-master $$(SPARE_FLOP) \
+	  --def $(3)/finish/finish.def --layers $$(ECO_WIRE_LAYERS) \
 	  --out $$(@D) > $$(@D)/cut.log 2>&1 || { cat $$(@D)/cut.log; exit 1; }
 	cat $$(@D)/cut.log
 

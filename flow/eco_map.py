@@ -480,9 +480,14 @@ def cut(args):
 
     # Every layout net by signature, with a driver that stays. The new registers' outputs will
     # exist once their spares are connected.
+    # A net with wiring on a layer that the change may not touch is never tapped, since a tapped
+    # net is routed again whole; the cone then reaches further back.
+    wiring = net_layers(args.def_file) if args.def_file else {}
+    allowed = set(args.layers)
+    held = {net for net, layers in wiring.items() if allowed and layers - allowed}
     table = collections.defaultdict(list)
     for net in list(old_sig.driver) + layout.inputs:
-        if net.startswith("spare_"):
+        if net.startswith("spare_") or net.replace("\\", "") in held:
             continue
         value = old_sig.value(net)
         second = old_second.value(net)
@@ -625,7 +630,10 @@ def net_layers(path):
     end = text.index("\nEND NETS", start)
     layers = {}
     for match in re.finditer(r"\n\s*- (\S+)(.*?);", text[start:end], re.S):
-        layers[match.group(1).replace("\\", "")] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", match.group(2)))
+        found = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", match.group(2)))
+        # A via reaches the metal above the wire that it stands on.
+        found |= {f"M{upper}" for upper in re.findall(r"\bVIA\d(\d)\w*", match.group(2))}
+        layers[match.group(1).replace("\\", "")] = found
     return layers
 
 

@@ -161,3 +161,110 @@ Faults on the way
 * The top's spares were 1,728 in 144 clusters, 3.44% of 50,266 placed cells once
   the hold cells were gone, over the 3% bound of ``checks/spares.py``. A top
   cluster now holds ten cells (one INVx2 and one NOR2x1 fewer), 1,440 spares.
+
+After the fixes
+---------------
+
+``make report-hold-cells`` on the release run's layouts, the same sessions as
+above, the top flat with the mean over its own registers:
+
+::
+
+    HOLD CELLS dgm_pipe: 480 cells, 40.6 um2
+    class                    cells  area um2  FF bypassed worst  median  leak uW  dyn uW  needed in
+    pipe_input_partition       264      26.6              -46.4   -19.0     0.07    6.34  func/fast 264
+    scan                       169      10.1              -18.2     7.4     0.07    0.47  func/fast 169
+    other                       32       2.8              -16.1   -12.0     0.01    0.00  func/fast 32
+    sram                        13       0.9              -17.9   -12.1     0.01    2.45  func/fast 13
+    reset                        2       0.1                2.8     4.5     0.00    0.08  func/fast 2
+
+    HOLD CELLS dgm_top: 1529 cells, 112.4 um2
+    class                    cells  area um2  FF bypassed worst  median  leak uW  dyn uW  needed in
+    quarter_clk to ring_clk    528      43.7              -34.2   -19.8     0.15   16.08  func/slow 525, func/fast 3
+    scan                       432      26.5              -11.2     7.4     0.16    8.75  func/fast 432
+    sram                       156      11.0              -10.6     2.8     0.07    9.95  func/fast 155, shift/fast 1
+    other                      146      11.3              -23.4   -17.3     0.18    0.09  shift/slow 131, shift/fast 13, func/fast 2
+    apb_sync                   133      11.6              -47.7   -45.3     0.06    0.01  shift/slow 79, shift/fast 54
+    reset                       61       3.8              -54.6     9.3     0.02    2.67  func/fast 53, shift 8
+    half_clk to quarter_clk     58       3.4                4.8    10.1     0.02    3.10  func/fast 58
+    core_clk to half_clk        14       0.9               -3.0     0.2     0.01    0.07  func/fast 14
+    half_clk to core_clk         1       0.1               14.6    14.6     0.00    0.00  func/fast 1
+
+The partition's pipe-input slacks count against its -30 ps minimum, so a bypassed
+slack of -46.4 ps is a need of 36.4 ps beyond the 10 ps margin. The pipe
+inputs' HB4xp67 port buffers add 7.5 um2 a partition over BUFx2 port buffers;
+counted with the hold cells, a partition has 48.1 um2 against the 55.8 um2
+target. The top has no pipe-input class at all, and ``make check-hold-top``
+finds no hold cell on the 2,056 nets into the partitions' pipe inputs.
+
+.. list-table:: Release 1.2 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - hold cells, partition (area um2)
+     - 1,369 (111.6)
+     - 480 (40.6)
+   * - hold cells, top (area um2)
+     - 13,497 (1,037.0)
+     - 1,529 (112.4)
+   * - hold cells, block (area um2)
+     - 24,449 (1,929.8)
+     - 5,369 (437.2)
+   * - block power: SRAM, other logic, hold cells (mW)
+     - 211.6, 67.9, 0.99 (280.5)
+     - 211.6, 67.6, 0.12 (279.3)
+   * - partition setup SS / FF, hold SS / FF (ps)
+     - +82.8 / +164.8, +28.7 / +9.3
+     - +97.1 / +166.9, +29.2 / +9.1
+   * - top func setup SS / FF, hold SS / FF (ps)
+     - +67.6 / +247.0, +19.7 / +9.0
+     - +64.6 / +243.3, +24.7 / +8.7
+   * - top shift hold SS / FF (ps)
+     - +17.4 / +9.0
+     - +19.8 / +8.7
+   * - flat func setup SS, hold SS / FF (ps)
+     - +62.9, +18.2 / +9.0
+     - +60.1, +19.0 / +10.1
+   * - flat shift hold SS / FF (ps)
+     - +5.6 / +6.1
+     - +9.2 / +6.5
+   * - core insertion, top and partition flops (ps)
+     - 481.1, 463.5
+     - 476.8, 462.9
+   * - skew per clock and level, across the hierarchy (ps)
+     - 39.9, 39.9
+     - 50.7, 50.7
+   * - crossing skew SS / FF (ps)
+     - 31.9 / 21.7
+     - 25.5 / 22.5
+   * - port-register skew, partition and top (sign-off, ps)
+     - 19.7, 28.2
+     - 9.9, 41.8
+   * - placed cells, partition and top (chip with taps)
+     - 15,822, 62,190 (202,069)
+     - 14,944, 50,030 (182,885)
+
+Where release 1.3 reads lower:
+
+* Top setup at SS, 64.6 against 67.6 ps, and flat setup, 60.1 against
+  62.9 ps, are on the filter's compare path of both releases
+  (``u_filter.lookup_digest`` to ``u_filter.compare_in_window``). The launching
+  leaf of the top's core tree came out 29.3 ps later and the capturing one
+  18.6 ps later than in release 1.2 after the top was placed without its
+  11,900 hold cells, and the tree's reconvergence credit grew by 13.8 ps.
+* Hold at FF, 9.1 against 9.3 ps in the partition and 8.7 against 9.0 ps at the
+  top, because the repair stops at its 10 ps margin on its own estimate where
+  release 1.2 padded ends above it; the sign-off's extraction reads up to
+  1.6 ps under the repair's figure.
+* Skew per level and across the hierarchy, 50.7 against 39.9 ps, from the
+  top's spare flops in the strip (the latest sink, ``spare_94_SDFHx1_0``) and the
+  same later leaves; the plan's target is 60 ps and the limit 80 ps.
+* The ECO cut matched the patched netlist's nets to the layout's by their
+  values on 65,536 patterns. On the new top netlist a net that differs from 22
+  layout nets only on rare patterns matched them, the patch shrank to 4 gates,
+  and the rehearsed top failed ``equiv``, ``rtl`` and ``gatesim`` on
+  ``u_apb_regs.core_rdata[31]``. A second, independent set of patterns showed
+  the difference. Nets now match only when both sets agree, and the patch is
+  10 gates as in release 1.2.

@@ -22,22 +22,24 @@ specification, the port and register specification, the design review table,
 the integration notes and the release notes are in `doc/`; the run records are
 in `runs/`.
 
-**Status: release 1.2, signed off.** One `make release` from a fresh clone
-with an empty build folder, on commit 70d22d4, rebuilt both levels to GDS with
-their spare cells, gave SIGNOFF PASS at each with the release bars, in both
-modes at every corner, with the outline goals of the locked limits met, passed
-every own check (the IR study at the chip's wider M8 pitch, which is not met,
-is listed below) and then built the hand-off and passed every hand-off check.
-One `make eco-rehearsal` on its build gave SIGNOFF PASS for both rehearsals with their frozen tables, and both equivalence checks proved (run record *Spare cells and
-ECO rehearsal of release 1.2*). The RTL (frozen at commit b7622b8), the
-constraints, the outlines and the floorplans are those of release 1.1, and the
-pending list is empty.
+**Status: release 1.3, signed off.** One `make release` from a fresh clone
+with an empty build folder, on commit RELCOMMIT, rebuilt both levels to GDS,
+gave SIGNOFF PASS at each with the release bars, in both modes at every
+corner, with the outline goals of the locked limits met and `signoff lock`
+passing on the locked testbench, passed every own check (the IR study at the
+chip's wider M8 pitch, which is not met, is listed below) and then built the
+hand-off and passed every hand-off check. One `make eco-rehearsal` on its build
+gave SIGNOFF PASS for both rehearsals with their frozen tables, and both
+equivalence checks proved. Release 1.3 repairs hold once and at its causes:
+the block's hold cells fell from 24,449 to 5,369 (run record *Hold cells of
+release 1.3*). The RTL (frozen at commit b7622b8) and the outlines are those
+of release 1.2, and the pending list is empty.
 
 ## Targets and results
 
-Figures come from the `make release` run on commit 70d22d4 and the
-`make eco-rehearsal` run on its build (run record *Spare cells and ECO
-rehearsal of release 1.2*) unless another run is named. SRAM timing, power and
+Figures come from the `make release` run on commit RELCOMMIT and the
+`make eco-rehearsal` run on its build (run record *Hold cells of release 1.3*)
+unless another run is named. SRAM timing, power and
 IR rest on a typical-only SRAM model, so those figures are estimates.
 
 | target | limit | measured | run |
@@ -48,26 +50,29 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | next-cycle visibility of a set's update | every decision | 0 errors | `make filter` |
 | half and quarter rise on the assumed core edge | within 8 cycles of reset and scan exit | 6 and 8 edges after the port, 2 and 4 after scan exit | `make phase` |
 | die area (outline goal) | 4,653.6 um2 partition, 66,438.2 um2 top | 4,653.6 (120.528 x 38.61 um) and 66,438.1 (192.24 x 345.6 um) | sign-off runs |
-| partition utilization | 54% at start | 53.87% at floorplan, 65.4% final | `make check-floorplan-pipe check-slvt` |
-| SLVT share | at most 25% | 0.80% partition, 1.31% top | `make check-slvt` |
-| setup and hold, partition, both modes | 0 | func setup +82.8 ps SS, +164.8 ps FF; hold +28.7 ps SS, +9.3 ps FF; shift hold +9.3 ps FF | partition sign-off |
-| setup and hold, top, functional | 0 | setup +67.6 ps SS, +247.0 ps FF; hold +19.7 ps SS, +9.0 ps FF | top sign-off |
-| setup and hold, top, shift | 0 | setup +2.51 ns SS; hold +17.4 ps SS, +9.0 ps FF | top sign-off |
-| flat timing across the hierarchy, both modes | 0 | func setup +62.9 ps SS; hold +18.2 ps SS and +9.0 ps FF (func), +5.6 and +6.1 ps (shift) | `make check-flat` |
-| core insertion to any flop | 595 ps | 481.1 ps top, 463.5 ps partition flops | `make check-clocks-top` |
-| divided clocks from the core pin | 714 ps | 480.4 ps half, 473.0 ps quarter, ring_clk 597.1 ps | `make check-clocks-top` |
-| skew per clock and level | 80 ps | 39.9 ps top core, 32.8 ps top half, 9.8 ps partition core, 27.6 ps partition half | `make check-clocks-top` |
-| core skew across the hierarchy | 100 ps | 39.9 ps SS, 21.5 ps FF | `make check-clocks-top` |
-| crossing skew, every register pair between ratios | 80 ps | 31.9 ps SS, 21.7 ps FF over 49,361 pairs | `make check-crossings-top` |
+| partition utilization | 54% at start | 53.87% at floorplan, 63.91% final | `make check-floorplan-pipe check-slvt` |
+| SLVT share | at most 25% | 0.64% partition, 0.98% top | `make check-slvt` |
+| setup and hold, partition, both modes | 0 | func setup +97.1 ps SS, +166.9 ps FF; hold +29.2 ps SS, +9.1 ps FF; shift hold +9.1 ps FF | partition sign-off |
+| setup and hold, top, functional | 0 | setup +64.6 ps SS, +243.3 ps FF; hold +24.7 ps SS, +8.7 ps FF | top sign-off |
+| setup and hold, top, shift | 0 | setup +2.50 ns SS; hold +19.8 ps SS, +8.7 ps FF | top sign-off |
+| flat timing across the hierarchy, both modes | 0 | func setup +60.1 ps SS; hold +19.0 ps SS and +10.1 ps FF (func), +9.2 and +6.5 ps (shift) | `make check-flat` |
+| core insertion to any flop | 595 ps | 476.8 ps top, 462.9 ps partition flops | `make check-clocks-top` |
+| divided clocks from the core pin | 714 ps | 485.2 ps half, 481.7 ps quarter, ring_clk 611.3 ps | `make check-clocks-top` |
+| skew per clock and level | 80 ps | 50.7 ps top core, 48.5 ps top half, 12.8 ps partition core, 6.5 ps partition half | `make check-clocks-top` |
+| core skew across the hierarchy | 100 ps | 50.7 ps SS, 31.3 ps FF; pipe input registers 5.6 ps after the top's core mean at most (15 ps) | `make check-clocks-top` |
+| crossing skew, every register pair between ratios | 80 ps | 25.5 ps SS, 22.5 ps FF over 49,361 pairs | `make check-crossings-top` |
 | static IR drop, chip M8 every 10.8 um | 1.0% partition, 2.0% top | 0.29% partition; 1.61% VDD and 1.77% VSS top | sign-off runs |
 | static IR drop of the top, chip M8 every 21.6 um | 2.0% | 2.70% VDD and 2.79% VSS, not met: the chip grid must be 10.8 um | `make ir-wide` |
-| sign-off power of the block (workload, TT) | none | 280.5 mW top with its eight partitions (19.1 mW a partition), 261.1 mW of it in the SRAMs (estimate) | top sign-off `power` |
+| sign-off power of the block (workload, TT) | none | 279.3 mW top with its eight partitions (19.0 mW a partition); 211.6 mW in the SRAMs (estimate), 67.6 mW other logic, 0.12 mW in hold cells (0.99 mW in release 1.2) | top sign-off `power`, `make report-hold-cells` |
 | scan shift through every chain | all chains | 4 partition chains of 792, 8 top chains of up to 4,199; spare flops off the chains | `make check-scan-pipe check-scan-top` |
 | bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition, 29 of 30 top mutants | sign-off runs |
-| spare cells, 1% to 3% of the placed cells | every cell within 20 um of a whole cluster | 294 partition (1.86%, worst 16.85 um), 1,728 top (2.79%, worst 18.12 um) | `make check-spares-pipe check-spares-top` |
+| hold cells, top | at most 6,700 and 518.5 um2 (half of release 1.2) | 1,529 cells, 112.4 um2 (13,497 and 1,037.0 um2 in release 1.2) | `make check-hold-top` |
+| hold cells, block (each partition eight times) | at most 12,200 | 5,369 (24,449 in release 1.2); 480 cells and 40.6 um2 a partition (1,369 and 111.6 um2), 48.1 um2 with the pipe inputs' delay-cell port buffers over a plain buffer (limit 55.8 um2) | `make check-hold-pipe check-hold-top` |
+| hold cells on the partitions' pipe inputs at the top | none | none on the 2,056 pipe input nets | `make check-hold-top` |
+| spare cells, 1% to 3% of the placed cells | every cell within 20 um of a whole cluster | 294 partition (1.97%, worst 16.85 um), 1,440 top (2.89%, worst 18.01 um) | `make check-spares-pipe check-spares-top` |
 | own checks fail on a damaged input | every own check | 19 faults, each caught (3 of them on the new spare check), and 8 faults of the hand-off checks, each caught, on the development build of the same flow; 9 and 7 planted and caught by the release run's sign-off | `make faults`, sign-off `faults`, `make handoff-wrapper-faults handoff-supply-faults` |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe` |
-| placed cells (without fill and taps) | about 193,000 with taps | 15,822 partition and 62,190 top, spares and their ties included, 188,766 chip (202,069 with taps) | `make report-cells` |
+| placed cells (without fill and taps) | about 193,000 with taps | 14,944 partition and 50,030 top, spares and their ties included, 169,582 chip (182,885 with taps); 19,184 fewer than release 1.2, nearly all hold cells | `make report-cells` |
 | hand-off timed in a fresh session against the sign-off | within 2 ps | 12 of 12 cases equal to the sign-off within 0.1 ps (two levels, two modes, SS, TT and FF) | `make handoff-check` |
 | ports timed by the views in a wrapper against the layouts | within 5 ps, or pessimistic by the stated margin | pass at every corner: top at most 0.3 ps optimistic and 28.2 ps pessimistic (ring ports, stated margin 30 ps), partition at most 0.9 ps optimistic and 13.2 ps pessimistic (`head_pop`, margin 15 ps) | `make handoff-check` |
 | netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | pass at both levels, 538,935 top and 61,121 partition instances | `make handoff-check` |
@@ -105,18 +110,18 @@ the wall time and peak memory of every stage and sign-off run. `make signoff`
 runs on eight threads pinned to cores 0 to 7 (`THREADS`, `CPUS`); results
 repeat exactly at a fixed thread count.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the hand-off of `dgm_top` with its eight `dgm_pipe` partitions
-from the layouts of the `make release` run on commit 70d22d4. It adds spare
-cells to both levels (the plan's *Physical design*) and a metal-only ECO flow,
-rehearsed once at each level on these layouts with the changes of
-`eco/README`, which are not part of the released function. `make handoff`
-builds the hand-off into `build/handoff`, now with a spare map of each level,
-and `make handoff-check` times every view against the layouts. The release
-notes (`doc/release.rst`) say what changed since release 1.1, and the
-integration notes give the spare map, what an ECO must do for a spare flop's
-clock, reset and scan, and the layers that the rehearsal changed (*ECO*).
+Release 1.3 is the hand-off of `dgm_top` with its eight `dgm_pipe` partitions
+from the layouts of the `make release` run on commit RELCOMMIT. It repairs hold
+once and at its causes (the plan's *Timing budgets*): the partition alone
+repairs the pipe inputs, against a minimum input delay of -30 ps that its
+constraints, sign-off configuration and hand-off carry, the repair stops at
+its margin and uses the kit's delay cells, and the SRAMs are clocked one tree
+level ahead of their registers. `make report-hold-cells` gives every hold cell
+with the path it repairs, and `make signoff` holds each level to its hold-cell
+targets. The release notes (`doc/release.rst`) say what changed since release
+1.2, and the integration notes state the partition's pipe-input budget.
 
 ## Open items
 
@@ -132,10 +137,14 @@ clock, reset and scan, and the layers that the rehearsal changed (*ECO*).
 - The clock trunk's branch points stand on a column east of the partitions,
   and the top's own gates branch off after the first repeater (the plan's
   *Clock tree*). The spare flops in the port strip and the channels put the
-  top's core insertion at 481.1 ps, against 455.7 ps in release 1.1.
-- Hold repair takes 1,369 cells in each partition and 13,497 at the top (9,385
-  repair cells and 4,112 delay cells on the pipe ports, 1,037.0 um2), from
-  `make report-cells`. No change was made for them.
+  top's core insertion at 476.8 ps, against 455.7 ps in release 1.1.
+- Hold repair still takes 1,529 cells at the top and 480 in each partition. The
+  largest classes and their causes (run record *Hold cells of release 1.3*):
+  528 on the ring outputs, because `ring_clk`, read as data in shift mode,
+  carries 18 pad cells and reaches its pin about 200 ps after the ring data
+  registers; 432 at the top and 169 in each partition on scan inputs and chain
+  hops between leaves; 264 in each partition on the pipe inputs, the one
+  repair of those paths for the whole chip.
 - The top's spare flops are all on the core branch. A fix on another clock
   must move a spare flop's clock pin to that clock's tree, which has not been
   rehearsed. Spare flops are off the scan chains, so a fix that uses one is not
