@@ -2,6 +2,123 @@
 Oryx-DGM release notes
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 hands off the design of release 1.2 with its hold repaired once and
+at its causes. Its figures come from one ``make release`` on commit 1675107
+from a fresh clone with an empty build folder, and one ``make eco-rehearsal``
+on its build at commit b80d7f4, which adds two fixes to the ECO cut (run record
+*Hold cells of release 1.3*).
+
+What changed:
+
+* The partition alone repairs its pipe inputs' hold. Its constraints and
+  sign-off configuration take them at a minimum input delay of -30 ps in both
+  modes, the hold budget between the levels, and their port buffers are
+  HB4xp67 delay cells. The top puts no hold cell on them, and its 30 ps margin
+  and delay cells there are gone.
+* Hold repair stops at its 10 ps margin, takes the kit's delay cells (HB1xp67
+  to HB4xp67), makes a delay cell that drives a macro pin a plain buffer, and
+  runs once more on the routed layout with plain buffers.
+* Each SRAM's clock twin is fed one level above the register leaves, about
+  20 ps ahead of the registers that write it.
+* Flat timing of the top takes the port budgets' mean over the top's own
+  registers, as the top's sign-off does.
+* A top spare cluster holds ten cells (one INVx2 and one NOR2x1 fewer), so the
+  spares stay within 3% of the top's placed cells.
+* ``make report-hold-cells`` gives every hold cell with its class, path, mode,
+  corner and power; ``make signoff`` holds the hold cells to the targets below
+  and fails on a top hold cell on a pipe input; ``make check-clocks-top`` holds
+  the partitions' pipe input registers within 15 ps after the top's core mean.
+* The RTL (frozen at b7622b8), the testbench, the outlines and the floorplans
+  are those of release 1.2. Both levels were laid out again, and the record
+  rows of both levels and both rehearsals were renewed.
+
+Hold cells, release 1.2 and 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold cells
+     - area (um2)
+     - power (mW, sign-off run)
+   * - ``dgm_pipe``, each
+     - 1,369 and 480
+     - 111.6 and 40.6
+     - 0.046 and 0.010
+   * - ``dgm_top``
+     - 13,497 and 1,529
+     - 1,037.0 and 112.4
+     - 0.620 and 0.041
+   * - block (eight partitions)
+     - 24,449 and 5,369
+     - 1,929.8 and 437.2
+     - 0.988 and 0.121
+
+Signed-off results of release 1.3
+---------------------------------
+
+Worst slack at each corner, in ps unless marked, from the release run, with
+release 1.2 beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - verdict
+     - setup SS / FF
+     - hold SS / FF
+     - release 1.2
+   * - ``dgm_pipe``, func
+     - SIGNOFF PASS
+     - +97.1 / +166.9
+     - +29.2 / +9.1
+     - +82.8 / +164.8, +28.7 / +9.3
+   * - ``dgm_pipe``, shift
+     - SIGNOFF PASS
+     - +2.562 ns / +2.626 ns
+     - +29.2 / +9.1
+     - +2.565 ns / +2.625 ns, +28.7 / +9.3
+   * - ``dgm_top``, func
+     - SIGNOFF PASS
+     - +64.6 / +243.3
+     - +24.7 / +8.7
+     - +67.6 / +247.0, +19.7 / +9.0
+   * - ``dgm_top``, shift
+     - SIGNOFF PASS
+     - +2.498 ns / +2.622 ns
+     - +19.8 / +8.7
+     - +2.512 ns / +2.625 ns, +17.4 / +9.0
+
+* Flat timing across the hierarchy: func setup +60.1 ps at SS, hold +10.1 ps at
+  FF; shift hold +9.2 ps at SS and +6.5 ps at FF (release 1.2: +62.9, +9.0,
+  +5.6 and +6.1 ps).
+* Core insertion 476.8 ps (limit 595 ps), skew at most 50.7 ps per clock and
+  level (limit 80 ps), crossing skew 25.5 ps over 49,361 register pairs (limit
+  80 ps); the partitions' pipe input registers at most 5.6 ps after the top's
+  core mean.
+* Sign-off power 279.3 mW (280.5 mW in release 1.2), 211.6 mW of it in the
+  SRAMs (estimate) and 0.12 mW in hold cells.
+* 169,582 placed cells in the chip (14,944 a partition and 50,030 in the top,
+  spares and their ties included), 182,885 with taps, and 32 SRAMs.
+
+The top's setup at SS fell by 3.0 ps and the hold at FF by 0.2 to 0.3 ps at
+both levels; the run record gives the paths and causes.
+
+Known limitations of release 1.3:
+
+* ``make handoff-check`` fails on one item. At SS the partition's view reads the
+  setup of ``half_rst`` 5.7 ps lower than the routed layout, against the 5 ps
+  tolerance, because a delay cell stands between that port and its port
+  buffer. The view is pessimistic there.
+* The ECO cut was fixed after the release layouts were built (two independent
+  sets of patterns, and no tapped net with wiring above M5); the flow of the
+  layouts is unchanged by it.
+* The limitations of release 1.2 below still hold, but for the hold cells.
+
+
 Release 1.2
 ===========
 

@@ -268,3 +268,33 @@ Where release 1.3 reads lower:
   ``u_apb_regs.core_rdata[31]``. A second, independent set of patterns showed
   the difference. Nets now match only when both sets agree, and the patch is
   10 gates as in release 1.2.
+
+Release run
+-----------
+
+``make release`` ran once from a fresh clone of commit 1675107 beside the
+main checkout, with ``build/`` a link to a new, empty folder, on eight threads
+pinned to cores 0 to 7. It ended after 66.0 minutes with exit 2, on one
+hand-off item:
+
+* ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS for ``dgm_pipe`` (30
+  checks passed, 7.0 min, 3.4 GB) and ``dgm_top`` (31 passed, record included,
+  25.8 min, 10.1 GB), and every own check passed. ``make ir-wide`` reads 2.69%
+  VDD and 2.78% VSS at the 21.6 um pitch (known, listed), and its
+  configuration fails as in every release.
+* ``make handoff``, then ``make handoff-check``: the twelve fresh-session cases
+  equal the sign-off within 0.1 ps, both netlists with supplies pass (556,432
+  and 62,562 instances), and five of the six wrappers pass. The partition's
+  wrapper at SS fails on ``half_rst``, whose setup the view reads 5.7 ps lower
+  than the routed layout (368.2 ps against 374.0 ps) with no stated margin
+  (``wrapper_dgm_pipe_slow.rpt``: ``half_rst input ... -5.7 -0.0 PESSIMISTIC
+  beyond 5 ps``). The hold repair put ``hold1408`` (HB1xp67) between the
+  port and its port buffer ``input823``, and the view writer reads the delay
+  cell's arcs otherwise than the sign-off's timer. Release 1.2 read 0.0 ps
+  there. The fix, holding the nets from the ports to their buffers from
+  repair, has not been built.
+
+Every figure of the release run equals the development build of the same
+flow. The record rows of both levels were renewed with ``--record`` on that
+build, because the hold cells removed moved each level's cell area by more
+than 2% (the top from 8,248.2 to 7,375.7 um2).

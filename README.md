@@ -22,22 +22,24 @@ specification, the port and register specification, the design review table,
 the integration notes and the release notes are in `doc/`; the run records are
 in `runs/`.
 
-**Status: release 1.3, signed off.** One `make release` from a fresh clone
-with an empty build folder, on commit RELCOMMIT, rebuilt both levels to GDS,
-gave SIGNOFF PASS at each with the release bars, in both modes at every
-corner, with the outline goals of the locked limits met and `signoff lock`
+**Status: release 1.3, signed off, one hand-off item open.** One `make release`
+from a fresh clone with an empty build folder, on commit 1675107, rebuilt both
+levels to GDS, gave SIGNOFF PASS at each with the release bars, in both modes at
+every corner, with the outline goals of the locked limits met and `signoff lock`
 passing on the locked testbench, passed every own check (the IR study at the
-chip's wider M8 pitch, which is not met, is listed below) and then built the
-hand-off and passed every hand-off check. One `make eco-rehearsal` on its build
-gave SIGNOFF PASS for both rehearsals with their frozen tables, and both
-equivalence checks proved. Release 1.3 repairs hold once and at its causes:
-the block's hold cells fell from 24,449 to 5,369 (run record *Hold cells of
-release 1.3*). The RTL (frozen at commit b7622b8) and the outlines are those
-of release 1.2, and the pending list is empty.
+chip's wider M8 pitch, which is not met, is listed below), built the hand-off
+and passed every hand-off check but one: at SS the partition's view reads the
+setup of `half_rst` 5.7 ps lower than the routed layout, against a 5 ps
+tolerance (Open items). One `make eco-rehearsal` on its build, at commit
+b80d7f4 with the ECO cut's two fixes, gave SIGNOFF PASS for both rehearsals with
+their frozen tables, and both equivalence checks proved. Release 1.3 repairs
+hold once and at its causes: the block's hold cells fell from 24,449 to 5,369
+(run record *Hold cells of release 1.3*). The RTL (frozen at commit b7622b8)
+and the outlines are those of release 1.2, and the pending list is empty.
 
 ## Targets and results
 
-Figures come from the `make release` run on commit RELCOMMIT and the
+Figures come from the `make release` run on commit 1675107 and the
 `make eco-rehearsal` run on its build (run record *Hold cells of release 1.3*)
 unless another run is named. SRAM timing, power and
 IR rest on a typical-only SRAM model, so those figures are estimates.
@@ -62,7 +64,7 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | core skew across the hierarchy | 100 ps | 50.7 ps SS, 31.3 ps FF; pipe input registers 5.6 ps after the top's core mean at most (15 ps) | `make check-clocks-top` |
 | crossing skew, every register pair between ratios | 80 ps | 25.5 ps SS, 22.5 ps FF over 49,361 pairs | `make check-crossings-top` |
 | static IR drop, chip M8 every 10.8 um | 1.0% partition, 2.0% top | 0.29% partition; 1.61% VDD and 1.77% VSS top | sign-off runs |
-| static IR drop of the top, chip M8 every 21.6 um | 2.0% | 2.70% VDD and 2.79% VSS, not met: the chip grid must be 10.8 um | `make ir-wide` |
+| static IR drop of the top, chip M8 every 21.6 um | 2.0% | 2.69% VDD and 2.78% VSS, not met: the chip grid must be 10.8 um | `make ir-wide` |
 | sign-off power of the block (workload, TT) | none | 279.3 mW top with its eight partitions (19.0 mW a partition); 211.6 mW in the SRAMs (estimate), 67.6 mW other logic, 0.12 mW in hold cells (0.99 mW in release 1.2) | top sign-off `power`, `make report-hold-cells` |
 | scan shift through every chain | all chains | 4 partition chains of 792, 8 top chains of up to 4,199; spare flops off the chains | `make check-scan-pipe check-scan-top` |
 | bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition, 29 of 30 top mutants | sign-off runs |
@@ -70,12 +72,12 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | hold cells, block (each partition eight times) | at most 12,200 | 5,369 (24,449 in release 1.2); 480 cells and 40.6 um2 a partition (1,369 and 111.6 um2), 48.1 um2 with the pipe inputs' delay-cell port buffers over a plain buffer (limit 55.8 um2) | `make check-hold-pipe check-hold-top` |
 | hold cells on the partitions' pipe inputs at the top | none | none on the 2,056 pipe input nets | `make check-hold-top` |
 | spare cells, 1% to 3% of the placed cells | every cell within 20 um of a whole cluster | 294 partition (1.97%, worst 16.85 um), 1,440 top (2.89%, worst 18.01 um) | `make check-spares-pipe check-spares-top` |
-| own checks fail on a damaged input | every own check | 19 faults, each caught (3 of them on the new spare check), and 8 faults of the hand-off checks, each caught, on the development build of the same flow; 9 and 7 planted and caught by the release run's sign-off | `make faults`, sign-off `faults`, `make handoff-wrapper-faults handoff-supply-faults` |
+| own checks fail on a damaged input | every own check | 23 faults, each caught (4 of them on the new hold-cell, flat-hold and pipe-register checks), on the development build of the same flow; 9 and 7 planted and caught by the release run's sign-off | `make faults`, sign-off `faults` |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe` |
 | placed cells (without fill and taps) | about 193,000 with taps | 14,944 partition and 50,030 top, spares and their ties included, 169,582 chip (182,885 with taps); 19,184 fewer than release 1.2, nearly all hold cells | `make report-cells` |
 | hand-off timed in a fresh session against the sign-off | within 2 ps | 12 of 12 cases equal to the sign-off within 0.1 ps (two levels, two modes, SS, TT and FF) | `make handoff-check` |
-| ports timed by the views in a wrapper against the layouts | within 5 ps, or pessimistic by the stated margin | pass at every corner: top at most 0.3 ps optimistic and 28.2 ps pessimistic (ring ports, stated margin 30 ps), partition at most 0.9 ps optimistic and 13.2 ps pessimistic (`head_pop`, margin 15 ps) | `make handoff-check` |
-| netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | pass at both levels, 538,935 top and 61,121 partition instances | `make handoff-check` |
+| ports timed by the views in a wrapper against the layouts | within 5 ps, or pessimistic by the stated margin | 5 of 6 pass: top at most 0.6 ps optimistic and 22.8 ps pessimistic (ring ports, stated margin 30 ps), partition at most 0.9 ps optimistic and 13.2 ps pessimistic (`head_pop`, margin 15 ps); **not met** at the partition's SS corner, `half_rst` setup 5.7 ps pessimistic with no stated margin | `make handoff-check` |
+| netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | pass at both levels, 556,432 top and 62,562 partition instances | `make handoff-check` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (30 and 31 checks passed, record included) | sign-off runs |
 | ECO rehearsal, both levels | SIGNOFF PASS with `[frozen]`, equivalence proved | SIGNOFF PASS at both levels with frozen passing: partition 14 spare gates and 3 spare flops, top 14 and 1, each within 14.4 um of its change; only M1 to M5 and V1 to V4 differ from the released GDS; equivalence proved; the rehearsal's bench run fails on the released RTL and passes on the patched one | `make eco-rehearsal` |
 
@@ -113,7 +115,7 @@ repeat exactly at a fixed thread count.
 ## Release 1.3
 
 Release 1.3 is the hand-off of `dgm_top` with its eight `dgm_pipe` partitions
-from the layouts of the `make release` run on commit RELCOMMIT. It repairs hold
+from the layouts of the `make release` run on commit 1675107. It repairs hold
 once and at its causes (the plan's *Timing budgets*): the partition alone
 repairs the pipe inputs, against a minimum input delay of -30 ps that its
 constraints, sign-off configuration and hand-off carry, the repair stops at
@@ -125,8 +127,16 @@ targets. The release notes (`doc/release.rst`) say what changed since release
 
 ## Open items
 
+- At SS the partition's Liberty view reads the setup of `half_rst` 5.7 ps lower
+  than the routed layout, against the wrapper check's 5 ps tolerance, so
+  `make handoff-check` fails on that item (the view is pessimistic, not
+  optimistic). The hold repair put a delay cell (`hold1408`, HB1xp67) between
+  the port and its port buffer, and the view writer reads that cell's arcs
+  otherwise than the sign-off's timer. Holding the nets between the ports and
+  their port buffers from repair, as the top does for its pipe ports, is the
+  fix; it has not been built.
 - The top's IR share needs the chip's M8 straps at least every 10.8 um. At
-  21.6 um it drops 2.70% VDD and 2.79% VSS, on the batch SRAM column at the east edge under
+  21.6 um it drops 2.69% VDD and 2.78% VSS, on the batch SRAM column at the east edge under
   one M7 pair (run record *M7 straps over the batch SRAM column*, design review
   case L2).
 - The views are pessimistic within the margins that their headers state:
