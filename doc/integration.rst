@@ -869,8 +869,8 @@ does not give it:
   it loads D, so it neither breaks a chain nor is tested by one, and the
   patterns of the base lose the new logic's coverage.
 
-The rehearsal of release 1.2 (run record *Spare cells and ECO rehearsal of
-release 1.2*) changed, layer by layer against the released GDS:
+The rehearsal of release 1.3 (run record *Hold cells of release 1.3*), as that
+of release 1.2, changed, layer by layer against the released GDS:
 
 .. list-table::
    :header-rows: 1

@@ -107,6 +107,13 @@ release 1.2 beside it.
 The top's setup at SS fell by 3.0 ps and the hold at FF by 0.2 to 0.3 ps at
 both levels; the run record gives the paths and causes.
 
+The ECO rehearsals of ``eco/README`` were made again on the release 1.3
+layouts and signed off with their own configurations, with ``--record``, which
+wrote their record rows: the partition with 14 spare gates and 3 spare flops
+within 14.4 um, the top with 14 gates and 1 flop within 21.8 um, M1 to M5 and
+V1 to V4 changed at both, frozen passing, both equivalence checks proved, and
+slack within 0.2 ps of the release's.
+
 Known limitations of release 1.3:
 
 * ``make handoff-check`` fails on one item. At SS the partition's view reads the

@@ -298,3 +298,40 @@ Every figure of the release run equals the development build of the same
 flow. The record rows of both levels were renewed with ``--record`` on that
 build, because the hold cells removed moved each level's cell area by more
 than 2% (the top from 8,248.2 to 7,375.7 um2).
+
+ECO rehearsal
+-------------
+
+``make eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` ran on the release build after
+the clone was brought to b80d7f4, whose only changes to the flow are the two
+fixes of the ECO cut above; the stages of the released layouts were not built
+again. It took 37.2 minutes and passed:
+
+* ``dgm_pipe_eco``: SIGNOFF PASS (29 passed, frozen among them), 7.1 min. The
+  patch is 8 gates before mapping and 14 spare gates and 3 spare flops after,
+  at most 14.4 um from the changed register. Setup SS +97.1 ps, hold FF +9.1 ps,
+  as released. ``make eco-equiv-pipe``: EQUIVALENT.
+* ``dgm_top_eco``: SIGNOFF PASS (30 passed, frozen and equiv and rtl among
+  them), 23.4 min. The patch is 10 gates before mapping (17 inputs) and 14
+  spare gates and 1 spare flop after, at most 21.8 um from the change. Setup SS
+  +64.6 ps, hold FF +8.7 ps, as released.
+* Both rehearsed GDS differ from the released ones on M1 to M5 and V1 to V4
+  only; flat timing of the rehearsed top passes; the rehearsal's bench run
+  gives BENCH FAIL (70 errors) on the released RTL and BENCH PASS on the
+  patched one.
+
+The rehearsals ran with ``--record``, so their record rows come from this run
+and the record check was not applied to them. The partition's rows equal those
+of the development build.
+
+Not run or open
+---------------
+
+* ``make handoff-check`` fails on the partition's ``half_rst`` at SS (above);
+  the fix is not built.
+* The ring outputs keep 528 hold cells, with ``ring_clk`` padded for the shift
+  mode's check on it as data; scan hops, APB inputs and reset stages keep
+  theirs at their budgets.
+* The 30 ps between the levels is a budget for these layouts, not a bound for
+  any tree; ``make check-hold-top`` and ``make check-clocks-top`` guard it.
+* SRAM figures rest on typical-only models and are estimates.

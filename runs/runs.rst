@@ -270,6 +270,24 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 8,248.2 (the same cells)
+   * - *Hold cells of release 1.3* (release run)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release
+     - +97.1
+     - 0
+     - +9.1 (FF, func); +9.1 (FF, shift)
+     - 0
+     - 0
+     - 2,357.8 (63.9%)
+   * - *Hold cells of release 1.3* (release run)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release
+     - +64.6
+     - 0
+     - +8.7 (FF, func); +8.7 (FF, shift)
+     - 0
+     - 0
+     - 7,375.7 own cells
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
@@ -279,5 +297,6 @@ inputs*. The hand-off views and their timing in a fresh session are recorded in
 *Hand-off views and the new-user timing check*. The signed-off figures of
 release 1.0 come from *Clean rebuild of both levels*, those of release 1.1,
 with the traced and mended hand-off views, from *Hand-off views of release
-1.1*, and those of release 1.2, with the spare cells and the ECO rehearsals,
-from *Spare cells and ECO rehearsal of release 1.2*.
+1.1*, those of release 1.2, with the spare cells and the ECO rehearsals,
+from *Spare cells and ECO rehearsal of release 1.2*, and those of release 1.3,
+with the hold cells by class, from *Hold cells of release 1.3*.

@@ -79,7 +79,7 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | ports timed by the views in a wrapper against the layouts | within 5 ps, or pessimistic by the stated margin | 5 of 6 pass: top at most 0.6 ps optimistic and 22.8 ps pessimistic (ring ports, stated margin 30 ps), partition at most 0.9 ps optimistic and 13.2 ps pessimistic (`head_pop`, margin 15 ps); **not met** at the partition's SS corner, `half_rst` setup 5.7 ps pessimistic with no stated margin | `make handoff-check` |
 | netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | pass at both levels, 556,432 top and 62,562 partition instances | `make handoff-check` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (30 and 31 checks passed, record included) | sign-off runs |
-| ECO rehearsal, both levels | SIGNOFF PASS with `[frozen]`, equivalence proved | SIGNOFF PASS at both levels with frozen passing: partition 14 spare gates and 3 spare flops, top 14 and 1, each within 14.4 um of its change; only M1 to M5 and V1 to V4 differ from the released GDS; equivalence proved; the rehearsal's bench run fails on the released RTL and passes on the patched one | `make eco-rehearsal` |
+| ECO rehearsal, both levels | SIGNOFF PASS with `[frozen]`, equivalence proved | SIGNOFF PASS at both levels with frozen passing: partition 14 spare gates and 3 spare flops within 14.4 um of its change, top 14 and 1 within 21.8 um; only M1 to M5 and V1 to V4 differ from the released GDS; equivalence proved; the rehearsal's bench run fails on the released RTL and passes on the patched one | `make eco-rehearsal` |
 
 The top's one surviving mutant holds the test enable of its always-open core
 gate at 1. That gate's enable is tied to 1, so the mutant changes nothing and
