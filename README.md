@@ -97,6 +97,7 @@ and equivalence tools that `tools/README.rst` lists with their versions. Only
     make finish-top    # both levels to GDS, partition first
     make signoff       # both levels to GDS, the sign-off command at each, then every own check
     make faults        # every own check on a damaged copy of the checkout
+    make report-hold-cells # every hold cell of both levels by the path it repairs, with class tables and power
     make drop-maps     # the top's drop maps from the sign-off IR runs
     make handoff       # GDS, netlists, SPEF, SDC, LEF, Liberty, crossing and phase reports, manifest
     make handoff-check # the hand-off timed in a fresh session against the sign-off, the views against the layouts,
