@@ -14,6 +14,13 @@ foreach port [get_ports {pipe_data* pipe_valid}] {
 }
 detailed_placement
 
+# Repairs leave the nets from the signal ports to their buffers alone, so that each port meets its
+# own buffer and the partition's view times the same arc as the layout. In release 1.3 the hold
+# repair put a delay cell between half_rst and its buffer, and the view then read that port's
+# setup 5.7 ps lower than the layout at the slow corner. Clock ports are left out: their nets
+# belong to the tree builder.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
 # SRAM CLOCK PINS
 # Left on their clocks, the SRAMs would get a macro tree of their own, clocked well apart from
 # the registers. They leave the clock nets until the register trees stand.
