@@ -5,18 +5,18 @@ dgm_pipe,bench_one_pipe_per_khalf,1000
 dgm_pipe,bench_ring_per_khalf,1000
 dgm_pipe,bench_two_pipe_filter_per_kcycle,1000
 dgm_pipe,bench_two_pipe_per_khalf,1000
-dgm_pipe,cell_area_um2,2357.79
+dgm_pipe,cell_area_um2,2353.9
 dgm_pipe,core_area_um2,4567.94
 dgm_pipe,die_area_um2,4653.59
 dgm_pipe,excepted_endpoints,0
 dgm_pipe,exceptions,2
-dgm_pipe,hold_slack_ns,0.009126
+dgm_pipe,hold_slack_ns,0.009385
 dgm_pipe,period_ns,0.941176
-dgm_pipe,power_mw,18.9602
-dgm_pipe,setup_slack_ns,0.097054
+dgm_pipe,power_mw,18.9607
+dgm_pipe,setup_slack_ns,0.097602
 dgm_pipe,synth_cells,12920
 dgm_pipe,timed_endpoints,13264
-dgm_pipe,wire_length_um,94190.5
+dgm_pipe,wire_length_um,94234.4
 dgm_pipe_eco,bench_filter_per_kcycle,1000
 dgm_pipe_eco,bench_link_latency_cycles,35
 dgm_pipe_eco,bench_one_pipe_per_khalf,1000
@@ -41,19 +41,19 @@ dgm_top,bench_one_pipe_per_khalf,1000
 dgm_top,bench_ring_per_khalf,1000
 dgm_top,bench_two_pipe_filter_per_kcycle,1000
 dgm_top,bench_two_pipe_per_khalf,1000
-dgm_top,cell_area_um2,7375.67
+dgm_top,cell_area_um2,7284.87
 dgm_top,core_area_um2,66438.1
 dgm_top,die_area_um2,66438.1
 dgm_top,excepted_endpoints,310
 dgm_top,exceptions,12
-dgm_top,hold_slack_ns,0.008654
+dgm_top,hold_slack_ns,0.007675
 dgm_top,max_delays_ns,10.9412
 dgm_top,period_ns,0.941176
-dgm_top,power_mw,279.278
-dgm_top,setup_slack_ns,0.064558
-dgm_top,synth_cells,33189
+dgm_top,power_mw,279.171
+dgm_top,setup_slack_ns,0.078127
+dgm_top,synth_cells,33297
 dgm_top,timed_endpoints,41126
-dgm_top,wire_length_um,442895
+dgm_top,wire_length_um,448741
 dgm_top_eco,bench_filter_per_kcycle,1000
 dgm_top_eco,bench_link_latency_cycles,35
 dgm_top_eco,bench_one_pipe_per_khalf,1000
