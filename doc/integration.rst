@@ -217,13 +217,13 @@ layouts of release 1.3 (run record *Hold cells of release 1.3*):
      - measured
      - limit
    * - core_clk insertion, top registers and partition registers
-     - 476.8 and 462.9 ps
+     - 483.7 and 472.2 ps
      - 595 ps
    * - half_clk and quarter_clk insertion
-     - 485.2 and 481.7 ps
+     - 482.2 and 479.7 ps
      - 714 ps
    * - ring_clk at its pin
-     - 611.3 ps
+     - 631.1 ps
      - 714 ps
 
 ring_clk
@@ -406,8 +406,8 @@ counts are those of the placement stage's log.
    * - spare flops, on no chain
      - 42 per partition, 144 in the top
 
-In the top's sign-off on the same layouts, shift mode has setup +2.50 ns and
-hold +19.8 ps at SS and +8.7 ps at FF (run record *Hold cells of release 1.3*).
+In the top's sign-off on the same layouts, shift mode has setup +2.49 ns and
+hold +19.8 ps at SS and +7.7 ps at FF (run record *Hold cells of release 1.3*).
 
 Entry:
 
@@ -449,7 +449,7 @@ The top's supply pins are its M7 straps, a VDD and VSS pair every 10.8 um
 across the die width (18 pairs). A partition's supply pins are its M5 straps,
 which the top's M6 straps take.
 
-The sign-off power of the block is 279.3 mW at the workload's activity, with
+The sign-off power of the block is 279.2 mW at the workload's activity, with
 each partition counted at its own run's figure and every SRAM at 2 mW (run record *Hold cells of release 1.3*). That is about 0.40 A a rail at 0.70 V.
 
 Chip grid
@@ -543,8 +543,8 @@ figures rest on it and are estimates:
 
 * setup and hold on every path into or out of an SRAM, at both levels
 * the clock figures that include SRAM clock pins, such as the partition's half
-  skew of 6.5 ps (run record *Hold cells of release 1.3*)
-* the block's power of 279.3 mW and every IR drop in Power
+  skew of 6.3 ps (run record *Hold cells of release 1.3*)
+* the block's power of 279.2 mW and every IR drop in Power
 * the Liberty views at SS and FF wherever an SRAM lies inside an arc
 
 
@@ -663,8 +663,7 @@ optimistic:
 with the hand-off constraints and, for the top, the parent's lines, and puts
 each port group beside the routed layout timed with its netlist and
 parasitics. Worst difference over the port groups, view less layout, in the
-release run of release 1.2 (run record *Spare cells and ECO rehearsal of
-release 1.2*):
+release run of release 1.3 (run record *Hold cells of release 1.3*):
 
 .. list-table::
    :header-rows: 1
@@ -675,26 +674,26 @@ release 1.2*):
      - verdict
    * - dgm_top SS
      - 0.3
-     - 28.2
+     - 27.9
      - pass
    * - dgm_top TT
      - 0.2
-     - 21.8
+     - 21.7
      - pass
    * - dgm_top FF
      - 0.2
-     - 17.5
+     - 17.4
      - pass
    * - dgm_pipe SS
      - 0.8
      - 13.2
      - pass
    * - dgm_pipe TT
-     - 0.8
+     - 0.7
      - 9.4
      - pass
    * - dgm_pipe FF
-     - 0.9
+     - 0.8
      - 7.2
      - pass
 
@@ -844,16 +843,16 @@ line also stands in the map, and its outputs are open.
      - dgm_top
    * - clusters
      - 21, on a grid of 7 columns and 3 rows west of the SRAMs (294 spares)
-     - 144: 16 in the port buffers' strip, 4 in each channel north of a partition, 4 columns of 24 east of the partitions (1,728 spares)
+     - 144: 16 in the port buffers' strip, 4 in each channel north of a partition, 4 columns of 24 east of the partitions (1,440 spares)
    * - per cluster
      - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 XNOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 2 SDFHx1
-     - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1
+     - 1 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1
    * - spare flops clocked by
      - ``core_clk`` (first) and ``half_clk`` (second)
      - the top's core gate
-   * - worst reach from a logic cell to a whole cluster
-     - 16.85 um
-     - 18.12 um
+   * - worst reach from a logic cell to a whole cluster (release 1.3)
+     - 16.82 um
+     - 18.01 um
 
 An ECO that uses a spare flop must take care of three things that the spare
 does not give it:

@@ -919,6 +919,12 @@ release 1.3 the partition alone repairs the pipe inputs' hold:
   which give each input about 20 ps of the delay without a further cell. They
   are the one use of the delay cells outside hold repair, and the run record
   counts their area over a plain buffer with the hold cells.
+* No repair puts a cell between a partition's signal port and its port
+  buffer: the clock-tree stage sets those nets dont_touch once the buffers
+  stand, as the top does for its pipe ports. A hold cell there in the first
+  release run of 1.3 made the view read ``half_rst`` 5.7 ps lower than the
+  layout; with the cell after the buffer the view reads it 4.5 ps lower, from
+  the view writer's reading of the delay cell's arcs.
 * The top adds no hold cell on a pipe input. Its repair sees the partition's
   delay through the view, and the 30 ps margin of release 1.2 on those inputs
   is gone. ``make signoff`` fails if any hold cell of the top stands on a net

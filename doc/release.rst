@@ -6,10 +6,11 @@ Release 1.3
 ===========
 
 Release 1.3 hands off the design of release 1.2 with its hold repaired once and
-at its causes. Its figures come from one ``make release`` on commit 1675107
+at its causes. Its figures come from one ``make release`` on commit c2203db
 from a fresh clone with an empty build folder, and one ``make eco-rehearsal``
-on its build at commit b80d7f4, which adds two fixes to the ECO cut (run record
-*Hold cells of release 1.3*).
+on its build (run record *Hold cells of release 1.3*). A first release run on
+commit 1675107 failed one hand-off item, which the partition's port nets held
+from repair fixed (below).
 
 What changed:
 
@@ -23,6 +24,9 @@ What changed:
   runs once more on the routed layout with plain buffers.
 * Each SRAM's clock twin is fed one level above the register leaves, about
   20 ps ahead of the registers that write it.
+* The partition holds the nets from its signal ports to their port buffers
+  from repair, so each port meets its own buffer. A delay cell on
+  ``half_rst`` had stood before the buffer in the first release run.
 * Flat timing of the top takes the port budgets' mean over the top's own
   registers, as the top's sign-off does.
 * A top spare cluster holds ten cells (one INVx2 and one NOR2x1 fewer), so the
@@ -45,17 +49,17 @@ Hold cells, release 1.2 and 1.3:
      - area (um2)
      - power (mW, sign-off run)
    * - ``dgm_pipe``, each
-     - 1,369 and 480
-     - 111.6 and 40.6
+     - 1,369 and 483
+     - 111.6 and 40.9
      - 0.046 and 0.010
    * - ``dgm_top``
-     - 13,497 and 1,529
-     - 1,037.0 and 112.4
-     - 0.620 and 0.041
+     - 13,497 and 1,641
+     - 1,037.0 and 121.8
+     - 0.620 and 0.054
    * - block (eight partitions)
-     - 24,449 and 5,369
-     - 1,929.8 and 437.2
-     - 0.988 and 0.121
+     - 24,449 and 5,505
+     - 1,929.8 and 449.0
+     - 0.988 and 0.134
 
 Signed-off results of release 1.3
 ---------------------------------
@@ -73,56 +77,56 @@ release 1.2 beside it.
      - release 1.2
    * - ``dgm_pipe``, func
      - SIGNOFF PASS
-     - +97.1 / +166.9
-     - +29.2 / +9.1
+     - +97.6 / +171.1
+     - +30.0 / +9.4
      - +82.8 / +164.8, +28.7 / +9.3
    * - ``dgm_pipe``, shift
      - SIGNOFF PASS
-     - +2.562 ns / +2.626 ns
-     - +29.2 / +9.1
+     - +2.573 ns / +2.630 ns
+     - +30.0 / +9.4
      - +2.565 ns / +2.625 ns, +28.7 / +9.3
    * - ``dgm_top``, func
      - SIGNOFF PASS
-     - +64.6 / +243.3
-     - +24.7 / +8.7
+     - +78.1 / +251.6
+     - +17.1 / +7.7
      - +67.6 / +247.0, +19.7 / +9.0
    * - ``dgm_top``, shift
      - SIGNOFF PASS
-     - +2.498 ns / +2.622 ns
-     - +19.8 / +8.7
+     - +2.490 ns / +2.616 ns
+     - +19.8 / +7.7
      - +2.512 ns / +2.625 ns, +17.4 / +9.0
 
-* Flat timing across the hierarchy: func setup +60.1 ps at SS, hold +10.1 ps at
-  FF; shift hold +9.2 ps at SS and +6.5 ps at FF (release 1.2: +62.9, +9.0,
-  +5.6 and +6.1 ps).
-* Core insertion 476.8 ps (limit 595 ps), skew at most 50.7 ps per clock and
-  level (limit 80 ps), crossing skew 25.5 ps over 49,361 register pairs (limit
-  80 ps); the partitions' pipe input registers at most 5.6 ps after the top's
+* Flat timing across the hierarchy: func setup +73.4 ps at SS, hold +10.3 ps at
+  SS and +10.1 ps at FF; shift hold +19.7 ps at SS and +10.1 ps at FF (release
+  1.2: +62.9, +18.2, +9.0, +5.6 and +6.1 ps).
+* Core insertion 483.7 ps (limit 595 ps), skew at most 45.0 ps per clock and
+  level (limit 80 ps), crossing skew 25.6 ps over 49,361 register pairs (limit
+  80 ps); the partitions' pipe input registers at most 7.7 ps after the top's
   core mean.
-* Sign-off power 279.3 mW (280.5 mW in release 1.2), 211.6 mW of it in the
-  SRAMs (estimate) and 0.12 mW in hold cells.
-* 169,582 placed cells in the chip (14,944 a partition and 50,030 in the top,
-  spares and their ties included), 182,885 with taps, and 32 SRAMs.
+* Sign-off power 279.2 mW (280.5 mW in release 1.2), 211.6 mW of it in the
+  SRAMs (estimate) and 0.13 mW in hold cells.
+* 169,964 placed cells in the chip (14,934 a partition and 50,492 in the top,
+  spares and their ties included), 183,267 with taps, and 32 SRAMs.
 
-The top's setup at SS fell by 3.0 ps and the hold at FF by 0.2 to 0.3 ps at
-both levels; the run record gives the paths and causes.
+The top's hold at FF fell from +9.0 to +7.7 ps and at SS from +19.7 to
++17.1 ps, and flat hold at SS from +18.2 to +10.3 ps, since the repair stops at
+its margin; the run record gives the paths and causes.
 
 The ECO rehearsals of ``eco/README`` were made again on the release 1.3
-layouts and signed off with their own configurations, with ``--record``, which
-wrote their record rows: the partition with 14 spare gates and 3 spare flops
-within 14.4 um, the top with 14 gates and 1 flop within 21.8 um, M1 to M5 and
-V1 to V4 changed at both, frozen passing, both equivalence checks proved, and
-slack within 0.2 ps of the release's.
+layouts and signed off with their own configurations against record rows
+written on the development build of the same flow: the partition with 14
+spare gates and 3 spare flops within 14.4 um, the top with 15 gates and 1 flop
+within 26.1 um, M1 to M5 and V1 to V4 changed at both, frozen and record
+passing, both equivalence checks proved, and slack as released.
 
 Known limitations of release 1.3:
 
-* ``make handoff-check`` fails on one item. At SS the partition's view reads the
-  setup of ``half_rst`` 5.7 ps lower than the routed layout, against the 5 ps
-  tolerance, because a delay cell stands between that port and its port
-  buffer. The view is pessimistic there.
+* The partition's view reads a path through a hold delay cell pessimistic by
+  up to 4.5 ps (``half_rst`` at SS), inside the wrapper check's 5 ps
+  tolerance; no margin is stated for it.
 * The ECO cut was fixed after the release layouts were built (two independent
-  sets of patterns, and no tapped net with wiring above M5); the flow of the
-  layouts is unchanged by it.
+  sets of patterns, and no tapped net with wiring above M5) after the first
+  release run; the release layouts were built with it.
 * The limitations of release 1.2 below still hold, but for the hold cells.
 
 

@@ -162,11 +162,12 @@ Faults on the way
   the hold cells were gone, over the 3% bound of ``checks/spares.py``. A top
   cluster now holds ten cells (one INVx2 and one NOR2x1 fewer), 1,440 spares.
 
-After the fixes
----------------
+After the fixes, first release run
+----------------------------------
 
-``make report-hold-cells`` on the release run's layouts, the same sessions as
-above, the top flat with the mean over its own registers:
+``make report-hold-cells`` on the layouts of the first release run (commit
+1675107, below), the same sessions as above, the top flat with the mean over
+its own registers:
 
 ::
 
@@ -197,82 +198,10 @@ counted with the hold cells, a partition has 48.1 um2 against the 55.8 um2
 target. The top has no pipe-input class at all, and ``make check-hold-top``
 finds no hold cell on the 2,056 nets into the partitions' pipe inputs.
 
-.. list-table:: Release 1.2 against release 1.3
-   :header-rows: 1
+First release run
+-----------------
 
-   * - figure
-     - release 1.2
-     - release 1.3
-   * - hold cells, partition (area um2)
-     - 1,369 (111.6)
-     - 480 (40.6)
-   * - hold cells, top (area um2)
-     - 13,497 (1,037.0)
-     - 1,529 (112.4)
-   * - hold cells, block (area um2)
-     - 24,449 (1,929.8)
-     - 5,369 (437.2)
-   * - block power: SRAM, other logic, hold cells (mW)
-     - 211.6, 67.9, 0.99 (280.5)
-     - 211.6, 67.6, 0.12 (279.3)
-   * - partition setup SS / FF, hold SS / FF (ps)
-     - +82.8 / +164.8, +28.7 / +9.3
-     - +97.1 / +166.9, +29.2 / +9.1
-   * - top func setup SS / FF, hold SS / FF (ps)
-     - +67.6 / +247.0, +19.7 / +9.0
-     - +64.6 / +243.3, +24.7 / +8.7
-   * - top shift hold SS / FF (ps)
-     - +17.4 / +9.0
-     - +19.8 / +8.7
-   * - flat func setup SS, hold SS / FF (ps)
-     - +62.9, +18.2 / +9.0
-     - +60.1, +19.0 / +10.1
-   * - flat shift hold SS / FF (ps)
-     - +5.6 / +6.1
-     - +9.2 / +6.5
-   * - core insertion, top and partition flops (ps)
-     - 481.1, 463.5
-     - 476.8, 462.9
-   * - skew per clock and level, across the hierarchy (ps)
-     - 39.9, 39.9
-     - 50.7, 50.7
-   * - crossing skew SS / FF (ps)
-     - 31.9 / 21.7
-     - 25.5 / 22.5
-   * - port-register skew, partition and top (sign-off, ps)
-     - 19.7, 28.2
-     - 9.9, 41.8
-   * - placed cells, partition and top (chip with taps)
-     - 15,822, 62,190 (202,069)
-     - 14,944, 50,030 (182,885)
-
-Where release 1.3 reads lower:
-
-* Top setup at SS, 64.6 against 67.6 ps, and flat setup, 60.1 against
-  62.9 ps, are on the filter's compare path of both releases
-  (``u_filter.lookup_digest`` to ``u_filter.compare_in_window``). The launching
-  leaf of the top's core tree came out 29.3 ps later and the capturing one
-  18.6 ps later than in release 1.2 after the top was placed without its
-  11,900 hold cells, and the tree's reconvergence credit grew by 13.8 ps.
-* Hold at FF, 9.1 against 9.3 ps in the partition and 8.7 against 9.0 ps at the
-  top, because the repair stops at its 10 ps margin on its own estimate where
-  release 1.2 padded ends above it; the sign-off's extraction reads up to
-  1.6 ps under the repair's figure.
-* Skew per level and across the hierarchy, 50.7 against 39.9 ps, from the
-  top's spare flops in the strip (the latest sink, ``spare_94_SDFHx1_0``) and the
-  same later leaves; the plan's target is 60 ps and the limit 80 ps.
-* The ECO cut matched the patched netlist's nets to the layout's by their
-  values on 65,536 patterns. On the new top netlist a net that differs from 22
-  layout nets only on rare patterns matched them, the patch shrank to 4 gates,
-  and the rehearsed top failed ``equiv``, ``rtl`` and ``gatesim`` on
-  ``u_apb_regs.core_rdata[31]``. A second, independent set of patterns showed
-  the difference. Nets now match only when both sets agree, and the patch is
-  10 gates as in release 1.2.
-
-Release run
------------
-
-``make release`` ran once from a fresh clone of commit 1675107 beside the
+``make release`` ran first from a fresh clone of commit 1675107 beside the
 main checkout, with ``build/`` a link to a new, empty folder, on eight threads
 pinned to cores 0 to 7. It ended after 66.0 minutes with exit 2, on one
 hand-off item:
@@ -292,15 +221,29 @@ hand-off item:
   port and its port buffer ``input823``, and the view writer reads the delay
   cell's arcs otherwise than the sign-off's timer. Release 1.2 read 0.0 ps
   there. The fix, holding the nets from the ports to their buffers from
-  repair, has not been built.
+  repair, came after this run (below).
 
 Every figure of the release run equals the development build of the same
 flow. The record rows of both levels were renewed with ``--record`` on that
 build, because the hold cells removed moved each level's cell area by more
 than 2% (the top from 8,248.2 to 7,375.7 um2).
 
-ECO rehearsal
--------------
+ECO rehearsal on the first release build
+----------------------------------------
+
+The ECO cut had two faults on the new base, which the rehearsal's sign-off
+found:
+
+* The ECO cut matched the patched netlist's nets to the layout's by their
+  values on 65,536 patterns. On the new top netlist a net that differs from 22
+  layout nets only on rare patterns matched them, the patch shrank to 4 gates,
+  and the rehearsed top failed ``equiv``, ``rtl`` and ``gatesim`` on
+  ``u_apb_regs.core_rdata[31]``. A second, independent set of patterns showed
+  the difference. Nets now match only when both sets agree, and the patch is
+  10 gates as in release 1.2.
+
+* A tapped net with M6 and M7 wiring, which the router took up whole, failed
+  ``frozen``. The cut now taps no net wired above M5 (commit b80d7f4).
 
 ``make eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` ran on the release build after
 the clone was brought to b80d7f4, whose only changes to the flow are the two
@@ -324,12 +267,217 @@ The rehearsals ran with ``--record``, so their record rows come from this run
 and the record check was not applied to them. The partition's rows equal those
 of the development build.
 
+Port nets held from repair, and the release of c2203db
+------------------------------------------------------
+
+*Cause.* The first release run failed one hand-off item: at SS the
+partition's view read the setup of ``half_rst`` 5.7 ps lower than the routed
+layout. The hold repair had put a delay cell (``hold1408``, HB1xp67) between
+the port and its port buffer ``input823``, and the view writer reads that
+cell's arcs otherwise than the sign-off's timer. The top already held its pipe
+ports' nets from repair; the partition did not.
+
+*Fix* (commit b929a76). The partition's clock-tree stage, right after the port
+buffers are placed, sets every net from a signal port to its buffer
+dont_touch, so no later repair puts a cell there; the clock ports are left to
+the tree builder. On the development build ``half_rst`` then meets
+``input823`` directly, and the partition has 483 hold cells (40.9 um2) against
+480 (40.6 um2). The top was laid out again on the new partition views.
+
+*What it gained.* The repair now puts its delay cell for that path
+(``hold1384``, HB1xp67) after the port buffer, on the way to
+``u_queue.read_count[3]``. The wrapper at SS reads ``half_rst`` 4.5 ps lower
+than the layout (405.3 against 409.8 ps), inside the 5 ps tolerance, against
+5.7 ps before; at TT 3.8 ps and at FF 3.0 ps. Release 1.2, whose repair used
+plain buffers, read 0.0 ps there. So the delay cell's place before the buffer
+explained 1.2 ps of the difference. The rest is taken to come from the view
+writer's reading of the HB1xp67 arcs, the one cell on the path that release
+1.2 did not have; that was not traced further. A path through a delay cell
+can thus read some 5 ps pessimistic in the partition's view: within the
+check's tolerance and on the safe side, but not a stated margin.
+
+*Record rows.* Both levels were signed off with ``--record`` on the
+development build of b929a76 (both SIGNOFF PASS; commit c2203db), since every
+stage of the partition from the clock tree on and of the top changed. Both ECO
+rehearsals were then signed off with ``--record`` on the same build (both
+SIGNOFF PASS with frozen; commit 6dbb4fc), so that the rehearsal on the
+release build is checked against rows that it did not write.
+
+*Release run.* ``make release`` ran once from a fresh clone of commit
+c2203db beside the main checkout, with ``build/`` a link to a new, empty
+folder, on eight threads pinned to cores 0 to 7. It ended after 64.3 minutes
+with exit 0:
+
+* ``make signoff SIGNOFF_FLAGS=--release`` (47.2 min): SIGNOFF PASS for
+  ``dgm_pipe`` (30 checks passed, record included, 7.4 min, 3.4 GB) and
+  ``dgm_top`` (31 passed, record included, 24.4 min, 10.3 GB), and every own
+  check passed. ``make ir-wide`` reads 2.69% VDD and 2.78% VSS at the 21.6 um
+  pitch (known, listed), and its configuration fails as in every release.
+* ``make handoff`` (14.8 min), then ``make handoff-check`` (2.4 min): the
+  twelve fresh-session cases equal the sign-off within 0.1 ps, both netlists
+  with supplies pass (560,543 and 62,681 instances), and all six wrappers pass:
+  the top at most 0.3 ps optimistic and 27.9 ps pessimistic (ring ports,
+  stated margin 30 ps), the partition at most 0.8 ps optimistic and 13.2 ps
+  pessimistic (``head_pop``, stated margin 15 ps).
+
+The final layouts (DEF) of both levels equal those of the development build
+byte for byte, and so does every sign-off figure but the bench's run time.
+
+*Hold cells.* ``make report-hold-cells`` on the development build of the same
+flow, whose layouts and sign-off figures equal the release run's:
+
+::
+
+    HOLD CELLS dgm_pipe: 483 cells, 40.9 um2
+    class                               cells  area um2  FF bypassed worst  median  leak uW   dyn uW  needed in
+    pipe_input_partition                  276      27.5              -45.8   -18.5     0.08     6.34  func/fast 276
+    scan                                  168      10.1              -16.7     7.4     0.07     0.50  func/fast 168
+    other                                  22       2.0              -16.0   -13.5     0.01     0.00  func/fast 22
+    sram                                   14       1.1              -18.7   -14.6     0.01     2.42  func/fast 14
+    reset                                   3       0.2               -0.5     0.4     0.00     0.09  func/fast 3
+
+    HOLD CELLS dgm_top: 1641 cells, 121.8 um2
+    class                               cells  area um2  FF bypassed worst  median  leak uW   dyn uW  needed in
+    crossing_quarter_clk_to_ring_clk      641      53.1              -39.9   -25.9     0.18    19.77  func/fast 3, func/slow 638
+    scan                                  410      25.5               -9.5     6.1     0.15     9.27  func/fast 398, func/slow 12
+    sram                                  186      13.1               -6.7     4.2     0.11    14.49  func/fast 185, shift/fast 1
+    apb_sync                              114      10.5              -46.3   -44.6     0.05     0.01  shift/fast 42, shift/slow 72
+    crossing_half_clk_to_quarter_clk       96       5.9                3.6     7.3     0.04     4.66  func/fast 96
+    reset                                  94       6.0              -52.0     7.2     0.05     4.37  func/fast 87, shift/fast 3, shift/slow 4
+    other                                  85       6.7              -20.1   -15.4     0.03     0.73  func/fast 6, shift/fast 45, shift/slow 34
+    crossing_core_clk_to_half_clk          14       1.0                4.1     6.6     0.01     0.00  func/fast 14
+    crossing_half_clk_to_core_clk           1       0.1               16.4    16.4     0.00     0.01  func/fast 1
+
+    BLOCK POWER: total 279.171 mW, each partition counted 8 times at its own run
+      SRAM 211.563 mW 75.78%
+      hold 0.134 mW 0.05%
+      logic 67.482 mW 24.17%
+
+The block has 5,505 hold cells (1,641 + 8 x 483, target 12,200) and
+449.0 um2 of them. With the pipe inputs' HB4xp67 port buffers counted over
+plain buffers (7.5 um2), a partition has 48.4 um2 against the 55.8 um2 target.
+The ring outputs took 641 cells against 528 in the first run, with the same
+cause (``ring_clk`` reaches its pin through 18 pad cells, some 215 ps after
+the ring data registers' clock at SS).
+
+*ECO rehearsal.* ``make eco-rehearsal`` ran on the release build after the
+clone was brought to 6dbb4fc, whose only change after c2203db is the
+rehearsals' record rows; no stage of the released layouts was built again. It
+took 39.1 minutes and passed, with the record check applied:
+
+* ``dgm_pipe_eco``: SIGNOFF PASS (30 passed, frozen and record among them),
+  6.7 min. The patch is 8 gates before mapping and 14 spare gates and 3 spare
+  flops after, at most 14.4 um from the changed register, 25 nets changed.
+  Setup SS +97.6 ps, hold FF +9.4 ps, as released. ``make eco-equiv-pipe``:
+  EQUIVALENT.
+* ``dgm_top_eco``: SIGNOFF PASS (31 passed, frozen, equiv, rtl and record
+  among them), 25.4 min, 12.8 GB. The patch is 10 gates before mapping (18
+  inputs) and 15 spare gates and 1 spare flop after, at most 26.1 um from the
+  change (21.8 um on the first release build), 39 nets changed. Setup SS
+  +78.1 ps, hold FF +7.7 ps, as released.
+* Both rehearsed GDS differ from the released ones on M1 to M5 and V1 to V4
+  only; flat timing of the rehearsed top passes; the rehearsal's bench run
+  gives BENCH FAIL (70 errors) on the released RTL and BENCH PASS on the
+  patched one.
+
+.. list-table:: Release 1.2 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (70d22d4)
+     - first 1.3 run (1675107)
+     - release 1.3 (c2203db)
+   * - hold cells, partition (area um2)
+     - 1,369 (111.6)
+     - 480 (40.6)
+     - 483 (40.9)
+   * - hold cells, top (area um2)
+     - 13,497 (1,037.0)
+     - 1,529 (112.4)
+     - 1,641 (121.8)
+   * - hold cells, block (area um2)
+     - 24,449 (1,929.8)
+     - 5,369 (437.2)
+     - 5,505 (449.0)
+   * - block power: SRAM, other logic, hold cells (mW)
+     - 211.6, 67.9, 0.99 (280.5)
+     - 211.6, 67.6, 0.12 (279.3)
+     - 211.6, 67.5, 0.13 (279.2)
+   * - partition setup SS / FF, hold SS / FF (ps)
+     - +82.8 / +164.8, +28.7 / +9.3
+     - +97.1 / +166.9, +29.2 / +9.1
+     - +97.6 / +171.1, +30.0 / +9.4
+   * - top func setup SS / FF, hold SS / FF (ps)
+     - +67.6 / +247.0, +19.7 / +9.0
+     - +64.6 / +243.3, +24.7 / +8.7
+     - +78.1 / +251.6, +17.1 / +7.7
+   * - top shift hold SS / FF (ps)
+     - +17.4 / +9.0
+     - +19.8 / +8.7
+     - +19.8 / +7.7
+   * - flat func setup SS, hold SS / FF (ps)
+     - +62.9, +18.2 / +9.0
+     - +60.1, +19.0 / +10.1
+     - +73.4, +10.3 / +10.1
+   * - flat shift hold SS / FF (ps)
+     - +5.6 / +6.1
+     - +9.2 / +6.5
+     - +19.7 / +10.1
+   * - core insertion, top and partition flops (ps)
+     - 481.1, 463.5
+     - 476.8, 462.9
+     - 483.7, 472.2
+   * - skew per clock and level, across the hierarchy (ps)
+     - 39.9, 39.9
+     - 50.7, 50.7
+     - 45.0, 45.0
+   * - crossing skew SS / FF (ps)
+     - 31.9 / 21.7
+     - 25.5 / 22.5
+     - 25.6 / 15.1
+   * - port-register skew, partition and top (sign-off, ps)
+     - 19.7, 28.2
+     - 9.9, 41.8
+     - 10.1, 34.8
+   * - placed cells, partition and top (chip with taps)
+     - 15,822, 62,190 (202,069)
+     - 14,944, 50,030 (182,885)
+     - 14,934, 50,492 (183,267)
+
+Where release 1.3 reads lower than release 1.2:
+
+* Top hold at FF, +7.7 against +9.0 ps, on ``pipe_epoch[3][7]`` to
+  ``u_pipe3/cfg_epoch[7]``: a register, an inverter and the partition's view,
+  whose hold requirement at that pin is 53.9 ps. The hold repair stops at its
+  10 ps margin on the place-and-route tool's own extraction, which reads 10.07 ps
+  as the worst at the end of the flow; the sign-off's extraction reads 2.4 ps
+  less on this path. Release 1.2 padded ends above the margin (see *Repair past
+  its target*), which the issue's section 2 asks to stop.
+* Top hold at SS, +17.1 against +19.7 ps, and flat hold at SS, +10.3 against
+  +18.2 ps, both on ``u_ring_port.ring_id[0]`` to the ``ring_id[0]`` port,
+  timed against ``ring_clk`` at its pin. The data path carries two hold
+  buffers. Flat timing reads the place-and-route tool's extraction, the one
+  that the repair stops on at its 10 ps margin, and there the ring register's
+  clock arrives 9.1 ps earlier than in the sign-off (408.9 against 418.0 ps)
+  while ``ring_clk`` at the pin arrives 2.4 ps earlier; hence 10.3 flat against
+  17.1 in the sign-off. The first 1.3 run read +27.2 ps flat at the same end.
+* Skew per level and across the hierarchy, 45.0 against 39.9 ps; the latest
+  sink is ``u_gearbox_out.fifo[6][22]`` at 483.7 ps, and the plan's target is
+  60 ps, the limit 80 ps.
+* Core insertion, 483.7 against 481.1 ps at the top and 472.2 against
+  463.5 ps at the partitions' flops (limit 595 ps); the cause was not traced.
+* Port-register skew of the top, 34.8 against 28.2 ps: the shift mode's
+  ``scan_clk`` at ``u_apb_regs.apb_prdata[18]`` (limit 500 ps); the worst in
+  func is 6.0 ps on the quarter clock.
+
+Setup at SS rose at both levels (partition +97.6, top +78.1, flat +73.4 ps),
+and the shift hold, which release 1.2 had lowest, rose from +5.6 to +19.7 ps
+flat.
+
 Not run or open
 ---------------
 
-* ``make handoff-check`` fails on the partition's ``half_rst`` at SS (above);
-  the fix is not built.
-* The ring outputs keep 528 hold cells, with ``ring_clk`` padded for the shift
+* The ring outputs keep 641 hold cells, with ``ring_clk`` padded for the shift
   mode's check on it as data; scan hops, APB inputs and reset stages keep
   theirs at their budgets.
 * The 30 ps between the levels is a budget for these layouts, not a bound for

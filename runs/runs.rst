@@ -270,7 +270,7 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 8,248.2 (the same cells)
-   * - *Hold cells of release 1.3* (release run)
+   * - *Hold cells of release 1.3* (first release run, 1675107)
      - dgm_pipe
      - GDS, SIGNOFF PASS, release
      - +97.1
@@ -279,7 +279,7 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 2,357.8 (63.9%)
-   * - *Hold cells of release 1.3* (release run)
+   * - *Hold cells of release 1.3* (first release run, 1675107)
      - dgm_top
      - GDS, SIGNOFF PASS, release
      - +64.6
@@ -288,6 +288,42 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 7,375.7 own cells
+   * - *Hold cells of release 1.3* (release run, c2203db)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release
+     - +97.6
+     - 0
+     - +9.4 (FF, func); +9.4 (FF, shift)
+     - 0
+     - 0
+     - 2,353.9 (63.8%)
+   * - *Hold cells of release 1.3* (release run, c2203db)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release
+     - +78.1
+     - 0
+     - +7.7 (FF, func); +7.7 (FF, shift)
+     - 0
+     - 0
+     - 7,284.9 own cells
+   * - *Hold cells of release 1.3* (rehearsal run on the release build)
+     - dgm_pipe_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9 (the same cells)
+   * - *Hold cells of release 1.3* (rehearsal run on the release build)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +78.1
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 7,284.9 (the same cells)
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the

@@ -22,24 +22,22 @@ specification, the port and register specification, the design review table,
 the integration notes and the release notes are in `doc/`; the run records are
 in `runs/`.
 
-**Status: release 1.3, signed off, one hand-off item open.** One `make release`
-from a fresh clone with an empty build folder, on commit 1675107, rebuilt both
-levels to GDS, gave SIGNOFF PASS at each with the release bars, in both modes at
-every corner, with the outline goals of the locked limits met and `signoff lock`
-passing on the locked testbench, passed every own check (the IR study at the
-chip's wider M8 pitch, which is not met, is listed below), built the hand-off
-and passed every hand-off check but one: at SS the partition's view reads the
-setup of `half_rst` 5.7 ps lower than the routed layout, against a 5 ps
-tolerance (Open items). One `make eco-rehearsal` on its build, at commit
-b80d7f4 with the ECO cut's two fixes, gave SIGNOFF PASS for both rehearsals with
-their frozen tables, and both equivalence checks proved. Release 1.3 repairs
-hold once and at its causes: the block's hold cells fell from 24,449 to 5,369
-(run record *Hold cells of release 1.3*). The RTL (frozen at commit b7622b8)
+**Status: release 1.3, signed off.** One `make release` from a fresh clone
+with an empty build folder, on commit c2203db, rebuilt both levels to GDS, gave
+SIGNOFF PASS at each with the release bars, in both modes at every corner,
+with the outline goals of the locked limits met and `signoff lock` passing on
+the locked testbench, passed every own check (the IR study at the chip's wider
+M8 pitch, which is not met, is listed below), built the hand-off and passed
+every hand-off check. One `make eco-rehearsal` on its build gave SIGNOFF PASS
+for both rehearsals with their frozen tables and record rows, and both
+equivalence checks proved. Release 1.3 repairs hold once and at its
+causes: the block's hold cells fell from 24,449 to 5,505 (run record *Hold
+cells of release 1.3*). The RTL (frozen at commit b7622b8)
 and the outlines are those of release 1.2, and the pending list is empty.
 
 ## Targets and results
 
-Figures come from the `make release` run on commit 1675107 and the
+Figures come from the `make release` run on commit c2203db and the
 `make eco-rehearsal` run on its build (run record *Hold cells of release 1.3*)
 unless another run is named. SRAM timing, power and
 IR rest on a typical-only SRAM model, so those figures are estimates.
@@ -52,34 +50,34 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | next-cycle visibility of a set's update | every decision | 0 errors | `make filter` |
 | half and quarter rise on the assumed core edge | within 8 cycles of reset and scan exit | 6 and 8 edges after the port, 2 and 4 after scan exit | `make phase` |
 | die area (outline goal) | 4,653.6 um2 partition, 66,438.2 um2 top | 4,653.6 (120.528 x 38.61 um) and 66,438.1 (192.24 x 345.6 um) | sign-off runs |
-| partition utilization | 54% at start | 53.87% at floorplan, 63.91% final | `make check-floorplan-pipe check-slvt` |
-| SLVT share | at most 25% | 0.64% partition, 0.98% top | `make check-slvt` |
-| setup and hold, partition, both modes | 0 | func setup +97.1 ps SS, +166.9 ps FF; hold +29.2 ps SS, +9.1 ps FF; shift hold +9.1 ps FF | partition sign-off |
-| setup and hold, top, functional | 0 | setup +64.6 ps SS, +243.3 ps FF; hold +24.7 ps SS, +8.7 ps FF | top sign-off |
-| setup and hold, top, shift | 0 | setup +2.50 ns SS; hold +19.8 ps SS, +8.7 ps FF | top sign-off |
-| flat timing across the hierarchy, both modes | 0 | func setup +60.1 ps SS; hold +19.0 ps SS and +10.1 ps FF (func), +9.2 and +6.5 ps (shift) | `make check-flat` |
-| core insertion to any flop | 595 ps | 476.8 ps top, 462.9 ps partition flops | `make check-clocks-top` |
-| divided clocks from the core pin | 714 ps | 485.2 ps half, 481.7 ps quarter, ring_clk 611.3 ps | `make check-clocks-top` |
-| skew per clock and level | 80 ps | 50.7 ps top core, 48.5 ps top half, 12.8 ps partition core, 6.5 ps partition half | `make check-clocks-top` |
-| core skew across the hierarchy | 100 ps | 50.7 ps SS, 31.3 ps FF; pipe input registers 5.6 ps after the top's core mean at most (15 ps) | `make check-clocks-top` |
-| crossing skew, every register pair between ratios | 80 ps | 25.5 ps SS, 22.5 ps FF over 49,361 pairs | `make check-crossings-top` |
+| partition utilization | 54% at start | 53.87% at floorplan, 63.83% final | `make check-floorplan-pipe check-slvt` |
+| SLVT share | at most 25% | 0.53% partition, 1.92% top | `make check-slvt` |
+| setup and hold, partition, both modes | 0 | func setup +97.6 ps SS, +171.1 ps FF; hold +30.0 ps SS, +9.4 ps FF; shift hold +9.4 ps FF | partition sign-off |
+| setup and hold, top, functional | 0 | setup +78.1 ps SS, +251.6 ps FF; hold +17.1 ps SS, +7.7 ps FF | top sign-off |
+| setup and hold, top, shift | 0 | setup +2.49 ns SS; hold +19.8 ps SS, +7.7 ps FF | top sign-off |
+| flat timing across the hierarchy, both modes | 0 | func setup +73.4 ps SS; hold +10.3 ps SS and +10.1 ps FF (func), +19.7 and +10.1 ps (shift) | `make check-flat` |
+| core insertion to any flop | 595 ps | 483.7 ps top, 472.2 ps partition flops | `make check-clocks-top` |
+| divided clocks from the core pin | 714 ps | 482.2 ps half, 479.7 ps quarter, ring_clk 631.1 ps | `make check-clocks-top` |
+| skew per clock and level | 80 ps | 45.0 ps top core, 34.1 ps top half, 13.5 ps partition core, 6.3 ps partition half | `make check-clocks-top` |
+| core skew across the hierarchy | 100 ps | 45.0 ps SS, 34.5 ps FF; pipe input registers 7.7 ps after the top's core mean at most (15 ps) | `make check-clocks-top` |
+| crossing skew, every register pair between ratios | 80 ps | 25.6 ps SS, 15.1 ps FF over 49,361 pairs | `make check-crossings-top` |
 | static IR drop, chip M8 every 10.8 um | 1.0% partition, 2.0% top | 0.29% partition; 1.61% VDD and 1.77% VSS top | sign-off runs |
 | static IR drop of the top, chip M8 every 21.6 um | 2.0% | 2.69% VDD and 2.78% VSS, not met: the chip grid must be 10.8 um | `make ir-wide` |
-| sign-off power of the block (workload, TT) | none | 279.3 mW top with its eight partitions (19.0 mW a partition); 211.6 mW in the SRAMs (estimate), 67.6 mW other logic, 0.12 mW in hold cells (0.99 mW in release 1.2) | top sign-off `power`, `make report-hold-cells` |
+| sign-off power of the block (workload, TT) | none | 279.2 mW top with its eight partitions (19.0 mW a partition); 211.6 mW in the SRAMs (estimate), 67.5 mW other logic, 0.13 mW in hold cells (0.99 mW in release 1.2) | top sign-off `power`, `make report-hold-cells` |
 | scan shift through every chain | all chains | 4 partition chains of 792, 8 top chains of up to 4,199; spare flops off the chains | `make check-scan-pipe check-scan-top` |
 | bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition, 29 of 30 top mutants | sign-off runs |
-| hold cells, top | at most 6,700 and 518.5 um2 (half of release 1.2) | 1,529 cells, 112.4 um2 (13,497 and 1,037.0 um2 in release 1.2) | `make check-hold-top` |
-| hold cells, block (each partition eight times) | at most 12,200 | 5,369 (24,449 in release 1.2); 480 cells and 40.6 um2 a partition (1,369 and 111.6 um2), 48.1 um2 with the pipe inputs' delay-cell port buffers over a plain buffer (limit 55.8 um2) | `make check-hold-pipe check-hold-top` |
+| hold cells, top | at most 6,700 and 518.5 um2 (half of release 1.2) | 1,641 cells, 121.8 um2 (13,497 and 1,037.0 um2 in release 1.2) | `make check-hold-top` |
+| hold cells, block (each partition eight times) | at most 12,200 | 5,505 (24,449 in release 1.2); 483 cells and 40.9 um2 a partition (1,369 and 111.6 um2), 48.4 um2 with the pipe inputs' delay-cell port buffers over a plain buffer (limit 55.8 um2) | `make check-hold-pipe check-hold-top` |
 | hold cells on the partitions' pipe inputs at the top | none | none on the 2,056 pipe input nets | `make check-hold-top` |
-| spare cells, 1% to 3% of the placed cells | every cell within 20 um of a whole cluster | 294 partition (1.97%, worst 16.85 um), 1,440 top (2.89%, worst 18.01 um) | `make check-spares-pipe check-spares-top` |
+| spare cells, 1% to 3% of the placed cells | every cell within 20 um of a whole cluster | 294 partition (1.97%, worst 16.82 um), 1,440 top (2.86%, worst 18.01 um) | `make check-spares-pipe check-spares-top` |
 | own checks fail on a damaged input | every own check | 23 faults, each caught (4 of them on the new hold-cell, flat-hold and pipe-register checks), on the development build of the same flow; 9 and 7 planted and caught by the release run's sign-off | `make faults`, sign-off `faults` |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe` |
-| placed cells (without fill and taps) | about 193,000 with taps | 14,944 partition and 50,030 top, spares and their ties included, 169,582 chip (182,885 with taps); 19,184 fewer than release 1.2, nearly all hold cells | `make report-cells` |
+| placed cells (without fill and taps) | about 193,000 with taps | 14,934 partition and 50,492 top, spares and their ties included, 169,964 chip (183,267 with taps); 18,802 fewer than release 1.2, nearly all hold cells | `make report-cells` |
 | hand-off timed in a fresh session against the sign-off | within 2 ps | 12 of 12 cases equal to the sign-off within 0.1 ps (two levels, two modes, SS, TT and FF) | `make handoff-check` |
-| ports timed by the views in a wrapper against the layouts | within 5 ps, or pessimistic by the stated margin | 5 of 6 pass: top at most 0.6 ps optimistic and 22.8 ps pessimistic (ring ports, stated margin 30 ps), partition at most 0.9 ps optimistic and 13.2 ps pessimistic (`head_pop`, margin 15 ps); **not met** at the partition's SS corner, `half_rst` setup 5.7 ps pessimistic with no stated margin | `make handoff-check` |
-| netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | pass at both levels, 556,432 top and 62,562 partition instances | `make handoff-check` |
+| ports timed by the views in a wrapper against the layouts | within 5 ps, or pessimistic by the stated margin | 6 of 6 pass: top at most 0.3 ps optimistic and 27.9 ps pessimistic (ring ports, stated margin 30 ps), partition at most 0.8 ps optimistic and 13.2 ps pessimistic (`head_pop`, margin 15 ps); `half_rst` setup 4.5 ps pessimistic at SS with no stated margin, inside the 5 ps tolerance | `make handoff-check` |
+| netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | pass at both levels, 560,543 top and 62,681 partition instances | `make handoff-check` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (30 and 31 checks passed, record included) | sign-off runs |
-| ECO rehearsal, both levels | SIGNOFF PASS with `[frozen]`, equivalence proved | SIGNOFF PASS at both levels with frozen passing: partition 14 spare gates and 3 spare flops within 14.4 um of its change, top 14 and 1 within 21.8 um; only M1 to M5 and V1 to V4 differ from the released GDS; equivalence proved; the rehearsal's bench run fails on the released RTL and passes on the patched one | `make eco-rehearsal` |
+| ECO rehearsal, both levels | SIGNOFF PASS with `[frozen]`, equivalence proved | SIGNOFF PASS at both levels with frozen passing: partition 14 spare gates and 3 spare flops within 14.4 um of its change, top 15 and 1 within 26.1 um; only M1 to M5 and V1 to V4 differ from the released GDS; equivalence proved; the rehearsal's bench run fails on the released RTL and passes on the patched one | `make eco-rehearsal` |
 
 The top's one surviving mutant holds the test enable of its always-open core
 gate at 1. That gate's enable is tied to 1, so the mutant changes nothing and
@@ -116,7 +114,7 @@ repeat exactly at a fixed thread count.
 ## Release 1.3
 
 Release 1.3 is the hand-off of `dgm_top` with its eight `dgm_pipe` partitions
-from the layouts of the `make release` run on commit 1675107. It repairs hold
+from the layouts of the `make release` run on commit c2203db. It repairs hold
 once and at its causes (the plan's *Timing budgets*): the partition alone
 repairs the pipe inputs, against a minimum input delay of -30 ps that its
 constraints, sign-off configuration and hand-off carry, the repair stops at
@@ -128,34 +126,36 @@ targets. The release notes (`doc/release.rst`) say what changed since release
 
 ## Open items
 
-- At SS the partition's Liberty view reads the setup of `half_rst` 5.7 ps lower
-  than the routed layout, against the wrapper check's 5 ps tolerance, so
-  `make handoff-check` fails on that item (the view is pessimistic, not
-  optimistic). The hold repair put a delay cell (`hold1408`, HB1xp67) between
-  the port and its port buffer, and the view writer reads that cell's arcs
-  otherwise than the sign-off's timer. Holding the nets between the ports and
-  their port buffers from repair, as the top does for its pipe ports, is the
-  fix; it has not been built.
 - The top's IR share needs the chip's M8 straps at least every 10.8 um. At
   21.6 um it drops 2.69% VDD and 2.78% VSS, on the batch SRAM column at the east edge under
   one M7 pair (run record *M7 straps over the batch SRAM column*, design review
   case L2).
 - The views are pessimistic within the margins that their headers state:
-  up to 28.2 ps on the top's ring ports, 5.3 ps on its resets and 5.1 ps in hold on `apb_psel`, and 13.2 ps on the partition's `head_pop`.
+  up to 27.9 ps on the top's ring ports (30 ps stated) and 13.2 ps on the
+  partition's `head_pop` (15 ps). `core_rst_n` reads 12.0 ps pessimistic at
+  TT, over its stated 10 ps, which the check takes with its 5 ps tolerance
+  (11.7 ps in the first release run of 1.3). The partition's view reads a path
+  through a hold delay cell up to 4.5 ps pessimistic (`half_rst` at SS, no
+  stated margin, inside the check's 5 ps tolerance).
 - The ring reaches 1,000 digests per 1,000 half cycles when types arrive in
   batch-sized runs; with uniformly random types it gives about 98%, a limit of
   two batch buffers per type (design review, case (c)).
 - The clock trunk's branch points stand on a column east of the partitions,
   and the top's own gates branch off after the first repeater (the plan's
   *Clock tree*). The spare flops in the port strip and the channels put the
-  top's core insertion at 476.8 ps, against 455.7 ps in release 1.1.
-- Hold repair still takes 1,529 cells at the top and 480 in each partition. The
+  top's core insertion at 483.7 ps, against 455.7 ps in release 1.1.
+- Hold repair still takes 1,641 cells at the top and 483 in each partition. The
   largest classes and their causes (run record *Hold cells of release 1.3*):
-  528 on the ring outputs, because `ring_clk`, read as data in shift mode,
-  carries 18 pad cells and reaches its pin about 200 ps after the ring data
-  registers; 432 at the top and 169 in each partition on scan inputs and chain
-  hops between leaves; 264 in each partition on the pipe inputs, the one
+  641 on the ring outputs, because `ring_clk`, read as data in shift mode,
+  carries 18 pad cells and reaches its pin about 215 ps after the ring data
+  registers' clock; 410 at the top and 168 in each partition on scan inputs and
+  chain hops between leaves; 276 in each partition on the pipe inputs, the one
   repair of those paths for the whole chip.
+- Hold reads lower than in release 1.2 at the top at FF (+7.7 against
+  +9.0 ps) and in flat timing at SS (+10.3 against +18.2 ps). The repair now
+  stops at its 10 ps margin on the place-and-route tool's own extraction,
+  which flat timing reads too, and the sign-off's extraction reads up to
+  2.4 ps under it at the top (run record *Hold cells of release 1.3*).
 - The top's spare flops are all on the core branch. A fix on another clock
   must move a spare flop's clock pin to that clock's tree, which has not been
   rehearsed. Spare flops are off the scan chains, so a fix that uses one is not
