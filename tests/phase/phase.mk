@@ -11,6 +11,7 @@ PHASE_CHECK = tests/phase/dgm_phase_check.sv
 PHASE_MODELS = $(foreach group,SEQ AO INVBUF,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
 
 $(PHASE_CELLS): $(PHASE_MODELS)
+	$(if $(strip $(PHASE_MODELS)),,$(error no RVT cell models under $(PLATFORM_DIR)/verilog/stdcell; FLOW_HOME must name the flow's folder))
 	mkdir -p $(PHASE_DIR)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(PHASE_MODELS) > $@
 
