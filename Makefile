@@ -487,7 +487,7 @@ $(PIPE)/checks/crossings: $(PIPE)/finish/finish.odb checks/crossings.tcl $(TIMIN
 	$(call timing_check,checks/crossings.tcl,crossings,$(pipe_timing),func)
 
 $(TOP)/checks/clocks: $(PIPE)/finish/finish.odb $(TOP_FINAL) checks/clocks.tcl $(TIMING_CHECK_SCRIPTS) FORCE
-	$(call timing_check,checks/clocks.tcl,clocks,$(top_timing),func)
+	$(call timing_check,checks/clocks.tcl,clocks,$(top_timing),func shift)
 
 $(TOP)/checks/crossings: $(PIPE)/finish/finish.odb $(TOP_FINAL) checks/crossings.tcl $(TIMING_CHECK_SCRIPTS) FORCE
 	$(call timing_check,checks/crossings.tcl,crossings,$(top_timing),func)
@@ -557,10 +557,11 @@ report-hold-cells: $(PIPE)/checks/hold_table.txt $(TOP)/checks/hold_table.txt
 # Release 1.3 holds each level to half of its release 1.2 hold-cell area (111.6 um2 a partition,
 # 1,037.0 um2 at the top), the top to half of its 13,497 hold cells, and the block, each partition
 # counted eight times, to half of its 24,449. The partitions repair their pipe inputs' hold, so
-# no hold cell of the top may stand on a net into a partition's pipe input.
+# no hold cell of the top may stand on a net into a partition's pipe input. Release 1.4 forwards
+# ring_clk without pad cells in both modes, and holds the top to 1,100 hold cells.
 HOLD_MAX_AREA_PIPE = 55.8
 HOLD_MAX_AREA_TOP = 518.5
-HOLD_MAX_CELLS_TOP = 6700
+HOLD_MAX_CELLS_TOP = 1100
 HOLD_MAX_CELLS_BLOCK = 12200
 HOLD_MAX_CELLS_PIPE = $(HOLD_MAX_CELLS_BLOCK)
 hold_budget = python3 checks/hold_budget.py --level $(1) --def build/$(1)/finish/finish.def --lef $(SC_LEF) \

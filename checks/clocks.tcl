@@ -64,7 +64,8 @@ dict for {key range} $spread {
   }
 }
 
-# The forwarded ring clock counts at its port, where the host takes it.
+# The forwarded ring clock counts at its port, where the host takes it, in shift mode from the
+# scan clock's pin.
 foreach port [get_ports -quiet ring_clk] {
   judge "ring_clk at its port" [get_property $port arrival_max_rise] $divided_limit
 }
@@ -111,8 +112,9 @@ if {[dict exists $sinks [list core_clk $design]] && [llength [dict keys $spread 
 
 close $report
 
-# A level whose core clock reaches no register has lost its clocks, which fails too.
-if {![dict size [dict filter $spread key {core_clk *}]]} {
+# A level whose root clock reaches no register has lost its clocks, which fails too.
+set root_clock [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
+if {![dict size [dict filter $spread key "$root_clock *"]]} {
   incr missed
 }
 set summary "clocks $design $mode $corner: $missed of $figures figures missed, see $::env(REPORT)"

@@ -6,6 +6,13 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# RING CLOCK
+# The ring gate passes the scan clock by its test enable, and ring_clk still clocks the host's
+# ring port, so it is forwarded on its own port as in functional mode.
+create_generated_clock -name ring_clk -source [get_pins {*ring_gate*/GCLK}] -master_clock scan_clk -combinational [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
 # OCV
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -27,11 +34,18 @@ set_load 10 [get_ports {pipe*_pause ring_data* ring_valid ring_id* ring_clk}]
 set_load 5 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out*}]
 
 # PORTS
-# The tester drives and reads every port on the scan clock.
+# The tester drives and reads every other port on the scan clock.
 set scan_mean [at_mean_arrival scan_clk]
-set inputs [get_ports {pipe*_data* pipe*_valid ring_credit* core_rst_n apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* scan_in*}]
-set outputs [get_ports {pipe*_pause ring_data* ring_valid ring_id* ring_clk apb_prdata* apb_pready apb_pslverr scan_out*}]
+set inputs [get_ports {pipe*_data* pipe*_valid core_rst_n apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* scan_in*}]
+set outputs [get_ports {pipe*_pause apb_prdata* apb_pready apb_pslverr scan_out*}]
 set_input_delay {*}$scan_mean -max 2000 $inputs
 set_input_delay {*}$scan_mean -min 0 $inputs
 set_output_delay {*}$scan_mean -max 2000 $outputs
 set_output_delay {*}$scan_mean -min 0 $outputs
+
+# HOST RING PORT
+# Against ring_clk at its pin, as in functional mode.
+set_output_delay -clock ring_clk -max 2000 [get_ports {ring_data* ring_valid ring_id*}]
+set_output_delay -clock ring_clk -min 0 [get_ports {ring_data* ring_valid ring_id*}]
+set_input_delay -clock ring_clk -max 2000 [get_ports ring_credit*]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_credit*]

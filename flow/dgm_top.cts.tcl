@@ -547,30 +547,6 @@ foreach pin [[[$apb_mux findITerm Y] getNet] getITerms] {
 }
 pad_towards apb_clk $target [list -load_pins $apb_loads -location [location_of $apb_mux]] clkpad_apb
 
-# RING CLOCK AFTER THE REGISTERS
-# In shift mode the tester reads ring_clk as data against the mean arrival at the registers, and
-# its hold check sets the early ring clock against the late mean. The ring gate's output is
-# delayed, a pad cell at a time, until that check keeps the hold margin. In functional mode the
-# delay eases setup on the ring data, which counts from ring_clk, and takes the same from their
-# hold.
-set ring_port [get_ports ring_clk]
-set ring_gate [[[[$block findBTerm ring_clk] getNet] getFirstOutput] getInst]
-while {[string match BUF* [[$ring_gate getMaster] getName]]} {
-  set ring_gate [driver_of [$ring_gate findITerm A]]
-}
-set ring_location [list [expr {[[$ring_gate getBBox] xMin] * $to_um}] [expr {[[$ring_gate getBBox] yMin] * $to_um}]]
-load_tree_timing
-estimate_parasitics -placement
-set ring_pads 0
-while {[get_property $ring_port slack_min] < $hold_margin && $ring_pads < 20} {
-  incr ring_pads
-  insert_buffer -net [[[$ring_gate findITerm GCLK] getNet] getName] -buffer_cell [lindex $clock_pad_buffers 0] \
-    -location $ring_location -buffer_name clkpad_ring -net_name clknet_pad_ring
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts "ring_clk at its port: $ring_pads pads, [format %.1f [get_property $ring_port arrival_max_rise]] ps, shift hold [format %.1f [get_property $ring_port slack_min]] ps"
-
 # Port delays count from the new mean arrivals.
 load_tree_timing
 estimate_parasitics -placement

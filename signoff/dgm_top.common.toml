@@ -37,6 +37,14 @@ scheme = "qualified"
 from = ["u_apb_regs.hold_addr*", "u_apb_regs.hold_write*", "u_apb_regs.hold_wdata*", "u_apb_regs.hold_strb*", "u_apb_regs.core_rdata*", "u_apb_regs.core_error*"]
 reason = "held while the request or acknowledge that qualifies them is up, and read only behind its synchronizer"
 
+# SHIFT CLOCKS
+# In shift mode the ring gate passes the scan clock to ring_clk, which stays forwarded.
+[[timing.clock]]
+name = "ring_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
@@ -83,10 +91,19 @@ name = ["scan_mode", "scan_en"]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
-name = ["pipe*", "ring_data*", "ring_valid", "ring_id*", "ring_credit*", "ring_clk"]
+name = "pipe*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_data*", "ring_valid", "ring_id*", "ring_credit*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
