@@ -48,16 +48,22 @@ set place_density 0.55
 
 # SPARE CELLS
 # Clusters along the port buffers' strip, in each channel north of a partition, and on a grid
-# east of the partitions, so that every cell lies within 20 um of a whole cluster. Each holds
-# one flop on the core branch, where most registers stand. In the strip a cluster is one column
-# of cells next to the partitions, so that the pipe ports' buffers and delay cells keep their
-# rows at the west edge. Ten cells a cluster keep the spares under 3% of the placed cells, which
-# fell by the hold cells that release 1.3 no longer needs.
+# east of the partitions, so that every cell lies within 20 um of a whole cluster. In the strip a
+# cluster is one column of cells next to the partitions, so that the pipe ports' buffers and
+# delay cells keep their rows at the west edge. Ten cells a cluster keep the spares under 3% of
+# the placed cells.
 set spare_mix {INVx2_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 1
                XOR2x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
                SDFHx1_ASAP7_75t_L 1}
 set spare_tie TIELOx1_ASAP7_75t_L
-set spare_clocks {u_clock_reset.u_core_top_gate.u_icg/GCLK}
+# Spare flops hang on the core, half and quarter gates and on the APB root mux, each clock's near
+# its own registers. They are chosen 3 um inside the 20 um reach, which leaves room for the
+# legalization of the registers and of the cluster. A cluster with a second flop has one NAND2
+# less.
+set spare_clocks {u_clock_reset.u_core_top_gate.u_icg/GCLK u_clock_reset.u_half_top_gate.u_icg/GCLK
+                  u_clock_reset.u_quarter_top_gate.u_icg/GCLK u_clock_reset.u_apb_mux.u_and_or/Y}
+set spare_flop_reach 17.0
+set spare_flop_yields NAND2x1_ASAP7_75t_L
 set spare_regions {
                    {3.0 0 4.32 345.6 1 16 column}
                    {4.32 38.61 124.848 43.20 4 1}

@@ -1,11 +1,4 @@
 # SPARE CELLS
-# Clusters of spare cells on a regular grid over each region of rows that the settings name.
-# A grid point that falls on a macro, its halo or a placement blockage moves sideways to the
-# nearest free place in a row, and a point that lands beside one already taken is dropped.
-# Every input of a spare is tied low through the cluster's own tie cell, and every output is
-# left open. The gates and ties are kept from optimization. The flops stay free, because the
-# tree builder must hang them on the clock, and their scan pins are tied, so they stay off the
-# chains. The k-th flop of a cluster takes the k-th clock of the settings.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -80,7 +73,9 @@ proc nearest_free {x y} {
 }
 
 # GRID POINTS
-# A region may ask for its clusters as one column of cells, one a row, where a strip is too
+# A grid point that falls on a macro, its halo or a placement blockage moves sideways to the
+# nearest free place in a row, and a point that lands beside one already taken is dropped. A
+# region may ask for its clusters as one column of cells, one a row, where a strip is too
 # narrow for the usual four rows.
 set points {}
 foreach region $spare_regions {
@@ -110,9 +105,8 @@ foreach region $spare_regions {
   }
 }
 
-# CLUSTERS
-# The cells of a cluster stand in four rows about its point, and detailed placement legalizes
-# them with the rest.
+# FLOP CLOCKS
+# A clock is named by its port or by the output pin of its gate or root mux.
 set clock_nets {}
 foreach clock $spare_clocks {
   if {[string first / $clock] >= 0} {
@@ -122,6 +116,135 @@ foreach clock $spare_clocks {
     lappend clock_nets [[$block findBTerm $clock] getNet]
   }
 }
+
+set flop_master ""
+foreach {master_name count} $spare_mix {
+  if {[[$db findMaster $master_name] isSequential]} {
+    set flop_master $master_name
+    set flop_count $count
+  }
+}
+
+# Without a reach in the settings, the k-th flop of a cluster takes the k-th clock.
+set point_clocks {}
+foreach point $points {
+  set clocks {}
+  for {set k 0} {$k < $flop_count} {incr k} {
+    lappend clocks [expr {$k % [llength $clock_nets]}]
+  }
+  lappend point_clocks $clocks
+}
+
+# With a reach, each clock takes flops at the grid points nearest its registers, the clocks with
+# fewer registers first, since fewer points can serve them. A point at a time, the one within
+# reach of the most registers of that clock that no point covers yet is taken. A point holds at
+# most two flops, and a second flop takes the place of a cell of the master that the settings
+# name to yield, so that every cluster keeps its size. A point that no clock takes gets its flop
+# on the clock with the most registers within reach, or else on the clock with the most
+# registers. Registers in the crowded channels can move several microns after this stage, and
+# such a flop gives them a second spare of their clock within reach.
+if {[info exists spare_flop_reach]} {
+  set reach [expr {round($spare_flop_reach * $units)}]
+  array unset registers
+  for {set clock 0} {$clock < [llength $clock_nets]} {incr clock} {
+    set registers($clock) {}
+  }
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || $pin eq "NULL"} {
+      continue
+    }
+    set index [lsearch -exact $clock_nets [$pin getNet]]
+    if {$index < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend registers($index) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set by_size {}
+  for {set clock 0} {$clock < [llength $clock_nets]} {incr clock} {
+    lappend by_size [list $clock [llength $registers($clock)]]
+  }
+  set by_size [lmap entry [lsort -integer -index 1 $by_size] {lindex $entry 0}]
+
+  set point_clocks [lrepeat [llength $points] {}]
+  set in_reach_count [lrepeat [llength $clock_nets] {}]
+  foreach clock $by_size {
+    set positions $registers($clock)
+    set in_reach {}
+    foreach point $points {
+      lassign $point x y
+      set near {}
+      set index 0
+      foreach position $positions {
+        if {abs([lindex $position 0] - $x) + abs([lindex $position 1] - $y) <= $reach} {
+          lappend near $index
+        }
+        incr index
+      }
+      lappend in_reach $near
+    }
+    lset in_reach_count $clock [lmap near $in_reach {llength $near}]
+
+    array unset covered
+    set left [llength $positions]
+    while {$left > 0} {
+      set best -1
+      set best_gain 0
+      set index 0
+      foreach near $in_reach clocks $point_clocks {
+        if {$clock ni $clocks && [llength $clocks] < 2} {
+          set gain 0
+          foreach register $near {
+            if {![info exists covered($register)]} {
+              incr gain
+            }
+          }
+          if {$gain > $best_gain} {
+            set best $index
+            set best_gain $gain
+          }
+        }
+        incr index
+      }
+      if {$best < 0} {
+        puts "spare flops: $left registers of [lindex $spare_clocks $clock] lie beyond $spare_flop_reach um of every free grid point"
+        break
+      }
+      lset point_clocks $best [concat [lindex $point_clocks $best] $clock]
+      foreach register [lindex $in_reach $best] {
+        if {![info exists covered($register)]} {
+          set covered($register) 1
+          incr left -1
+        }
+      }
+    }
+  }
+
+  for {set index 0} {$index < [llength $points]} {incr index} {
+    if {[llength [lindex $point_clocks $index]] > 0} {
+      continue
+    }
+    set best [lindex $by_size end]
+    foreach clock $by_size {
+      if {[lindex $in_reach_count $clock $index] > [lindex $in_reach_count $best $index]} {
+        set best $clock
+      }
+    }
+    lset point_clocks $index $best
+  }
+  for {set clock 0} {$clock < [llength $clock_nets]} {incr clock} {
+    set taken [llength [lsearch -all -exact [concat {*}$point_clocks] $clock]]
+    puts "spare flops on [lindex $spare_clocks $clock]: $taken for [llength $registers($clock)] registers"
+  }
+}
+
+# CLUSTERS
+# The cells of a cluster stand in four rows about its point, and detailed placement legalizes
+# them with the rest. Every input is tied low through the cluster's own tie cell and every output
+# is left open. The gates and ties are kept from optimization, but the flops stay free, because
+# the tree builder must hang them on their clock. Their scan pins are tied too, so they stay off
+# the chains.
 set tie_master [$db findMaster $spare_tie]
 foreach term [$tie_master getMTerms] {
   if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "OUTPUT"} {
@@ -131,10 +254,15 @@ foreach term [$tie_master getMTerms] {
 set row_height [expr {round(0.27 * $units)}]
 set cluster 0
 set spare_count 0
-foreach point $points {
+foreach point $points clocks $point_clocks {
   lassign $point x y shape
   set cells {}
   foreach {master_name count} $spare_mix {
+    if {$master_name eq $flop_master} {
+      set count [llength $clocks]
+    } elseif {[info exists spare_flop_yields] && $master_name eq $spare_flop_yields} {
+      set count [expr {$count - ([llength $clocks] - $flop_count)}]
+    }
     for {set k 0} {$k < $count} {incr k} {
       lappend cells [list $master_name $k]
     }
@@ -158,7 +286,7 @@ foreach point $points {
           continue
         }
         if {[$term getName] eq "CLK"} {
-          [$inst findITerm CLK] connect [lindex $clock_nets [expr {$k % [llength $clock_nets]}]]
+          [$inst findITerm CLK] connect [lindex $clock_nets [lindex $clocks $k]]
         } else {
           [$inst findITerm [$term getName]] connect $low
         }
