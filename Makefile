@@ -504,10 +504,16 @@ check-flat: $(TOP)/checks/flat
 
 # SPARE CELLS
 # Count, share and reach of each level's spares on its final layout, and the map of the hand-off.
+# The reach of the spare flops is taken per clock, each clock named by its root.
+SPARE_CLOCKS_dgm_pipe = core=PIN:core_clk half=PIN:half_clk
+SPARE_CLOCKS_dgm_top = core=u_clock_reset.u_core_top_gate.u_icg half=u_clock_reset.u_half_top_gate.u_icg \
+  quarter=u_clock_reset.u_quarter_top_gate.u_icg apb=u_clock_reset.u_apb_mux.u_and_or
+
 build/%/checks/spares: build/%/finish/finish.odb checks/spares.py FORCE
 	@mkdir -p $(@D)
 	@python3 checks/spares.py --def build/$*/finish/finish.def --lef $(SC_LEF) --level $* \
-	  --map $(@D)/spares.tsv > $(@D)/spares.log 2>&1; status=$$?; grep -v '^NOTE' $(@D)/spares.log; exit $$status
+	  --clock $(SPARE_CLOCKS_$*) --map $(@D)/spares.tsv > $(@D)/spares.log 2>&1; status=$$?; \
+	  grep -v '^NOTE' $(@D)/spares.log; exit $$status
 	@touch $@
 
 .PHONY: check-spares-pipe check-spares-top

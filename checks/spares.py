@@ -19,6 +19,8 @@ REQUIRED_CLASSES = {
     "scan_flop": r"SDFHx",
 }
 NOT_LOGIC = r"(FILLER|TAPCELL|DECAP)"
+REGISTER = r"(SDF|DFF)"
+PASS_THROUGH = r"(BUFx|HB\d)"
 
 
 class CheckError(Exception):
@@ -36,6 +38,21 @@ def read_sizes(paths):
             elif master and len(words) >= 4 and words[0] == "SIZE":
                 sizes[master] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_outputs(paths):
+    outputs = collections.defaultdict(set)
+    for path in paths:
+        master = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif master and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1].startswith("OUTPUT"):
+                outputs[master].add(pin)
+    return outputs
 
 
 def section(text, name):
@@ -66,6 +83,42 @@ def read_def(path):
     return components, nets
 
 
+# Root of every register's clock pin, traced back through buffers, or None where the trace ends
+# at a cell or port that is not one of the roots.
+def clock_roots(components, nets, outputs, roots):
+    pins_of = collections.defaultdict(dict)
+    driver = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                driver.setdefault(net, f"PIN:{pin}")
+            else:
+                pins_of[inst][pin] = net
+                if inst in components and pin in outputs.get(components[inst][0], ()):
+                    driver[net] = inst
+    cache = {}
+    found_of = {}
+    for name, (master, x, y) in components.items():
+        if not re.match(REGISTER, master):
+            continue
+        net = pins_of[name].get("CLK")
+        path = []
+        source = None
+        while net is not None and net not in cache and net not in path:
+            path.append(net)
+            source = driver.get(net)
+            if (source is None or source in roots or source.startswith("PIN:")
+                    or not re.match(PASS_THROUGH, components[source][0])):
+                break
+            net = pins_of[source].get("A")
+            source = None
+        found = cache[net] if net in cache else (source if source in roots else None)
+        for step in path:
+            cache[step] = found
+        found_of[name] = found
+    return found_of
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -74,6 +127,8 @@ def main():
     parser.add_argument("--radius", type=float, default=20.0)
     parser.add_argument("--share", type=float, nargs=2, default=(1.0, 3.0))
     parser.add_argument("--map", help="spare map to write, one line a spare")
+    parser.add_argument("--clock", nargs="+", default=[], metavar="NAME=ROOT",
+                        help="a clock and its root, an instance or PIN:port, reached through buffers")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -181,13 +236,71 @@ def main():
         if beyond:
             failures.append(f"{beyond} cells lie more than {args.radius} um from a complete cluster")
 
+    # REACH PER CLOCK
+    # Every register of a clock must lie within the radius of a free spare flop on that clock,
+    # Manhattan from center to center. A clock pin is traced through buffers to its root, and a
+    # register or spare flop whose root is none of the clocks named fails.
+    if args.clock:
+        roots = {}
+        for entry in args.clock:
+            name, _, root = entry.partition("=")
+            roots[root] = name
+        root_of = clock_roots(components, nets, read_outputs(args.lef), roots)
+
+        registers = collections.defaultdict(list)
+        untraced = []
+        for name, (master, x, y) in components.items():
+            if re.match(REGISTER, master) and not name.startswith("spare_"):
+                root = root_of.get(name)
+                if root is None:
+                    untraced.append(name)
+                else:
+                    registers[roots[root]].append(center(name))
+        spare_flops = collections.defaultdict(list)
+        untraced_spares = []
+        for name in spares:
+            if re.match(REGISTER, components[name][0]) and name not in used:
+                root = root_of.get(name)
+                if root is None:
+                    untraced_spares.append(name)
+                else:
+                    spare_flops[roots[root]].append(center(name))
+        if untraced:
+            failures.append(f"{len(untraced)} registers reach none of the clocks named, such as {', '.join(sorted(untraced)[:5])}")
+        if untraced_spares:
+            failures.append(f"{len(untraced_spares)} spare flops reach none of the clocks named, such as "
+                            f"{', '.join(sorted(untraced_spares)[:5])}")
+        for name in roots.values():
+            points = numpy.array(registers[name]).reshape(-1, 2)
+            flops = numpy.array(spare_flops[name]).reshape(-1, 2)
+            if not len(points):
+                failures.append(f"clock {name} reaches no register")
+                continue
+            if not len(flops):
+                print(f"FIGURE {args.level} spare_reach {name}: {len(points)} registers, no free spare flop")
+                failures.append(f"clock {name} has no free spare flop for its {len(points)} registers")
+                continue
+            nearest = numpy.full(len(points), numpy.inf)
+            for start in range(0, len(flops), 256):
+                block = flops[start:start + 256]
+                nearest = numpy.minimum(nearest, (numpy.abs(points[:, None, 0] - block[None, :, 0]) +
+                                                  numpy.abs(points[:, None, 1] - block[None, :, 1])).min(axis=1))
+            far = int(numpy.argmax(nearest))
+            print(f"FIGURE {args.level} spare_reach {name}: {len(points)} registers, {len(flops)} free spare flops, "
+                  f"worst {nearest[far]:.2f} um at ({points[far][0]:.2f}, {points[far][1]:.2f}), "
+                  f"median {numpy.median(nearest):.2f} um")
+            beyond = int((nearest > args.radius).sum())
+            if beyond:
+                failures.append(f"{beyond} registers of clock {name} lie more than {args.radius} um from a free spare flop on it")
+
     if args.map:
         with open(args.map, "w") as out:
-            out.write("instance\tmaster\tx_um\ty_um\tcluster\n")
+            out.write("instance\tmaster\tx_um\ty_um\tcluster\tclock\n")
             for cluster, members in sorted(clusters.items(), key=lambda item: int(item[0])):
                 for name in sorted(members) + ([ties[cluster]] if cluster in ties else []):
                     master, x, y = components[name]
-                    out.write(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{cluster}\n")
+                    clock = roots.get(root_of.get(name), "") if args.clock else ""
+                    out.write(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{cluster}\t{clock}\n")
 
     for failure in failures:
         print(f"FAIL {args.level} spares: {failure}")
