@@ -254,7 +254,20 @@ $(eval $(call fault_rule,spare-class,$(PIPE_FINISH_FILES),$(PIPE)/checks/spares,
 $(eval $(call fault_rule,spare-reach,$(PIPE_FINISH_FILES),$(PIPE)/checks/spares,more than 20.0 um from a complete cluster))
 $(eval $(call fault_rule,spare-untied,$(PIPE_FINISH_FILES),$(PIPE)/checks/spares,spares are not tied and open))
 
-SPARE_FAULTS = fault-spare-class fault-spare-reach fault-spare-untied
+# Spare flops of the top: all quarter-clock spare flops but one on the core tree, and one spare
+# flop's clock pin on a logic net
+.PHONY: fault-damage-spare-clock fault-damage-spare-trace
+fault-damage-spare-clock:
+	python3 tests/faults/spare_damage.py clock build/dgm_top/finish/finish.def \
+	  quarter=u_clock_reset.u_quarter_top_gate.u_icg $(SC_LEF)
+
+fault-damage-spare-trace:
+	python3 tests/faults/spare_damage.py trace build/dgm_top/finish/finish.def
+
+$(eval $(call fault_rule,spare-clock,$(TOP_FINISH_FILES),$(TOP)/checks/spares,registers of clock quarter lie more than 20.0 um))
+$(eval $(call fault_rule,spare-trace,$(TOP_FINISH_FILES),$(TOP)/checks/spares,spare flops reach none of the clocks named))
+
+SPARE_FAULTS = fault-spare-class fault-spare-reach fault-spare-untied fault-spare-clock fault-spare-trace
 .PHONY: spare-faults
 spare-faults: $(SPARE_FAULTS)
 faults: $(SPARE_FAULTS)
