@@ -1010,6 +1010,20 @@ the top's gates and the APB tree, with a 30 ps skew bound, from LVT buffers
   count from ring_clk at the pin.
 * Inside a partition both trees are built to one latency target, the same in
   all eight copies, and the partition's SRAMs hang on twin leaf buffers too.
+* The top's spare flops join the output of their clock's gate, or of the APB
+  root mux, in the spare stage, so the tree builder takes each into that
+  clock's leaf tree like a register (*Spare cells*). In the trial on commit
+  b1424aa every spare flop arrived within the window of its clock's register
+  and SRAM clock pins at both corners, so the spares widened no skew that
+  ``make check-clocks-top`` reads (57.9 ps for core_clk at the slow corner,
+  from an SRAM pin to a register). Among flops alone, the earliest core spare
+  flop came 3.2 ps ahead of the earliest core register. The clock slew at a
+  spare flop was at most 30.6 ps at the slow corner, against 31.7 ps at a
+  register. The top's core insertion read 507.4 ps in that trial, 7.4 ps over
+  the target below and within the 595 ps limit. Two trials of other spare sets
+  on the same global placement read 483.2 and 476.3 ps, so the tree builder's
+  result moves by about 30 ps with the spare sinks, and the release run must
+  be read against the target again.
 
 Insertion delay and skew at the slow corner, from ``make check-clocks-top``
 and ``make check-crossings-top`` on the routed top of the trunk's commit (run
@@ -1106,7 +1120,7 @@ stitching, before electrical repair, the clock tree and the timing repairs
      - dgm_top
    * - cluster
      - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 XNOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 2 SDFHx1 and a TIELOx1 (15 cells, 7.7 um of row)
-     - 1 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1 and a TIELOx1 (11 cells; 13 until release 1.2)
+     - 1 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1 and a TIELOx1 (11 cells; 13 until release 1.2), or a second SDFHx1 in place of one NAND2x1 where two clocks need a flop
    * - grid
      - 7 columns by 3 rows over the rows west of the SRAMs (13.5 by 12.7 um), 21 clusters
      - 16 along the port buffers' strip (21.6 um), each one column of cells next to the partitions, 4 in each of the 8 channels north of the partitions (30.1 um), 4 columns by 24 rows east of the partitions (16.8 by 14.4 um), 144 clusters
@@ -1115,7 +1129,7 @@ stitching, before electrical repair, the clock tree and the timing repairs
      - 1,440 (1,728 until release 1.2, 2.79% of 62,046, which became 3.44% once release 1.3's layout had 11,900 fewer hold cells)
    * - flop clocks
      - one flop on ``core_clk`` and one on ``half_clk``, at the ports, ahead of the tree
-     - the output of the top's core gate, where most core registers hang
+     - the output of the top's core, half or quarter gate or of the APB root mux, chosen per cluster from the placed registers
 
 All cells are LVT. A grid point that falls on a macro, its halo or a placement
 blockage moves sideways to the nearest free row position, and a point that
@@ -1151,6 +1165,119 @@ and legalization add. The final layouts of release 1.2 read 16.85 um and
 of the placed cells, taps and fill aside, spares included) and that every spare
 is tied and open, with every spare flop clocked, on the released layouts in
 ``make signoff``, and writes the spare map of the hand-off.
+
+A new register must also find a free spare flop on its own clock within the
+same 20 um, center to center, because no metal-only change moves a clock pin
+(*Metal-only ECO*). In the partition every cluster has a flop on each of its
+two clocks. The top has four clocks, and on the layout of release 1.3 (the
+release build of c2203db) its registers lie as follows. The partitions are
+macros and are not counted, and the ring gate drives only the ``ring_clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 22 20
+
+   * - clock
+     - root
+     - registers
+     - extent, x and y (um)
+     - nearest spare flop in release 1.3
+   * - core_clk
+     - ``u_core_top_gate``
+     - 5,011 (4,771 east of the partitions, 240 in the channels)
+     - 5.6 to 181.2, 7.7 to 309.8
+     - 16.47 um at worst, 7.29 um median
+   * - half_clk
+     - ``u_half_top_gate``
+     - 2,835 (2,765 east, 70 in the channels)
+     - 46.0 to 191.5, 47.7 to 313.3
+     - none on its clock (15.39 um to a core one)
+   * - quarter_clk
+     - ``u_quarter_top_gate``
+     - 330, east
+     - 136.8 to 191.3, 31.2 to 241.0
+     - none on its clock (14.74 um)
+   * - apb_clk
+     - ``u_apb_mux``
+     - 71, at the south edge
+     - 127.3 to 137.9, 0.7 to 9.6
+     - none on its clock (11.93 um)
+
+Core and half registers fill the same area east of the partitions, so one
+flop a cluster cannot serve both. Alone, the clocks need 58, 41, 11 and 1 grid
+points for a greedy cover of their registers at 20 um, and a greedy split of
+the 144 clusters, one flop each, left 479 core and 277 half registers out of
+reach. The other way, a stated move of a spare flop's clock pin to a leaf net
+of another clock, costs no cell. Each fix would then cut and route a clock net
+on M1 to M5 beside a leaf of about 30 sinks that the tree builder balanced,
+and the clock, crossing and flat timing checks would judge a tree that the
+flow never built.
+We therefore put spare flops on every tree of the top. The cost is one NAND2x1
+in each cluster that serves two clocks. Clock power does not decide between
+the two. From the typical Liberty we estimate about 0.9 fJ a cycle at a spare
+flop's clock pin (0.63 fJ internal and 0.49 fF of pin), which is 1 uW on
+core_clk, and about 0.13 mW for all spare flops of the top, in release 1.3 as
+with this rule.
+
+The spare stage chooses the flops' clocks from the registers' places after
+global placement (``spare_flop_reach`` in the top's settings):
+
+* The clocks choose in the order of their register count, fewest first, since
+  fewer grid points can serve them.
+* A clock takes a grid point at a time, the one within 17 um of the most of its
+  registers that no point of that clock covers yet, until none is left. The 3 um
+  below the reach leave room for legalization, timing repair and the cluster's
+  extent.
+* A point holds at most two flops, and its second flop takes the place of one
+  of its two NAND2x1, so every cluster keeps ten spares.
+* A point that no clock takes gets its flop on the clock with the most
+  registers within 17 um, or else on core_clk. Registers in the channels can
+  move several microns after this stage, and such a flop gives them a second
+  spare within reach.
+* Each flop's clock pin joins the output of its gate (the APB root mux for
+  apb_clk), so the tree builder hangs it on that clock's leaf tree
+  (*Clock tree*).
+
+In the 4-thread trial of this rule on commit b1424aa, in a separate clone, the
+top's spares read as below. Of the 144 clusters, 34 hold two flops. The top
+then has 1,440 spares, 2.85% of 50,461 placed cells, and every logic cell lies
+within 18.14 um of a whole cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock
+     - spare flops
+     - registers
+     - worst distance
+     - median distance
+   * - core_clk
+     - 107
+     - 5,011
+     - 16.47 um
+     - 7.83 um
+   * - half_clk
+     - 54
+     - 2,835
+     - 16.17 um
+     - 7.72 um
+   * - quarter_clk
+     - 15
+     - 330
+     - 15.42 um
+     - 6.59 um
+   * - apb_clk
+     - 2
+     - 71
+     - 12.69 um
+     - 4.86 um
+
+``checks/spares.py`` traces the clock pin of every register and free spare flop
+back through buffers to its root and fails when a register lies more than 20 um
+from a free spare flop on its clock, or when a register or a spare flop reaches
+none of the level's roots. ``make signoff`` runs it on both levels, where the
+partition's roots are its two clock ports.
 
 Metal-only ECO
 --------------
@@ -1212,14 +1339,25 @@ which of the allowed layers a change touched.
 
 A spare flop that joins a fix runs on its clock from reset. It has no reset
 pin, so the fix must give it its reset value through its D logic, like every
-register of the design. It is not on a scan chain: its SE and SI stay tied low,
-so in shift mode it keeps loading D, and scan coverage of the fixed logic is
-lost for it until the next base-layer revision. A partition fix on either clock
-has a spare flop in every cluster. At the top every spare flop is on the core
-branch, so a fix on the half, quarter or APB clock must move a spare flop's
-clock pin, on M1 to M5, to the nearest leaf net of that clock, and the clock,
-crossing and flat timing checks must then be run on the result. That move has
-not been rehearsed.
+register of the design. A new register takes the nearest free spare flop whose
+clock comes from the same port, gate or root mux, and no fix moves a clock
+pin. In the partition every cluster holds a flop on each clock, and at the top
+every register of each of the four clocks has a free spare flop of its clock
+within 20 um (*Spare cells*). A fix that needs more flops on one clock than
+stand near its change takes them from farther clusters, up to the 40 um at
+which the stage stops.
+
+Spare flops stay off the scan chains. The chains are stitched after global
+placement, before the spares exist, and joining the spares would move the spare
+stage ahead of stitching, put every spare flop's SE on the scan enable tree and
+its QN on the next SI, and lengthen each top chain by about 22 flops. The block
+delivers no test patterns (capture mode is not timed), so the gain would come
+only with a later pattern set. A fix that uses a spare flop loses scan for that
+register. Its SE and SI stay tied low, so in shift mode it keeps loading D, it
+can be neither loaded nor read through the chains, and in capture it is an
+unknown state that a later pattern set must mask. Scan coverage of the fixed
+logic stays lost until the next base-layer revision. The chains of the base
+stay as they are, so its patterns need no new chain order.
 
 Each rehearsal change is at least ten gates and uses at least one spare flop.
 The two of release 1.2 are stated in ``eco/README`` and are not part of the

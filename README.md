@@ -156,10 +156,11 @@ targets. The release notes (`doc/release.rst`) say what changed since release
   stops at its 10 ps margin on the place-and-route tool's own extraction,
   which flat timing reads too, and the sign-off's extraction reads up to
   2.4 ps under it at the top (run record *Hold cells of release 1.3*).
-- The top's spare flops are all on the core branch. A fix on another clock
-  must move a spare flop's clock pin to that clock's tree, which has not been
-  rehearsed. Spare flops are off the scan chains, so a fix that uses one is not
-  covered by the base's scan patterns.
+- Spare flops are off the scan chains. A register that a fix puts on a spare
+  flop can be neither loaded nor read through the chains, keeps loading D in
+  shift mode, and is an unknown state in capture that a later pattern set must
+  mask (the plan's *Metal-only ECO*). From release 1.4 every clock of the top
+  has spare flops on its own tree, so no fix moves a clock pin.
 - A patch input that taps a long existing net makes the whole net routed
   again, so M5 and V4 changed in both rehearsals besides M1 to M4. M6 and above
   stayed as released.
