@@ -60,12 +60,10 @@ set_output_delay {*}$core_mean -min 0 [get_ports pipe*_pause]
 
 # HOST RING PORT
 # Against ring_clk at its pin, as the host takes it.
-# The credits name the pin as their reference, since without it the sign-off's timer counts
-# their launch from the ring gate's output and leaves out the tree ahead of the gate.
 set_output_delay -clock ring_clk -max 1700 [get_ports {ring_data* ring_valid ring_id*}]
 set_output_delay -clock ring_clk -min 0 [get_ports {ring_data* ring_valid ring_id*}]
-set_input_delay -clock ring_clk -reference_pin [get_ports ring_clk] -max 1500 [get_ports ring_credit*]
-set_input_delay -clock ring_clk -reference_pin [get_ports ring_clk] -min 0 [get_ports ring_credit*]
+set_input_delay -clock ring_clk -max 1500 [get_ports ring_credit*]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_credit*]
 
 # APB PORT
 set apb_mean [at_mean_arrival apb_clk]

@@ -45,9 +45,7 @@ set_output_delay {*}$scan_mean -min 0 $outputs
 
 # HOST RING PORT
 # Against ring_clk at its pin, as in functional mode.
-# The credits name the pin as their reference, since without it the sign-off's timer counts
-# their launch from the ring gate's output and leaves out the tree ahead of the gate.
 set_output_delay -clock ring_clk -max 2000 [get_ports {ring_data* ring_valid ring_id*}]
 set_output_delay -clock ring_clk -min 0 [get_ports {ring_data* ring_valid ring_id*}]
-set_input_delay -clock ring_clk -reference_pin [get_ports ring_clk] -max 2000 [get_ports ring_credit*]
-set_input_delay -clock ring_clk -reference_pin [get_ports ring_clk] -min 0 [get_ports ring_credit*]
+set_input_delay -clock ring_clk -max 2000 [get_ports ring_credit*]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_credit*]
