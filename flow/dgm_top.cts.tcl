@@ -553,6 +553,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
+ring_credit_reference
 hold_repair
 detailed_placement
 check_placement -verbose
