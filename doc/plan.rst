@@ -955,6 +955,10 @@ Hold repair
   differ from the global routes' by up to 19 ps. The last repair takes plain
   buffers only and runs no design repair, which at the top resized the clock
   trunk's buffers.
+* No hold fix sits on a clock path. The forwarded ring_clk is a clock in
+  both modes, so the repair sees it only as the reference of the ring ports.
+  Its pin comes about 200 ps ahead of the ring registers' clock, so the ring
+  outputs need no delay and the four credit inputs take it.
 * The SRAM models ask 50 ps of hold at every corner. Each SRAM clock pin is fed
   one level above the register leaves (*Clock tree*), so that it is clocked
   about 20 ps ahead of the registers that write it. Its inputs keep over
@@ -1001,13 +1005,16 @@ the top's gates and the APB tree, with a 30 ps skew bound, from LVT buffers
   APB root after its mux, until the mean arrival of each clock at the slow
   corner meets the core clock's. Both roots carry the scan clock in shift mode,
   where the chains join APB and core registers.
-* The ring gate gets pad cells until ``ring_clk``, which the tester reads as
-  data in shift mode, keeps the hold margin against the mean arrival at the
-  registers at both corners. This is the one hold fix on a clock path, since
-  ring_clk is the data there. In functional mode the pad moves ring_clk later
-  than the ring data's launch, which eases their output setup and takes the
-  same from their output hold and from the credit inputs' setup, whose 1.50 ns
-  count from ring_clk at the pin.
+* ``ring_clk`` is a forwarded clock in both modes: the quarter edges of the
+  core clock in functional mode and the scan clock in shift mode, each through
+  the ring gate, since ring_clk clocks the host DMA's ring port in both and no
+  tester pin reads it. Between the ring gate and the pin stand only the port
+  buffer and the cells that drive the pin. The ring data and credits count
+  from ring_clk at the pin in both modes. Up to release 1.3 the shift mode read
+  ring_clk as data against the scan clock's mean, and the ring gate took 18
+  pad cells to meet that check. They put ring_clk at its pin about 215 ps
+  after the ring registers' clock at the slow corner, and the ring outputs
+  then took 641 hold cells against it in functional mode.
 * Inside a partition both trees are built to one latency target, the same in
   all eight copies, and the partition's SRAMs hang on twin leaf buffers too.
 * The top's spare flops join the output of their clock's gate, or of the APB
@@ -1081,7 +1088,7 @@ against:
   core_clk) at every corner;
 * launch-to-capture skew between ratios at most 40 ps, against 80 ps, so that
   no crossing needs hold cells for skew alone;
-* no hold fix on a clock path but the forwarded ring_clk in shift mode.
+* no hold fix on any clock path.
 
 
 Vt and sizing
@@ -1096,8 +1103,8 @@ Vt and sizing
 * The always-enabled core drivers are kept from optimization so that every
   branch passes through the same cell type.
 * Hold is fixed with the kit's delay cells, which no other step uses but the
-  partition's pipe input buffers (*Timing budgets*), and on no clock path but
-  the forwarded ring_clk in shift mode (*Clock tree*).
+  partition's pipe input buffers (*Timing budgets*), and on no clock path
+  (*Clock tree*).
 
 
 Physical design
