@@ -187,7 +187,7 @@ $(eval $(call extract_rules,$(TOP),dgm_top))
 PIPE_VIEW_MARGINS = constraints/dgm_pipe.view_margins.tsv
 
 $(FINAL_VIEWS)/inputs.md5: $(PIPE)/finish/finish.odb $(PIPE)/finish/dgm_pipe.max.spef $(PIPE)/finish/dgm_pipe.min.spef \
-  flow/final_views.tcl flow/view_header.py $(PIPE_VIEW_MARGINS) $(LAYOUT_SCRIPTS) constraints/dgm_pipe.func.sdc FORCE
+  flow/final_views.tcl flow/view_header.py tools/view_hooks.tcl $(PIPE_VIEW_MARGINS) $(LAYOUT_SCRIPTS) constraints/dgm_pipe.func.sdc FORCE
 	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LIBS))
 
 $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) &: $(FINAL_VIEWS)/inputs.md5

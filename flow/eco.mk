@@ -93,7 +93,7 @@ ECO_PIPE_VIEWS = $(ECO_PIPE)/finish/views
 ECO_PIPE_VIEW_FILES = $(ECO_PIPE_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_PIPE_VIEWS)/dgm_pipe_$(corner).lib)
 
 $(ECO_PIPE_VIEW_FILES) &: $(ECO_PIPE)/finish/finish.odb $(ECO_PIPE)/finish/dgm_pipe.max.spef $(ECO_PIPE)/finish/dgm_pipe.min.spef \
-  flow/final_views.tcl flow/view_header.py $(PIPE_VIEW_MARGINS) constraints/dgm_pipe.func.sdc
+  flow/final_views.tcl flow/view_header.py tools/view_hooks.tcl $(PIPE_VIEW_MARGINS) constraints/dgm_pipe.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' constraints/dgm_pipe.func.sdc > $(@D)/dgm_pipe.views.sdc
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) VIEW_SPEF=$(ECO_PIPE)/finish/dgm_pipe.$(call rc_of,$(corner)).spef IDEAL_PORTS= \

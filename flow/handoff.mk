@@ -24,7 +24,7 @@ TOP_PARENT_SDC = constraints/dgm_top.parent.sdc
 LATENCY_FREE_PORTS = $(shell sed -n 's/^set_max_delay .*-ignore_clock_latency -from \[get_ports \([a-z_]*\)\]$$/\1/p' constraints/dgm_top.func.sdc)
 
 $(TOP_VIEWS)/inputs.md5: $(TOP)/finish/finish.odb $(TOP)/finish/dgm_top.max.spef $(TOP)/finish/dgm_top.min.spef \
-  flow/final_views.tcl flow/view_header.py $(TOP_VIEW_MARGINS) $(LAYOUT_SCRIPTS) constraints/dgm_top.func.sdc \
+  flow/final_views.tcl flow/view_header.py tools/view_hooks.tcl $(TOP_VIEW_MARGINS) $(LAYOUT_SCRIPTS) constraints/dgm_top.func.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_pipe_$(corner).lib) FORCE
 	$(call stamp,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(LATENCY_FREE_PORTS))
 
@@ -101,7 +101,7 @@ endef
 define handoff_sdc_rule
 $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(call level_folder,$(1))/finish/finish.odb $(HANDOFF)/$(1)/$(1).$(call rc_of,$(3)).spef \
   constraints/$(1).$(2).sdc flow/handoff_sdc.tcl flow/handoff_sdc_credit.tcl checks/port_groups.tcl \
-  $(call resolve_libs,$(call kit_corner,$(3)))
+  $(call resolve_libs,$(call kit_corner,$(3))) $(call handoff_libs_$(1),$(3))
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBS="$(call resolve_libs,$(call kit_corner,$(3))) $(call handoff_libs_$(1),$(3))" \
 	  ADDITIONAL_LEFS="$(handoff_lefs_$(1))" DEF=$(call level_folder,$(1))/finish/finish.def \
