@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] trace_ports.tcl]
 set handoff $::env(HANDOFF)
 set level $::env(LEVEL)
 set corner $::env(CORNER)
-set tolerance $::env(TOLERANCE)
 set instance u_block
 
 # WRAPPER NETLIST
@@ -81,17 +80,28 @@ close $constraints
 read_sdc wrapper_${level}_$corner.sdc
 
 # STATED MARGINS
-# A port group may time worse than on the routed layout by its margin from the committed list, never
-# better by more than the tolerance.
+# A port group may time worse than on the routed layout by its own margin from the committed list,
+# or else by the margin of every other port (group and direction "*"). No group may time better by
+# more than that last margin, which stands for what a Liberty pin cannot hold. A row that names no
+# port group fails, so that a margin does not outlive its port.
 set margins {}
 set listing [open $::env(MARGINS)]
 while {[gets $listing line] >= 0} {
   if {[string trim $line] ne "" && ![string match "#*" $line]} {
     lassign [split $line \t] group direction margin
+    if {![string is double -strict $margin]} {
+      puts "FAIL wrapper of $level func $corner: margin row not read: $line"
+      exit 1
+    }
     dict set margins [list $group $direction] $margin
   }
 }
 close $listing
+if {![dict exists $margins {* *}]} {
+  puts "FAIL wrapper of $level func $corner: $::env(MARGINS) states no margin for every other port"
+  exit 1
+}
+set default [dict get $margins {* *}]
 
 # WORST PATH OF EACH GROUP
 trace_port_groups $::env(REPORT).json
@@ -99,7 +109,7 @@ trace_port_groups $::env(REPORT).json
 # PORT ARCS AGAINST THE ROUTED LAYOUT
 set report [open $::env(REPORT) w]
 set failed 0
-puts $report "wrapper of $level func $corner from its LEF and Liberty, tolerance $tolerance ps\n"
+puts $report "wrapper of $level func $corner from its LEF and Liberty, margins of $::env(MARGINS), every other port $default ps either way\n"
 puts $report [format "%-14s %-6s %10s %10s %10s %10s %8s %8s  %s" group dir "view setup" "view hold" "layout setup" "layout hold" "setup" "hold" verdict]
 set routed {}
 set listing [open $::env(LAYOUT_PORT_SLACKS)]
@@ -111,9 +121,16 @@ while {[gets $listing line] >= 0} {
 close $listing
 set worst_optimism -1e9
 set worst_pessimism 0.0
-dict for {key figures} [port_slacks] {
+set slacks [port_slacks]
+dict for {key margin} $margins {
+  if {$key ne {* *} && ![dict exists $slacks $key]} {
+    puts $report "margin row [join $key { }] names no port group of the view"
+    set failed 1
+  }
+}
+dict for {key figures} $slacks {
   set verdict same
-  set margin [expr {[dict exists $margins $key] ? [dict get $margins $key] : 0.0}]
+  set margin [expr {[dict exists $margins $key] ? [dict get $margins $key] : $default}]
   set diffs {}
   if {![dict exists $routed $key]} {
     set verdict MISSING
@@ -135,13 +152,13 @@ dict for {key figures} [port_slacks] {
       lappend diffs [format %.1f $diff]
       set worst_optimism [expr {max($worst_optimism, $diff)}]
       set worst_pessimism [expr {max($worst_pessimism, -$diff)}]
-      if {$diff > $tolerance} {
-        set verdict OPTIMISTIC
+      if {$diff > $default} {
+        set verdict [format "OPTIMISTIC beyond %g ps" $default]
         set failed 1
-      } elseif {$diff < -($tolerance + $margin)} {
-        set verdict [format "PESSIMISTIC beyond %g ps" [expr {$tolerance + $margin}]]
+      } elseif {$diff < -$margin} {
+        set verdict [format "PESSIMISTIC beyond %g ps" $margin]
         set failed 1
-      } elseif {$diff < -$tolerance && $verdict eq "same"} {
+      } elseif {$diff < -$default && $verdict eq "same"} {
         set verdict [format "within margin %g ps" $margin]
       }
     }
@@ -153,7 +170,7 @@ close $report
 set summary [format "wrapper of %s func %s: port groups at most %.1f ps optimistic and %.1f ps pessimistic against the routed layout" \
   $level $corner $worst_optimism $worst_pessimism]
 if {$failed} {
-  puts "FAIL $summary, tolerance $tolerance ps and the stated margins, see $::env(REPORT)"
+  puts "FAIL $summary, beyond the stated margins, see $::env(REPORT)"
   exit 1
 }
 puts "PASS $summary"

@@ -152,13 +152,12 @@ handoff: $(HANDOFF)/MANIFEST
 # Each level is timed by its netlist, its parasitics and the hand-off constraints, in both modes at
 # every corner, the top with the partition by its Liberty view as the sign-off reads it. The worst
 # slacks must be the sign-off's. A wrapper netlist then times each level by its LEF and Liberty,
-# in func, and its port groups must time as on the routed layout, or worse by no more than the
-# view's stated margin. Each case writes its verdict line to a file of its own, and the cases run
-# side by side.
+# in func, and each port group must time within the view's stated margin of the routed layout: no
+# worse than its own margin, or the margin of every other port, and no better than that last one.
+# Each case writes its verdict line to a file of its own, and the cases run side by side.
 HANDOFF_UNDER_TEST ?= $(HANDOFF)
 HANDOFF_CHECK = build/handoff_check
 HANDOFF_TOLERANCE = 2
-WRAPPER_TOLERANCE = 5
 HANDOFF_JOBS = 6
 signoff_figure = $(shell python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/$(1)/report.json'))['figures']['$(2)'])" 2>/dev/null)
 handoff_kit = TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEFS="$(call macro_lef,$(TOP_MACROS))" \
@@ -187,7 +186,7 @@ parent_sdc_dgm_top = $(CURDIR)/$(TOP_PARENT_SDC)
 # $(1) level, $(2) corner
 define handoff_wrapper_rule
 $(HANDOFF_CHECK)/wrapper_$(1)_$(2).result: $(HANDOFF_CHECK)/timing_$(1)_func_$(2).result $(view_margins_$(1)) $(TOP_PARENT_SDC)
-	@cd $(HANDOFF_CHECK) && LEVEL=$(1) TOLERANCE=$(WRAPPER_TOLERANCE) REPORT=wrapper_$(1)_$(2).rpt \
+	@cd $(HANDOFF_CHECK) && LEVEL=$(1) REPORT=wrapper_$(1)_$(2).rpt \
 	  LAYOUT_PORT_SLACKS=timing_$(1)_func_$(2).rpt.ports $$(call handoff_kit,$(2)) PARENT_SDC=$(parent_sdc_$(1)) \
 	  MARGINS=$(CURDIR)/$(view_margins_$(1)) $$(OPENROAD) $(CURDIR)/checks/handoff_wrapper.tcl > wrapper_$(1)_$(2).log 2>&1; \
 	  grep -h '^PASS\|^FAIL\|^Error' wrapper_$(1)_$(2).log > $$(@F) \

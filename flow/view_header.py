@@ -85,9 +85,17 @@ def main():
         lines.append(f"Setup arcs of {', '.join(ports)} count no clock latency inside the block, for the")
         lines.append("maximum delays with -ignore_clock_latency of the hand-off constraints.")
     if arguments.margins:
+        rows = margins(arguments.margins)
+        other = [row for row in rows if row[:2] == ("*", "*")]
+        if not other:
+            sys.exit(f"view_header: {arguments.margins} states no margin for every other port")
         lines.append("Pessimistic against the routed block by at most (ps):")
-        for group, direction, margin, reason in margins(arguments.margins):
-            lines.append(f"  {group} {direction}s: {margin:g}, {reason}")
+        for group, direction, margin, reason in rows:
+            if (group, direction) != ("*", "*"):
+                lines.append(f"  {group} {direction}s: {margin:g}, {reason}")
+        rest = "every other port" if len(rows) > 1 else "every port"
+        lines.append(f"  {rest}: {other[0][2]:g}, {other[0][3]}")
+        lines.append(f"No port is optimistic against the routed block by more than {other[0][2]:g} ps.")
     header = "/*\n" + "".join(f"  {line}\n" for line in lines) + "*/\n"
     library = re.search(r'^library\s*\(', view, re.M)
     if not library:

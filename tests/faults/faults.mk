@@ -206,9 +206,10 @@ handoff-supply-faults: $(SUPPLY_FAULTS)
 
 # HAND-OFF WRAPPER
 # The top's views timed in the wrapper at the slow corner, with the parent's ring uncertainty left
-# out (ring_credit then reads optimistic) or with no stated margins (the ring groups then read
-# pessimistic beyond the tolerance). These take the routed top's port slacks from the last
-# handoff-check, outside make faults.
+# out (ring_credit then reads optimistic), with the ring ports' margins left out or lowered to 20 ps
+# (the ring groups then read pessimistic beyond their margin), or with a margin for a port that the
+# view does not have. These take the routed top's port slacks from the last handoff-check, outside
+# make faults.
 WRAPPER_FAULT_DIR = $(FAULT_DIR)/wrapper
 
 # $(1) damage, $(2) parent constraints, $(3) margins, $(4) word of the report
@@ -219,7 +220,7 @@ fault-wrapper-$(1): checks/handoff_wrapper.tcl $(TOP_PARENT_SDC) $(TOP_VIEW_MARG
 	@test -f $(HANDOFF_CHECK)/timing_dgm_top_func_slow.rpt.ports || { echo "FAIL fault wrapper-$(1): run make handoff-check first"; exit 1; }
 	@$(2)
 	@$(3)
-	@if cd $(WRAPPER_FAULT_DIR)/$(1) && LEVEL=dgm_top TOLERANCE=$(WRAPPER_TOLERANCE) REPORT=wrapper.rpt \
+	@if cd $(WRAPPER_FAULT_DIR)/$(1) && LEVEL=dgm_top REPORT=wrapper.rpt \
 	    LAYOUT_PORT_SLACKS=$(abspath $(HANDOFF_CHECK))/timing_dgm_top_func_slow.rpt.ports $(call handoff_kit,slow) \
 	    PARENT_SDC=parent.sdc MARGINS=margins.tsv $(OPENROAD) $(CURDIR)/checks/handoff_wrapper.tcl > wrapper.log 2>&1; then \
 	  echo "FAIL fault wrapper-$(1): the wrapper check passed on the damaged input"; exit 1; fi
@@ -233,7 +234,11 @@ endef
 $(eval $(call wrapper_fault_rule,uncertainty,grep -v 'uncertainty -setup 110 -from' $(TOP_PARENT_SDC) > $(WRAPPER_FAULT_DIR)/uncertainty/parent.sdc,\
   cp $(TOP_VIEW_MARGINS) $(WRAPPER_FAULT_DIR)/uncertainty/margins.tsv,OPTIMISTIC))
 $(eval $(call wrapper_fault_rule,margins,cp $(TOP_PARENT_SDC) $(WRAPPER_FAULT_DIR)/margins/parent.sdc,\
-  head -1 $(TOP_VIEW_MARGINS) > $(WRAPPER_FAULT_DIR)/margins/margins.tsv,PESSIMISTIC beyond))
+  grep -v '^ring_' $(TOP_VIEW_MARGINS) > $(WRAPPER_FAULT_DIR)/margins/margins.tsv,PESSIMISTIC beyond))
+$(eval $(call wrapper_fault_rule,lowered,cp $(TOP_PARENT_SDC) $(WRAPPER_FAULT_DIR)/lowered/parent.sdc,\
+  awk -F '\t' -v OFS='\t' '/^ring_/ {$$$$3 = 20} {print}' $(TOP_VIEW_MARGINS) > $(WRAPPER_FAULT_DIR)/lowered/margins.tsv,PESSIMISTIC beyond 20 ps))
+$(eval $(call wrapper_fault_rule,stale,cp $(TOP_PARENT_SDC) $(WRAPPER_FAULT_DIR)/stale/parent.sdc,\
+  { cat $(TOP_VIEW_MARGINS); printf 'head_pop\tinput\t15\tnot a port of the top\n'; } > $(WRAPPER_FAULT_DIR)/stale/margins.tsv,names no port group))
 
 .PHONY: handoff-wrapper-faults
 handoff-wrapper-faults: $(WRAPPER_FAULTS)
