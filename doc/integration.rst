@@ -631,8 +631,7 @@ and the last line its setup uncertainty where the ring registers capture. The
 hand-off constraints' lines on the half and quarter clocks name inner pins
 and are left out.
 
-Where a view cannot be exact it is pessimistic by a stated margin, never
-optimistic:
+Where a view cannot be exact it is pessimistic by a stated margin:
 
 .. list-table::
    :header-rows: 1
@@ -641,29 +640,41 @@ optimistic:
    * - port group
      - margin
      - cause
+   * - every port of both views
+     - 2.5 ps, either way
+     - a clock port's driving cell sees the pin's capacitance in the view and
+       the routed net behind the pin in the layout, so the clock arrives up to
+       1.7 ps apart (``dgm_pipe`` core_clk at FF), and the ports of that clock
+       move by as much
    * - ``dgm_top`` ``ring_data``, ``ring_id``, ``ring_valid``, ``ring_credit``
      - 30 ps
      - ring_clk and the ring registers share their clock path from the
        core_clk pin, which the block's sign-off credits (27.6 ps at SS). The
        view holds them as separate arcs, so the common path is derated twice.
-   * - ``dgm_top`` ``core_rst_n``, ``apb_presetn``
-     - 10 ps
-     - the reset arcs are taken with ideal clocks, whose sharp edge at the
-       synchronizer gives a larger setup time than the routed tree's
-   * - ``dgm_top`` ``apb_psel`` (hold)
-     - 10 ps
-     - the same reading of the conditional arcs of the AO32x1 on the hold path
-       into the held write data (5.1 ps at SS in release 1.2)
-   * - ``dgm_pipe`` ``head_pop``
-     - 15 ps
-     - the view writer's timer takes the fastest of a cell's several arcs
-       from one input, the sign-off's timer one of them
+
+The 2.5 ps leave 0.8 ps over the largest figure, since the clock ports' wires
+and first tree buffers stand where the floorplan puts them. The ring ports'
+30 ps leave 2.1 ps over 27.9 ps at SS, and that figure follows the length of
+the shared clock path, so it must be measured again whenever the ring clock
+changes. No other port has a margin of its own:
+
+* The views time the inputs of a gate that carry one signal one at a time, as
+  the sign-off does. Synthesis ties spare inputs of AO and OA cells to a used
+  one, and a view writer that took them as switching together read
+  ``half_rst`` 4.5 ps and ``head_pop`` 13.2 ps pessimistic in release 1.3.
+* The reset ports' arcs come from a view with ideal clocks, and each ideal
+  clock carries the routed tree's early slew at the synchronizer that the
+  reset reaches. With no slew there, the core synchronizer's setup time read
+  23.1 ps instead of 11.1 ps at TT.
 
 ``make handoff-check`` times each level by its LEF and Liberty in a wrapper,
 with the hand-off constraints and, for the top, the parent's lines, and puts
 each port group beside the routed layout timed with its netlist and
-parasitics. Worst difference over the port groups, view less layout, in the
-release run of release 1.3 (run record *Hold cells of release 1.3*):
+parasitics. A group fails when it reads more pessimistic than its margin, or
+more optimistic than 2.5 ps, and a margin that names no port group fails too.
+Worst difference over the port groups, view less layout, on the layouts of
+release 1.3 with the views of this revision (run record *Timing views within
+their stated margins*):
 
 .. list-table::
    :header-rows: 1
@@ -671,30 +682,37 @@ release run of release 1.3 (run record *Hold cells of release 1.3*):
    * - level, corner
      - most optimistic group (ps)
      - most pessimistic group (ps)
+     - most pessimistic group without a margin of its own (ps)
      - verdict
    * - dgm_top SS
      - 0.3
      - 27.9
+     - 0.7
      - pass
    * - dgm_top TT
      - 0.2
      - 21.7
+     - 0.6
      - pass
    * - dgm_top FF
      - 0.2
      - 17.4
+     - 0.4
      - pass
    * - dgm_pipe SS
      - 0.8
-     - 13.2
+     - 1.4
+     - 1.4
      - pass
    * - dgm_pipe TT
      - 0.7
-     - 9.4
+     - 1.5
+     - 1.5
      - pass
    * - dgm_pipe FF
      - 0.8
-     - 7.2
+     - 1.7
+     - 1.7
      - pass
 
 Constraints

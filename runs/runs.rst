@@ -335,4 +335,8 @@ release 1.0 come from *Clean rebuild of both levels*, those of release 1.1,
 with the traced and mended hand-off views, from *Hand-off views of release
 1.1*, those of release 1.2, with the spare cells and the ECO rehearsals,
 from *Spare cells and ECO rehearsal of release 1.2*, and those of release 1.3,
-with the hold cells by class, from *Hold cells of release 1.3*.
+with the hold cells by class, from *Hold cells of release 1.3*. The views were
+then written as the sign-off reads gates with tied inputs and the reset
+synchronizers, and held to their stated margins with no tolerance, on the
+layouts of release 1.3 (*Timing views within their stated margins*, no stage
+laid out again).

@@ -74,7 +74,7 @@ IR rest on a typical-only SRAM model, so those figures are estimates.
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe` |
 | placed cells (without fill and taps) | about 193,000 with taps | 14,934 partition and 50,492 top, spares and their ties included, 169,964 chip (183,267 with taps); 18,802 fewer than release 1.2, nearly all hold cells | `make report-cells` |
 | hand-off timed in a fresh session against the sign-off | within 2 ps | 12 of 12 cases equal to the sign-off within 0.1 ps (two levels, two modes, SS, TT and FF) | `make handoff-check` |
-| ports timed by the views in a wrapper against the layouts | within 5 ps, or pessimistic by the stated margin | 6 of 6 pass: top at most 0.3 ps optimistic and 27.9 ps pessimistic (ring ports, stated margin 30 ps), partition at most 0.8 ps optimistic and 13.2 ps pessimistic (`head_pop`, margin 15 ps); `half_rst` setup 4.5 ps pessimistic at SS with no stated margin, inside the 5 ps tolerance | `make handoff-check` |
+| ports timed by the views in a wrapper against the layouts | within the stated margin: 2.5 ps either way, 30 ps pessimistic on the ring ports | 6 of 6 pass on the 1.3 layouts with the views of the current flow: top at most 0.3 ps optimistic and 27.9 ps pessimistic (ring ports), 0.7 ps elsewhere; partition at most 0.8 ps optimistic and 1.7 ps pessimistic (run record *Timing views within their stated margins*). The released views read `core_rst_n` 12.0 ps and `half_rst` 4.5 ps pessimistic, inside the 5 ps tolerance of the check of that release | `make handoff-check` |
 | netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | pass at both levels, 560,543 top and 62,681 partition instances | `make handoff-check` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (30 and 31 checks passed, record included) | sign-off runs |
 | ECO rehearsal, both levels | SIGNOFF PASS with `[frozen]`, equivalence proved | SIGNOFF PASS at both levels with frozen passing: partition 14 spare gates and 3 spare flops within 14.4 um of its change, top 15 and 1 within 26.1 um; only M1 to M5 and V1 to V4 differ from the released GDS; equivalence proved; the rehearsal's bench run fails on the released RTL and passes on the patched one | `make eco-rehearsal` |
@@ -130,13 +130,14 @@ targets. The release notes (`doc/release.rst`) say what changed since release
   21.6 um it drops 2.69% VDD and 2.78% VSS, on the batch SRAM column at the east edge under
   one M7 pair (run record *M7 straps over the batch SRAM column*, design review
   case L2).
-- The views are pessimistic within the margins that their headers state:
-  up to 27.9 ps on the top's ring ports (30 ps stated) and 13.2 ps on the
-  partition's `head_pop` (15 ps). `core_rst_n` reads 12.0 ps pessimistic at
-  TT, over its stated 10 ps, which the check takes with its 5 ps tolerance
-  (11.7 ps in the first release run of 1.3). The partition's view reads a path
-  through a hold delay cell up to 4.5 ps pessimistic (`half_rst` at SS, no
-  stated margin, inside the check's 5 ps tolerance).
+- The views of release 1.3 read `core_rst_n` 12.0 ps pessimistic at TT
+  (10 ps stated) and `half_rst` 4.5 ps at SS (none stated), inside the 5 ps
+  tolerance of that release's check. The views are now written as the
+  sign-off times gates with tied inputs and the reset synchronizers, and the
+  check has no tolerance. On the 1.3 layouts every port then reads within
+  1.7 ps of the layout but the top's ring ports, at up to 27.9 ps (30 ps
+  stated), whose shared clock path the view derates twice (run record
+  *Timing views within their stated margins*).
 - The ring reaches 1,000 digests per 1,000 half cycles when types arrive in
   batch-sized runs; with uniformly random types it gives about 98%, a limit of
   two batch buffers per type (design review, case (c)).
