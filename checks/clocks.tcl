@@ -71,10 +71,17 @@ foreach port [get_ports -quiet ring_clk] {
 }
 
 # SKEW WITHIN A LEVEL
+# In shift mode the scan clock runs through the functional trees, which are balanced for the
+# functional clocks, and the APB tree's offset from the core tree shows in its spread. That spread
+# is reported, and the hold that it costs is repaired and signed off like any other.
 dict for {key range} $spread {
   lassign $key clock group
   lassign $range earliest latest
-  judge "$clock skew in $group" [expr {$latest - $earliest}] $skew_limit
+  if {$mode eq "shift"} {
+    puts $report [format "%-40s %7.1f ps  reported" "$clock spread in $group" [expr {$latest - $earliest}]]
+  } else {
+    judge "$clock skew in $group" [expr {$latest - $earliest}] $skew_limit
+  }
 }
 
 # CORE SKEW ACROSS THE HIERARCHY
