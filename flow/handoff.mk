@@ -2,7 +2,7 @@
 # Everything chip integration takes, one folder a level under build/handoff, from the finished
 # databases. Logs and scratch files stay in build/handoff_work, so that the manifest lists the
 # delivered files alone.
-RELEASE = 1.2
+RELEASE = 1.4
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_LEVELS = dgm_pipe dgm_top
