@@ -229,11 +229,36 @@ layouts of release 1.3 (run record *Hold cells of release 1.3*):
 ring_clk
 --------
 
-``ring_clk`` is the quarter clock, forwarded from the ring gate in the block
-through pad cells to its pin. The ring port's registers run on a separate
-quarter gate that passes exactly the same edges outside reset. The host link's
-data, valid, ring ID and credits are timed against ring_clk at the block's
-pin, and the DMA samples on the rising edge.
+``ring_clk`` is a forwarded clock in both modes. In functional mode it is the
+quarter clock, from the ring gate in the block through the port buffer to its
+pin. The ring port's registers run on a separate quarter gate that passes
+exactly the same edges outside reset. In shift mode the ring gate passes the
+scan clock by its test enable, so ring_clk is scan_clk forwarded the same way.
+The host link's data, valid, ring ID and credits are timed against ring_clk at
+the block's pin in both modes, and the DMA samples on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ring_clk at its pin
+     - from
+     - slow corner
+     - fast corner
+   * - functional mode
+     - core_clk pin
+     - 269.2 ps
+     - 158.2 ps
+   * - shift mode
+     - scan_clk pin
+     - 297.0 ps
+     - 173.1 ps
+
+The figures come from ``make check-clocks-top`` on the layouts of commit
+f5bcad3, which release 1.4 builds again. In functional mode the pin comes 228
+to 240 ps ahead of the ring registers' clock at the slow corner and 138 to
+146 ps at the fast one, so the block's own ring outputs meet their hold at the
+pin without delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -266,10 +291,10 @@ The DMA side of this timing:
   that samples it high. ``ring_valid`` is 0 at the restarting edge. In func it
   never runs faster than the quarter rate (smallest period 4 core cycles in
   ``make phase``, commit 0d9076d).
-* In shift it carries scan_clk, delayed so that it changes after the mean
-  clock arrival at the registers, and the tester reads it as data. After scan
-  exit it can pulse irregularly until the core reset takes hold. Keep the DMA's
-  ring port in reset across scan.
+* In shift it carries scan_clk, and the ring outputs and credits keep 2.0 ns
+  budgets against it at the pin. After scan exit it can pulse irregularly
+  until the core reset takes hold. Keep the DMA's ring port in reset across
+  scan.
 
 
 Resets
@@ -426,8 +451,9 @@ What the tester must hold:
 
 * In shift, ``scan_mode`` and ``scan_en`` at 1 throughout. The resets are
   forced inactive inside, and the functional inputs do not reach the chains,
-  but every port is timed against scan_clk, so the tester may drive and read
-  any of them on that clock.
+  but every port but the ring port is timed against scan_clk, so the tester
+  may drive and read any of them on that clock. The ring port stays timed
+  against ring_clk, which the tester does not read.
 * In func, ``scan_mode`` and ``scan_en`` at 0, ``scan_in`` steady and scan_clk
   low.
 * The pipes, the APB master and the DMA's ring port idle or in reset across
@@ -609,6 +635,10 @@ follows and the view's margins.
   inside the block. They serve the maximum delays with
   ``-ignore_clock_latency`` of the hand-off constraints, which bound each
   reset to one period of its clock from the pin.
+* The views are of functional mode. In shift mode a parent times the block
+  from the netlist and parasitics with the shift constraints, in which
+  ring_clk is a clock generated from scan_clk through the ring gate, as
+  ``dgm_top.shift.slow.sdc`` and its siblings define it.
 * The top's view passes core_clk to ``ring_clk`` as a combinational arc and
   launches the ring outputs and captures ``ring_credit`` on every core_clk
   edge. The parent replaces the hand-off constraints' ring_clk definition,

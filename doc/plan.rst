@@ -874,12 +874,18 @@ its sign-off configuration.
    * - top ``pipe*``
      - 0, 420 ps
      - mean core_clk arrival at the top's registers
-   * - top ``ring_*``
+   * - top ``ring_*``, functional mode
      - 0, 1.50 ns in, 1.70 ns out
      - ``ring_clk`` at its pin
+   * - top ``ring_*``, shift mode
+     - 0, 2.0 ns
+     - ``ring_clk`` at its pin, forwarded from the scan clock
    * - top ``apb_*``
      - 0, 5.0 ns
      - mean apb_clk arrival
+   * - top, every other port in shift mode
+     - 0, 2.0 ns
+     - mean scan_clk arrival
    * - partition ``pipe_data``, ``pipe_valid``, ``pipe_pause``
      - 0, 440 ps
      - mean core_clk arrival at the partition's registers
@@ -957,8 +963,11 @@ Hold repair
   trunk's buffers.
 * No hold fix sits on a clock path. The forwarded ring_clk is a clock in
   both modes, so the repair sees it only as the reference of the ring ports.
-  Its pin comes about 200 ps ahead of the ring registers' clock, so the ring
-  outputs need no delay and the four credit inputs take it.
+  Its pin comes about 230 ps ahead of the ring registers' clock at the slow
+  corner and 140 ps at the fast one, so the ring outputs need no delay and the
+  four credit inputs take it. The sign-off's timer starts the credits at
+  ring_clk's latency from the ring gate and leaves out the tree ahead of the
+  gate, so the top's repairs pad them to that reading (*Clock tree*).
 * The SRAM models ask 50 ps of hold at every corner. Each SRAM clock pin is fed
   one level above the register leaves (*Clock tree*), so that it is clocked
   about 20 ps ahead of the registers that write it. Its inputs keep over
@@ -1019,18 +1028,15 @@ the top's gates and the APB tree, with a 30 ps skew bound, from LVT buffers
   all eight copies, and the partition's SRAMs hang on twin leaf buffers too.
 * The top's spare flops join the output of their clock's gate, or of the APB
   root mux, in the spare stage, so the tree builder takes each into that
-  clock's leaf tree like a register (*Spare cells*). In the trial on commit
-  b1424aa every spare flop arrived within the window of its clock's register
-  and SRAM clock pins at both corners, so the spares widened no skew that
-  ``make check-clocks-top`` reads (57.9 ps for core_clk at the slow corner,
-  from an SRAM pin to a register). Among flops alone, the earliest core spare
-  flop came 3.2 ps ahead of the earliest core register. The clock slew at a
-  spare flop was at most 30.6 ps at the slow corner, against 31.7 ps at a
-  register. The top's core insertion read 507.4 ps in that trial, 7.4 ps over
-  the target below and within the 595 ps limit. Two trials of other spare sets
-  on the same global placement read 483.2 and 476.3 ps, so the tree builder's
-  result moves by about 30 ps with the spare sinks, and the release run must
-  be read against the target again.
+  clock's leaf tree like a register (*Spare cells*), and ``make
+  check-clocks-top`` counts them among the registers. On the development
+  layout of commit f5bcad3 the top's core insertion read 504.6 ps at the slow
+  corner, 4.6 ps over the target below and within the 595 ps limit, with
+  57.7 ps of core skew. The tree builder's result moves with the sink set: with
+  the spare flops of release 1.3 the top's core tree had seven levels and
+  483.7 ps, with these it has eight. A trial that kept the spare flops off the
+  trees and hung each on its clock's nearest leaf buffer afterwards gave five
+  levels and 90.1 ps of core skew, over the 80 ps limit, so it was not kept.
 
 Insertion delay and skew at the slow corner, from ``make check-clocks-top``
 and ``make check-crossings-top`` on the routed top of the trunk's commit (run
@@ -1245,10 +1251,10 @@ global placement (``spare_flop_reach`` in the top's settings):
   apb_clk), so the tree builder hangs it on that clock's leaf tree
   (*Clock tree*).
 
-In the 4-thread trial of this rule on commit b1424aa, in a separate clone, the
-top's spares read as below. Of the 144 clusters, 34 hold two flops. The top
-then has 1,440 spares, 2.85% of 50,461 placed cells, and every logic cell lies
-within 18.14 um of a whole cluster.
+On the development layout of commit f5bcad3, which release 1.4 builds again,
+``make check-spares-top`` reads the top's spares as below. Of the 144
+clusters, 34 hold two flops. The top has 1,440 spares, 2.90% of 49,676 placed
+cells, and every logic cell lies within 18.04 um of a whole cluster.
 
 .. list-table::
    :header-rows: 1
@@ -1267,13 +1273,13 @@ within 18.14 um of a whole cluster.
    * - half_clk
      - 54
      - 2,835
-     - 16.17 um
-     - 7.72 um
+     - 16.04 um
+     - 7.67 um
    * - quarter_clk
      - 15
      - 330
-     - 15.42 um
-     - 6.59 um
+     - 15.53 um
+     - 6.60 um
    * - apb_clk
      - 2
      - 71
@@ -1352,7 +1358,12 @@ pin. In the partition every cluster holds a flop on each clock, and at the top
 every register of each of the four clocks has a free spare flop of its clock
 within 20 um (*Spare cells*). A fix that needs more flops on one clock than
 stand near its change takes them from farther clusters, up to the 40 um at
-which the stage stops.
+which the stage stops. The rule covers each register once, so a clock with few
+registers has few spare flops: apb_clk has two in the whole top and
+quarter_clk fifteen. A fix that needs three new APB registers, or more quarter
+registers than stand within 40 um of the ring port's change, cannot be made on
+metal, and the stage stops and names the clock when none of its spare flops is
+left.
 
 Spare flops stay off the scan chains. The chains are stitched after global
 placement, before the spares exist, and joining the spares would move the spare
