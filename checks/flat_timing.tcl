@@ -33,6 +33,25 @@ foreach {check delay} {setup max hold min} {
   lappend figures [format "%s %.1f ps" $check $worst]
 }
 puts $report ""
+
+# HOST RING PORT
+# The ring outputs against ring_clk at their pin, and the credits into the ring registers.
+foreach {name option ports} {outputs -to {ring_data* ring_valid ring_id*} credits -from {ring_credit*}} {
+  set pins [get_ports -quiet $ports]
+  if {![llength $pins]} {
+    continue
+  }
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths $option $pins -path_delay $delay]
+    if {[llength $paths]} {
+      puts $report [format "ring %-7s %-5s worst slack %8.1f ps  at %s" $name $check [get_property [lindex $paths 0] slack] \
+        [get_full_name [get_property [lindex $paths 0] endpoint]]]
+    } else {
+      puts $report "ring $name $check: not timed"
+    }
+  }
+}
+puts $report ""
 close $report
 
 # WORST PATHS

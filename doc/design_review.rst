@@ -395,3 +395,69 @@ record of release 1.3 gives the figures of the runs named.
        so no weak cell comes after the last look at slew. No design repair
        runs after hold repair, since at the top it resized the clock trunk.
      - Sign-off electrical and slack at both levels
+
+Clock structure of release 1.4
+==============================
+
+The forwarded ring clock and the spare flops on every clock of the top
+(*Oryx-DGM digest merger specification*, *Clock tree*, *Hold repair*, *Spare
+cells* and *Metal-only ECO*) were read against the requirements by one reader
+who had no part in them, and attacked with concrete cases: the ring port in
+both modes at both corners, a metal-only fix on each clock, and the limits of
+the spare rule. The reader found four faults, none of them high, and worked
+the rest of the cases without one. The run record of release 1.4 gives the
+figures of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - K1
+     - apb_clk has two spare flops in the whole top and quarter_clk fifteen. A
+       fix that needs three new APB registers, such as a two-flop
+       synchronizer and the flag it sets, finds no third APB flop, and the plan
+       did not say what the ECO stage then does.
+     - medium
+     - The plan states each clock's spare flops and that the stage stops and
+       names the clock when none is left. A second cover for the small clocks
+       (two free flops within reach of every register) was not adopted in
+       release 1.4 and stands as an open item.
+     - ``make check-spares-top`` (reach and count per clock), README open items
+   * - K2
+     - No rehearsal took a half, quarter or APB spare flop, and the rehearsed
+       top was not run through the clocks and crossings checks, so a new
+       crossing from a core register into a half spare flop 16 um away on
+       another leaf was never measured.
+     - medium
+     - The top's rehearsal adds a register on each of the four clocks,
+       crossings included, and ``make eco-rehearsal`` runs the clocks and
+       crossings checks on the rehearsed top.
+     - ``make eco-rehearsal`` (release 1.4 run record)
+   * - K3
+     - With the pad cells gone, a shift configuration that still read
+       ring_clk as data against the scan clock's mean at 0 ns would fail hold
+       by about 200 ps at SS, and dropping that entry with no replacement
+       would remove a hold check. The plan's budget table gave the ring port
+       no mode.
+     - medium
+     - The shift constraints define ring_clk as a clock generated from the
+       scan clock through the ring gate, the sign-off configuration gives it a
+       shift clock entry, and the ring data and credits keep 2.0 ns budgets
+       against it at the pin with their 0 ns hold. The plan's table gives both
+       modes, and the integration notes give ring_clk at its pin in each.
+     - Top sign-off (slack and sdc in shift), ``make check-clocks-top``
+   * - K4
+     - Repaired to the usual 10 ps, the four credit inputs would read about
+       18 ps short at SS in a parent that times the top by its view, whose ring
+       ports carry up to 27.9 ps of stated pessimism.
+     - low
+     - The credits are padded to the sign-off's reading, which starts them at
+       ring_clk's latency from the ring gate and leaves out the 120 to 200 ps
+       of tree ahead of the gate, so their hold at the pin exceeds the 30 ps
+       view margin.
+     - ``make handoff-check`` (wrapper, ring_credit row)
