@@ -201,7 +201,8 @@ $(FINAL_VIEWS)/dgm_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dgm_
 # each partition's drawn layout, through a copy whose library cells are left empty so that the
 # merge draws every library cell once.
 TOP_BLOCK_VIEWS = $(PIPE_VIEW_LEF) $(PIPE_VIEW_LIB) $(PIPE_VIEW_FAST_LIB)
-TOP_STAGE_SCRIPTS = flow/dgm_top.scenes.tcl flow/dgm_top.cfg.tcl $(LAYOUT_SCRIPTS) constraints/dgm_top.func.sdc
+TOP_STAGE_SCRIPTS = flow/dgm_top.scenes.tcl flow/dgm_top.cfg.tcl $(LAYOUT_SCRIPTS) constraints/dgm_top.func.sdc \
+  constraints/dgm_top.shift.sdc
 $(TOP)/%: CONGESTION_LAYERS = M2 M3 M4 M5 M6 M7
 
 $(TOP)/cts/inputs.md5: $(TOP)/place/place.odb $(TOP_BLOCK_VIEWS) flow/dgm_top.cts.tcl $(TOP_STAGE_SCRIPTS) FORCE

@@ -34,18 +34,13 @@ set_load 10 [get_ports {pipe*_pause ring_data* ring_valid ring_id* ring_clk}]
 set_load 5 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out*}]
 
 # PORTS
-# The tester drives and reads every other port on the scan clock.
+# The tester drives and reads every data port on the scan clock. ring_clk is a clock here and
+# no port budget counts from it.
 set scan_mean [at_mean_arrival scan_clk]
-set inputs [get_ports {pipe*_data* pipe*_valid core_rst_n apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* scan_in*}]
-set outputs [get_ports {pipe*_pause apb_prdata* apb_pready apb_pslverr scan_out*}]
+set inputs [get_ports {pipe*_data* pipe*_valid ring_credit* core_rst_n apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* scan_in*}]
+set outputs [get_ports {pipe*_pause ring_data* ring_valid ring_id* apb_prdata* apb_pready apb_pslverr scan_out*}]
 set_input_delay {*}$scan_mean -max 2000 $inputs
 set_input_delay {*}$scan_mean -min 0 $inputs
 set_output_delay {*}$scan_mean -max 2000 $outputs
 set_output_delay {*}$scan_mean -min 0 $outputs
 
-# HOST RING PORT
-# Against ring_clk at its pin, as in functional mode.
-set_output_delay -clock ring_clk -max 2000 [get_ports {ring_data* ring_valid ring_id*}]
-set_output_delay -clock ring_clk -min 0 [get_ports {ring_data* ring_valid ring_id*}]
-set_input_delay -clock ring_clk -max 2000 [get_ports ring_credit*]
-set_input_delay -clock ring_clk -min 0 [get_ports ring_credit*]

@@ -90,17 +90,16 @@ load_ff = 5
 name = ["scan_mode", "scan_en"]
 driver = "BUFx2_ASAP7_75t_L"
 
+# In shift mode the tester takes the ring data and credits on the scan clock like the other ports,
+# and ring_clk, a clock, has no budget. The lock admits a budget against a pin only in the locked
+# limits, whose ring entry is for functional mode.
 [[timing.port]]
-name = "pipe*"
+name = ["pipe*", "ring_data*", "ring_valid", "ring_id*", "ring_credit*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
-
-# In shift mode the ring port keeps 2.0 ns budgets against ring_clk at its pin in the shift
-# constraints. The lock admits a budget against a pin only in the locked limits, whose ring entry
-# is for functional mode, so no shift entry restates them here.
 
 [[timing.port]]
 name = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr*", "apb_pwdata*", "apb_pstrb*", "apb_pprot*", "apb_prdata*", "apb_pready", "apb_pslverr", "core_rst_n", "apb_presetn", "scan_in*", "scan_out*"]
