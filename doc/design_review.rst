@@ -446,9 +446,11 @@ figures of the runs named.
        no mode.
      - medium
      - The shift constraints define ring_clk as a clock generated from the
-       scan clock through the ring gate, the sign-off configuration gives it a
-       shift clock entry, and the ring data and credits keep 2.0 ns budgets
-       against it at the pin with their 0 ns hold. The plan's table gives both
+       scan clock through the ring gate, and the sign-off configuration gives
+       it a shift clock entry and no budget. The ring data and credits keep
+       their 0 and 2.0 ns shift budgets against the scan clock's mean, like
+       every data port the tester takes, since the lock admits a budget
+       against a pin only in the locked limits. The plan's table gives both
        modes, and the integration notes give ring_clk at its pin in each.
      - Top sign-off (slack and sdc in shift), ``make check-clocks-top``
    * - K4

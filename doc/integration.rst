@@ -235,7 +235,8 @@ pin. The ring port's registers run on a separate quarter gate that passes
 exactly the same edges outside reset. In shift mode the ring gate passes the
 scan clock by its test enable, so ring_clk is scan_clk forwarded the same way.
 The host link's data, valid, ring ID and credits are timed against ring_clk at
-the block's pin in both modes, and the DMA samples on the rising edge.
+the block's pin in functional mode, and the DMA samples on the rising edge. In
+shift mode they are timed against scan_clk like every other data port.
 
 .. list-table::
    :header-rows: 1
@@ -292,9 +293,9 @@ The DMA side of this timing:
   never runs faster than the quarter rate (smallest period 4 core cycles in
   ``make phase``, commit 0d9076d).
 * In shift it carries scan_clk, and the ring outputs and credits keep 2.0 ns
-  budgets against it at the pin. After scan exit it can pulse irregularly
-  until the core reset takes hold. Keep the DMA's ring port in reset across
-  scan.
+  budgets against the scan clock like the other data ports. After scan exit it
+  can pulse irregularly until the core reset takes hold. Keep the DMA's ring
+  port in reset across scan.
 
 
 Resets
@@ -451,9 +452,9 @@ What the tester must hold:
 
 * In shift, ``scan_mode`` and ``scan_en`` at 1 throughout. The resets are
   forced inactive inside, and the functional inputs do not reach the chains,
-  but every port but the ring port is timed against scan_clk, so the tester
-  may drive and read any of them on that clock. The ring port stays timed
-  against ring_clk, which the tester does not read.
+  but every data port is timed against scan_clk, so the tester may drive and
+  read any of them on that clock. ring_clk is a clock there, which the tester
+  does not read.
 * In func, ``scan_mode`` and ``scan_en`` at 0, ``scan_in`` steady and scan_clk
   low.
 * The pipes, the APB master and the DMA's ring port idle or in reset across

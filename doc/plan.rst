@@ -874,16 +874,13 @@ its sign-off configuration.
    * - top ``pipe*``
      - 0, 420 ps
      - mean core_clk arrival at the top's registers
-   * - top ``ring_*``, functional mode
+   * - top ``ring_*``
      - 0, 1.50 ns in, 1.70 ns out
      - ``ring_clk`` at its pin
-   * - top ``ring_*``, shift mode
-     - 0, 2.0 ns
-     - ``ring_clk`` at its pin, forwarded from the scan clock
    * - top ``apb_*``
      - 0, 5.0 ns
      - mean apb_clk arrival
-   * - top, every other port in shift mode
+   * - top, every data port in shift mode, the ring port's included
      - 0, 2.0 ns
      - mean scan_clk arrival
    * - partition ``pipe_data``, ``pipe_valid``, ``pipe_pause``
@@ -1019,7 +1016,11 @@ the top's gates and the APB tree, with a 30 ps skew bound, from LVT buffers
   the ring gate, since ring_clk clocks the host DMA's ring port in both and no
   tester pin reads it. Between the ring gate and the pin stand only the port
   buffer and the cells that drive the pin. The ring data and credits count
-  from ring_clk at the pin in both modes. Up to release 1.3 the shift mode read
+  from ring_clk at the pin in functional mode, and in shift mode, where the
+  tester takes every data port on the scan clock, from the scan clock's mean
+  like the other ports. The sign-off wants a budget for each of them in shift
+  mode, and the lock admits a budget against a pin only in the locked limits,
+  whose ring entry is for functional mode. Up to release 1.3 the shift mode read
   ring_clk as data against the scan clock's mean, and the ring gate took 18
   pad cells to meet that check. They put ring_clk at its pin about 215 ps
   after the ring registers' clock at the slow corner, and the ring outputs
