@@ -3,6 +3,7 @@
 import argparse
 import collections
 import gzip
+import itertools
 import json
 import math
 import random
@@ -546,6 +547,78 @@ def cut(args):
         solve(d_net)
         targets[name] = d_net
 
+    # CHANGE AGAINST THE OLD D
+    # Where a changed register's new next state only adds ones to the old (or only takes some
+    # away), and the difference is an AND of at most four nets that the layout has, the patch keeps
+    # the old D net and ORs that term in (or ANDs its complement). A read multiplexer that gains
+    # one source then costs two or three gates instead of its whole cone.
+    def cone_nets(net, depth, found):
+        net = new_sig.alias.get(net, net)
+        if not isinstance(net, str) or net in found or depth < 0:
+            return found
+        found.add(net)
+        driver = new_sig.driver.get(net)
+        if driver is not None:
+            cell = cells[driver[0].master]
+            if not cell.sequential:
+                for pin in cell.inputs:
+                    cone_nets(driver[0].pins.get(pin), depth - 1, found)
+        return found
+
+    def literals_of(d_net):
+        found = []
+        for net in sorted(cone_nets(d_net, 8, set()) | set(new_outputs)):
+            solve(net)
+            entry = cost[net]
+            while entry[1] == "alias":
+                entry = cost[entry[2]] if entry[2] in cost else (1, "gate")
+            if entry[1] not in ("same", "complement", "new"):
+                continue
+            first, second = new_sig.value(net), new_second.value(net)
+            found.append((net, 1, first, second))
+            found.append((net, 0, first ^ MASK, second ^ MASK))
+        return found
+
+    def term_between(low, high, literals):
+        # The fewest literals whose AND covers low and lies inside high, on both pattern sets.
+        useful = [lit for lit in literals if lit[2] & low[0] == low[0] and lit[3] & low[1] == low[1]]
+        for size in range(1, 5):
+            for chosen in itertools.combinations(useful, size):
+                first, second = MASK, MASK
+                for lit in chosen:
+                    first &= lit[2]
+                    second &= lit[3]
+                if first & ~high[0] & MASK == 0 and second & ~high[1] & MASK == 0:
+                    return chosen
+        return None
+
+    kept_old = {}
+    for name in changed:
+        old_d = layout_flops[name].pins.get("D")
+        if not isinstance(old_d, str) or old_d in held or old_d.replace("\\", "") in held:
+            continue
+        d_net = targets[name]
+        new_pair = (new_sig.value(d_net), new_second.value(d_net))
+        old_pair = (old_sig.value(old_d), old_second.value(old_d))
+        literals = None
+        for mode in ("or", "and"):
+            if mode == "or" and all(o & ~n & MASK == 0 for n, o in zip(new_pair, old_pair)):
+                low = tuple(n & ~o & MASK for n, o in zip(new_pair, old_pair))
+                high = new_pair
+            elif mode == "and" and all(n & ~o & MASK == 0 for n, o in zip(new_pair, old_pair)):
+                low = tuple(o & ~n & MASK for n, o in zip(new_pair, old_pair))
+                high = tuple(n ^ MASK for n in new_pair)
+            else:
+                continue
+            if not any(low):
+                break
+            if literals is None:
+                literals = literals_of(d_net)
+            chosen = term_between(low, high, literals)
+            if chosen is not None:
+                kept_old[name] = (mode, old_d, chosen)
+                break
+
     # PATCH MODULE
     inputs = {}
     assigns = []
@@ -584,6 +657,16 @@ def cut(args):
     outputs = {}
     for index, (name, d_net) in enumerate(sorted(targets.items())):
         outputs[name] = f"out_{index}"
+        if name in kept_old:
+            mode, old_d, chosen = kept_old[name]
+            term = " & ".join(emit(net) if polarity else f"~{emit(net)}" for net, polarity, _, _ in chosen)
+            old_input = inputs.setdefault((old_d,), f"in_{len(inputs)}")
+            if mode == "or":
+                assigns.append(f"  assign out_{index} = {old_input} | ({term});")
+            else:
+                assigns.append(f"  assign out_{index} = {old_input} & ~({term});")
+            print(f"  {name}: old D {mode.upper()} a term of {len(chosen)} nets")
+            continue
         assigns.append(f"  assign out_{index} = {emit(d_net)};")
     ports = list(inputs.values()) + list(outputs.values())
     with open(f"{args.out}/patch.v", "w") as handle:
@@ -655,41 +738,98 @@ def assign(args):
         if instance.master not in args.spare_masters:
             raise EcoError(f"the mapped patch uses {instance.master}, which is no spare master")
 
-    # Where the patch goes: the mean position of the registers it feeds and of the drivers of
-    # its inputs.
-    layout_driver = {}
+    # Drivers and clock roots of the layout.
     layout_cells = read_liberty(args.liberty, masters_of(layout))
+    layout_driver = {}
+    layout_driver_pins = {}
     for instance in layout.instances.values():
         cell = layout_cells.get(instance.master)
         for pin, net in instance.pins.items():
             if isinstance(net, str) and cell is not None and base(pin) in cell.outputs:
                 layout_driver[net] = instance.name
-    anchor_points = [places[name][1:] for name in cut_data["changed"] if name in places]
-    if not anchor_points:
-        for nets in cut_data["inputs"].values():
-            driver = layout_driver.get(nets[0])
-            if driver in places:
-                anchor_points.append(places[driver][1:])
-    if not anchor_points:
+                layout_driver_pins[net] = (instance, pin)
+
+    def mean(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def distance(place, point):
+        return abs(place[0] - point[0]) + abs(place[1] - point[1])
+
+    # CONES OF THE PATCH OUTPUTS
+    # The patch cells and input ports behind each register's D, walked back from its output.
+    mapped_driver = {}
+    for instance in mapped.instances.values():
+        cell = cells[instance.master]
+        for pin, net in instance.pins.items():
+            if isinstance(net, str) and base(pin) in cell.outputs:
+                mapped_driver[net] = instance
+    aliases = dict(mapped.assigns)
+
+    def walk(net, gates, ports):
+        while net in aliases:
+            net = aliases[net]
+        if net in cut_data["inputs"]:
+            ports.add(net)
+        instance = mapped_driver.get(net)
+        if instance is None or instance.name in gates:
+            return
+        gates.add(instance.name)
+        for pin in cells[instance.master].inputs:
+            walk(instance.pins.get(pin), gates, ports)
+
+    cone_gates = {}
+    cone_ports = {}
+    for name, port in cut_data["outputs"].items():
+        cone_gates[name], cone_ports[name] = set(), set()
+        walk(port, cone_gates[name], cone_ports[name])
+
+    # ANCHORS
+    # Each register's cone is placed at its own point: a changed register's place, or for a new
+    # register the mean place of the drivers of the layout nets that its cone reads, since a new
+    # register of another clock usually sits far from the registers that read it. A patch cell
+    # takes the mean point of the registers whose cones hold it.
+    anchors = {}
+    for name in cut_data["changed"]:
+        if name in places:
+            anchors[name] = places[name][1:]
+    for name in cut_data["new"]:
+        points = []
+        for port in cone_ports[name]:
+            for net in cut_data["inputs"][port]:
+                driver = layout_driver.get(net)
+                if driver in places:
+                    points.append(places[driver][1:])
+        if points:
+            anchors[name] = mean(points)
+    if not anchors:
         raise EcoError("no placed register or driver to anchor the patch")
-    anchor = (sum(p[0] for p in anchor_points) / len(anchor_points),
-              sum(p[1] for p in anchor_points) / len(anchor_points))
+    fallback = mean(list(anchors.values()))
+    for name in cut_data["outputs"]:
+        anchors.setdefault(name, fallback)
+    gate_anchor = {}
+    for instance in mapped.instances.values():
+        owners = [name for name in cut_data["outputs"] if instance.name in cone_gates[name]]
+        gate_anchor[instance.name] = mean([anchors[name] for name in owners]) if owners else fallback
+    port_anchor = {}
+    for port in cut_data["inputs"]:
+        owners = [name for name in cut_data["outputs"] if port in cone_ports[name]]
+        port_anchor[port] = mean([anchors[name] for name in owners]) if owners else fallback
 
     # Of the layout nets that carry a patch input, one whose wiring lies on the layers that the
-    # change may touch, and of those the one whose driver is nearest the anchor, since each is
-    # routed again whole.
-    def reach(net):
+    # change may touch, and of those the one whose driver is nearest the cone that reads it,
+    # since each is routed again whole.
+    def reach(net, point):
         driver = layout_driver.get(net)
         if driver not in places:
             return math.inf
-        return abs(places[driver][1] - anchor[0]) + abs(places[driver][2] - anchor[1])
+        return distance(places[driver][1:], point)
 
     chosen_input = {}
     for port, nets in cut_data["inputs"].items():
         if len(nets) == 1 and nets[0] in cut_data["new_outputs"]:
             chosen_input[port] = nets[0]
         else:
-            chosen_input[port] = min(nets, key=lambda net: (bool(held_layers(net)), reach(net), net))
+            chosen_input[port] = min(nets, key=lambda net: (bool(held_layers(net)), reach(net, port_anchor[port]), net))
     cut_data["inputs"] = chosen_input
 
     # Free spares: every pin but the clock on the cluster's tie net, or open.
@@ -701,25 +841,86 @@ def assign(args):
         tie = f"spare_{match.group(1)}_low"
         if all(net in (None, tie) or pin == "CLK" for pin, net in instance.pins.items()):
             master, x, y = places[instance.name]
-            free[master].append((abs(x - anchor[0]) + abs(y - anchor[1]), instance.name, match.group(1)))
-    for master in free:
-        free[master].sort()
+            free[master].append(((x, y), instance.name, match.group(1)))
 
-    # Flops first, so that each new register takes the nearest spare flop.
-    order = sorted(mapped.instances.values(), key=lambda inst: (not cells[inst.master].sequential, inst.name))
+    def take(master, point, allowed_spares=None):
+        entries = [entry for entry in free[master] if allowed_spares is None or entry[1] in allowed_spares]
+        if not entries:
+            return None
+        entry = min(entries, key=lambda entry: (distance(entry[0], point), entry[1]))
+        free[master].remove(entry)
+        return entry
+
+    # New registers first, each on the nearest free spare flop whose clock comes from the same
+    # port or gate.
+    for instance in mapped.instances.values():
+        if cells[instance.master].sequential:
+            raise EcoError("the mapped patch holds flops; new registers must stay outside it")
     chosen = {}
     report = []
-    for instance in order:
-        if not free[instance.master]:
-            raise EcoError(f"no free spare {instance.master} is left")
-        distance, spare, cluster = free[instance.master].pop(0)
-        chosen[instance.name] = spare
-        report.append((spare, instance.master, cluster, distance))
+    new_reg_spare = {}
+    changed_nets = set()
+    roots = {entry[1]: clock_root(layout, layout_cells, layout_driver_pins, layout.instances[entry[1]].pins.get("CLK"))
+             for entry in free.get(args.flop_master, [])}
+    for name in cut_data["new"]:
+        wanted = cut_data["new_clock"][name]
+        entry = take(args.flop_master, anchors[name], {spare for spare, root in roots.items() if root == wanted})
+        if entry is None:
+            found = collections.Counter(roots.values())
+            raise EcoError(f"no free spare flop is left on the clock of {name} ({wanted}); free spare flops by clock: "
+                           + ", ".join(f"{root} {count}" for root, count in sorted(found.items())))
+        new_reg_spare[name] = entry[1]
+        report.append((entry[1], args.flop_master, entry[2], distance(entry[0], anchors[name]), name))
+        changed_nets.add(f"spare_{entry[2]}_low")
+        for master in free:
+            free[master] = [other for other in free[master] if other[1] != entry[1]]
+
+    # The patch cells of each master take spares so that the farthest one lies as near its anchor
+    # as can be: the smallest radius at which every cell finds its own spare, by matching.
+    def match(names, spares, radius):
+        options = {name: sorted((index for index, entry in enumerate(spares)
+                                 if distance(entry[0], gate_anchor[name]) <= radius),
+                                key=lambda index: distance(spares[index][0], gate_anchor[name]))
+                   for name in names}
+        owner_of = {}
+
+        def place(name, seen):
+            for index in options[name]:
+                if index in seen:
+                    continue
+                seen.add(index)
+                if index not in owner_of or place(owner_of[index], seen):
+                    owner_of[index] = name
+                    return True
+            return False
+        for name in names:
+            if not place(name, set()):
+                return None
+        return {name: spares[index] for index, name in owner_of.items()}
+
+    by_master = collections.defaultdict(list)
+    for instance in mapped.instances.values():
+        by_master[instance.master].append(instance.name)
+    for master, names in sorted(by_master.items()):
+        spares = free[master]
+        if len(spares) < len(names):
+            raise EcoError(f"no free spare {master} is left")
+        radii = sorted({distance(entry[0], gate_anchor[name]) for name in names for entry in spares})
+        low, high = 0, len(radii) - 1
+        while low < high:
+            middle = (low + high) // 2
+            if match(names, spares, radii[middle]) is None:
+                low = middle + 1
+            else:
+                high = middle
+        for name, entry in sorted(match(names, spares, radii[low]).items()):
+            free[master].remove(entry)
+            chosen[name] = entry[1]
+            owner = next((register for register in sorted(cut_data["outputs"]) if name in cone_gates[register]), "")
+            report.append((entry[1], master, entry[2], distance(entry[0], gate_anchor[name]), owner))
 
     # Nets of the patch in the layout: its inputs, its outputs at the registers' D pins, and new
     # nets for what lies between.
-    aliases = dict(mapped.assigns)
-    new_reg_spare = {}
     net_name = {}
 
     def layout_net(net):
@@ -738,7 +939,6 @@ def assign(args):
         return ("net", net_name[net])
 
     edits = []
-    changed_nets = set()
     register_of_output = {port: name for name, port in cut_data["outputs"].items()}
     for instance in mapped.instances.values():
         spare = chosen[instance.name]
@@ -758,32 +958,7 @@ def assign(args):
         edits.append((name, "D", resolved))
         changed_nets.add(cut_data["old_d"][name])
 
-    # New registers take the spare flop that the mapped patch gave them, matched by the patch
-    # output that drives its D pin.
-    flop_masters = [inst for inst in mapped.instances.values() if cells[inst.master].sequential]
-    if flop_masters:
-        raise EcoError("the mapped patch holds flops; new registers must stay outside it")
-    # A new register takes the nearest free spare flop on the same clock.
-    layout_driver_pins = {}
-    for instance in layout.instances.values():
-        cell = layout_cells.get(instance.master)
-        for pin, net in instance.pins.items():
-            if isinstance(net, str) and cell is not None and base(pin) in cell.outputs:
-                layout_driver_pins[net] = (instance, pin)
-    spare_flops = sorted(free.get(args.flop_master, []))
-    for name in cut_data["new"]:
-        wanted = cut_data["new_clock"][name]
-        on_clock = [entry for entry in spare_flops
-                    if clock_root(layout, layout_cells, layout_driver_pins, layout.instances[entry[1]].pins.get("CLK")) == wanted]
-        if not on_clock:
-            raise EcoError(f"no free spare flop is left on the clock of {name} ({wanted})")
-        distance, spare, cluster = on_clock[0]
-        spare_flops.remove(on_clock[0])
-        for master in free:
-            free[master] = [entry for entry in free[master] if entry[1] != spare]
-        new_reg_spare[name] = spare
-        report.append((spare, args.flop_master, cluster, distance))
-        changed_nets.add(f"spare_{cluster}_low")
+    for name, spare in new_reg_spare.items():
         edits.append((spare, "D", layout_net(cut_data["outputs"][name])))
 
     # RESOLVE
@@ -854,16 +1029,24 @@ def assign(args):
     with open(f"{args.out}/changed_nets.txt", "w") as handle:
         handle.write("\n".join(sorted(changed_nets)) + "\n")
     with open(f"{args.out}/spares_used.tsv", "w") as handle:
-        handle.write("spare\tmaster\tcluster\tdistance_um\n")
-        for spare, master, cluster, distance in sorted(report, key=lambda entry: entry[3]):
-            handle.write(f"{spare}\t{master}\t{cluster}\t{distance:.2f}\n")
+        handle.write("spare\tmaster\tcluster\tdistance_um\tregister\n")
+        for spare, master, cluster, reach_um, register in sorted(report, key=lambda entry: entry[3]):
+            handle.write(f"{spare}\t{master}\t{cluster}\t{reach_um:.2f}\t{register}\n")
+    with open(f"{args.out}/new_registers.tsv", "w") as handle:
+        handle.write("register\tspare\tclock\n")
+        for name, spare in sorted(new_reg_spare.items()):
+            handle.write(f"{name}\t{spare}\t{cut_data['new_clock'][name]}\n")
+    for name in sorted(cut_data["outputs"]):
+        used = [entry for entry in report if entry[4] == name]
+        farthest = max((entry[3] for entry in used), default=0.0)
+        print(f"{name}: anchor ({anchors[name][0]:.2f}, {anchors[name][1]:.2f}) um, {len(used)} spares, farthest {farthest:.2f} um")
     far = [entry for entry in report if entry[3] > REACH_UM]
     if far:
-        raise EcoError(f"{len(far)} spares lie beyond {REACH_UM} um of the patch, such as {far[0][0]} at {far[0][3]:.1f} um")
+        raise EcoError(f"{len(far)} spares lie beyond {REACH_UM} um of their anchor, such as {far[0][0]} at {far[0][3]:.1f} um")
     gates = sum(1 for entry in report if entry[1] != args.flop_master)
     flops_used = sum(1 for entry in report if entry[1] == args.flop_master)
-    print(f"anchor ({anchor[0]:.2f}, {anchor[1]:.2f}) um: {gates} spare gates and {flops_used} spare flops, "
-          f"farthest {max(entry[3] for entry in report):.2f} um, {len(changed_nets)} nets changed")
+    print(f"{gates} spare gates and {flops_used} spare flops, farthest {max(entry[3] for entry in report):.2f} um "
+          f"from its anchor, {len(changed_nets)} nets changed")
     return 0
 
 
