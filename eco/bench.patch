@@ -25,14 +25,15 @@
          ADDR_EPOCH_CYCLES:  return {16'd0, epoch_cycles};
          ADDR_BATCH_TIMEOUT: return {16'd0, batch_timeout};
          default: begin
-@@ -131,6 +133,15 @@
+@@ -131,6 +133,16 @@
          end
        endcase
      endfunction
 +
-+    // Access fault flag, after each completed access
-+    function void access(bit write, bit [11:0] addr);
-+      if (write ? !writable(addr) : !mapped(addr)) begin
++    // Access fault flag, after each completed access. A refused write is a
++    // non-secure one.
++    function void access(bit write, bit [11:0] addr, bit refused);
++      if (refused || (write ? !writable(addr) : !mapped(addr))) begin
 +        access_fault = 1'b1;
 +      end else if (!write && addr == ADDR_WINDOW) begin
 +        access_fault = 1'b0;
@@ -51,43 +52,71 @@
  
    // CLOCKS AND RESETS
    real  core_period;
-@@ -367,6 +369,7 @@
+@@ -316,6 +317,7 @@
+   longint apb_last_start = 0;     // core cycle at the edge that samples the setup phase
+   longint apb_last_edge = 0;      // and that APB edge
+   bit     apb_busy = 1'b0;
++  bit     apb_nonsecure = 1'b0;   // PPROT[1] of the next transfers
+   int     apb_waits_low = 1000;
+   int     apb_waits_high = 0;
+ 
+@@ -347,6 +349,7 @@
+     apb_pwdata = wdata;
+     apb_pstrb = write ? strb : 4'b0000;
+     apb_pprot = 3'($urandom);
++    apb_pprot[1] = apb_nonsecure;
+     @(posedge apb_pclk);
+     #0.01;
+     apb_last_start = cycle;
+@@ -367,6 +370,7 @@
          if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
            model.fail($sformatf("unknown APB response at %h", addr));
          end
-+        model.cfg.access(write, addr);
++        model.cfg.access(write, addr, write && apb_nonsecure);
          @(posedge apb_pclk);
          break;
        end
-@@ -409,10 +412,14 @@
+@@ -395,7 +399,7 @@
+   task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hF);
+     bit [31:0] unused;
+     bit        expect_error;
+-    expect_error = !model.cfg.writable(addr);
++    expect_error = !model.cfg.writable(addr) || apb_nonsecure;
+     apb_transfer(1'b1, addr, data, strb, unused);
+     if (!apb_last_done) begin
+       return;
+@@ -409,10 +413,16 @@
      end
    endtask
  
 -  // Reads a register and checks it against the model, counters apart
 +  // Reads a register and checks it against the model, counters apart. The
 +  // expected value is taken first, because a read of WINDOW clears its fault
-+  // flag in the model.
++  // flag in the model. WINDOW bits 30 and 29 follow the traffic, which the
++  // model does not time, so only eco_rehearsal checks them.
    task automatic apb_read(input bit [11:0] addr, output bit [31:0] data);
 -    bit expect_error;
 +    bit        expect_error;
 +    bit [31:0] expected;
++    bit [31:0] status;
      expect_error = !model.cfg.mapped(addr);
 +    expected = model.cfg.read(addr);
      apb_transfer(1'b0, addr, '0, 4'h0, data);
      if (!apb_last_done) begin
        return;
-@@ -423,8 +430,8 @@
+@@ -423,8 +433,9 @@
      if (expect_error && data != 0) begin
        model.fail($sformatf("APB read %h with pslverr gives %h, not 0", addr, data));
      end
 -    if (!expect_error && addr < ADDR_FILTER_LOOKUPS && data != model.cfg.read(addr)) begin
 -      model.fail($sformatf("APB read %h gives %h, expected %h", addr, data, model.cfg.read(addr)));
-+    if (!expect_error && addr < ADDR_FILTER_LOOKUPS && data != expected) begin
++    status = (addr == ADDR_WINDOW) ? 32'h60000000 : 32'h0;
++    if (!expect_error && addr < ADDR_FILTER_LOOKUPS && (data & ~status) != expected) begin
 +      model.fail($sformatf("APB read %h gives %h, expected %h", addr, data, expected));
      end
    endtask
  
-@@ -1824,11 +1831,15 @@
+@@ -1824,11 +1835,15 @@
    // PORTS AROUND A CORE RESET
    // Records at the five edges before the reset reaches the partitions are
    // dropped, pause rises at edge 5 and falls at edge 5 after release, and the
@@ -104,7 +133,7 @@
  
      wait_cycles(1);
      fall = cycle + 1;
-@@ -1847,8 +1858,13 @@
+@@ -1847,8 +1862,13 @@
      if (reset_fall_cycle != fall) begin
        model.fail($sformatf("reset edges: reset fell after edge %0d, not %0d", reset_fall_cycle, fall));
      end
@@ -119,7 +148,7 @@
          model.fail($sformatf("pipe%0d_pause changed %0d times, first %0d edges after the fall, last %0d after the release",
                               p, pause_change[p].size(), pause_change[p][0] - fall,
                               pause_change[p][pause_change[p].size() - 1] - release_cycle));
-@@ -1861,7 +1877,7 @@
+@@ -1861,7 +1881,7 @@
      if (found.size() > 0) begin
        $display("reset edges: first record after the release taken at edge %0d", found[0].accept - release_cycle);
      end
@@ -128,7 +157,7 @@
        model.fail($sformatf("reset edges: first record after the release reported %0d times, taken at edge %0d",
                             found.size(), (found.size() > 0) ? found[0].accept - release_cycle : -1));
      end
-@@ -2018,6 +2034,197 @@
+@@ -2018,6 +2038,288 @@
      reset_edges();
    endtask
  
@@ -171,15 +200,18 @@
 +    $display("%s: pipe_pause checked at edges 1 to %0d after the release", name, PAUSE_FALL_ECO + 20);
 +  endtask
 +
-+  // Reads WINDOW and checks the fault flag and the window field
-+  task automatic window_flag(input string name, input bit fault);
++  // Reads WINDOW and checks the fault flag, the ring credit wait, the builder
++  // input blocked bit and the window field
++  task automatic window_flag(input string name, input bit fault, input bit credit_wait = 1'b0,
++                             input bit input_blocked = 1'b0);
 +    bit [31:0] data;
 +    apb_read(ADDR_WINDOW, data);
 +    if (!apb_last_done) begin
 +      model.fail($sformatf("%s: read of WINDOW did not complete", name));
-+    end else if (data[31] !== fault || data[30:10] != 0 || data[9:0] != model.cfg.window) begin
-+      model.fail($sformatf("%s: WINDOW reads %h, expected bit 31 at %b and window %0d", name, data, fault,
-+                           model.cfg.window));
++    end else if (data[31] !== fault || data[30] !== credit_wait || data[29] !== input_blocked
++                 || data[28:10] != 0 || data[9:0] != model.cfg.window) begin
++      model.fail($sformatf("%s: WINDOW reads %h, expected bits 31 to 29 at %b%b%b and window %0d", name, data,
++                           fault, credit_wait, input_blocked, model.cfg.window));
 +    end
 +  endtask
 +
@@ -190,6 +222,86 @@
 +    end
 +    return key;
 +  endfunction
++
++  // Errors that each check of a new register found, listed at the end of the
++  // run so that a failing run names every behaviour that failed
++  string eco_behaviours [$];
++  int    eco_errors [$];
++
++  function automatic void eco_count(string behaviour, int errors);
++    eco_behaviours.push_back(behaviour);
++    eco_errors.push_back(errors);
++  endfunction
++
++  // A non-secure write of every writable register and of ID ends with an
++  // error, changes nothing and sets the fault flag. A non-secure read is
++  // served, and a secure write after it is taken.
++  task automatic nonsecure_writes();
++    bit [11:0] write_addr [8] = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h000};
++    int        errors;
++    errors = model.errors;
++    foreach (write_addr[i]) begin
++      apb_nonsecure = 1'b1;
++      apb_write(write_addr[i], 32'h00005A5A ^ 32'(i));
++      if (apb_last_done && !apb_last_error) begin
++        model.fail($sformatf("non-secure write of %h ended without an error", write_addr[i]));
++      end
++      window_flag($sformatf("non-secure write of %h", write_addr[i]), 1'b1);
++      apb_check(write_addr[i]);
++      apb_nonsecure = 1'b0;
++      window_flag($sformatf("second read after the non-secure write of %h", write_addr[i]), 1'b0);
++    end
++    apb_write(ADDR_WINDOW, 32'h00000066);
++    window_flag("secure write after non-secure ones", 1'b0);
++    apb_write(ADDR_WINDOW, 100);
++    eco_count("non-secure write refused", model.errors - errors);
++  endtask
++
++  // Reads WINDOW and checks its two status bits
++  task automatic window_status(input string name, input bit credit_wait, input bit input_blocked,
++                               inout int credit_errors, inout int blocked_errors);
++    bit [31:0] data;
++    apb_read(ADDR_WINDOW, data);
++    if (!apb_last_done) begin
++      model.fail($sformatf("%s: read of WINDOW did not complete", name));
++      credit_errors++;
++      blocked_errors++;
++      return;
++    end
++    if (data[30] !== credit_wait) begin
++      model.fail($sformatf("%s: WINDOW bit 30 (ring credit wait) reads %b, expected %b", name, data[30], credit_wait));
++      credit_errors++;
++    end
++    if (data[29] !== input_blocked) begin
++      model.fail($sformatf("%s: WINDOW bit 29 (builder input blocked) reads %b, expected %b", name, data[29],
++                           input_blocked));
++      blocked_errors++;
++    end
++  endtask
++
++  // Ring 1 out of credits. Forty digests of type 1 leave its beats waiting
++  // for credit, and sixteen more fill both of its buffers, so that the next
++  // one waits at the batch builder's input. Both bits fall once the credits
++  // come back and the traffic has drained.
++  task automatic ring_status();
++    int credit_errors;
++    int blocked_errors;
++    credit_errors = 0;
++    blocked_errors = 0;
++    window_status("at rest", 1'b0, 1'b0, credit_errors, blocked_errors);
++    credit_hold[1] = 1'b1;
++    gen_unique(4, 40, 1);
++    wait_cycles(1500);
++    window_status("beats of ring 1 held", 1'b1, 1'b0, credit_errors, blocked_errors);
++    gen_unique(4, 16, 1);
++    wait_cycles(1500);
++    window_status("both buffers of ring 1 held", 1'b1, 1'b1, credit_errors, blocked_errors);
++    credit_hold[1] = 1'b0;
++    drain();
++    window_status("after the credits of ring 1 return", 1'b0, 1'b0, credit_errors, blocked_errors);
++    eco_count("ring credit wait", credit_errors);
++    eco_count("builder input blocked", blocked_errors);
++  endtask
 +
 +  task automatic test_eco_rehearsal();
 +    bit [11:0] error_addr [8] = '{12'h004, 12'h022, 12'hFFC, 12'h100, 12'h011, 12'h000, 12'h030, 12'h038};
@@ -203,6 +315,11 @@
 +    startup_pause("power-up");
 +    window_flag("first read after power-up", 1'b0);
 +    window_flag("second read after power-up", 1'b0);
++
++    // the new registers first, the status bits before any configuration
++    // write that the released RTL would take
++    ring_status();
++    nonsecure_writes();
 +    apb_check(ADDR_ID);
 +    apb_write(ADDR_TYPE_OFFSETS + 12'h4, 32'h00000C05);
 +    apb_check(ADDR_TYPE_OFFSETS + 12'h4);
@@ -321,12 +438,15 @@
 +    join
 +    gen_shared(40, 8'hFF, 10);
 +    drain();
++    foreach (eco_behaviours[i]) begin
++      $display("eco_rehearsal %s: %0d errors", eco_behaviours[i], eco_errors[i]);
++    end
 +  endtask
 +
    // MAIN
    initial begin
      int seed;
-@@ -2045,6 +2252,7 @@
+@@ -2045,6 +2347,7 @@
        "ring":             test_link();
        "apb_map":          test_apb();
        "collisions":       test_collisions();

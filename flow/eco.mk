@@ -152,8 +152,10 @@ eco-rehearsal:
 
 # REHEARSAL RUN ON BOTH RTLS
 # The testbench's rehearsal run, in the simulator, must fail on the released RTL and pass on the
-# patched one.
+# patched one. The run ends with a line of errors for each behaviour of the top's new registers,
+# and each must find errors on the released RTL.
 ECO_BENCH = $(ECO)/bench
+ECO_BEHAVIOURS = non-secure write refused,ring credit wait,builder input blocked
 eco_bench_list = { echo --timescale 1ns/1ps; echo +test=eco_rehearsal; echo $(PHASE_CELLS) model/macros/*.sv; \
   echo $(addprefix $(1)/,$(TOP_RTL)); echo $(ECO_SRC)/model/dgm_model_pkg.sv $(ECO_SRC)/tb/dgm_tb.sv; } | tr ' ' '\n'
 
@@ -164,10 +166,16 @@ eco-bench: $(ECO_SRC)/patched $(PHASE_CELLS)
 	@$(call eco_bench_list,$(ECO_SRC)) > $(ECO_BENCH)/patched.f
 	@$(call simulate,$(ECO_BENCH)/released.f,dgm_tb,$(ECO_BENCH)/released.log); \
 	  grep -q '^BENCH FAIL' $(ECO_BENCH)/released.log || { echo "FAIL eco-bench: the rehearsal run did not fail on the released RTL, see $(ECO_BENCH)/released.log"; exit 1; }
+	@behaviours='$(ECO_BEHAVIOURS)'; IFS=','; for behaviour in $$behaviours; do \
+	  grep -q "^eco_rehearsal $$behaviour: [1-9][0-9]* errors" $(ECO_BENCH)/released.log || { \
+	  echo "FAIL eco-bench: the rehearsal run found no error in '$$behaviour' on the released RTL"; exit 1; }; done
 	@$(call simulate,$(ECO_BENCH)/patched.f,dgm_tb,$(ECO_BENCH)/patched.log); status=$$?; \
 	  grep -q '^BENCH PASS' $(ECO_BENCH)/patched.log && [ $$status -eq 0 ] || { \
 	  tail -n 20 $(ECO_BENCH)/patched.log; echo "FAIL eco-bench: the rehearsal run did not pass on the patched RTL"; exit 1; }
-	@grep -h '^BENCH' $(ECO_BENCH)/released.log $(ECO_BENCH)/patched.log
+	@behaviours='$(ECO_BEHAVIOURS)'; IFS=','; for behaviour in $$behaviours; do \
+	  grep -q "^eco_rehearsal $$behaviour: 0 errors" $(ECO_BENCH)/patched.log || { \
+	  echo "FAIL eco-bench: '$$behaviour' is not listed without errors on the patched RTL"; exit 1; }; done
+	@grep -h '^BENCH\|^eco_rehearsal' $(ECO_BENCH)/released.log $(ECO_BENCH)/patched.log
 	@echo "PASS eco-bench: the rehearsal run fails on the released RTL and passes on the patched RTL"
 
 # LAYERS CHANGED

@@ -20,6 +20,12 @@ lib = { slow = "build/eco/dgm_pipe/finish/views/dgm_pipe_slow.lib", typical = "b
 gds = "build/eco/dgm_pipe/finish/dgm_pipe.gds"
 report = "build/signoff/dgm_pipe_eco/report.json"
 
+# CROSSINGS OF THE CHANGE
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_refused*"]
+reason = "the refused-write bit is held with the other request registers while the request is up, and the core side reads it only behind the request's synchronizer"
+
 # METAL-ONLY CHANGE
 # Cells, fill, pins and outline stay as released. The change may rewire M1 to M5 and V1 to V4,
 # and every other layer is held.
