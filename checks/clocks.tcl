@@ -117,6 +117,44 @@ if {[dict exists $sinks [list core_clk $design]] && [llength [dict keys $spread 
   }
 }
 
+# NEW REGISTERS OF AN ECO
+# A register that an ECO put on a spare flop must be reached by the clocks of the root that the
+# ECO gave it, so that its arrival counts in that clock's insertion and skew above.
+if {[info exists ::env(ECO_REGISTERS)]} {
+  set listing [open $::env(ECO_REGISTERS)]
+  set rows [lrange [split [string trim [read $listing]] "\n"] 1 end]
+  close $listing
+  puts $report "\nnew registers on spare flops, from $::env(ECO_REGISTERS)"
+  if {![llength $rows]} {
+    puts $report "none listed"
+    incr missed
+    lappend missed_names "new registers"
+  }
+  foreach row $rows {
+    lassign [split $row "\t"] register spare root
+    incr figures
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $register]/CLK"]
+    set root_pin [get_pins -quiet [regsub {^pin:} $root {}]]
+    set clocks {}
+    set wanted {}
+    if {[llength $pin]} {
+      set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+    }
+    if {[llength $root_pin]} {
+      set wanted [lsort [lmap clock [get_property $root_pin clocks] {get_name $clock}]]
+    }
+    if {![llength $pin] || ![llength $clocks] || $clocks ne $wanted} {
+      incr missed
+      lappend missed_names $register
+      puts $report [format "%-45s on %-24s clocks {%s}, its root %s carries {%s}  MISSED" $register $spare \
+        $clocks $root $wanted]
+      continue
+    }
+    puts $report [format "%-45s on %-24s clocks {%s} from %s, arrival %7.1f ps  met" $register $spare $clocks \
+      $root [get_property $pin arrival_max_rise]]
+  }
+}
+
 close $report
 
 # A level whose root clock reaches no register has lost its clocks, which fails too.

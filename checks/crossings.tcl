@@ -85,6 +85,51 @@ foreach key [lsort [dict keys $groups]] {
 }
 set summary [format "crossings %s %s %s: %d pairs in %d groups, worst skew %.1f ps, limit %d ps" $design $mode $corner \
   [llength $pairs] [dict size $groups] $worst $crossing_skew_limit]
+
+# NEW REGISTERS OF AN ECO
+# Each register that an ECO put on a spare flop of a divided clock feeds or reads another ratio in
+# this design, so it must stand in at least one pair.
+if {[info exists ::env(ECO_REGISTERS)]} {
+  set listing [open $::env(ECO_REGISTERS)]
+  set rows [lrange [split [string trim [read $listing]] "\n"] 1 end]
+  close $listing
+  puts $report "new registers on spare flops, from $::env(ECO_REGISTERS)\n"
+  if {![llength $rows]} {
+    puts $report "none listed"
+    set failed 1
+  }
+  foreach row $rows {
+    lassign [split $row "\t"] register spare root
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $register]/CLK"]
+    if {![llength $pin]} {
+      puts $report [format "%-45s not found  MISSED" $register]
+      set failed 1
+      continue
+    }
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    set count 0
+    set worst_pair 0.0
+    foreach pair $pairs {
+      lassign $pair launch capture start endpoint skew
+      if {[string first "$register/" $start] == 0 || [string first "$register/" $endpoint] == 0} {
+        incr count
+        set worst_pair [expr {max($worst_pair, abs($skew))}]
+      }
+    }
+    set divided 0
+    foreach clock $clocks {
+      if {$clock in {half_clk quarter_clk}} {
+        set divided 1
+      }
+    }
+    set verdict met
+    if {$divided && !$count} {
+      set verdict MISSED
+      set failed 1
+    }
+    puts $report [format "%-45s {%s} %4d pairs, worst skew %6.1f ps  %s" $register $clocks $count $worst_pair $verdict]
+  }
+}
 puts $report "\n$summary"
 close $report
 

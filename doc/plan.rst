@@ -1320,18 +1320,28 @@ stage under ``build/eco/LEVEL``:
    as undecided. The patterns only propose the patch. The sign-off's
    equivalence checks of the rehearsed netlist against the patched netlist and
    the patched RTL decide, and a rehearsal that they do not prove is not used.
+   Where a changed register's new next state only adds ones to its old D (or
+   only removes some), and the difference is the AND of at most four nets that
+   the layout has, the old D net is kept and that term is ORed in (or its
+   complement ANDed). A read multiplexer that gains one source then costs two
+   to four spare gates instead of its rebuilt cone.
 #. Synthesize the patch onto the spare masters alone, every other master
    barred.
-#. Give each patch cell the free spare of its master nearest to the changed
-   registers (or, where only new registers change, to the drivers of the
-   patch's inputs), and each new register the nearest free spare flop whose
-   clock comes from the same port or gate, and write the netlist edits. The
+#. Give each register's cone a point of its own: a changed register's place,
+   or for a new register the mean place of the drivers of the nets that its
+   cone reads, because a new register of another clock sits with the logic
+   that feeds it, far from the register block that reads it. A patch cell
+   takes the mean point of the registers whose cones hold it. Each new
+   register takes the nearest free spare flop whose clock comes from the same
+   port or gate, and the patch cells of each master take their spares by a
+   matching that keeps the farthest one as near its point as can be. The
    spare flop takes the register's name, so that the equivalence check pairs
-   the two. Of the nets that carry a patch input, the one
-   driven nearest to that point is taken. No cell is added, moved or removed,
-   and the old cone of a changed register stays in place. The stage stops with
-   the master named when a master runs out, and with the spare named when one
-   lies more than 40 um from that point.
+   the two. Of the nets that carry a patch input, the one driven nearest to
+   the point of the cones that read it is taken. No cell is added, moved or
+   removed, and the old cone of a changed register stays in place. The stage
+   stops with the master named when a master runs out, with the clock named
+   when no spare flop is left on it, and with the spare named when one lies
+   more than 40 um from its point.
 #. In the router's database, apply the edits.
 #. In a session of its own read from that DEF, turn every other net's wiring
    into fixed special wiring of the same shapes, route only the changed nets
@@ -1383,8 +1393,11 @@ The two of release 1.2 are stated in ``eco/README`` and are not part of the
 released function. The top's rehearsal reads the rehearsed partition's views
 and GDS, so that both are signed off together, as a chip takes them. Each
 rehearsal is signed off with a configuration of its own, which holds the
-level's locked limits and ``[frozen]``, and the flat timing check runs on the
-rehearsed top. ``checks/spares.py`` judges released layouts only, since a
+level's locked limits and ``[frozen]``, and the flat timing, clocks and
+crossings checks run on the rehearsed top. The clocks check finds each new
+register under the clocks of the root that its spare flop hangs on, and the
+crossings check lists the pairs of each new register and requires at least
+one for a register of a divided clock. ``checks/spares.py`` judges released layouts only, since a
 rehearsal has used some of its spares.
 
 

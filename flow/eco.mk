@@ -135,10 +135,22 @@ eco_top_timing = DESIGN=dgm_top MACRO_LEFS="$(call macro_lef,$(TOP_MACROS))" MAC
 $(ECO_TOP)/checks/flat: $(ECO_PIPE)/finish/finish.odb $(ECO_TOP)/finish/finish.odb checks/flat_timing.tcl $(TIMING_CHECK_SCRIPTS) FORCE
 	$(call timing_check,checks/flat_timing.tcl,flat,$(eco_top_timing),$(FLAT_MODES))
 
+# CLOCKS AND CROSSINGS OF THE REHEARSAL
+# The rehearsed top with the partition's rehearsal, as the released top is checked, and each new
+# register on its spare flop named to the checks: the clocks check finds it under the clock of
+# its root, and the crossings check lists its pairs between ratios.
+ECO_NEW_REGISTERS = $(ECO_TOP)/map/new_registers.tsv
+
+$(ECO_TOP)/checks/clocks: $(ECO_PIPE)/finish/finish.odb $(ECO_TOP)/finish/finish.odb checks/clocks.tcl $(TIMING_CHECK_SCRIPTS) FORCE
+	$(call timing_check,checks/clocks.tcl,clocks,$(eco_top_timing) ECO_REGISTERS=$(ECO_NEW_REGISTERS),func)
+
+$(ECO_TOP)/checks/crossings: $(ECO_PIPE)/finish/finish.odb $(ECO_TOP)/finish/finish.odb checks/crossings.tcl $(TIMING_CHECK_SCRIPTS) FORCE
+	$(call timing_check,checks/crossings.tcl,crossings,$(eco_top_timing) ECO_REGISTERS=$(ECO_NEW_REGISTERS),func)
+
 # SIGN-OFF OF THE REHEARSAL
 # Each level with its own configuration, the partition first, since the top's levels check
 # reads its run.
-.PHONY: eco-signoff-pipe eco-signoff-top eco-check-flat eco-rehearsal
+.PHONY: eco-signoff-pipe eco-signoff-top eco-check-flat eco-check-clocks eco-check-crossings eco-rehearsal
 eco-signoff-pipe: eco-pipe $(ECO_SRC)/patched
 	$(MEASURE) $(PIN) signoff run signoff/dgm_pipe_eco.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dgm_pipe_eco
 
@@ -146,9 +158,12 @@ eco-signoff-top: eco-top check-feed-points
 	$(MEASURE) $(PIN) signoff run signoff/dgm_top_eco.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dgm_top_eco
 
 eco-check-flat: $(ECO_TOP)/checks/flat
+eco-check-clocks: $(ECO_TOP)/checks/clocks
+eco-check-crossings: $(ECO_TOP)/checks/crossings
 
 eco-rehearsal:
-	$(MAKE) -k eco-signoff-pipe eco-signoff-top eco-check-flat eco-equiv-pipe eco-bench eco-layers
+	$(MAKE) -k eco-signoff-pipe eco-signoff-top eco-check-flat eco-check-clocks eco-check-crossings eco-equiv-pipe \
+	  eco-bench eco-layers
 
 # REHEARSAL RUN ON BOTH RTLS
 # The testbench's rehearsal run, in the simulator, must fail on the released RTL and pass on the
