@@ -796,6 +796,9 @@ def assign(args):
         points = []
         for port in cone_ports[name]:
             for net in cut_data["inputs"][port]:
+                # A new register's output only shares its name with a layout net by chance.
+                if net in cut_data["new_outputs"]:
+                    continue
                 driver = layout_driver.get(net)
                 if driver in places:
                     points.append(places[driver][1:])
@@ -898,13 +901,7 @@ def assign(args):
                 return None
         return {name: spares[index] for index, name in owner_of.items()}
 
-    by_master = collections.defaultdict(list)
-    for instance in mapped.instances.values():
-        by_master[instance.master].append(instance.name)
-    for master, names in sorted(by_master.items()):
-        spares = free[master]
-        if len(spares) < len(names):
-            raise EcoError(f"no free spare {master} is left")
+    def smallest_match(names, spares):
         radii = sorted({distance(entry[0], gate_anchor[name]) for name in names for entry in spares})
         low, high = 0, len(radii) - 1
         while low < high:
@@ -913,11 +910,32 @@ def assign(args):
                 low = middle + 1
             else:
                 high = middle
-        for name, entry in sorted(match(names, spares, radii[low]).items()):
-            free[master].remove(entry)
+        return radii[low], match(names, spares, radii[low])
+
+    # Inverters go last. Where the inverters alone would reach beyond REACH_UM, a spare NAND2 or
+    # NOR2 left over with both inputs on one net serves as an inverter too, since a cluster holds
+    # a single inverter.
+    by_master = collections.defaultdict(list)
+    for instance in mapped.instances.values():
+        by_master[instance.master].append(instance.name)
+    inverter_stand_ins = [master for master in args.spare_masters if re.match(r"(NAND2|NOR2)x", master)]
+    substitute = {}
+    for master, names in sorted(by_master.items(), key=lambda item: (item[0].startswith("INV"), item[0])):
+        spares = list(free[master])
+        if len(spares) < len(names):
+            raise EcoError(f"no free spare {master} is left")
+        radius, matched = smallest_match(names, spares)
+        if master.startswith("INV") and radius > REACH_UM:
+            spares += [entry for other in inverter_stand_ins for entry in free[other]]
+            radius, matched = smallest_match(names, spares)
+        for name, entry in sorted(matched.items()):
+            spare_master = next(other for other in free if entry in free[other])
+            free[spare_master].remove(entry)
             chosen[name] = entry[1]
+            if spare_master != master:
+                substitute[name] = spare_master
             owner = next((register for register in sorted(cut_data["outputs"]) if name in cone_gates[register]), "")
-            report.append((entry[1], master, entry[2], distance(entry[0], gate_anchor[name]), owner))
+            report.append((entry[1], spare_master, entry[2], distance(entry[0], gate_anchor[name]), owner))
 
     # Nets of the patch in the layout: its inputs, its outputs at the registers' D pins, and new
     # nets for what lies between.
@@ -951,6 +969,8 @@ def assign(args):
                 register = register_of_output[net]
                 net_name[net] = f"eco_{re.sub(r'[^A-Za-z0-9_]', '_', register)}_d"
             edits.append((spare, pin, layout_net(net)))
+            if instance.name in substitute and pin == "A":
+                edits.append((spare, "B", layout_net(net)))
     for name, port in cut_data["outputs"].items():
         resolved = layout_net(port)
         if name in cut_data["new"]:
