@@ -73,18 +73,20 @@
        end
        REG_EPOCH_CYCLES: begin
          read_data = {16'd0, cfg_epoch_cycles};
-@@ -189,6 +196,17 @@
+@@ -189,6 +196,19 @@
    assign write_epoch_cycles  = write_enable && (hold_addr == REG_EPOCH_CYCLES);
    assign write_batch_timeout = write_enable && (hold_addr == REG_BATCH_TIMEOUT);
  
 +  // ACCESS FAULT
 +  // Set by an access that ends in a slave error, and cleared by a read of the window register,
-+  // which returns it.
++  // which returns it. The flag follows the access while its acknowledge is up, from the error
++  // registered at the access. Every cycle of that gives the same value, and no other access can
++  // start before it ends.
 +  always_ff @(posedge core_clk) begin
 +    if (rst_regs) begin
 +      access_fault <= 1'b0;
-+    end else if (perform) begin
-+      access_fault <= read_error || hold_refused || (access_fault && !(hold_addr == REG_WINDOW && !hold_write));
++    end else if (acknowledge) begin
++      access_fault <= core_error || hold_refused || (access_fault && !(hold_addr == REG_WINDOW && !hold_write));
 +    end
 +  end
 +
