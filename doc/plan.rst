@@ -1389,16 +1389,18 @@ logic stays lost until the next base-layer revision. The chains of the base
 stay as they are, so its patterns need no new chain order.
 
 Each rehearsal change is at least ten gates and uses at least one spare flop.
-The two of release 1.2 are stated in ``eco/README`` and are not part of the
-released function. The top's rehearsal reads the rehearsed partition's views
+The changes are stated in ``eco/README`` and are not part of the released
+function. The partition's is that of release 1.2. The top's has grown from the
+access fault flag of release 1.2 to a new register on each of the core, half,
+quarter and APB clocks. The top's rehearsal reads the rehearsed partition's views
 and GDS, so that both are signed off together, as a chip takes them. Each
 rehearsal is signed off with a configuration of its own, which holds the
 level's locked limits and ``[frozen]``, and the flat timing, clocks and
 crossings checks run on the rehearsed top. The clocks check finds each new
 register under the clocks of the root that its spare flop hangs on, and the
 crossings check lists the pairs of each new register and requires at least
-one for a register of a divided clock. ``checks/spares.py`` judges released layouts only, since a
-rehearsal has used some of its spares.
+one for a register of a divided clock. ``checks/spares.py`` judges released
+layouts only, since a rehearsal has used some of its spares.
 
 
 Verification plan
