@@ -28,6 +28,15 @@ library_cells = $(shell zcat -f $(SLOW_LIB_FILES) | sed -n 's/^ *cell *( *"\{0,1
 spare_dont_use = $(filter-out $(call spare_masters,$(1)),$(library_cells))
 SPARE_FLOP = SDFHx1_ASAP7_75t_L
 
+# HOLD DELAY
+# Spare buffers in series ahead of a register's D, where the change reads an APB port, which has
+# no minimum input delay, past the hold cells that the base has on that path. The refused-write
+# bit's spare flop on the APB tree also takes its clock about 28 ps after the base's APB
+# registers, and hold_write now reads PPROT[1] through two gates. Without the buffers flat hold
+# read -27.1 ps (func, SS) at the first and -43.0 ps (shift, SS) at the second.
+ECO_DELAY_dgm_pipe =
+ECO_DELAY_dgm_top = u_apb_regs.hold_refused$$_DFFE_PP_=4 u_apb_regs.hold_write$$_DFFE_PP_=6
+
 # STAGES OF ONE LEVEL
 # $(1) ECO folder, $(2) level, $(3) released level folder, $(4) RTL, $(5) libraries of its macros
 define eco_rules
@@ -53,10 +62,16 @@ $(1)/map/patch_mapped.v: $(1)/map/cut.json $(SYNTH_SCRIPT)
 	  $$(call synthesize,eco_patch,$$(@D)/mapped,$$(@D)/patch.sdc)
 	cp $$(@D)/mapped/netlist.v $$@
 
-$(1)/map/edit.tcl: $(1)/map/patch_mapped.v flow/eco_map.py
+$(1)/map/delay.txt: FORCE
+	@mkdir -p $$(@D)
+	@echo '$$(ECO_DELAY_$(2))' > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$(1)/map/edit.tcl: $(1)/map/patch_mapped.v $(1)/map/delay.txt flow/eco_map.py
 	python3 flow/eco_map.py assign --layout $(3)/finish/$(2).v --mapped $$< --def $(3)/finish/finish.def \
 	  --liberty $$(SLOW_LIB_FILES) $(5) --spare-masters $$(call spare_masters,$(2)) --flop-master $$(SPARE_FLOP) \
-	  --layers $$(ECO_WIRE_LAYERS) --out $$(@D) > $$(@D)/assign.log 2>&1 || { cat $$(@D)/assign.log; exit 1; }
+	  --layers $$(ECO_WIRE_LAYERS) --delay $$(foreach item,$$(ECO_DELAY_$(2)),'$$(item)') \
+	  --out $$(@D) > $$(@D)/assign.log 2>&1 || { cat $$(@D)/assign.log; exit 1; }
 	cat $$(@D)/assign.log
 
 $(1)/edit/edit.def: $(1)/map/edit.tcl flow/eco_edit.tcl $(3)/finish/finish.odb

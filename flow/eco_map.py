@@ -971,15 +971,48 @@ def assign(args):
             edits.append((spare, pin, layout_net(net)))
             if instance.name in substitute and pin == "A":
                 edits.append((spare, "B", layout_net(net)))
+    # HOLD DELAY
+    # A register named with --delay takes its D through that many free spare cells in series, the
+    # nearest to its flop: buffers, and XOR2 whose B input stays on the tie net. They stand in for
+    # the hold cells that the base has on a path from a port, where the change goes past them.
+    delay_masters = [master for master in args.spare_masters if re.match(r"(BUF|XOR2)", master)]
+    delays = {}
+    for item in args.delay:
+        register, count = item.rsplit("=", 1)
+        if register not in cut_data["outputs"]:
+            raise EcoError(f"--delay names {register}, which the patch does not drive")
+        flop = new_reg_spare.get(register, register)
+        point = places[flop][1:]
+        chain = []
+        for _ in range(int(count)):
+            found = [(distance(entry[0], point), master, entry) for master in delay_masters for entry in free[master]]
+            if not found:
+                raise EcoError(f"no free spare buffer or XOR2 is left for the delay of {register}")
+            reach_um, master, entry = min(found, key=lambda item: (item[0], item[2][1]))
+            free[master].remove(entry)
+            chain.append(entry[1])
+            changed_nets.add(f"spare_{entry[2]}_low")
+            report.append((entry[1], master, entry[2], reach_um, register))
+        delays[register] = chain
+
+    def connect_d(flop, register, resolved):
+        chain = delays.get(register, [])
+        source = resolved
+        for index, buffer in enumerate(chain):
+            edits.append((buffer, "A", source))
+            source = ("net", f"eco_{re.sub(r'[^A-Za-z0-9_]', '_', register)}_delay_{index}")
+            edits.append((buffer, "Y", source))
+        edits.append((flop, "D", source))
+
     for name, port in cut_data["outputs"].items():
         resolved = layout_net(port)
         if name in cut_data["new"]:
             continue
-        edits.append((name, "D", resolved))
+        connect_d(name, name, resolved)
         changed_nets.add(cut_data["old_d"][name])
 
     for name, spare in new_reg_spare.items():
-        edits.append((spare, "D", layout_net(cut_data["outputs"][name])))
+        connect_d(spare, name, layout_net(cut_data["outputs"][name]))
 
     # RESOLVE
     lines = ["set block [ord::get_db_block]", ""]
@@ -1081,6 +1114,7 @@ def main():
     parser.add_argument("--spare-masters", nargs="+", required=True)
     parser.add_argument("--flop-master", required=True)
     parser.add_argument("--layers", nargs="+", default=[])
+    parser.add_argument("--delay", nargs="*", default=[], help="REGISTER=BUFFERS")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     return cut(args) if args.step == "cut" else assign(args)
