@@ -1342,6 +1342,11 @@ stage under ``build/eco/LEVEL``:
    stops with the master named when a master runs out, with the clock named
    when no spare flop is left on it, and with the spare named when one lies
    more than 40 um from its point.
+#. Where a change reads a port that has no minimum input delay past the hold
+   cells that the base has on that path, the register's D takes spare buffers
+   or XOR2 (B on the tie) in series, as many as the level's ``ECO_DELAY``
+   setting names with its reason, the nearest to its flop. The flat timing
+   check shows whether they are enough.
 #. In the router's database, apply the edits.
 #. In a session of its own read from that DEF, turn every other net's wiring
    into fixed special wiring of the same shapes, route only the changed nets

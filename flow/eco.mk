@@ -29,11 +29,11 @@ spare_dont_use = $(filter-out $(call spare_masters,$(1)),$(library_cells))
 SPARE_FLOP = SDFHx1_ASAP7_75t_L
 
 # HOLD DELAY
-# Spare buffers in series ahead of a register's D, where the change reads an APB port, which has
-# no minimum input delay, past the hold cells that the base has on that path. The refused-write
-# bit's spare flop on the APB tree also takes its clock about 28 ps after the base's APB
-# registers, and hold_write now reads PPROT[1] through two gates. Without the buffers flat hold
-# read -27.1 ps (func, SS) at the first and -43.0 ps (shift, SS) at the second.
+# Spare buffers in series ahead of a register's D, where the change reads an APB port past the
+# hold cells that the base has on that path. The APB ports have no minimum input delay and are
+# timed from a clock arrival of about 475 ps at SS, while the APB registers clock at about 538 ps.
+# Without the buffers flat hold read -27.1 ps (func, SS) at the refused-write bit and -43.0 ps
+# (shift, SS) at hold_write, which now reads PPROT[1] through two gates.
 ECO_DELAY_dgm_pipe =
 ECO_DELAY_dgm_top = u_apb_regs.hold_refused$$_DFFE_PP_=4 u_apb_regs.hold_write$$_DFFE_PP_=6
 

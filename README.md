@@ -102,8 +102,9 @@ and equivalence tools that `tools/README.rst` lists with their versions. Only
                        # and the netlist with supplies against the sign-off's netlist
     make release       # make signoff with the release bars, then make handoff and make handoff-check
     make eco-rehearsal # after make release: both ECO rehearsals to GDS, each signed off with its own
-                       # configuration, flat timing of the rehearsed top, the rehearsal's bench run on
-                       # both RTLs, and each rehearsed GDS against the released one layer by layer
+                       # configuration, flat timing, clocks and crossings of the rehearsed top, the
+                       # rehearsal's bench run on both RTLs, and each rehearsed GDS against the
+                       # released one layer by layer
 
 `build/` holds every result; it is best made a link to a large scratch disk.
 Stages rerun when the content of their inputs changes. `build/usage.log` takes
