@@ -621,6 +621,7 @@ def cut(args):
 
     # PATCH MODULE
     inputs = {}
+    sources = {}
     assigns = []
     done = set()
 
@@ -634,8 +635,10 @@ def cut(args):
         if kind == "new":
             return inputs.setdefault((entry[2],), f"in_{len(inputs)}")
         if kind == "same":
+            sources.setdefault(tuple(entry[2]), (net, False))
             return inputs.setdefault(tuple(entry[2]), f"in_{len(inputs)}")
         if kind == "complement":
+            sources.setdefault(tuple(entry[2]), (net, True))
             return "~" + inputs.setdefault(tuple(entry[2]), f"in_{len(inputs)}")
         if kind == "alias":
             return emit(entry[2])
@@ -678,11 +681,45 @@ def cut(args):
         for net in done:
             handle.write(f"  wire {done_names[net]};\n")
         handle.write("\n".join(assigns) + "\nendmodule\n")
+    # CONFIRMATION
+    # Two more independent sets of leaf words keep, of the layout nets that carry each patch
+    # input, only those that still equal its net of the patched netlist. On the top one net of
+    # eleven that the first two sets took as the inverted reset differed on one pattern in 65,536,
+    # and the equivalence proof failed on the register that read it.
+    # A net that a register of both netlists drives is taken at that register's own pin, which
+    # is exact.
+    confirm = []
+    for _ in range(4):
+        words = {}
+        confirm.append((Signatures(patched, cells, words), Signatures(layout, cells, words)))
+    confirmed = {}
+    for key, port in inputs.items():
+        if key not in sources:
+            confirmed[port] = list(key)
+            continue
+        net, inverted = sources[key]
+        driver = new_sig.driver.get(new_sig.alias.get(net, net))
+        if driver is not None and cells[driver[0].master].sequential and driver[0].name in layout_flops:
+            same_pin = layout_flops[driver[0].name].pins.get(driver[1])
+            if same_pin in key:
+                confirmed[port] = [same_pin]
+                continue
+        kept = []
+        for candidate in key:
+            if all(layout_sig.value(candidate) == patched_sig.value(net) ^ (MASK if inverted else 0)
+                   for patched_sig, layout_sig in confirm):
+                kept.append(candidate)
+        if not kept:
+            raise EcoError(f"no layout net equals {net} of the patched netlist on every set of patterns")
+        if len(kept) < len(key):
+            print(f"  {port}: {len(key) - len(kept)} of {len(key)} layout nets for {net} dropped on more patterns")
+        confirmed[port] = kept
+
     cut_data = {
         "changed": changed,
         "new": new,
         "new_outputs": {net: list(value) for net, value in new_outputs.items()},
-        "inputs": {port: list(nets) for nets, port in inputs.items()},
+        "inputs": confirmed,
         "outputs": outputs,
         "old_d": {name: layout_flops[name].pins.get("D") for name in changed},
         "new_clock": {name: clock_root(patched, cells, new_sig.driver, patched_flops[name].pins.get("CLK")) for name in new},
@@ -937,6 +974,27 @@ def assign(args):
             owner = next((register for register in sorted(cut_data["outputs"]) if name in cone_gates[register]), "")
             report.append((entry[1], spare_master, entry[2], distance(entry[0], gate_anchor[name]), owner))
 
+    # PORT BUFFERS
+    # A patch input that is an input port without a driver in the layout takes a free spare buffer
+    # near the cones that read it, since no logic may meet a port without a buffer between.
+    buffer_master = next((master for master in args.spare_masters if master.startswith("BUF")), None)
+    port_buffer = {}
+    port_edits = []
+    for port, net in sorted(cut_data["inputs"].items()):
+        if net in cut_data["new_outputs"] or net not in layout.inputs or net in layout_driver:
+            continue
+        found = [(distance(entry[0], port_anchor[port]), entry) for entry in free[buffer_master]] if buffer_master else []
+        if not found:
+            raise EcoError(f"no free spare buffer is left for input port {net}")
+        reach_um, entry = min(found, key=lambda item: (item[0], item[1][1]))
+        free[buffer_master].remove(entry)
+        buffered = f"eco_{re.sub(r'[^A-Za-z0-9_]', '_', net)}_buffer"
+        port_buffer[net] = buffered
+        port_edits.append((entry[1], "A", ("net", net)))
+        port_edits.append((entry[1], "Y", ("net", buffered)))
+        changed_nets.add(f"spare_{entry[2]}_low")
+        report.append((entry[1], buffer_master, entry[2], reach_um, f"port {net}"))
+
     # Nets of the patch in the layout: its inputs, its outputs at the registers' D pins, and new
     # nets for what lies between.
     net_name = {}
@@ -951,12 +1009,12 @@ def assign(args):
             if target in cut_data["new_outputs"]:
                 register, pin = cut_data["new_outputs"][target]
                 return ("new_register", register, pin)
-            return ("net", target)
+            return ("net", port_buffer.get(target, target))
         if net not in net_name:
             net_name[net] = f"eco_net_{len(net_name)}"
         return ("net", net_name[net])
 
-    edits = []
+    edits = list(port_edits)
     register_of_output = {port: name for name, port in cut_data["outputs"].items()}
     for instance in mapped.instances.values():
         spare = chosen[instance.name]
