@@ -678,7 +678,7 @@ def cut(args):
             handle.write(f"  input {port};\n")
         for port in outputs.values():
             handle.write(f"  output {port};\n")
-        for net in done:
+        for net in sorted(done):
             handle.write(f"  wire {done_names[net]};\n")
         handle.write("\n".join(assigns) + "\nendmodule\n")
     # CONFIRMATION
