@@ -324,6 +324,24 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 7,284.9 (the same cells)
+   * - *ECO rehearsal on every clock of the top*
+     - dgm_pipe_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9 (the same cells)
+   * - *ECO rehearsal on every clock of the top*
+     - dgm_top_eco
+     - GDS, sign-off checks passing, run not ended
+     - +88.0 (flat)
+     - 0
+     - +8.8 (FF, flat)
+     - 0
+     - 0
+     - the base's cells
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
@@ -339,4 +357,6 @@ with the hold cells by class, from *Hold cells of release 1.3*. The views were
 then written as the sign-off reads gates with tied inputs and the reset
 synchronizers, and held to their stated margins with no tolerance, on the
 layouts of release 1.3 (*Timing views within their stated margins*, no stage
-laid out again).
+laid out again). The top's
+rehearsal with a new register on every clock is recorded in *ECO rehearsal on
+every clock of the top*.

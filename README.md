@@ -166,6 +166,11 @@ targets. The release notes (`doc/release.rst`) say what changed since release
 - A patch input that taps a long existing net makes the whole net routed
   again, so M5 and V4 changed in both rehearsals besides M1 to M4. M6 and above
   stayed as released.
+- Where an ECO reads an APB port past the hold cells of the base, the flow puts
+  spare buffers or XOR2 ahead of the register's D, as many as its `ECO_DELAY`
+  setting names. The top's rehearsal needs 4 and 6, set from a first flat
+  timing run, since the flow does not size them itself (run record *ECO
+  rehearsal on every clock of the top*).
 - SRAM timing, power and IR rest on typical-only SRAM models (estimates).
 - The kit has no LVS deck, so the netlist with supplies is compared with the
   sign-off's netlist, not extracted from the GDS.
