@@ -114,7 +114,7 @@ Results
    * - partition rehearsal
      - SIGNOFF PASS dgm_pipe_eco (30 passed), 14 spare gates and 3 flops within 10.7 um, ``make eco-equiv-pipe`` EQUIVALENT
    * - top sign-off
-     - 27 checks passed and none failed when this record was written (frozen, equiv, rtl, crossings, slack in both modes at SS, TT and FF, electrical, clocks, ir, drc, routing, gatesim, bench, coverage and lvs among them), with mutants, levels, goals, faults and record still running
+     - SIGNOFF FAIL dgm_top_eco: 30 passed, failed record (setup 98.7 ps against the 78.1 ps of the release 1.3 rehearsal's row, outside its 18.8 ps); frozen, equiv, rtl, crossings, slack in both modes at SS, TT and FF, electrical, clocks, ir, drc, lvs, gatesim, bench, coverage and mutants passed
 
 The worst crossing pair (``u_gearbox_out.fifo[2][65]`` to ``bb_digest[65]``,
 core to half) is the base's: the top with spare flops on every clock reads
@@ -130,10 +130,12 @@ the run does not list. These are not in ``make faults``.
 Not run or not met
 ------------------
 
-* The second top sign-off had not ended when this record was written, so its
-  verdict is open. The first was stopped after its equivalence failure.
-* The record rows of ``dgm_top_eco`` still hold the release 1.3 rehearsal,
-  whose base had every spare flop on the core branch.
+* The top's sign-off fails only its record check. The rows of ``dgm_top_eco``
+  in ``runs/signoff.csv`` hold the release 1.3 rehearsal, whose base had every
+  spare flop on the core branch, and the new base times 20.5 ps better. They
+  were not renewed, because the base itself is not final; they must be renewed
+  with ``--record`` on the base that is released. The first top sign-off was
+  stopped after its equivalence failure.
 * ``make eco-rehearsal`` was not run as one command. Its steps ran one by one
   with ``-o`` on the released stages' stamps, because the base layout was
   copied from another build.

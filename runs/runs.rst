@@ -335,7 +335,7 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 2,353.9 (the same cells)
    * - *ECO rehearsal on every clock of the top*
      - dgm_top_eco
-     - GDS, sign-off checks passing, run not ended
+     - GDS, SIGNOFF FAIL on record only, frozen
      - +88.0 (flat)
      - 0
      - +8.8 (FF, flat)
