@@ -113,7 +113,7 @@ $(1)/pdn/inputs.md5: $(1)/scan/scan.odb flow/pdn.tcl flow/$(2).cfg.tcl $(LAYOUT_
 $(1)/pdn/pdn.odb: $(1)/pdn/inputs.md5
 	$$(call layout,flow/pdn.tcl,$$(@D))
 
-$(1)/place/inputs.md5: $(1)/pdn/pdn.odb flow/place.tcl flow/spares.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
+$(1)/place/inputs.md5: $(1)/pdn/pdn.odb $(4) flow/place.tcl flow/spares.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
 	$$(call stamp,$$(SLOW_LIB_FILES) $$(DONT_USE_CELLS) $$(ADDITIONAL_LIBS))
 
 $(1)/place/place.odb: $(1)/place/inputs.md5
