@@ -28,13 +28,13 @@ dgm_pipe_eco,core_area_um2,4567.94
 dgm_pipe_eco,die_area_um2,4653.59
 dgm_pipe_eco,excepted_endpoints,0
 dgm_pipe_eco,exceptions,2
-dgm_pipe_eco,hold_slack_ns,0.009417
+dgm_pipe_eco,hold_slack_ns,0.009385
 dgm_pipe_eco,period_ns,0.941176
-dgm_pipe_eco,power_mw,18.9611
-dgm_pipe_eco,setup_slack_ns,0.097601
+dgm_pipe_eco,power_mw,18.9614
+dgm_pipe_eco,setup_slack_ns,0.097602
 dgm_pipe_eco,synth_cells,12924
 dgm_pipe_eco,timed_endpoints,13270
-dgm_pipe_eco,wire_length_um,94459.7
+dgm_pipe_eco,wire_length_um,94431.8
 dgm_top,bench_filter_per_kcycle,1000
 dgm_top,bench_link_latency_cycles,35
 dgm_top,bench_one_pipe_per_khalf,1000
@@ -60,16 +60,16 @@ dgm_top_eco,bench_one_pipe_per_khalf,1000
 dgm_top_eco,bench_ring_per_khalf,1000
 dgm_top_eco,bench_two_pipe_filter_per_kcycle,1000
 dgm_top_eco,bench_two_pipe_per_khalf,1000
-dgm_top_eco,cell_area_um2,7284.87
+dgm_top_eco,cell_area_um2,7227.92
 dgm_top_eco,core_area_um2,66438.1
 dgm_top_eco,die_area_um2,66438.1
 dgm_top_eco,excepted_endpoints,312
 dgm_top_eco,exceptions,12
-dgm_top_eco,hold_slack_ns,0.007672
+dgm_top_eco,hold_slack_ns,0.008704
 dgm_top_eco,max_delays_ns,10.9412
 dgm_top_eco,period_ns,0.941176
-dgm_top_eco,power_mw,279.163
-dgm_top_eco,setup_slack_ns,0.078127
-dgm_top_eco,synth_cells,33243
-dgm_top_eco,timed_endpoints,41128
-dgm_top_eco,wire_length_um,449147
+dgm_top_eco,power_mw,279.185
+dgm_top_eco,setup_slack_ns,0.098213
+dgm_top_eco,synth_cells,33173
+dgm_top_eco,timed_endpoints,41133
+dgm_top_eco,wire_length_um,448826
