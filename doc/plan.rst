@@ -1031,9 +1031,9 @@ the top's gates and the APB tree, with a 30 ps skew bound, from LVT buffers
   root mux, in the spare stage, so the tree builder takes each into that
   clock's leaf tree like a register (*Spare cells*), and ``make
   check-clocks-top`` counts them among the registers. On the development
-  layout of commit f5bcad3 the top's core insertion read 504.6 ps at the slow
-  corner, 4.6 ps over the target below and within the 595 ps limit, with
-  57.7 ps of core skew. The tree builder's result moves with the sink set: with
+  build of commit 0f6f79a the top's core insertion reads 506.2 ps at the slow
+  corner, 6.2 ps over the target below and within
+  the 595 ps limit, with 58.7 ps of core skew. The tree builder's result moves with the sink set: with
   the spare flops of release 1.3 the top's core tree had seven levels and
   483.7 ps, with these it has eight. A trial that kept the spare flops off the
   trees and hung each on its clock's nearest leaf buffer afterwards gave five
@@ -1252,10 +1252,10 @@ global placement (``spare_flop_reach`` in the top's settings):
   apb_clk), so the tree builder hangs it on that clock's leaf tree
   (*Clock tree*).
 
-On the development layout of commit f5bcad3, which release 1.4 builds again,
-``make check-spares-top`` reads the top's spares as below. Of the 144
-clusters, 34 hold two flops. The top has 1,440 spares, 2.90% of 49,676 placed
-cells, and every logic cell lies within 18.04 um of a whole cluster.
+On the development build of commit 0f6f79a, ``make check-spares-top`` reads
+the top's spares as below. Of the 144 clusters, 34
+hold two flops. The top has 1,440 spares, 2.90% of 49,669 placed cells, and
+every logic cell lies within 17.98 um of a whole cluster.
 
 .. list-table::
    :header-rows: 1
@@ -1274,18 +1274,18 @@ cells, and every logic cell lies within 18.04 um of a whole cluster.
    * - half_clk
      - 54
      - 2,835
-     - 16.04 um
+     - 16.09 um
      - 7.67 um
    * - quarter_clk
      - 15
      - 330
-     - 15.53 um
-     - 6.60 um
+     - 15.47 um
+     - 6.64 um
    * - apb_clk
      - 2
      - 71
      - 12.69 um
-     - 4.86 um
+     - 4.91 um
 
 ``checks/spares.py`` traces the clock pin of every register and free spare flop
 back through buffers to its root and fails when a register lies more than 20 um
