@@ -342,6 +342,42 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - the base's cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (development build, 0f6f79a)
+     - dgm_top
+     - GDS, SIGNOFF PASS, record written
+     - +98.2
+     - 0
+     - +8.7 (FF, func); +8.7 (FF, shift)
+     - 0
+     - 0
+     - 7,227.9 own cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal on the development build)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, frozen, record written
+     - +98.2
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - the base's cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (first release run, f5de2cf)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9 (63.8%)
+   * - *Forwarded ring clock and spare flops of release 1.4* (first release run, f5de2cf)
+     - dgm_top
+     - GDS, SIGNOFF FAIL (record, faults)
+     - +58.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,286.0 own cells
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
@@ -359,4 +395,6 @@ synchronizers, and held to their stated margins with no tolerance, on the
 layouts of release 1.3 (*Timing views within their stated margins*, no stage
 laid out again). The top's
 rehearsal with a new register on every clock is recorded in *ECO rehearsal on
-every clock of the top*.
+every clock of the top*, and the forwarded ring clock, the spare flops on
+every clock and the first release run of release 1.4 in *Forwarded ring clock
+and spare flops of release 1.4*.

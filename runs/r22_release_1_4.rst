@@ -1,0 +1,289 @@
+Forwarded ring clock and spare flops of release 1.4
+===================================================
+
+Release 1.4 changes two things at the top. ``ring_clk`` becomes a forwarded
+clock in shift mode too and loses its pad cells, and every clock of the top
+gets spare flops on its own tree, so that a metal-only fix finds a register on
+any clock. The RTL, the testbench, the locked limits and the partition's layout
+are those of release 1.3. The partition's views are now written as the
+sign-off times gates with tied inputs (*Timing views within their stated
+margins*), and the top's rehearsal has a new register on each clock (*ECO
+rehearsal on every clock of the top*).
+
+The figures below come from the development build of commit 0f6f79a, whose
+``make signoff SIGNOFF_FLAGS=--record`` renewed the record rows of both levels
+(both SIGNOFF PASS), from ``make report-hold-cells`` and the own checks on that
+build, and from ``make eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` on it. The
+1.3 figures are those of the release build of c2203db, and the shift-mode
+ring_clk figures of 1.3 were read on that build with the clocks check of this
+release. A first release run of commit f5de2cf did not reproduce the
+development build's top and did not sign off (*First release run* below), so
+release 1.4 is not made yet.
+
+The forwarded ring clock
+------------------------
+
+In release 1.3 the shift constraints read ``ring_clk`` as a data output against
+the scan clock's mean, and the top's clock-tree stage added BUFx2 pad cells
+behind the ring gate until that check kept its hold margin. Eighteen pads put
+ring_clk at its pin 631.1 ps from the core pin at SS, about 215 ps after the
+ring registers' clock, and the 259 ring outputs, timed against ring_clk at the
+pin with a minimum of 0 ns, took 641 hold cells.
+
+``ring_clk`` clocks the host DMA's ring port in both modes and no tester pin
+reads it. The shift constraints now define it as a clock generated from the
+scan clock through the ring gate, as the functional constraints do from the
+quarter clock, and the pad loop is gone from the clock-tree stage. Between the
+gate and the pin stands the port buffer alone::
+
+    u_clock_reset.u_ring_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+    output12035/Y (BUFx2_ASAP7_75t_L)
+    ring_clk (out)
+
+The pin now comes 228 to 239 ps ahead of the ring registers' clock at SS, so
+the ring outputs need no delay cell. The credits need delay instead, and the
+two timers read them differently. The layout tool's timer starts a credit at
+ring_clk's full latency from the core pin. The sign-off's timer starts it at
+ring_clk's latency from the ring gate, leaving out the tree ahead of the gate
+(the launch read 41.3 ps at SS against 240.2 ps), also with the pin named as
+the reference. A first layout repaired to the layout tool's reading failed the
+sign-off's hold on all four credits (-119.2 ps at SS, -91.5 ps at FF). Before
+each hold repair the top's flow now lowers the credits' minimum input delay by
+the ring gate's earliest clock arrival (124.9 to 137.1 ps), so that the repair
+pads them to the sign-off's reading. The fast corner binds, and the credits
+keep 150 ps and more of hold at the pin on the layout tool's reading.
+
+The sign-off wants a budget entry for every port it times in shift mode, and
+the lock admits a budget against a pin only in the locked limits, whose ring
+entry is for functional mode. A shift entry against the pin failed the lock. In
+shift mode the ring data and credits are therefore timed against the scan
+clock's mean like every other data port, with the 0 and 2.0 ns budgets they
+had, and ring_clk carries no budget.
+
+Spare flops on every clock
+--------------------------
+
+The spare stage now gives each clock of the top flops at the grid points
+nearest its registers, 3 um inside the 20 um reach, and a cluster with a
+second flop gives up a NAND2x1, so the top keeps 1,440 spares (plan, *Spare
+cells*). The top's spare check traces every register's and spare flop's clock
+to its root and judges the reach per clock. With the spare flops as sinks, the
+top's core tree came out with eight levels instead of seven, and its insertion
+rose to 506.2 ps at SS, over the plan's 500 ps target. A trial that took the
+spare flops off the trees for the tree builder and hung each on its clock's
+nearest leaf buffer afterwards gave a tree of five levels with 90.1 ps of core
+skew and 50.4 ps of setup, so it was not kept.
+
+The shift mode of the clocks check
+----------------------------------
+
+The top's clocks check now also runs in shift mode, where it judges ring_clk at
+its pin. The scan clock's spread over the top's registers is reported there and
+not judged: it is 90.6 ps at SS (72.0 ps in release 1.3), because the APB tree
+is padded to the core tree's mean on placement estimates and ends about 30 ps
+after it on the routed layout. The hold this costs on the scan hops between
+APB and core registers is repaired and signed off.
+
+Release 1.3 against the development build of 0f6f79a
+----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.3
+     - development build of 0f6f79a
+   * - ring_clk at its pin from the core pin, func, SS and FF
+     - 631.1 and 356.5 ps (18 pad cells)
+     - 270.4 and 158.7 ps (port buffer only)
+   * - ring_clk at its pin from the scan pin, shift, SS and FF
+     - 658.9 and 371.4 ps
+     - 298.2 and 173.5 ps
+   * - ring outputs, func, flat: setup SS, FF; hold SS, FF
+     - 1714.5, 1826.3; 10.3, 11.4 ps
+     - 1475.7, 1690.3; 293.4, 165.0 ps
+   * - ring credits, func, flat: setup SS, FF; hold SS, FF
+     - 1767.2, 1960.5; 232.2, 109.9 ps
+     - 1541.1, 1864.8; 293.9, 150.7 ps
+   * - top hold cells (area)
+     - 1,641 (121.8 um2)
+     - 997 (73.0 um2)
+   * - ring outputs / credits classes
+     - 641 / 0
+     - 0 / 36
+   * - scan, SRAM, APB, other, reset
+     - 410, 186, 114, 85, 94
+     - 408, 193, 151, 128, 31
+   * - half to quarter, core to half, half to core, partition outputs
+     - 96, 14, 1, 0
+     - 14, 17, 17, 2
+   * - partition hold cells, block
+     - 483 (40.9 um2), 5,505
+     - 483 (40.9 um2), 4,861
+   * - top spares, share, whole-cluster reach
+     - 1,440, 2.86%, 18.01 um
+     - 1,440, 2.90%, 17.98 um
+   * - top spare flops core, half, quarter, APB
+     - 144, 0, 0, 0
+     - 107, 54, 15, 2
+   * - reach to a spare flop of the same clock, core, half, quarter, APB
+     - 16.47 um, none, none, none
+     - 16.47, 16.09, 15.47, 12.69 um
+   * - insertion at SS: top core, partition flops, half, quarter, APB
+     - 483.7, 472.2, 482.2, 479.7, 511.1 ps
+     - 506.2, 465.0, 523.8, 509.6, 538.4 ps
+   * - skew at SS: top core, half, quarter, APB; partition core, half
+     - 45.0, 34.1, 10.3, 1.1; 13.5, 6.3 ps
+     - 58.7, 46.4, 11.7, 1.5; 13.4, 6.3 ps
+   * - core skew across the hierarchy, SS and FF
+     - 45.0 and 34.5 ps
+     - 58.7 and 39.9 ps
+   * - crossing skew, 49,361 pairs, SS and FF
+     - 25.6 and 15.1 ps
+     - 43.9 and 22.5 ps
+   * - port-register skew (sign-off), partition and top
+     - 10.1 and 34.8 ps
+     - 10.1 and 38.2 ps
+   * - partition, setup SS, FF; hold SS, FF
+     - 97.6, 171.1; 30.0, 9.4 ps
+     - 97.6, 171.1; 30.0, 9.4 ps
+   * - top func, setup SS, FF; hold SS, FF
+     - 78.1, 251.6; 17.1, 7.7 ps
+     - 98.2, 250.3; 21.5, 8.7 ps
+   * - top shift, setup SS; hold SS, FF
+     - 2.49 ns; 19.8, 7.7 ps
+     - 4.36 ns; 21.5, 8.7 ps
+   * - flat func, setup SS; hold SS, FF
+     - 73.4; 10.3, 10.1 ps
+     - 88.0; 16.4, 10.1 ps
+   * - flat shift, hold SS, FF
+     - 19.7, 10.1 ps
+     - 16.4, 10.1 ps
+   * - block power (workload, TT): SRAM, other logic, hold cells
+     - 279.2 mW: 211.6, 67.5, 0.13
+     - 279.2 mW: 211.6, 67.5, 0.11
+   * - placed cells: partition, top, chip (with taps)
+     - 14,934, 50,492, 169,964 (183,267)
+     - 14,934, 49,813, 169,285 (182,588)
+
+The flat shift hold at SS is the one slack below release 1.3. Its worst end is
+now a half-to-quarter path into the ring data registers
+(``u_batch_builder.u_reader.beat_second[0][64]`` to
+``u_ring_port.ring_data[192]``), the same in both modes, where the top's half
+tree ends at 523.8 ps against the quarter tree's 497.9 to 509.6 ps. The repair
+leaves it at its margin at FF (10.1 ps) and it reads 16.4 ps at SS. In release
+1.3 the worst shift end at SS was a scan hop at 19.7 ps. The top's setup at FF
+fell 1.3 ps and stays above 250 ps. The top's SLVT share rose from 1.92% to
+3.10% (limit 25%).
+
+What the targets read on the development build
+----------------------------------------------
+
+* No pad cell stands between the ring gate and its pin, and no hold cell on a
+  clock path: met.
+* Ring-output hold class at most 100 cells: 0 on the outputs, 36 on the
+  credits.
+* Top hold cells at most 1,100: 997, which ``make signoff`` now checks.
+* Every register of each top clock within 20 um of a free spare flop on that
+  clock: met, 16.47 um at worst.
+* The plan's tree targets are missed at the top by the new tree: core insertion
+  506.2 ps against 500 ps (limit 595 ps) and crossing skew 43.9 ps against
+  40 ps (limit 80 ps). The trial above, the one other tree tried, was worse.
+
+ECO rehearsal on the development build
+--------------------------------------
+
+``make eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` on the development build
+(7 threads on cores 8 to 14) passed every step. ``dgm_pipe_eco`` and
+``dgm_top_eco`` gave SIGNOFF PASS with ``frozen`` (29 and 30 checks passed,
+the record rows written), and the rehearsed partition's equivalence proof
+passed. The top's change took 49 spare gates and 4 spare flops, the farthest
+39.08 um from its anchor, and the partition's 14 gates and 3 flops within
+10.74 um. Each new register of the top sits on a spare flop of its own clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - register
+     - clock
+     - arrival at SS
+     - crossing pairs, worst skew
+   * - ``u_apb_regs.access_fault``
+     - core_clk
+     - 479.0 ps
+     - none
+   * - ``u_apb_regs.hold_refused``
+     - apb_clk
+     - 537.6 ps
+     - none
+   * - ``u_batch_builder.input_blocked``
+     - half_clk
+     - 510.0 ps
+     - 2, 34.2 ps
+   * - ``u_ring_port.credit_wait``
+     - quarter_clk
+     - 508.3 ps
+     - 11, 32.5 ps
+
+The clocks check of the rehearsed top read every insertion and skew of the
+base (core 506.2 ps, skew 58.7, 46.4, 11.6 and 1.3 ps) with the used spare
+flops counted, and the crossings check 43.9 and 22.5 ps over 49,374 pairs. Its
+flat timing read setup +88.0 ps at SS and hold +12.7 ps at SS and +8.8 ps at
+FF in both modes, and its sign-off +98.2 ps setup, +8.7 ps hold and 38.3 ps of
+port-register skew. Only M1 to M5 and V1 to V4 differ from the base GDS at
+both levels. The rehearsal's bench run failed on the released RTL (242
+errors) and passed on the patched one.
+
+First release run
+-----------------
+
+``make release`` from a fresh clone of f5de2cf beside the main checkout, with
+build/ a link to a new empty folder, on 8 threads pinned to cores 0 to 7, ran
+its sign-off stage in 45 minutes (partition 7.5 min, top 24.9 min) and was
+stopped by hand in the last own check, since the sign-off of the top had
+failed. The partition gave SIGNOFF PASS with the release bars, its record rows
+included, and its layout equals the development build's. The top gave SIGNOFF
+FAIL on two checks:
+
+::
+
+    FAIL  record       20 of 21 items passed
+            fail setup_slack_ns: 0.058713, recorded as 0.098213 (within 0.0188)
+    ERROR faults       6 of 8 items passed
+            error spare_clock: the command fails without the fault
+            error partition_clock: the command fails without the fault
+
+and three own checks failed on its layout::
+
+    FAIL clocks dgm_top func fast: 1 of 42 figures missed (pipe input registers after the top's core mean)
+    FAIL dgm_top spares: 1 registers of clock half lie more than 20.0 um from a free spare flop on it
+    FAIL hold cells on the nets into 2056 pins that the partitions repair: 43, such as u_pipe2/pipe_data[107]
+
+The cause is a stamp. The top's placement stage times the partitions by their
+slow view, but its stamp did not take the views' content. The development
+build was placed before the views were written as the sign-off times gates
+with tied inputs, and only its clock-tree stage and later ran with the new
+views. The fresh clone placed with the new views, and the whole top came out
+otherwise: 109, 51, 13 and 2 spare flops, a core tree of six levels (464.6 ps
+at SS), the partitions' pipe input registers 17.0 ps after the top's core mean
+at FF (limit 15 ps), so the top repaired 43 of their nets, one crossbar
+register (``u_crossbar.xbar_digest1[67]``) legalized into a channel 31.70 um
+from the nearest half spare flop, and setup +58.7 ps and hold +3.9 ps in its
+sign-off. The faults check failed because its clean runs of those two own
+checks failed. The placement stage now restamps on the partition's views
+(commit d751162). The development build no longer stands for what the
+committed flow builds, and its record rows must be renewed once a layout of
+the committed flow passes.
+
+Open after this run:
+
+* The committed flow's top misses the pipe input registers' 15 ps window at FF
+  and puts hold cells on 43 pipe inputs, and one half register lands beyond
+  the spare reach. The spare flops chosen from the placed registers leave no
+  room for a register that legalization moves into a channel, and nothing
+  aligns the top's core tree with the partitions' beyond the trunk's fixed
+  branch point. Both need a fix before release 1.4 can be made.
+* Release 1.4, its rehearsal on the release build and the hand-off checks on
+  the new views have not been run to the end.
