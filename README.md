@@ -35,6 +35,20 @@ causes: the block's hold cells fell from 24,449 to 5,505 (run record *Hold
 cells of release 1.3*). The RTL (frozen at commit b7622b8)
 and the outlines are those of release 1.2, and the pending list is empty.
 
+**Release 1.4 is in progress and not made.** Main now forwards `ring_clk` as a
+clock in both modes with no pad cell behind the ring gate, puts spare flops on
+every clock of the top, writes the timing views within their stated margins
+with a wrapper check that has no tolerance, and rehearses an ECO with a new
+register on each of the top's four clocks. On the development build of commit
+0f6f79a both levels gave SIGNOFF PASS with record rows written, every own
+check passed, the top held 997 hold cells (none on the ring outputs), and the
+rehearsal passed on both levels with `frozen` (run record *Forwarded ring
+clock and spare flops of release 1.4*). The first release run, on f5de2cf,
+placed the top with the new partition views, which the development build had
+not, and its top failed the sign-off's record and three own checks; the
+placement stage now restamps on the views (see *Open items*). The table below
+gives release 1.3 until release 1.4 is made.
+
 ## Targets and results
 
 Figures come from the `make release` run on commit c2203db and the
@@ -127,6 +141,30 @@ targets. The release notes (`doc/release.rst`) say what changed since release
 
 ## Open items
 
+- Release 1.4 is not made. The committed flow's top (the first release run on
+  f5de2cf) puts the partitions' pipe input registers 17.0 ps after the top's
+  core mean at FF (15 ps allowed) and hold cells on 43 pipe inputs, leaves one
+  crossbar register in a channel 31.70 um from a half spare flop, reads
+  setup +58.7 ps and hold +3.9 ps in its sign-off, and its setup no longer
+  matches the record rows of the development build. The spare flops are
+  chosen from the registers' places before legalization moves channel
+  registers, and nothing aligns the top's core tree with the partitions'
+  beyond the trunk's fixed branch point, so the result moves with the tree
+  that the spare sinks give (run record *Forwarded ring clock and spare flops
+  of release 1.4*).
+- On the development build of 0f6f79a the top's core insertion reads 506.2 ps
+  at SS against the plan's 500 ps target (limit 595 ps) and its crossing skew
+  43.9 ps against 40 ps (limit 80 ps).
+- apb_clk has two spare flops in the top and quarter_clk fifteen, so a fix
+  that needs more new registers on one of them than stand within 40 um of its
+  change cannot be made on metal (design review case K1).
+- In shift mode the ring data and credits are timed against the scan clock's
+  mean, not against ring_clk at its pin: the lock admits a budget against a
+  pin only in the locked limits, whose ring entry is for functional mode.
+- The sign-off's timer starts the ring credits at ring_clk's latency from the
+  ring gate and leaves out the tree ahead of it, so the top's flow pads the
+  four credits to that reading (36 cells on the development build).
+
 - The top's IR share needs the chip's M8 straps at least every 10.8 um. At
   21.6 um it drops 2.69% VDD and 2.78% VSS, on the batch SRAM column at the east edge under
   one M7 pair (run record *M7 straps over the batch SRAM column*, design review
@@ -146,13 +184,14 @@ targets. The release notes (`doc/release.rst`) say what changed since release
   and the top's own gates branch off after the first repeater (the plan's
   *Clock tree*). The spare flops in the port strip and the channels put the
   top's core insertion at 483.7 ps, against 455.7 ps in release 1.1.
-- Hold repair still takes 1,641 cells at the top and 483 in each partition. The
+- In release 1.3, hold repair takes 1,641 cells at the top and 483 in each partition. The
   largest classes and their causes (run record *Hold cells of release 1.3*):
   641 on the ring outputs, because `ring_clk`, read as data in shift mode,
   carries 18 pad cells and reaches its pin about 215 ps after the ring data
   registers' clock; 410 at the top and 168 in each partition on scan inputs and
   chain hops between leaves; 276 in each partition on the pipe inputs, the one
-  repair of those paths for the whole chip.
+  repair of those paths for the whole chip. Main removes the pad cells and the
+  ring-output class (see above).
 - Hold reads lower than in release 1.2 at the top at FF (+7.7 against
   +9.0 ps) and in flat timing at SS (+10.3 against +18.2 ps). The repair now
   stops at its 10 ps margin on the place-and-route tool's own extraction,
