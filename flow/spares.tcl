@@ -142,10 +142,13 @@ foreach point $points {
 # name to yield, so that every cluster keeps its size. A point that no clock takes gets its flop
 # on the clock with the most registers within reach, or else on the clock with the most
 # registers. Registers in the crowded channels can move several microns after this stage, and
-# such a flop gives them a second spare of their clock within reach.
+# such a flop gives them a second spare of their clock within reach. Global placement leaves some
+# registers on a partition or its halo, from where legalization moves them into the rows of the
+# nearest channel, so they are counted at the nearest free place.
 if {[info exists spare_flop_reach]} {
   set reach [expr {round($spare_flop_reach * $units)}]
   array unset registers
+  set moved 0
   for {set clock 0} {$clock < [llength $clock_nets]} {incr clock} {
     set registers($clock) {}
   }
@@ -159,8 +162,20 @@ if {[info exists spare_flop_reach]} {
       continue
     }
     set box [$inst getBBox]
-    lappend registers($index) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set position [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach keepout $keepouts {
+      if {[inside {*}$position $keepout]} {
+        set legal [nearest_free {*}$position]
+        if {$legal ne ""} {
+          set position $legal
+          incr moved
+        }
+        break
+      }
+    }
+    lappend registers($index) $position
   }
+  puts "spare flops: $moved registers on a macro or its halo counted at the nearest free place"
   set by_size {}
   for {set clock 0} {$clock < [llength $clock_nets]} {incr clock} {
     lappend by_size [list $clock [llength $registers($clock)]]
