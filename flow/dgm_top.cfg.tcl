@@ -103,6 +103,11 @@ set sram_clock_offset 1.0
 # clock comes about 20 ps ahead of its registers, and the SRAM inputs have over 500 ps of setup.
 set sram_clock_lift 1
 set clock_pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# At the fast corner the top's core mean, counted at the middle of its early and late arrivals,
+# stands at most this far before the latest partition register that the partition's view gives.
+# The partitions' pipe input registers then come about 15 ps earlier against the top's late mean
+# than that register does, within the 15 ps that the hold budget between the levels allows.
+set top_core_lead 15
 
 # TIMING REPAIR
 set setup_margin 10

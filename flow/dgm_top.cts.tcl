@@ -533,6 +533,97 @@ proc location_of {inst} {
   list [expr {$x * $to_um}] [expr {$y * $to_um + 1.0}]
 }
 
+# THE TOP'S CORE TREE AGAINST THE PARTITIONS'
+# The partitions' pipe input registers take the top's data with the hold budget between the
+# levels, which holds while they come no more than 15 ps after the mean arrival of the top's own
+# core registers. A partition's registers are reached through its clock pin and its own tree,
+# which its view gives as a latency from the pin (max_clock_tree_path, read at the pin's slew).
+# Where the top's tree comes out shorter, its branch is delayed, a pad cell at a time ahead of its
+# buffer, until its mean arrival at the fast corner, where this budget binds, stands no more than
+# the settings' lead before the latest partition register so read.
+proc view_tree_path {lib pin_name kind slew} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set at [string first "pin(\"$pin_name\")" $text]
+  if {$at < 0} {
+    error "view $lib has no pin $pin_name"
+  }
+  set at [string first "timing_type : $kind;" $text $at]
+  if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+    error "view $lib has no $kind table on $pin_name"
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+  if {![regexp $pattern $text -> index]} {
+    error "view $lib has no template $template"
+  }
+  set xs [split $index ,]
+  set ys [split $values ,]
+  set i 0
+  while {$i < [llength $xs] - 2 && $slew > [lindex $xs $i+1]} {
+    incr i
+  }
+  lassign [lrange $xs $i $i+1] x0 x1
+  lassign [lrange $ys $i $i+1] y0 y1
+  expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}
+}
+
+proc late_clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no rising $clock arrival at [get_full_name $pin] in scene $scene"
+  }
+  return $late
+}
+
+proc partition_core_gap {} {
+  global top_core_lead
+  set view [lsearch -inline $::env(FAST_ADDITIONAL_LIBS) *dgm_pipe_fast.lib]
+  if {$view eq ""} {
+    error "no fast view of the partition among the fast libraries"
+  }
+  set latest ""
+  foreach pin [get_pins u_pipe*/core_clk] {
+    set arrival [expr {[late_clock_arrival $pin core_clk fast] + \
+      [view_tree_path $view core_clk max_clock_tree_path [get_property $pin slew_max_rise]]}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  expr {$latest - $top_core_lead - [mean_clock_arrival core_clk fast]}
+}
+
+set top_branch_pin [get_pins clktrunk_eighth_top/A]
+set top_branch_place [list -load_pins $top_branch_pin -location [location_of [$block findInst clktrunk_eighth_top]]]
+set gap [partition_core_gap]
+puts "top's core mean at the fast corner [format %.1f $gap] ps early against the partitions"
+set pads 0
+while {$gap > 0} {
+  set best_cell ""
+  set best_gap $gap
+  foreach cell $clock_pad_buffers {
+    set pad [insert_buffer {*}$top_branch_place -buffer_cell $cell -buffer_name clkpad_core -net_name clkpad_core_net]
+    estimate_parasitics -placement
+    set trial_gap [partition_core_gap]
+    remove_buffers $pad
+    if {abs($trial_gap) < abs($best_gap)} {
+      set best_cell $cell
+      set best_gap $trial_gap
+    }
+  }
+  if {$best_cell eq ""} {
+    break
+  }
+  insert_buffer {*}$top_branch_place -buffer_cell $best_cell -buffer_name clkpad_core -net_name clkpad_core_net
+  detailed_placement
+  estimate_parasitics -placement
+  set gap [partition_core_gap]
+  incr pads
+}
+puts "top's core mean at the fast corner [format %.1f $gap] ps early against the partitions after $pads pads"
+
 set target [mean_clock_arrival core_clk slow]
 foreach {clock gate_name} {half_clk u_clock_reset.u_half_top_gate.u_icg quarter_clk u_clock_reset.u_quarter_top_gate.u_icg} {
   set gate [$block findInst $gate_name]
