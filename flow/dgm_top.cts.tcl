@@ -643,9 +643,9 @@ load_tree_timing
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Setup only. Hold waits for the global routes: repaired here on placement estimates, it left
+# 245 of the top's 1,133 hold cells on paths that met the margin without them once routed.
 repair_timing -setup -setup_margin $setup_margin
-ring_credit_reference
-hold_repair
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
