@@ -955,15 +955,29 @@ def assign(args):
     by_master = collections.defaultdict(list)
     for instance in mapped.instances.values():
         by_master[instance.master].append(instance.name)
+    # Likewise a NAND2 or NOR2 that would reach beyond REACH_UM may take a spare AOI22 or OAI22
+    # left over with its B pair on the nets of its A pair: !(A.B + A.B) is a NAND2 and
+    # !((A + B).(A + B)) a NOR2. These two go after the other masters, so that they take only
+    # what the patch's own AOI22 and OAI22 leave.
     inverter_stand_ins = [master for master in args.spare_masters if re.match(r"(NAND2|NOR2)x", master)]
+    pair_stand_ins = {"NAND2": "AOI22", "NOR2": "OAI22"}
     substitute = {}
-    for master, names in sorted(by_master.items(), key=lambda item: (item[0].startswith("INV"), item[0])):
+
+    def order(item):
+        master = item[0]
+        return (master.startswith("INV"), bool(re.match(r"(NAND2|NOR2)x", master)), master)
+    for master, names in sorted(by_master.items(), key=order):
         spares = list(free[master])
         if len(spares) < len(names):
             raise EcoError(f"no free spare {master} is left")
         radius, matched = smallest_match(names, spares)
         if master.startswith("INV") and radius > REACH_UM:
             spares += [entry for other in inverter_stand_ins for entry in free[other]]
+            radius, matched = smallest_match(names, spares)
+        pair = re.match(r"(NAND2|NOR2)x", master)
+        if pair and radius > REACH_UM:
+            spares += [entry for other in args.spare_masters if other.startswith(pair_stand_ins[pair.group(1)] + "x")
+                       for entry in free[other]]
             radius, matched = smallest_match(names, spares)
         for name, entry in sorted(matched.items()):
             spare_master = next(other for other in free if entry in free[other])
@@ -1026,9 +1040,14 @@ def assign(args):
             if net in register_of_output:
                 register = register_of_output[net]
                 net_name[net] = f"eco_{re.sub(r'[^A-Za-z0-9_]', '_', register)}_d"
-            edits.append((spare, pin, layout_net(net)))
-            if instance.name in substitute and pin == "A":
-                edits.append((spare, "B", layout_net(net)))
+            pins = [pin]
+            if instance.name in substitute:
+                if instance.master.startswith("INV") and pin == "A":
+                    pins = ["A", "B"]
+                elif not instance.master.startswith("INV") and pin in ("A", "B"):
+                    pins = [f"A{'1' if pin == 'A' else '2'}", f"B{'1' if pin == 'A' else '2'}"]
+            for spare_pin in pins:
+                edits.append((spare, spare_pin, layout_net(net)))
     # HOLD DELAY
     # A register named with --delay takes its D through that many free spare cells in series, the
     # nearest to its flop: buffers, and XOR2 whose B input stays on the tie net. They stand in for
