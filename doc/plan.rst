@@ -953,9 +953,12 @@ Hold repair
 * The repair pads no end that already meets the margin. In release 1.2 the
   repair on the top's global routes added 2,629 cells, and 2,064 of them were
   on paths that met the margin without them.
-* Hold is repaired after the tree on placement wires, on global routes, and
-  again on the extracted routed layout, whose clock arrivals and short wires
-  differ from the global routes' by up to 19 ps. The last repair takes plain
+* The partition repairs hold after its tree on placement wires. At the top,
+  hold waits for the global routes, because on placement wires the repair
+  after the tree left 245 of the top's 1,133 hold cells on paths that met the
+  margin without them once the layout was routed. Both levels repair on
+  global routes, and again on the extracted routed layout, whose clock
+  arrivals and short wires differ from the global routes' by up to 19 ps. The last repair takes plain
   buffers only and runs no design repair, which at the top resized the clock
   trunk's buffers.
 * No hold fix sits on a clock path. The forwarded ring_clk is a clock in
@@ -1011,6 +1014,17 @@ the top's gates and the APB tree, with a 30 ps skew bound, from LVT buffers
   APB root after its mux, until the mean arrival of each clock at the slow
   corner meets the core clock's. Both roots carry the scan clock in shift mode,
   where the chains join APB and core registers.
+* The top's core tree comes out of the tree builder with six to eight levels,
+  as its sink set moves, while the partitions' trees stay as their views give
+  them. The partitions' pipe input registers must come no later than 15 ps
+  after the top's core mean (targets below). So before the divided branches
+  are padded, the top's branch gets pad cells ahead of its buffer, until the
+  top's core mean at the fast corner, where that budget binds, stands at most
+  15 ps before the latest partition register. That register is read as the
+  partition clock pin's arrival plus the view's clock tree latency
+  (``max_clock_tree_path``) at the pin's slew. The first release run of 1.4
+  had a six-level tree, no such pad, and the pipe input registers 17.0 ps after
+  the mean at the fast corner.
 * ``ring_clk`` is a forwarded clock in both modes: the quarter edges of the
   core clock in functional mode and the scan clock in shift mode, each through
   the ring gate, since ring_clk clocks the host DMA's ring port in both and no
@@ -1248,6 +1262,11 @@ global placement (``spare_flop_reach`` in the top's settings):
   registers within 17 um, or else on core_clk. Registers in the channels can
   move several microns after this stage, and such a flop gives them a second
   spare within reach.
+* Global placement leaves some registers on a partition or on its halo, and
+  legalization then moves them into the rows of the nearest channel. Such a
+  register counts at the nearest free place instead. In the first release run
+  of 1.4, which lacked this rule, one crossbar register ended 31.70 um from a
+  half spare flop. On the next layout the rule moved 11 registers.
 * Each flop's clock pin joins the output of its gate (the APB root mux for
   apb_clk), so the tree builder hangs it on that clock's leaf tree
   (*Clock tree*).
@@ -1334,8 +1353,11 @@ stage under ``build/eco/LEVEL``:
    takes the mean point of the registers whose cones hold it. Each new
    register takes the nearest free spare flop whose clock comes from the same
    port or gate, and the patch cells of each master take their spares by a
-   matching that keeps the farthest one as near its point as can be. The
-   spare flop takes the register's name, so that the equivalence check pairs
+   matching that keeps the farthest one as near its point as can be. An
+   inverter that would lie beyond 40 um may take a left-over NAND2 or NOR2
+   with both inputs on its net, and a NAND2 or NOR2 a left-over AOI22 or
+   OAI22 with its B pair on the nets of its A pair, after the patch's own
+   AOI22 and OAI22 have taken theirs. The spare flop takes the register's name, so that the equivalence check pairs
    the two. Of the nets that carry a patch input, the one driven nearest to
    the point of the cones that read it is taken. No cell is added, moved or
    removed, and the old cone of a changed register stays in place. The stage
