@@ -93,7 +93,10 @@ set tap_height 1.35
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 30
+# The plan holds the launch-to-capture skew between ratios to 40 ps, which two trees meet only
+# with each tree's registers within about 20 ps. Bound at 30 ps, the core and half trees spread
+# their registers over 36 ps each at SS and the crossings read 57.6 ps; at 20 ps, 39.5 ps.
+set clock_max_skew 20
 # The trunk runs 2 um east of the partitions, with two repeaters between the root mux and its
 # middle.
 set trunk_offset 2.0
