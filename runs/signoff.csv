@@ -41,35 +41,35 @@ dgm_top,bench_one_pipe_per_khalf,1000
 dgm_top,bench_ring_per_khalf,1000
 dgm_top,bench_two_pipe_filter_per_kcycle,1000
 dgm_top,bench_two_pipe_per_khalf,1000
-dgm_top,cell_area_um2,7290.47
+dgm_top,cell_area_um2,7284.3
 dgm_top,core_area_um2,66438.1
 dgm_top,die_area_um2,66438.1
 dgm_top,excepted_endpoints,310
 dgm_top,exceptions,12
-dgm_top,hold_slack_ns,0.0082
+dgm_top,hold_slack_ns,0.00796
 dgm_top,max_delays_ns,10.9412
 dgm_top,period_ns,0.941176
-dgm_top,power_mw,279.276
-dgm_top,setup_slack_ns,0.076706
+dgm_top,power_mw,279.236
+dgm_top,setup_slack_ns,0.074907
 dgm_top,synth_cells,33297
 dgm_top,timed_endpoints,41125
-dgm_top,wire_length_um,447009
+dgm_top,wire_length_um,446452
 dgm_top_eco,bench_filter_per_kcycle,1000
 dgm_top_eco,bench_link_latency_cycles,35
 dgm_top_eco,bench_one_pipe_per_khalf,1000
 dgm_top_eco,bench_ring_per_khalf,1000
 dgm_top_eco,bench_two_pipe_filter_per_kcycle,1000
 dgm_top_eco,bench_two_pipe_per_khalf,1000
-dgm_top_eco,cell_area_um2,7290.47
+dgm_top_eco,cell_area_um2,7284.3
 dgm_top_eco,core_area_um2,66438.1
 dgm_top_eco,die_area_um2,66438.1
 dgm_top_eco,excepted_endpoints,312
 dgm_top_eco,exceptions,12
-dgm_top_eco,hold_slack_ns,0.002084
+dgm_top_eco,hold_slack_ns,0.00796
 dgm_top_eco,max_delays_ns,10.9412
 dgm_top_eco,period_ns,0.941176
-dgm_top_eco,power_mw,279.273
-dgm_top_eco,setup_slack_ns,0.076706
+dgm_top_eco,power_mw,279.233
+dgm_top_eco,setup_slack_ns,0.074907
 dgm_top_eco,synth_cells,33173
 dgm_top_eco,timed_endpoints,41133
-dgm_top_eco,wire_length_um,448845
+dgm_top_eco,wire_length_um,448255
