@@ -418,7 +418,7 @@ figures of the runs named.
      - fix or reason for none
      - test or run
    * - K1
-     - apb_clk has two spare flops in the whole top and quarter_clk fifteen. A
+     - apb_clk has two spare flops in the whole top and quarter_clk fifteen (thirteen in the release 1.4 run). A
        fix that needs three new APB registers, such as a two-flop
        synchronizer and the flag it sets, finds no third APB flop, and the plan
        did not say what the ECO stage then does.

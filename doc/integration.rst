@@ -206,8 +206,8 @@ own trunk and trees add the insertion delays below, and port budgets count
 from the mean clock arrival at the port registers, not from the pin. The chip
 therefore balances the pipes' and the APB master's port flops against the
 timing views, whose arcs are taken from the routed layout with its clock
-trees. Figures at the slow corner, from ``make check-clocks-top`` on the
-development build of commit 0f6f79a (run record *Forwarded ring clock and spare flops of release 1.4*):
+trees. Figures at the slow corner, from ``make check-clocks-top`` in
+the release 1.4 run (``make release`` on commit 0b2a214, run record *Forwarded ring clock and spare flops of release 1.4*):
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +217,13 @@ development build of commit 0f6f79a (run record *Forwarded ring clock and spare 
      - measured
      - limit
    * - core_clk insertion, top registers and partition registers
-     - 506.2 and 465.0 ps
+     - 497.4 and 464.2 ps
      - 595 ps
    * - half_clk and quarter_clk insertion
-     - 523.8 and 509.6 ps
+     - 516.1 and 493.3 ps
      - 714 ps
    * - ring_clk at its pin
-     - 270.4 ps
+     - 271.8 ps
      - 714 ps
 
 ring_clk
@@ -248,17 +248,16 @@ shift mode they are timed against scan_clk like every other data port.
      - fast corner
    * - functional mode
      - core_clk pin
-     - 270.4 ps
-     - 158.7 ps
+     - 271.8 ps
+     - 159.3 ps
    * - shift mode
      - scan_clk pin
-     - 298.2 ps
-     - 173.5 ps
+     - 299.4 ps
+     - 174.1 ps
 
-The figures come from ``make check-clocks-top`` on the development build of
-commit 0f6f79a. In functional mode the pin comes 228 to
-239 ps ahead of the ring registers' clock at the slow corner and 137 to 145 ps
-at the fast one, so the block's own ring outputs meet their hold at the
+The figures come from ``make check-clocks-top`` in the release 1.4 run. In
+functional mode the pin comes 213 to 222 ps ahead of the top's quarter
+registers' clock at the slow corner and 128 to 135 ps at the fast one, so the block's own ring outputs meet their hold at the
 pin without delay cells.
 
 .. list-table::
@@ -407,7 +406,7 @@ no test patterns beyond shifting were made or checked. There are eight chains,
 * In func, ``scan_out`` follows the functional state of its last flop and
   toggles. Nothing may rely on it outside shift.
 
-Chain figures of the routed layouts of the development build of commit 0f6f79a. The chain lengths are those
+Chain figures of the routed layouts of the release 1.4 run. The chain lengths are those
 that ``make check-scan-pipe check-scan-top`` shifted through, and the latch
 counts are those of the placement stage's log.
 
@@ -430,10 +429,10 @@ counts are those of the placement stage's log.
    * - scan_clk cycles per load
      - 4,199, 42.0 us at 100 MHz
    * - spare flops, on no chain
-     - 42 per partition, 178 in the top
+     - 42 per partition, 175 in the top
 
-In the top's sign-off on the same layouts, shift mode has setup +4.36 ns and
-hold +21.5 ps at SS and +8.7 ps at FF (run record *Forwarded ring clock and spare flops of release 1.4*).
+In the top's sign-off on the same layouts, shift mode has setup +4.37 ns and
+hold +26.5 ps at SS and +8.2 ps at FF (run record *Forwarded ring clock and spare flops of release 1.4*).
 
 Entry:
 
@@ -476,8 +475,9 @@ The top's supply pins are its M7 straps, a VDD and VSS pair every 10.8 um
 across the die width (18 pairs). A partition's supply pins are its M5 straps,
 which the top's M6 straps take.
 
-The sign-off power of the block is 279.2 mW at the workload's activity, with
-each partition counted at its own run's figure and every SRAM at 2 mW (run record *Forwarded ring clock and spare flops of release 1.4*). That is about 0.40 A a rail at 0.70 V.
+The sign-off power of the block is 279.3 mW at the workload's activity in the
+release 1.4 run, with each partition counted at its own run's figure and every
+SRAM at 2 mW (run record *Forwarded ring clock and spare flops of release 1.4*). That is about 0.40 A a rail at 0.70 V.
 
 Chip grid
 ---------
@@ -492,7 +492,7 @@ sign-off configuration. The analysis treats each feed point as an ideal source,
 so the drop in the chip grid down to the M7 vias is not in these figures.
 
 A sparser chip grid raises the top's drop over its share. With M8 every
-21.6 um, the top on the development build of 0f6f79a reads 2.69% VDD and 2.78% VSS with the
+21.6 um, the top in the release 1.4 run reads 2.69% VDD and 2.78% VSS with the
 lines from y = 5.4 um (``make ir-wide``), as release 1.3 did. The layouts of release 1.2 read 2.70%
 and 2.79%, those of release 1.1 2.69% and 2.79%, and those of release 1.0 the same, and 2.58% and 2.81% with the lines from y = 16.2 um (run record *M7
 straps over the batch SRAM column*). The worst drop lies on the six batch SRAMs at the east edge, whose
@@ -526,13 +526,13 @@ add. Percentages are of the typical corner's 0.70 V.
    * - top
      - feed points to the partitions' M5 pins and the top's own cells
      - 2.0% (14 mV)
-     - 1.61% and 1.77%, at a batch SRAM by the east edge
+     - 1.60% and 1.77%, at a batch SRAM by the east edge
    * - partition
      - its M5 pins to its cells and SRAMs
      - 1.0% (7 mV)
-     - 0.29% on the worse rail
+     - 0.28% VDD and 0.29% VSS
 
-The figures come from the sign-off runs on the development build of 0f6f79a (run record *Forwarded ring clock and spare flops of release 1.4*), which read the same drop as those of releases 1.0 to 1.3. A cell inside a partition therefore sees at most
+The figures come from the sign-off runs of the release 1.4 run (run record *Forwarded ring clock and spare flops of release 1.4*), which read the drop of releases 1.0 to 1.3 within 0.01 points. A cell inside a partition therefore sees at most
 1.77% + 0.29% = 2.06% below the feed points. All of these rest on 2 mW an SRAM
 and the SRAMs' typical-only view, so they are estimates.
 
@@ -895,23 +895,23 @@ line also stands in the map, and its outputs are open.
      - 144: 16 in the port buffers' strip, 4 in each channel north of a partition, 4 columns of 24 east of the partitions (1,440 spares)
    * - per cluster
      - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 XNOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 2 SDFHx1
-     - 1 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1; 34 clusters hold a second SDFHx1 in place of a NAND2x1
+     - 1 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1; 31 clusters hold a second SDFHx1 in place of a NAND2x1
    * - spare flops clocked by
      - ``core_clk`` (first) and ``half_clk`` (second)
-     - the top's core, half and quarter gates and the APB root mux: 107, 54, 15 and 2 flops, each clock's near its own registers
-   * - worst reach from a logic cell to a whole cluster (development build of 0f6f79a)
+     - the top's core, half and quarter gates and the APB root mux: 108, 52, 13 and 2 flops, each clock's near its own registers
+   * - worst reach from a logic cell to a whole cluster (release 1.4 run)
      - 16.82 um
-     - 17.98 um
-   * - worst reach from a register to a free spare flop of its clock (development build of 0f6f79a)
+     - 18.06 um
+   * - worst reach from a register to a free spare flop of its clock (release 1.4 run)
      - 14.47 um core, 12.53 um half
-     - 16.47 um core, 16.09 um half, 15.47 um quarter, 12.69 um APB
+     - 17.39 um core, 17.58 um half, 16.66 um quarter, 12.74 um APB
 
 An ECO that uses a spare flop must take care of three things that the spare
 does not give it:
 
 * Clock. The flop is on its clock's tree from reset, and a new register takes
   a free spare flop of its own clock, so no clock pin moves. The top's APB
-  clock has two spare flops and its quarter clock fifteen, so a fix that needs
+  clock has two spare flops and its quarter clock thirteen, so a fix that needs
   more registers on one of them than stand near it cannot be made on metal.
   The clock, crossing and flat timing are checked again on the result.
 * Reset. The flop has no reset pin. The fix gives it its reset value through
@@ -922,9 +922,9 @@ does not give it:
   patterns of the base lose the new logic's coverage.
 
 The rehearsals of releases 1.2 and 1.3, and the rehearsal with a new register
-on each of the top's four clocks on the development build of commit 0f6f79a
-(run record *ECO rehearsal on every clock of the top*), each changed, layer by
-layer against the base GDS:
+on each of the top's four clocks on the build of the release 1.4 run (run
+record *Forwarded ring clock and spare flops of release 1.4*), each changed,
+layer by layer against the base GDS:
 
 .. list-table::
    :header-rows: 1

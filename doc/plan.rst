@@ -988,8 +988,12 @@ BUFx16f, and the router keeps clock wires on M6 and M7, the only layers that
 cross the partitions. The points stand at the trunk's column and not over the
 middle of the partition column as the architecture drew them, because no cell
 can stand over a partition. The tree builder then builds the leaf trees below
-the top's gates and the APB tree, with a 30 ps skew bound, from LVT buffers
-(BUFx4 to BUFx16f), with wires priced on M5.
+the top's gates and the APB tree, with a 20 ps skew bound, from LVT buffers
+(BUFx4 to BUFx16f), with wires priced on M5. The crossing target below needs
+each tree's registers within about 20 ps. With the 30 ps bound of the
+partition, which the top had up to commit 0300521, the top's core and half
+trees spread their registers over about 36 ps each at the slow corner, and the
+crossings read 57.6 ps; with 20 ps they read 39.5 ps.
 
 * The top's own gates branch off after the first repeater, level with their
   middle, and not at the eighth points. Below its gate the top's core tree
@@ -1044,14 +1048,16 @@ the top's gates and the APB tree, with a 30 ps skew bound, from LVT buffers
 * The top's spare flops join the output of their clock's gate, or of the APB
   root mux, in the spare stage, so the tree builder takes each into that
   clock's leaf tree like a register (*Spare cells*), and ``make
-  check-clocks-top`` counts them among the registers. On the development
-  build of commit 0f6f79a the top's core insertion reads 506.2 ps at the slow
-  corner, 6.2 ps over the target below and within
-  the 595 ps limit, with 58.7 ps of core skew. The tree builder's result moves with the sink set: with
-  the spare flops of release 1.3 the top's core tree had seven levels and
-  483.7 ps, with these it has eight. A trial that kept the spare flops off the
-  trees and hung each on its clock's nearest leaf buffer afterwards gave five
-  levels and 90.1 ps of core skew, over the 80 ps limit, so it was not kept.
+  check-clocks-top`` counts them among the registers. In the release 1.4
+  run (``make release`` on commit 0b2a214) the top's core insertion reads
+  497.4 ps at the slow corner, within the target below, with 53.1 ps of core
+  skew (SRAM twins included). The tree builder's result moves with the sink set: with the spare
+  flops of release 1.3 the top's core tree had seven levels and 483.7 ps, on
+  the development build of commit 0f6f79a eight levels and 506.2 ps, in the
+  first release run of 1.4 six levels and 464.6 ps. A trial that kept the
+  spare flops off the trees and hung each on its clock's nearest leaf buffer
+  afterwards gave five levels and 90.1 ps of core skew, over the 80 ps limit,
+  so it was not kept.
 
 Insertion delay and skew at the slow corner, from ``make check-clocks-top``
 and ``make check-crossings-top`` on the routed top of the trunk's commit (run
@@ -1271,10 +1277,11 @@ global placement (``spare_flop_reach`` in the top's settings):
   apb_clk), so the tree builder hangs it on that clock's leaf tree
   (*Clock tree*).
 
-On the development build of commit 0f6f79a, ``make check-spares-top`` reads
-the top's spares as below. Of the 144 clusters, 34
-hold two flops. The top has 1,440 spares, 2.90% of 49,669 placed cells, and
-every logic cell lies within 17.98 um of a whole cluster.
+In the release 1.4 run (``make release`` on commit 0b2a214),
+``make check-spares-top`` reads the top's spares as below. Of the 144
+clusters, 31 hold two flops. The top has 1,440 spares, 2.92% of 49,366 placed
+cells as the check counts them, and every logic cell lies within 18.06 um of a
+whole cluster.
 
 .. list-table::
    :header-rows: 1
@@ -1286,25 +1293,25 @@ every logic cell lies within 17.98 um of a whole cluster.
      - worst distance
      - median distance
    * - core_clk
-     - 107
+     - 108
      - 5,011
-     - 16.47 um
-     - 7.83 um
+     - 17.39 um
+     - 7.78 um
    * - half_clk
-     - 54
+     - 52
      - 2,835
-     - 16.09 um
-     - 7.67 um
+     - 17.58 um
+     - 7.78 um
    * - quarter_clk
-     - 15
+     - 13
      - 330
-     - 15.47 um
-     - 6.64 um
+     - 16.66 um
+     - 7.07 um
    * - apb_clk
      - 2
      - 71
-     - 12.69 um
-     - 4.91 um
+     - 12.74 um
+     - 5.40 um
 
 ``checks/spares.py`` traces the clock pin of every register and free spare flop
 back through buffers to its root and fails when a register lies more than 20 um
@@ -1398,7 +1405,7 @@ within 20 um (*Spare cells*). A fix that needs more flops on one clock than
 stand near its change takes them from farther clusters, up to the 40 um at
 which the stage stops. The rule covers each register once, so a clock with few
 registers has few spare flops: apb_clk has two in the whole top and
-quarter_clk fifteen. A fix that needs three new APB registers, or more quarter
+quarter_clk thirteen. A fix that needs three new APB registers, or more quarter
 registers than stand within 40 um of the ring port's change, cannot be made on
 metal, and the stage stops and names the clock when none of its spare flops is
 left.
