@@ -2,6 +2,133 @@
 Oryx-DGM release notes
 =========================
 
+Release 1.4 (not made)
+======================
+
+Release 1.4 is to hand off the design of release 1.3 with the forwarded ring
+clock free of pad cells, spare flops on every clock of the top, and a top
+rehearsal with a new register on each clock. It is not made: its release run,
+one ``make release`` on commit 0b2a214 from a fresh clone with an empty build
+folder, signed off both levels and passed every own check, but the top's
+wrapper check failed on the ring ports, where the top's view and the hand-off
+timing of the routed layout read up to 260.3 ps apart (30 ps stated). Release
+1.3 stays the hand-off. The figures below come from that run and one ``make
+eco-rehearsal`` on its build (run record *Forwarded ring clock and spare flops
+of release 1.4*). A first release run on commit f5de2cf did not sign off its
+top, whose placement had not been stamped on the partition views, and a
+second on 0b2a214 ran out of disk in the top's sign-off.
+
+What changed:
+
+* ``ring_clk`` is a clock generated through the ring gate in both modes, from
+  the scan clock in shift mode as from the quarter clock in functional mode, in
+  the shift constraints, the sign-off configuration and the hand-off SDC. The
+  clock-tree stage's pad loop is gone: only the port buffer stands between the
+  gate and the pin, which comes 271.8 ps after the core pin at SS (631.1 ps and
+  18 pad cells in release 1.3). The ring outputs take no hold cell (641
+  before). The sign-off's timer starts the ring credits at ring_clk's latency
+  from the ring gate, so the top's hold repairs pad them to that reading (34
+  cells).
+* In shift mode the ring data and credits stay timed against the scan clock's
+  mean, since the lock admits a budget against a pin only in the locked
+  limits, whose ring entry is for functional mode.
+* Each of the top's core, half and quarter gates and its APB root mux has spare
+  flops near its registers, 108, 52, 13 and 2, each register within 17.58 um of
+  a free spare flop of its clock. A cluster with a second flop gives up a
+  NAND2x1, so the top keeps 1,440 spares. ``make signoff`` checks the reach per
+  clock, and two faults in ``make faults`` damage it.
+* The top's rehearsal adds ``access_fault`` (core), ``hold_refused`` (APB),
+  ``input_blocked`` (half) and ``credit_wait`` (quarter), and ``make
+  eco-rehearsal`` runs the clocks and crossings checks on the rehearsed top. A
+  NAND2 or NOR2 of a patch that would reach beyond 40 um may take a spare AOI22
+  or OAI22 with its inputs paired.
+* The timing views are written as the sign-off times gates with tied inputs,
+  with the reset arcs at the tree's slew. The wrapper check has no tolerance;
+  every port is held to 2.5 ps either way, the top's ring ports to 30 ps
+  pessimistic.
+* The top's flow: its placement restamps on the partition views; its core
+  branch is padded until the top's core mean at FF stands at most 15 ps before
+  the latest partition register that the view gives; registers that global
+  placement leaves on a partition count for the spare reach at the nearest
+  free place; hold is repaired first on global routes; the trees are bounded
+  at 20 ps of skew. ``make signoff`` holds the top to 1,100 hold cells.
+* The hand-off manifest names release 1.4 (it named 1.2).
+* The RTL (frozen at b7622b8), the testbench, the locked limits, the outlines
+  and the partition's layout are those of release 1.3. The top was laid out
+  again, and the record rows of both levels and both rehearsals were renewed.
+
+Signed-off results of the release run of 1.4
+--------------------------------------------
+
+Worst slack at each corner, in ps unless marked, from the release run, with
+release 1.3 beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - verdict
+     - setup SS / FF
+     - hold SS / FF
+     - release 1.3
+   * - ``dgm_pipe``, func
+     - SIGNOFF PASS
+     - +97.6 / +171.1
+     - +30.0 / +9.4
+     - +97.6 / +171.1, +30.0 / +9.4
+   * - ``dgm_pipe``, shift
+     - SIGNOFF PASS
+     - +2.573 ns / +2.630 ns
+     - +30.0 / +9.4
+     - +2.573 ns / +2.630 ns, +30.0 / +9.4
+   * - ``dgm_top``, func
+     - SIGNOFF PASS
+     - +74.9 / +250.7
+     - +26.1 / +8.0
+     - +78.1 / +251.6, +17.1 / +7.7
+   * - ``dgm_top``, shift
+     - SIGNOFF PASS
+     - +4.363 ns / +4.508 ns
+     - +26.1 / +8.0
+     - +2.490 ns / +2.616 ns, +19.8 / +7.7
+
+* Flat timing across the hierarchy: func setup +70.6 ps at SS, hold +26.2 ps at
+  SS and +10.1 ps at FF; shift hold +26.2 ps at SS and +10.1 ps at FF (release
+  1.3: +73.4, +10.3, +10.1, +19.7 and +10.1 ps). The top's setup at SS fell
+  3.2 ps and flat setup 2.8 ps, on the filter's window compare, which setup
+  repair does not reach and which moves with the placement.
+* Core insertion 497.4 ps (limit 595 ps, target 500 ps), skew at most 53.6 ps
+  per clock and level (limit 80 ps), crossing skew 39.5 ps over 49,361 register
+  pairs (limit 80 ps, target 40 ps); the partitions' pipe input registers at
+  least 4.8 ps before the top's core mean.
+* Hold cells: 738 at the top (1,641), 483 a partition, 4,602 in the block
+  (5,505).
+* Sign-off power 279.2 mW, 211.6 mW of it in the SRAMs (estimate) and 0.11 mW
+  in hold cells.
+* 168,982 placed cells in the chip (14,934 a partition and 49,510 in the top,
+  spares and their ties included), 182,285 with taps, and 32 SRAMs.
+
+The ECO rehearsals were made again on the layouts of that run and signed off
+with their own configurations: the partition with 14 spare gates and 3 spare
+flops within 10.74 um, the top with 49 gates and 4 flops within 37.58 um and
+one new register on each of its four clocks, M1 to M5 and V1 to V4 changed at
+both, frozen and record passing, both equivalence checks proved.
+
+Known limitations of release 1.4:
+
+* The top's view reads the ring ports up to 260.3 ps from the hand-off
+  timing of the layout (the README's first open item); release 1.4 is not
+  made until that check passes.
+
+* apb_clk has two spare flops and quarter_clk thirteen, so a fix that needs
+  more new registers on one of them than stand within 40 um of its change
+  cannot be made on metal.
+* The ECO stage sizes no hold delay itself; the top's rehearsal sets its spare
+  delays by hand (``ECO_DELAY``).
+* The limitations of release 1.3 below still hold, but for the view margins,
+  which are now stated and held without tolerance.
+
+
 Release 1.3
 ===========
 

@@ -10,15 +10,19 @@ sign-off times gates with tied inputs (*Timing views within their stated
 margins*), and the top's rehearsal has a new register on each clock (*ECO
 rehearsal on every clock of the top*).
 
-The figures below come from the development build of commit 0f6f79a, whose
-``make signoff SIGNOFF_FLAGS=--record`` renewed the record rows of both levels
-(both SIGNOFF PASS), from ``make report-hold-cells`` and the own checks on that
-build, and from ``make eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` on it. The
-1.3 figures are those of the release build of c2203db, and the shift-mode
-ring_clk figures of 1.3 were read on that build with the clocks check of this
-release. A first release run of commit f5de2cf did not reproduce the
-development build's top and did not sign off (*First release run* below), so
-release 1.4 is not made yet.
+The sections up to *First release run* come from the development build of
+commit 0f6f79a, whose ``make signoff SIGNOFF_FLAGS=--record`` renewed the
+record rows of both levels (both SIGNOFF PASS), from ``make
+report-hold-cells`` and the own checks on that build, and from ``make
+eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` on it. The 1.3 figures are those of
+the release build of c2203db, and the shift-mode ring_clk figures of 1.3 were
+read on that build with the clocks check of this release. A first release run
+of commit f5de2cf did not reproduce the development build's top and did not
+sign off (*First release run*). The fixes that followed, the renewed record
+rows, the release runs of 1.4 and the rehearsal on the last one's build are
+in the sections after it, with the before-and-after table of release 1.3
+against the release run of 1.4. Release 1.4 is not made: that run failed the
+top's wrapper check on the ring ports (*Release runs*).
 
 The forwarded ring clock
 ------------------------
@@ -287,3 +291,292 @@ Open after this run:
   branch point. Both need a fix before release 1.4 can be made.
 * Release 1.4, its rehearsal on the release build and the hand-off checks on
   the new views have not been run to the end.
+
+Fixes after the first release run
+---------------------------------
+
+Four changes to the top's flow, each from a cause read on a layout of the
+committed flow, and one to the ECO mapping. Each was judged on the top's own
+checks after a full top run (about 5 minutes) from the unchanged placement
+stage inputs:
+
+* **Spare reach of legalized registers** (commit 8fcd689). Global placement
+  leaves some registers on a partition or its halo, and legalization moves
+  them into the rows of the nearest channel. The spare stage now counts such a
+  register at the nearest free place instead of where global placement left
+  it. On the next placement it moved 11 registers, and the worst half register
+  lay 17.17 um from a half spare flop (31.70 um in the first release run).
+* **The top's core branch against the partitions** (commit 59e5efb). Before
+  the divided branches are padded, the clock-tree stage pads the top's branch
+  until the top's core mean at the fast corner stands at most 15 ps
+  (``top_core_lead``) before the latest partition register, read as the
+  partition clock pin's late arrival plus the view's ``max_clock_tree_path``
+  at the pin's slew. Run alone on the first release run's placement, the
+  stage found the top 16.1 ps early, took one pad cell and ended 0.8 ps early,
+  and the top's core mean at SS went from 460.2 to 483.3 ps. The placements
+  since then needed no pad (the top 4.3 and 9.3 ps late). The pipe input
+  registers then stood 0.1 to 0.4 ps after the top's core mean at FF, and
+  4.8 ps before it in the release (17.0 ps after it in the first release run,
+  15 ps allowed).
+* **Hold at the top on global routes first** (commit 0300521). With the two
+  fixes above the top came out with 1,133 hold cells, over the 1,100 target.
+  Of those, 245 sat on paths that met the 10 ps margin with the cell bypassed
+  on the routed layout (``make report-hold-cells``), nearly all from the
+  repair after the tree, which times placement wires. The clock-tree stage now
+  repairs setup only, and hold is repaired first on global routes and again
+  on the routed layout. The same tree then took 833 hold cells, and every own
+  check passed.
+* **Tree bound of 20 ps at the top** (commit a4abf1b). On that layout the
+  crossings read 57.6 ps at SS against the plan's 40 ps target (25.6 ps in
+  release 1.3), the worst pairs between the earliest core leaves of
+  ``u_gearbox_out.fifo`` (468.5 ps) and the latest half leaves of
+  ``u_gearbox_out.bb_digest`` (526.1 ps). The core tree's registers spread over
+  436.5 to 494.4 ps and the half tree's over 490 to 526 ps (SRAM twins at 472
+  to 490 ps by design), each about 36 ps against the tree builder's 30 ps
+  bound. Two trees meet the 40 ps target only with each tree's registers
+  within about 20 ps, so the top's bound went to 20 ps. The crossings then read
+  39.5 ps at SS and 29.7 ps at FF, the top's hold cells fell to 738, flat setup
+  at SS rose from +66.4 to +70.6 ps, and core insertion read 497.4 ps.
+* **ECO stand-ins** (commit cf90bd2). On the layout of 0300521 the top's
+  rehearsal needed a NOR2 40.03 um from its point in the APB corner, where 49
+  spare gates of the change crowd, and the ECO stage stops at 40 um. A NAND2 or
+  NOR2 that would reach beyond 40 um may now take a left-over AOI22 or OAI22
+  with its B pair on the nets of its A pair, after the patch's own AOI22 and
+  OAI22. On that layout the rehearsal then put five of its ten NOR2 on spare
+  OAI22, its farthest spare stood 37.69 um away, and the sign-off's
+  equivalence check of the rehearsed top proved it.
+
+Record rows
+-----------
+
+The record rows of both levels and both rehearsals were renewed with
+``--record`` on a development build of commit a4abf1b, whose layouts the
+committed flow rebuilds: the partition from the same inputs as before, the top
+from its placement onward. The rows of the development build of 0f6f79a no
+longer stood for the committed flow, whose top is placed with the partition
+views that the sign-off times (*First release run*), and the fixes above
+changed the top's layout again. The rows written on the way, on builds of
+59e5efb and 0300521, were replaced. What was run:
+
+* On the build of 59e5efb: ``make signoff-top SIGNOFF_FLAGS=--record`` gave
+  SIGNOFF PASS (setup +76.6 ps, hold +9.4 ps), but the own hold check failed
+  on 1,133 cells. ``make faults`` (8 threads, 3.5 min) caught all 25 faults,
+  the two spare faults of the top included.
+* On the build of 0300521: ``make signoff-pipe signoff-top
+  SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS at both levels (top setup
+  +76.7 ps, hold +8.2 ps, 833 hold cells). A first top run there failed
+  ``levels``, since the build held no partition run of its own. ``make
+  eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` first stopped at the 40.03 um
+  spare, and with the stand-ins passed every step (41.9 min).
+* On the build of a4abf1b, whose top was first laid out at 7 threads and then
+  again at 8, with the same database: ``make signoff-pipe signoff-top
+  SIGNOFF_FLAGS=--record`` (8 threads, cores 0 to 7, 35.6 min) gave SIGNOFF
+  PASS at both levels, the top with setup +74.9 ps and hold +8.0 ps. ``make
+  eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` (7 threads, cores 8 to 14,
+  43.0 min) passed every step: both rehearsals SIGNOFF PASS with ``frozen``,
+  the rehearsed partition's equivalence proved, the rehearsed top's clocks,
+  crossings and flat timing passed, the bench run failed on the released RTL
+  and passed on the patched one, and only M1 to M5 and V1 to V4 changed at
+  both levels. These are the committed rows.
+
+A ``make faults`` run on the build of 0300521, whose partition build was a
+tree of links into another build, let its first fault's damage write through
+the links into that build's partition database. That build was not used
+again, and the release build holds no links.
+
+Release 1.3 against the release run of 1.4
+------------------------------------------
+
+Release 1.3 figures are those of its release build (c2203db); release 1.4
+figures are those of the third release run below (0b2a214), whose layouts equal
+the development build of a4abf1b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - ring_clk at its pin from the core pin, func, SS and FF
+     - 631.1 and 356.5 ps (18 pad cells)
+     - 271.8 and 159.3 ps (port buffer only)
+   * - ring_clk at its pin from the scan pin, shift, SS and FF
+     - 658.9 and 371.4 ps
+     - 299.4 and 174.1 ps
+   * - ring outputs, func, flat: setup SS, FF; hold SS, FF
+     - 1714.5, 1826.3; 10.3, 11.4 ps
+     - 1513.2, 1704.9; 276.4, 159.2 ps
+   * - ring credits, func, flat: setup SS, FF; hold SS, FF
+     - 1767.2, 1960.5; 232.2, 109.9 ps
+     - 1556.2, 1874.7; 281.8, 140.2 ps
+   * - top hold cells (area)
+     - 1,641 (121.8 um2)
+     - 738 (53.3 um2)
+   * - ring outputs / credits classes
+     - 641 / 0
+     - 0 / 34
+   * - scan, SRAM, APB, other, reset
+     - 410, 186, 114, 85, 94
+     - 326, 83, 68, 69, 66
+   * - half to quarter, core to half, half to core, partition outputs
+     - 96, 14, 1, 0
+     - 67, 20, 0, 5
+   * - partition hold cells, block
+     - 483 (40.9 um2), 5,505
+     - 483 (40.9 um2), 4,602
+   * - top spares, share, whole-cluster reach
+     - 1,440, 2.86%, 18.01 um
+     - 1,440, 2.92%, 18.06 um
+   * - top spare flops core, half, quarter, APB
+     - 144, 0, 0, 0
+     - 108, 52, 13, 2
+   * - reach to a spare flop of the same clock, core, half, quarter, APB
+     - 16.47 um, none, none, none
+     - 17.39, 17.58, 16.66, 12.74 um
+   * - insertion at SS: top core, partition flops, half, quarter, APB
+     - 483.7, 472.2, 482.2, 479.7, 511.1 ps
+     - 497.4, 464.2, 516.1, 493.3, 526.4 ps
+   * - skew at SS: top core, half, quarter, APB; partition core, half
+     - 45.0, 34.1, 10.3, 1.1; 13.5, 6.3 ps
+     - 53.1, 50.0, 8.8, 1.6; 13.4, 6.3 ps
+   * - core skew across the hierarchy, SS and FF
+     - 45.0 and 34.5 ps
+     - 53.6 and 35.9 ps
+   * - pipe input registers after the top's core mean, SS and FF
+     - 7.7 ps at most
+     - -26.3 and -4.8 ps
+   * - crossing skew, 49,361 pairs, SS and FF
+     - 25.6 and 15.1 ps
+     - 39.5 and 29.7 ps
+   * - port-register skew (sign-off), partition and top
+     - 10.1 and 34.8 ps
+     - 10.1 and 32.5 ps
+   * - partition, setup SS, FF; hold SS, FF
+     - 97.6, 171.1; 30.0, 9.4 ps
+     - 97.6, 171.1; 30.0, 9.4 ps
+   * - top func, setup SS, FF; hold SS, FF
+     - 78.1, 251.6; 17.1, 7.7 ps
+     - 74.9, 250.7; 26.1, 8.0 ps
+   * - top shift, setup SS; hold SS, FF
+     - 2.49 ns; 19.8, 7.7 ps
+     - 4.36 ns; 26.1, 8.0 ps
+   * - flat func, setup SS; hold SS, FF
+     - 73.4; 10.3, 10.1 ps
+     - 70.6; 26.2, 10.1 ps
+   * - flat shift, hold SS, FF
+     - 19.7, 10.1 ps
+     - 26.2, 10.1 ps
+   * - block power (workload, TT): SRAM, other logic, hold cells
+     - 279.2 mW: 211.6, 67.5, 0.13
+     - 279.2 mW: 211.6, 67.6, 0.11
+   * - placed cells: partition, top, chip (with taps)
+     - 14,934, 50,492, 169,964 (183,267)
+     - 14,934, 49,510, 168,982 (182,285)
+
+Two slacks fall below release 1.3: setup at SS in the top's sign-off
+(+74.9 against +78.1 ps) and in flat timing (+70.6 against +73.4 ps). Both
+are the filter's window compare, from ``u_filter.lookup_digest`` to
+``u_filter.compare_in_window``, the worst setup path of release 1.3 too. Its
+slack is about 65 ps over the repair's 10 ps margin, so setup repair never
+works on it, and it moves with the top's placement: +58.7 ps in the first
+release run, +76.7 ps on the build of 0300521, +74.9 ps in the release. Setup
+at FF is the only other slack below release 1.3 (+250.7 against +251.6 ps).
+Hold rose at every level and corner but the partition's, which is unchanged.
+The top's SLVT share rose from 1.92% to 2.32% (limit 25%). The scan clock's
+spread over the top's registers in shift mode is 81.8 ps at SS (72.0 ps in
+release 1.3), reported and not judged.
+
+Release runs
+------------
+
+Both runs cloned commit 0b2a214 beside the main checkout, with build/ a link
+to a new empty folder, and ran ``make release`` on 8 threads pinned to cores 0
+to 7.
+
+* The second release run (after the first, on f5de2cf) rebuilt both levels
+  with the layouts of the development build of a4abf1b, byte for byte in the
+  partition's and the top's finished databases, and gave SIGNOFF PASS for the
+  partition with the release bars (30 checks passed). Its top sign-off failed
+  one check, ``faults``, whose project copies found no space left on the disk
+  (``[Errno 28] No space left on device``): the rehearsal ran beside it in the
+  same build, and the disk held 11 GB free. The run was stopped, the machine's
+  older builds were removed (58 GB free), and the release was run once more
+  from a fresh clone.
+* The third release run (71.0 min, the rehearsal beside it on cores 8 to 14)
+  rebuilt the same layouts byte for byte and gave SIGNOFF PASS at both levels
+  with the release bars: the partition with 30 checks passed (record, faults
+  and lock included) in its own sign-off, the top with 31, 8 of 8 planted
+  faults caught and 21 of 21 record items. Every own check passed. The
+  hand-off was built; its timing in a fresh session equalled the sign-off in
+  all 12 cases within 0.1 ps, both netlists with supplies passed, and the
+  partition's wrapper check passed at all three corners (at most 0.8 ps
+  optimistic and 1.7 ps pessimistic). The top's wrapper check failed at every
+  corner on the ring ports alone, and ``make release`` ended with exit 2::
+
+      FAIL wrapper of dgm_top func slow: port groups at most 175.3 ps optimistic and 260.3 ps pessimistic against the routed layout, beyond the stated margins
+      group          dir    view setup  view hold layout setup layout hold    setup     hold  verdict
+      ring_credit    input    1531.829    250.489   1791.862     75.161   -260.0    175.3  OPTIMISTIC beyond 2.5 ps
+      ring_data      output   1499.744    249.223   1324.991    509.508    174.8   -260.3  PESSIMISTIC beyond 30 ps
+
+  The "layout" columns are the hand-off timing of the routed layout, which
+  equals the sign-off (ring outputs' hold +509.5 ps at SS). The flat timing
+  check reads the same hold at +276.4 ps, near the view's +249.2 ps. The
+  hand-off timing and the sign-off therefore read ring_clk at its pin about
+  233 ps earlier than the flat check and the view, which is about the tree
+  ahead of the ring gate; on the development builds the sign-off left that
+  tree out for the credits too (*The forwarded ring clock*). On the release
+  1.3 layouts, with 18 pad cells between the gate and the pin, view and
+  layout agreed within 27.9 ps. The cause in the timers' reading of the
+  generated clock was not found before the end of this session, so release
+  1.4 is not made and release 1.3 stays the hand-off.
+* ``make eco-rehearsal`` on the third run's build (7 threads, cores 8 to 14,
+  41.7 min) passed every step: both rehearsals SIGNOFF PASS with ``frozen``
+  (30 and 31 checks passed, record included), 14 spare gates and 3 spare
+  flops within 10.74 um in the partition and 49 gates and 4 flops within
+  37.58 um at the top, the rehearsed partition's equivalence proved, the
+  rehearsed top's flat timing (+70.6 ps setup at SS, +10.0 ps hold at FF),
+  clocks (46 figures) and crossings (39.5 ps over 49,374 pairs) passed, the
+  bench run failed on the released RTL and passed on the patched one, and
+  only M1 to M5 and V1 to V4 differ from the base GDS at both levels. The
+  top's new registers sit on spare flops of their own clocks: ``access_fault``
+  core at 464.1 ps, ``hold_refused`` APB at 525.9 ps, ``input_blocked`` half
+  at 498.4 ps (2 crossing pairs, 34.2 ps), ``credit_wait`` quarter at
+  486.2 ps (11 pairs, 22.0 ps). Port-register skew of the rehearsed top is
+  32.9 ps.
+
+What the targets read in the release run of 1.4
+-----------------------------------------------
+
+* No pad cell stands between the ring gate and its pin (only the port buffer
+  ``output12035``), and no hold cell on a clock path: met.
+* Ring-output hold class at most 100 cells: 0 on the outputs, 34 on the
+  credits.
+* Top hold cells at most 1,100: 738, which ``make signoff`` checks.
+* Every register of each top clock within 20 um of a free spare flop on that
+  clock: met, 17.58 um at worst (half_clk).
+* Spares 1% to 3% of the placed cells and every logic cell within 20 um of a
+  whole cluster: 2.92%, 18.06 um.
+* Every view port within its stated margin, no tolerance: not met at the top
+  (ring ports up to 260.3 ps), met at the partition (1.7 ps).
+* The plan's tree targets: core insertion 497.4 ps (target 500 ps), crossing
+  skew 39.5 ps (target 40 ps), skew per clock and level at most 53.6 ps
+  (target 60 ps), the pipe input registers at least 4.8 ps before the top's
+  core mean (target 15 ps after it at most): met.
+* Worst slack against release 1.3: every hold slack at or above it; setup at
+  SS below it at the top (-3.2 ps) and flat (-2.8 ps), for the reason given
+  under the table above.
+
+Open after the release run of 1.4
+---------------------------------
+
+* Release 1.4 is not made: the top's wrapper check fails on the ring ports
+  (*Release runs*).
+* apb_clk has two spare flops and quarter_clk thirteen (design review K1).
+* The ECO stage sizes no hold delay itself, and the top's rehearsal sets its
+  spare delays by hand (``ECO_DELAY``).
+* In shift mode the ring data and credits are timed against the scan clock's
+  mean, since the lock admits a budget against a pin only in the locked
+  limits.
+* The sign-off's timer starts the ring credits at ring_clk's latency from the
+  ring gate, so the flow pads the credits to that reading (34 cells).

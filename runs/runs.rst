@@ -378,6 +378,69 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 7,286.0 own cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (development build, a4abf1b)
+     - dgm_top
+     - GDS, SIGNOFF PASS, record written
+     - +74.9
+     - 0
+     - +8.0 (FF, func); +8.0 (FF, shift)
+     - 0
+     - 0
+     - 7,284.3 own cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal on the development build of a4abf1b)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, frozen, record written
+     - +74.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - the base's cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (second release run, 0b2a214)
+     - dgm_top
+     - GDS, SIGNOFF FAIL (faults: no disk space for its copies)
+     - +74.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,284.3 own cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (third release run, 0b2a214)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9 (63.8%)
+   * - *Forwarded ring clock and spare flops of release 1.4* (third release run, 0b2a214)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release
+     - +74.9
+     - 0
+     - +8.0 (FF, func); +8.0 (FF, shift)
+     - 0
+     - 0
+     - 7,284.3 own cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal run on the release build)
+     - dgm_pipe_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9 (the same cells)
+   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal run on the release build)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +74.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - the base's cells
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
@@ -396,5 +459,5 @@ layouts of release 1.3 (*Timing views within their stated margins*, no stage
 laid out again). The top's
 rehearsal with a new register on every clock is recorded in *ECO rehearsal on
 every clock of the top*, and the forwarded ring clock, the spare flops on
-every clock and the first release run of release 1.4 in *Forwarded ring clock
-and spare flops of release 1.4*.
+every clock, the release runs of release 1.4 and their rehearsal in
+*Forwarded ring clock and spare flops of release 1.4*.
