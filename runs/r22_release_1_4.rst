@@ -529,7 +529,11 @@ to 7.
   1.3 layouts, with 18 pad cells between the gate and the pin, view and
   layout agreed within 27.9 ps. The cause in the timers' reading of the
   generated clock was not found before the end of this session, so release
-  1.4 is not made and release 1.3 stays the hand-off.
+  1.4 is not made and release 1.3 stays the hand-off. One lead, read in the
+  sign-off's constraints and not yet tried: ``quarter_clk`` is created on the
+  ring gate's output pin too, the pin from which ``ring_clk`` is generated,
+  and a timer may start the generated clock at that definition point without
+  the tree ahead of it.
 * ``make eco-rehearsal`` on the third run's build (7 threads, cores 8 to 14,
   41.7 min) passed every step: both rehearsals SIGNOFF PASS with ``frozen``
   (30 and 31 checks passed, record included), 14 spare gates and 3 spare
