@@ -12,8 +12,8 @@ hardened partition `dgm_pipe` in a column along the west edge and the top
 
 <img src="doc/images/dgm_top_placed.png" width="140" alt="dgm_top placed, partitions in the west column, filter and batch SRAMs east"> <img src="doc/images/dgm_top_spares.png" width="140" alt="dgm_top spare cells in red over its layout">
 
-The pictures, drawn from the release 1.3 layouts and not yet renewed, are the
-top after placement and the top's spare cells in red over
+The pictures, drawn from the layouts of the release 1.4 run on 0b2a214, are
+the top after placement and the top's spare cells in red over
 its finished layout (grey macros, blue logic), made by `make pictures`, which
 also draws the routed top, the partition and its spares
 (`doc/images/dgm_pipe_spares.png`). `make drop-maps` draws the top's static
