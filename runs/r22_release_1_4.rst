@@ -529,11 +529,16 @@ to 7.
   1.3 layouts, with 18 pad cells between the gate and the pin, view and
   layout agreed within 27.9 ps. The cause in the timers' reading of the
   generated clock was not found before the end of this session, so release
-  1.4 is not made and release 1.3 stays the hand-off. One lead, read in the
-  sign-off's constraints and not yet tried: ``quarter_clk`` is created on the
-  ring gate's output pin too, the pin from which ``ring_clk`` is generated,
-  and a timer may start the generated clock at that definition point without
-  the tree ahead of it.
+  1.4 is not made and release 1.3 stays the hand-off. The constraints create
+  ``quarter_clk`` on the ring gate's output pin too, the pin from which
+  ``ring_clk`` is generated with ``-combinational``. In a separate session on
+  the release run's hand-off (netlist, SPEF and SDC at SS), the SDC as handed
+  off reads ``ring_data[43]`` at +509.5 ps hold and +1403.3 ps setup. With
+  ``ring_clk`` instead generated from ``core_clk`` at the ring gate's clock
+  input with edges 1, 2 and 9, it reads +276.9 ps and +1605.7 ps, as the flat
+  check reads the hold. That definition is the change to try in the
+  constraints, the sign-off configuration and the flow; it needs a new top
+  layout, record rows and release run, which were not made.
 * ``make eco-rehearsal`` on the third run's build (7 threads, cores 8 to 14,
   41.7 min) passed every step: both rehearsals SIGNOFF PASS with ``frozen``
   (30 and 31 checks passed, record included), 14 spare gates and 3 spare

@@ -173,10 +173,15 @@ the integration notes give `ring_clk` at its pin in each mode.
   stood between the gate and the pin, the two agreed within 27.9 ps. The cause
   in the timers' reading of the generated clock has not been found, so
   neither the constraints nor the view were changed. Both readings leave the
-  ring ports over 240 ps of setup and 75 ps of hold. A lead not yet tried:
-  the constraints create `quarter_clk` on the ring gate's output as well,
-  the pin from which `ring_clk` is generated, and a timer may start the
-  generated clock at that definition point without the tree ahead of it.
+  ring ports over 240 ps of setup and 75 ps of hold. The constraints create
+  `quarter_clk` on the ring gate's output as well, the pin from which
+  `ring_clk` is generated with `-combinational`. Timed again in a separate
+  session on the release run's hand-off, with `ring_clk` instead generated
+  from `core_clk` at the ring gate's clock input with the quarter edges,
+  `ring_data[43]` reads +276.9 ps of hold at SS instead of +509.5 ps, as the
+  flat check reads it. That definition is the fix to try in the
+  constraints, the sign-off configuration and the flow. It needs a new layout
+  of the top and a new release run, and neither was made.
 - Setup at SS is below release 1.3 in the top's sign-off (+74.9 against
   +78.1 ps) and flat (+70.6 against +73.4 ps), on the filter's window compare,
   which has about 65 ps over the repair's margin and moves with the placement
