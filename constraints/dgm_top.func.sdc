@@ -20,8 +20,12 @@ set_clock_uncertainty -setup 30 -from [get_clocks half_clk] -to [get_clocks core
 set_clock_uncertainty -setup 30 -from [get_clocks quarter_clk] -to [get_clocks core_clk]
 
 # RING CLOCK
-# Forwarded on its own port, where the host takes its data.
-create_generated_clock -name ring_clk -source [get_pins {*ring_gate*/GCLK}] -master_clock quarter_clk -combinational [get_ports ring_clk]
+# Forwarded on its own port, where the host takes its data. The ring gate passes the core pulse on
+# every fourth core edge, so ring_clk is generated from the core clock at the gate's clock input
+# with the quarter edges. Generated from the gate's output, where quarter_clk is defined, the
+# timers of the layout and the sign-off read the tree ahead of the gate differently: the
+# sign-off's put ring_clk at its pin about 233 ps early at SS on the release 1.4 run's hand-off.
+create_generated_clock -name ring_clk -source [get_pins {*ring_gate*/CLK}] -master_clock core_clk -edges {1 2 9} [get_ports ring_clk]
 set_clock_uncertainty -setup 110 [get_clocks ring_clk]
 
 # APB CLOCK

@@ -18,7 +18,6 @@ write_guides $build/route/route.guide
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-ring_credit_reference
 hold_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
@@ -36,7 +35,6 @@ detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer $bottom_la
 # From global routes to extracted wires, clock arrivals and short paths moved by up to 19 ps, so
 # ends that the repair above left at the margin could miss hold. Hold is repaired again on the
 # routed layout.
-ring_credit_reference
 routed_hold_repair
 load_tree_timing
 save_stage route

@@ -32,14 +32,3 @@ proc load_tree_timing {} {
   set_mode func
   set_wire_rc -clock -layer $clock_wire_layer
 }
-
-# RING CREDITS
-# The sign-off's timer starts the ring credits at ring_clk's latency from the ring gate and leaves
-# out the tree ahead of the gate, which this timer counts. Ahead of each hold repair their minimum
-# delay is lowered by the gate's earliest clock arrival, so that the repair pads them to that
-# reading. The fast corner binds, since delay cells slow down more than the tree at the slow one.
-proc ring_credit_reference {} {
-  set gate_arrival [get_property [get_pins {*ring_gate*/GCLK}] arrival_min_rise]
-  set_input_delay -clock ring_clk -min [expr {-$gate_arrival}] [get_ports ring_credit*]
-  puts "ring credits: minimum input delay -[format %.1f $gate_arrival] ps"
-}
