@@ -458,8 +458,11 @@ figures of the runs named.
        18 ps short at SS in a parent that times the top by its view, whose ring
        ports carry up to 27.9 ps of stated pessimism.
      - low
-     - The credits are padded to the sign-off's reading, which starts them at
-       ring_clk's latency from the ring gate and leaves out the 120 to 200 ps
-       of tree ahead of the gate, so their hold at the pin exceeds the 30 ps
-       view margin.
-     - ``make handoff-check`` (wrapper, ring_credit row)
+     - Up to the third release run of 1.4 the credits were padded to the
+       sign-off's reading, which left out the tree ahead of the ring gate. In
+       release 1.4 ring_clk is generated at the ring gate's clock input, and
+       the repair pads the credits on the layout tool's reading, which, like
+       the view, gives no credit for the clock path that ring_clk shares with
+       the ring registers. The view then reads the credits' hold at +54.7 ps
+       at SS and +12.0 ps at FF (layout tool +58.1 and +14.3 ps).
+     - ``make handoff-check`` (wrapper, ring_credit row), release 1.4 run

@@ -207,7 +207,7 @@ from the mean clock arrival at the port registers, not from the pin. The chip
 therefore balances the pipes' and the APB master's port flops against the
 timing views, whose arcs are taken from the routed layout with its clock
 trees. Figures at the slow corner, from ``make check-clocks-top`` in
-the release 1.4 run (``make release`` on commit 0b2a214, run record *Forwarded ring clock and spare flops of release 1.4*):
+the release 1.4 run (``make release`` on commit 4dcfa1c, run record *Forwarded ring clock and spare flops of release 1.4*):
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +217,13 @@ the release 1.4 run (``make release`` on commit 0b2a214, run record *Forwarded r
      - measured
      - limit
    * - core_clk insertion, top registers and partition registers
-     - 497.4 and 464.2 ps
+     - 499.4 and 464.8 ps
      - 595 ps
    * - half_clk and quarter_clk insertion
-     - 516.1 and 493.3 ps
+     - 517.0 and 494.7 ps
      - 714 ps
    * - ring_clk at its pin
-     - 271.8 ps
+     - 272.7 ps
      - 714 ps
 
 ring_clk
@@ -231,7 +231,9 @@ ring_clk
 
 ``ring_clk`` is a forwarded clock in both modes. In functional mode it is the
 quarter clock, from the ring gate in the block through the port buffer to its
-pin. The ring port's registers run on a separate quarter gate that passes
+pin; the hand-off constraints generate it from core_clk at the ring gate's
+clock input with the quarter edges, so that a timer counts the tree ahead of
+the gate in its arrival at the pin. The ring port's registers run on a separate quarter gate that passes
 exactly the same edges outside reset. In shift mode the ring gate passes the
 scan clock by its test enable, so ring_clk is scan_clk forwarded the same way.
 The host link's data, valid, ring ID and credits are timed against ring_clk at
@@ -248,12 +250,12 @@ shift mode they are timed against scan_clk like every other data port.
      - fast corner
    * - functional mode
      - core_clk pin
-     - 271.8 ps
-     - 159.3 ps
+     - 272.7 ps
+     - 159.7 ps
    * - shift mode
      - scan_clk pin
-     - 299.4 ps
-     - 174.1 ps
+     - 300.3 ps
+     - 174.5 ps
 
 The figures come from ``make check-clocks-top`` in the release 1.4 run. In
 functional mode the pin comes 213 to 222 ps ahead of the top's quarter
@@ -431,8 +433,8 @@ counts are those of the placement stage's log.
    * - spare flops, on no chain
      - 42 per partition, 175 in the top
 
-In the top's sign-off on the same layouts, shift mode has setup +4.37 ns and
-hold +26.5 ps at SS and +8.2 ps at FF (run record *Forwarded ring clock and spare flops of release 1.4*).
+In the top's sign-off on the same layouts, shift mode has setup +4.36 ns and
+hold +26.6 ps at SS and +8.8 ps at FF (run record *Forwarded ring clock and spare flops of release 1.4*).
 
 Entry:
 
@@ -475,7 +477,7 @@ The top's supply pins are its M7 straps, a VDD and VSS pair every 10.8 um
 across the die width (18 pairs). A partition's supply pins are its M5 straps,
 which the top's M6 straps take.
 
-The sign-off power of the block is 279.3 mW at the workload's activity in the
+The sign-off power of the block is 279.2 mW at the workload's activity in the
 release 1.4 run, with each partition counted at its own run's figure and every
 SRAM at 2 mW (run record *Forwarded ring clock and spare flops of release 1.4*). That is about 0.40 A a rail at 0.70 V.
 
@@ -685,8 +687,10 @@ Where a view cannot be exact it is pessimistic by a stated margin:
 
 The 2.5 ps leave 0.8 ps over the largest figure, since the clock ports' wires
 and first tree buffers stand where the floorplan puts them. The ring ports'
-30 ps leave 2.1 ps over 27.9 ps at SS, and that figure follows the length of
-the shared clock path, so it must be measured again whenever the ring clock
+30 ps leave 2.1 ps over 27.9 ps at SS, on the release 1.3 layouts and again
+in the release 1.4 run, where ring_clk is generated at the ring gate's clock
+input (21.2 ps at TT, 17.0 ps at FF). That figure follows the length of the
+shared clock path, so it must be measured again whenever the ring clock
 changes. No other port has a margin of its own:
 
 * The views time the inputs of a gate that carry one signal one at a time, as

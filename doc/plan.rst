@@ -366,8 +366,12 @@ ring_clk period it saw was 4 core cycles.
 
 In the constraints the divided clocks are generated clocks on the gate outputs:
 half_clk with ``-edges {1 2 5}`` and quarter_clk with ``-edges {1 2 9}`` of
-core_clk. The ring gate's output belongs to quarter_clk, and ring_clk is a
-combinational generated clock of it on the ``ring_clk`` port. Every quarter
+core_clk. The ring gate's output belongs to quarter_clk too. ring_clk is
+generated on the ``ring_clk`` port from core_clk at the ring gate's clock input,
+with the quarter edges, so that the layout's and the sign-off's timers both
+count the tree ahead of the gate; generated from the gate's output, where
+quarter_clk is defined, it started at that pin in the sign-off's timer, about
+233 ps early at the slow corner. Every quarter
 edge is a half edge and every half edge a core edge, which is what the
 constraints assume. Every path between core, half and quarter registers is a
 timed one-core-period path without a multicycle exception. The sign-off limits
@@ -963,11 +967,12 @@ Hold repair
   trunk's buffers.
 * No hold fix sits on a clock path. The forwarded ring_clk is a clock in
   both modes, so the repair sees it only as the reference of the ring ports.
-  Its pin comes about 230 ps ahead of the ring registers' clock at the slow
-  corner and 140 ps at the fast one, so the ring outputs need no delay and the
-  four credit inputs take it. The sign-off's timer starts the credits at
-  ring_clk's latency from the ring gate and leaves out the tree ahead of the
-  gate, so the top's repairs pad them to that reading (*Clock tree*).
+  Its pin comes about 220 ps ahead of the ring registers' clock at the slow
+  corner and 135 ps at the fast one, so the ring outputs need no delay and the
+  four credit inputs take it, 22 cells in release 1.4. Both timers read the
+  credits alike since ring_clk is generated at the ring gate's clock input
+  (*Phase counter and gates*), and the view then reads their hold at +12.0 ps at the fast
+  corner.
 * The SRAM models ask 50 ps of hold at every corner. Each SRAM clock pin is fed
   one level above the register leaves (*Clock tree*), so that it is clocked
   about 20 ps ahead of the registers that write it. Its inputs keep over
@@ -1049,8 +1054,8 @@ crossings read 57.6 ps; with 20 ps they read 39.5 ps.
   root mux, in the spare stage, so the tree builder takes each into that
   clock's leaf tree like a register (*Spare cells*), and ``make
   check-clocks-top`` counts them among the registers. In the release 1.4
-  run (``make release`` on commit 0b2a214) the top's core insertion reads
-  497.4 ps at the slow corner, within the target below, with 53.1 ps of core
+  run (``make release`` on commit 4dcfa1c) the top's core insertion reads
+  499.4 ps at the slow corner, within the target below, with 52.5 ps of core
   skew (SRAM twins included). The tree builder's result moves with the sink set: with the spare
   flops of release 1.3 the top's core tree had seven levels and 483.7 ps, on
   the development build of commit 0f6f79a eight levels and 506.2 ps, in the
@@ -1277,9 +1282,9 @@ global placement (``spare_flop_reach`` in the top's settings):
   apb_clk), so the tree builder hangs it on that clock's leaf tree
   (*Clock tree*).
 
-In the release 1.4 run (``make release`` on commit 0b2a214),
+In the release 1.4 run (``make release`` on commit 4dcfa1c),
 ``make check-spares-top`` reads the top's spares as below. Of the 144
-clusters, 31 hold two flops. The top has 1,440 spares, 2.92% of 49,366 placed
+clusters, 31 hold two flops. The top has 1,440 spares, 2.92% of 49,359 placed
 cells as the check counts them, and every logic cell lies within 18.06 um of a
 whole cluster.
 

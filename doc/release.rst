@@ -2,33 +2,33 @@
 Oryx-DGM release notes
 =========================
 
-Release 1.4 (not made)
-======================
+Release 1.4
+===========
 
-Release 1.4 is to hand off the design of release 1.3 with the forwarded ring
-clock free of pad cells, spare flops on every clock of the top, and a top
-rehearsal with a new register on each clock. It is not made: its release run,
-one ``make release`` on commit 0b2a214 from a fresh clone with an empty build
-folder, signed off both levels and passed every own check, but the top's
-wrapper check failed on the ring ports, where the top's view and the hand-off
-timing of the routed layout read up to 260.3 ps apart (30 ps stated). Release
-1.3 stays the hand-off. The figures below come from that run and one ``make
-eco-rehearsal`` on its build (run record *Forwarded ring clock and spare flops
-of release 1.4*). A first release run on commit f5de2cf did not sign off its
-top, whose placement had not been stamped on the partition views, and a
-second on 0b2a214 ran out of disk in the top's sign-off.
+Release 1.4 hands off the design of release 1.3 with the forwarded ring clock
+free of pad cells, spare flops on every clock of the top, and a top rehearsal
+with a new register on each clock. Its release run, one ``make release`` on
+commit 4dcfa1c from a fresh clone with an empty build folder, signed off both
+levels with the release bars and passed every own and hand-off check (exit 0,
+62.3 min), and one ``make eco-rehearsal`` on its build passed every
+step (run record *Forwarded ring clock and spare flops of release 1.4*). The
+figures below come from those two runs. Three release runs came before it: the
+first, on commit f5de2cf, did not sign off its top, whose placement had not
+been stamped on the partition views; the second, on 0b2a214, ran out of disk
+in the top's sign-off; the third, on 0b2a214 too, signed off both levels but
+failed the top's wrapper check on the ring ports, where ring_clk's definition
+let the sign-off's timer leave out the tree ahead of the ring gate.
 
 What changed:
 
-* ``ring_clk`` is a clock generated through the ring gate in both modes, from
-  the scan clock in shift mode as from the quarter clock in functional mode, in
-  the shift constraints, the sign-off configuration and the hand-off SDC. The
-  clock-tree stage's pad loop is gone: only the port buffer stands between the
-  gate and the pin, which comes 271.8 ps after the core pin at SS (631.1 ps and
-  18 pad cells in release 1.3). The ring outputs take no hold cell (641
-  before). The sign-off's timer starts the ring credits at ring_clk's latency
-  from the ring gate, so the top's hold repairs pad them to that reading (34
-  cells).
+* ``ring_clk`` is a clock in both modes: generated from core_clk at the ring
+  gate's clock input with the quarter edges in functional mode, and from the
+  scan clock through the ring gate in shift mode, in the constraints, the
+  sign-off configuration and the hand-off SDC. The clock-tree stage's pad loop
+  is gone: only the port buffer stands between the gate and the pin, which
+  comes 272.7 ps after the core pin at SS (631.1 ps and 18 pad cells in
+  release 1.3). The ring outputs take no hold cell (641 before) and the four
+  credits 22.
 * In shift mode the ring data and credits stay timed against the scan clock's
   mean, since the lock admits a budget against a pin only in the locked
   limits, whose ring entry is for functional mode.
@@ -57,8 +57,8 @@ What changed:
   and the partition's layout are those of release 1.3. The top was laid out
   again, and the record rows of both levels and both rehearsals were renewed.
 
-Signed-off results of the release run of 1.4
---------------------------------------------
+Signed-off results of release 1.4
+---------------------------------
 
 Worst slack at each corner, in ps unless marked, from the release run, with
 release 1.3 beside it.
@@ -83,42 +83,42 @@ release 1.3 beside it.
      - +2.573 ns / +2.630 ns, +30.0 / +9.4
    * - ``dgm_top``, func
      - SIGNOFF PASS
-     - +74.9 / +250.7
-     - +26.1 / +8.0
+     - +75.6 / +251.2
+     - +26.6 / +8.8
      - +78.1 / +251.6, +17.1 / +7.7
    * - ``dgm_top``, shift
      - SIGNOFF PASS
      - +4.363 ns / +4.508 ns
-     - +26.1 / +8.0
+     - +26.6 / +8.8
      - +2.490 ns / +2.616 ns, +19.8 / +7.7
 
-* Flat timing across the hierarchy: func setup +70.6 ps at SS, hold +26.2 ps at
-  SS and +10.1 ps at FF; shift hold +26.2 ps at SS and +10.1 ps at FF (release
+* Flat timing across the hierarchy: func setup +70.7 ps at SS, hold +25.7 ps at
+  SS and +10.1 ps at FF; shift hold +25.7 ps at SS and +10.1 ps at FF (release
   1.3: +73.4, +10.3, +10.1, +19.7 and +10.1 ps). The top's setup at SS fell
-  3.2 ps and flat setup 2.8 ps, on the filter's window compare, which setup
-  repair does not reach and which moves with the placement.
-* Core insertion 497.4 ps (limit 595 ps, target 500 ps), skew at most 53.6 ps
-  per clock and level (limit 80 ps), crossing skew 39.5 ps over 49,361 register
+  2.5 ps and flat setup 2.7 ps, on the filter's window compare, which setup
+  repair does not reach and which moves with the placement; the top's setup
+  at FF fell 0.4 ps.
+* Core insertion 499.4 ps (limit 595 ps, target 500 ps), skew at most 55.2 ps
+  per clock and level (limit 80 ps), crossing skew 37.4 ps over 49,361 register
   pairs (limit 80 ps, target 40 ps); the partitions' pipe input registers at
-  least 4.8 ps before the top's core mean.
-* Hold cells: 738 at the top (1,641), 483 a partition, 4,602 in the block
+  least 5.8 ps before the top's core mean.
+* Hold cells: 731 at the top (1,641), 483 a partition, 4,595 in the block
   (5,505).
+* Every port of both views within its stated margin: the top's ring ports at most 27.9 ps pessimistic against 30 ps stated, every other port within 1.7 ps against 2.5 ps.
 * Sign-off power 279.2 mW, 211.6 mW of it in the SRAMs (estimate) and 0.11 mW
   in hold cells.
-* 168,982 placed cells in the chip (14,934 a partition and 49,510 in the top,
-  spares and their ties included), 182,285 with taps, and 32 SRAMs.
+* 168,975 placed cells in the chip (14,934 a partition and 49,503 in the top,
+  spares and their ties included), 182,278 with taps, and 32 SRAMs.
 
-The ECO rehearsals were made again on the layouts of that run and signed off
-with their own configurations: the partition with 14 spare gates and 3 spare
-flops within 10.74 um, the top with 49 gates and 4 flops within 37.58 um and
-one new register on each of its four clocks, M1 to M5 and V1 to V4 changed at
-both, frozen and record passing, both equivalence checks proved.
+The ECO rehearsals were made again on the layouts of that run (39.0 min) and
+signed off with their own configurations: the partition with 14 spare gates
+and 3 spare flops within 10.74 um, the top with 49 gates and 4 flops within
+37.58 um and one new register on each of its four clocks, M1 to M5 and V1 to
+V4 changed at both, frozen and record passing, both equivalence checks
+proved, and the rehearsed top's flat timing, clocks and crossings (37.4 ps
+over 49,374 pairs) passing.
 
 Known limitations of release 1.4:
-
-* The top's view reads the ring ports up to 260.3 ps from the hand-off
-  timing of the layout (the README's first open item); release 1.4 is not
-  made until that check passes.
 
 * apb_clk has two spare flops and quarter_clk thirteen, so a fix that needs
   more new registers on one of them than stand within 40 um of its change

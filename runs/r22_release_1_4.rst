@@ -21,8 +21,10 @@ of commit f5de2cf did not reproduce the development build's top and did not
 sign off (*First release run*). The fixes that followed, the renewed record
 rows, the release runs of 1.4 and the rehearsal on the last one's build are
 in the sections after it, with the before-and-after table of release 1.3
-against the release run of 1.4. Release 1.4 is not made: that run failed the
-top's wrapper check on the ring ports (*Release runs*).
+against the release run of 1.4. The third release run failed the top's
+wrapper check on the ring ports; the cause, the change to the constraints and
+the fourth release run, which made release 1.4, follow (*The ring clock at the
+ring gate's clock input*, *Fourth release run*).
 
 The forwarded ring clock
 ------------------------
@@ -63,6 +65,11 @@ entry is for functional mode. A shift entry against the pin failed the lock. In
 shift mode the ring data and credits are therefore timed against the scan
 clock's mean like every other data port, with the 0 and 2.0 ns budgets they
 had, and ring_clk carries no budget.
+
+The credits' pad to the sign-off's reading held up to the third release run.
+Release 1.4 generates ring_clk at the ring gate's clock input instead, so that
+both timers read it alike, and the pad is gone (*The ring clock at the ring
+gate's clock input*).
 
 Spare flops on every clock
 --------------------------
@@ -377,7 +384,9 @@ changed the top's layout again. The rows written on the way, on builds of
   the rehearsed partition's equivalence proved, the rehearsed top's clocks,
   crossings and flat timing passed, the bench run failed on the released RTL
   and passed on the patched one, and only M1 to M5 and V1 to V4 changed at
-  both levels. These are the committed rows.
+  both levels. These rows stood until the change of *The ring clock at the
+  ring gate's clock input*, which renewed the top's and the top rehearsal's
+  rows on a development build of 28e9b42; the partition's rows stand.
 
 A ``make faults`` run on the build of 0300521, whose partition build was a
 tree of links into another build, let its first fault's damage write through
@@ -388,8 +397,8 @@ Release 1.3 against the release run of 1.4
 ------------------------------------------
 
 Release 1.3 figures are those of its release build (c2203db); release 1.4
-figures are those of the third release run below (0b2a214), whose layouts equal
-the development build of a4abf1b.
+figures are those of the fourth release run (4dcfa1c, *Fourth release run*),
+whose layouts equal the development build of 28e9b42.
 
 .. list-table::
    :header-rows: 1
@@ -400,31 +409,31 @@ the development build of a4abf1b.
      - release 1.4
    * - ring_clk at its pin from the core pin, func, SS and FF
      - 631.1 and 356.5 ps (18 pad cells)
-     - 271.8 and 159.3 ps (port buffer only)
+     - 272.7 and 159.7 ps (port buffer only)
    * - ring_clk at its pin from the scan pin, shift, SS and FF
      - 658.9 and 371.4 ps
-     - 299.4 and 174.1 ps
+     - 300.3 and 174.5 ps
    * - ring outputs, func, flat: setup SS, FF; hold SS, FF
      - 1714.5, 1826.3; 10.3, 11.4 ps
-     - 1513.2, 1704.9; 276.4, 159.2 ps
+     - 1484.3, 1687.6; 249.8, 143.0 ps
    * - ring credits, func, flat: setup SS, FF; hold SS, FF
      - 1767.2, 1960.5; 232.2, 109.9 ps
-     - 1556.2, 1874.7; 281.8, 140.2 ps
+     - 1822.4, 2005.1; 58.1, 14.3 ps
    * - top hold cells (area)
      - 1,641 (121.8 um2)
-     - 738 (53.3 um2)
+     - 731 (52.3 um2)
    * - ring outputs / credits classes
      - 641 / 0
-     - 0 / 34
+     - 0 / 22
    * - scan, SRAM, APB, other, reset
      - 410, 186, 114, 85, 94
-     - 326, 83, 68, 69, 66
+     - 329, 84, 68, 69, 67
    * - half to quarter, core to half, half to core, partition outputs
      - 96, 14, 1, 0
      - 67, 20, 0, 5
    * - partition hold cells, block
      - 483 (40.9 um2), 5,505
-     - 483 (40.9 um2), 4,602
+     - 483 (40.9 um2), 4,595
    * - top spares, share, whole-cluster reach
      - 1,440, 2.86%, 18.01 um
      - 1,440, 2.92%, 18.06 um
@@ -436,63 +445,68 @@ the development build of a4abf1b.
      - 17.39, 17.58, 16.66, 12.74 um
    * - insertion at SS: top core, partition flops, half, quarter, APB
      - 483.7, 472.2, 482.2, 479.7, 511.1 ps
-     - 497.4, 464.2, 516.1, 493.3, 526.4 ps
+     - 499.4, 464.8, 517.0, 494.7, 526.4 ps
    * - skew at SS: top core, half, quarter, APB; partition core, half
      - 45.0, 34.1, 10.3, 1.1; 13.5, 6.3 ps
-     - 53.1, 50.0, 8.8, 1.6; 13.4, 6.3 ps
+     - 52.5, 50.2, 8.7, 1.6; 13.4, 6.3 ps
    * - core skew across the hierarchy, SS and FF
      - 45.0 and 34.5 ps
-     - 53.6 and 35.9 ps
+     - 55.2 and 36.0 ps
    * - pipe input registers after the top's core mean, SS and FF
      - 7.7 ps at most
-     - -26.3 and -4.8 ps
+     - -27.8 and -5.8 ps
    * - crossing skew, 49,361 pairs, SS and FF
      - 25.6 and 15.1 ps
-     - 39.5 and 29.7 ps
+     - 37.4 and 28.6 ps
    * - port-register skew (sign-off), partition and top
      - 10.1 and 34.8 ps
-     - 10.1 and 32.5 ps
+     - 10.1 and 32.3 ps
    * - partition, setup SS, FF; hold SS, FF
      - 97.6, 171.1; 30.0, 9.4 ps
      - 97.6, 171.1; 30.0, 9.4 ps
    * - top func, setup SS, FF; hold SS, FF
      - 78.1, 251.6; 17.1, 7.7 ps
-     - 74.9, 250.7; 26.1, 8.0 ps
+     - 75.6, 251.2; 26.6, 8.8 ps
    * - top shift, setup SS; hold SS, FF
      - 2.49 ns; 19.8, 7.7 ps
-     - 4.36 ns; 26.1, 8.0 ps
+     - 4.36 ns; 26.6, 8.8 ps
    * - flat func, setup SS; hold SS, FF
      - 73.4; 10.3, 10.1 ps
-     - 70.6; 26.2, 10.1 ps
+     - 70.7; 25.7, 10.1 ps
    * - flat shift, hold SS, FF
      - 19.7, 10.1 ps
-     - 26.2, 10.1 ps
+     - 25.7, 10.1 ps
    * - block power (workload, TT): SRAM, other logic, hold cells
      - 279.2 mW: 211.6, 67.5, 0.13
      - 279.2 mW: 211.6, 67.6, 0.11
    * - placed cells: partition, top, chip (with taps)
      - 14,934, 50,492, 169,964 (183,267)
-     - 14,934, 49,510, 168,982 (182,285)
+     - 14,934, 49,503, 168,975 (182,278)
 
-Two slacks fall below release 1.3: setup at SS in the top's sign-off
-(+74.9 against +78.1 ps) and in flat timing (+70.6 against +73.4 ps). Both
+Three slacks fall below release 1.3: setup at SS in the top's sign-off
+(+75.6 against +78.1 ps) and in flat timing (+70.7 against +73.4 ps), and
+setup at FF in the top's sign-off (+251.2 against +251.6 ps). The two at SS
 are the filter's window compare, from ``u_filter.lookup_digest`` to
 ``u_filter.compare_in_window``, the worst setup path of release 1.3 too. Its
 slack is about 65 ps over the repair's 10 ps margin, so setup repair never
 works on it, and it moves with the top's placement: +58.7 ps in the first
-release run, +76.7 ps on the build of 0300521, +74.9 ps in the release. Setup
-at FF is the only other slack below release 1.3 (+250.7 against +251.6 ps).
-Hold rose at every level and corner but the partition's, which is unchanged.
+release run, +76.7 ps on the build of 0300521, +74.9 ps in the third release
+run and +75.6 ps in the fourth. Hold rose at every level and corner but the
+partition's, which is unchanged, and flat hold at FF, which stays +10.1 ps.
 The top's SLVT share rose from 1.92% to 2.32% (limit 25%). The scan clock's
-spread over the top's registers in shift mode is 81.8 ps at SS (72.0 ps in
-release 1.3), reported and not judged.
+spread over the top's registers in shift mode is 79.2 ps at SS (72.0 ps in
+release 1.3), reported and not judged. The ring outputs' flat figures fell by about 27 ps, since
+the layout tool's timer now reads ring_clk without the credit for the clock
+path it shares with the ring registers, which the sign-off's timer gives
+(*The ring clock at the ring gate's clock input*). The credits' flat hold fell
+with their pad, to +14.3 ps at FF over the repair's 10 ps margin.
 
 Release runs
 ------------
 
-Both runs cloned commit 0b2a214 beside the main checkout, with build/ a link
-to a new empty folder, and ran ``make release`` on 8 threads pinned to cores 0
-to 7.
+The second and third runs cloned commit 0b2a214 beside the main checkout,
+with build/ a link to a new empty folder, and ran ``make release`` on 8
+threads pinned to cores 0 to 7.
 
 * The second release run (after the first, on f5de2cf) rebuilt both levels
   with the layouts of the development build of a4abf1b, byte for byte in the
@@ -528,17 +542,15 @@ to 7.
   tree out for the credits too (*The forwarded ring clock*). On the release
   1.3 layouts, with 18 pad cells between the gate and the pin, view and
   layout agreed within 27.9 ps. The cause in the timers' reading of the
-  generated clock was not found before the end of this session, so release
-  1.4 is not made and release 1.3 stays the hand-off. The constraints create
+  generated clock was not found before the end of that session, so release
+  1.4 was not made then. The constraints create
   ``quarter_clk`` on the ring gate's output pin too, the pin from which
   ``ring_clk`` is generated with ``-combinational``. In a separate session on
   the release run's hand-off (netlist, SPEF and SDC at SS), the SDC as handed
   off reads ``ring_data[43]`` at +509.5 ps hold and +1403.3 ps setup. With
   ``ring_clk`` instead generated from ``core_clk`` at the ring gate's clock
   input with edges 1, 2 and 9, it reads +276.9 ps and +1605.7 ps, as the flat
-  check reads the hold. That definition is the change to try in the
-  constraints, the sign-off configuration and the flow; it needs a new top
-  layout, record rows and release run, which were not made.
+  check reads the hold. That definition is the change of the next section.
 * ``make eco-rehearsal`` on the third run's build (7 threads, cores 8 to 14,
   41.7 min) passed every step: both rehearsals SIGNOFF PASS with ``frozen``
   (30 and 31 checks passed, record included), 14 spare gates and 3 spare
@@ -554,38 +566,135 @@ to 7.
   486.2 ps (11 pairs, 22.0 ps). Port-register skew of the rehearsed top is
   32.9 ps.
 
+The ring clock at the ring gate's clock input
+---------------------------------------------
+
+The functional constraints created ``quarter_clk`` on the ring gate's output as
+well as on the quarter gate's, and generated ``ring_clk`` from that output pin
+with ``-combinational``. The layout tool's timer counted the tree ahead of the
+gate in ring_clk's latency at the pin; the sign-off's timer, and the hand-off
+timing check that runs it, started ring_clk at the gate's output, where
+quarter_clk is defined, and so read the pin about 233 ps early at SS. That was
+the ring ports' wrapper failure of the third release run, and the credits'
+pad to the sign-off's reading (*The forwarded ring clock*).
+
+Commit 28e9b42 generates ``ring_clk`` from ``core_clk`` at the ring gate's
+clock input with edges 1, 2 and 9, since the gate passes the core pulse on
+every fourth core edge, and leaves quarter_clk on the gate's output. Both
+timers now count the tree ahead of the gate. The flow's lowering of the
+credits' minimum input delay before each hold repair is gone, so the repair
+pads the credits to the reading that both timers share. The shift constraints
+keep ring_clk generated from the scan clock at the gate's output, where no
+other clock is defined in that mode.
+
+On a development build of 28e9b42 (the partition unchanged, the top laid out
+again from synthesis in 4.4 min, 8 threads on cores 0 to 7):
+
+* The top's wrapper check passes at every corner: the ring ports read at most
+  27.9 ps pessimistic at SS, 21.2 ps at TT and 17.0 ps at FF (30 ps stated),
+  every other port within 0.3 ps. The view reads the credits' hold at
+  +54.7 ps at SS and +12.0 ps at FF, so a parent that times the top by its
+  view reads them met too (design review case K4).
+* The credits take 22 hold cells instead of 34, and the top 731 instead of
+  738. The flat check reads the credits' hold at +58.1 ps at SS and +14.3 ps
+  at FF, and the hand-off timing, in the sign-off's timer, at +82.0 ps and
+  +28.6 ps. The two differ by about the derate of the clock path that ring_clk
+  shares with the ring registers, for which the sign-off's timer gives credit
+  and the layout tool's timer, like the view, gives none.
+* The ring outputs' hold reads +249.8 ps at SS in the flat check and
+  +277.0 ps in the hand-off timing (the view +249.1 ps).
+* ``make signoff-top SIGNOFF_FLAGS=--record`` (8 threads, cores 0 to 7,
+  26.3 min) gave SIGNOFF PASS with setup +75.6 ps and hold +8.8 ps, and its
+  rows replaced the top's (commit 4dcfa1c). The partition's layout and rows
+  did not change. Every own check of the top passed.
+* ``make eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` on that build (7
+  threads, cores 8 to 14, 36.7 min) passed every step with both rehearsals
+  SIGNOFF PASS with ``frozen``, and its top rows replaced the rehearsed top's
+  (commit 041bf54); the partition rehearsal's rows did not change.
+
+Fourth release run
+------------------
+
+``make release`` on a fresh clone of commit 4dcfa1c beside the main checkout,
+with build/ a link to a new empty folder, on 8 threads pinned to cores 0 to 7,
+ended with exit 0 in 62.3 min:
+
+* Both levels were rebuilt byte for byte as the development build of 28e9b42
+  (finished databases and DEFs of both levels equal), and both gave SIGNOFF
+  PASS with the release bars: the partition with 30 checks passed (7.4 min),
+  the top with 31 (22.4 min), record, faults (9 and 8 planted and
+  caught), lock and, at the top, levels among them.
+* Every own check passed. ``make ir-wide``, which reads the sparser chip
+  grid and is no check of the release, read 2.69% VDD and 2.78% VSS as
+  before.
+* The hand-off was built and its checks passed: its timing in a fresh
+  session equalled the sign-off in all 12 cases within 0.1 ps; both netlists
+  with supplies passed (559,229 top and 62,681 partition instances); the
+  wrapper check passed at every corner at both levels, the top's ring ports
+  at most 27.9 ps pessimistic at SS, 21.2 ps at TT and 17.0 ps at FF (30 ps
+  stated) and every other port within 0.7 ps at the top and 1.7 ps at the
+  partition (2.5 ps stated). The top's view reads the credits' hold at
+  +54.7 ps at SS and +12.0 ps at FF.
+
+``make eco-rehearsal`` on its build, after the clone was brought to 041bf54
+(record rows only), on 7 threads pinned to cores 8 to 14, passed every step
+in 39.0 min:
+
+* Both rehearsals gave SIGNOFF PASS with ``frozen`` and record passing (30 and
+  31 checks passed): the partition with 14 spare gates and 3 spare flops
+  within 10.74 um of its change, setup +97.6 ps and hold +9.4 ps as released;
+  the top with 49 spare gates and 4 spare flops within 37.58 um, setup
+  +75.6 ps and hold +8.8 ps as released, and its equivalence proved in its
+  sign-off. The rehearsed partition's equivalence proof (``eco-equiv-pipe``)
+  gave EQUIVALENT.
+* The top's new registers sit on spare flops of their own clocks:
+  ``access_fault`` core at 466.0 ps, ``hold_refused`` APB at 525.9 ps,
+  ``input_blocked`` half at 499.2 ps (2 crossing pairs, 33.1 ps at most),
+  ``credit_wait`` quarter at 487.6 ps (11 pairs, 21.4 ps at most).
+* The rehearsed top's flat timing (+70.7 ps setup at SS, +25.7 and +10.1 ps
+  hold at SS and FF, both modes), clocks (46 figures at SS and at FF) and
+  crossings (37.4 and 28.6 ps over 49,374 pairs) passed; its port-register
+  skew in the sign-off is 32.7 ps.
+* The bench run failed on the released RTL (242 errors, each of the three
+  behaviours among them) and passed on the patched RTL.
+* Only M1 to M5 and V1 to V4 differ from the released GDS at both levels.
+
+``make faults`` on the same build (8 threads, cores 0 to 7, 2.3 min) caught
+all 25 faults, and the release build's finished databases were unchanged
+after it.
+
 What the targets read in the release run of 1.4
 -----------------------------------------------
 
-* No pad cell stands between the ring gate and its pin (only the port buffer
-  ``output12035``), and no hold cell on a clock path: met.
-* Ring-output hold class at most 100 cells: 0 on the outputs, 34 on the
+From the fourth release run (4dcfa1c):
+
+* No pad cell stands between the ring gate and its pin (only the port buffer),
+  and no hold cell on a clock path: met.
+* Ring-output hold class at most 100 cells: 0 on the outputs, 22 on the
   credits.
-* Top hold cells at most 1,100: 738, which ``make signoff`` checks.
+* Top hold cells at most 1,100: 731, which ``make signoff`` checks.
 * Every register of each top clock within 20 um of a free spare flop on that
   clock: met, 17.58 um at worst (half_clk).
 * Spares 1% to 3% of the placed cells and every logic cell within 20 um of a
   whole cluster: 2.92%, 18.06 um.
-* Every view port within its stated margin, no tolerance: not met at the top
-  (ring ports up to 260.3 ps), met at the partition (1.7 ps).
-* The plan's tree targets: core insertion 497.4 ps (target 500 ps), crossing
-  skew 39.5 ps (target 40 ps), skew per clock and level at most 53.6 ps
-  (target 60 ps), the pipe input registers at least 4.8 ps before the top's
+* Every view port within its stated margin, no tolerance: met at both levels
+  (the top's ring ports at most 27.9 ps pessimistic against 30 ps stated, every other port within 1.7 ps against 2.5 ps).
+* The plan's tree targets: core insertion 499.4 ps (target 500 ps), crossing
+  skew 37.4 ps (target 40 ps), skew per clock and level at most 55.2 ps
+  (target 60 ps), the pipe input registers at least 5.8 ps before the top's
   core mean (target 15 ps after it at most): met.
 * Worst slack against release 1.3: every hold slack at or above it; setup at
-  SS below it at the top (-3.2 ps) and flat (-2.8 ps), for the reason given
-  under the table above.
+  SS below it at the top (-2.5 ps) and flat (-2.7 ps), and at FF at the top
+  (-0.4 ps), for the reason given under the table above.
 
 Open after the release run of 1.4
 ---------------------------------
 
-* Release 1.4 is not made: the top's wrapper check fails on the ring ports
-  (*Release runs*).
 * apb_clk has two spare flops and quarter_clk thirteen (design review K1).
 * The ECO stage sizes no hold delay itself, and the top's rehearsal sets its
   spare delays by hand (``ECO_DELAY``).
 * In shift mode the ring data and credits are timed against the scan clock's
   mean, since the lock admits a budget against a pin only in the locked
   limits.
-* The sign-off's timer starts the ring credits at ring_clk's latency from the
-  ring gate, so the flow pads the credits to that reading (34 cells).
+* Setup at SS stays below release 1.3 at the top and flat, on the filter's
+  window compare, which setup repair does not reach.

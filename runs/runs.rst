@@ -252,7 +252,7 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 8,248.2 own cells (73.6% with partitions)
-   * - *Spare cells and ECO rehearsal of release 1.2* (rehearsal run on the release build)
+   * - *Spare cells and ECO rehearsal of release 1.2* (rehearsal run on the third release run's build)
      - dgm_pipe_eco
      - GDS, SIGNOFF PASS, frozen
      - +82.8
@@ -261,7 +261,7 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 2,424.1 (the same cells)
-   * - *Spare cells and ECO rehearsal of release 1.2* (rehearsal run on the release build)
+   * - *Spare cells and ECO rehearsal of release 1.2* (rehearsal run on the third release run's build)
      - dgm_top_eco
      - GDS, SIGNOFF PASS, frozen
      - +67.6
@@ -306,7 +306,7 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 7,284.9 own cells
-   * - *Hold cells of release 1.3* (rehearsal run on the release build)
+   * - *Hold cells of release 1.3* (rehearsal run on the third release run's build)
      - dgm_pipe_eco
      - GDS, SIGNOFF PASS, frozen
      - +97.6
@@ -315,7 +315,7 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 2,353.9 (the same cells)
-   * - *Hold cells of release 1.3* (rehearsal run on the release build)
+   * - *Hold cells of release 1.3* (rehearsal run on the third release run's build)
      - dgm_top_eco
      - GDS, SIGNOFF PASS, frozen
      - +78.1
@@ -423,7 +423,7 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 7,284.3 own cells
-   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal run on the release build)
+   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal run on the third release run's build)
      - dgm_pipe_eco
      - GDS, SIGNOFF PASS, frozen
      - +97.6
@@ -432,12 +432,66 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 2,353.9 (the same cells)
-   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal run on the release build)
+   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal run on the third release run's build)
      - dgm_top_eco
      - GDS, SIGNOFF PASS, frozen
      - +74.9
      - 0
      - +8.0 (FF)
+     - 0
+     - 0
+     - the base's cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (development build, 28e9b42)
+     - dgm_top
+     - GDS, SIGNOFF PASS, record written
+     - +75.6
+     - 0
+     - +8.8 (FF, func); +8.8 (FF, shift)
+     - 0
+     - 0
+     - 7,283.2 own cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal on the development build of 4dcfa1c)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, frozen, record written
+     - +75.6
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - the base's cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (fourth release run, 4dcfa1c)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9 (63.8%)
+   * - *Forwarded ring clock and spare flops of release 1.4* (fourth release run, 4dcfa1c)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release
+     - +75.6
+     - 0
+     - +8.8 (FF, func); +8.8 (FF, shift)
+     - 0
+     - 0
+     - 7,283.2 own cells
+   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal run on the fourth release run's build)
+     - dgm_pipe_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9 (the same cells)
+   * - *Forwarded ring clock and spare flops of release 1.4* (rehearsal run on the fourth release run's build)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +75.6
+     - 0
+     - +8.8 (FF)
      - 0
      - 0
      - the base's cells
