@@ -107,13 +107,13 @@ $(1)/scan/inputs.md5: $(1)/floorplan/floorplan.odb flow/scan.tcl flow/$(2).cfg.t
 $(1)/scan/scan.odb: $(1)/scan/inputs.md5
 	$$(call layout,flow/scan.tcl,$$(@D))
 
-$(1)/pdn/inputs.md5: $(1)/scan/scan.odb flow/pdn.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) FORCE
+$(1)/pdn/inputs.md5: $(1)/scan/scan.odb flow/pdn.tcl flow/grid.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) FORCE
 	$$(call stamp,$$(SLOW_LIB_FILES) $$(ADDITIONAL_LIBS))
 
 $(1)/pdn/pdn.odb: $(1)/pdn/inputs.md5
 	$$(call layout,flow/pdn.tcl,$$(@D))
 
-$(1)/place/inputs.md5: $(1)/pdn/pdn.odb $(4) flow/place.tcl flow/spares.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
+$(1)/place/inputs.md5: $(1)/pdn/pdn.odb $(4) flow/place.tcl flow/grid.tcl flow/spares.tcl flow/$(2).cfg.tcl $(LAYOUT_SCRIPTS) constraints/$(2).func.sdc FORCE
 	$$(call stamp,$$(SLOW_LIB_FILES) $$(DONT_USE_CELLS) $$(ADDITIONAL_LIBS))
 
 $(1)/place/place.odb: $(1)/place/inputs.md5
@@ -301,7 +301,7 @@ signoff-top: finish-top check-feed-points
 # carries, so the committed file must match the grid of the layout that is signed off.
 FEED_POINTS = signoff/dgm_top.feed.toml
 
-$(TOP)/checks/feed.toml: $(TOP)/pdn/pdn.odb flow/feed_points.tcl flow/dgm_top.cfg.tcl
+$(TOP)/checks/feed.toml: $(TOP)/place/place.odb flow/feed_points.tcl flow/dgm_top.cfg.tcl
 	@mkdir -p $(@D)
 	FEED_POINTS=$@ $(call layout,flow/feed_points.tcl,$(@D))
 
@@ -315,7 +315,7 @@ check-feed-points: $(TOP)/checks/feed.toml
 # The top's drop with the chip's M8 straps at twice their pitch, by the IR check alone.
 CHIP_FEED_PITCH_WIDE = 21.6
 
-$(TOP)/checks/feed_wide.toml: $(TOP)/pdn/pdn.odb flow/feed_points.tcl flow/dgm_top.cfg.tcl
+$(TOP)/checks/feed_wide.toml: $(TOP)/place/place.odb flow/feed_points.tcl flow/dgm_top.cfg.tcl
 	@mkdir -p $(@D)
 	FEED_POINTS=$@ CHIP_FEED_PITCH=$(CHIP_FEED_PITCH_WIDE) $(call layout,flow/feed_points.tcl,$(@D))
 

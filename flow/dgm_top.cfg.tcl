@@ -33,10 +33,13 @@ set scan_end_lockup 0
 # pair stands 1.9 um clear of the partitions' north edges, whose pins need the layer free above
 # them.
 set grid_pins M7
-# The chip grid's M8 straps, which feed the top at their crossings with its M7 straps.
-set chip_feed_pitch 10.8
-set chip_feed_offset 5.4
 set grid_straps {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 2.7} {M7 0.544 0.192 10.8 1.0}}
+# The six batch SRAMs at the east edge and the strip of cells east of them draw their current
+# along M7. The core pair over the column's west part carried it alone, and with the chip's M8
+# straps every 21.6 um it dropped 2.7% there. Two more pairs stand over the column's east half
+# and over the strip, 2.7 um apart. They are built after global placement, which they would
+# otherwise move as a whole (see place.tcl).
+set grid_straps_after_placement {{M7 0.544 0.192 2.7 187.336 2}}
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078}}
 set macro_connects {fakeregfile_* {{M4 M5} {M5 M6}} dgm_pipe {{M5 M6}}}
 # An SRAM takes its current through thin M4 bars, so straps of its own cross it every 1.08 um,

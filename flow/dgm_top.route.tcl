@@ -11,6 +11,16 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The trunk's first net, from the first repeater to the second and to the top's branch driver,
+# runs 94 um up the M7 corridor east of the partitions, where signal wires take the tracks beside
+# it. Those wires move with any change of the layout: when they did, the net turned aside over
+# two more vias, its neighbours changed, and every clock of the top came 1.8 ps later at the slow
+# corner. It takes the tree's double-spacing rule, as the tree's root nets do. All clocks share
+# it, so both levels move together; given to every trunk net, the rule brought the partitions'
+# clocks 14 ps earlier and the top's 4 ps, and the core skew across the hierarchy rose over the
+# plan's 60 ps (run record *Chip M8 straps every 21.6 um*).
+assign_ndr -ndr CTS_NDR_0 -net clktrunk_repeater_1_net
+
 global_route -congestion_report_file $build/route/congestion.rpt
 write_guides $build/route/route.guide
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/grid.tcl
 read_db $build/pdn/pdn.odb
 load_timing func
 
@@ -201,6 +202,17 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
+}
+
+# STRAPS AFTER PLACEMENT
+# Straps that the level's settings add once the cells are placed. The global placer weighs its
+# nets by a routing estimate that counts the grid's straps as blockages, so a strap anywhere
+# moves the whole placement; built here, they leave the placement as it was, and the grid is
+# built again whole, as the pdn stage would build it with them.
+if {[info exists grid_straps_after_placement]} {
+  pdngen -ripup
+  pdngen -reset
+  build_grid [concat $grid_straps $grid_straps_after_placement]
 }
 
 # REPORTS
