@@ -297,32 +297,72 @@ signoff-top: finish-top check-feed-points
 	$(MEASURE) $(PIN) signoff run signoff/dgm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dgm_top
 
 # FEED POINTS
-# The chip grid's feed points stand in the top's sign-off configuration, which the checkout
-# carries, so the committed file must match the grid of the layout that is signed off.
+# The chip grid feeds the top where its M8 straps cross the top's M7 straps. The chip's straps
+# stand every 21.6 um, at a phase that the block cannot know: lines from y = 0, 5.4, 10.8 or
+# 16.2 um above the top's south edge. The top's sign-off configuration takes the points of the
+# worst phase, and make signoff runs the sign-off's IR check alone at each of the other three,
+# each failing the run where it is over the top's share. The checkout carries the four files, so
+# each must match the grid of the layout. A run with the straps every 10.8 um is for information.
+CHIP_FEED_PITCH = 21.6
+CHIP_FEED_PHASES = 0 5.4 10.8 16.2
+CHIP_FEED_SIGNOFF_PHASE = 10.8
+CHIP_FEED_PITCH_DENSE = 10.8
+CHIP_FEED_OFFSET_DENSE = 5.4
 FEED_POINTS = signoff/dgm_top.feed.toml
+feed_tag = y$(subst .,p,$(1))
+feed_file = $(if $(filter $(1),$(CHIP_FEED_SIGNOFF_PHASE)),$(FEED_POINTS),signoff/dgm_top.feed_$(call feed_tag,$(1)).toml)
+FEED_OTHER_PHASES = $(filter-out $(CHIP_FEED_SIGNOFF_PHASE),$(CHIP_FEED_PHASES))
+FEED_FILES = $(foreach phase,$(CHIP_FEED_PHASES),$(call feed_file,$(phase)))
 
-$(TOP)/checks/feed.toml: $(TOP)/place/place.odb flow/feed_points.tcl flow/dgm_top.cfg.tcl
+$(TOP)/checks/feed_y%.toml: $(TOP)/place/place.odb flow/feed_points.tcl
 	@mkdir -p $(@D)
-	FEED_POINTS=$@ $(call layout,flow/feed_points.tcl,$(@D))
+	FEED_POINTS=$@ CHIP_FEED_PITCH=$(CHIP_FEED_PITCH) CHIP_FEED_OFFSET=$(subst p,.,$*) \
+	  $(call layout,flow/feed_points.tcl,$(@D)) && mv $(@D)/feed_points.log $(@D)/feed_y$*.log
+
+$(TOP)/checks/feed_dense.toml: $(TOP)/place/place.odb flow/feed_points.tcl
+	@mkdir -p $(@D)
+	FEED_POINTS=$@ CHIP_FEED_PITCH=$(CHIP_FEED_PITCH_DENSE) CHIP_FEED_OFFSET=$(CHIP_FEED_OFFSET_DENSE) \
+	  $(call layout,flow/feed_points.tcl,$(@D)) && mv $(@D)/feed_points.log $(@D)/feed_dense.log
 
 .PHONY: feed-points check-feed-points
-feed-points: $(TOP)/checks/feed.toml
-	cp $< $(FEED_POINTS)
+feed-points: $(foreach phase,$(CHIP_FEED_PHASES),$(TOP)/checks/feed_$(call feed_tag,$(phase)).toml)
+	$(foreach phase,$(CHIP_FEED_PHASES),cp $(TOP)/checks/feed_$(call feed_tag,$(phase)).toml $(call feed_file,$(phase)) &&) true
 
-check-feed-points: $(TOP)/checks/feed.toml
-	@cmp -s $< $(FEED_POINTS) || { echo "FAIL $(FEED_POINTS) differs from the grid of the layout: make feed-points writes it"; exit 1; }
+check-feed-points: $(foreach phase,$(CHIP_FEED_PHASES),$(TOP)/checks/feed_$(call feed_tag,$(phase)).toml)
+	@status=0; $(foreach phase,$(CHIP_FEED_PHASES),cmp -s $(TOP)/checks/feed_$(call feed_tag,$(phase)).toml $(call feed_file,$(phase)) \
+	  || { echo "FAIL $(call feed_file,$(phase)) differs from the grid of the layout: make feed-points writes it"; status=1; };) exit $$status
 
-# The top's drop with the chip's M8 straps at twice their pitch, by the IR check alone.
-CHIP_FEED_PITCH_WIDE = 21.6
+# The sign-off's IR check alone, with the feed points of each other phase, and at 10.8 um. The
+# runs go side by side, on two threads each.
+IR_RUNS = $(foreach phase,$(FEED_OTHER_PHASES),ir-$(call feed_tag,$(phase))) ir-dense
+ir_drops = grep -h 'Percentage drop' $(SIGNOFF_OUT)/$(1)/ir/VDD.log $(SIGNOFF_OUT)/$(1)/ir/VSS.log
 
-$(TOP)/checks/feed_wide.toml: $(TOP)/place/place.odb flow/feed_points.tcl flow/dgm_top.cfg.tcl
-	@mkdir -p $(@D)
-	FEED_POINTS=$@ CHIP_FEED_PITCH=$(CHIP_FEED_PITCH_WIDE) $(call layout,flow/feed_points.tcl,$(@D))
+.PHONY: ir-phases check-feed-phase $(IR_RUNS)
+ir-phases: finish-top check-feed-points
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; $(MAKE) --no-print-directory -k -j $(words $(IR_RUNS)) $(IR_RUNS) THREADS=2 || status=1; \
+	  $(MAKE) --no-print-directory check-feed-phase || status=1; exit $$status
 
-.PHONY: ir-wide
-ir-wide: finish-top $(TOP)/checks/feed_wide.toml
-	-$(MEASURE) $(PIN) signoff run signoff/dgm_top.toml -D feed_points=$(TOP)/checks/feed_wide.toml --only ir -j $(THREADS) --out $(SIGNOFF_OUT)/ir_wide
-	@grep -h 'Percentage drop' $(SIGNOFF_OUT)/ir_wide/ir/VDD.log $(SIGNOFF_OUT)/ir_wide/ir/VSS.log
+# The sign-off phase must drop the most: its whole run against the IR runs of the others.
+check-feed-phase:
+	python3 checks/feed_phase.py --signoff $(CHIP_FEED_SIGNOFF_PHASE) $(SIGNOFF_OUT)/dgm_top/report.json \
+	  $(foreach phase,$(FEED_OTHER_PHASES),--phase $(phase) $(SIGNOFF_OUT)/ir_$(call feed_tag,$(phase))/report.json)
+
+# $(1) phase
+define ir_phase_rule
+ir-$(call feed_tag,$(1)):
+	$$(MEASURE) $$(PIN) signoff run signoff/dgm_top.toml -D feed_points=$(call feed_file,$(1)) --only ir -j $$(THREADS) \
+	  --out $$(SIGNOFF_OUT)/ir_$(call feed_tag,$(1)) > $$(SIGNOFF_OUT)/ir_$(call feed_tag,$(1)).log 2>&1 \
+	  || { $$(call ir_drops,ir_$(call feed_tag,$(1))); echo "FAIL IR with the chip's M8 straps from y = $(1) um, see $$(SIGNOFF_OUT)/ir_$(call feed_tag,$(1))"; exit 1; }
+	@echo "PASS IR with the chip's M8 straps from y = $(1) um:"; $$(call ir_drops,ir_$(call feed_tag,$(1)))
+endef
+$(foreach phase,$(FEED_OTHER_PHASES),$(eval $(call ir_phase_rule,$(phase))))
+
+# For information: the run does not fail the target.
+ir-dense: $(TOP)/checks/feed_dense.toml
+	-$(MEASURE) $(PIN) signoff run signoff/dgm_top.toml -D feed_points=$< --only ir -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/ir_dense > $(SIGNOFF_OUT)/ir_dense.log 2>&1
+	@echo "IR with the chip's M8 straps every $(CHIP_FEED_PITCH_DENSE) um, for information:"; $(call ir_drops,ir_dense)
 
 early-pipe:
 	signoff run signoff/dgm_pipe.toml --early $(call early_input,$(PIPE)) --out $(EARLY_OUT)/dgm_pipe.early
@@ -408,29 +448,25 @@ doc/images/dgm_top_spares.png: $(TOP)/finish/finish.odb flow/spare_map.py
 pictures: doc/images/dgm_pipe_spares.png doc/images/dgm_top_spares.png
 
 # DROP MAPS
-# Static drop of each supply of the top, from the voltage files of a sign-off IR run: the whole
-# run with the committed feed points, and a run of the IR check alone with the chip's M8 straps
-# at twice their pitch (IR_WIDE_RUN).
+# Static drop of each supply of the top, from the voltage files of sign-off IR runs, one map a
+# run side by side: the chip's M8 straps every 21.6 um from y = 0, 5.4, 10.8 and 16.2 um (the
+# sign-off phase from the whole run, the others from make ir-phases), then every 10.8 um. The
+# runs can be named to draw the maps of another build (IR_RUNS_DIR).
 DROP_LIMIT_PCT = 2.0
-IR_RUN ?= $(SIGNOFF_OUT)/dgm_top/ir
-IR_WIDE_RUN ?= $(SIGNOFF_OUT)/ir_wide/ir
-drop_map = python3 flow/drop_map.py $(1) $(2) 0.7 $(TOP_DIE) $(DROP_LIMIT_PCT) $(3)
+IR_RUNS_DIR ?= $(SIGNOFF_OUT)
+drop_run = $(IR_RUNS_DIR)/$(if $(filter $(1),$(CHIP_FEED_SIGNOFF_PHASE)),dgm_top,ir_$(call feed_tag,$(1)))/ir
+DROP_RUNS = $(foreach phase,$(CHIP_FEED_PHASES),$(call drop_run,$(phase))) $(IR_RUNS_DIR)/ir_dense/ir
 TOP_DIE = 192.24 345.6
+drop_map = python3 flow/drop_map.py $(1) 0.7 $(TOP_DIE) $(DROP_LIMIT_PCT) $(2) $(foreach run,$(DROP_RUNS),$(run)/$(1).voltage.csv)
 
-doc/images/dgm_top_drop_vdd.png: $(IR_RUN)/VDD.voltage.csv flow/drop_map.py
-	$(call drop_map,$<,VDD,$@)
+doc/images/dgm_top_drop_vdd.png: $(foreach run,$(DROP_RUNS),$(run)/VDD.voltage.csv) flow/drop_map.py
+	$(call drop_map,VDD,$@)
 
-doc/images/dgm_top_drop_vss.png: $(IR_RUN)/VSS.voltage.csv flow/drop_map.py
-	$(call drop_map,$<,VSS,$@)
-
-doc/images/dgm_top_drop_vdd_wide.png: $(IR_WIDE_RUN)/VDD.voltage.csv flow/drop_map.py
-	$(call drop_map,$<,VDD,$@)
-
-doc/images/dgm_top_drop_vss_wide.png: $(IR_WIDE_RUN)/VSS.voltage.csv flow/drop_map.py
-	$(call drop_map,$<,VSS,$@)
+doc/images/dgm_top_drop_vss.png: $(foreach run,$(DROP_RUNS),$(run)/VSS.voltage.csv) flow/drop_map.py
+	$(call drop_map,VSS,$@)
 
 .PHONY: drop-maps
-drop-maps: doc/images/dgm_top_drop_vdd.png doc/images/dgm_top_drop_vss.png doc/images/dgm_top_drop_vdd_wide.png doc/images/dgm_top_drop_vss_wide.png
+drop-maps: doc/images/dgm_top_drop_vdd.png doc/images/dgm_top_drop_vss.png
 
 # SCAN SHIFT
 include tests/scan/scan.mk
@@ -595,7 +631,7 @@ check-hold-top: $(TOP)/checks/hold_budget
 OWN_CHECKS = phase checks-sim check-placed-pipe check-placed-top check-floorplan-pipe check-floorplan-top \
              equiv-pipe check-clocks-pipe check-clocks-top check-crossings-pipe check-crossings-top \
              check-flat check-scan-pipe check-scan-top check-slvt check-spares-pipe check-spares-top \
-             check-hold-pipe check-hold-top report-cells ir-wide
+             check-hold-pipe check-hold-top report-cells ir-phases
 
 .PHONY: signoff
 signoff:

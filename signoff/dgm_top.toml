@@ -56,7 +56,7 @@ name = "feed_point"
 build = "make fault-damage-feed-point"
 command = "make check-feed-points"
 says = "FAIL signoff/dgm_top.feed.toml differs"
-needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/dgm_pipe.max.spef", "build/dgm_pipe/finish/dgm_pipe.min.spef", "build/dgm_pipe/finish/views/dgm_pipe.lef", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb"]
+needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/dgm_pipe.max.spef", "build/dgm_pipe/finish/dgm_pipe.min.spef", "build/dgm_pipe/finish/views/dgm_pipe.lef", "build/dgm_pipe/finish/views/dgm_pipe_slow.lib", "build/dgm_pipe/finish/views/dgm_pipe_typical.lib", "build/dgm_pipe/finish/views/dgm_pipe_fast.lib", "build/dgm_top/synth/netlist.v", "build/dgm_top/floorplan/floorplan.odb", "build/dgm_top/scan/scan.odb", "build/dgm_top/pdn/pdn.odb", "build/dgm_top/place/place.odb"]
 
 [[fault]]
 name = "phase_half_edge"
