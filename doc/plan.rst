@@ -799,8 +799,10 @@ The static IR limit of 3% per rail is split between the levels because their
 drops add. The drop is analyzed at the typical corner, so the percentages are
 of 0.70 V. A partition may drop 1.0% (7.0 mV) from its M5 supply pins, and the
 top 2.0% (14.0 mV) from the chip grid's feed points to the partition pins and
-its own cells. The chip grid on M8 and M9 is outside both. Every SRAM counts
-2 mW in the analysis (2.9 mA at 0.70 V).
+its own cells. The chip grid on M8 and M9 is outside both. The sign-off's power
+analysis takes each SRAM from its typical view at the workload's activity,
+3.0 mW a batch SRAM and 5.85 mW a filter SRAM, and each partition at its own
+run's 19.0 mW.
 
 Partition:
 
@@ -815,48 +817,130 @@ Top:
 
 * M1 and M2 rails and the same M5 straps over the top's own rows and SRAMs.
 * M6 straps, 0.288 um wide, a pair every 5.4 um, over the whole die,
-  partitions included. They take the partitions' M5 pins.
-* M7 straps, 0.544 um wide, a pair every 10.8 um, over the whole die. They are
-  the top's supply pins, where the chip grid's M8 feeds it. The M6 to M7 vias
-  are spread out, as the kit's via spacing asks.
+  partitions included. They take the partitions' M5 pins. Each pair stands
+  1.9 um clear of a partition's north edge, whose pins need the layer free.
+* M7 straps, 0.544 um wide, a pair every 10.8 um over the whole die (VSS at
+  x = 1.0 um and every 10.8 um, VDD 0.736 um east of each), and two more pairs
+  over the batch SRAM column (VSS at 187.336 and 190.036 um). The M7 straps
+  are the top's supply pins, 20 pairs. The M6 to M7 vias are spread out, as
+  the kit's via spacing asks.
 * Every SRAM has M5 straps of its own, a pair every 1.08 um over the macro,
-  joined to its M4 bars and to the M6 straps. A batch SRAM (6.08 um wide) takes
-  its current through thin M4 bars, and with the core's M5 pitch alone it met
-  only one pair of straps.
-* The chip grid feeds the top where its M8 straps, assumed every 10.8 um from
-  y = 5.4 um, cross the top's M7 straps: 576 feed points a rail, listed in the
-  sign-off set-up and written from the grid by ``make feed-points``.
+  joined to its M4 bars and to the M6 straps. A batch SRAM (6.08 um wide)
+  takes its current through thin M4 bars, and with the core's M5 pitch alone it
+  met only one pair of straps.
 
-Static drop, worst point on each rail:
+Chip grid
+---------
+
+The chip grid feeds the top where its M8 straps cross the top's M7 straps,
+with one feed point at the middle of each M7 strap under each M8 line. The
+chip plans its M8 straps every 21.6 um, and the block does not know where they
+fall: the lines may stand at y = 0, 5.4, 10.8 or 16.2 um above its south edge
+and every 21.6 um from there. ``make feed-points`` writes the points of each
+phase, 320 a rail. The top's sign-off configuration takes the phase that drops
+most, with lines from y = 10.8 um, and ``make signoff`` runs the sign-off's
+IR check alone with each of the other three, each of which fails the run where
+it is over the share. A run with M8 every 10.8 um (lines from y = 5.4 um)
+is for information. Each run treats the feed points as ideal sources, so the
+drop in the chip grid down to the M7 vias is not in these figures.
+
+The batch SRAM column
+---------------------
+
+The worst drop of the top lies on the six batch SRAMs, which stand in one
+column at x = 184.16 to 190.24 um and y = 119.9 to 226.7 um, and on the strip
+of cells 2 um wide between them and the east edge, where the ring link's 264
+pins stand on M4. At 3.0 mW each they draw 25.8 mA a rail, 0.24 mA for each um
+of the column. An SRAM takes its current through its M4 bars into its own M5
+straps, which join the core M6 pairs every 5.4 um. M6 carries it west to the
+nearest M7 strap, and M7 carries it north or south to the nearest M8 line.
+
+In release 1.4 the only M7 pair over the column stood over its west part
+(VSS at 184.6 um, VDD at 185.336 um), so each of its straps took the column's
+current of its rail. A strap fed at M8 lines L apart, which draws i for each um,
+drops i r L²/8 at the middle between two lines, where r is its resistance per
+um. In the sign-off's extraction M7 has 0.401 ohm a square, 0.737 ohm/um over
+0.544 um. With i = 0.24 mA/um the strap drops 2.6 mV between lines 10.8 um
+apart and 10.4 mV between lines 21.6 um apart. The column's worst point grew
+from 11.2 to 18.8 mV (VDD) and from 12.4 to 19.5 mV (VSS) when the chip's pitch
+went from 10.8 to 21.6 um, by 7.6 and 7.1 mV, against the 7.8 mV that the strap
+alone accounts for. The remaining 8 to 9 mV is the path through the SRAMs' own
+straps and M6, which the chip's pitch does not change. Elsewhere the top's
+straps carry far less current each, and the same change added 2 to 3 mV there.
+
+The candidates were weighed by the part of the drop that they act on:
+
+* Wider M7 over the column acts on the strap's share only. To bring the
+  strap's 10.4 mV under the 5 mV that the share leaves, it would have to be
+  over 1.1 um wide, which takes about as many M7 tracks as a second pair and
+  leaves the M6 path as it is.
+* Denser M6 over the column or more vias between M6 and M7 act on the path
+  that the pitch does not change. Each crossing of an M6 and an M7 strap
+  already holds 4 by 7 cuts at the deck's spacing (0.29 ohm), and carries at
+  most about 1.5 mA, so these vias drop under 0.5 mV.
+* The SRAMs' own M5 straps already stand every 1.08 um.
+* More M7 pairs over the column share its current and shorten the M6 path.
+  With three pairs 2.7 um apart over the column and the strip, each strap
+  carries about a third, which brings its share at 21.6 um from 10.4 to
+  3.5 mV, and the longest M6 run from the east edge to a strap falls from
+  7.6 um to 2.2 um.
+
+We took two more pairs. With one more pair the column read 1.78% at the worst
+phase in a trial, 1.5 mV inside the share, while the SRAMs' power rests on a
+typical-only view. With two the worst phase reads 1.37%, 4.4 mV inside the share (run
+record *Chip M8 straps every 21.6 um*).
+
+The M7 tracks over the column and the strip are 126 at the 0.064 um pitch.
+The core pair takes 22 of them, and the two new pairs 44. Signal wire on M7
+over the column was 2,004 um in release 1.4 and is 1,649 um now,
+about 14 tracks' worth over its 117 um, with no overflow in global
+routing (a route that ends with overflow stops the flow) and none of the
+ring link's routes on the new straps. The new straps add no shape on M6, where
+the ring link crosses the SRAMs westward.
+
+The two pairs are built after global placement. The placer weighs each net by
+a routing estimate that counts the grid's straps as blockages. With the pairs
+built in the pdn stage the estimate changed in its fourth digit and the whole
+top was placed anew: in that trial the crossing skew read 48.5 ps (target
+40 ps), the top's core insertion 509.4 ps (target 500 ps) and the top took 894
+hold cells. Built at the end of the placement stage, the grid is built again
+whole, exactly as the pdn stage would build it with them, and the top's
+placement is that of release 1.4 cell for cell.
+
+Static drop at the worst point of each rail, on the development build of
+commit 3be77fb:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 20 20
 
-   * - level and run
+   * - level and chip grid
      - VDD
      - VSS
    * - partition, fed over its M5 pins
      - 0.28%
      - 0.29%
-   * - top, fed over whole M7 straps, core M5 straps only
-     - 4.20%
-     - 4.37%
-   * - top, SRAM straps, feed points every 21.6 um
-     - 2.69%
-     - 2.79%
-   * - top, SRAM straps, feed points every 10.8 um
-     - 1.61%
-     - 1.77%
+   * - top, M8 every 21.6 um from y = 0 um
+     - 1.31%
+     - 1.37%
+   * - top, M8 every 21.6 um from y = 5.4 um
+     - 1.36%
+     - 1.33%
+   * - top, M8 every 21.6 um from y = 10.8 um (sign-off)
+     - 1.37%
+     - 1.36%
+   * - top, M8 every 21.6 um from y = 16.2 um
+     - 1.32%
+     - 1.34%
+   * - top, M8 every 10.8 um from y = 5.4 um
+     - 0.94%
+     - 0.87%
 
-The worst point is a batch SRAM at the east edge in every top run. The last M7
-strap pair crosses the west part of that SRAM column, 7 um from the east edge,
-and carries the column's current and the ring port's. Two more M7 pairs over
-the column met the share at 21.6 um (1.36%), but the new placement and tree
-that came with them failed flat setup by 1.8 ps, so the grid stays as it is
-and the chip's M8 straps must stand every 10.8 um (run record *M7 straps over
-the batch SRAM column*). The figures rest on 2 mW an SRAM and the SRAMs'
-typical-only view, so they are estimates.
+At every phase the worst point is a batch SRAM, and at 10.8 um it is a
+partition's supply pin. A cell inside a partition sees at most
+1.37% + 0.29% = 1.66% below the feed points.
+
+The figures rest on the SRAMs' typical-only view, so they are estimates.
 
 
 Timing budgets
@@ -1005,6 +1089,16 @@ crossings read 57.6 ps; with 20 ps they read 39.5 ps.
   has six levels for 5,019 registers, while a partition's own tree takes about
   150 ps, and at equal depth the top's registers came out 137 ps after the
   partitions' (run record *Own clock trunk of the top*).
+* The trunk's first net, from the first repeater to the second and to the
+  top's branch driver, takes the tree's double-spacing rule. It runs 94 um
+  up the M7 corridor east of the partitions, where signal wires take the
+  tracks beside it and move with any change of the layout. In the first
+  layout with the column's M7 straps they pushed it aside over two more vias,
+  and the top's core insertion rose by 1.8 ps to 501.2 ps. With the rule it
+  reads 495.9 ps. Given to every trunk net, the rule brought the partitions'
+  clocks 14 ps earlier and the top's 4 ps, and the core skew across the
+  hierarchy rose to 63.3 ps, over the target below (run record *Chip M8
+  straps every 21.6 um*).
 * Each partition's core driver and half gate stand side by side in the channel
   1.35 um above the partition's clock pins, with the half gate's enable
   register beside them. Nothing else hangs on those gates. The top's flops in
