@@ -345,7 +345,7 @@ ir-phases: finish-top check-feed-points
 
 # The sign-off phase must drop the most: its whole run against the IR runs of the others.
 check-feed-phase:
-	python3 checks/feed_phase.py --signoff $(CHIP_FEED_SIGNOFF_PHASE) $(SIGNOFF_OUT)/dgm_top/report.json \
+	python3 checks/feed_phase.py --layout $(TOP)/finish/finish.def --signoff $(CHIP_FEED_SIGNOFF_PHASE) $(SIGNOFF_OUT)/dgm_top/report.json \
 	  $(foreach phase,$(FEED_OTHER_PHASES),--phase $(phase) $(SIGNOFF_OUT)/ir_$(call feed_tag,$(phase))/report.json)
 
 # $(1) phase

@@ -1,16 +1,23 @@
 import argparse
+import hashlib
 import json
 import re
 import sys
 
-# The top's sign-off configuration takes the feed points of the chip grid's worst phase. This
-# reads the IR check's drop per rail from each phase's sign-off report (the whole run for the
-# sign-off phase, the IR check alone for the others) and fails if another phase drops more on
-# either rail, or if a report or its drop is missing.
+# The top's sign-off configuration takes the feed points of the chip grid's worst phase, the one
+# whose worse rail drops most. This reads the IR check's drop per rail from each phase's sign-off
+# report (the whole run for the sign-off phase, the IR check alone for the others) and fails if
+# another phase drops more on either rail, if a report or its drop is missing, or if a report was
+# made from another layout than the one given.
 parser = argparse.ArgumentParser()
+parser.add_argument("--layout", required=True)
 parser.add_argument("--signoff", nargs=2, metavar=("PHASE", "REPORT"), required=True)
 parser.add_argument("--phase", nargs=2, metavar=("PHASE", "REPORT"), action="append", default=[])
 args = parser.parse_args()
+
+
+with open(args.layout, "rb") as stream:
+    layout_hash = hashlib.sha256(stream.read()).hexdigest()
 
 
 def drops(path):
@@ -18,8 +25,11 @@ def drops(path):
         with open(path) as stream:
             report = json.load(stream)
         items = report["checks"]["ir"]["items"]
+        made_from = report["inputs"][args.layout]
     except (OSError, ValueError, KeyError) as error:
-        sys.exit(f"FAIL feed phase: no IR result in {path} ({error})")
+        sys.exit(f"FAIL feed phase: no IR result of {args.layout} in {path} ({error})")
+    if made_from != layout_hash:
+        sys.exit(f"FAIL feed phase: {path} was made from another {args.layout}")
     found = {}
     for item in items:
         match = re.fullmatch(r"drop/(VDD|VSS)", item.get("name", ""))

@@ -23,6 +23,10 @@ foreach net_name {VDD VSS} {
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2 * $to_um}]
       for {set y $chip_feed_offset} {$y < [$die yMax] * $to_um} {set y [expr {$y + $chip_feed_pitch}]} {
+        # A line on the die's edge may stand half outside the block, so it feeds nothing.
+        if {$y <= [$die yMin] * $to_um} {
+          continue
+        }
         if {$y > [$box yMin] * $to_um && $y < [$box yMax] * $to_um} {
           lappend points [format {["%s", %.3f, %.3f]} $grid_pins $x $y]
         }

@@ -1,7 +1,6 @@
 # Written by flow/feed_points.tcl from the top's power grid (make feed-points), chip M8 straps every 21.6 um from y = 0 um.
 [power]
 sources.VDD = [
-  ["M7", 1.736, 0.000],
   ["M7", 1.736, 21.600],
   ["M7", 1.736, 43.200],
   ["M7", 1.736, 64.800],
@@ -17,7 +16,6 @@ sources.VDD = [
   ["M7", 1.736, 280.800],
   ["M7", 1.736, 302.400],
   ["M7", 1.736, 324.000],
-  ["M7", 12.536, 0.000],
   ["M7", 12.536, 21.600],
   ["M7", 12.536, 43.200],
   ["M7", 12.536, 64.800],
@@ -33,7 +31,6 @@ sources.VDD = [
   ["M7", 12.536, 280.800],
   ["M7", 12.536, 302.400],
   ["M7", 12.536, 324.000],
-  ["M7", 23.336, 0.000],
   ["M7", 23.336, 21.600],
   ["M7", 23.336, 43.200],
   ["M7", 23.336, 64.800],
@@ -49,7 +46,6 @@ sources.VDD = [
   ["M7", 23.336, 280.800],
   ["M7", 23.336, 302.400],
   ["M7", 23.336, 324.000],
-  ["M7", 34.136, 0.000],
   ["M7", 34.136, 21.600],
   ["M7", 34.136, 43.200],
   ["M7", 34.136, 64.800],
@@ -65,7 +61,6 @@ sources.VDD = [
   ["M7", 34.136, 280.800],
   ["M7", 34.136, 302.400],
   ["M7", 34.136, 324.000],
-  ["M7", 44.936, 0.000],
   ["M7", 44.936, 21.600],
   ["M7", 44.936, 43.200],
   ["M7", 44.936, 64.800],
@@ -81,7 +76,6 @@ sources.VDD = [
   ["M7", 44.936, 280.800],
   ["M7", 44.936, 302.400],
   ["M7", 44.936, 324.000],
-  ["M7", 55.736, 0.000],
   ["M7", 55.736, 21.600],
   ["M7", 55.736, 43.200],
   ["M7", 55.736, 64.800],
@@ -97,7 +91,6 @@ sources.VDD = [
   ["M7", 55.736, 280.800],
   ["M7", 55.736, 302.400],
   ["M7", 55.736, 324.000],
-  ["M7", 66.536, 0.000],
   ["M7", 66.536, 21.600],
   ["M7", 66.536, 43.200],
   ["M7", 66.536, 64.800],
@@ -113,7 +106,6 @@ sources.VDD = [
   ["M7", 66.536, 280.800],
   ["M7", 66.536, 302.400],
   ["M7", 66.536, 324.000],
-  ["M7", 77.336, 0.000],
   ["M7", 77.336, 21.600],
   ["M7", 77.336, 43.200],
   ["M7", 77.336, 64.800],
@@ -129,7 +121,6 @@ sources.VDD = [
   ["M7", 77.336, 280.800],
   ["M7", 77.336, 302.400],
   ["M7", 77.336, 324.000],
-  ["M7", 88.136, 0.000],
   ["M7", 88.136, 21.600],
   ["M7", 88.136, 43.200],
   ["M7", 88.136, 64.800],
@@ -145,7 +136,6 @@ sources.VDD = [
   ["M7", 88.136, 280.800],
   ["M7", 88.136, 302.400],
   ["M7", 88.136, 324.000],
-  ["M7", 98.936, 0.000],
   ["M7", 98.936, 21.600],
   ["M7", 98.936, 43.200],
   ["M7", 98.936, 64.800],
@@ -161,7 +151,6 @@ sources.VDD = [
   ["M7", 98.936, 280.800],
   ["M7", 98.936, 302.400],
   ["M7", 98.936, 324.000],
-  ["M7", 109.736, 0.000],
   ["M7", 109.736, 21.600],
   ["M7", 109.736, 43.200],
   ["M7", 109.736, 64.800],
@@ -177,7 +166,6 @@ sources.VDD = [
   ["M7", 109.736, 280.800],
   ["M7", 109.736, 302.400],
   ["M7", 109.736, 324.000],
-  ["M7", 120.536, 0.000],
   ["M7", 120.536, 21.600],
   ["M7", 120.536, 43.200],
   ["M7", 120.536, 64.800],
@@ -193,7 +181,6 @@ sources.VDD = [
   ["M7", 120.536, 280.800],
   ["M7", 120.536, 302.400],
   ["M7", 120.536, 324.000],
-  ["M7", 131.336, 0.000],
   ["M7", 131.336, 21.600],
   ["M7", 131.336, 43.200],
   ["M7", 131.336, 64.800],
@@ -209,7 +196,6 @@ sources.VDD = [
   ["M7", 131.336, 280.800],
   ["M7", 131.336, 302.400],
   ["M7", 131.336, 324.000],
-  ["M7", 142.136, 0.000],
   ["M7", 142.136, 21.600],
   ["M7", 142.136, 43.200],
   ["M7", 142.136, 64.800],
@@ -225,7 +211,6 @@ sources.VDD = [
   ["M7", 142.136, 280.800],
   ["M7", 142.136, 302.400],
   ["M7", 142.136, 324.000],
-  ["M7", 152.936, 0.000],
   ["M7", 152.936, 21.600],
   ["M7", 152.936, 43.200],
   ["M7", 152.936, 64.800],
@@ -241,7 +226,6 @@ sources.VDD = [
   ["M7", 152.936, 280.800],
   ["M7", 152.936, 302.400],
   ["M7", 152.936, 324.000],
-  ["M7", 163.736, 0.000],
   ["M7", 163.736, 21.600],
   ["M7", 163.736, 43.200],
   ["M7", 163.736, 64.800],
@@ -257,7 +241,6 @@ sources.VDD = [
   ["M7", 163.736, 280.800],
   ["M7", 163.736, 302.400],
   ["M7", 163.736, 324.000],
-  ["M7", 174.536, 0.000],
   ["M7", 174.536, 21.600],
   ["M7", 174.536, 43.200],
   ["M7", 174.536, 64.800],
@@ -273,7 +256,6 @@ sources.VDD = [
   ["M7", 174.536, 280.800],
   ["M7", 174.536, 302.400],
   ["M7", 174.536, 324.000],
-  ["M7", 185.336, 0.000],
   ["M7", 185.336, 21.600],
   ["M7", 185.336, 43.200],
   ["M7", 185.336, 64.800],
@@ -289,7 +271,6 @@ sources.VDD = [
   ["M7", 185.336, 280.800],
   ["M7", 185.336, 302.400],
   ["M7", 185.336, 324.000],
-  ["M7", 188.072, 0.000],
   ["M7", 188.072, 21.600],
   ["M7", 188.072, 43.200],
   ["M7", 188.072, 64.800],
@@ -305,7 +286,6 @@ sources.VDD = [
   ["M7", 188.072, 280.800],
   ["M7", 188.072, 302.400],
   ["M7", 188.072, 324.000],
-  ["M7", 190.772, 0.000],
   ["M7", 190.772, 21.600],
   ["M7", 190.772, 43.200],
   ["M7", 190.772, 64.800],
@@ -323,7 +303,6 @@ sources.VDD = [
   ["M7", 190.772, 324.000],
 ]
 sources.VSS = [
-  ["M7", 1.000, 0.000],
   ["M7", 1.000, 21.600],
   ["M7", 1.000, 43.200],
   ["M7", 1.000, 64.800],
@@ -339,7 +318,6 @@ sources.VSS = [
   ["M7", 1.000, 280.800],
   ["M7", 1.000, 302.400],
   ["M7", 1.000, 324.000],
-  ["M7", 11.800, 0.000],
   ["M7", 11.800, 21.600],
   ["M7", 11.800, 43.200],
   ["M7", 11.800, 64.800],
@@ -355,7 +333,6 @@ sources.VSS = [
   ["M7", 11.800, 280.800],
   ["M7", 11.800, 302.400],
   ["M7", 11.800, 324.000],
-  ["M7", 22.600, 0.000],
   ["M7", 22.600, 21.600],
   ["M7", 22.600, 43.200],
   ["M7", 22.600, 64.800],
@@ -371,7 +348,6 @@ sources.VSS = [
   ["M7", 22.600, 280.800],
   ["M7", 22.600, 302.400],
   ["M7", 22.600, 324.000],
-  ["M7", 33.400, 0.000],
   ["M7", 33.400, 21.600],
   ["M7", 33.400, 43.200],
   ["M7", 33.400, 64.800],
@@ -387,7 +363,6 @@ sources.VSS = [
   ["M7", 33.400, 280.800],
   ["M7", 33.400, 302.400],
   ["M7", 33.400, 324.000],
-  ["M7", 44.200, 0.000],
   ["M7", 44.200, 21.600],
   ["M7", 44.200, 43.200],
   ["M7", 44.200, 64.800],
@@ -403,7 +378,6 @@ sources.VSS = [
   ["M7", 44.200, 280.800],
   ["M7", 44.200, 302.400],
   ["M7", 44.200, 324.000],
-  ["M7", 55.000, 0.000],
   ["M7", 55.000, 21.600],
   ["M7", 55.000, 43.200],
   ["M7", 55.000, 64.800],
@@ -419,7 +393,6 @@ sources.VSS = [
   ["M7", 55.000, 280.800],
   ["M7", 55.000, 302.400],
   ["M7", 55.000, 324.000],
-  ["M7", 65.800, 0.000],
   ["M7", 65.800, 21.600],
   ["M7", 65.800, 43.200],
   ["M7", 65.800, 64.800],
@@ -435,7 +408,6 @@ sources.VSS = [
   ["M7", 65.800, 280.800],
   ["M7", 65.800, 302.400],
   ["M7", 65.800, 324.000],
-  ["M7", 76.600, 0.000],
   ["M7", 76.600, 21.600],
   ["M7", 76.600, 43.200],
   ["M7", 76.600, 64.800],
@@ -451,7 +423,6 @@ sources.VSS = [
   ["M7", 76.600, 280.800],
   ["M7", 76.600, 302.400],
   ["M7", 76.600, 324.000],
-  ["M7", 87.400, 0.000],
   ["M7", 87.400, 21.600],
   ["M7", 87.400, 43.200],
   ["M7", 87.400, 64.800],
@@ -467,7 +438,6 @@ sources.VSS = [
   ["M7", 87.400, 280.800],
   ["M7", 87.400, 302.400],
   ["M7", 87.400, 324.000],
-  ["M7", 98.200, 0.000],
   ["M7", 98.200, 21.600],
   ["M7", 98.200, 43.200],
   ["M7", 98.200, 64.800],
@@ -483,7 +453,6 @@ sources.VSS = [
   ["M7", 98.200, 280.800],
   ["M7", 98.200, 302.400],
   ["M7", 98.200, 324.000],
-  ["M7", 109.000, 0.000],
   ["M7", 109.000, 21.600],
   ["M7", 109.000, 43.200],
   ["M7", 109.000, 64.800],
@@ -499,7 +468,6 @@ sources.VSS = [
   ["M7", 109.000, 280.800],
   ["M7", 109.000, 302.400],
   ["M7", 109.000, 324.000],
-  ["M7", 119.800, 0.000],
   ["M7", 119.800, 21.600],
   ["M7", 119.800, 43.200],
   ["M7", 119.800, 64.800],
@@ -515,7 +483,6 @@ sources.VSS = [
   ["M7", 119.800, 280.800],
   ["M7", 119.800, 302.400],
   ["M7", 119.800, 324.000],
-  ["M7", 130.600, 0.000],
   ["M7", 130.600, 21.600],
   ["M7", 130.600, 43.200],
   ["M7", 130.600, 64.800],
@@ -531,7 +498,6 @@ sources.VSS = [
   ["M7", 130.600, 280.800],
   ["M7", 130.600, 302.400],
   ["M7", 130.600, 324.000],
-  ["M7", 141.400, 0.000],
   ["M7", 141.400, 21.600],
   ["M7", 141.400, 43.200],
   ["M7", 141.400, 64.800],
@@ -547,7 +513,6 @@ sources.VSS = [
   ["M7", 141.400, 280.800],
   ["M7", 141.400, 302.400],
   ["M7", 141.400, 324.000],
-  ["M7", 152.200, 0.000],
   ["M7", 152.200, 21.600],
   ["M7", 152.200, 43.200],
   ["M7", 152.200, 64.800],
@@ -563,7 +528,6 @@ sources.VSS = [
   ["M7", 152.200, 280.800],
   ["M7", 152.200, 302.400],
   ["M7", 152.200, 324.000],
-  ["M7", 163.000, 0.000],
   ["M7", 163.000, 21.600],
   ["M7", 163.000, 43.200],
   ["M7", 163.000, 64.800],
@@ -579,7 +543,6 @@ sources.VSS = [
   ["M7", 163.000, 280.800],
   ["M7", 163.000, 302.400],
   ["M7", 163.000, 324.000],
-  ["M7", 173.800, 0.000],
   ["M7", 173.800, 21.600],
   ["M7", 173.800, 43.200],
   ["M7", 173.800, 64.800],
@@ -595,7 +558,6 @@ sources.VSS = [
   ["M7", 173.800, 280.800],
   ["M7", 173.800, 302.400],
   ["M7", 173.800, 324.000],
-  ["M7", 184.600, 0.000],
   ["M7", 184.600, 21.600],
   ["M7", 184.600, 43.200],
   ["M7", 184.600, 64.800],
@@ -611,7 +573,6 @@ sources.VSS = [
   ["M7", 184.600, 280.800],
   ["M7", 184.600, 302.400],
   ["M7", 184.600, 324.000],
-  ["M7", 187.336, 0.000],
   ["M7", 187.336, 21.600],
   ["M7", 187.336, 43.200],
   ["M7", 187.336, 64.800],
@@ -627,7 +588,6 @@ sources.VSS = [
   ["M7", 187.336, 280.800],
   ["M7", 187.336, 302.400],
   ["M7", 187.336, 324.000],
-  ["M7", 190.036, 0.000],
   ["M7", 190.036, 21.600],
   ["M7", 190.036, 43.200],
   ["M7", 190.036, 64.800],
