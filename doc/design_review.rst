@@ -184,12 +184,16 @@ pins, grid arithmetic and outline sizes were recomputed without a fault.
        10.8 um. Every 21.6 um the final layout drops 2.69% and 2.79%, on the
        batch SRAM column, which has one M7 pair over its west part.
      - major
-     - The integration notes state the M8 pitch and offset that the top needs.
-       M7 straps every 7.2 um reached 1.98% at 21.6 um but cost the pipe
-       inputs 45 ps of flat setup. Two more pairs over the batch SRAM column
-       reached 1.36% but failed flat setup by 1.8 ps. The straps stay.
-     - Top sign-off (ir), ``make ir-wide``, run records *Denser M7 straps for a
-       sparser chip grid* and *M7 straps over the batch SRAM column*
+     - Up to release 1.4 the integration notes stated the M8 pitch and offset
+       that the top needed. M7 straps every 7.2 um reached 1.98% at 21.6 um
+       but cost the pipe inputs 45 ps of flat setup, and two more pairs over
+       the batch SRAM column, built before placement, moved the whole
+       placement. In release 1.5 the two pairs are built after global
+       placement, and the top drops at most 1.37% at each of four phases of
+       a 21.6 um chip grid (cases P1 to P10).
+     - Top sign-off (ir), ``make ir-phases``, run records *Denser M7 straps
+       for a sparser chip grid*, *M7 straps over the batch SRAM column* and
+       *Chip M8 straps every 21.6 um*
    * - L3
      - A ring gate enable left at 1 by shifting can pass a ring_clk pulse on
        the first core edge after scan exit and another three core cycles
@@ -466,3 +470,115 @@ figures of the runs named.
        the ring registers. The view then reads the credits' hold at +54.7 ps
        at SS and +12.0 ps at FF (layout tool +58.1 and +14.3 ps).
      - ``make handoff-check`` (wrapper, ring_credit row), release 1.4 run
+
+Power grid for a 21.6 um chip grid
+==================================
+
+The grid of release 1.5, with two more M7 pairs over the batch SRAM column
+and the feed points of four phases of a 21.6 um chip grid (*Power grid* of
+the plan), was read against the requirements by one reader who had no part in
+it, and attacked with concrete cases: the column's current at each phase, the
+ring link's routes past the new straps, the M6 to M7 vias under the deck's
+spacing, the partitions' M5 pins under the top's M6, the feed points at the
+die's edges and the worst-phase rule. The reader worked the IR runs of the
+development build of commit 3be77fb and found one serious fault, five medium
+and four minor. The vias, the rebuilt grid, the partitions' joins (161 M5 to
+M6 vias a rail in each partition), the track count and the sum per rail held
+without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - P1
+     - The plan derived the column's drop from 3.0 mW a batch SRAM, the
+       view's figure. The sign-off's IR analysis adds the locked limits'
+       2 mW a macro, so the column draws 43.0 mA a rail, not 25.8 mA, and the
+       plan's split of the drop between M7 and the M6 path was wrong, though
+       its two errors cancelled in the check against release 1.4.
+     - serious
+     - The plan and the integration notes give 5.0 and 7.85 mW and derive the
+       column with 43.0 mA: the single strap carried a little over half of
+       it. The drops themselves always came from the sign-off, so the choice
+       of two pairs stands.
+     - Top sign-off (ir), ``make ir-phases``
+   * - P2
+     - The worst-phase check held each rail of another phase against the
+       sign-off phase's worse rail. The phase from y = 0 um drops more on VSS
+       (1.3673% against 1.3623%), so the sign-off phase is not the worst on
+       each rail.
+     - medium
+     - The plan states the rule: the sign-off takes the phase whose worse
+       rail drops most, and each phase's own run holds both rails to the
+       share. The per-rail worst is given beside it.
+     - ``make ir-phases`` (check-feed-phase)
+   * - P3
+     - Only four phases, 5.4 um apart, were run, while the partitions' pins
+       moved from 6.8 to 9.55 mV between them, so the notes' "any phase"
+       rests on four samples.
+     - medium
+     - The integration notes say which phases were run and that those
+       between were not.
+     - Run record *Chip M8 straps every 21.6 um*
+   * - P4
+     - The worst-phase check read the whole run's report from the sign-off
+       folder, which a run of ``make ir-phases`` alone, or of another layout,
+       leaves stale.
+     - medium
+     - The check fails when a report was made from another layout than the
+       routed top in the build. It was seen to fail on the IR report of the
+       release 1.4 layout.
+     - ``make ir-phases`` (check-feed-phase)
+   * - P5
+     - The integration notes still asked for M8 every 10.8 um, with 18 pairs,
+       576 feed points and 2 mW an SRAM, against the plan.
+     - medium
+     - The notes give the new grid, the feed points and the drop of each
+       phase. The hand-off views are written again by ``make release``.
+     - ``make handoff``
+   * - P6
+     - With two more pairs the drop is nearly even, and the plan still named
+       the column as the hot spot. The filter column's M7 pair carries
+       36.5 mA, the most of any strap, and the partitions' pins come within
+       0.02 mV of the worst point at one phase.
+     - medium
+     - The plan gives the drop by region and names the filter column's pair
+       as the next limit. No change: the share is met by 4.4 mV.
+     - Top sign-off (ir), ``make ir-phases``
+   * - P7
+     - A line at y = 0 um fed the straps because they overhang the outline by
+       9 nm, while the line at y = 345.6 um was dropped, so the two edges were
+       treated differently.
+     - minor
+     - A line on an edge of the die feeds nothing at either edge. The phase
+       from y = 0 um has 300 points a rail. The M7 straps, and the supply pins
+       in the LEF, still overhang the outline by 9 nm at the north and south
+       edges, as in earlier releases.
+     - ``make check-feed-points``
+   * - P8
+     - The plan held each M6 to M7 crossing under 1.5 mA and 0.5 mV. The
+       column's straps carry up to 1.64 mA a crossing and the filter's
+       2.18 mA, 0.48 and 0.64 mV.
+     - minor
+     - The plan gives 2.2 mA and 0.7 mV.
+     - Top sign-off (ir)
+   * - P9
+     - The column's north end, the window of the M7 wire count and the
+       M6 pairs' clearance above the partitions were stated loosely
+       (226.7 um, over the column, 1.9 um).
+     - minor
+     - The plan gives 225.7 um, the window of the count and 1.75 um edge to
+       edge.
+     - None needed
+   * - P10
+     - The plan weighed a wider M7 strap over the column, which the kit
+       cannot draw: M7 comes only 0.032, 0.16, 0.288, 0.416 or 0.544 um wide.
+     - minor
+     - The plan says so. A wider strap is two straps side by side, which is
+       what another pair is.
+     - None needed

@@ -473,39 +473,62 @@ Power
 The block has one supply, VDD and VSS, for cells and SRAMs alike. Timing is
 signed off at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and
 the static drop is analyzed at TT with the power of the testbench's workload.
-The top's supply pins are its M7 straps, a VDD and VSS pair every 10.8 um
-across the die width (18 pairs). A partition's supply pins are its M5 straps,
-which the top's M6 straps take.
+The top's supply pins are its M7 straps, 0.544 um wide: a VDD and VSS pair
+every 10.8 um across the die width and two more pairs over the batch SRAM
+column at the east edge, 20 pairs in all. A partition's supply pins are its M5
+straps, which the top's M6 straps take.
 
-The sign-off power of the block is 279.2 mW at the workload's activity in the
-release 1.4 run, with each partition counted at its own run's figure and every
-SRAM at 2 mW (run record *Forwarded ring clock and spare flops of release 1.4*). That is about 0.40 A a rail at 0.70 V.
+The sign-off power of the block is 279.1 mW at the workload's activity in
+the development build of commit c44d33d, with each partition counted at its
+own run's figure and each SRAM at its typical view's figure for that activity plus the
+2 mW a macro that the sign-off limits add (5.0 mW a batch SRAM, 7.85 mW a
+filter SRAM). That is about 0.40 A a rail at 0.70 V.
 
 Chip grid
 ---------
 
-The IR figures assume chip M8 straps every 10.8 um, centred on y = 5.4 um +
-10.8 um steps from the block's south edge (32 lines up to y = 340.2 um). At
-each line the chip supplies both rails, and each M8 strap has a via stack onto
-every M7 strap of its own net that it crosses. That gives 576 feed points a
-rail, at x = 1.0 um + 10.8 um steps for VSS and 1.736 um + 10.8 um steps for
-VDD. ``make feed-points`` writes them from the top's power grid into the top's
-sign-off configuration. The analysis treats each feed point as an ideal source,
-so the drop in the chip grid down to the M7 vias is not in these figures.
+The top needs the chip's M8 straps every 21.6 um or closer, at any phase. At
+each M8 line the chip supplies both rails, and each M8 strap has a via stack
+onto every M7 strap of its own net that it crosses. ``make feed-points`` writes
+the feed points of each phase from the top's power grid, 320 a rail at
+21.6 um, at the middle of each M7 strap (VSS at x = 1.0 um and every 10.8 um,
+and at 187.336 and 190.036 um, VDD 0.736 um east of each). A line on an edge
+of the die is taken to feed nothing, since it may stand half outside the
+block, so the phase from y = 0 um has 300 points a rail. The analysis treats
+each feed point as an ideal source, so the drop in the chip grid down to the
+M7 vias is not in these figures. The four phases stand 5.4 um apart, and the
+phases between them were not run.
 
-A sparser chip grid raises the top's drop over its share. With M8 every
-21.6 um, the top in the release 1.4 run reads 2.69% VDD and 2.78% VSS with the
-lines from y = 5.4 um (``make ir-wide``), as release 1.3 did. The layouts of release 1.2 read 2.70%
-and 2.79%, those of release 1.1 2.69% and 2.79%, and those of release 1.0 the same, and 2.58% and 2.81% with the lines from y = 16.2 um (run record *M7
-straps over the batch SRAM column*). The worst drop lies on the six batch SRAMs at the east edge, whose
-column has one M7 pair over its west part, so each M7 segment between two M8
-lines carries the column's 17 mA twice as far. Two more M7 pairs over the
-column brought the top within its share at 21.6 um, but they moved the top's
-placement and clock tree and cost 6.8 ps of setup and 19 ps of crossing skew,
-so they were not taken. Denser M7 straps over the whole die (a pair every
-7.2 um) cost 45 ps of flat setup on the pipe inputs (run record *Denser M7
-straps for a sparser chip grid*). The chip grid must therefore give this block
-M8 straps at least every 10.8 um, as assumed.
+The top's drop at each phase, in the development build of commit c44d33d:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - chip M8 lines
+     - VDD
+     - VSS
+   * - every 21.6 um from y = 0 um
+     - 1.31%
+     - 1.37%
+   * - every 21.6 um from y = 5.4 um
+     - 1.36%
+     - 1.33%
+   * - every 21.6 um from y = 10.8 um (the top's sign-off)
+     - 1.37%
+     - 1.36%
+   * - every 21.6 um from y = 16.2 um
+     - 1.32%
+     - 1.34%
+   * - every 10.8 um from y = 5.4 um
+     - 0.94%
+     - 0.87%
+
+The phase is measured from the block's south edge. The worst point at 21.6 um
+is a batch SRAM at the east edge at every phase, 9.6 mV below its feed points,
+and at 10.8 um a partition's supply pin. Up to release 1.4 the column had one
+M7 pair and the top dropped 2.58% to 2.87% at 21.6 um, so it needed M8 every
+10.8 um (run record *Chip M8 straps every 21.6 um*).
 
 Shares of the drop
 ------------------
@@ -528,15 +551,16 @@ add. Percentages are of the typical corner's 0.70 V.
    * - top
      - feed points to the partitions' M5 pins and the top's own cells
      - 2.0% (14 mV)
-     - 1.60% and 1.77%, at a batch SRAM by the east edge
+     - 1.37% and 1.37% with M8 every 21.6 um at the worst phase, at a batch
+       SRAM by the east edge
    * - partition
      - its M5 pins to its cells and SRAMs
      - 1.0% (7 mV)
      - 0.28% VDD and 0.29% VSS
 
-The figures come from the sign-off runs of the release 1.4 run (run record *Forwarded ring clock and spare flops of release 1.4*), which read the drop of releases 1.0 to 1.3 within 0.01 points. A cell inside a partition therefore sees at most
-1.77% + 0.29% = 2.06% below the feed points. All of these rest on 2 mW an SRAM
-and the SRAMs' typical-only view, so they are estimates.
+The figures come from the sign-off runs of the development build of commit c44d33d. A cell inside a
+partition therefore sees at most 1.37% + 0.29% = 1.66% below the feed points.
+These rest on the SRAMs' typical-only view, so they are estimates.
 
 
 Chip floorplan
@@ -567,13 +591,14 @@ Estimates
 =========
 
 The SRAM macros have a typical view only. The timing at SS and FF uses that
-view with twice the derate (10%), and IR and power count 2 mW a macro. These
-figures rest on it and are estimates:
+view with twice the derate (10%), and IR and power take each macro's power
+from that view at the workload's activity. These figures rest on it and are
+estimates:
 
 * setup and hold on every path into or out of an SRAM, at both levels
 * the clock figures that include SRAM clock pins, such as the partition's half
   skew of 6.3 ps (run record *Hold cells of release 1.3*)
-* the block's power of 279.2 mW and every IR drop in Power
+* the block's power of 279.1 mW and every IR drop in Power
 * the Liberty views at SS and FF wherever an SRAM lies inside an arc
 
 

@@ -799,10 +799,11 @@ The static IR limit of 3% per rail is split between the levels because their
 drops add. The drop is analyzed at the typical corner, so the percentages are
 of 0.70 V. A partition may drop 1.0% (7.0 mV) from its M5 supply pins, and the
 top 2.0% (14.0 mV) from the chip grid's feed points to the partition pins and
-its own cells. The chip grid on M8 and M9 is outside both. The sign-off's power
-analysis takes each SRAM from its typical view at the workload's activity,
-3.0 mW a batch SRAM and 5.85 mW a filter SRAM, and each partition at its own
-run's 19.0 mW.
+its own cells. The chip grid on M8 and M9 is outside both. The sign-off's IR
+analysis takes each SRAM's power from its typical view at the workload's
+activity, 3.0 mW a batch SRAM and 5.85 mW a filter SRAM, and adds the 2 mW a
+macro of the locked limits, so a batch SRAM draws 5.0 mW and a filter SRAM
+7.85 mW. Each partition counts at its own run's 19.0 mW.
 
 Partition:
 
@@ -818,7 +819,8 @@ Top:
 * M1 and M2 rails and the same M5 straps over the top's own rows and SRAMs.
 * M6 straps, 0.288 um wide, a pair every 5.4 um, over the whole die,
   partitions included. They take the partitions' M5 pins. Each pair stands
-  1.9 um clear of a partition's north edge, whose pins need the layer free.
+  at least 1.75 um clear of a partition's north edge, whose pins need the
+  layer free.
 * M7 straps, 0.544 um wide, a pair every 10.8 um over the whole die (VSS at
   x = 1.0 um and every 10.8 um, VDD 0.736 um east of each), and two more pairs
   over the batch SRAM column (VSS at 187.336 and 190.036 um). The M7 straps
@@ -837,66 +839,76 @@ with one feed point at the middle of each M7 strap under each M8 line. The
 chip plans its M8 straps every 21.6 um, and the block does not know where they
 fall: the lines may stand at y = 0, 5.4, 10.8 or 16.2 um above its south edge
 and every 21.6 um from there. ``make feed-points`` writes the points of each
-phase, 320 a rail. The top's sign-off configuration takes the phase that drops
-most, with lines from y = 10.8 um, and ``make signoff`` runs the sign-off's
-IR check alone with each of the other three, each of which fails the run where
-it is over the share. A run with M8 every 10.8 um (lines from y = 5.4 um)
-is for information. Each run treats the feed points as ideal sources, so the
-drop in the chip grid down to the M7 vias is not in these figures.
+phase, 320 a rail, or 300 where a line falls on the south edge. A line on an
+edge of the die may stand half outside the block, so it feeds nothing. The
+top's sign-off configuration takes the phase whose worse rail drops most, with
+lines from y = 10.8 um, and ``make signoff`` runs the sign-off's IR check
+alone with each of the other three, each of which fails the run where either
+rail is over the share, and then checks that no other phase drops more on
+either rail. A run with M8 every 10.8 um (lines from y = 5.4 um) is for
+information. Each run treats the feed points as ideal sources, so the drop in
+the chip grid down to the M7 vias is not in these figures. Phases between
+these four were not run.
 
 The batch SRAM column
 ---------------------
 
-The worst drop of the top lies on the six batch SRAMs, which stand in one
-column at x = 184.16 to 190.24 um and y = 119.9 to 226.7 um, and on the strip
-of cells 2 um wide between them and the east edge, where the ring link's 264
-pins stand on M4. At 3.0 mW each they draw 25.8 mA a rail, 0.24 mA for each um
-of the column. An SRAM takes its current through its M4 bars into its own M5
-straps, which join the core M6 pairs every 5.4 um. M6 carries it west to the
-nearest M7 strap, and M7 carries it north or south to the nearest M8 line.
+Up to release 1.4 the worst drop of the top lay on the six batch SRAMs, which
+stand in one column at x = 184.16 to 190.24 um and y = 119.9 to 225.7 um, and
+on the strip of cells 2 um wide between them and the east edge, where the ring
+link's 264 pins stand on M4. At 5.0 mW each they draw 43.0 mA a rail, 0.41 mA
+for each um of the column. An SRAM takes its current through its M4 bars into
+its own M5 straps, which join the core M6 pairs every 5.4 um. M6 carries it
+west to the nearest M7 strap, and M7 carries it north or south to the nearest
+M8 line.
 
-In release 1.4 the only M7 pair over the column stood over its west part
-(VSS at 184.6 um, VDD at 185.336 um), so each of its straps took the column's
-current of its rail. A strap fed at M8 lines L apart, which draws i for each um,
-drops i r L²/8 at the middle between two lines, where r is its resistance per
-um. In the sign-off's extraction M7 has 0.401 ohm a square, 0.737 ohm/um over
-0.544 um. With i = 0.24 mA/um the strap drops 2.6 mV between lines 10.8 um
-apart and 10.4 mV between lines 21.6 um apart. The column's worst point grew
-from 11.2 to 18.8 mV (VDD) and from 12.4 to 19.5 mV (VSS) when the chip's pitch
-went from 10.8 to 21.6 um, by 7.6 and 7.1 mV, against the 7.8 mV that the strap
-alone accounts for. The remaining 8 to 9 mV is the path through the SRAMs' own
-straps and M6, which the chip's pitch does not change. Elsewhere the top's
-straps carry far less current each, and the same change added 2 to 3 mV there.
+In release 1.4 the only M7 pair over the column stood over its west part (VSS
+at 184.6 um, VDD at 185.336 um). A strap fed at M8 lines L apart, which draws
+i for each um, drops i r L²/8 midway between two lines, where r is its
+resistance per um. In the sign-off's extraction M7 has 0.401 ohm a square,
+0.737 ohm/um over 0.544 um. Had that strap carried the whole column, it would
+have dropped 4.4 mV between lines 10.8 um apart and 17.4 mV between lines
+21.6 um apart. The column's worst point grew by 7.6 mV (VDD, 11.2 to 18.8 mV)
+and 7.1 mV (VSS, 12.4 to 19.5 mV) from the one pitch to the other, so the strap
+carried a little over half of the column, and M6 took the rest west to the
+pair 10.8 um away. That pair stands over the filter SRAMs and is already the
+most loaded strap of the die. Elsewhere the top's straps carry far less
+current each, and the same change of pitch added 2 to 3 mV there.
 
 The candidates were weighed by the part of the drop that they act on:
 
-* Wider M7 over the column acts on the strap's share only. To bring the
-  strap's 10.4 mV under the 5 mV that the share leaves, it would have to be
-  over 1.1 um wide, which takes about as many M7 tracks as a second pair and
-  leaves the M6 path as it is.
-* Denser M6 over the column or more vias between M6 and M7 act on the path
-  that the pitch does not change. Each crossing of an M6 and an M7 strap
-  already holds 4 by 7 cuts at the deck's spacing (0.29 ohm), and carries at
-  most about 1.5 mA, so these vias drop under 0.5 mV.
-* The SRAMs' own M5 straps already stand every 1.08 um.
-* More M7 pairs over the column share its current and shorten the M6 path.
-  With three pairs 2.7 um apart over the column and the strip, each strap
-  carries about a third, which brings its share at 21.6 um from 10.4 to
-  3.5 mV, and the longest M6 run from the east edge to a strap falls from
-  7.6 um to 2.2 um.
+* Wider M7 over the column. The kit draws M7 only 0.032, 0.16, 0.288, 0.416
+  or 0.544 um wide, so a wider strap is two straps side by side, which is what
+  another pair is.
+* Denser M6 over the column or more vias between M6 and M7. These act on the
+  path that the chip's pitch does not change. Each crossing of an M6 and an M7
+  strap already holds 4 by 7 cuts at the deck's spacing (0.29 ohm) and carries
+  at most 2.2 mA (over the filter SRAMs), so these vias drop under 0.7 mV.
+* The SRAMs' own M5 straps, which already stand every 1.08 um.
+* More M7 pairs over the column. Each takes a share of the column's current
+  from the strap in the west and from the filter's strap, and shortens the M6
+  path. The longest M6 run from the east edge to a VSS strap falls from
+  7.6 um to 2.2 um with two more pairs.
 
-We took two more pairs. With one more pair the column read 1.78% at the worst
-phase in a trial, 1.5 mV inside the share, while the SRAMs' power rests on a
-typical-only view. With two the worst phase reads 1.37%, 4.4 mV inside the share (run
-record *Chip M8 straps every 21.6 um*).
+We took two more pairs, 2.7 um apart, over the column's east half and over
+the strip. With one more pair the column read 1.78% at the worst phase in a
+trial, 1.5 mV inside the share, while the SRAMs' power rests on a typical-only
+view. With two, each column strap carries 0.12 to 0.21 mA for each um and drops
+5.3 to 6.5 mV along M7, and the worst phase reads 1.37%, 4.4 mV inside the
+share (run record *Chip M8 straps every 21.6 um*). The drop is now nearly
+even over the east of the die: at the worst phase 9.6 mV on a batch SRAM,
+9.3 mV on the cells just west of the column, 9.1 mV on the filter SRAMs, and
+up to 9.55 mV at the partitions' supply pins with the lines from y = 10.8 um.
+The next limit is the M7 pair over the filter SRAMs (173.8 and 174.536 um),
+which carries 36.5 mA and drops up to 7.35 mV along M7.
 
-The M7 tracks over the column and the strip are 126 at the 0.064 um pitch.
-The core pair takes 22 of them, and the two new pairs 44. Signal wire on M7
-over the column was 2,004 um in release 1.4 and is 1,649 um now,
-about 14 tracks' worth over its 117 um, with no overflow in global
-routing (a route that ends with overflow stops the flow) and none of the
-ring link's routes on the new straps. The new straps add no shape on M6, where
-the ring link crosses the SRAMs westward.
+The M7 tracks over the column and the strip (x = 184 to 192.24 um) are 126 at
+the 0.064 um pitch. The core pair takes 22 of them, and the two new pairs 44.
+Over x = 184 to 192.24 um and y = 115 to 232 um, signal wire on M7 was 2,004 um
+in release 1.4 and is 1,649 um now, about 14 tracks' worth, with no overflow
+in global routing (a route that ends with overflow stops the flow) and no
+routing fault. The new straps add no shape on M6, where the ring link crosses
+the SRAMs westward.
 
 The two pairs are built after global placement. The placer weighs each net by
 a routing estimate that counts the grid's straps as blockages. With the pairs
@@ -936,8 +948,10 @@ commit 3be77fb:
      - 0.94%
      - 0.87%
 
-At every phase the worst point is a batch SRAM, and at 10.8 um it is a
-partition's supply pin. A cell inside a partition sees at most
+At every phase at 21.6 um the worst point is a batch SRAM, and at 10.8 um
+it is a partition's supply pin. Per rail, the worst VSS phase is the one from
+y = 0 um (1.3673% against 1.3623%), and the sign-off phase is the worst on
+VDD and overall. A cell inside a partition sees at most
 1.37% + 0.29% = 1.66% below the feed points.
 
 The figures rest on the SRAMs' typical-only view, so they are estimates.

@@ -15,7 +15,7 @@ supply = float(supply)
 width_um = float(width_um)
 height_um = float(height_um)
 limit = float(limit_pct) / 100.0 * supply
-step = 0.5
+step = 1.0
 gap = 4
 
 columns = int(width_um / step) + 1
