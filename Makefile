@@ -433,7 +433,10 @@ pictures: doc/images/dgm_pipe_routed.png doc/images/dgm_pipe_congestion.png
 doc/images/dgm_top_routed.png: $(TOP)/route/route.png
 	convert $< -resize 400x -colors 64 $@
 
-pictures: doc/images/dgm_top_routed.png
+doc/images/dgm_top_congestion.png: $(TOP)/route/congestion.png
+	convert $< -resize 400x -colors 32 $@
+
+pictures: doc/images/dgm_top_routed.png doc/images/dgm_top_congestion.png
 
 # SPARE MAPS
 # Spare cells in red over each level's finished layout, their ties black.
