@@ -522,8 +522,10 @@ without a fault.
        moved from 6.8 to 9.55 mV between them, so the notes' "any phase"
        rests on four samples.
      - medium
-     - The integration notes say which phases were run and that those
-       between were not.
+     - The phases halfway between were run once for information, at 1.29%
+       to 1.37% (1.3749% on VDD from y = 8.1 um, at a partition's pin, 0.007
+       points over the sign-off phase). The integration notes give them.
+       Pitches between 10.8 and 21.6 um were not run.
      - Run record *Chip M8 straps every 21.6 um*
    * - P4
      - The worst-phase check read the whole run's report from the sign-off

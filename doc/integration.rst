@@ -207,7 +207,8 @@ from the mean clock arrival at the port registers, not from the pin. The chip
 therefore balances the pipes' and the APB master's port flops against the
 timing views, whose arcs are taken from the routed layout with its clock
 trees. Figures at the slow corner, from ``make check-clocks-top`` in
-the release 1.4 run (``make release`` on commit 4dcfa1c, run record *Forwarded ring clock and spare flops of release 1.4*):
+the release 1.5 run (``make release`` on commit 736a952, run record *Chip M8
+straps every 21.6 um*):
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +218,13 @@ the release 1.4 run (``make release`` on commit 4dcfa1c, run record *Forwarded r
      - measured
      - limit
    * - core_clk insertion, top registers and partition registers
-     - 499.4 and 464.8 ps
+     - 495.9 and 465.5 ps
      - 595 ps
    * - half_clk and quarter_clk insertion
-     - 517.0 and 494.7 ps
+     - 515.1 and 492.7 ps
      - 714 ps
    * - ring_clk at its pin
-     - 272.7 ps
+     - 269.9 ps
      - 714 ps
 
 ring_clk
@@ -250,17 +251,17 @@ shift mode they are timed against scan_clk like every other data port.
      - fast corner
    * - functional mode
      - core_clk pin
-     - 272.7 ps
-     - 159.7 ps
+     - 269.9 ps
+     - 157.7 ps
    * - shift mode
      - scan_clk pin
-     - 300.3 ps
-     - 174.5 ps
+     - 297.5 ps
+     - 172.4 ps
 
-The figures come from ``make check-clocks-top`` in the release 1.4 run. In
-functional mode the pin comes 213 to 222 ps ahead of the top's quarter
-registers' clock at the slow corner and 128 to 135 ps at the fast one, so the block's own ring outputs meet their hold at the
-pin without delay cells.
+The figures come from ``make check-clocks-top`` in the release 1.5 run. In
+functional mode the pin comes 212 to 223 ps ahead of the top's quarter
+registers' clock at the slow corner and 128 to 135 ps at the fast one, so the
+block's own ring outputs meet their hold at the pin without delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +409,7 @@ no test patterns beyond shifting were made or checked. There are eight chains,
 * In func, ``scan_out`` follows the functional state of its last flop and
   toggles. Nothing may rely on it outside shift.
 
-Chain figures of the routed layouts of the release 1.4 run. The chain lengths are those
+Chain figures of the routed layouts of the release 1.5 run. The chain lengths are those
 that ``make check-scan-pipe check-scan-top`` shifted through, and the latch
 counts are those of the placement stage's log.
 
@@ -434,7 +435,8 @@ counts are those of the placement stage's log.
      - 42 per partition, 175 in the top
 
 In the top's sign-off on the same layouts, shift mode has setup +4.36 ns and
-hold +26.6 ps at SS and +8.8 ps at FF (run record *Forwarded ring clock and spare flops of release 1.4*).
+hold +25.3 ps at SS and +7.5 ps at FF (run record *Chip M8 straps every
+21.6 um*).
 
 Entry:
 
@@ -479,10 +481,10 @@ column at the east edge, 20 pairs in all. A partition's supply pins are its M5
 straps, which the top's M6 straps take.
 
 The sign-off power of the block is 279.1 mW at the workload's activity in
-the development build of commit c44d33d, with each partition counted at its
-own run's figure and each SRAM at its typical view's figure for that activity plus the
-2 mW a macro that the sign-off limits add (5.0 mW a batch SRAM, 7.85 mW a
-filter SRAM). That is about 0.40 A a rail at 0.70 V.
+the release 1.5 run (``make release`` on commit 736a952), with each partition
+counted at its own run's figure and each SRAM at its typical view's figure
+for that activity plus the 2 mW a macro that the sign-off limits add (5.0 mW
+a batch SRAM, 7.85 mW a filter SRAM). That is about 0.40 A a rail at 0.70 V.
 
 Chip grid
 ---------
@@ -496,10 +498,14 @@ and at 187.336 and 190.036 um, VDD 0.736 um east of each). A line on an edge
 of the die is taken to feed nothing, since it may stand half outside the
 block, so the phase from y = 0 um has 300 points a rail. The analysis treats
 each feed point as an ideal source, so the drop in the chip grid down to the
-M7 vias is not in these figures. The four phases stand 5.4 um apart, and the
-phases between them were not run.
+M7 vias is not in these figures. The four phases stand 5.4 um apart. The
+phases halfway between them were run once for information, on the development
+build of commit c44d33d: 1.33% and 1.32% from y = 2.7 um, 1.37% and 1.29%
+from 8.1 um, 1.36% and 1.35% from 13.5 um, and 1.34% and 1.31% from 18.9 um
+(VDD and VSS). The one from 8.1 um reads 1.3749% on VDD at a partition's
+supply pin, 0.007 points above the sign-off phase.
 
-The top's drop at each phase, in the development build of commit c44d33d:
+The top's drop at each phase, in the release 1.5 run:
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +564,7 @@ add. Percentages are of the typical corner's 0.70 V.
      - 1.0% (7 mV)
      - 0.28% VDD and 0.29% VSS
 
-The figures come from the sign-off runs of the development build of commit c44d33d. A cell inside a
+The figures come from the sign-off runs of the release 1.5 run. A cell inside a
 partition therefore sees at most 1.37% + 0.29% = 1.66% below the feed points.
 These rest on the SRAMs' typical-only view, so they are estimates.
 
@@ -712,9 +718,9 @@ Where a view cannot be exact it is pessimistic by a stated margin:
 
 The 2.5 ps leave 0.8 ps over the largest figure, since the clock ports' wires
 and first tree buffers stand where the floorplan puts them. The ring ports'
-30 ps leave 2.1 ps over 27.9 ps at SS, on the release 1.3 layouts and again
-in the release 1.4 run, where ring_clk is generated at the ring gate's clock
-input (21.2 ps at TT, 17.0 ps at FF). That figure follows the length of the
+30 ps leave 2.5 ps over 27.5 ps at SS in the release 1.5 run, where ring_clk
+is generated at the ring gate's clock input (20.9 ps at TT, 16.9 ps at FF;
+27.9 ps at SS in release 1.4). That figure follows the length of the
 shared clock path, so it must be measured again whenever the ring clock
 changes. No other port has a margin of its own:
 
@@ -928,12 +934,12 @@ line also stands in the map, and its outputs are open.
    * - spare flops clocked by
      - ``core_clk`` (first) and ``half_clk`` (second)
      - the top's core, half and quarter gates and the APB root mux: 108, 52, 13 and 2 flops, each clock's near its own registers
-   * - worst reach from a logic cell to a whole cluster (release 1.4 run)
+   * - worst reach from a logic cell to a whole cluster (release 1.5 run)
      - 16.82 um
      - 18.06 um
-   * - worst reach from a register to a free spare flop of its clock (release 1.4 run)
+   * - worst reach from a register to a free spare flop of its clock (release 1.5 run)
      - 14.47 um core, 12.53 um half
-     - 17.39 um core, 17.58 um half, 16.66 um quarter, 12.74 um APB
+     - 17.39 um core, 18.68 um half, 15.96 um quarter, 12.74 um APB
 
 An ECO that uses a spare flop must take care of three things that the spare
 does not give it:
@@ -951,8 +957,9 @@ does not give it:
   patterns of the base lose the new logic's coverage.
 
 The rehearsals of releases 1.2 and 1.3, and the rehearsal with a new register
-on each of the top's four clocks on the build of the release 1.4 run (run
-record *Forwarded ring clock and spare flops of release 1.4*), each changed,
+on each of the top's four clocks on the builds of the release 1.4 and 1.5
+runs (run records *Forwarded ring clock and spare flops of release 1.4* and
+*Chip M8 straps every 21.6 um*), each changed,
 layer by layer against the base GDS:
 
 .. list-table::

@@ -847,8 +847,10 @@ alone with each of the other three, each of which fails the run where either
 rail is over the share, and then checks that no other phase drops more on
 either rail. A run with M8 every 10.8 um (lines from y = 5.4 um) is for
 information. Each run treats the feed points as ideal sources, so the drop in
-the chip grid down to the M7 vias is not in these figures. Phases between
-these four were not run.
+the chip grid down to the M7 vias is not in these figures. The phases
+halfway between these four read 1.29% to 1.37% in one run for information,
+the highest (1.3749% on VDD, at a partition's supply pin) with lines from
+y = 8.1 um (run record *Chip M8 straps every 21.6 um*).
 
 The batch SRAM column
 ---------------------
@@ -919,8 +921,8 @@ hold cells. Built at the end of the placement stage, the grid is built again
 whole, exactly as the pdn stage would build it with them, and the top's
 placement is that of release 1.4 cell for cell.
 
-Static drop at the worst point of each rail, on the development build of
-commit 3be77fb:
+Static drop at the worst point of each rail, in the release 1.5 run (``make
+release`` on commit 736a952):
 
 .. list-table::
    :header-rows: 1
@@ -1069,8 +1071,8 @@ Hold repair
   corner and 135 ps at the fast one, so the ring outputs need no delay and the
   four credit inputs take it, 22 cells in release 1.4. Both timers read the
   credits alike since ring_clk is generated at the ring gate's clock input
-  (*Phase counter and gates*), and the view then reads their hold at +12.0 ps at the fast
-  corner.
+  (*Phase counter and gates*), and the view then reads their hold at +11.6 ps
+  at the fast corner in release 1.5 (+12.0 ps in release 1.4).
 * The SRAM models ask 50 ps of hold at every corner. Each SRAM clock pin is fed
   one level above the register leaves (*Clock tree*), so that it is clocked
   about 20 ps ahead of the registers that write it. Its inputs keep over

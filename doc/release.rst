@@ -2,6 +2,136 @@
 Oryx-DGM release notes
 =========================
 
+Release 1.5
+===========
+
+Release 1.5 hands off the design of release 1.4 with the top's share of the
+static drop met under a chip grid of M8 straps every 21.6 um, at any of four
+phases, where release 1.4 needed them every 10.8 um. Its release run, one
+``make release`` on commit 736a952 from a fresh clone with an empty build
+folder, signed off both levels with the release bars and passed every own and
+hand-off check (exit 0, 70.7 min), and one ``make eco-rehearsal`` on its build passed
+every step (45.9 min) (run record *Chip M8 straps every 21.6 um*). The RTL,
+the testbench, the locked limits, the outlines and the partition's layout are
+those of release 1.4.
+
+What changed:
+
+* Two more M7 pairs stand over the batch SRAM column and the strip east of it
+  (VSS at 187.336 and 190.036 um, VDD 0.736 um east of each), so the top has
+  20 supply pin pairs on M7. They are built at the end of the placement
+  stage, which builds the whole grid again, so that the placer's routing
+  estimate, and with it the placement, stays that of release 1.4.
+* The trunk's first net, shared by every clock, takes the tree's
+  double-spacing rule, which keeps the top's core insertion inside the plan's
+  500 ps.
+* ``make feed-points`` writes the chip grid's feed points at each of four
+  phases of a 21.6 um grid (M8 lines from y = 0, 5.4, 10.8 and 16.2 um). The
+  top's sign-off configuration takes the worst (10.8 um), and ``make
+  signoff`` runs the sign-off's IR check alone at the other three and at
+  10.8 um pitch for information (``make ir-phases``), with a check that the
+  sign-off phase drops the most. A line on the die's edge feeds nothing.
+* The drop maps show every phase side by side (``make drop-maps``).
+* The README is short; the history of each release stays here.
+
+Static drop of the top, worst point on each rail, VDD / VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip M8 lines
+     - release 1.4
+     - release 1.5
+   * - every 21.6 um from y = 0 um
+     - 2.63% / 2.87%
+     - 1.31% / 1.37%
+   * - every 21.6 um from y = 5.4 um
+     - 2.69% / 2.78%
+     - 1.36% / 1.33%
+   * - every 21.6 um from y = 10.8 um
+     - 2.68% / 2.77%
+     - 1.37% / 1.36%
+   * - every 21.6 um from y = 16.2 um
+     - 2.58% / 2.80%
+     - 1.32% / 1.34%
+   * - every 10.8 um from y = 5.4 um
+     - 1.60% / 1.77%
+     - 0.94% / 0.87%
+
+Signed-off results of release 1.5
+---------------------------------
+
+Worst slack at each corner, in ps unless marked, from the release run, with
+release 1.4 beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - verdict
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+     - release 1.4
+   * - ``dgm_pipe``, func
+     - SIGNOFF PASS
+     - +97.6 / +150.3 / +171.1
+     - +30.0 / +17.1 / +9.4
+     - the same
+   * - ``dgm_pipe``, shift
+     - SIGNOFF PASS
+     - +2.573 / +2.610 / +2.630 ns
+     - +30.0 / +17.1 / +9.4
+     - the same
+   * - ``dgm_top``, func
+     - SIGNOFF PASS
+     - +72.8 / +196.6 / +249.9
+     - +25.3 / +14.1 / +7.5
+     - +75.6 / +199.3 / +251.2, +26.6 / +16.0 / +8.8
+   * - ``dgm_top``, shift
+     - SIGNOFF PASS
+     - +4.362 / +4.454 / +4.507 ns
+     - +25.3 / +14.1 / +7.5
+     - +4.363 / +4.456 / +4.509 ns, +26.6 / +16.0 / +8.8
+
+* No slack at any level, mode or corner fell by more than 2.8 ps. The top's
+  setup at SS is the filter's window compare in both releases (-2.8 ps), and
+  its setup at TT and FF a hop between two chains of one partition. Its hold
+  at FF moved from an SRAM write input to an APB configuration register into
+  the batch builder (-1.3 ps), and at SS and TT to the crossbar reset's
+  register into the allocator (-1.3 and -1.9 ps).
+* Flat timing across the hierarchy: func setup +65.7 ps at SS (+70.7) and
+  +243.8 ps at FF, hold +25.8 ps at SS and +10.1 ps at FF; shift hold +25.5
+  and +10.1 ps.
+* Core insertion 495.9 ps (499.4, target 500 ps), core skew across the
+  hierarchy 54.6 ps at SS (55.2, target 60 ps), skew at most 53.1 ps per clock
+  and level, crossing skew 38.9 ps over 49,361 register pairs (37.4, target
+  40 ps); the partitions' pipe input registers at least 1.8 ps before the
+  top's core mean (at most 15 ps after).
+* Hold cells: 722 at the top (731), 483 a partition, 4,586 in the block
+  (4,595).
+* Spares: 1,440 at the top (2.92%, worst 18.06 um), 294 a partition; spare
+  flops within 17.39, 18.68, 15.96 and 12.74 um of every core, half, quarter
+  and APB register of the top (17.39, 17.58, 16.66 and 12.74 um).
+* Hand-off timing equal to the sign-off in 12 of 12 cases, and every port of
+  both views within its stated margin: the top's ring ports at most 27.5 ps
+  pessimistic against 30 ps stated (27.9 ps), every other port within 1.7 ps
+  against 2.5 ps.
+* Sign-off power 279.1 mW (279.2 mW).
+* 168,938 placed cells in the chip (14,934 a partition and 49,466 in the top),
+  182,241 with taps, and 32 SRAMs.
+
+The ECO rehearsals were made again on the layouts of that run (45.9 min, seven threads) and signed off with their own configurations: the partition with 14 spare gates and 3 spare flops within 10.74 um, the top with 49 gates and 4 flops within 39.96 um and one new register on each of its four clocks, M1 to M5 and V1 to V4 changed at both, frozen and record passing, both equivalence checks proved, and the rehearsed top's flat timing, clocks and crossings (38.9 ps over 49,374 pairs) passing. ``make faults`` on the release build caught 25 of 25 faults.
+
+Known limitations of release 1.5:
+
+* The drop was signed off at four phases of the chip grid, 5.4 um apart; the
+  phases halfway between read up to 1.3749% in one run for information, and
+  pitches between 10.8 and 21.6 um were not run.
+* The M7 straps and the top's supply pins overhang the outline by 9 nm at the
+  north and south edges.
+* The limitations of release 1.4 below still hold.
+
+
 Release 1.4
 ===========
 

@@ -495,6 +495,87 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - the base's cells
+   * - *Chip M8 straps every 21.6 um* (one M7 pair in the pdn stage)
+     - dgm_top
+     - GDS, own checks, not signed off
+     - +63.7 (flat)
+     - 0
+     - +10.1 (FF, flat)
+     - 0
+     - 0
+     - placement moved
+   * - *Chip M8 straps every 21.6 um* (two M7 pairs in the pdn stage)
+     - dgm_top
+     - GDS, own checks, not signed off
+     - +81.9 (flat)
+     - 0
+     - +10.1 (FF, flat)
+     - 0
+     - 0
+     - placement moved
+   * - *Chip M8 straps every 21.6 um* (two pairs after placement, trunk rules tried)
+     - dgm_top
+     - GDS, own checks
+     - +65.7 to +66.7 (flat)
+     - 0
+     - +10.0 to +10.1 (FF, flat)
+     - 0
+     - 0
+     - 1.4 placement
+   * - *Chip M8 straps every 21.6 um* (development build, c44d33d)
+     - dgm_top
+     - GDS, SIGNOFF PASS, record written
+     - +72.8
+     - 0
+     - +7.5 (FF, func); +7.5 (FF, shift)
+     - 0
+     - 0
+     - 7,212.9 own cells
+   * - *Chip M8 straps every 21.6 um* (rehearsal on the development build of 3be77fb)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, frozen, record written
+     - +72.8
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - the base's cells
+   * - *Chip M8 straps every 21.6 um* (release run, 736a952)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9 (63.8%)
+   * - *Chip M8 straps every 21.6 um* (release run, 736a952)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release
+     - +72.8
+     - 0
+     - +7.5 (FF, func); +7.5 (FF, shift)
+     - 0
+     - 0
+     - 7,212.9 own cells
+   * - *Chip M8 straps every 21.6 um* (rehearsal run on the release run's build)
+     - dgm_pipe_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9 (the same cells)
+   * - *Chip M8 straps every 21.6 um* (rehearsal run on the release run's build)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +72.8
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - the base's cells
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
@@ -514,4 +595,6 @@ laid out again). The top's
 rehearsal with a new register on every clock is recorded in *ECO rehearsal on
 every clock of the top*, and the forwarded ring clock, the spare flops on
 every clock, the release runs of release 1.4 and their rehearsal in
-*Forwarded ring clock and spare flops of release 1.4*.
+*Forwarded ring clock and spare flops of release 1.4*, and the grid for a
+21.6 um chip grid, release 1.5's run and its rehearsal in *Chip M8 straps
+every 21.6 um*.
