@@ -321,7 +321,7 @@ them.
      - 16 core cycles
    * - APB reset
      - ``apb_presetn`` low
-     - 4 APB cycles
+     - 4 APB cycles and at least 8 core cycles
    * - link reset
      - both low together
      - overlap of 4 APB cycles plus 16 core cycles
@@ -343,9 +343,9 @@ These sequences are allowed, at any point in traffic:
        returns to its defaults, so rewrite it after the release. The host link
        keeps its credits and may send one closing beat (Host DMA).
    * - APB reset alone
-     - Hold ``apb_presetn`` low for at least 4 APB cycles. Configuration,
-       counters and traffic are untouched. An access cut by the reset must be
-       repeated.
+     - Hold ``apb_presetn`` low for at least 4 APB cycles and 8 core cycles.
+       Configuration, counters and traffic are untouched. An access cut by the
+       reset must be repeated.
    * - link reset
      - Both resets low together, as at power-up. Reset the DMA's ring port in
        the same window, because the link has no reset of its own.

@@ -518,11 +518,20 @@ path of the APB reset into the core domain.
      - 2 core cycles
      - 16 core cycles
    * - ``apb_presetn``
-     - 2 APB cycles
-     - 4 APB cycles
+     - 4 core cycles plus 2 APB cycles
+     - 4 APB cycles and at least 8 core cycles
    * - link reset, both pins low together
      - 4 APB cycles plus 4 core cycles
      - 4 APB cycles plus 16 core cycles
+
+The APB reset reaches only the APB side of the four-phase handshake. Within
+the reset the core side must see the request fall and drop its acknowledge.
+That takes up to 4 core cycles plus 2 APB cycles when the access cut by the
+reset is set up just before the reset takes hold and the first sample of each
+synchronizer is metastable. After a shorter reset the APB side can start the
+next access while the core side can still raise the cut access's acknowledge,
+and the next access then completes on it. At the rated clocks 4 APB cycles are
+42 core cycles, so the 8 core cycles bind only with a slower core_clk.
 
 The two cycles cover a sample lost to metastability. For the link reset the
 APB reset reaches the core side through 3 APB flops and 2 core synchronizer
