@@ -707,11 +707,13 @@ Access rules:
   from registers that are loaded only at the edge that raises ``apb_pready``
   and are cleared by the APB reset, so they hold their values between
   accesses.
-* An access has 3 wait states, or 4 when its setup phase directly follows the
-  previous access, because a new access starts only after the previous
-  acknowledge has fallen. After the APB reset no access starts before APB edge
-  4 counted from the first edge that samples ``apb_presetn`` high, so an access
-  set up in the APB cycle in which ``apb_presetn`` rises has 6.
+* With core_clk at least four times as fast as apb_pclk, an access has 3 wait
+  states, or 4 when its setup phase directly follows the previous access,
+  because a new access starts only after the previous acknowledge has fallen.
+  After the APB reset no access starts before APB edge 4 counted from the
+  first edge that samples ``apb_presetn`` high, so an access set up in the APB
+  cycle in which ``apb_presetn`` rises has 6. A slower core_clk adds wait
+  states.
 
 When a write takes effect
 -------------------------
