@@ -140,14 +140,19 @@ layout changes follows the table.
      - ``ring`` (batches spanning the wrap)
    * - \(c)
      - With a uniformly random type per digest, the link carried 974 to 987
-       digests per 1,000 half cycles (about 98%). Each type has two batch
-       buffers, and when both are closed and waiting for the ring port the
-       type's next digest stops the builder's single input for every type.
+       digests per 1,000 half cycles (about 98%). Eight pipes in step, each
+       sending runs of eight of each type, gave 914, and a single type gave
+       889 (8 beats in 9 ring_clk cycles), from one pipe or from eight. Each
+       type has two batch buffers, and when both are closed and waiting for
+       the ring port the type's next digest stops the builder's single input
+       for every type.
      - minor
      - No fix in this release: the figure holds for the specified workload.
        A third buffer per type would remove it.
-     - ``workload`` (1,000 with types in batch-sized runs). The random-type
-       figure comes from a variant of that run, not one of the ten.
+     - ``workload`` and ``one_pipe_rate`` (1,000 with the workload's types
+       and with the four types in turn). The random-type figure comes from a
+       variant of the workload run, and none of the three lower figures is
+       one of the eleven runs.
 
 Review of the layout changes
 ----------------------------

@@ -370,7 +370,7 @@ The DMA's side of the credit link:
 * It returns one credit of ring r by driving ``ring_credit[r]`` at 1 for one
   ring_clk edge, once for every beat of ring r that it has freed. It never
   returns more credits than it has taken beats.
-* For one beat per ring_clk cycle on a ring, each credit must come back within
+* For the credits to hold back no beat, each credit must come back within
   14 edges of the beat.
 * Batches leave in the order they closed, and a ring without credits stalls
   every ring. Return credits on each ring independently.

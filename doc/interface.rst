@@ -610,8 +610,8 @@ including edge e, and C_r(e) the number of credits returned on ring r up to and
 including edge e, both since the last link reset. The block keeps
 B_r(e) <= 16 + C_r(e - 2) at every edge, so a credit returned at edge e can pay
 for a beat taken at edge e + 2 at the earliest. When a beat is ready the block
-sends it at the first edge that rule allows. A ring therefore carries one beat
-per ring_clk cycle as long as the DMA returns each credit within 14 edges of
+sends it at the first edge that rule allows. The credits therefore hold back
+no beat on a ring as long as the DMA returns each credit within 14 edges of
 taking the beat. The DMA must never return more credits than it has taken
 beats.
 

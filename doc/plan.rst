@@ -166,9 +166,8 @@ No record is lost on the way.
 
 A single pipe can reach the full crossbar share because the head and next
 buffer lets the allocator grant the same input on consecutive half edges.
-The host link keeps one beat per ring_clk cycle on one ring as long as the DMA
-returns credits within the loop stated in *Oryx-DGM ports and registers*
-(Credits).
+The credits hold back no beat as long as the DMA returns them within the loop
+stated in *Oryx-DGM ports and registers* (Credits).
 
 Each partition pauses its pipe when the queue level (digests written less
 digests moved into the output slots) reaches 123. Six records can still arrive
@@ -195,7 +194,7 @@ The bench prints these figures, all from the runs of the testbench on the RTL:
      - ``workload``, digests on the link in 1,000 half cycles of unique traffic with credits returned at once, types in batch-sized runs with the timestamp order 10, 30, 20, 40, 50, 70, 60, 80
    * - ``one_pipe_per_khalf``, ``two_pipe_per_khalf``
      - 1,000
-     - ``one_pipe_rate``, unique traffic on one and on two pipes
+     - ``one_pipe_rate``, unique traffic on one and on two pipes, the four types in turn
    * - ``two_pipe_filter_per_kcycle``
      - 1,000
      - ``one_pipe_rate``, two pipes with shared keys
@@ -206,10 +205,24 @@ The bench prints these figures, all from the runs of the testbench on the RTL:
 Known weakness
 --------------
 
-The link reaches 1,000 digests per 1,000 half cycles only when digest types
-arrive in runs of about a batch, as in the workload. With a uniformly random
-type per digest, a variant of the workload run gave 974 to 987 per 1,000 half
-cycles (about 98%). Each type has two batch buffers. At full load a type often
+The link reaches 1,000 digests per 1,000 half cycles with the types of the
+workload and with the four types in turn. Other mixes of types give less, with
+unique traffic and credits returned at once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - types
+     - digests per 1,000 half cycles
+   * - uniformly random type per digest (a variant of the workload run)
+     - 974 to 987
+   * - eight pipes in step, each sending runs of eight of each type
+     - 914
+   * - a single type, from one pipe or from eight
+     - 889 (8 beats in 9 ring_clk cycles)
+
+Each type has two batch buffers. With random types at full load a type often
 has both closed and waiting for the ring port, and its next digest then stops
 the builder's single input for every type. There is no fix in this release,
 because the figure holds for the specified workload. A third buffer per type
