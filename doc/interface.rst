@@ -305,10 +305,11 @@ still arrive, so at most one record is accepted after ``pipe<k>_pause`` rises.
 The partition keeps room for that record. No accepted record is ever dropped
 for lack of room, only by the repeat rule or by a core reset.
 
-``pipe<k>_pause`` is raised when the partition's queue level (digests written
-less digests moved to its output buffer) reaches 123, which leaves room for
-the six records that can still reach the queue after the level is sampled.
-The queue holds 128 digests and three more in its output buffer.
+``pipe<k>_pause`` rises at the edge after the one at which the partition's
+queue level (digests written less digests moved to its output buffer) reaches
+123, which with no pops is the edge that takes the 130th record into an empty
+partition. The queue holds 128 digests and three more in its output buffer, so
+an empty partition without pops takes 131 records and loses none.
 
 Let edge 1 be the first core edge that samples ``core_rst_n`` at a new level.
 The partition is in reset from edge 5 after the pin falls through edge 4 after

@@ -170,12 +170,12 @@ The credits hold back no beat as long as the DMA returns them within the loop
 stated in *Oryx-DGM ports and registers* (Credits).
 
 Each partition pauses its pipe when the queue level (digests written less
-digests moved into the output slots) reaches 123. Six records can still arrive
-after the level is sampled: three in the partition's pipeline, one at the pin
-and two that the pipe may send before it sees the pause. The queue holds 128
-digests in the SRAMs and three in flops (head, next and one spare). The spare
-is needed because the SRAM read is requested half a cycle before the pop that
-makes room for it is known.
+digests moved into the output slots) reaches 123. Five records can still
+arrive after the level is sampled: three in the partition's pipeline, one at
+the pin and one that the pipe may send before it sees the pause. The queue
+holds 128 digests in the SRAMs, which 123 + 5 fills exactly, and three in
+flops (head, next and one spare). The spare is needed because the SRAM read
+is requested half a cycle before the pop that makes room for it is known.
 
 The bench prints these figures, all from the runs of the testbench on the RTL:
 
