@@ -263,11 +263,17 @@ output carries 5 fF.
      - 470 ps in and out
      - four chains, 2.0 ns against scan_clk in shift
 
+``half_rst`` equals ``core_rst``. ``half_clk`` passes every core edge while
+``half_rst`` is 1, and every second core edge after, from the second edge
+after the last reset edge.
+
 At a half edge with ``head_pop`` at 1 the head is consumed and the next entry,
 or a new one, becomes the head at that edge. The allocator may grant one input
 on consecutive half edges when ``next_valid`` was 1 at the grant decision.
 The partition registers every ``cfg_*`` input, the offsets after a select by
-the record's type.
+the record's type. A record on ``pipe_data`` in the cycle that ends with edge n
+uses the ``cfg_key_offset`` and ``cfg_ts_offset`` of that cycle, and the
+``cfg_epoch`` and ``cfg_window`` of the cycle after edge n.
 
 
 Pipe port
