@@ -630,7 +630,9 @@ first ring_clk edge after its launch. If the DMA had taken some beats of a
 batch on ring r but not its last when a core reset came, ring r owes one
 closing beat. An owed closing beat is sent at the first ring_clk edge at which
 its ring has a credit, ahead of any data beat, lowest ring first when several
-are ready, and a ring that owes one sends nothing else. The closing beat has ``ring_id`` = r, and its
+are ready, and a ring that owes one sends nothing else. While the owing ring
+waits for a credit, the other rings go on sending. A closing beat that is
+launched but not taken stays owed. The closing beat has ``ring_id`` = r, and its
 ``ring_data`` is zero except bit 0 (last of the first digest) at 1 and bits
 [2:1] (type of the first digest) at the inverse of r. A real digest on ring r
 always has type r, so the host can tell the two apart. The closing beat takes a
@@ -808,9 +810,10 @@ Simultaneous requests
        heads per half edge, the longest waiting first, by a count of half
        edges that a head has waited, which saturates at 15. Ties go to the
        input nearest at or after a round-robin pointer, which is 0 after a
-       core reset and moves to one past the later-ranked grant. The
-       first-ranked grant takes crossbar output 0 and is looked up first, and
-       a single grant always takes output 0. For example, with the pointer at
+       core reset, moves to one past the later-ranked grant, or past the only
+       one, and stays when nothing is granted. The first-ranked grant takes
+       crossbar output 0 and is looked up first, and a single grant always
+       takes output 0. For example, with the pointer at
        0, pipes 5 and 2 give a report from pipe 2 and move the pointer to 6.
    * - two records of one pipe with the same key in consecutive core cycles
      - The second sees the entry of the first, so it is a cache repeat unless
