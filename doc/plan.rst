@@ -191,7 +191,7 @@ The bench prints these figures, all from the runs of the testbench on the RTL:
      - ``workload``, lookups in 1,000 core cycles with digests waiting on both crossbar outputs
    * - ``ring_per_khalf``
      - 1,000
-     - ``workload``, digests on the link in 1,000 half cycles of unique traffic with credits returned at once, types in batch-sized runs with the timestamp order 10, 30, 20, 40, 50, 70, 60, 80
+     - ``workload``, digests on the link in 1,000 half cycles of unique traffic with credits returned at once, pipes 0 to 3 each sending its own type (pipe p type p) in groups of eight with the timestamp order 10, 30, 20, 40, 50, 70, 60, 80
    * - ``one_pipe_per_khalf``, ``two_pipe_per_khalf``
      - 1,000
      - ``one_pipe_rate``, unique traffic on one and on two pipes, the four types in turn
@@ -200,7 +200,7 @@ The bench prints these figures, all from the runs of the testbench on the RTL:
      - ``one_pipe_rate``, two pipes with shared keys
    * - ``link_latency_cycles``
      - 35
-     - ``one_pipe_rate``, pin to link for the last record of a full batch, bound 42
+     - ``one_pipe_rate``, core cycles from the edge that takes the last record of a full batch to the ring_clk edge that launches the batch's first beat, bound 42. Over pipes, types and start phases the launch comes 35 to 38 core cycles after that edge, and the DMA takes the beat 39 to 42 core cycles after it, both within the bound.
 
 Known weakness
 --------------
@@ -1591,7 +1591,7 @@ of *Oryx-DGM design review* name the run that covers each.
    * - run or check
      - covers
    * - ``workload``
-     - shared keys on all pipes for the filter figure, then unique traffic in batch-sized runs of each type with timestamps 10, 30, 20, 40, 50, 70, 60, 80 for the link figure, and the activity for power analysis
+     - shared keys on all pipes for the filter figure, then unique traffic on pipes 0 to 3, each sending its own type in groups of eight with timestamps 10, 30, 20, 40, 50, 70, 60, 80, for the link figure, and the activity for power analysis
    * - ``one_pipe_rate``
      - one and two pipes at full unique rate, two pipes with shared keys, one pipe at one unique record per 3 core cycles with the pin-to-link latency
    * - ``cache_window``
