@@ -28,6 +28,15 @@ set_clock_uncertainty -setup 30 -from [get_clocks quarter_clk] -to [get_clocks c
 create_generated_clock -name ring_clk -source [get_pins {*ring_gate*/CLK}] -master_clock core_clk -edges {1 2 9} [get_ports ring_clk]
 set_clock_uncertainty -setup 110 [get_clocks ring_clk]
 
+# RING PORT STATE ACROSS A CORE RESET
+# The quarter gate passes every core edge while the core reset is asserted, and the first of
+# those edges can come one core period after the last functional quarter edge. The credit
+# counters, open-batch flags and owed closing beats keep their state through a core reset and
+# take that last edge's credit return, withdrawn beat and open batches at the first reset edge,
+# so every path into them is bounded to one core period instead of the quarter period. The
+# bound counts the clock tree at both ends, and the quarter clock's setup uncertainty applies.
+set_max_delay 941.176 -to [get_pins {u_ring_port.credits*/D u_ring_port.batch_open*/D u_ring_port.close_due*/D}]
+
 # APB CLOCK
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 300 [get_clocks apb_clk]

@@ -108,19 +108,22 @@ module dgm_apb_regs
     .q   (request_core)
   );
 
-  assign perform = request_core && !acknowledge;
+  // The acknowledge belongs to the handshake and a core reset alone leaves it, so that
+  // an access performed before the reset completes with the result it read. While the
+  // core side is in reset nothing is performed, and an access that waits is performed
+  // after the release.
+  assign perform = request_core && !acknowledge && !rst_regs;
 
   always_ff @(posedge core_clk) begin
-    if (rst_regs) begin
-      acknowledge <= 1'b0;
-    end else if (perform) begin
+    if (perform) begin
       acknowledge <= 1'b1;
     end else if (!request_core) begin
       acknowledge <= 1'b0;
     end
   end
 
-  // Held while the acknowledge is up, for the APB side to take.
+  // Loaded only when the APB side's view of the acknowledge is low, and held while the
+  // acknowledge is up, for the APB side to take.
   always_ff @(posedge core_clk) begin
     if (perform) begin
       core_rdata <= read_data;

@@ -32,8 +32,9 @@ module dgm_clock_reset (
   logic       core_root;
   logic       core_rst_sync;
   logic       apb_rst_sync;
-  logic       apb_rst_core;
+  logic       apb_pin_core;
   logic       rst_root;
+  logic       link_root;
   logic       rst_phase;
   logic [1:0] phase;
   logic [1:0] phase_next;
@@ -82,9 +83,10 @@ module dgm_clock_reset (
     rst_root <= core_rst_sync & ~scan_mode;
   end
 
-  // Every stage below is one flop behind rst_root, so all units, the phase counter
+  // Every stage below is one flop behind the root stage, so all units, the phase counter
   // and the link reset leave reset on the same core edge.
   always_ff @(posedge core_clk_top) begin
+    link_rst      <= link_root;
     rst_phase     <= rst_root;
     rst_filter    <= rst_root;
     rst_xbar      <= rst_root;
@@ -107,14 +109,17 @@ module dgm_clock_reset (
   end
 
   // LINK RESET
-  dgm_sync u_apb_rst_core_sync (
+  // The APB pin gets a synchronizer on the core root of the same depth as the core
+  // pin's, so that the two pins are compared at one core edge. A link reset then needs
+  // an overlap of the pins themselves, and it can only be asserted while rst_root is.
+  dgm_sync u_apb_pin_core_sync (
     .clk (core_clk_top),
-    .d   (apb_rst),
-    .q   (apb_rst_core)
+    .d   (~apb_presetn),
+    .q   (apb_pin_core)
   );
 
   always_ff @(posedge core_clk_top) begin
-    link_rst <= rst_root & apb_rst_core;
+    link_root <= core_rst_sync & apb_pin_core & ~scan_mode;
   end
 
   // PHASE COUNTER

@@ -25,17 +25,17 @@ sdc = ["constraints/dgm_top.shift.sdc"]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each taken through a two-flop synchronizer on its own root clock"
+reason = "asynchronous reset inputs, each taken through a two-flop synchronizer on its own root clock, and the APB pin also through one on the core root, where the link reset compares the two pins"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.request$*", "u_apb_regs.acknowledge$*", "u_clock_reset.apb_rst$*"]
-reason = "the APB request into the core domain, its acknowledge back, and the APB reset into the core domain for the link reset"
+from = ["u_apb_regs.request$*", "u_apb_regs.acknowledge$*"]
+reason = "the APB request into the core domain and its acknowledge back"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.hold_addr*", "u_apb_regs.hold_write*", "u_apb_regs.hold_wdata*", "u_apb_regs.hold_strb*", "u_apb_regs.core_rdata*", "u_apb_regs.core_error*"]
-reason = "held while the request or acknowledge that qualifies them is up, and read only behind its synchronizer"
+reason = "the address, write data and strobes are loaded at the start of a transfer, after the previous acknowledge has fallen, and held while the request is up; the read result is loaded only when the core side performs a request that it sees with its acknowledge down, and held while the acknowledge is up, which a core reset alone does not clear; each is read only behind the synchronizer of the handshake that qualifies it"
 
 # SHIFT CLOCKS
 # In shift mode the ring gate passes the scan clock to ring_clk, which stays forwarded.
