@@ -138,9 +138,11 @@ foreach point $points {
 # With a reach, each clock takes flops at the grid points nearest its registers, the clocks with
 # fewer registers first, since fewer points can serve them. A point at a time, the one within
 # reach of the most registers of that clock that no point covers yet is taken. A point holds at
-# most two flops, and a second flop takes the place of a cell of the master that the settings
-# name to yield, so that every cluster keeps its size. A point that no clock takes gets its flop
-# on the clock with the most registers within reach, or else on the clock with the most
+# most two flops, or three where a clock's registers have no other point left within reach, as
+# a lone register among those of other clocks can. A second flop takes the place of a cell of
+# the master that the settings name to yield, so that the cluster keeps its size, and a third is
+# added, so that the cluster keeps a cell of every master. A point that no clock takes gets its
+# flop on the clock with the most registers within reach, or else on the clock with the most
 # registers. Registers in the crowded channels can move several microns after this stage, and
 # such a flop gives them a second spare of their clock within reach. Global placement leaves some
 # registers on a partition or its halo, from where legalization moves them into the rows of the
@@ -203,12 +205,13 @@ if {[info exists spare_flop_reach]} {
 
     array unset covered
     set left [llength $positions]
+    set point_flops 2
     while {$left > 0} {
       set best -1
       set best_gain 0
       set index 0
       foreach near $in_reach clocks $point_clocks {
-        if {$clock ni $clocks && [llength $clocks] < 2} {
+        if {$clock ni $clocks && [llength $clocks] < $point_flops} {
           set gain 0
           foreach register $near {
             if {![info exists covered($register)]} {
@@ -221,6 +224,10 @@ if {[info exists spare_flop_reach]} {
           }
         }
         incr index
+      }
+      if {$best < 0 && $point_flops == 2} {
+        set point_flops 3
+        continue
       }
       if {$best < 0} {
         puts "spare flops: $left registers of [lindex $spare_clocks $clock] lie beyond $spare_flop_reach um of every free grid point"
@@ -276,7 +283,7 @@ foreach point $points clocks $point_clocks {
     if {$master_name eq $flop_master} {
       set count [llength $clocks]
     } elseif {[info exists spare_flop_yields] && $master_name eq $spare_flop_yields} {
-      set count [expr {$count - ([llength $clocks] - $flop_count)}]
+      set count [expr {$count - (min([llength $clocks], $flop_count + 1) - $flop_count)}]
     }
     for {set k 0} {$k < $count} {incr k} {
       lappend cells [list $master_name $k]
