@@ -42,8 +42,9 @@ module dgm_phase_check (
   logic       apb_sync1;
   logic       apb_sync2;
   logic       model_apb_rst;
-  logic       link_sync1;
-  logic       link_sync2;
+  logic       apb_core1;
+  logic       apb_core2;
+  logic       link_root;
   logic       model_link;
   logic       expect_core;
   logic       expect_half;
@@ -75,9 +76,10 @@ module dgm_phase_check (
     core_sync2  <= core_sync1;
     model_root  <= core_sync2 && !scan_mode;
     model_stage <= model_root;
-    link_sync1  <= model_apb_rst;
-    link_sync2  <= link_sync1;
-    model_link  <= model_root && link_sync2;
+    apb_core1   <= !apb_presetn;
+    apb_core2   <= apb_core1;
+    link_root   <= core_sync2 && apb_core2 && !scan_mode;
+    model_link  <= link_root;
   end
 
   always @(posedge (scan_mode ? scan_clk : apb_pclk)) begin
