@@ -348,15 +348,17 @@ These sequences are allowed, at any point in traffic:
        reset must be repeated.
    * - link reset
      - Both resets low together, as at power-up. Reset the DMA's ring port in
-       the same window, because the link has no reset of its own.
+       the same window, because the link has no reset of its own. Resets that
+       do not overlap are each a reset alone, however short the gap.
    * - after scan
      - The exit sequence (Scan) ends in a link reset.
 
 After the core reset is released, ``pipe_pause`` falls at the fifth core edge
 after the first one that samples ``core_rst_n`` high, and the first record can
-be accepted at the seventh. ring_clk restarts at the eighth. APB accesses made
-while the core side is in reset wait, with ``apb_pready`` low, until it leaves
-reset. An access normally has 3 wait states, or 4 when it follows the previous
+be accepted at the seventh. ring_clk restarts at the eighth. An APB access
+that the core side has not performed when its reset takes hold waits, with
+``apb_pready`` low, until it leaves reset. One that it has performed completes
+with its result, and the reset then sets the registers to their defaults. An access normally has 3 wait states, or 4 when it follows the previous
 one directly.
 
 

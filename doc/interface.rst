@@ -754,9 +754,10 @@ Ports across resets
 
 The core reset is ``core_rst_n`` low and the APB reset ``apb_presetn`` low.
 While both are asserted together, for at least the overlap that the
-specification gives, they form a link reset. Only a link reset sets the host
-link's credit counters and clears its record of cut batches. Power-up and scan
-exit end with a link reset.
+specification gives, they form a link reset. Pins that do not overlap form
+none, in either order and however short the gap between them. Only a link
+reset sets the host link's credit counters and clears its record of cut
+batches. Power-up and scan exit end with a link reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -774,8 +775,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``apb_pready`` and ``apb_pslverr`` at 0, the access waits
      - an access held over the release is performed and completes normally
    * - APB, core reset
-     - ``apb_pready`` stays 0 for an access whose acknowledge has not reached the APB side
-     - the access is performed at edge 5 after the first edge that samples ``core_rst_n`` high, a second time if it was performed just before the reset
+     - an access that the core side performed before the reset completes with the ``apb_prdata`` and ``apb_pslverr`` of that access, and any other access waits with ``apb_pready`` at 0
+     - a waiting access is performed at edge 5 after the first edge that samples ``core_rst_n`` high, and an access performed before the reset is not performed again
    * - host link, core reset
      - ring_clk stopped low from edge 5 after the first edge that samples ``core_rst_n`` low, nothing sent, no credit counted
      - ring_clk restarts at edge 8 after the first edge that samples ``core_rst_n`` high, ``ring_valid`` is 0 at that edge and credits returned there count

@@ -396,11 +396,22 @@ ends of such a path hang off different gates, so tree skew lands on it in
 full. We bound that skew at 80 ps per register pair.
 
 While the core reset is asserted the internal half and quarter gates pass every
-core edge, so every half and quarter register takes its reset. This is safe
-because each of those registers takes its reset value through the last gate
-before D, the reset path is timed as a one-core-period path, and every SRAM
-input comes straight from a register, so no SRAM pin ends a logic path that only
-meets the slower period.
+core edge, so every half and quarter register takes its reset. The first of
+those edges can come one core period after the last functional edge, so every
+register and SRAM pin that these edges reach is safe at one core period:
+
+* The ring port's credit counters, open-batch flags and owed closing beats keep
+  their state through a core reset. At the first reset edge they take the
+  credit return, the withdrawn beat and the open batches of the last quarter
+  edge, so every path into them is bounded to one core period in the
+  functional constraints.
+* Every other register with a reset takes a constant value through the last
+  gate before D, and the reset path is timed as a one-core-period path.
+* A register without a reset is loaded again before anything reads it after
+  the reset.
+* A half-rate SRAM port can still take an access at the first reset edge, from
+  registers loaded one core period before. Its pins come straight from
+  registers, and the core reset drops everything that the SRAM holds.
 
 Ring gate and the ring port's quarter gate
 ------------------------------------------
@@ -424,7 +435,7 @@ acknowledge returns, so the core side reads them as quasi-static signals. Their
 paths get a datapath-only maximum delay of one core period in place of a clock
 relation, because the core side samples them at least two core edges after
 they settle. The same bound, with the hold check cut, applies in both
-directions. Each reset pin feeds only its synchronizer, and its wire is
+directions. Each reset pin feeds only its synchronizers, and its wire is
 bounded to one period of that synchronizer's clock with no hold check.
 
 
@@ -433,7 +444,8 @@ Resets
 
 Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous reset. Each reset pin passes a two-flop synchronizer on its own
-root clock and is forced inactive while ``scan_mode`` is 1.
+root clock and is forced inactive while ``scan_mode`` is 1. The APB pin also
+passes one on the core root, for the link reset.
 
 .. list-table::
    :header-rows: 1
@@ -452,8 +464,8 @@ root clock and is forced inactive while ``scan_mode`` is 1.
      - ``dgm_sync`` on the APB root
      - the APB side of ``dgm_apb_regs``
    * - link reset
-     - core reset and the APB reset seen in the core domain through a ``dgm_sync``
-     - one stage, at the depth of the unit stages
+     - both pins low at the same core edge, each seen through a ``dgm_sync`` on the core root
+     - one root stage and one stage at the depth of the unit stages
      - the ring port's credit counters, open-batch flags and owed closing beats
 
 The core reset passes 2 synchronizer flops, 1 root stage and 1 unit stage.
@@ -463,7 +475,11 @@ edge 5 after the pin falls and last at edge 4 after it rises, one edge later if
 the first sample is metastable. The APB reset passes 2 synchronizer flops and
 1 stage on the APB root. Counted the same way in APB edges, the APB registers
 take their reset first at edge 4 after ``apb_presetn`` falls and last at edge
-3 after it rises.
+3 after it rises. The link reset passes the same depths on the core root from
+both pins, so the ring port takes it first at edge 5 after the later pin falls
+and last at edge 4 after the earlier pin rises, always inside the core reset.
+Pins that do not overlap at their synchronizers form no link reset, in either
+order and however short the gap.
 
 What each reset does:
 
@@ -492,7 +508,7 @@ What each reset does:
      - kept
      - defaults and 0
    * - APB handshake and holding registers
-     - APB side kept, the access waits and is carried out after the reset, possibly a second time
+     - kept, an access performed before the reset completes with the result it read, any other waits and is carried out after the reset
      - cleared, an access under way may or may not take effect
      - cleared
    * - ring credit counters and open-batch flags
@@ -517,8 +533,8 @@ amount, so they set how late a reset acts but not how long it lasts inside.
 Every register is reset synchronously, and while the core reset is asserted
 every half and quarter register sees every core edge, so one edge of internal
 reset clears every unit, pipeline and handshake behind it. What the pin length
-must cover is the sampling of an asynchronous pin and, for the link reset, the
-path of the APB reset into the core domain.
+must cover is the sampling of an asynchronous pin and, for the link reset, one
+core edge at which the samples of both pins are low.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +550,7 @@ path of the APB reset into the core domain.
      - 4 core cycles plus 2 APB cycles
      - 4 APB cycles and at least 8 core cycles
    * - link reset, both pins low together
-     - 4 APB cycles plus 4 core cycles
+     - 2 core cycles
      - 4 APB cycles plus 16 core cycles
 
 The APB reset reaches only the APB side of the four-phase handshake. Within
@@ -546,10 +562,11 @@ next access while the core side can still raise the cut access's acknowledge,
 and the next access then completes on it. At the rated clocks 4 APB cycles are
 42 core cycles, so the 8 core cycles bind only with a slower core_clk.
 
-The two cycles cover a sample lost to metastability. For the link reset the
-APB reset reaches the core side through 3 APB flops and 2 core synchronizer
-flops, and the credit counters need one edge of the result while the core
-reset is still asserted. The specified minimums leave margin over these needs.
+The two core cycles of the core reset and of the link reset cover a sample
+lost to metastability. The link reset samples both pins on the core root, and
+the credit counters need one edge at which both samples are low. A shorter
+overlap may or may not form a link reset. The specified minimums leave margin
+over these needs.
 Every reset in the bench is at least that long, and most are exactly that
 long. ``reset_minimum`` starts a core reset in each of 48 core cycles of an APB
 write and link resets at random points in traffic, and ``reset_link`` starts
@@ -1599,11 +1616,11 @@ of *Oryx-DGM design review* name the run that covers each.
    * - ``filter_stale_set``
      - sets idle for 1,000 to over 4,096 epochs, then new and old keys
    * - ``reset_core``
-     - core reset alone in mid-traffic with ring 2 out of credits, keys of just before the reset sent again
+     - core reset alone in mid-traffic with ring 2 out of credits, keys of just before the reset sent again, and 133 reads of WINDOW with a core reset falling 8 to 26 core cycles after the setup phase and 16 to 64 core cycles long, each returning the value held before the reset
    * - ``reset_apb``
      - APB reset alone, cutting a write at each point of its handshake, and an access right after
    * - ``reset_link``
-     - scan shift of random data left into a link reset, link resets in mid-traffic, each reset alone at random points
+     - scan shift of random data left into a link reset, link resets in mid-traffic, each reset alone at random points, and an APB reset of 5 APB cycles followed 0.2 to 28.5 ns after its release by a core reset, with the DMA holding 8 beats a ring (30 gaps, the credits kept) and with ring 2 cut inside a batch (8 gaps, one closing beat)
    * - ``reset_minimum``
      - a core reset at its minimum length in each of 48 cycles of an APB write, link resets at the minimum overlap
    * - ``ring``
