@@ -107,6 +107,11 @@ set_input_delay {*}$apb_mean -min 0 [get_ports apb_presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
+# The link reset compares the two pins on the core root, and needs the difference of their wires
+# below one core period, so the APB pin's wire to its core synchronizer has the core pin's bound
+# of one core period, past the pin's input delay.
+set_max_delay 5941.176 -ignore_clock_latency -from [get_ports apb_presetn] -to [get_pins {u_clock_reset.u_apb_pin_core_sync.meta*/D}]
+
 # APB HANDSHAKE
 # Request and acknowledge cross through synchronizers, and the held address, data and read
 # result are stable while the handshake that qualifies them is up. A bound of one core period

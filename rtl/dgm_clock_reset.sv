@@ -33,6 +33,8 @@ module dgm_clock_reset (
   logic       core_rst_sync;
   logic       apb_rst_sync;
   logic       apb_pin_core;
+  logic       both_pins;
+  logic [1:0] both_pins_before;  // both_pins at the last two edges
   logic       rst_root;
   logic       link_root;
   logic       rst_phase;
@@ -110,16 +112,21 @@ module dgm_clock_reset (
 
   // LINK RESET
   // The APB pin gets a synchronizer on the core root of the same depth as the core
-  // pin's, so that the two pins are compared at one core edge. A link reset then needs
-  // an overlap of the pins themselves, and it can only be asserted while rst_root is.
+  // pin's, so that the two pins are compared at one core edge. Pins that do not overlap
+  // can still look low together for up to one core period, through the difference of
+  // their wires and a metastable sample, so both must be seen low at three edges in a
+  // row. The link reset falls with either sample, so it only lasts while rst_root does.
   dgm_sync u_apb_pin_core_sync (
     .clk (core_clk_top),
     .d   (~apb_presetn),
     .q   (apb_pin_core)
   );
 
+  assign both_pins = core_rst_sync & apb_pin_core & ~scan_mode;
+
   always_ff @(posedge core_clk_top) begin
-    link_root <= core_rst_sync & apb_pin_core & ~scan_mode;
+    both_pins_before <= {both_pins_before[0], both_pins};
+    link_root        <= both_pins & (both_pins_before == 2'b11);
   end
 
   // PHASE COUNTER
