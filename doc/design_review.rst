@@ -6,8 +6,8 @@ The architecture was read against the requirements alone, by readers who had
 no part in it, and attacked with concrete cases: ordinary traffic, limits,
 errors and mode changes, and the budgets. Every fault below comes with the case
 that shows it. R1 to R11 are the findings of that review. Cases (a) and (b)
-were found after it, and case (c) came from the throughput runs of the built
-design. The last column names the bench run, own check or flow run that covers
+were found after it, case (c) came from the throughput runs of the built
+design, and cases (d) to (f) were found in the resets of release 1.5. The last column names the bench run, own check or flow run that covers
 each case, and says where that run has not happened yet. The review of the
 layout changes follows the table.
 
@@ -153,6 +153,43 @@ layout changes follows the table.
        and with the four types in turn). The random-type figure comes from a
        variant of the workload run, and none of the three lower figures is
        one of the eleven runs.
+   * - \(d)
+     - An APB reset released shortly before a core reset acted as a link
+       reset. The link reset was the core reset's root stage ANDed with the
+       APB reset after three APB flops and a core synchronizer, which stayed
+       high for 2 to 3 APB cycles plus 2 core cycles after ``apb_presetn``
+       rose. With ``core_rst_n`` falling 0.2 to 28.5 ns later, about one trial
+       in four set the credits back to 16 while the DMA held 8 beats a ring,
+       and a batch cut by the core reset lost its closing beat.
+     - serious
+     - Both pins are sampled on the core root by synchronizers of equal depth
+       and must read low together at three edges in a row (T1), so the link
+       reset needs an overlap of the pins and can only be asserted inside the
+       core reset.
+     - ``reset_link`` (30 gaps of 0.2 to 28.5 ns with the credits kept, 8 with a closing beat), tests/phase
+   * - \(e)
+     - A read of WINDOW (0x155) with ``core_rst_n`` falling 8 to 26 core
+       cycles after its setup phase and low for 16 to 64 core cycles returned
+       0x64, the register's default, in about a third of the cases. The core
+       reset cleared the acknowledge while the APB side's synchronizer held
+       it, so every reset edge performed the access again and reloaded the
+       read result, and the perform after the release could reload it while
+       the APB side still completed on the old acknowledge.
+     - serious
+     - A core reset alone leaves the acknowledge, and nothing is performed
+       while the core side is in reset. An access performed before the reset
+       completes with what it read and is not performed again.
+     - ``reset_core`` (133 reads of WINDOW across core resets)
+   * - \(f)
+     - The ring port's credit counters, open-batch flags and owed closing
+       beats take the last quarter edge's credit return, withdrawn beat and
+       open batches at the first edge of a core reset, which can come one core
+       period after it. The quarter clock timed those paths at 3764.7 ps. A
+       miss corrupts a count in a core reset alone.
+     - serious
+     - Every path into those registers is bounded to one core period in the
+       functional constraints.
+     - sign-off ``slack`` (the bound's paths), @SLACK_F@
 
 Review of the layout changes
 ----------------------------
@@ -589,3 +626,103 @@ without a fault.
      - The plan says so. A wider strap is two straps side by side, which is
        what another pair is.
      - None needed
+
+The reset changes of release 1.6 (the link reset, the APB handshake across a
+core reset, and the registers that the core-rate edges of a reset reach) were
+read against the requirements and the plan by one reader who had no part in
+them, and attacked with the two pins in each order around the synchronizer
+depths, an APB access at each point of its handshake when each reset comes
+and goes, and the first reset edge at each phase of the quarter period. The
+reader found one serious fault, three medium and five minor. The link reset's
+containment inside the core reset, the gates' edges during a reset, the first
+reset edge's place against the last quarter edge and the APB reset's minimum
+held without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - T1
+     - ``apb_presetn`` rises at t = 0 and ``core_rst_n`` falls at 0.2 ns.
+       With the APB pin's wire 0.80 ns long (its bound was 5.0 ns past the
+       input delay) and the core pin's 0.10 ns, both read low at the
+       synchronizers for 0.5 ns, and a core edge in that window formed a link
+       reset from pins that did not overlap.
+     - serious
+     - The APB pin's wire to its core synchronizer has the core pin's bound of
+       one core period, so an apparent overlap spans two core edges at most,
+       and the link reset's root stage needs both samples low at three edges
+       in a row. The overlap that the logic needs is 5 core cycles.
+     - ``reset_link`` (RTL), tests/phase, sign-off ``slack`` on the bound
+   * - T2
+     - The plan did not say whether the core side's acknowledge falls with
+       the request during a core reset. Frozen, it let an access set up just
+       after the APB reset of a link reset complete on the acknowledge of an
+       access performed before it, and the write was never performed.
+     - medium
+     - The plan states that the request synchronizer and the acknowledge keep
+       running through a core reset and that the acknowledge falls with the
+       request. The design works this way.
+     - ``reset_link`` (a link reset with the APB pin released first)
+   * - T3
+     - The plan gave only the first reset edge for the ring port's kept
+       registers. A credit sampling register without a reset would add a
+       credit at every reset edge, and a launch debited at the first reset
+       edge would lose a credit at every core reset.
+     - medium
+     - The plan gives the next state at every reset edge: the first adds the
+       sampled return and gives back the cut beat's credit, nothing is
+       launched or debited, and the sampling register and the link registers
+       take the reset, so the counts hold. ``ring_credit`` reaches the
+       counters only through its sampling register. The design works this
+       way. A case with ``ring_credit`` held at 1 and a beat staged at each
+       quarter phase was not added to the bench.
+     - ``reset_minimum`` (core resets at each of 48 cycles with batches on
+       the link), ``reset_core``
+   * - T4
+     - The Resets table said that the core reset reaches every core, half and
+       quarter register, which contradicts the kept handshake and ring port
+       state.
+     - medium
+     - The table names those registers as the exceptions.
+     - None needed
+   * - T5
+     - An APB write during a core reset could be performed before it, after
+       it, or both, and a record after a write's ``apb_pready`` always used the
+       new offsets, although a core reset in between restores the default.
+     - minor
+     - Never both, and the ``TYPE_OFFSETS`` rule names the core reset.
+     - None needed
+   * - T6
+     - The edges of Ports across resets left out the metastable first sample.
+     - minor
+     - One sentence under the table.
+     - None needed
+   * - T7
+     - Read literally, the enables' look-ahead gave an extra half edge after
+       a reset.
+     - minor
+     - The plan says that the enables take the counter's next value, which
+       is 0 while its reset stage is asserted.
+     - tests/phase (edges after every reset)
+   * - T8
+     - The plan said that the phase counter is held at 0 in scan mode, while
+       in shift its flops take the chain's data.
+     - minor
+     - The plan says that the counter and the enables leave shift with shifted
+       values. The exit's link reset clears them.
+     - ``reset_link`` (from a shifted state)
+   * - T9
+     - The reset table said that the APB reset clears the holding registers,
+       which would let the core side sample a mix of old and cleared address
+       bits.
+     - minor
+     - The holding registers have no reset and keep their values until the
+       next access, as the table now says.
+     - ``reset_apb``
+

@@ -734,8 +734,9 @@ event counted at that same edge.
 
 * ``TYPE_OFFSETS[t]``: each record is extracted with one value of its type's
   register, both offsets from the same value. A record accepted after the
-  write's ``apb_pready`` uses the new value, and a record accepted before the
-  write's setup phase uses the old one. A record in between may use either.
+  write's ``apb_pready`` uses the new value, unless a core reset takes effect
+  in between, and a record accepted before the write's setup phase uses the
+  old one. A record in between may use either.
 * ``WINDOW``: the cache and the filter each read the window at their decision.
   A record in flight may meet the old window at its cache and the new one at
   the filter. Records accepted after ``apb_pready`` meet the new window at
@@ -784,7 +785,10 @@ No port accepts a transfer while the logic behind it is in reset.
      - unaffected
      -
 
-A transfer cut by the APB reset may or may not have taken effect.
+A transfer cut by the APB reset may or may not have taken effect. The edges
+above are one later where the first sample of ``core_rst_n`` is metastable,
+and an access is performed at edge 5 only if its request has reached the core
+side by then.
 
 
 Simultaneous requests
@@ -844,7 +848,7 @@ Simultaneous requests
        most 1,023.
    * - APB write during a core reset
      - Performed before the reset and then overwritten by the default, or
-       performed after the reset, or both. The register ends at its default or
+       performed after the reset, never both. The register ends at its default or
        at the written value, so software repeats writes after a core reset. A
        write set up while ``core_rst_n`` is low, five or more core cycles
        after it fell, is performed after the reset and keeps its value.

@@ -329,8 +329,9 @@ reset stage has the same depth as every unit's, so counter and units leave
 reset on the same edge. Each gate has its own enable register, all at the same
 depth from the counter, so every enable meets the gate's setup at the next
 rising edge. An enable register acts one edge after it is loaded, so its input
-looks two edges ahead. It takes the reset from the root stage, one flop ahead
-of the units, so the internal gates open on exactly the edges at which the
+looks two edges ahead: it is the counter's next value plus one, where the next
+value is 0 while the counter's reset stage is asserted. It takes the reset
+from the root stage, one flop ahead of the units, so the internal gates open on exactly the edges at which the
 units are in reset, and the half and quarter pattern runs on without a break
 at release.
 
@@ -401,10 +402,14 @@ those edges can come one core period after the last functional edge, so every
 register and SRAM pin that these edges reach is safe at one core period:
 
 * The ring port's credit counters, open-batch flags and owed closing beats keep
-  their state through a core reset. At the first reset edge they take the
-  credit return, the withdrawn beat and the open batches of the last quarter
-  edge, so every path into them is bounded to one core period in the
-  functional constraints.
+  their state through a core reset. At the first reset edge each counter adds
+  the credit return sampled at the last ring_clk edge and gives back the credit
+  of a beat launched at the last quarter edge, which the DMA never takes, and
+  the owed closing beats take the open batches. No beat is launched or debited
+  during the reset. From that edge on the sampled return and the launched beat
+  are in reset, so the counts hold. Every path into these registers is bounded
+  to one core period in the functional constraints, and ``ring_credit``
+  reaches them only through its sampling register, which takes the reset.
 * Every other register with a reset takes a constant value through the last
   gate before D, and the reset path is timed as a one-core-period path.
 * A register without a reset is loaded again before anything reads it after
@@ -458,7 +463,7 @@ passes one on the core root, for the link reset.
    * - core reset
      - ``core_rst_n``, low active
      - ``dgm_sync`` on the core root, one root stage, one stage per unit or partition
-     - every core, half and quarter register, the phase counter and the gate enables
+     - every core, half and quarter register, the phase counter and the gate enables, except the core side of the APB handshake and the ring port's credit counters, open-batch flags and owed closing beats
    * - APB reset
      - ``apb_presetn``, low active
      - ``dgm_sync`` on the APB root
@@ -475,11 +480,18 @@ edge 5 after the pin falls and last at edge 4 after it rises, one edge later if
 the first sample is metastable. The APB reset passes 2 synchronizer flops and
 1 stage on the APB root. Counted the same way in APB edges, the APB registers
 take their reset first at edge 4 after ``apb_presetn`` falls and last at edge
-3 after it rises. The link reset passes the same depths on the core root from
-both pins, so the ring port takes it first at edge 5 after the later pin falls
-and last at edge 4 after the earlier pin rises, always inside the core reset.
-Pins that do not overlap at their synchronizers form no link reset, in either
-order and however short the gap.
+3 after it rises. The link reset samples both pins on the core root at the
+same depth, and its root stage needs both samples low at three edges in a row.
+The ring port therefore takes it first at edge 7 after the later pin falls and
+last at edge 4 after the earlier pin rises, always inside the core reset. The
+two pins' wires to those synchronizers differ by less than a core period, so
+pins that do not overlap read low together at two edges at most, and they form
+no link reset, in either order and however short the gap.
+
+During a core reset the core side's request synchronizer and acknowledge keep
+running. The acknowledge falls when the request falls, and nothing is
+performed while the core side is in reset. This is what clears the handshake
+in a link reset and at power-up, where the APB reset drops the request.
 
 What each reset does:
 
@@ -509,8 +521,8 @@ What each reset does:
      - defaults and 0
    * - APB handshake and holding registers
      - kept, an access performed before the reset completes with the result it read, any other waits and is carried out after the reset
-     - cleared, an access under way may or may not take effect
-     - cleared
+     - request and response cleared, holding registers kept until the next access, an access under way may or may not take effect
+     - as for the APB reset, and the acknowledge falls with the request
    * - ring credit counters and open-batch flags
      - kept, a cut batch owes a closing beat
      - kept
@@ -550,7 +562,7 @@ core edge at which the samples of both pins are low.
      - 4 core cycles plus 2 APB cycles
      - 4 APB cycles and at least 8 core cycles
    * - link reset, both pins low together
-     - 2 core cycles
+     - 5 core cycles
      - 4 APB cycles plus 16 core cycles
 
 The APB reset reaches only the APB side of the four-phase handshake. Within
@@ -562,11 +574,11 @@ next access while the core side can still raise the cut access's acknowledge,
 and the next access then completes on it. At the rated clocks 4 APB cycles are
 42 core cycles, so the 8 core cycles bind only with a slower core_clk.
 
-The two core cycles of the core reset and of the link reset cover a sample
-lost to metastability. The link reset samples both pins on the core root, and
-the credit counters need one edge at which both samples are low. A shorter
-overlap may or may not form a link reset. The specified minimums leave margin
-over these needs.
+The two core cycles of the core reset cover a sample lost to metastability.
+The link reset needs both samples low at three edges in a row, one more cycle
+for a metastable sample, and one more for the difference of the two wires. A
+shorter overlap may or may not form a link reset. The specified minimums leave
+margin over these needs.
 Every reset in the bench is at least that long, and most are exactly that
 long. ``reset_minimum`` starts a core reset in each of 48 core cycles of an APB
 write and link resets at random points in traffic, and ``reset_link`` starts
@@ -661,8 +673,8 @@ Exit:
    link reset overlap, then release them.
 
 Shifting leaves every flop and SRAM with arbitrary contents, and SRAMs can be
-written during shift. The phase counter is held at 0 in scan mode, but the gate
-enable registers keep shifted values, and the credit counters are arbitrary.
+written during shift. The phase counter and the gate enable registers leave
+shift with shifted values, and the credit counters are arbitrary.
 Scan exit therefore ends with a core reset held together with the APB reset (a
 link reset), which restores the state of power-up. A single scan_clk pulse with
 ``scan_en`` at 0 and ``scan_mode`` at 1 would also set the enables, but not the
