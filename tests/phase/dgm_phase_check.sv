@@ -44,6 +44,8 @@ module dgm_phase_check (
   logic       model_apb_rst;
   logic       apb_core1;
   logic       apb_core2;
+  logic       both_low;
+  logic [1:0] both_before;     // both_low at the last two edges
   logic       link_root;
   logic       model_link;
   logic       expect_core;
@@ -71,6 +73,7 @@ module dgm_phase_check (
     expect_quarter    = scan_mode || (phase_new == 2'd0);
     expect_ring       = scan_mode || ((phase_new == 2'd0) && !model_stage);
     expect_half_phase = !phase_ahead[0];
+    both_low          = core_sync2 && apb_core2 && !scan_mode;
     model_phase <= phase_new;
     core_sync1  <= !core_rst_n;
     core_sync2  <= core_sync1;
@@ -78,7 +81,8 @@ module dgm_phase_check (
     model_stage <= model_root;
     apb_core1   <= !apb_presetn;
     apb_core2   <= apb_core1;
-    link_root   <= core_sync2 && apb_core2 && !scan_mode;
+    both_before <= {both_before[0], both_low};
+    link_root   <= both_low && (both_before == 2'b11);
     model_link  <= link_root;
   end
 

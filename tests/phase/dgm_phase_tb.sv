@@ -5,6 +5,7 @@ module dgm_phase_tb;
   localparam realtime CORE_HALF = 470.588;
   localparam realtime APB_HALF  = 5000.0;
   localparam realtime SCAN_HALF = 5000.0;
+  localparam realtime LINK_MIN  = 8 * APB_HALF + 32 * CORE_HALF;   // specified overlap of the pins
 
   logic       core_clk;
   logic       apb_pclk;
@@ -101,7 +102,76 @@ module dgm_phase_tb;
     u_check.check_release($sformatf("core reset of %0d cycles", cycles), base);
   endtask
 
+  // LINK RESET EDGES
+  // Numbered as the core edges that take link_rst, from the first edge at time zero
+  int core_rises;
+  int link_first;
+  int link_last;
+
+  initial begin
+    core_rises = 0;
+    link_first = 0;
+    link_last  = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_rises++;
+  end
+
+  always @(negedge core_clk) begin
+    if (u_check.model_link === 1'b1) begin
+      if (link_first == 0) begin
+        link_first = core_rises + 1;
+      end
+      link_last = core_rises + 1;
+    end
+  end
+
+  // apb_presetn falls first and rises overlap ps after core_rst_n falls, or -overlap ps
+  // before it. first and last are the model's link reset edges, counted from the later
+  // fall and from the earlier rise, and 0 if it formed none.
+  task automatic link_trial(input realtime overlap, input realtime offset, output int first, output int last);
+    int later_fall;
+    int earlier_rise;
+    int base;
+
+    link_first = 0;
+    link_last  = 0;
+    @(negedge core_clk);
+    #(offset);
+    apb_presetn = 1'b0;
+    if (overlap < 0.0) begin
+      #(10 * APB_HALF);
+      apb_presetn  = 1'b1;
+      earlier_rise = core_rises + 1;
+      #(-overlap);
+      core_rst_n = 1'b0;
+      later_fall = core_rises + 1;
+    end else begin
+      #(2 * APB_HALF);
+      core_rst_n = 1'b0;
+      later_fall = core_rises + 1;
+      #(overlap);
+      apb_presetn  = 1'b1;
+      earlier_rise = core_rises + 1;
+    end
+    core_cycles(17);
+    #(offset);
+    core_rst_n = 1'b1;
+    base = u_check.core_edges;
+    core_cycles(14);
+    u_check.check_release((overlap < 0.0) ? $sformatf("core reset %0.1f ns after the APB reset", -overlap / 1000.0)
+                                          : $sformatf("pins overlapping by %0.3f ns", overlap / 1000.0), base);
+    core_cycles(10);
+    first = (link_first == 0) ? 0 : link_first - later_fall + 1;
+    last  = (link_last == 0) ? 0 : link_last - earlier_rise + 1;
+  endtask
+
   int base;
+  int first;
+  int last;
+  int formed;
+  realtime gap;
 
   initial begin
     scan_mode   = 1'b0;
@@ -142,6 +212,30 @@ module dgm_phase_tb;
     core_reset(60, 150.0);
     apb_presetn = 1'b1;
     core_cycles(30);
+
+    // APB reset released 0.2 to 3.0 ns before a core reset: no link reset
+    formed = 0;
+    for (int k = 0; k < 5; k++) begin
+      gap = 200.0 + 700.0 * k;
+      link_trial(-gap, 90.0 * k, first, last);
+      if (first != 0) begin
+        $error("APB reset released %0.1f ns before the core reset: link_rst rose at edge %0d after the core pin fell",
+               gap / 1000.0, first);
+        u_check.errors++;
+        formed++;
+      end
+    end
+    $display("PHASE link_rst rose in %0d of 5 trials with apb_presetn released 0.2 to 3.0 ns before core_rst_n fell",
+             formed);
+
+    // Pins overlapping by the specified minimum: a link reset from edge 7 to edge 4
+    link_trial(LINK_MIN, 130.0, first, last);
+    $display("PHASE link_rst with the pins overlapping by %0.3f ns: edge %0d after the later fall to edge %0d after the earlier rise",
+             LINK_MIN / 1000.0, first, last);
+    if ((first != 7) || (last != 4)) begin
+      $error("link_rst not from edge 7 after the later fall to edge 4 after the earlier rise");
+      u_check.errors++;
+    end
 
     // Shift mode and its exit
     set_scan_mode(1'b1);
