@@ -579,8 +579,10 @@ The link reset needs both samples low at three edges in a row, one more cycle
 for a metastable sample, and one more for the difference of the two wires. A
 shorter overlap may or may not form a link reset. The specified minimums leave
 margin over these needs.
-Every reset in the bench is at least that long, and most are exactly that
-long. ``reset_minimum`` starts a core reset in each of 48 core cycles of an APB
+Every core and APB reset in the bench is at least its specified minimum, and
+most are exactly that long. The link resets of the bench overlap the pins by
+45.1 to 55.1 ns, against the specified 55.06 ns and the 5 core cycles that the
+logic needs. ``reset_minimum`` starts a core reset in each of 48 core cycles of an APB
 write and link resets at random points in traffic, and ``reset_link`` starts
 one from the random state that a scan shift leaves. Both clocks must run during a reset.
 
@@ -1626,13 +1628,13 @@ of *Oryx-DGM design review* name the run that covers each.
    * - ``cache_window``
      - long-lived keys on a quiet pipe, re-reported once per window
    * - ``filter_stale_set``
-     - sets idle for 1,000 to over 4,096 epochs, then new and old keys
+     - sets idle for 1,000 to over 4,096 epochs, then new and old keys, and in every set a lookup decided at the edge of a staleness step, whose key must be dropped when another pipe sends it again
    * - ``reset_core``
-     - core reset alone in mid-traffic with ring 2 out of credits, keys of just before the reset sent again, and 133 reads of WINDOW with a core reset falling 8 to 26 core cycles after the setup phase and 16 to 64 core cycles long, each returning the value held before the reset
+     - core reset alone in mid-traffic with ring 2 out of credits, keys of just before the reset sent again, and 133 reads of WINDOW with a core reset falling 8 to 26 core cycles after the setup phase and 16 to 64 core cycles long, each returning the value held before the reset, and 20 reads set up after the core reset has taken hold, each waiting and returning the default
    * - ``reset_apb``
      - APB reset alone, cutting a write at each point of its handshake, and an access right after
    * - ``reset_link``
-     - scan shift of random data left into a link reset, link resets in mid-traffic, each reset alone at random points, and an APB reset of 5 APB cycles followed 0.2 to 28.5 ns after its release by a core reset, with the DMA holding 8 beats a ring (30 gaps, the credits kept) and with ring 2 cut inside a batch (8 gaps, one closing beat)
+     - scan shift of random data left into a link reset, link resets in mid-traffic, each reset alone at random points, and an APB reset of 5 APB cycles followed 0.2 to 28.5 ns after its release by a core reset, with the DMA holding 8 beats a ring (30 gaps, the credits kept) and with ring 2 cut inside a batch (8 gaps, one closing beat), and 6 link resets with the APB pin released first and a write set up as it rises, which completes only after the core reset on its own acknowledge
    * - ``reset_minimum``
      - a core reset at its minimum length in each of 48 cycles of an APB write, link resets at the minimum overlap
    * - ``ring``
