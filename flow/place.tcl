@@ -7,11 +7,11 @@ load_timing func
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-# Flops are cut into equal groups along the longer side of the die, one a chain. Inside a chain
-# the flops of each clock branch are stitched together, in columns across the die, forth and
-# back, and the branches follow one another. Scan flops have only QN, so every stage inverts. A
-# chain starts at its scan input, or, where a partition's chain already drives the scan output,
-# at that partition's end.
+# Flops are cut into groups along the longer side of the die, one a chain, whose lengths differ
+# by one flop at most. Inside a chain the flops of each clock branch are stitched together, in
+# columns across the die, forth and back, and the branches follow one another. Scan flops have
+# only QN, so every stage inverts. A chain starts at its scan input, or, where a partition's chain
+# already drives the scan output, at that partition's end.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set along [expr {[$die dx] >= [$die dy] ? 1 : 2}]
@@ -24,7 +24,6 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index $along $flops]
 set column [expr {round($scan_column * [$block getDbUnitsPerMicron])}]
-set length [expr {int(ceil(double([llength $flops]) / $scan_chains))}]
 set lockup_master [[ord::get_db] findMaster $scan_lockup]
 
 proc driver_of {net} {
@@ -123,7 +122,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
   set branches [dict create]
-  foreach entry [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
+  set first [expr {$chain * [llength $flops] / $scan_chains}]
+  set last [expr {($chain + 1) * [llength $flops] / $scan_chains - 1}]
+  foreach entry [lrange $flops $first $last] {
     dict lappend branches [clock_net [lindex $entry 0]] $entry
   }
   set group {}
