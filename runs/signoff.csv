@@ -41,19 +41,19 @@ dgm_top,bench_one_pipe_per_khalf,1000
 dgm_top,bench_ring_per_khalf,1000
 dgm_top,bench_two_pipe_filter_per_kcycle,1000
 dgm_top,bench_two_pipe_per_khalf,1000
-dgm_top,cell_area_um2,7212.92
+dgm_top,cell_area_um2,7242.06
 dgm_top,core_area_um2,66438.1
 dgm_top,die_area_um2,66438.1
-dgm_top,excepted_endpoints,310
-dgm_top,exceptions,12
-dgm_top,hold_slack_ns,0.007491
-dgm_top,max_delays_ns,10.9412
+dgm_top,excepted_endpoints,341
+dgm_top,exceptions,14
+dgm_top,hold_slack_ns,0.008339
+dgm_top,max_delays_ns,16.8824
 dgm_top,period_ns,0.941176
-dgm_top,power_mw,279.138
-dgm_top,setup_slack_ns,0.072796
-dgm_top,synth_cells,33297
-dgm_top,timed_endpoints,41125
-dgm_top,wire_length_um,446722
+dgm_top,power_mw,279.296
+dgm_top,setup_slack_ns,0.105686
+dgm_top,synth_cells,33239
+dgm_top,timed_endpoints,41135
+dgm_top,wire_length_um,446030
 dgm_top_eco,bench_filter_per_kcycle,1000
 dgm_top_eco,bench_link_latency_cycles,35
 dgm_top_eco,bench_one_pipe_per_khalf,1000
