@@ -189,7 +189,7 @@ layout changes follows the table.
      - serious
      - Every path into those registers is bounded to one core period in the
        functional constraints.
-     - sign-off ``slack`` (the bound's paths), @SLACK_F@
+     - sign-off ``slack``: the worst path into those registers has +340.3 ps at SS
 
 Review of the layout changes
 ----------------------------

@@ -1667,8 +1667,9 @@ their figures are in the run records.
 RTL freeze
 ==========
 
-The RTL is frozen at commit b7622b8, the last one to change ``rtl/``. The
-outline is fixed with it.
+The RTL is frozen at commit 06c1d82, the last one to change ``rtl/``, which
+mended the resets of release 1.5. The outline was fixed at the first freeze,
+commit b7622b8, and the mends left it as it was.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Metal-only ECO rehearsal
 
 The changes here rehearse the metal-only ECO flow on the released layouts. They
 are not part of the released function: the released RTL is the one under rtl/,
-frozen at b7622b8, and these patches are applied only to a copy under
+frozen at 06c1d82, and these patches are applied only to a copy under
 build/eco. Each change is of the kind that comes late, needs at least ten gates
 and a spare flop, and is made on metal alone from the spare cells. The top's
 change has grown since release 1.2, so that it also puts a new register on each
