@@ -23,6 +23,9 @@ MASK = (1 << PATTERNS) - 1
 # others by too few patterns: it is never matched to a layout net and never taken as constant.
 WEAK_ONES = 64
 REACH_UM = 40.0
+# A spare flop's QN drove 267 um of a rehearsal's net at 411 ps of slew at SS, over the 320 ps
+# limit, and 117 um within it.
+LONG_NET_UM = 150.0
 
 
 def weak(value):
@@ -1136,6 +1139,40 @@ def assign(args):
         new_output_nets[name] = f"eco_{re.sub(r'[^A-Za-z0-9_]', '_', name)}_qn"
         lines.append(f"eco_connect {{{spare}}} QN {{{new_output_nets[name]}}}")
         changed_nets.add(new_output_nets[name])
+
+    # REPEATERS
+    # A new net whose loads lie more than LONG_NET_UM from its driver gives those loads to the
+    # free spare buffer nearest the middle of the way, which drives them as a repeater.
+    def edit_net(target):
+        return new_output_nets[target[1]] if target[0] == "new_register" else target[1]
+    net_driver = {net: new_reg_spare[name] for name, net in new_output_nets.items()}
+    net_loads = collections.defaultdict(list)
+    for index, (instance_name, pin, target) in enumerate(edits):
+        if pin in ("Y", "QN"):
+            net_driver[edit_net(target)] = instance_name
+        else:
+            net_loads[edit_net(target)].append(index)
+    repeater_master = next((master for master in args.spare_masters if master.startswith("BUF")), None)
+    for net, indexes in sorted(net_loads.items()):
+        if not net.startswith("eco_") or net not in net_driver:
+            continue
+        start = places[net_driver[net]][1:]
+        far = [index for index in indexes if distance(places[edits[index][0]][1:], start) > LONG_NET_UM]
+        if not far:
+            continue
+        end = mean([places[edits[index][0]][1:] for index in far])
+        middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
+        entry = take(repeater_master, middle) if repeater_master else None
+        if entry is None:
+            raise EcoError(f"no free spare buffer is left to repeat {net}")
+        repeated = f"{net}_far"
+        for index in far:
+            edits[index] = (edits[index][0], edits[index][1], ("net", repeated))
+        edits.append((entry[1], "A", ("net", net)))
+        edits.append((entry[1], "Y", ("net", repeated)))
+        changed_nets.add(f"spare_{entry[2]}_low")
+        report.append((entry[1], repeater_master, entry[2], distance(entry[0], middle), f"repeater of {net}"))
+        print(f"{net}: {len(far)} loads {distance(start, end):.1f} um from the driver, repeated by {entry[1]}")
     for instance_name, pin, target in edits:
         if target[0] == "new_register":
             net = new_output_nets[target[1]]
