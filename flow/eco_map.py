@@ -584,15 +584,20 @@ def cut(args):
 
     def term_between(low, high, literals):
         # The fewest literals whose AND covers low and lies inside high, on both pattern sets.
+        # Of several such terms the one with the fewest ones is taken, the nearest to low: a term
+        # whose extra ones lie where the patterns seldom reach passes them and fails the proof.
         useful = [lit for lit in literals if lit[2] & low[0] == low[0] and lit[3] & low[1] == low[1]]
         for size in range(1, 5):
+            passing = []
             for chosen in itertools.combinations(useful, size):
                 first, second = MASK, MASK
                 for lit in chosen:
                     first &= lit[2]
                     second &= lit[3]
                 if first & ~high[0] & MASK == 0 and second & ~high[1] & MASK == 0:
-                    return chosen
+                    passing.append((bin(first).count("1") + bin(second).count("1"), chosen))
+            if passing:
+                return min(passing, key=lambda item: item[0])[1]
         return None
 
     kept_old = {}
