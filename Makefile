@@ -305,7 +305,7 @@ signoff-top: finish-top check-feed-points
 # each must match the grid of the layout. A run with the straps every 10.8 um is for information.
 CHIP_FEED_PITCH = 21.6
 CHIP_FEED_PHASES = 0 5.4 10.8 16.2
-CHIP_FEED_SIGNOFF_PHASE = 10.8
+CHIP_FEED_SIGNOFF_PHASE = 0
 CHIP_FEED_PITCH_DENSE = 10.8
 CHIP_FEED_OFFSET_DENSE = 5.4
 FEED_POINTS = signoff/dgm_top.feed.toml
