@@ -207,8 +207,8 @@ from the mean clock arrival at the port registers, not from the pin. The chip
 therefore balances the pipes' and the APB master's port flops against the
 timing views, whose arcs are taken from the routed layout with its clock
 trees. Figures at the slow corner, from ``make check-clocks-top`` in
-the release 1.5 run (``make release`` on commit 736a952, run record *Chip M8
-straps every 21.6 um*):
+the release 1.6 run (``make release`` on commit 2bbf371, run record *Resets of
+release 1.6*):
 
 .. list-table::
    :header-rows: 1
@@ -218,13 +218,13 @@ straps every 21.6 um*):
      - measured
      - limit
    * - core_clk insertion, top registers and partition registers
-     - 495.9 and 465.5 ps
+     - 495.0 and 460.3 ps
      - 595 ps
    * - half_clk and quarter_clk insertion
-     - 515.1 and 492.7 ps
+     - 491.1 and 495.6 ps
      - 714 ps
    * - ring_clk at its pin
-     - 269.9 ps
+     - 263.7 ps
      - 714 ps
 
 ring_clk
@@ -251,16 +251,16 @@ shift mode they are timed against scan_clk like every other data port.
      - fast corner
    * - functional mode
      - core_clk pin
-     - 269.9 ps
-     - 157.7 ps
+     - 263.7 ps
+     - 155.5 ps
    * - shift mode
      - scan_clk pin
-     - 297.5 ps
-     - 172.4 ps
+     - 291.3 ps
+     - 170.3 ps
 
-The figures come from ``make check-clocks-top`` in the release 1.5 run. In
-functional mode the pin comes 212 to 223 ps ahead of the top's quarter
-registers' clock at the slow corner and 128 to 135 ps at the fast one, so the
+The figures come from ``make check-clocks-top`` in the release 1.6 run. In
+functional mode the pin comes 223 to 232 ps ahead of the top's quarter
+registers' clock at the slow corner and 135 to 141 ps at the fast one, so the
 block's own ring outputs meet their hold at the pin without delay cells.
 
 .. list-table::
@@ -411,7 +411,7 @@ no test patterns beyond shifting were made or checked. There are eight chains,
 * In func, ``scan_out`` follows the functional state of its last flop and
   toggles. Nothing may rely on it outside shift.
 
-Chain figures of the routed layouts of the release 1.5 run. The chain lengths are those
+Chain figures of the routed layouts of the release 1.6 run. The chain lengths are those
 that ``make check-scan-pipe check-scan-top`` shifted through, and the latch
 counts are those of the placement stage's log.
 
@@ -424,21 +424,20 @@ counts are those of the placement stage's log.
    * - flops per partition
      - 3,168 in four chains of 792
    * - top's own flops
-     - 8,247 in eight shares of 1,031 (1,030 on chain 7)
+     - 8,250 in eight shares of 1,031 (1,032 on chains 3 and 7)
    * - chain k, from ``scan_in[k]`` to ``scan_out[k]``
-     - 4,199 flops (4,198 on chain 7)
+     - 4,199 flops (4,200 on chains 3 and 7)
    * - lockup latches per partition
      - 1 between branches, 4 at chain ends
    * - lockup latches in the top's own shares
      - 15 between branches
    * - scan_clk cycles per load
-     - 4,199, 42.0 us at 100 MHz
+     - 4,200, 42.0 us at 100 MHz
    * - spare flops, on no chain
-     - 42 per partition, 175 in the top
+     - 42 per partition, 176 in the top
 
-In the top's sign-off on the same layouts, shift mode has setup +4.36 ns and
-hold +25.3 ps at SS and +7.5 ps at FF (run record *Chip M8 straps every
-21.6 um*).
+In the top's sign-off on the same layouts, shift mode has setup +4.37 ns and
+hold +22.8 ps at SS and +8.3 ps at FF (run record *Resets of release 1.6*).
 
 Entry:
 
@@ -482,11 +481,12 @@ every 10.8 um across the die width and two more pairs over the batch SRAM
 column at the east edge, 20 pairs in all. A partition's supply pins are its M5
 straps, which the top's M6 straps take.
 
-The sign-off power of the block is 279.1 mW at the workload's activity in
-the release 1.5 run (``make release`` on commit 736a952), with each partition
-counted at its own run's figure and each SRAM at its typical view's figure
-for that activity plus the 2 mW a macro that the sign-off limits add (5.0 mW
-a batch SRAM, 7.85 mW a filter SRAM). That is about 0.40 A a rail at 0.70 V.
+The sign-off power of the block is 279.3 mW at the workload's activity in
+the release 1.6 run (``make release`` on commit 2bbf371, run record *Resets of
+release 1.6*), with each partition counted at its own run's figure and each
+SRAM at its typical view's figure for that activity plus the 2 mW a macro that
+the sign-off limits add (5.0 mW a batch SRAM, 7.85 mW a filter SRAM). That is
+about 0.40 A a rail at 0.70 V.
 
 Chip grid
 ---------
@@ -606,7 +606,7 @@ estimates:
 * setup and hold on every path into or out of an SRAM, at both levels
 * the clock figures that include SRAM clock pins, such as the partition's half
   skew of 6.3 ps (run record *Hold cells of release 1.3*)
-* the block's power of 279.1 mW and every IR drop in Power
+* the block's power of 279.3 mW and every IR drop in Power
 * the Liberty views at SS and FF wherever an SRAM lies inside an arc
 
 
@@ -929,27 +929,28 @@ line also stands in the map, and its outputs are open.
      - dgm_top
    * - clusters
      - 21, on a grid of 7 columns and 3 rows west of the SRAMs (294 spares)
-     - 144: 16 in the port buffers' strip, 4 in each channel north of a partition, 4 columns of 24 east of the partitions (1,440 spares)
+     - 144: 16 in the port buffers' strip, 4 in each channel north of a partition, 4 columns of 24 east of the partitions (1,441 spares)
    * - per cluster
      - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 XNOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 2 SDFHx1
-     - 1 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1; 31 clusters hold a second SDFHx1 in place of a NAND2x1
+     - 1 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1; 31 clusters hold a second SDFHx1 in place of a NAND2x1, and one of them a third SDFHx1 as well
    * - spare flops clocked by
      - ``core_clk`` (first) and ``half_clk`` (second)
-     - the top's core, half and quarter gates and the APB root mux: 108, 52, 13 and 2 flops, each clock's near its own registers
-   * - worst reach from a logic cell to a whole cluster (release 1.5 run)
+     - the top's core, half and quarter gates and the APB root mux: 107, 52, 14 and 3 flops, each clock's near its own registers
+   * - worst reach from a logic cell to a whole cluster (release 1.6 run)
      - 16.82 um
-     - 18.06 um
-   * - worst reach from a register to a free spare flop of its clock (release 1.5 run)
+     - 18.04 um
+   * - worst reach from a register to a free spare flop of its clock (release 1.6 run)
      - 14.47 um core, 12.53 um half
-     - 17.39 um core, 18.68 um half, 15.96 um quarter, 12.74 um APB
+     - 17.39 um core, 16.79 um half, 17.20 um quarter, 16.96 um APB
 
 An ECO that uses a spare flop must take care of three things that the spare
 does not give it:
 
 * Clock. The flop is on its clock's tree from reset, and a new register takes
   a free spare flop of its own clock, so no clock pin moves. The top's APB
-  clock has two spare flops and its quarter clock thirteen, so a fix that needs
-  more registers on one of them than stand near it cannot be made on metal.
+  clock has three spare flops and its quarter clock fourteen, so a fix that
+  needs more registers on one of them than stand near it cannot be made on
+  metal.
   The clock, crossing and flat timing are checked again on the result.
 * Reset. The flop has no reset pin. The fix gives it its reset value through
   its D logic, from the level's synchronized reset, as every register of the

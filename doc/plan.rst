@@ -648,12 +648,12 @@ ends a chain.
      - 792 each
    * - top's own flops
      - 8
-     - 1,031 (1,030 on chain 7)
+     - 1,031 (1,032 on chains 3 and 7)
    * - top chain k, partition k's chains and the top's share
      - 8
-     - up to 4,199
+     - up to 4,200
 
-A load therefore takes 4,199 scan_clk cycles, 42.0 us at 100 MHz.
+A load therefore takes 4,200 scan_clk cycles, 42.0 us at 100 MHz.
 
 The root clock muxes are built from an inverter and an AND-OR cell, because
 the library has no 2:1 multiplexer cell, and they are not glitch free.
@@ -1572,8 +1572,8 @@ every register of each of the four clocks has a free spare flop of its clock
 within 20 um (*Spare cells*). A fix that needs more flops on one clock than
 stand near its change takes them from farther clusters, up to the 40 um at
 which the stage stops. The rule covers each register once, so a clock with few
-registers has few spare flops: apb_clk has two in the whole top and
-quarter_clk thirteen. A fix that needs three new APB registers, or more quarter
+registers has few spare flops: apb_clk has three in the whole top and
+quarter_clk fourteen. A fix that needs four new APB registers, or more quarter
 registers than stand within 40 um of the ring port's change, cannot be made on
 metal, and the stage stops and names the clock when none of its spare flops is
 left.
