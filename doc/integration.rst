@@ -207,7 +207,7 @@ from the mean clock arrival at the port registers, not from the pin. The chip
 therefore balances the pipes' and the APB master's port flops against the
 timing views, whose arcs are taken from the routed layout with its clock
 trees. Figures at the slow corner, from ``make check-clocks-top`` in
-the release 1.6 run (``make release`` on commit 2bbf371, run record *Resets of
+the release 1.6 run (``make release`` on commit 8f46623, run record *Resets of
 release 1.6*):
 
 .. list-table::
@@ -482,7 +482,7 @@ column at the east edge, 20 pairs in all. A partition's supply pins are its M5
 straps, which the top's M6 straps take.
 
 The sign-off power of the block is 279.3 mW at the workload's activity in
-the release 1.6 run (``make release`` on commit 2bbf371, run record *Resets of
+the release 1.6 run (``make release`` on commit 8f46623, run record *Resets of
 release 1.6*), with each partition counted at its own run's figure and each
 SRAM at its typical view's figure for that activity plus the 2 mW a macro that
 the sign-off limits add (5.0 mW a batch SRAM, 7.85 mW a filter SRAM). That is
@@ -507,7 +507,8 @@ from 8.1 um, 1.36% and 1.35% from 13.5 um, and 1.34% and 1.31% from 18.9 um
 (VDD and VSS). The one from 8.1 um reads 1.3749% on VDD at a partition's
 supply pin, 0.007 points above the sign-off phase.
 
-The top's drop at each phase, in the release 1.5 run:
+The top's drop at each phase, in the release 1.6 run (``make release`` on
+commit 8f46623):
 
 .. list-table::
    :header-rows: 1
@@ -516,13 +517,13 @@ The top's drop at each phase, in the release 1.5 run:
    * - chip M8 lines
      - VDD
      - VSS
-   * - every 21.6 um from y = 0 um
+   * - every 21.6 um from y = 0 um (the top's sign-off)
      - 1.31%
      - 1.37%
    * - every 21.6 um from y = 5.4 um
      - 1.36%
      - 1.33%
-   * - every 21.6 um from y = 10.8 um (the top's sign-off)
+   * - every 21.6 um from y = 10.8 um
      - 1.37%
      - 1.36%
    * - every 21.6 um from y = 16.2 um
@@ -533,8 +534,9 @@ The top's drop at each phase, in the release 1.5 run:
      - 0.87%
 
 The phase is measured from the block's south edge. The worst point at 21.6 um
-is a batch SRAM at the east edge at every phase, 9.6 mV below its feed points,
-and at 10.8 um a partition's supply pin. Up to release 1.4 the column had one
+is a batch SRAM at the east edge, 9.6 mV below its feed points, but for VDD
+from y = 5.4 um (a clock buffer beside the column, 9.5 mV), and at 10.8 um a
+partition's supply pin. Up to release 1.4 the column had one
 M7 pair and the top dropped 2.58% to 2.87% at 21.6 um, so it needed M8 every
 10.8 um (run record *Chip M8 straps every 21.6 um*).
 
@@ -566,7 +568,7 @@ add. Percentages are of the typical corner's 0.70 V.
      - 1.0% (7 mV)
      - 0.28% VDD and 0.29% VSS
 
-The figures come from the sign-off runs of the release 1.5 run. A cell inside a
+The figures come from the sign-off runs of the release 1.6 run. A cell inside a
 partition therefore sees at most 1.37% + 0.29% = 1.66% below the feed points.
 These rest on the SRAMs' typical-only view, so they are estimates.
 

@@ -895,7 +895,7 @@ and every 21.6 um from there. ``make feed-points`` writes the points of each
 phase, 320 a rail, or 300 where a line falls on the south edge. A line on an
 edge of the die may stand half outside the block, so it feeds nothing. The
 top's sign-off configuration takes the phase whose worse rail drops most, with
-lines from y = 10.8 um, and ``make signoff`` runs the sign-off's IR check
+lines from y = 0 um, and ``make signoff`` runs the sign-off's IR check
 alone with each of the other three, each of which fails the run where either
 rail is over the share, and then checks that no other phase drops more on
 either rail. A run with M8 every 10.8 um (lines from y = 5.4 um) is for
@@ -953,7 +953,8 @@ view. With two, each column strap carries 0.12 to 0.21 mA for each um and drops
 share (run record *Chip M8 straps every 21.6 um*). The drop is now nearly
 even over the east of the die: at the worst phase 9.6 mV on a batch SRAM,
 9.3 mV on the cells just west of the column, 9.1 mV on the filter SRAMs, and
-up to 9.55 mV at the partitions' supply pins with the lines from y = 10.8 um.
+up to 9.55 mV at the partitions' supply pins with the lines from y = 10.8 um
+(release 1.5 figures).
 The next limit is the M7 pair over the filter SRAMs (173.8 and 174.536 um),
 which carries 36.5 mA and drops up to 7.35 mV along M7.
 
@@ -974,8 +975,8 @@ hold cells. Built at the end of the placement stage, the grid is built again
 whole, exactly as the pdn stage would build it with them, and the top's
 placement is that of release 1.4 cell for cell.
 
-Static drop at the worst point of each rail, in the release 1.5 run (``make
-release`` on commit 736a952):
+Static drop at the worst point of each rail, in the release 1.6 run (``make
+release`` on commit 8f46623, run record *Resets of release 1.6*):
 
 .. list-table::
    :header-rows: 1
@@ -987,13 +988,13 @@ release`` on commit 736a952):
    * - partition, fed over its M5 pins
      - 0.28%
      - 0.29%
-   * - top, M8 every 21.6 um from y = 0 um
+   * - top, M8 every 21.6 um from y = 0 um (sign-off)
      - 1.31%
      - 1.37%
    * - top, M8 every 21.6 um from y = 5.4 um
      - 1.36%
      - 1.33%
-   * - top, M8 every 21.6 um from y = 10.8 um (sign-off)
+   * - top, M8 every 21.6 um from y = 10.8 um
      - 1.37%
      - 1.36%
    * - top, M8 every 21.6 um from y = 16.2 um
@@ -1003,10 +1004,11 @@ release`` on commit 736a952):
      - 0.94%
      - 0.87%
 
-At every phase at 21.6 um the worst point is a batch SRAM, and at 10.8 um
-it is a partition's supply pin. Per rail, the worst VSS phase is the one from
-y = 0 um (1.3673% against 1.3623%), and the sign-off phase is the worst on
-VDD and overall. A cell inside a partition sees at most
+At 21.6 um the worst point is a batch SRAM, but for VDD from y = 5.4 um (a
+clock buffer beside the column, 9.51 mV), and at 10.8 um it is a partition's
+supply pin. The phase from y = 0 um is the worst overall, on VSS, by 0.0001
+points (1.3670% against 1.3669% on VDD from y = 10.8 um), so the sign-off
+takes it. A cell inside a partition sees at most
 1.37% + 0.29% = 1.66% below the feed points.
 
 The figures rest on the SRAMs' typical-only view, so they are estimates.
@@ -1322,13 +1324,13 @@ stitching, before electrical repair, the clock tree and the timing repairs
      - dgm_top
    * - cluster
      - 2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 XOR2x1, 1 XNOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 2 SDFHx1 and a TIELOx1 (15 cells, 7.7 um of row)
-     - 1 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1 and a TIELOx1 (11 cells; 13 until release 1.2), or a second SDFHx1 in place of one NAND2x1 where two clocks need a flop
+     - 1 INVx2, 1 BUFx2, 2 NAND2x1, 1 NOR2x1, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1 AO22x1, 1 SDFHx1 and a TIELOx1 (11 cells; 13 until release 1.2), or a second SDFHx1 in place of one NAND2x1 where two clocks need a flop, and a third SDFHx1 added where a third does
    * - grid
      - 7 columns by 3 rows over the rows west of the SRAMs (13.5 by 12.7 um), 21 clusters
      - 16 along the port buffers' strip (21.6 um), each one column of cells next to the partitions, 4 in each of the 8 channels north of the partitions (30.1 um), 4 columns by 24 rows east of the partitions (16.8 by 14.4 um), 144 clusters
    * - spares
      - 294, 1.86% of the placed cells (15,801 with the spares, release 1.2)
-     - 1,440 (1,728 until release 1.2, 2.79% of 62,046, which became 3.44% once release 1.3's layout had 11,900 fewer hold cells)
+     - 1,441 (1,728 until release 1.2, 2.79% of 62,046, which became 3.44% once release 1.3's layout had 11,900 fewer hold cells)
    * - flop clocks
      - one flop on ``core_clk`` and one on ``half_clk``, at the ports, ahead of the tree
      - the output of the top's core, half or quarter gate or of the APB root mux, chosen per cluster from the placed registers
@@ -1431,7 +1433,11 @@ global placement (``spare_flop_reach`` in the top's settings):
   below the reach leave room for legalization, timing repair and the cluster's
   extent.
 * A point holds at most two flops, and its second flop takes the place of one
-  of its two NAND2x1, so every cluster keeps ten spares.
+  of its two NAND2x1, so the cluster keeps ten spares. Where a clock's
+  registers have no other point left within reach, a point takes a third flop,
+  which is added, so that the cluster keeps a cell of every master. The top's
+  ring port reset stage, a lone core register among quarter and half registers,
+  needed one in release 1.6.
 * A point that no clock takes gets its flop on the clock with the most
   registers within 17 um, or else on core_clk. Registers in the channels can
   move several microns after this stage, and such a flop gives them a second
@@ -1445,11 +1451,11 @@ global placement (``spare_flop_reach`` in the top's settings):
   apb_clk), so the tree builder hangs it on that clock's leaf tree
   (*Clock tree*).
 
-In the release 1.4 run (``make release`` on commit 4dcfa1c),
+In the release 1.6 run (``make release`` on commit 8f46623),
 ``make check-spares-top`` reads the top's spares as below. Of the 144
-clusters, 31 hold two flops. The top has 1,440 spares, 2.92% of 49,359 placed
-cells as the check counts them, and every logic cell lies within 18.06 um of a
-whole cluster.
+clusters, 30 hold two flops and one three. The top has 1,441 spares, 2.91% of
+49,550 placed cells as the check counts them, and every logic cell lies within
+18.04 um of a whole cluster.
 
 .. list-table::
    :header-rows: 1
@@ -1461,25 +1467,25 @@ whole cluster.
      - worst distance
      - median distance
    * - core_clk
-     - 108
-     - 5,011
+     - 107
+     - 5,014
      - 17.39 um
-     - 7.78 um
+     - 7.67 um
    * - half_clk
      - 52
      - 2,835
-     - 17.58 um
-     - 7.78 um
+     - 16.79 um
+     - 7.72 um
    * - quarter_clk
-     - 13
+     - 14
      - 330
-     - 16.66 um
-     - 7.07 um
+     - 17.20 um
+     - 6.18 um
    * - apb_clk
-     - 2
+     - 3
      - 71
-     - 12.74 um
-     - 5.40 um
+     - 16.96 um
+     - 5.67 um
 
 ``checks/spares.py`` traces the clock pin of every register and free spare flop
 back through buffers to its root and fails when a register lies more than 20 um
