@@ -60,16 +60,16 @@ dgm_top_eco,bench_one_pipe_per_khalf,1000
 dgm_top_eco,bench_ring_per_khalf,1000
 dgm_top_eco,bench_two_pipe_filter_per_kcycle,1000
 dgm_top_eco,bench_two_pipe_per_khalf,1000
-dgm_top_eco,cell_area_um2,7212.92
+dgm_top_eco,cell_area_um2,7242.06
 dgm_top_eco,core_area_um2,66438.1
 dgm_top_eco,die_area_um2,66438.1
-dgm_top_eco,excepted_endpoints,312
-dgm_top_eco,exceptions,12
-dgm_top_eco,hold_slack_ns,0.007518
-dgm_top_eco,max_delays_ns,10.9412
+dgm_top_eco,excepted_endpoints,343
+dgm_top_eco,exceptions,14
+dgm_top_eco,hold_slack_ns,0.006421
+dgm_top_eco,max_delays_ns,16.8824
 dgm_top_eco,period_ns,0.941176
-dgm_top_eco,power_mw,279.135
-dgm_top_eco,setup_slack_ns,0.072795
-dgm_top_eco,synth_cells,33173
-dgm_top_eco,timed_endpoints,41133
-dgm_top_eco,wire_length_um,448802
+dgm_top_eco,power_mw,279.295
+dgm_top_eco,setup_slack_ns,0.105686
+dgm_top_eco,synth_cells,33249
+dgm_top_eco,timed_endpoints,41143
+dgm_top_eco,wire_length_um,448557
