@@ -2,6 +2,122 @@
 Oryx-DGM release notes
 =========================
 
+Release 1.6
+===========
+
+Release 1.6 mends three faults in the resets of release 1.5. Its first
+release run, one ``make release`` on commit 2bbf371 from a fresh clone with an
+empty build folder, signed off both levels with the release bars and passed
+every own check but the worst-phase check of the chip grid: the new layout
+drops 0.0001 points more with the chip's M8 straps from y = 0 um than at the
+sign-off phase, so the sign-off now takes that phase. The second release run,
+on commit 8f46623, had not ended when these notes were written, and release
+1.5 stays the signed-off release until it has. ``make eco-rehearsal`` passed
+every step on the development build of 6ca5efe, whose layouts equal the
+release run's (run record *Resets of release 1.6*). The locked limits, the
+outlines and the partition's layout are those of release 1.5. The top was
+synthesized and laid out again in a new run.
+
+What changed:
+
+* The link reset is formed only from an overlap of the two reset pins. Both
+  pins are sampled on the core root by synchronizers of equal depth and must
+  read low together at three core edges in a row, and the APB pin's wire to its
+  core synchronizer is bounded like the core pin's. An APB reset released
+  shortly before a core reset had acted as a link reset, setting the credits
+  back to 16 while the DMA held beats and dropping a cut batch's closing beat.
+* A core reset alone leaves the APB acknowledge, and nothing is performed while
+  the core side is in reset. An access performed before the reset completes
+  with what it read and is not performed again. A read across a core reset had
+  returned the register's default, loaded during the reset.
+* Every path into the ring port's credit counters, open-batch flags and owed
+  closing beats is bounded to one core period, since the first edge of a core
+  reset can come one core period after the last quarter edge.
+* The APB reset's minimum is 4 APB cycles and at least 8 core cycles, the APB
+  wait states are stated for a core_clk at least four times apb_pclk, and the
+  specifications correct the pause count and the link rate with one type and
+  close six gaps.
+* A grid point may take a third spare flop, and the top's scan chains are cut
+  within one flop of each other.
+* The bench gained cases for both faults, a link reset with the APB pin
+  released first, a read that waits across a core reset, and lookups at the
+  edge of a staleness step in every filter set. The phase check models the
+  three-edge link reset.
+
+Signed-off results of release 1.6
+---------------------------------
+
+Worst slack at each corner, in ps unless marked, from the first release run
+(2bbf371), with release 1.5 beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - verdict
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+     - release 1.5
+   * - ``dgm_pipe``, func
+     - SIGNOFF PASS
+     - +97.6 / +150.3 / +171.1
+     - +30.0 / +17.1 / +9.4
+     - the same
+   * - ``dgm_pipe``, shift
+     - SIGNOFF PASS
+     - +2.573 / +2.610 / +2.630 ns
+     - +30.0 / +17.1 / +9.4
+     - the same
+   * - ``dgm_top``, func
+     - SIGNOFF PASS
+     - +105.7 / +206.4 / +257.1
+     - +22.8 / +13.8 / +8.3
+     - +72.8 / +196.6 / +249.9, +25.3 / +14.1 / +7.5
+   * - ``dgm_top``, shift
+     - SIGNOFF PASS
+     - +4.374 / +4.463 / +4.514 ns
+     - +22.8 / +13.8 / +8.3
+     - +4.362 / +4.454 / +4.507 ns, +25.3 / +14.1 / +7.5
+
+* The paths into the ring port's state meet their bound of one core period
+  with +340.3 ps at SS, and the APB pin's wire its bound with +242.2 ps.
+* Flat timing across the hierarchy: func setup +88.0 ps at SS (+65.7) and
+  +251.9 ps at FF, hold +20.0 ps at SS (+25.8) and +10.1 ps at FF; shift hold
+  +18.4 and +10.1 ps.
+* Core insertion 495.0 ps (495.9, target 500 ps), core skew across the
+  hierarchy 52.4 ps at SS (54.6), crossing skew 31.6 ps over 49,361 register
+  pairs (38.9, target 40 ps).
+* Hold cells: 926 at the top (722), 483 a partition, 4,790 in the block
+  (4,586).
+* Spares: 1,441 at the top (2.91%, worst 18.04 um), 294 a partition; spare
+  flops within 17.39, 16.79, 17.20 and 16.96 um of every core, half, quarter
+  and APB register of the top.
+* Static drop of the top with the chip's M8 every 21.6 um: 1.31 / 1.37% from
+  y = 0 um (the sign-off phase from 8f46623), 1.36 / 1.33% from 5.4 um,
+  1.37 / 1.36% from 10.8 um and 1.32 / 1.34% from 16.2 um (VDD / VSS); 0.94 /
+  0.87% every 10.8 um.
+* Sign-off power 279.3 mW (279.1 mW).
+* 169,166 placed cells in the chip (14,934 a partition and 49,694 in the top),
+  182,469 with taps, and 32 SRAMs.
+
+The ECO rehearsals were made on the development build of 6ca5efe (seven
+threads) and signed off with their own configurations: the partition with 14
+spare gates and 3 spare flops within 10.74 um, the top with 59 gates (one of
+them a repeater) and 4 flops within 35.53 um and one new register on each of
+its four clocks, M1 to M5 and V1 to V4 changed at both, frozen passing, both
+equivalence checks proved, and the rehearsed top's flat timing, clocks and
+crossings (31.5 ps over 49,374 pairs) passing. The run wrote the rehearsal's
+record rows. Two faults of the ECO mapping that the new layout showed were
+mended on the way: a repeater for a long new net, and the choice of the
+tightest term that passes the patterns.
+
+Known limitations of release 1.6:
+
+* A link reset formed through the difference of the pins' wires cannot show
+  in an RTL run; the three-edge filter rests on the bound on the APB pin's wire.
+* The limitations of release 1.5 below still hold.
+
+
 Release 1.5
 ===========
 

@@ -576,6 +576,78 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - the base's cells
+   * - *Resets of release 1.6* (development build, 83abd67, the two RTL mends)
+     - dgm_top
+     - GDS, own checks (spares failed at 21.65 um)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - *Resets of release 1.6* (development build, 70e8f2f, a third spare flop a point)
+     - dgm_top
+     - GDS, sign-off stopped after the review's T1
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - *Resets of release 1.6* (development build, 06c1d82, three-edge link reset)
+     - dgm_top
+     - GDS, SIGNOFF FAIL (faults: phase model, scan balance)
+     - +81.7
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 7,236.3 own cells
+   * - *Resets of release 1.6* (development build, ca70755, chains within one flop)
+     - dgm_top
+     - GDS, SIGNOFF PASS, record
+     - +105.7
+     - 0
+     - +8.3 (FF, func); +8.3 (FF, shift)
+     - 0
+     - 0
+     - 7,242.1 own cells
+   * - *Resets of release 1.6* (first release run, 2bbf371)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9
+   * - *Resets of release 1.6* (first release run, 2bbf371)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release; worst-phase check failed by 0.0001 points
+     - +105.7
+     - 0
+     - +8.3 (FF, func); +8.3 (FF, shift)
+     - 0
+     - 0
+     - 7,242.1 own cells
+   * - *Resets of release 1.6* (rehearsal on the development build of 6ca5efe)
+     - dgm_pipe_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9 (the same cells)
+   * - *Resets of release 1.6* (rehearsal on the development build of 6ca5efe)
+     - dgm_top_eco
+     - GDS, SIGNOFF PASS, frozen
+     - +105.7
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - the base's cells
 
 The bench runs that decided something are recorded in
 *Filter throughput in the sustained workload*, and the own checks on the
@@ -597,4 +669,5 @@ every clock of the top*, and the forwarded ring clock, the spare flops on
 every clock, the release runs of release 1.4 and their rehearsal in
 *Forwarded ring clock and spare flops of release 1.4*, and the grid for a
 21.6 um chip grid, release 1.5's run and its rehearsal in *Chip M8 straps
-every 21.6 um*.
+every 21.6 um*. The reset mends of release 1.6, its release run and its
+rehearsal are recorded in *Resets of release 1.6*.

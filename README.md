@@ -12,14 +12,20 @@ hardened partition `dgm_pipe` in a column along the west edge and the top
 
 <img src="doc/images/dgm_top_routed.png" width="140" alt="dgm_top routed: the eight partitions in the west column, the filter and batch SRAMs in the east">
 
-**Status: release 1.5 is signed off.** One `make release` from a fresh clone
-with an empty build folder, on commit 736a952, rebuilt both levels to GDS and
-gave SIGNOFF PASS at each with the release bars, in both modes at every
-corner, and passed every own and hand-off check (exit 0, 70.7 min). Release
-1.5 meets the top's share of the static drop with the chip's M8 straps every
-21.6 um at each of four phases, with two more M7 pairs over the batch SRAM
-column. The RTL (frozen at commit b7622b8), the testbench and the outlines are
-those of release 1.2, and the partition's layout that of release 1.4.
+**Status: release 1.6 is in its release run; release 1.5 is the signed-off
+release.** Release 1.6 mends three faults in the resets: the link reset is
+formed only from an overlap of the two reset pins, the APB read result is held
+through a core reset, and the ring port's state at the first edge of a core
+reset is timed at one core period. The top was laid out again in a new run, so
+no ECO script or patch exists for these fixes. The development build of
+ca70755 gave SIGNOFF PASS at both levels and passed every own check. The first
+`make release`, on a fresh clone of 2bbf371, gave SIGNOFF PASS at both levels
+with the release bars and passed every own check but the worst-phase check of
+the chip grid, by 0.0001 points, so the sign-off now takes the phase from
+y = 0 um. The second, on a fresh clone of 8f46623, had not ended when this was
+written (run record *Resets of release 1.6*). The RTL is frozen at commit
+06c1d82, the outlines are those of release 1.2, and the partition's layout is
+that of release 1.4.
 
 The specification, the port and register specification, the plan, the design
 review, the integration notes and the release notes (with the history of each
@@ -27,8 +33,9 @@ release) are in `doc/`, and the run records in `runs/`.
 
 ## Targets and results
 
-Figures come from the `make release` run on commit 736a952 and the `make eco-rehearsal` run on
-its build (run record *Chip M8 straps every 21.6 um*), unless another run is named. SRAM timing, power
+Figures come from the first `make release` run, on commit 2bbf371, whose layouts equal those of
+the development builds of ca70755 and 6ca5efe, and from the `make eco-rehearsal` run on the
+development build of 6ca5efe (run record *Resets of release 1.6*), unless another run is named. SRAM timing, power
 and IR rest on a typical-only SRAM model, so those figures are estimates.
 
 | target | limit | measured | run |
@@ -40,35 +47,36 @@ and IR rest on a typical-only SRAM model, so those figures are estimates.
 | half and quarter rise on the assumed core edge | within 8 cycles of reset and scan exit | 6 and 8 edges after the port, 2 and 4 after scan exit | `make phase` |
 | die area (outline goal) | 4,653.6 um2 partition, 66,438.2 um2 top | 4,653.6 (120.528 x 38.61 um) and 66,438.1 (192.24 x 345.6 um) | sign-off runs |
 | partition utilization | 54% at start | 53.87% at floorplan, 63.83% final | `make check-floorplan-pipe check-slvt` |
-| SLVT share | at most 25% | 0.53% partition, 1.74% top | `make check-slvt` |
+| SLVT share | at most 25% | 0.53% partition, 2.14% top | `make check-slvt` |
 | setup and hold, partition, both modes | 0 | setup +97.6 ps SS, +171.1 ps FF; hold +30.0 ps SS, +9.4 ps FF | partition sign-off |
-| setup and hold, top, functional | 0 | setup +72.8 ps SS, +196.6 ps TT, +249.9 ps FF; hold +25.3 ps SS, +14.1 ps TT, +7.5 ps FF | top sign-off |
-| setup and hold, top, shift | 0 | setup +4.36 ns SS; hold +25.3 ps SS, +7.5 ps FF | top sign-off |
-| flat timing across the hierarchy, both modes | 0 | func setup +65.7 ps SS, +243.8 ps FF; hold +25.8 ps SS, +10.1 ps FF; shift hold +25.5 and +10.1 ps | `make check-flat` |
-| core insertion to any flop | 595 ps (plan target 500 ps) | 495.9 ps top, 465.5 ps partition | `make check-clocks-top` |
-| divided clocks from the core pin | 714 ps | 515.1 ps half, 492.7 ps quarter; ring_clk at its pin 269.9 ps (157.7 ps FF), 297.5 ps in shift mode | `make check-clocks-top` |
-| skew per clock and level | 80 ps (plan target 60 ps) | top 53.1 ps core, 49.0 ps half, 10.3 ps quarter, 1.7 ps APB; partition 13.4 ps core, 6.3 ps half | `make check-clocks-top` |
-| core skew across the hierarchy | 100 ps (plan target 60 ps) | 54.6 ps SS, 36.3 ps FF; pipe input registers at least 1.8 ps before the top's core mean (at most 15 ps after) | `make check-clocks-top` |
-| crossing skew, every register pair between ratios | 80 ps (plan target 40 ps) | 38.9 ps SS, 29.3 ps FF over 49,361 pairs | `make check-crossings-top` |
+| setup and hold, top, functional | 0 | setup +105.7 ps SS, +206.4 ps TT, +257.1 ps FF; hold +22.8 ps SS, +13.8 ps TT, +8.3 ps FF | top sign-off |
+| setup and hold, top, shift | 0 | setup +4.37 ns SS; hold +22.8 ps SS, +8.3 ps FF | top sign-off |
+| paths into the ring port's state at the first reset edge, one core period | 0 | +340.3 ps SS | top sign-off |
+| flat timing across the hierarchy, both modes | 0 | func setup +88.0 ps SS, +251.9 ps FF; hold +20.0 ps SS, +10.1 ps FF; shift hold +18.4 and +10.1 ps | `make check-flat` |
+| core insertion to any flop | 595 ps (plan target 500 ps) | 495.0 ps top, 460.3 ps partition | `make check-clocks-top` |
+| divided clocks from the core pin | 714 ps | 491.1 ps half, 495.6 ps quarter; ring_clk at its pin 263.7 ps (155.5 ps FF), 291.3 ps in shift mode | `make check-clocks-top` |
+| skew per clock and level | 80 ps (plan target 60 ps) | top 47.8 ps core, 36.6 ps half, 8.8 ps quarter, 1.7 ps APB; partition 13.4 ps core, 6.3 ps half | `make check-clocks-top` |
+| core skew across the hierarchy | 100 ps (plan target 60 ps) | 52.4 ps SS, 27.8 ps FF; pipe input registers at least 4.5 ps before the top's core mean (at most 15 ps after) | `make check-clocks-top` |
+| crossing skew, every register pair between ratios | 80 ps (plan target 40 ps) | 31.6 ps SS, 12.7 ps FF over 49,361 pairs | `make check-crossings-top` |
 | static IR drop, partition | 1.0% | 0.28% VDD, 0.29% VSS | partition sign-off |
-| static IR drop, top, chip M8 every 21.6 um at each of four phases | 2.0% | worst 1.37%: 1.31/1.37% from y = 0, 1.36/1.33% from 5.4, 1.37/1.36% from 10.8 (sign-off), 1.32/1.34% from 16.2 um (VDD/VSS) | top sign-off, `make ir-phases` |
+| static IR drop, top, chip M8 every 21.6 um at each of four phases | 2.0% | worst 1.37%: 1.31/1.37% from y = 0 (sign-off), 1.36/1.33% from 5.4, 1.37/1.36% from 10.8, 1.32/1.34% from 16.2 um (VDD/VSS) | top sign-off, `make ir-phases` |
 | static IR drop, top, chip M8 every 10.8 um | for information | 0.94% VDD, 0.87% VSS | `make ir-phases` |
 | static IR drop, sum per rail | 3.0% | 1.66% | sign-off runs |
-| sign-off power of the block (workload, TT) | none | 279.1 mW, the eight partitions included (19.0 mW a partition) | top sign-off `power` |
-| scan shift through every chain | all chains | 4 partition chains of 792 flops, 8 top chains of up to 4,199; spare flops off the chains | `make check-scan-pipe check-scan-top` |
+| sign-off power of the block (workload, TT) | none | 279.3 mW, the eight partitions included (19.0 mW a partition) | top sign-off `power` |
+| scan shift through every chain | all chains | 4 partition chains of 792 flops, 8 top chains of up to 4,200; spare flops off the chains | `make check-scan-pipe check-scan-top` |
 | bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition and 29 of 30 top mutants caught | sign-off runs |
-| hold cells, top | at most 1,100 | 722 cells, 51.9 um2; none on the partitions' 2,056 pipe input nets | `make check-hold-top` |
-| hold cells, block (each partition counted eight times) | at most 12,200 | 4,586 (483 a partition, 40.9 um2) | `make check-hold-pipe check-hold-top` |
-| spare cells | 1% to 3% of the placed cells, every cell within 20 um of a whole cluster | 294 partition (1.97%, worst 16.82 um), 1,440 top (2.92%, worst 18.06 um) | `make check-spares-pipe check-spares-top` |
-| a free spare flop of each clock near every register of that clock | 20 um | top: 108 core, 52 half, 13 quarter and 2 APB flops, worst 17.39, 18.68, 15.96 and 12.74 um; partition worst 14.47 um core, 12.53 um half | `make check-spares-pipe check-spares-top` |
-| own checks fail on a damaged input | every own check | 25 faults, each caught, on the release run's build; 9 and 8 planted and caught by the release run's sign-off | `make faults`, sign-off `faults` |
+| hold cells, top | at most 1,100 | 926 cells, 64.2 um2; none on the partitions' 2,056 pipe input nets | `make check-hold-top` |
+| hold cells, block (each partition counted eight times) | at most 12,200 | 4,790 (483 a partition, 40.9 um2) | `make check-hold-pipe check-hold-top` |
+| spare cells | 1% to 3% of the placed cells, every cell within 20 um of a whole cluster | 294 partition (1.97%, worst 16.82 um), 1,441 top (2.91%, worst 18.04 um) | `make check-spares-pipe check-spares-top` |
+| a free spare flop of each clock near every register of that clock | 20 um | top: 107 core, 52 half, 14 quarter and 3 APB flops, worst 17.39, 16.79, 17.20 and 16.96 um; partition worst 14.47 um core, 12.53 um half | `make check-spares-pipe check-spares-top` |
+| own checks fail on a damaged input | every own check | `make faults` not yet run on the release 1.6 layouts (25 of 25 caught on the release 1.5 build); 9 and 8 planted and caught by the release run's sign-off | `make faults`, sign-off `faults` |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe` |
-| placed cells (without fill and taps) | about 193,000 with taps | 14,934 partition and 49,466 top, 168,938 chip (182,241 with taps) | `make report-cells` |
-| hand-off timed in a fresh session against the sign-off | within 2 ps | 12 of 12 cases equal to the sign-off within 0.1 ps (two levels, two modes, SS, TT and FF) | `make handoff-check` |
-| ports timed by the views in a wrapper against the layouts | 2.5 ps either way, 30 ps pessimistic on the ring ports | met at both levels: top ring ports at most 27.5 ps pessimistic at SS (20.9 at TT, 16.9 at FF), every other top port within 0.2 ps optimistic and 0.7 ps pessimistic; partition at most 0.8 ps optimistic and 1.7 ps pessimistic | `make handoff-check` |
-| netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | pass at both levels, 561,872 top and 62,681 partition instances | `make handoff-check` |
+| placed cells (without fill and taps) | about 193,000 with taps | 14,934 partition and 49,694 top, 169,166 chip (182,469 with taps) | `make report-cells` |
+| hand-off timed in a fresh session against the sign-off | within 2 ps | release 1.5 run, not yet made on the release 1.6 layouts: 12 of 12 cases equal to the sign-off within 0.1 ps (two levels, two modes, SS, TT and FF) | `make handoff-check` |
+| ports timed by the views in a wrapper against the layouts | 2.5 ps either way, 30 ps pessimistic on the ring ports | release 1.5 run, not yet made on the release 1.6 layouts: met at both levels: top ring ports at most 27.5 ps pessimistic at SS (20.9 at TT, 16.9 at FF), every other top port within 0.2 ps optimistic and 0.7 ps pessimistic; partition at most 0.8 ps optimistic and 1.7 ps pessimistic | `make handoff-check` |
+| netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | release 1.5 run, not yet made on the release 1.6 layouts: pass at both levels, 561,872 top and 62,681 partition instances | `make handoff-check` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (30 and 31 checks passed, record, faults and lock included) | sign-off runs |
-| ECO rehearsal, both levels | SIGNOFF PASS with `[frozen]`, equivalence proved | SIGNOFF PASS at both levels with frozen passing (30 and 31 checks passed): partition 14 spare gates and 3 spare flops within 10.74 um of its change, top 49 gates and 4 flops within 39.96 um, one new register on each of its four clocks on a spare flop of that clock (core 463.8 ps, half 485.4 ps, quarter 483.6 ps, APB 526.1 ps); only M1 to M5 and V1 to V4 differ from the released GDS; equivalence proved; flat timing, clocks (46 figures) and crossings (38.9 ps over 49,374 pairs) of the rehearsed top pass; the rehearsal's bench run fails on the released RTL and passes on the patched one | `make eco-rehearsal` |
+| ECO rehearsal, both levels | SIGNOFF PASS with `[frozen]`, equivalence proved | on the development build of 6ca5efe, whose layouts equal the release run's: SIGNOFF PASS at both levels with frozen passing (28 and 29 checks passed; the run wrote the record rows, so it compared none): partition 14 spare gates and 3 spare flops within 10.74 um of its change, top 59 gates (one a repeater) and 4 flops within 35.53 um, one new register on each of its four clocks on a spare flop of that clock (core 475.6 ps, half 487.1 ps, quarter 487.5 ps, APB 540.4 ps); only M1 to M5 and V1 to V4 differ from the released GDS; equivalence proved; flat timing, clocks (46 figures) and crossings (31.5 ps over 49,374 pairs) of the rehearsed top pass; the rehearsal's bench run fails on the released RTL and passes on the patched one | `make eco-rehearsal` |
 
 The top's one surviving mutant holds the test enable of its always-open core
 gate at 1. That gate's enable is tied to 1, so the mutant changes nothing and
@@ -107,11 +115,17 @@ repeat exactly at a fixed thread count.
 
 ## Open items
 
-- Setup at SS is below release 1.4 in the top's sign-off (+72.8 against
-  +75.6 ps) and flat (+65.7 against +70.7 ps), on the filter's window compare,
-  and hold at FF in the top's sign-off (+7.5 against +8.8 ps), on an APB
-  configuration register into the batch builder. Every slack stays within
-  10 ps of release 1.4 (run record *Chip M8 straps every 21.6 um*).
+- Hold is below release 1.5 at SS in the top's sign-off (+22.8 against
+  +25.3 ps) and flat (+20.0 against +25.8 ps), and the top has 926 hold cells
+  against 722, within the plan's 1,100. The layout moved with the new netlist
+  (run record *Resets of release 1.6*).
+- A link reset formed through the difference of the two reset pins' wires
+  cannot show in an RTL run, which has no wire delay or metastability. The
+  three-edge filter rests on the sign-off's bound on the APB pin's wire and on
+  the plan's reasoning. The bench's link resets overlap the pins by 45.1 to
+  55.1 ns, against the specified 55.06 ns, and the bench has no case of
+  `ring_credit` held at 1 with a beat staged at each quarter phase of a core
+  reset (design review T3).
 - The top's drop is signed off at four phases of a 21.6 um chip grid, 5.4 um
   apart. The phases halfway between read up to 1.3749% in one run for
   information (from y = 8.1 um, 0.007 points over the sign-off phase), and
@@ -124,19 +138,21 @@ repeat exactly at a fixed thread count.
   with no note, because the partition's run in those build folders was older
   than its views (run record *Chip M8 straps every 21.6 um*). `make signoff`
   runs the partition first.
-- apb_clk has two spare flops in the top and quarter_clk thirteen, so a fix
+- apb_clk has three spare flops in the top and quarter_clk fourteen, so a fix
   that needs more new registers on one of them than stand within 40 um of its
   change cannot be made on metal (design review case K1).
 - In shift mode the ring data and credits are timed against the scan clock's
   mean, not against ring_clk at its pin: the lock admits a budget against a
   pin only in the locked limits, whose ring entry is for functional mode.
-- The ring reaches 1,000 digests per 1,000 half cycles when types arrive in
-  batch-sized runs; with uniformly random types it gives about 98%, a limit of
-  two batch buffers per type (design review, case (c)).
-- The top's core insertion (495.9 ps) moves with the tree builder's result
+- The ring reaches 1,000 digests per 1,000 half cycles with the workload's
+  types and with the four types in turn. With uniformly random types it gives
+  about 98%, with eight pipes in step sending runs of eight of each type 914,
+  and with a single type 889, a limit of two batch buffers per type (design
+  review, case (c)).
+- The top's core insertion (495.0 ps) moves with the tree builder's result
   and the routes beside the trunk; it read 464.6 to 538.5 ps on the layouts of
   the last two releases' work.
-- Hold at the top at FF reads +7.5 ps. The repair stops at its 10 ps margin
+- Hold at the top at FF reads +8.3 ps. The repair stops at its 10 ps margin
   on the flow's extraction, and the sign-off's extraction reads up to 2.5 ps
   under it.
 - Spare flops are off the scan chains. A register that a fix puts on a spare
@@ -145,6 +161,12 @@ repeat exactly at a fixed thread count.
   ECO*).
 - A patch input that taps a long existing net makes the whole net routed
   again, so M5 and V4 change in both rehearsals besides M1 to M4.
+- The ECO mapping builds a changed register's D as its old D with a term ORed
+  or ANDed in, chosen on two sets of 65,536 random patterns. Only the
+  sign-off's equivalence check proves the result; on the release 1.6 layout
+  it caught a term that the patterns had passed, and the mapping now takes the
+  tightest passing term. A long new net takes one spare buffer as a repeater,
+  placed by distance alone.
 - Where an ECO reads an APB port past the hold cells of the base, the flow
   puts as many spare buffers or XOR2 ahead of the register's D as its
   `ECO_DELAY` setting names, set from a first flat timing run.
