@@ -107,7 +107,8 @@ them a repeater) and 4 flops within 35.53 um and one new register on each of
 its four clocks, M1 to M5 and V1 to V4 changed at both, frozen passing, both
 equivalence checks proved, and the rehearsed top's flat timing, clocks and
 crossings (31.5 ps over 49,374 pairs) passing. The run wrote the rehearsal's
-record rows. Two faults of the ECO mapping that the new layout showed were
+record rows. ``make faults`` on the first release run's build caught 25 of 25
+faults. Two faults of the ECO mapping that the new layout showed were
 mended on the way: a repeater for a long new net, and the choice of the
 tightest term that passes the patterns.
 
