@@ -18,7 +18,8 @@ formed only from an overlap of the two reset pins, the APB read result is held
 through a core reset, and the ring port's state at the first edge of a core
 reset is timed at one core period. The top was laid out again in a new run, so
 no ECO script or patch exists for these fixes. The development build of
-ca70755 gave SIGNOFF PASS at both levels and passed every own check. The first
+ca70755 gave SIGNOFF PASS at both levels and passed every own check that it
+ran (all but the IR phases). The first
 `make release`, on a fresh clone of 2bbf371, gave SIGNOFF PASS at both levels
 with the release bars and passed every own check but the worst-phase check of
 the chip grid, by 0.0001 points, so the sign-off now takes the phase from
@@ -127,8 +128,8 @@ repeat exactly at a fixed thread count.
   `ring_credit` held at 1 with a beat staged at each quarter phase of a core
   reset (design review T3).
 - The top's drop is signed off at four phases of a 21.6 um chip grid, 5.4 um
-  apart. The phases halfway between read up to 1.3749% in one run for
-  information (from y = 8.1 um, 0.007 points over the sign-off phase), and
+  apart. On release 1.5's layout the phases halfway between read up to
+  1.3749% in one run for information (from y = 8.1 um), and
   pitches between 10.8 and 21.6 um were not run.
   The next limits after the batch SRAM column lie within 0.5 mV of it: the
   partitions' supply pins and the M7 pair over the filter SRAMs.
