@@ -8,11 +8,13 @@ synthesized and laid out again in a new run. The partition's RTL, layout and
 views are those of release 1.4, and the locked limits and outlines are
 unchanged. No ECO script or patch was made for these fixes.
 
-The development build is commit ca70755 (figures below unless another run is named), on which ``make signoff-pipe`` and
-``make signoff-top SIGNOFF_FLAGS=--record`` ran, the latter renewing the top's
-record rows, with every own check and ``make ir-phases``, and on which ``make
-eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` renewed the rehearsal's rows. The
-release run follows (*Release run*).
+The development build is commit ca70755, and the figures below come from it
+unless another run is named. On it ``make signoff-top SIGNOFF_FLAGS=--record``
+renewed the top's record rows, and every own check but ``make ir-phases`` ran.
+The partition's sign-off ran on the same build at 06c1d82, whose partition is
+the same. ``make eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` renewed the
+rehearsal's rows on the build of 6ca5efe, whose layouts are the same. The
+release runs follow (*Release run*).
 
 Link reset from the tail of an APB reset
 ----------------------------------------
