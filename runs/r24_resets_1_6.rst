@@ -207,8 +207,10 @@ The new layout drops 0.0001 points more on VSS with the lines from y = 0 um
 than on VDD with the lines from y = 10.8 um, so the sign-off configuration
 now takes the phase from y = 0 um (8f46623), and the run ended before the
 hand-off. ``make faults`` on its build caught 25 of 25 faults. The second
-``make release``, on a fresh clone of 8f46623, had not ended when this record
-was written.
+``make release``, on a fresh clone of 8f46623, gave SIGNOFF PASS at both levels
+with the release bars (30 and 31 checks passed, lock, record and faults
+included), with the sign-off phase from y = 0 um; its own checks and hand-off
+had not ended when this record was written.
 
 The rehearsal ran on the development build of 6ca5efe, whose layouts equal
 the release run's, with ``ECO_SIGNOFF_FLAGS=--record``. Its first two tries
