@@ -12,8 +12,8 @@ every own check but the worst-phase check of the chip grid: the new layout
 drops 0.0001 points more with the chip's M8 straps from y = 0 um than at the
 sign-off phase, so the sign-off now takes that phase. The second release run,
 on commit 8f46623, gave SIGNOFF PASS at both levels with the release bars, and
-passed every own check that had run; its IR phases and hand-off had not ended
-when these notes were written.
+passed every own check, the IR phases and the worst-phase check included; its
+hand-off had not ended when these notes were written.
 Release 1.5 stays the signed-off release until they have. ``make eco-rehearsal`` passed
 every step on the development build of 6ca5efe, whose layouts equal the
 release run's (run record *Resets of release 1.6*). The locked limits, the

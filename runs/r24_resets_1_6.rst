@@ -210,8 +210,9 @@ hand-off. ``make faults`` on its build caught 25 of 25 faults. The second
 ``make release``, on a fresh clone of 8f46623, gave SIGNOFF PASS at both levels
 with the release bars (30 and 31 checks passed, lock, record and faults
 included), with the sign-off phase from y = 0 um, and passed every own check
-that had run, with the same figures; its IR phases and hand-off had not ended when this
-record was written.
+with the same figures, the IR phases and ``PASS feed phase: the sign-off phase
+drops the most`` included; its hand-off had not ended when this record was
+written.
 
 The rehearsal ran on the development build of 6ca5efe, whose layouts equal
 the release run's, with ``ECO_SIGNOFF_FLAGS=--record``. Its first two tries

@@ -25,8 +25,9 @@ with the release bars and passed every own check but the worst-phase check of
 the chip grid, by 0.0001 points, so the sign-off now takes the phase from
 y = 0 um. The second, on a fresh clone of 8f46623, gave SIGNOFF PASS at both
 levels with the release bars (30 and 31 checks passed) and passed every own
-check that had run, with the figures below; its IR phases and hand-off had not
-ended when this was written (run record *Resets of release
+check, the IR phases and the worst-phase check included, with the figures
+below; its hand-off (`make handoff handoff-check`) had not ended when this was
+written, so release 1.6 is not yet made (run record *Resets of release
 1.6*). The RTL is frozen at commit
 06c1d82, the outlines are those of release 1.2, and the partition's layout is
 that of release 1.4.
