@@ -2,7 +2,9 @@
 # Everything chip integration takes, one folder a level under build/handoff, from the finished
 # databases. Logs and scratch files stay in build/handoff_work, so that the manifest lists the
 # delivered files alone.
-RELEASE = 1.4
+# The release number is the first section of the release notes, so that the manifest can't name
+# an older release than the notes describe.
+RELEASE = $(shell sed -n 's/^Release \([0-9][0-9.]*\)$$/\1/p' doc/release.rst | head -n 1)
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_LEVELS = dgm_pipe dgm_top
@@ -139,6 +141,7 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))
 # MANIFEST
 # Checksums of every file, the commit it was built from and the sign-off runs of both levels.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/handoff_manifest.py FORCE
+	@test -n "$(RELEASE)" || { echo "FAIL manifest: no release section heads the release notes"; exit 1; }
 	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --levels "$(HANDOFF_LEVELS)" --release $(RELEASE) > $@.new
 	mv $@.new $@
 
