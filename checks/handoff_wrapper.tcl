@@ -50,7 +50,7 @@ link_design wrapper
 set parent ""
 if {$::env(PARENT_SDC) ne ""} {
   set source [open $::env(PARENT_SDC)]
-  set parent "set $level $instance\nset core_clk_source \[get_ports core_clk\]\n[read $source]"
+  set parent "set $level $instance\nset core_clk_source \[get_ports core_clk\]\nset apb_presetn_source \[get_ports apb_presetn\]\n[read $source]"
   close $source
 }
 set source [open $handoff/$level/$level.func.$corner.sdc]

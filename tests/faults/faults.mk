@@ -206,9 +206,10 @@ handoff-supply-faults: $(SUPPLY_FAULTS)
 
 # HAND-OFF WRAPPER
 # The top's views timed in the wrapper at the slow corner, with the parent's ring uncertainty left
-# out (ring_credit then reads optimistic), with the ring ports' margins left out or lowered to 20 ps
-# (the ring groups then read pessimistic beyond their margin), or with a margin for a port that the
-# view does not have. These take the routed top's port slacks from the last handoff-check, outside
+# out (ring_credit then reads optimistic), with the parent's bound on apb_presetn into the core
+# clock left out (apb_presetn then reads optimistic by about 4 ns), with the ring ports' margins
+# left out or lowered to 20 ps (the ring groups then read pessimistic beyond their margin), or with
+# a margin for a port that the view does not have. These take the routed top's port slacks from the last handoff-check, outside
 # make faults.
 WRAPPER_FAULT_DIR = $(FAULT_DIR)/wrapper
 
@@ -233,6 +234,8 @@ endef
 
 $(eval $(call wrapper_fault_rule,uncertainty,grep -v 'uncertainty -setup 110 -from' $(TOP_PARENT_SDC) > $(WRAPPER_FAULT_DIR)/uncertainty/parent.sdc,\
   cp $(TOP_VIEW_MARGINS) $(WRAPPER_FAULT_DIR)/uncertainty/margins.tsv,OPTIMISTIC))
+$(eval $(call wrapper_fault_rule,reset,grep -v 'apb_presetn_source -to' $(TOP_PARENT_SDC) > $(WRAPPER_FAULT_DIR)/reset/parent.sdc,\
+  cp $(TOP_VIEW_MARGINS) $(WRAPPER_FAULT_DIR)/reset/margins.tsv,apb_presetn .*OPTIMISTIC))
 $(eval $(call wrapper_fault_rule,margins,cp $(TOP_PARENT_SDC) $(WRAPPER_FAULT_DIR)/margins/parent.sdc,\
   grep -v '^ring_' $(TOP_VIEW_MARGINS) > $(WRAPPER_FAULT_DIR)/margins/margins.tsv,PESSIMISTIC beyond))
 $(eval $(call wrapper_fault_rule,lowered,cp $(TOP_PARENT_SDC) $(WRAPPER_FAULT_DIR)/lowered/parent.sdc,\
