@@ -207,7 +207,7 @@ from the mean clock arrival at the port registers, not from the pin. The chip
 therefore balances the pipes' and the APB master's port flops against the
 timing views, whose arcs are taken from the routed layout with its clock
 trees. Figures at the slow corner, from ``make check-clocks-top`` in
-the release 1.6 run (``make release`` on commit 8f46623, run record *Resets of
+the release 1.6 run (``make release`` on commit 395623b, run record *Resets of
 release 1.6*):
 
 .. list-table::
@@ -482,7 +482,7 @@ column at the east edge, 20 pairs in all. A partition's supply pins are its M5
 straps, which the top's M6 straps take.
 
 The sign-off power of the block is 279.3 mW at the workload's activity in
-the release 1.6 run (``make release`` on commit 8f46623, run record *Resets of
+the release 1.6 run (``make release`` on commit 395623b, run record *Resets of
 release 1.6*), with each partition counted at its own run's figure and each
 SRAM at its typical view's figure for that activity plus the 2 mW a macro that
 the sign-off limits add (5.0 mW a batch SRAM, 7.85 mW a filter SRAM). That is
@@ -508,7 +508,7 @@ from 8.1 um, 1.36% and 1.35% from 13.5 um, and 1.34% and 1.31% from 18.9 um
 supply pin, 0.007 points above the sign-off phase.
 
 The top's drop at each phase, in the release 1.6 run (``make release`` on
-commit 8f46623):
+commit 395623b):
 
 .. list-table::
    :header-rows: 1
@@ -681,8 +681,10 @@ follows and the view's margins.
   launches the ring outputs and captures ``ring_credit`` on every core_clk
   edge. The parent replaces the hand-off constraints' ring_clk definition,
   which names the top's inner pins, with the lines of
-  ``dgm_top.parent.sdc``, after setting ``dgm_top`` to the instance's path
-  and ``core_clk_source`` to the pin or port where it creates core_clk::
+  ``dgm_top.parent.sdc``, after setting ``dgm_top`` to the instance's path,
+  ``core_clk_source`` to the pin or port where it creates core_clk, and
+  ``apb_presetn_source`` to the port or pin where the path to the instance's
+  apb_presetn starts::
 
     create_generated_clock -name ring_clk -source $core_clk_source -edges {1 2 9} [get_pins $dgm_top/ring_clk]
     set_clock_uncertainty -setup 110 [get_clocks ring_clk]
@@ -693,11 +695,17 @@ follows and the view's margins.
     set_multicycle_path -setup -end 4 -from [get_clocks ring_clk] -to $ring_credit
     set_multicycle_path -hold -end 3 -from [get_clocks ring_clk] -to $ring_credit
     set_clock_uncertainty -setup 110 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    set_max_delay 5941.176 -ignore_clock_latency -from $apb_presetn_source -to [get_clocks core_clk]
 
 The multicycles put back the quarter clock's relation, one core edge in four,
-and the last line its setup uncertainty where the ring registers capture. The
-hand-off constraints' lines on the half and quarter clocks name inner pins
-and are left out.
+and the uncertainty line its setup uncertainty where the ring registers
+capture. The hand-off constraints bound apb_presetn to its core-clock
+synchronizer by a line on that synchronizer's inner pin. In the view the
+synchronizer is apb_presetn's only capture on core_clk, so the last line
+states the same bound to core_clk; without it a timer of the view holds
+apb_presetn to the 10 ns bound of the APB side alone, about 4 ns optimistic
+at SS. The hand-off constraints' lines on the half and quarter clocks name
+inner pins and are left out.
 
 Where a view cannot be exact it is pessimistic by a stated margin:
 
@@ -722,9 +730,9 @@ Where a view cannot be exact it is pessimistic by a stated margin:
 
 The 2.5 ps leave 0.8 ps over the largest figure, since the clock ports' wires
 and first tree buffers stand where the floorplan puts them. The ring ports'
-30 ps leave 2.5 ps over 27.5 ps at SS in the release 1.5 run, where ring_clk
-is generated at the ring gate's clock input (20.9 ps at TT, 16.9 ps at FF;
-27.9 ps at SS in release 1.4). That figure follows the length of the
+30 ps leave 3.0 ps over 27.0 ps at SS in the release 1.6 run, where ring_clk
+is generated at the ring gate's clock input (20.7 ps at TT, 16.7 ps at FF;
+27.5 ps at SS in release 1.5). That figure follows the length of the
 shared clock path, so it must be measured again whenever the ring clock
 changes. No other port has a margin of its own:
 
@@ -742,9 +750,8 @@ with the hand-off constraints and, for the top, the parent's lines, and puts
 each port group beside the routed layout timed with its netlist and
 parasitics. A group fails when it reads more pessimistic than its margin, or
 more optimistic than 2.5 ps, and a margin that names no port group fails too.
-Worst difference over the port groups, view less layout, on the layouts of
-release 1.3 with the views of this revision (run record *Timing views within
-their stated margins*):
+Worst difference over the port groups, view less layout, in the release 1.6
+run (``make release`` on commit 395623b, run record *Resets of release 1.6*):
 
 .. list-table::
    :header-rows: 1
@@ -755,19 +762,19 @@ their stated margins*):
      - most pessimistic group without a margin of its own (ps)
      - verdict
    * - dgm_top SS
-     - 0.3
-     - 27.9
-     - 0.7
-     - pass
-   * - dgm_top TT
-     - 0.2
-     - 21.7
+     - 0.6
+     - 27.0
      - 0.6
      - pass
+   * - dgm_top TT
+     - 0.3
+     - 20.7
+     - 0.5
+     - pass
    * - dgm_top FF
-     - 0.2
-     - 17.4
-     - 0.4
+     - 0.3
+     - 16.7
+     - 0.3
      - pass
    * - dgm_pipe SS
      - 0.8

@@ -976,7 +976,7 @@ whole, exactly as the pdn stage would build it with them, and the top's
 placement is that of release 1.4 cell for cell.
 
 Static drop at the worst point of each rail, in the release 1.6 run (``make
-release`` on commit 8f46623, run record *Resets of release 1.6*):
+release`` on commit 395623b, run record *Resets of release 1.6*):
 
 .. list-table::
    :header-rows: 1
@@ -1451,7 +1451,7 @@ global placement (``spare_flop_reach`` in the top's settings):
   apb_clk), so the tree builder hangs it on that clock's leaf tree
   (*Clock tree*).
 
-In the release 1.6 run (``make release`` on commit 8f46623),
+In the release 1.6 run (``make release`` on commit 395623b),
 ``make check-spares-top`` reads the top's spares as below. Of the 144
 clusters, 30 hold two flops and one three. The top has 1,441 spares, 2.91% of
 49,550 placed cells as the check counts them, and every logic cell lies within

@@ -5,19 +5,13 @@ Oryx-DGM release notes
 Release 1.6
 ===========
 
-Release 1.6 mends three faults in the resets of release 1.5. Its first
-release run, one ``make release`` on commit 2bbf371 from a fresh clone with an
-empty build folder, signed off both levels with the release bars and passed
-every own check but the worst-phase check of the chip grid: the new layout
-drops 0.0001 points more with the chip's M8 straps from y = 0 um than at the
-sign-off phase, so the sign-off now takes that phase. The second release run,
-on commit 8f46623, gave SIGNOFF PASS at both levels with the release bars, and
-passed every own check, the IR phases and the worst-phase check included; its
-hand-off had not ended when these notes were written.
-Release 1.5 stays the signed-off release until they have. ``make eco-rehearsal`` passed
-every step on the development build of 6ca5efe, whose layouts equal the
-release run's (run record *Resets of release 1.6*). The locked limits, the
-outlines and the partition's layout are those of release 1.5. The top was
+Release 1.6 mends three faults in the resets of release 1.5. Its release
+run, one ``make release`` on commit 395623b from a fresh clone with an empty
+build folder, signed off both levels with the release bars and passed every
+own check, the IR phases and the hand-off checks included (run record *Resets
+of release 1.6*). ``make eco-rehearsal`` passed every step on the development
+build of 6ca5efe, whose layouts equal the release run's. The locked limits,
+the outlines and the partition's layout are those of release 1.5. The top was
 synthesized and laid out again in a new run.
 
 What changed:
@@ -41,6 +35,12 @@ What changed:
   close six gaps.
 * A grid point may take a third spare flop, and the top's scan chains are cut
   within one flop of each other.
+* The parent's lines of the hand-off bound apb_presetn into the core clock
+  at 5941.176 ps, the bound that the hand-off constraints set at the core
+  synchronizer's inner pin, which a timer of the views can't read. Without the
+  line the views read apb_presetn about 4 ns optimistic.
+* The hand-off manifest takes its release number from these notes. Release
+  1.5's manifest named release 1.4.
 * The bench gained cases for both faults, a link reset with the APB pin
   released first, a read that waits across a core reset, and lookups at the
   edge of a staleness step in every filter set. The phase check models the
@@ -49,8 +49,8 @@ What changed:
 Signed-off results of release 1.6
 ---------------------------------
 
-Worst slack at each corner, in ps unless marked, from the first release run
-(2bbf371), with release 1.5 beside it.
+Worst slack at each corner, in ps unless marked, from the release run
+(395623b), with release 1.5 beside it.
 
 .. list-table::
    :header-rows: 1
@@ -95,12 +95,18 @@ Worst slack at each corner, in ps unless marked, from the first release run
   flops within 17.39, 16.79, 17.20 and 16.96 um of every core, half, quarter
   and APB register of the top.
 * Static drop of the top with the chip's M8 every 21.6 um: 1.31 / 1.37% from
-  y = 0 um (the sign-off phase from 8f46623), 1.36 / 1.33% from 5.4 um,
+  y = 0 um (the sign-off phase), 1.36 / 1.33% from 5.4 um,
   1.37 / 1.36% from 10.8 um and 1.32 / 1.34% from 16.2 um (VDD / VSS); 0.94 /
   0.87% every 10.8 um.
 * Sign-off power 279.3 mW (279.1 mW).
 * 169,166 placed cells in the chip (14,934 a partition and 49,694 in the top),
   182,469 with taps, and 32 SRAMs.
+* Hand-off: each level in both modes at SS, TT and FF timed in a fresh
+  session equal to the sign-off within 0.1 ps (12 of 12 cases); the views
+  in a wrapper within their margins (top ring ports at most 27.0 ps
+  pessimistic at SS, every other port within 0.6 ps; partition at most
+  0.8 ps optimistic and 1.7 ps pessimistic); the netlists with supplies equal
+  to the sign-off's (561,119 and 62,681 instances).
 
 The ECO rehearsals were made on the development build of 6ca5efe (seven
 threads) and signed off with their own configurations: the partition with 14
@@ -109,8 +115,9 @@ them a repeater) and 4 flops within 35.53 um and one new register on each of
 its four clocks, M1 to M5 and V1 to V4 changed at both, frozen passing, both
 equivalence checks proved, and the rehearsed top's flat timing, clocks and
 crossings (31.5 ps over 49,374 pairs) passing. The run wrote the rehearsal's
-record rows. ``make faults`` on the first release run's build caught 25 of 25
-faults. Two faults of the ECO mapping that the new layout showed were
+record rows. ``make faults`` on the release run's build caught 25 of 25
+faults, and the hand-off check's own faults 5 of 5 (wrapper) and 6 of 6
+(supply netlist). Two faults of the ECO mapping that the new layout showed were
 mended on the way: a repeater for a long new net, and the choice of the
 tightest term that passes the patterns.
 

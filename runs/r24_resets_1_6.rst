@@ -14,7 +14,8 @@ renewed the top's record rows, and every own check but ``make ir-phases`` ran.
 The partition's sign-off ran on the same build at 06c1d82, whose partition is
 the same. ``make eco-rehearsal ECO_SIGNOFF_FLAGS=--record`` renewed the
 rehearsal's rows on the build of 6ca5efe, whose layouts are the same. The
-release runs follow (*Release run*).
+four release runs follow (*Release run*); the fourth, on 395623b, made
+release 1.6.
 
 Link reset from the tail of an APB reset
 ----------------------------------------
@@ -211,8 +212,66 @@ hand-off. ``make faults`` on its build caught 25 of 25 faults. The second
 with the release bars (30 and 31 checks passed, lock, record and faults
 included), with the sign-off phase from y = 0 um, and passed every own check
 with the same figures, the IR phases and ``PASS feed phase: the sign-off phase
-drops the most`` included; its hand-off had not ended when this record was
-written.
+drops the most`` included; the session stopped before its hand-off ended,
+and that stopped the run.
+
+The third ``make release``, on a fresh clone of 7de8fb4 (the hand-off
+manifest now takes its release number from the release notes, after release
+1.5's manifest had named release 1.4), repeated the sign-offs and own checks
+with the same figures and ran the hand-off to its end. Every case of
+``make handoff-check`` passed but the top's views in the wrapper::
+
+    FAIL wrapper of dgm_top func slow: port groups at most 3976.7 ps optimistic and 27.0 ps pessimistic against the routed layout, beyond the stated margins, see wrapper_dgm_top_slow.rpt
+    apb_presetn    input    4218.885       none    242.214       none   3976.7        -  OPTIMISTIC beyond 2.5 ps
+
+(4004.1 ps at TT and 4018.5 ps at FF). The hand-off constraints bound
+apb_presetn to its core synchronizer (``set_max_delay 5941.176
+-ignore_clock_latency`` to ``u_clock_reset.u_apb_pin_core_sync.meta*/D``) by
+a line on an inner pin. The wrapper leaves out every line that names an inner
+pin, as a timer of the views must, so the views held apb_presetn to the 10 ns
+bound of the APB side alone. In the top's Liberty view apb_presetn has one
+setup arc on apb_pclk and one on core_clk, the core synchronizer's. A timing
+session on the hand-off netlist with the hand-off constraints at SS (without
+parasitics), asked for every endpoint from apb_presetn on each clock, found
+one on core_clk (``u_apb_pin_core_sync.meta``), one on apb_clk
+(``u_apb_rst_sync.meta``) and none on the half, quarter and ring clocks. The parent's lines
+(``dgm_top.parent.sdc``) now state the same bound from the reset's start to
+core_clk, with ``apb_presetn_source`` set by the parent (395623b). Run again on
+that build, the wrapper read apb_presetn 0.5 ps pessimistic at SS (0.3 at TT
+and FF), and a new wrapper fault, the parent's lines without that line, fails
+the check with apb_presetn optimistic. Neither the layouts nor the sign-off's
+constraints changed.
+
+The fourth ``make release``, on a fresh clone of 395623b with an empty build
+folder (65.0 min, eight threads on cores 0 to 7), ended with exit 0. Both
+levels gave SIGNOFF PASS with the release bars (30 and 31 checks passed, lock,
+record and faults included), every own check passed with the figures of the
+development build, the IR phases and the worst-phase check included, and
+``make handoff-check`` passed every case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - hand-off timed in a fresh session, 12 cases (two levels, two modes,
+       SS, TT and FF)
+     - each worst setup and hold equal to the sign-off's within 0.1 ps (top
+       func +105.7 / +206.4 / +257.1 ps setup, +22.8 / +13.8 / +8.3 ps hold)
+   * - top views in the wrapper, SS / TT / FF
+     - at most 0.6 / 0.3 / 0.3 ps optimistic; ring ports 27.0 / 20.7 /
+       16.7 ps pessimistic (margin 30 ps); every other port at most 0.6 /
+       0.5 / 0.3 ps pessimistic
+   * - partition views in the wrapper, SS / TT / FF
+     - at most 0.8 / 0.7 / 0.8 ps optimistic and 1.4 / 1.5 / 1.7 ps
+       pessimistic
+   * - netlists with supplies
+     - 561,119 top and 62,681 partition instances, every supply pin on VDD
+       or VSS, equal to the sign-off's netlists
+
+The manifest names release 1.6 and commit 395623b, clean, with both sign-off
+runs passing. On that build ``make handoff-wrapper-faults
+handoff-supply-faults`` caught 5 of 5 and 6 of 6 faults.
 
 The rehearsal ran on the development build of 6ca5efe, whose layouts equal
 the release run's, with ``ECO_SIGNOFF_FLAGS=--record``. Its first two tries
@@ -253,3 +312,6 @@ What failed or went unchecked
   specified 55.06 ns.
 * The case of design review T3 with ``ring_credit`` held at 1 and a beat
   staged at each quarter phase was not added to the bench.
+* Of the four release runs, the first failed the worst-phase check, the
+  second was stopped with the session before its hand-off ended, and the
+  third failed the top's wrapper check; only the fourth made the release.

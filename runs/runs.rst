@@ -630,6 +630,42 @@ overflowing edges. Area is standard-cell area from the stage's own report.
      - 0
      - 0
      - 7,242.1 own cells
+   * - *Resets of release 1.6* (second release run, 8f46623)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release; stopped before the hand-off ended
+     - +105.7
+     - 0
+     - +8.3 (FF, func); +8.3 (FF, shift)
+     - 0
+     - 0
+     - 7,242.1 own cells
+   * - *Resets of release 1.6* (third release run, 7de8fb4)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release; hand-off wrapper check failed on apb_presetn
+     - +105.7
+     - 0
+     - +8.3 (FF, func); +8.3 (FF, shift)
+     - 0
+     - 0
+     - 7,242.1 own cells
+   * - *Resets of release 1.6* (fourth release run, 395623b: release 1.6)
+     - dgm_pipe
+     - GDS, SIGNOFF PASS, release; hand-off checks passed
+     - +97.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,353.9
+   * - *Resets of release 1.6* (fourth release run, 395623b: release 1.6)
+     - dgm_top
+     - GDS, SIGNOFF PASS, release; hand-off checks passed
+     - +105.7
+     - 0
+     - +8.3 (FF, func); +8.3 (FF, shift)
+     - 0
+     - 0
+     - 7,242.1 own cells
    * - *Resets of release 1.6* (rehearsal on the development build of 6ca5efe)
      - dgm_pipe_eco
      - GDS, SIGNOFF PASS, frozen
@@ -669,5 +705,5 @@ every clock of the top*, and the forwarded ring clock, the spare flops on
 every clock, the release runs of release 1.4 and their rehearsal in
 *Forwarded ring clock and spare flops of release 1.4*, and the grid for a
 21.6 um chip grid, release 1.5's run and its rehearsal in *Chip M8 straps
-every 21.6 um*. The reset mends of release 1.6, its release run and its
+every 21.6 um*. The reset mends of release 1.6, its four release runs and its
 rehearsal are recorded in *Resets of release 1.6*.

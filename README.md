@@ -12,23 +12,16 @@ hardened partition `dgm_pipe` in a column along the west edge and the top
 
 <img src="doc/images/dgm_top_routed.png" width="140" alt="dgm_top routed: the eight partitions in the west column, the filter and batch SRAMs in the east">
 
-**Status: release 1.6 is in its release run; release 1.5 is the signed-off
-release.** Release 1.6 mends three faults in the resets: the link reset is
-formed only from an overlap of the two reset pins, the APB read result is held
-through a core reset, and the ring port's state at the first edge of a core
-reset is timed at one core period. The top was laid out again in a new run, so
-no ECO script or patch exists for these fixes. The development build of
-ca70755 gave SIGNOFF PASS at both levels and passed every own check that it
-ran (all but the IR phases). The first
-`make release`, on a fresh clone of 2bbf371, gave SIGNOFF PASS at both levels
-with the release bars and passed every own check but the worst-phase check of
-the chip grid, by 0.0001 points, so the sign-off now takes the phase from
-y = 0 um. The second, on a fresh clone of 8f46623, gave SIGNOFF PASS at both
-levels with the release bars (30 and 31 checks passed) and passed every own
-check, the IR phases and the worst-phase check included, with the figures
-below; its hand-off (`make handoff handoff-check`) had not ended when this was
-written, so release 1.6 is not yet made (run record *Resets of release
-1.6*). The RTL is frozen at commit
+**Status: release 1.6 is the signed-off release.** Release 1.6 mends three
+faults in the resets: the link reset is formed only from an overlap of the two
+reset pins, the APB read result is held through a core reset, and the ring
+port's state at the first edge of a core reset is timed at one core period.
+The top was laid out again in a new run, so no ECO script or patch exists for
+these fixes. Its release run, `make release` on a fresh clone of 395623b with
+an empty build folder, gave SIGNOFF PASS at both levels with the release bars
+(30 and 31 checks passed) and passed every own check, the IR phases and every
+case of `make handoff-check` included (run record *Resets of release 1.6*).
+The RTL is frozen at commit
 06c1d82, the outlines are those of release 1.2, and the partition's layout is
 that of release 1.4.
 
@@ -38,7 +31,7 @@ release) are in `doc/`, and the run records in `runs/`.
 
 ## Targets and results
 
-Figures come from the first `make release` run, on commit 2bbf371, whose layouts equal those of
+Figures come from the release run, `make release` on commit 395623b, whose layouts equal those of
 the development builds of ca70755 and 6ca5efe, and from the `make eco-rehearsal` run on the
 development build of 6ca5efe (run record *Resets of release 1.6*), unless another run is named. SRAM timing, power
 and IR rest on a typical-only SRAM model, so those figures are estimates.
@@ -74,12 +67,12 @@ and IR rest on a typical-only SRAM model, so those figures are estimates.
 | hold cells, block (each partition counted eight times) | at most 12,200 | 4,790 (483 a partition, 40.9 um2) | `make check-hold-pipe check-hold-top` |
 | spare cells | 1% to 3% of the placed cells, every cell within 20 um of a whole cluster | 294 partition (1.97%, worst 16.82 um), 1,441 top (2.91%, worst 18.04 um) | `make check-spares-pipe check-spares-top` |
 | a free spare flop of each clock near every register of that clock | 20 um | top: 107 core, 52 half, 14 quarter and 3 APB flops, worst 17.39, 16.79, 17.20 and 16.96 um; partition worst 14.47 um core, 12.53 um half | `make check-spares-pipe check-spares-top` |
-| own checks fail on a damaged input | every own check | 25 faults, each caught, on the first release run's build; 9 and 8 planted and caught by the release run's sign-off | `make faults`, sign-off `faults` |
+| own checks fail on a damaged input | every own check | 25 faults, each caught, and the hand-off check's 5 wrapper and 6 supply netlist faults, each caught, on the release run's build; 9 and 8 planted and caught by the release run's sign-off | `make faults handoff-wrapper-faults handoff-supply-faults`, sign-off `faults` |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe` |
 | placed cells (without fill and taps) | about 193,000 with taps | 14,934 partition and 49,694 top, 169,166 chip (182,469 with taps) | `make report-cells` |
-| hand-off timed in a fresh session against the sign-off | within 2 ps | release 1.5 run, not yet made on the release 1.6 layouts: 12 of 12 cases equal to the sign-off within 0.1 ps (two levels, two modes, SS, TT and FF) | `make handoff-check` |
-| ports timed by the views in a wrapper against the layouts | 2.5 ps either way, 30 ps pessimistic on the ring ports | release 1.5 run, not yet made on the release 1.6 layouts: met at both levels: top ring ports at most 27.5 ps pessimistic at SS (20.9 at TT, 16.9 at FF), every other top port within 0.2 ps optimistic and 0.7 ps pessimistic; partition at most 0.8 ps optimistic and 1.7 ps pessimistic | `make handoff-check` |
-| netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | release 1.5 run, not yet made on the release 1.6 layouts: pass at both levels, 561,872 top and 62,681 partition instances | `make handoff-check` |
+| hand-off timed in a fresh session against the sign-off | within 2 ps | 12 of 12 cases equal to the sign-off within 0.1 ps (two levels, two modes, SS, TT and FF) | `make handoff-check` |
+| ports timed by the views in a wrapper against the layouts | 2.5 ps either way, 30 ps pessimistic on the ring ports | met at both levels: top ring ports at most 27.0 ps pessimistic at SS (20.7 at TT, 16.7 at FF), every other top port within 0.6 ps optimistic and 0.6 ps pessimistic; partition at most 0.8 ps optimistic and 1.7 ps pessimistic | `make handoff-check` |
+| netlist with supplies | every supply pin on VDD or VSS, equal to the sign-off's netlist | pass at both levels, 561,119 top and 62,681 partition instances | `make handoff-check` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (30 and 31 checks passed, record, faults and lock included) | sign-off runs |
 | ECO rehearsal, both levels | SIGNOFF PASS with `[frozen]`, equivalence proved | on the development build of 6ca5efe, whose layouts equal the release run's: SIGNOFF PASS at both levels with frozen passing (28 and 29 checks passed; the run wrote the record rows, so it compared none): partition 14 spare gates and 3 spare flops within 10.74 um of its change, top 59 gates (one a repeater) and 4 flops within 35.53 um, one new register on each of its four clocks on a spare flop of that clock (core 475.6 ps, half 487.1 ps, quarter 487.5 ps, APB 540.4 ps); only M1 to M5 and V1 to V4 differ from the released GDS; equivalence proved; flat timing, clocks (46 figures) and crossings (31.5 ps over 49,374 pairs) of the rehearsed top pass; the rehearsal's bench run fails on the released RTL and passes on the patched one | `make eco-rehearsal` |
 
