@@ -373,6 +373,12 @@ early-top:
 include tests/phase/phase.mk
 include tests/latency/latency.mk
 include tests/filter/filter.mk
+include tests/pipe/pipe.mk
+
+# Own simulation checks beside the phase check
+.PHONY: checks-sim
+checks-sim: latency filter pipe-bench
+
 include ci.mk
 
 # CHECKS OF THE PLACED LAYOUT

@@ -8,8 +8,9 @@ def = "build/dgm_pipe/finish/finish.def"
 gds = "build/dgm_pipe/finish/dgm_pipe.gds"
 
 # FAULTS OF THE OWN CHECKS
-# Each damages a file of the routed or placed partition in the copy, and the own check must
-# fail on it. The needs list every stage database, so that make finds the chain up to date.
+# Each damages a file of the routed or placed partition in the copy, or patches the RTL of the
+# copy, and the own check must fail on it. The needs list every stage database, so that make
+# finds the chain up to date.
 [[fault]]
 name = "clock_branch"
 build = "make fault-damage-clock-branch"
@@ -72,3 +73,9 @@ build = "make fault-damage-scan-link"
 command = "make check-scan-pipe"
 says = "SCAN FAIL dgm_pipe chain"
 needs = ["build/dgm_pipe/synth/netlist.v", "build/dgm_pipe/floorplan/floorplan.odb", "build/dgm_pipe/scan/scan.odb", "build/dgm_pipe/pdn/pdn.odb", "build/dgm_pipe/place/place.odb", "build/dgm_pipe/cts/cts.odb", "build/dgm_pipe/route/route.odb", "build/dgm_pipe/finish/finish.odb", "build/dgm_pipe/finish/dgm_pipe.v"]
+
+[[fault]]
+name = "pipe_digest_fill"
+patch = "tests/faults/pipe_digest_fill.patch"
+command = "make pipe-bench"
+says = "PIPE FAIL"

@@ -133,7 +133,7 @@ $(eval $(call fault_rule,scan-enable,$(PIPE_NETLIST),check-scan-pipe,SCAN FAIL))
 $(eval $(call fault_rule,scan-link,$(PIPE_NETLIST),check-scan-pipe,SCAN FAIL dgm_pipe chain))
 
 # Simulation checks: patches to a copy of the RTL
-.PHONY: fault-damage-phase-edge fault-damage-filter-bypass fault-damage-latency-stages
+.PHONY: fault-damage-phase-edge fault-damage-filter-bypass fault-damage-latency-stages fault-damage-pipe-digest
 fault-damage-phase-edge:
 	patch -p1 < tests/faults/phase_half_edge.patch
 
@@ -143,9 +143,13 @@ fault-damage-filter-bypass:
 fault-damage-latency-stages:
 	patch -p1 < tests/faults/latency_stages.patch
 
+fault-damage-pipe-digest:
+	patch -p1 < tests/faults/pipe_digest_fill.patch
+
 $(eval $(call fault_rule,phase-edge,,phase,PHASE FAIL))
 $(eval $(call fault_rule,filter-bypass,,filter,FILTER FAIL))
 $(eval $(call fault_rule,latency-stages,,latency,LATENCY FAIL))
+$(eval $(call fault_rule,pipe-digest,,pipe-bench,PIPE FAIL))
 
 # Hold-cell targets: 400 logic cells of the partition and 7,000 of the top named as hold cells
 .PHONY: fault-damage-hold-area fault-damage-hold-count

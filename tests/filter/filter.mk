@@ -8,10 +8,8 @@ $(FILTER_DIR)/filter.f: $(FILTER_RTL) tests/filter/dgm_filter_tb.sv
 	mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
-.PHONY: filter checks-sim
+.PHONY: filter
 filter: $(FILTER_DIR)/filter.f
 	$(call simulate,$<,dgm_filter_tb,$(FILTER_DIR)/filter.log) || (tail -n 40 $(FILTER_DIR)/filter.log; exit 1)
 	grep -q '^FILTER PASS' $(FILTER_DIR)/filter.log
 	grep -h '^FILTER' $(FILTER_DIR)/filter.log
-
-checks-sim: latency filter
