@@ -1617,7 +1617,7 @@ Verification plan
 The specification and the reference model come first. The self-checking
 top-level testbench is written from this specification by an engineer other
 than the RTL's author, and it checks every digest on the host link, every
-register read and every credit against the model. It has eleven runs, and three
+register read and every credit against the model. It has eleven runs, and four
 checks of our own cover what the bench does not see at the ports. The cases
 of *Oryx-DGM design review* name the run that covers each.
 
@@ -1655,6 +1655,8 @@ of *Oryx-DGM design review* name the run that covers each.
      - pin to filter decision on every pipe, against 18 core cycles
    * - tests/filter
      - the filter with its gearboxes against the repeat rule in lookup order, the same set in consecutive cycles, stale sets, window changes
+   * - tests/pipe
+     - the partition alone with ``RKC_ENTRIES`` at 16 and at 24, every digest at its head port in all 128 bits against the digest and cache rules, pipe and last at 0 (the top overwrites both), the pause after 131 records into an empty partition, back-to-back pops on ``next_valid``, repeats at distances 15 to 25, long epoch gaps and small windows, and ten core resets
 
 Beside these, our own scripts on the final layouts cover the scan shift
 through every chain (``make check-scan-pipe check-scan-top``), insertion
@@ -1663,9 +1665,9 @@ ratios (``make check-crossings-top``), flat timing across the hierarchy in both
 modes at both corners (``make check-flat``), the SLVT share and utilization
 (``make check-slvt``), and the floorplan and scan targets. Each of these
 checks but the flat timing, which has failed on a real layout, and the phase,
-latency and filter runs must fail on a damaged input planted in a copy of the
-checkout (``make faults``). The sign-off configurations of both levels plant
-the same faults. The sign-off command runs the bench on the RTL and the
+latency, filter and partition runs must fail on a damaged input planted in a
+copy of the checkout (``make faults``). The sign-off configurations plant ten
+of these faults in the partition and eight in the top. The sign-off command runs the bench on the RTL and the
 netlists, coverage and mutants. The runs and
 their figures are in the run records.
 

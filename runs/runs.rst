@@ -706,4 +706,5 @@ every clock, the release runs of release 1.4 and their rehearsal in
 *Forwarded ring clock and spare flops of release 1.4*, and the grid for a
 21.6 um chip grid, release 1.5's run and its rehearsal in *Chip M8 straps
 every 21.6 um*. The reset mends of release 1.6, its four release runs and its
-rehearsal are recorded in *Resets of release 1.6*.
+rehearsal are recorded in *Resets of release 1.6*. The bench of the partition at its own ports,
+added after release 1.6, is recorded in *Partition bench at its own ports*.

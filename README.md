@@ -23,7 +23,9 @@ an empty build folder, gave SIGNOFF PASS at both levels with the release bars
 case of `make handoff-check` included (run record *Resets of release 1.6*).
 The RTL is frozen at commit
 06c1d82, the outlines are those of release 1.2, and the partition's layout is
-that of release 1.4.
+that of release 1.4. Since the release, the partition is also tested at its own ports
+(`make pipe-bench`, run record *Partition bench at its own ports*); no RTL,
+constraint or layout changed.
 
 The specification, the port and register specification, the plan, the design
 review, the integration notes and the release notes (with the history of each
@@ -63,11 +65,12 @@ and IR rest on a typical-only SRAM model, so those figures are estimates.
 | sign-off power of the block (workload, TT) | none | 279.3 mW, the eight partitions included (19.0 mW a partition) | top sign-off `power` |
 | scan shift through every chain | all chains | 4 partition chains of 792 flops, 8 top chains of up to 4,200; spare flops off the chains | `make check-scan-pipe check-scan-top` |
 | bench, coverage, mutants | pass | pass at both levels: 100% lines and branches; 30 of 30 partition and 29 of 30 top mutants caught | sign-off runs |
+| partition at its own ports, `RKC_ENTRIES` 16 and 24 | every digest as the port specification gives it, pipe and last at 0 | pass: 20,646 and 22,634 records taken, 15,321 and 15,352 digests compared in all 128 bits, 0 errors | `make pipe-bench` on 76a41f6 |
 | hold cells, top | at most 1,100 | 926 cells, 64.2 um2; none on the partitions' 2,056 pipe input nets | `make check-hold-top` |
 | hold cells, block (each partition counted eight times) | at most 12,200 | 4,790 (483 a partition, 40.9 um2) | `make check-hold-pipe check-hold-top` |
 | spare cells | 1% to 3% of the placed cells, every cell within 20 um of a whole cluster | 294 partition (1.97%, worst 16.82 um), 1,441 top (2.91%, worst 18.04 um) | `make check-spares-pipe check-spares-top` |
 | a free spare flop of each clock near every register of that clock | 20 um | top: 107 core, 52 half, 14 quarter and 3 APB flops, worst 17.39, 16.79, 17.20 and 16.96 um; partition worst 14.47 um core, 12.53 um half | `make check-spares-pipe check-spares-top` |
-| own checks fail on a damaged input | every own check | 25 faults, each caught, and the hand-off check's 5 wrapper and 6 supply netlist faults, each caught, on the release run's build; 9 and 8 planted and caught by the release run's sign-off | `make faults handoff-wrapper-faults handoff-supply-faults`, sign-off `faults` |
+| own checks fail on a damaged input | every own check | 26 faults, each caught, on the development build of 76a41f6 (25 on the release run's build, before the partition bench); the hand-off check's 5 wrapper and 6 supply netlist faults, each caught, on the release run's build; 9 and 8 planted and caught by the release run's sign-off, and 10 by the partition's sign-off on the development build of 76a41f6 (SIGNOFF PASS, 30 checks passed) | `make faults handoff-wrapper-faults handoff-supply-faults`, sign-off `faults` |
 | equivalence of the placed partition to its RTL | proved | proved | `make equiv-pipe` |
 | placed cells (without fill and taps) | about 193,000 with taps | 14,934 partition and 49,694 top, 169,166 chip (182,469 with taps) | `make report-cells` |
 | hand-off timed in a fresh session against the sign-off | within 2 ps | 12 of 12 cases equal to the sign-off within 0.1 ps (two levels, two modes, SS, TT and FF) | `make handoff-check` |
@@ -172,3 +175,9 @@ repeat exactly at a fixed thread count.
 - The kit has no LVS deck, so the netlist with supplies is compared with the
   sign-off's netlist, not extracted from the GDS.
 - Capture mode is not timed, and no test patterns are delivered.
+- The partition bench checks the pause count only into an empty partition,
+  never lets the pipe drive a record while the pause shows, and ties off the
+  scan ports. Two of its checks go beyond the specification's text (both
+  head flags after 8 cycles of pause, no digest from before a reset). The
+  sign-off's bench and mutants of the partition still run through the top
+  (run record *Partition bench at its own ports*).
